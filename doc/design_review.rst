@@ -1,0 +1,420 @@
+Homam-IXC design review
+=======================
+
+Before any design work the plan was reviewed by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported each fault that they
+could show with its failing case. The plan was then fixed as the table says.
+
+The last column names the testbench run (``+test=NAME``) or the flow run that
+covers the case. Where that run is not written yet it says *planned*, with the
+case that the run must show.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - The miss queue is read in S2 and written in S3. A walk finds line X
+       pending in S2, the fill for X lands, and the walk joins the entry in
+       S3. Nothing wakes it, and the walk is lost. Two walks one cycle apart
+       under one uncached node also allocate two entries for one line.
+     - High
+     - S3's allocation or merge is forwarded into the miss check of the step
+       in S2, and S3 reads the entry's state again.
+     - Planned (step-pipeline model with fills in any cycle, and a bench run
+       with two lanes probing under one uncached node one cycle apart, with
+       a response watchdog)
+   * - DR-02
+     - A victim slot is overwritten while a probe past P2 or a ready context
+       still names it, so that walk's next step reads the wrong node. The old
+       tag also stays valid for the whole DRAM latency.
+     - High
+     - The victim is chosen when the miss is allocated, and its tag is
+       invalidated then. A slot is written only when no probe past P2, no
+       ready context and no other live entry names it.
+     - Planned (directed bench case against the reference model, and the
+       step-pipeline model)
+   * - DR-03
+     - The tag macros have no write mask. Writing one way's tag in the step
+       overwrites the other three ways of the range-key row and of the shared
+       tag-state words.
+     - High
+     - Every tag write is a read-modify-write of the whole set, done ahead of
+       probes, with probes to that set held until it is written. Both
+       accesses count in the throughput budget.
+     - Planned (bench run filling all four ways of one set back to back, with
+       probes to each way between the inserts)
+   * - DR-04
+     - With insert[*L*] and bypass[*L*] both clear, misses merge but the line
+       is never written, so the merged walks read a slot that holds another
+       node. An AXI error fill at an inserted level fails the same way, or
+       leaves a bad line in the cache.
+     - High
+     - Walks merge only into an entry whose line will be inserted. An error
+       response inserts and keeps nothing, and every waiting walk answers with
+       status *error*.
+     - Planned (policy run with both masks clear at one level and two probes
+       sharing its node, and an error run with three merged walks)
+   * - DR-05
+     - In a hash region a later node of a chain does not hold every key of its
+       bucket. With the chain head and the second node both cached, a probe
+       for a key in the head resumes at the deeper node and answers *absent*.
+     - High
+     - A hash probe does not resume past the chain head. SR-03 gives the rule
+       as the specification now states it.
+     - Planned (two-node chain, with probes to keys in both nodes)
+   * - DR-06
+     - Revision A deadlocks. With all 16 entries pending, older contexts whose
+       child line matches no entry end *ready again* and are picked for ever.
+       The fill's younger first waiter never runs, the fill register is never
+       released, and the AXI port stops for four slices. A full response
+       queue does the same.
+     - High
+     - S2 gets a fourth outcome, *wait for a resource*. Such a context is not
+       ready, and is woken when an entry or a response slot frees. If all
+       four ways of a set are reserved, the miss is not inserted.
+     - Planned (step-pipeline model at three contexts and one entry, and a
+       bench run with fills withheld until the queue is full, with a watchdog
+       on ``fill_ready``)
+   * - DR-07
+     - Revision B as first planned picks the first waiter after the fill
+       lands, so the register is read a cycle later and a slice takes a fill
+       only every other cycle. Back-to-back beats to one slice still drop
+       ``rready``.
+     - High
+     - Revision B's pick reads the fill port (``fill_valid`` and ``fill_id``,
+       registered beside the slice), so the first waiter is picked in the
+       cycle in which ``fill_valid`` reaches the slice and reads the fill
+       register in the next. Revision A already keeps each entry's
+       first waiter in flops, so revision B adds only the priority.
+     - Planned (revision B run with back-to-back beats to one slice and an
+       assertion that ``rready`` never falls, and a revision A run that shows
+       the stall)
+   * - DR-08
+     - A core reset alone. A read issued before the reset returns after it
+       with the ARID of a new miss and is taken as that miss's fill, or finds
+       no waiter and holds the fill register for ever. The reset also drops
+       ``arvalid`` before ``arready``.
+     - High
+     - ARID carries an epoch bit that toggles at each core reset, and read
+       data of the old epoch is accepted and dropped. An AR that is offered
+       when the reset arrives stays valid until it is accepted, and the
+       specification settles power-up.
+     - Planned (reset-alone run with read data delayed past ``rst_n``, entries
+       reused after it, and AXI protocol assertions)
+   * - DR-09
+     - A tag flush leaves the filled lines kept in the miss queue, and a fill
+       requested before the flush is inserted after it. Walks after the flush
+       then read old nodes.
+     - Medium
+     - The flush frees the kept lines, marks pending entries as not to be
+       inserted, and reports done only after that.
+     - Planned (flush in traffic, with the memory model changing a node
+       between the old and the new walks)
+   * - DR-10
+     - Pick-loop timing. Chained from the SS library with 5% OCV and the
+       macro's 10% derate, the compare half as first sketched takes about
+       1,510 ps in RVT and 1,190 ps in LVT, against about 1,080 ps usable.
+     - High
+     - The eight pointers are matched against the miss queue in parallel with
+       the key compare. The loop is built in LVT with SLVT on its worst stages
+       within the 25% share, and the context and node macros are placed
+       against the compare unit. Useful skew on the macro clocks is the next
+       remedy.
+     - Planned (first placed slice at SS with OCV, reporting both halves of
+       the loop)
+   * - DR-11
+     - Top wiring. The horizontal runs to the east column and AXI 1's fill bus
+       to a west slot needed about 1,256 wires through 40 um of windows, 86
+       to 115% of the M4 and M6 tracks there.
+     - Medium
+     - AXI 1 serves the east column and the slot just below the hub. Its port
+       registers sit in a strip about 36 um tall under the notch, and the box
+       grows to about 450 x 700 um.
+     - Planned (global route of the top with the slice abstracts, reading the
+       overflow in the strip and the channels)
+   * - DR-12
+     - Steps and range hits were counted at the top, where no slice port shows
+       them, so the throughput could not be measured.
+     - Medium
+     - The counters are in each slice and are read through ``cfg_rdata``.
+     - Planned (sustained workload, comparing the counters with the
+       testbench's own count)
+   * - DR-13
+     - The response carried a 2-bit resume level, while the masks allow eight
+       levels.
+     - Medium
+     - The response holds walk tag (11 bits), status (2), resume level (3)
+       and result (32).
+     - Planned (bench case with a six-level tree)
+   * - DR-14
+     - Not a fault of the plan. Random keys through one register per lane
+       reach only about 5 probes per cycle, so no run could show 7,200
+       million steps per second.
+     - None
+     - The sustained workload is defined with conflict-free steering and leaf
+       hits after a warm-up.
+     - Planned (sustained workload, ``FIGURE msteps_per_s``)
+   * - DR-15
+     - Not a fault of the plan. The set index came from key[31:26], so every
+       key of a region below 2\ :sup:`26` fell into one set.
+     - None
+     - The policy holds a 3-bit set-index offset in place of the depth, which
+       the leaf flag makes unnecessary.
+     - Planned (bench run with a region of small keys, checking that they
+       spread over the sets)
+
+Changes made by the specification
+---------------------------------
+
+A second reading of the plan, with the same cases worked through the pipelines,
+found six more faults. The specification resolves each as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution in the specification
+     - Test or run
+   * - SR-01
+     - Revision B takes a fill every cycle, and each inserted fill needs the
+       node port for its slot and the tag port for a read-modify-write. With
+       one insert in flight per slice, fills to one slice in consecutive
+       cycles would hold the fill register again, and a slot write would meet
+       an ordinary pick on the node port.
+     - High
+     - Tag writes wait in their miss entry (the *tag write* state) and are
+       done one at a time ahead of probes, so the fill register is free at
+       once. The slot write takes the node port in the first waiter's S2,
+       ahead of ordinary picks.
+     - Planned (revision B run with inserted fills to one slice in
+       consecutive cycles, to one set and to different sets)
+   * - SR-02
+     - The range of a first or last child. The parent's separators bound such
+       a child on one side only. Taking 0 or 2\ :sup:`32` - 1 for the open
+       side gives a tag that covers keys of another subtree, and a later probe
+       resumes in the wrong node.
+     - High
+     - The walk's own compare value bounds the open side, so every range lies
+       inside the node's true range.
+     - Planned (walks through first and last children, then probes just
+       outside the walked key on the open side)
+   * - SR-03
+     - A hash probe past the chain head. With the head evicted and the chain's
+       second node cached, the shallowest covering node is the second node,
+       and a probe for a key in the head answers *absent*.
+     - High
+     - Tags carry a chain-head flag. In a hash region only chain heads and
+       directory nodes are resume points, and the deepest of them is taken.
+     - Planned (two-node chain with the head evicted, probes to keys in both
+       nodes)
+   * - SR-04
+     - Merged waiters of an entry that is not inserted. A flush clears an
+       entry's insert flag after walks have merged into it. If the slot were
+       then left unwritten, the merged walks would read a slot that holds
+       another node.
+     - High
+     - The first waiter still writes the slot after a flush, and the tag is
+       written invalid. Only an entry with a reserved slot can be merged into.
+       The forward of S3's allocation into S2 still lacks that condition
+       (R2-01).
+     - Planned (flush while several walks wait on one entry)
+   * - SR-05
+     - Two core resets during one read. The epoch bit toggles twice and comes
+       back to its old value, so the data of a read issued before the first
+       reset matches a new miss of the same entry.
+     - High
+     - The count of outstanding reads survives a core reset, and no new AR is
+       issued until the reads issued before the last core reset have drained.
+       An AR held in the AR register across the resets is not yet counted
+       (R2-04).
+     - Planned (two core resets with a read outstanding, its data returned
+       after both)
+   * - SR-06
+     - The tag read needs the region's offset and kind for the set index, and
+       both are in the policy macro, read in the same cycle. Reading the
+       policy first adds a cycle, and a hit takes 11 cycles.
+     - High
+     - Each region's offset and kind, and whether its policy has been
+       written, are kept in flops, so the policy and tag reads run in
+       parallel and a hit stays at 10 cycles.
+     - Planned (hit-latency run in a region with a nonzero offset)
+
+Review of the specification
+---------------------------
+
+The specification was then reviewed in the same way, by a reviewer who had the
+requirements, the plan, the review above and the interface and specification
+pages. Each fault below was taken into the specification as stated in its
+fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R2-01
+     - S3's allocation is forwarded into S2's miss check even when the new
+       entry gets no slot. Four lanes send one key in consecutive cycles. The
+       first step allocates an entry while a later probe reads the set in P2,
+       so the entry gets no slot. The step one cycle behind merges into it,
+       and after the fill it reads the slot left from the entry's previous
+       use and walks an unrelated node.
+     - High
+     - S3 turns a merge into its own same-cycle allocation that got no
+       slot into a fetch to retry, so the walk never waits on an entry
+       without a slot. The forward into S2 stays unconditional, which
+       keeps the slot decision off the compare half.
+     - Planned (four lanes on one key in consecutive cycles, and the sequence
+       in the step-pipeline model)
+   * - R2-02
+     - A victim chosen in S3 can take the slot of a kept entry that the step
+       in S2 matches in the same cycle. That walk becomes ready on the slot,
+       waits behind older contexts, and then reads the line that the next
+       fill wrote there.
+     - High
+     - S3 checks again that a kept entry used by a ready-again outcome
+       is still kept. If its slot was taken as a victim in S2's cycle,
+       the walk fetches its line again. A walk picked before that check
+       reads the slot before any fill can reach it.
+     - Planned (a kept entry, an S2 match and an allocation in one cycle,
+       with a fill latency of 1, in the model and on the bench)
+   * - R2-03
+     - A walk accepted before a flush can still insert a node afterwards,
+       with a range taken from a parent read before the flush. After software
+       rebuilds an index and flushes, a probe accepted after the flush resumes
+       at that stale range and answers *absent*.
+     - High
+     - A flush marks every context in use as one that inserts nothing,
+       by a flop per context cleared at its next allocation. The
+       interface states that such walks insert nothing after the flush.
+     - Planned (flush run with a walk in the P3 buffer when the flush starts)
+   * - R2-04
+     - The drain does not count an AR held in the AR register across a core
+       reset. Two core resets with ``arready`` low bring the epoch back, the
+       held AR is accepted uncounted, and its data becomes the fill of a new
+       read of the same entry. A miss taken between the top's reset and the
+       slice's retimed reset does the same after one reset.
+     - Medium
+     - The count of outstanding reads includes a request held in the AR
+       register, the epoch is fixed when a request enters that register,
+       and no request is taken while the core domain is in reset.
+     - Planned (two core resets with ``arready`` held low across both, and
+       entries reused after them)
+   * - R2-05
+     - Counter reads take the policy port from the probe path. The sustained
+       workload reads the counters at the ends of its window, each read holds
+       one lane back a cycle, and the ring steering then loses steps. The
+       throughput target leaves about 1 step in 10,000.
+     - Medium
+     - Only policy accesses take the policy port. Counters and status
+       are read from flops. A counter enable and a clear reach all
+       slices in the same cycle, and each slice counts its own enabled
+       cycles, so the window of the throughput figure is exact.
+     - Planned (sustained workload, ``FIGURE msteps_per_s``)
+   * - R2-06
+     - One slice port register with a registered ``probe_ready`` either
+       accepts every other cycle, 3,600 million steps per second on the
+       sustained workload, or, with ready raised a cycle ahead, loses a probe
+       when a configuration access or a tag write takes the macro ports.
+     - Medium
+     - The slice port is a two-entry buffer whose first entry is the
+       port register, with a registered ``probe_ready``.
+     - Planned (sustained workload with configuration accesses in the window,
+       and the hit-latency run)
+   * - R2-07
+     - The reset synchronizers end the reset inside two edges after the pin.
+       An AHB transfer in the first cycle after ``hresetn`` rises is missed
+       and answered OKAY, and the lanes do not accept in the first cycle after
+       ``rst_n`` rises, as the interface states.
+     - Medium
+     - The interface defines the end of each reset as the synchronizer's
+       second edge, and gives the first cycle in which the AHB port and
+       the lanes take a transfer.
+     - Planned (an access in the first cycle after each reset)
+   * - R2-08
+     - An AHB transfer that crosses a core reset can return cleared data with
+       OKAY. A core reset of the shortest allowed length can be missed on the
+       ``hclk`` side, and a transfer made during it then completes after the
+       reset with OKAY.
+     - Medium
+     - The ``clk`` end of the handshake is reset only by a power-up
+       reset. It answers a request that arrives during a core reset, or
+       whose access a core reset cuts, with an error flag, and the AHB
+       side gives an ERROR response.
+     - Planned (AHB reads and writes across a core reset of the shortest
+       length)
+   * - R2-09
+     - A policy write that changes a region's root or kind leaves the region's
+       old tags valid, so a probe accepted after the write resumes in the old
+       index.
+     - Medium
+     - The interface states that software must flush after changing a
+       region's root or kind, or index nodes in memory.
+     - Planned (policy rewrite to a new root in traffic)
+   * - R2-10
+     - A tag read-modify-write that spans the flush's zeroing of its set
+       writes the other ways back as valid, so nodes from before the flush
+       stay visible.
+     - Low
+     - A read-modify-write uses the tag port in two consecutive cycles
+       with nothing between them, the sweep waits for one that has done
+       its read, and read-modify-writes that start after the flush only
+       invalidate.
+     - Planned (flush while an insert waits in the tag write state)
+   * - R2-11
+     - Both resets together in mid-traffic clear the AR register and the count
+       of outstanding reads. ``arvalid`` falls before ``arready``, and an old
+       read's data becomes the fill of a new read with the same ID. The
+       condition "both resets asserted" also crosses from ``hclk`` to ``clk``
+       without a synchronizer.
+     - Low
+     - The interface allows both resets together only while no AXI read
+       is outstanding (a power-up reset). ``hresetn`` reaches ``clk``
+       through a synchronizer for the power-up condition.
+     - Planned (crossing check, and a run with both resets in traffic)
+   * - R2-12
+     - The slice port rule names ``probe_ready`` as unregistered, although
+       the table calls it registered, and names the input ``resp_ready`` as an
+       output. In revision A ``fill_ready`` must fall in the cycle in which
+       ``fill_valid`` is seen, so it passes through the slice without a
+       register, and revision B's pick reads ``fill_valid`` and ``fill_id``
+       before any register. These paths have no budget, and the ECO inherits
+       them.
+     - Low
+     - The specification now lists ``fill_ready`` as the only output not
+       driven from a register, and ``resp_ready`` and ``miss_ready`` as
+       the inputs that are not captured. Their budgets are in the
+       integration notes and the slice's constraints.
+     - Planned (top timing with the slice abstract)
+   * - R2-13
+     - S2's checks for a free miss entry and a free response slot do not count
+       what S3 takes in the same cycle. With one free entry, two steps both
+       count it, and the second finds none in S3, where no action is defined.
+     - Low
+     - S2's counts of free entries and response slots subtract what S3
+       takes in the same cycle.
+     - Planned (one free entry, in the step-pipeline model)
+   * - R2-14
+     - In a hash region the upper 16 bits of the compare value are zero, so
+       offsets 0 to 2 put the whole region in one set, and offset 3 in four.
+     - Low
+     - The interface states that a hash region should use an offset of 4
+       to 7.
+     - Planned (hash region at offsets 0 and 4)

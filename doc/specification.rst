@@ -1,0 +1,733 @@
+Homam-IXC specification
+=======================
+
+Homam-IXC is built as eight identical slices (``ixc_slice``, instances
+``u_slice_0`` to ``u_slice_7``) under a top (``homam_ixc``) that holds the
+lanes, the request and response crossbars, the two AXI read ports, the AHB-Lite
+port and the configuration block. Each slice is a hardened partition. The
+ports, formats, register map and ordering rules are in the interface page; this
+page describes how the design meets them. The walk semantics follow "METAL:
+Caching Multi-level Indexes in Domain-Specific Architectures" (the IX-cache and
+its reuse patterns), and the thread-per-walk model follows "Aurochs: An
+Architecture for Dataflow Threads" (section III-A, thread records).
+
+Slice
+-----
+
+Slice ports
+~~~~~~~~~~~
+
+All signal pins are on the slice's north edge, with ``clk`` at the middle of
+that edge. Every input except ``resp_ready`` and ``miss_ready`` is captured in a
+register of the slice, and every output except ``fill_ready`` is driven from a
+register. ``fill_ready`` is decoded from the registered ``fill_valid`` and the
+state of S2, and ``resp_ready`` and ``miss_ready`` control the slice's output
+registers directly. Their budgets are in the integration notes.
+
+================= ===== ===== =================================================
+Port              Dir   Width Description
+================= ===== ===== =================================================
+``probe_valid``   in    1     Probe from the request crossbar
+``probe_ready``   out   1     Registered; the port is a two-entry buffer
+``probe_data``    in    51    [47:0] request as on the lane, [50:48] lane
+``resp_valid``    out   1     Response to the response crossbar
+``resp_ready``    in    1
+``resp_data``     out   51    [47:0] response as on the lane, [50:48] lane
+``miss_valid``    out   1     Read request to the AXI arbiter
+``miss_ready``    in    1
+``miss_line``     out   26    Line address
+``miss_id``       out   4     Miss entry
+``fill_valid``    in    1     Registered beside the slice by the top
+``fill_ready``    out   1     Revision A: low while the fill register is held
+``fill_id``       in    4     Miss entry of the fill
+``fill_err``      in    1     AXI error or missing RLAST
+``fill_data``     in    512   Line, valid in the cycle of ``fill_valid``
+``cfg_valid``     in    1     Configuration access, one cycle
+``cfg_write``     in    1
+``cfg_addr``      in    8     Word index
+``cfg_wdata``     in    46
+``cfg_rvalid``    out   1     Exactly two cycles after a read access
+``cfg_rdata``     out   32
+``clk``           in    1
+``rst_n``         in    1     Synchronous to ``clk``, active low
+``scan_en``       in    1
+``test_mode``     in    1
+``scan_in``       in    4
+``scan_out``      out   4
+================= ===== ===== =================================================
+
+Slice configuration space (``cfg_addr`` is a word index):
+
+=========== ====== ==========================================================
+Index       Access Description
+=========== ====== ==========================================================
+0x00 + *r*  W      Policy of region *r* (``cfg_wdata[45:0]``)
+0x00 + *r*  R      Policy bits [31:0] of region *r*
+0x20 + *r*  R      Policy bits [45:32] of region *r*, zero-extended
+0x40        W      Bit 0: start a tag flush. Bit 1: counter enable.
+                   Bit 2: clear the counters
+0x40        R      Bit 0: flush or tag clear running. Bit 1: counter enable
+0x41        R      Probes accepted
+0x42        R      Probes that found a covering node
+0x43        R      Miss entries allocated
+0x44        R      Walk steps started
+0x45        R      Cycles counted while enabled
+=========== ====== ==========================================================
+
+A configuration access takes one cycle. Only a policy access takes the policy
+macro's port from the probe path, for that cycle. Reads of the control word and
+the counters come from flops.
+
+Memories
+~~~~~~~~
+
+Every macro is instantiated through a wrapper (``ixc_sram_*``). The macros are
+single-ported, except the context register files, which have one read and one
+write port. A read returns data in the cycle after the address is presented.
+
+============== ============================ ====================================
+Memory         Macro                        Contents
+============== ============================ ====================================
+Node store     4 x ``fakeram_256x128``      256 slots of 512 bits. Macros 0 and
+                                            1 hold bits [255:0], 2 and 3 bits
+                                            [511:256], each macro 128 bits
+Range keys     1 x ``fakeram7_64x256``      Per set, way *w*: lo at
+                                            [64 *w* + 31 : 64 *w*], hi at
+                                            [64 *w* + 63 : 64 *w* + 32]
+Tag state      3 x ``fakeram7_64x28``       Per set, 84 bits, way *w* at
+                                            [21 *w* + 20 : 21 *w*]; macro *m*
+                                            holds bits [28 *m* + 27 : 28 *m*]
+Region policy  1 x ``fakeram_32x46``        One row per region
+Contexts       2 x ``fakeregfile_32x46``    92 bits per context
+============== ============================ ====================================
+
+Tag state word of a way (21 bits): [0] valid, [5:1] region, [8:6] level,
+[9] kind, [10] chain head, [20:11] written as zero.
+
+Context row (92 bits): [31:0] key, or the result of a walk that waits to answer;
+[42:32] walk tag; [45:43] lane; [50:46] region; [53:51] level of the node that
+the next step reads; [56:54] resume level; [57] region kind; [58] chain head
+(for the node that the next step fetches); [65:59] effective insert bits of
+levels *L* + 1 to 7, where *L* is the level field; [91:66] the line that a
+waiting walk must fetch again, or, for a walk that waits to answer, its status
+in bits [67:66].
+
+Slot *4s + w* of the node store belongs to way *w* of set *s*.
+
+Flop state
+~~~~~~~~~~
+
+Beside the macros, a slice keeps in flops:
+
+- per region: policy written since reset, kind and offset (so that the tag
+  read can start in parallel with the policy read);
+- per set: pseudo-LRU replacement state (3 bits), updated on each probe that
+  resumes at a way of the set and on each insert;
+- per context: state, source of its next step, node slot, miss entry;
+- the age matrix of the 32 contexts;
+- the 16 miss entries;
+- the 512-bit fill register;
+- the statistics counters.
+
+Probe path
+~~~~~~~~~~
+
+P1. The slice port is a two-entry buffer whose first entry is the port
+register, so that ``probe_ready`` can be registered and the port still takes a
+probe every cycle. The
+probe's compare value, set index (from the region's offset and kind in flops)
+and a free context are found in this cycle. The policy and tag macros are
+addressed when their ports are free, a free context exists, and the range
+compare result will have a place in P3.
+
+P2. The policy row and the set's range keys and tag state arrive. Each of the
+four ways is checked: valid, same region, lo <= value <= hi, level not
+bypassed, not a chain node that is not a chain head (hash regions), and slot not
+reserved by a live miss entry. The deepest matching way is selected, lowest way
+on a tie. The result is registered into P3.
+
+P3. A two-entry buffer of first steps. The context is marked busy. The first
+step is one of: read the selected way's slot (a hit on a node); fetch the
+region's root line with range [0, 2^32 - 1] (no covering node); answer with
+status *error* (region without a policy). A first step enters S1 only when no
+context is ready, and carries its context data with it, so the context register
+file is first written by the first step's S3.
+
+Step pipeline
+~~~~~~~~~~~~~
+
+The step pipeline never stalls. A step that cannot proceed leaves its context
+waiting, and the context is picked again later.
+
+Context states: free, busy (in P3 or in S1 to S3), ready, waiting for a miss
+entry's line, waiting for a resource. The source of a ready context's next step
+is one of: a node slot, the fill register, an error, a fetch to retry, an answer
+to send.
+
+S1, pick. In priority order: (revision B only) the first waiter of the entry
+named by ``fill_id`` when ``fill_valid`` is high at the slice port; the oldest
+ready context, chosen by the age matrix; the head of P3. A context becomes the
+youngest when it becomes ready. In a cycle in which S2 writes a slot of the node
+store, nothing but the revision B fill pick may be picked, because the node
+store's port is taken. The pick addresses the context register file with its
+index and the node store with its slot.
+
+S2, compare. The context row and the node row arrive (from the node store, or
+from the fill register). The key-compare unit compares the compare value with
+the seven keys of the node and selects one of eight pointers, or finds an equal
+entry key. In parallel, all eight pointers are compared with the line of every
+matchable miss entry and with the line that S3 is allocating this cycle; the key
+compare's one-hot result selects the child's match. The outcome is registered:
+
+- done: the walk ends with found, absent, error or depth exceeded, and a
+  response slot is free (S2 counts the slot that S3 takes in the same cycle);
+- ready again: the child's line is in a kept entry, or was written by an entry
+  that has completed; the next step reads that slot;
+- wait for a miss: the child's line is being fetched by a matchable entry
+  (merge), or a new entry is allocated for it;
+- wait for a resource: no miss entry is free, counting the one that S3
+  takes in the same cycle (the child's line and the
+  context's next state are written to the row, and the fetch is retried with the
+  range [value, value]), or no response slot is free (the result and status are
+  written to the row).
+
+The context's new state is set at the end of S2, so a context that is ready
+again can be picked in the next cycle. Its row is written by S3 in that same
+cycle, so S2 then takes the row from S3's write data instead of the register
+file.
+
+S3, writeback. The context row is written through the register file's second
+port. A new miss entry is allocated, with its victim slot, and its read is
+queued for the miss port; or the context joins an entry as a waiter; or the
+response is written into the response queue. S3 reads the entry's state again,
+so that a line that became available between S2 and S3 makes the walk ready at
+once instead of leaving it waiting. S3 also turns two outcomes of S2 into a
+fetch to retry (ready, source retry): a merge into the entry that S3 allocated
+in S2's cycle when that entry got no slot, and a ready-again on a kept entry
+that is no longer kept (its slot was taken as a victim in S2's cycle). A walk
+that is picked before S3's check reads the slot before any fill can write it.
+
+A waiting context is woken when its entry completes (ready, source a slot, or
+source error after an AXI error). A context waiting for a resource is woken when
+an entry becomes free or kept, or a response slot frees.
+
+Miss queue
+~~~~~~~~~~
+
+Each of the 16 entries holds: state, line address, level, region, range of the
+line for its tag, set and way of the reserved slot, a slot flag, an insert flag,
+a matchable flag, an error flag, and its first waiter. Waiters after the first
+hold the entry's index in their context flops.
+
+========== ==================================================================
+State      Meaning
+========== ==================================================================
+free       Unused
+issue      Allocated; its read waits for the miss port
+pending    The read is outstanding
+filled     Revision A: the line is in the fill register, waiting for the
+           first waiter's step
+tag write  The line is in its slot (or was not cached); the tag write or
+           invalidation waits for the tag port
+kept       The line stays in its slot until the slot or entry is reused
+========== ==================================================================
+
+Allocation takes a free entry, else a kept entry (lowest index). The victim way
+is chosen from the set at allocation: a way whose slot is reserved by a live
+entry, named by a ready context, by the P3 buffer, or whose set is being read by
+a probe in P2, is never chosen; among the others the pseudo-LRU way is taken.
+A kept entry whose slot is chosen as a victim becomes free. The entry gets a
+slot (the slot flag) only when the child's level is to be inserted and a way can
+be chosen. Only an entry with a slot is matchable, so a walk merges only into an
+entry whose line will be readable from its slot. An entry without a slot serves
+its first walk alone, from the fill register.
+
+When the fill lands, the first waiter's step reads the fill register. If the
+entry has a slot, that step writes the line into the slot in its S2 cycle (even
+if a flush has cleared the insert flag), and the entry moves to the tag write
+state. The tag port then reads the set and writes it back with the way's new
+tag (insert flag set) or with the way invalid (insert flag clear or error), one
+entry at a time, ahead of probes. The entry then becomes kept, or free if it was
+flushed, failed, or has no slot. When the first waiter's step completes, the
+other waiters become ready and read the slot. An error fill writes nothing, and
+every waiter answers with status *error*.
+
+Fill register
+~~~~~~~~~~~~~
+
+The top registers ``fill_valid`` and ``fill_id`` beside the slice, and drives
+``fill_data`` from its own register in the same cycle. The slice loads the
+512-bit fill register at the end of that cycle.
+
+Revision A: the entry's first waiter becomes ready with the fill register as its
+source, and takes its turn by age. ``fill_ready`` is low from the cycle in which
+``fill_valid`` is seen until the cycle in which the first waiter's step reads the
+register, and the top launches a beat to a slice only while its ``fill_ready`` is
+high.
+
+Revision B: the first waiter is picked in the cycle in which ``fill_valid`` is
+seen, and its step reads the register in the next cycle. ``fill_ready`` is
+always high, and the register takes a fill every cycle.
+
+Tag flush and tag clear
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A flush holds ``probe_ready`` low, clears the matchable and insert flags of
+every live entry, frees every kept entry, marks every context in use as one that
+inserts nothing (a flop per context, cleared when the context is next
+allocated), and writes all 64 sets of the tag state macros with zeros, one set
+a cycle. The clear after a reset does the same. Status bit 0 reads 1 until the
+last set is written. A read-modify-write uses the tag port in two consecutive
+cycles with nothing between them. The sweep waits for a read-modify-write that
+has done its read, and read-modify-writes that start after the flush began only
+invalidate.
+
+Top
+---
+
+``ixc_lane_if``
+  Eight request and eight response registers at the west edge, with registered
+  ready signals (two-entry skid buffers).
+
+``ixc_req_xbar``
+  Computes each probe's slice, runs one round-robin arbiter per slice over the
+  eight lanes, and registers the granted probe toward each slice.
+
+``ixc_rsp_xbar``
+  One round-robin arbiter per lane over the eight slices' responses, and a
+  register stage toward the lanes.
+
+``ixc_axi_arb``
+  Per AXI port, a round-robin arbiter over its four slices' miss ports and the
+  AR register. ARID is {epoch, slice[1:0], entry[3:0]}, with the epoch fixed
+  when the request enters the AR register. The AR register and the count of
+  outstanding reads are cleared only when both resets are asserted. The count
+  includes a request held in the AR register. A new request waits until the
+  count of requests taken before the last core reset is zero, and no request is
+  taken while the core domain is in reset.
+
+``ixc_axi_rd``
+  Per AXI port, an R register slice with skid, the epoch and drain check, and a
+  512-bit fill bus to its four slices, with ``fill_valid`` and ``fill_id``
+  registered again beside each slice.
+
+``ixc_ahb_if``
+  AHB-Lite slave on ``hclk``. Each transfer is passed to ``clk`` by a
+  four-phase request and acknowledge handshake through two-flop synchronizers,
+  with address, data and direction held stable while the request is high. The
+  ``clk`` end of the handshake (request synchronizer, acknowledge, read data and
+  an error flag) is reset only by a power-up reset, not by a core reset alone.
+  It answers a request that arrives while the core domain is in reset, or whose
+  access a core reset cuts, with the error flag, and the AHB side then gives an
+  ERROR response.
+
+``ixc_cfg``
+  The register map, the policy staging register and broadcast, the flush, and
+  reads of each slice's policy and counters.
+
+Resets
+------
+
+Each domain has a reset synchronizer at the top. The slice receives the core
+reset already synchronous to ``clk``, retimed by a register near each slice. All
+other flops use synchronous resets, because the kit's scan flops have no reset
+pin. The AXI port state (AR register, outstanding count, epoch, drain count) is
+reset only while both synchronized resets are asserted.
+
+Scan and clock gating
+---------------------
+
+Full scan covers both domains. Clock gates are the kit's ICG cells behind
+``ixc_icg``, with the test enable tied to ``scan_en``. The slice has 4 chains.
+The top has 8, and chain *i* passes through the 4 chains of slice *i*. No chain
+ends on a synchronizer's first stage.
+
+Revision B
+----------
+
+Revision B lets the first waiter of a fill take the pick ahead of older ready
+contexts, in the cycle in which ``fill_valid`` reaches the slice, so the fill
+register takes a fill every cycle and never back-pressures a read port. Its
+change is confined to the pick: the priority pick, the suppression of revision
+A's ready marking on landing, and ``fill_ready`` tied high.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is an L-shaped block in a bounding box of about 450 x 700 um. The HBM
+controller sits in the notch, which takes the northeast quarter. The slices
+stand in two columns of slots, six slots in the west column and three in the
+east column below the notch. Slots are counted from the south.
+
+====== =========================== ==========================================
+Slot   West column                 East column
+====== =========================== ==========================================
+6      ``u_slice_3``, MX           Notch
+5      ``u_slice_2``, MX           Notch
+4      Hub                         Notch, with the AXI 1 strip along its
+                                   south edge
+3      ``u_slice_4``, R0           ``u_slice_7``, R0
+2      ``u_slice_1``, R0           ``u_slice_6``, R0
+1      ``u_slice_0``, R0           ``u_slice_5``, R0
+====== =========================== ==========================================
+
+Slices 0 to 3 are served by AXI 0 and slices 4 to 7 by AXI 1. The hub holds all
+of the top's own logic except AXI 1's AR and R registers. It lies at the inner
+corner of the L and reaches down to the top edge of slot 3, so no channel
+separates the two. Its west side is on the die's west edge, where the lane pins
+are, and its east side is the notch's west edge, where AXI 0's pins are. AXI
+1's pins are on the notch's south edge, and its AR and R registers fill a strip
+about 36 um tall along that edge, above the east column. The AHB pins are on
+the south edge, at the channel between the columns.
+
+The slices above the hub are mirrored (MX), so every slice's pin edge faces
+toward the hub or the AXI 1 strip. The channels between slices, and between the
+columns, are at most 12 um wide. A channel holds the top's register stage in
+front of its slice (the request crossbar's register and the second
+``fill_valid`` and ``fill_id`` register) and the drops to the slice's pins.
+
+The top routes signals on M2 to M7, and over a slice only on M7, which is
+vertical, because the slice uses the layers up to M6. Every horizontal run of
+the top must therefore lie in a channel, the strip or the hub. Buses run
+vertically over the slice columns on M7 and drop into the channel at the pin
+edge of their slice. Only two groups of buses run far horizontally, both
+through the strip and the hub.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Horizontal run
+     - Wires
+   * - Probe, response, configuration, reset and scan ports of the east
+       column's three slices, 206 each
+     - 618
+   * - Fill and miss ports of ``u_slice_4``, from the strip to slot 3
+     - 551
+   * - Total
+     - 1,169
+
+The 36 um strip holds 1,000 tracks on M2 (36 nm pitch), 750 on M4 (48 nm) and
+562 on M6 (64 nm), about 2,300 in all, so these runs take about half of them.
+The first global route of the top with the slice abstracts checks this by the
+overflow that it reports in the strip and the channels.
+
+Slice
+~~~~~
+
+The slice is a rectangle of about 210 x 95 um, placed in R0 or MX. All signal
+pins are on its north edge, with ``clk`` at the middle of that edge, and each
+group of pins stands above the logic that it serves. The macros follow the data
+flow of the step pipeline, from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Area
+     - Contents
+   * - Node macros 0 (MY) and 1 (R0)
+     - Header and keys, pin edges facing the key-compare unit between them
+   * - Pick channel
+     - The context register files, backed onto node macros 1 and 2 with their
+       pins toward the channel, the ready flops, the age matrix and the slot
+       select
+   * - Node macros 2 (MY) and 3 (R0)
+     - Pointers, pin edges facing the pointer select and the miss match
+       between them
+   * - Probe channel
+     - The range compare, the miss queue and the response queue
+   * - East edge
+     - The range-key macro, the three tag-state macros and the policy macro,
+       stacked from the south with their pins toward the probe channel
+   * - North strip, above the node macros
+     - The port registers and the fill register
+
+Every macro has its signal pins on one edge, on M4, which is why the node
+macros stand in mirrored pairs. The core's height is fixed by the node macros,
+their halo and the north strip, and its width follows from the area at 52%
+utilization. The pick channel is held below 60% local density, so that revision
+B's cells fit beside it and the ECO moves no more than 300 cells.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Clock
+     - Period
+     - Mode
+     - Use
+   * - ``clk``
+     - 1.111 ns
+     - ``func``
+     - Lanes, both AXI ports and every slice
+   * - ``hclk``
+     - 4.0 ns
+     - ``func``
+     - AHB port, asynchronous to ``clk``
+   * - ``clk`` and ``hclk``
+     - 10.0 ns
+     - ``shift``
+     - Scan shift, both pins at 100 MHz
+
+The slice's clock tree is built to a planned insertion delay, with the macro
+clock pins on the same tree as the registers. The figure is taken from the
+first slice tree and then kept fixed in the slice's constraints, so that a
+rebuilt slice fits the same top. The top's tree delivers ``clk`` to each
+slice's ``clk`` pin earlier than to its own registers by that delay, so the
+registers of both levels share one mean clock arrival. The project's own
+script measures skew and insertion delay at each level and flat.
+
+Port budgets count from the mean clock arrival at the registers. The top's
+budgets are the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 30 20
+
+   * - Ports
+     - Input and output delay
+     - Driver assumed
+     - Load assumed
+   * - ``lane_*``
+     - 450 ps
+     - ``BUFx4_ASAP7_75t_R``
+     - 4 fF
+   * - ``axi0_*`` and ``axi1_*``
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_R``
+     - 4 fF
+   * - ``ahb_*``
+     - 2.0 ns
+     - ``BUFx4_ASAP7_75t_R``
+     - 8 fF
+
+Every net across a slice boundary runs from a register of one level to a
+register of the other. The delay that one level assumes outside it is the part
+that the other level may take. The slice's input or output delay on such a net
+and the top's output or input delay on it must therefore add up to at least
+one period less the setup uncertainty, 1,081 ps, so that the two parts fit one
+cycle when the levels are timed flat. The slice's budgets stand in its
+constraints and are handed over with its timing model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Slice ports
+     - Budget outside the slice
+     - Reason
+   * - Probe, fill and configuration inputs, ``rst_n``, ``scan_in``
+     - 555 ps
+     - Registered at both levels, so the cycle is split evenly
+   * - Response, miss and configuration outputs, ``scan_out``
+     - 555 ps
+     - As above
+   * - ``resp_ready``, ``miss_ready``, ``probe_ready``, ``fill_ready``
+     - 780 ps
+     - The top's arbiter or stall logic lies on the path outside
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Setup uncertainty
+     - 30 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - Cell and net derate (OCV)
+     - 5%, early and late
+   * - Derate on macros with a typical view only
+     - 10%
+   * - Setup corner
+     - SS, 0.63 V, 100 C
+   * - Hold corners
+     - SS, and FF at 0.77 V, 0 C
+
+The AHB port crosses to ``clk`` by a four-phase request and acknowledge
+handshake. Address, write data and direction are held stable while the request
+is high, and read data while the acknowledge is high, so only the request and
+the acknowledge pass through two-flop synchronizers. Every path between the
+two domains is bounded to 1.111 ns, counted without clock latency, and has no
+hold check. The two reset synchronizers take their pins as asynchronous inputs.
+
+Power
+-----
+
+======= ========== ==========================================================
+Level   Layers     Use
+======= ========== ==========================================================
+Slice   M1, M2     Cell rails
+Slice   M5         Straps, with straps across each macro's M4 supply pins
+Slice   M6         Straps, and the slice's supply pins
+Top     M7         Straps over the slices, joined to their M6 pins
+Top     M8, M9     Mesh fed from the bumps
+======= ========== ==========================================================
+
+The bumps stand at a 40 um pitch for each rail, about 150 per rail over the L
+(an estimate from the bounding box). They are given to the sign-off as source
+points under each pad.
+
+The static drop is at most 3% per rail, 18.9 mV at 0.63 V. Because the drops
+of the two levels add, the slice is allowed 1% (6.3 mV) and the top 2%
+(12.6 mV). Macro power is counted as follows.
+
+====================== ====== =========== ===========
+Macro                  Count  Each        Per slice
+====================== ====== =========== ===========
+``fakeram_256x128``    4      1.2 mW      4.8 mW
+``fakeram7_64x256``    1      1.2 mW      1.2 mW
+``fakeram7_64x28``     3      0.5 mW      1.5 mW
+``fakeram_32x46``      1      0.5 mW      0.5 mW
+``fakeregfile_32x46``  2      0.5 mW      1.0 mW
+Total                  11                 9.0 mW
+====================== ====== =========== ===========
+
+The 88 macros of the top thus count 72 mW. The cells' power is taken from the
+final netlist with its parasitics, on the activity of the sustained workload.
+
+Sizes and margins
+-----------------
+
+Macro area per slice, from the macros' LEF sizes:
+
+====================== ====== ================ ==============
+Macro                  Count  Size (um)        Area (um2)
+====================== ====== ================ ==============
+``fakeram_256x128``    4      16.72 x 84.0     5,618
+``fakeram7_64x256``    1      33.25 x 46.8     1,556
+``fakeram7_64x28``     3      14.63 x 6.0      263
+``fakeram_32x46``      1      6.08 x 11.2      68
+``fakeregfile_32x46``  2      6.08 x 16.8      204
+Total                  11                      7,710
+====================== ====== ================ ==============
+
+The slice is planned at 22,000 cells with 32 contexts. At an average of about
+0.12 um2 a cell, an estimate until synthesis gives the figure, the cells and
+taps take about 2,700 um2. At 52% utilization (cells, taps and macros over the
+core) the core is then (2,700 + 7,710) / 0.52, about 20,000 um2, laid out as
+about 210 x 95 um. The node macros are 84 um tall, so they leave about 11 um
+of the core's height above them for the north-edge registers.
+
+The top's box follows from the slots, and is an estimate because it rests on
+the slice's size. Two columns of 210 um and a 12 um channel give 432 um, about
+450 um with the die edges. The west column holds five slices of 95 um, the hub
+of 107 um (a slot and the channel below it) and four channels, 630 um in all.
+The east column holds three slices, three channels and the 36 um strip, 357 um,
+under a notch about 340 um tall. The plan keeps the box at about 700 um tall,
+so about 70 um of the west column's height stays spare until the first top
+floorplan uses it.
+
+A hit takes 10 cycles, port to port, without contention. The request is
+accepted in cycle 0, and the table gives the register whose output is valid in
+each cycle after it. The response is on ``lane_rsp_valid`` in cycle 10.
+
+====== ==================================================================
+Cycle  Register
+====== ==================================================================
+1      Lane request register
+2      Request crossbar register
+3      Slice port register, read by P1
+4      Policy and tag macro outputs, read by P2
+5      Range compare register, the P3 buffer
+6      Node macro output, read by S2
+7      Key compare register, read by S3
+8      Slice response register, written by S3
+9      Response crossbar register
+10     Lane response register
+====== ==================================================================
+
+Each slice starts one walk step per cycle, so the eight slices give 8 steps
+per cycle, and at 900 MHz 7,200 million steps per second. Random keys through
+one register per lane reach only about 5 probes per cycle, so the sustained
+workload is defined to reach the peak. After a warm-up that fills the cache
+from DRAM, every lane is valid every cycle, lane *i*'s *n*-th probe goes to
+slice (*i* + *n*) mod 8, and every probe hits a leaf. The steps are counted
+from the slices' counters over the AHB port, over a window after the warm-up.
+
+The pick loop must close in one cycle in each of its two halves. At SS with 5%
+OCV the usable time is the period less the setup uncertainty, 1,111 - 30 =
+1,081 ps, and it holds the derated clock-to-output, logic, wires and setup.
+The figures below are the plan's estimates, chained from the SS library. The
+node macro's 240 ps in them rests on its typical-only view (218 ps and the 10%
+derate), so it is an estimate too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Half of the loop (LVT)
+     - Plan's estimate
+     - Margin
+   * - Compare, as first sketched: node macro, key compare, one-hot, pointer
+       select, then the 16-entry match
+     - 1,190 ps
+     - 110 ps short
+   * - Compare, with the eight pointers matched in parallel with the key
+       compare
+     - 940 ps
+     - 140 ps
+   * - Pick: age matrix, encode, slot select, wire to four node macros,
+       setup
+     - 830 ps
+     - 250 ps
+
+The first sketch of the compare half took about 1,510 ps in RVT and 1,020 in
+SLVT. The loop is therefore built in LVT, with SLVT on its worst stages within
+the 25% share of cells. The first placed slice reports both halves. If either
+misses, useful skew on the macro clocks is the next remedy.
+
+Verification
+------------
+
+The specification and a reference model of the walk come before the RTL. The
+self-checking top-level testbench is written from the specification and the
+interface page by an engineer other than the RTL's author. It drives the lanes,
+models DRAM behind both AXI ports and drives the AHB port, and it checks every
+response and every AXI read against the reference model. A run is chosen with
+``+test=NAME``. The runs cover the sustained workload, hit latency, tree and
+hash regions with their insert and bypass masks, merged misses from many lanes,
+full contexts and a full miss queue, fill back-pressure, AXI error responses,
+tag flushes and policy writes in traffic, and each domain's reset alone in
+mid-traffic with an access in the first cycle after it. Each case of the design
+review has its run. The sustained workload prints ``FIGURE msteps_per_s`` and
+gives the activity for power, and the hit test prints
+``FIGURE hit_latency_cycles``. After RTL freeze the sustained workload's port
+trace is kept, and every later change of revision A must reproduce it cycle for
+cycle.
+
+The miss queue, the fill register and the slot protocol are model-checked in
+Murphi before their RTL, in one model of the messages and one of the step
+pipeline, cycle by cycle, at the smallest size at which requests collide. They
+check ownership, data, order and deadlock. Each counterexample becomes a
+testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Where
+     - What runs
+   * - CI (``bash .ci/run``)
+     - The sign-off command's lock, design and bench checks, with mutants,
+       and coverage from RTL freeze on. The flow through global placement of
+       the slice, and an equivalence proof of its last netlist. The sign-off
+       command's early checks on every level. The check of the placed design
+       against the floorplan and scan targets.
+   * - ``make signoff``
+     - Every level from a clean checkout to GDS, revision B included, the
+       full sign-off at every level, and the project's own scripts. These are
+       a scan shift simulation through every chain, a four-state simulation
+       in which no control output is unknown after reset, flat timing across
+       the hierarchy, clock skew and insertion delay, the SLVT share, and the
+       count of cells that the ECO moves.
+   * - ``make model``
+     - The Murphi models, outside CI
