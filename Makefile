@@ -1,0 +1,162 @@
+# Homam-IXC build
+#
+# Each stage's inputs are summed into inputs.sha256 beside its results, and the
+# stage runs again only when that sum changes, whatever the timestamps say.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+PYTHON := python3
+OPENROAD := openroad -threads $(THREADS) -no_splash
+
+SLICE := build/ixc_slice
+TOP := build/homam_ixc
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("files") or []))' $(1))
+SLICE_RTL := $(call design_files,designs/ixc_slice.json)
+SS_LIBRARIES := $(shell echo 'source flow/common/platform.tcl; puts [concat [corner_libs SS] [macro_libs]]' | tclsh)
+TOP_RTL := $(call design_files,design.json)
+
+.PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice views-slice check-slice test-check-slice \
+	early-slice image-slice synth-top early-top ci-place-slice ci-equiv-slice check-floorplan-slice ci-early-top FORCE
+
+all: route-slice views-slice check-slice image-slice synth-top
+
+# Rewrite the stamp only when the sums of the inputs changed
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed inputs: $@"; fi
+endef
+
+# File list of a level's sources
+define file_list
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1) > $(2)
+endef
+
+SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk flow/common/platform.tcl
+SLICE_FLOW := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl \
+	flow/ixc_slice/setup.tcl constraints/ixc_slice/func.sdc tools/tools.mk
+
+# Slice synthesis
+synth-slice: $(SLICE)/synth/ixc_slice.v
+
+$(SLICE)/synth/inputs.sha256: designs/ixc_slice.json $(SLICE_RTL) constraints/ixc_slice/func.sdc $(SYNTH_SCRIPTS) FORCE
+	$(stamp)
+
+$(SLICE)/synth/ixc_slice.v: $(SLICE)/synth/inputs.sha256
+	$(call file_list,designs/ixc_slice.json,$(SLICE)/synth/files.f)
+	$(call synthesize,ixc_slice,$(SLICE)/synth/files.f,$(SLICE)/synth,rst_n)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(SLICE)/synth/synth.log
+	@cat $(SLICE)/synth/flavours.rpt
+
+# Slice floorplan, power grid and placement
+floorplan-slice: $(SLICE)/floorplan/ixc_slice.odb
+pdn-slice: $(SLICE)/pdn/ixc_slice.odb
+place-slice: $(SLICE)/place/ixc_slice.odb
+
+$(SLICE)/floorplan/inputs.sha256: $(SLICE)/synth/ixc_slice.v flow/ixc_slice/floorplan.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/floorplan/ixc_slice.odb: $(SLICE)/floorplan/inputs.sha256
+	$(call layout,flow/ixc_slice/floorplan.tcl,$(SLICE)/floorplan/floorplan.log)
+
+$(SLICE)/pdn/inputs.sha256: $(SLICE)/floorplan/ixc_slice.odb flow/ixc_slice/pdn.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/pdn/ixc_slice.odb: $(SLICE)/pdn/inputs.sha256
+	$(call layout,flow/ixc_slice/pdn.tcl,$(SLICE)/pdn/pdn.log)
+
+$(SLICE)/place/inputs.sha256: $(SLICE)/pdn/ixc_slice.odb flow/ixc_slice/place.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/place/ixc_slice.odb: $(SLICE)/place/inputs.sha256
+	$(call layout,flow/ixc_slice/place.tcl,$(SLICE)/place/place.log)
+	@cat $(SLICE)/place/figures.txt
+
+# Slice clock tree and routing
+cts-slice: $(SLICE)/cts/ixc_slice.odb
+route-slice: $(SLICE)/route/ixc_slice.odb
+
+$(SLICE)/cts/inputs.sha256: $(SLICE)/place/ixc_slice.odb flow/ixc_slice/cts.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/cts/ixc_slice.odb: $(SLICE)/cts/inputs.sha256
+	$(call layout,flow/ixc_slice/cts.tcl,$(SLICE)/cts/cts.log)
+	@cat $(SLICE)/cts/figures.txt
+
+$(SLICE)/route/inputs.sha256: $(SLICE)/cts/ixc_slice.odb flow/ixc_slice/route.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/route/ixc_slice.odb: $(SLICE)/route/inputs.sha256
+	$(call layout,flow/ixc_slice/route.tcl,$(SLICE)/route/route.log)
+	@cat $(SLICE)/route/figures.txt
+
+# Abstract and timing views of the routed slice, one session a corner
+views-slice: $(foreach corner,SS TT FF,$(SLICE)/final/ixc_slice_$(corner).lib)
+
+$(SLICE)/final/inputs.sha256: $(SLICE)/route/ixc_slice.odb flow/ixc_slice/views.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/final/ixc_slice_%.lib: $(SLICE)/final/inputs.sha256
+	VIEW_CORNER=$* $(call layout,flow/ixc_slice/views.tcl,$(SLICE)/final/views_$*.log)
+
+# Hold the floorplan and the placed slice to the floorplan and scan targets
+check-slice: $(SLICE)/place/ixc_slice.odb
+	CHECK_LEVEL=ixc_slice CHECK_STAGE=floorplan CHECK_DEF=$(SLICE)/floorplan/ixc_slice.def \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=ixc_slice CHECK_STAGE=place CHECK_DEF=$(SLICE)/place/ixc_slice.def \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# The check must refuse a placed slice with a turned macro, a pin off its edge and a cut chain
+test-check-slice: $(SLICE)/place/ixc_slice.odb
+	mkdir -p $(SLICE)/tests
+	TEST_IN=$(SLICE)/place/ixc_slice.def TEST_OUT=$(SLICE)/tests/bad_floorplan.def \
+		$(OPENROAD) -exit tests/cases/slice_bad_floorplan.tcl
+	! CHECK_LEVEL=ixc_slice CHECK_STAGE=place CHECK_DEF=$(SLICE)/tests/bad_floorplan.def \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl > $(SLICE)/tests/bad_floorplan.log 2>&1
+	grep -E "^FAIL" $(SLICE)/tests/bad_floorplan.log
+	@echo "PASS: the floorplan check refused the bad input"
+
+# Continuous integration: the slice through placement, its checks, and the top's early sign-off
+ci-place-slice: place-slice
+
+# Prove the netlist after global placement, scan included, equal to the RTL in functional mode
+ci-equiv-slice: $(SLICE)/place/ixc_slice.odb
+	mkdir -p $(SLICE)/equiv/in
+	$(call reference,ixc_slice,$(SS_LIBRARIES),$(SLICE)/synth/files.f,$(SLICE)/equiv,scan_out)
+	tclsh scripts/drop_ports.tcl $(SLICE)/place/global.v $(SLICE)/equiv/in/net.v scan_out
+	$(call equivalence,ixc_slice,clk,$(SLICE)/equiv)
+
+check-floorplan-slice: check-slice test-check-slice
+
+ci-early-top: $(TOP)/synth/homam_ixc.v
+	signoff run signoff/homam_ixc.toml -j $(THREADS) --early $(TOP)/synth/homam_ixc.v --out build/ci/homam_ixc.early
+
+# Sign-off of the constraints and taps on the placed slice
+early-slice: $(SLICE)/place/ixc_slice.odb
+	signoff run signoff/ixc_slice.toml -j $(THREADS) --early $(SLICE)/place/ixc_slice.def --out build/signoff/ixc_slice.early
+
+# Layout picture
+image-slice: $(SLICE)/place.png
+
+$(SLICE)/place.png: $(SLICE)/place/ixc_slice.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE)/place/ixc_slice.def LAYOUT_IMAGE=$@ \
+		$(OPENROAD) scripts/layout_image.tcl
+
+# Top synthesis, with the slices as their RTL
+synth-top: $(TOP)/synth/homam_ixc.v
+
+$(TOP)/synth/inputs.sha256: design.json $(TOP_RTL) constraints/homam_ixc/func.sdc $(SYNTH_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/synth/homam_ixc.v: $(TOP)/synth/inputs.sha256
+	$(call file_list,design.json,$(TOP)/synth/files.f)
+	$(call synthesize,homam_ixc,$(TOP)/synth/files.f,$(TOP)/synth,rst_n hresetn,ixc_slice)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(TOP)/synth/synth.log
+	@cat $(TOP)/synth/flavours.rpt
+
+early-top: $(TOP)/synth/homam_ixc.v
+	signoff run signoff/homam_ixc.toml -j $(THREADS) --early $(TOP)/synth/homam_ixc.v --out build/signoff/homam_ixc.early
+
+FORCE:

@@ -1,0 +1,17 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+homam_ixc_place_1,homam_ixc,global route,-298.7,-391493,28.4,5,not run,263493
+slice-synthesis-1,ixc_slice,synthesis,-278.7,-121528.9,,,,11552.5
+slice-place-1a,ixc_slice,detailed placement,-43.2,-862.6,-6.9,,,23607.9
+slice-place-1b,ixc_slice,detailed placement,-4.7,-4.7,-6.5,,,23566.9
+slice-place-1c,ixc_slice,detailed placement,-3.6,-3.6,-6.5,,,23566.9
+slice-route-1,ixc_slice,detailed route,-31.3,-31.3,3.7,,15,23566.9
+slice-route-2,ixc_slice,detailed route,-3.5,-3.5,-20.3,,2,23566.9
+slice-route-3,ixc_slice,detailed route,-32.5,-446.8,-8.7,,0,22992.1
+slice-place-2,ixc_slice,detailed placement,26.1,0.0,-6.5,,,22992.1
+slice-route-4,ixc_slice,detailed route,-14.8,-14.8,-30.8,,0,22992.1
+top-synthesis-1,homam_ixc,synthesis,42.1,0.0,,,,3514.8
+top-synthesis-2,homam_ixc,synthesis,32.5,0.0,,,,3541.0
+slice-place-3,ixc_slice,detailed placement,26.0,0.0,-6.8,,,23074.2
+slice-route-5,ixc_slice,detailed route,-7.2,-7.2,-23.3,,0,23074.2
+slice-place-4,ixc_slice,detailed placement,20.8,0.0,-6.4,,,22992.1
+slice-route-6,ixc_slice,detailed route,-9.5,-9.5,-25.7,,0,22992.1

@@ -1,0 +1,71 @@
+# ixc_slice: the slice partition, hardened once and placed eight times at the top
+
+include = "signoff/ixc_slice.limits.toml"
+design = "designs/ixc_slice.json"
+
+[files]
+synth = "build/ixc_slice/synth/ixc_slice.v"
+def = "build/ixc_slice/route/ixc_slice.def"
+gds = "build/ixc_slice/final/ixc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ixc_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ixc_slice/shift.sdc"]
+
+# Port budgets of the slice, as its constraints set them
+# Data ports are registered beside the slice at the top, so the outside takes
+# 250 ps; the ready signals pass the top's arbiters and skids, so it takes 780 ps.
+[[timing.port]]
+name = "*_ready"
+modes = ["func"]
+input_ns = [0.0, 0.78]
+output_ns = [0.0, 0.78]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The kit ships no model or a model with other ports for these memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops on the floorplan and stitched into four chains after the first placement"
