@@ -146,8 +146,9 @@ Hash region
   chain, and zero ends it. A tree leaf in a hash region is searched with the
   key, as in a tree region.
 
-A walk counts levels from 0 at the root. A walk that reaches level 7 without
-ending answers with status *depth exceeded*. The walk ends with *found* when a
+A walk counts levels from 0 at the root. The node at level 7 is read like any
+other. If it neither ends the walk nor holds the key, the walk answers with
+status *depth exceeded* instead of going on to level 8. The walk ends with *found* when a
 leaf or chain node holds the key, and with *absent* when a leaf does not, or a
 chain ends without it.
 

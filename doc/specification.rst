@@ -209,7 +209,10 @@ that is picked before S3's check reads the slot before any fill can write it.
 
 A waiting context is woken when its entry completes (ready, source a slot, or
 source error after an AXI error). A context waiting for a resource is woken when
-an entry becomes free or kept, or a response slot frees.
+an entry becomes free or kept, or a response slot frees. The wake also applies
+to a context that S2 sends to wait for a resource in the same cycle, because
+otherwise the last such walk of a slice can wait forever for a resource that is
+already free.
 
 Miss queue
 ~~~~~~~~~~
