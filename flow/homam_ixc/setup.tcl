@@ -1,0 +1,128 @@
+# Top set-up
+
+set level homam_ixc
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+
+# Slice views and constraints, as the make include passes them
+set slice_lef $::env(SLICE_LEF)
+set slice_lib $::env(SLICE_LIB)
+set func_sdc $::env(TOP_SDC)
+
+# Routing: M2 to M7, and over a slice M7 alone
+set max_routing_layer M7
+
+# Floorplan sizes in um
+set die_height_target 700.0
+set slice_channel 10.8
+set column_gap 10.8
+set strip_height 36.0
+set margin_x 1.296
+set margin_y 1.08
+set pin_inset 0.1
+
+# Slices by slot: column, slot from the south, orientation
+set slice_slots {
+    u_slice_0 west 1 R0
+    u_slice_1 west 2 R0
+    u_slice_4 west 3 R0
+    u_slice_2 west 5 MX
+    u_slice_3 west 6 MX
+    u_slice_5 east 1 R0
+    u_slice_6 east 2 R0
+    u_slice_7 east 3 R0
+}
+
+# Placement
+set place_density 0.55
+set tap_distance 25
+
+proc read_top_views {} {
+    global slice_lef slice_lib
+    read_views
+    read_lef $slice_lef
+    read_liberty $slice_lib
+}
+
+proc read_top_constraints {} {
+    global func_sdc platform_dir
+    read_sdc $func_sdc
+    source $platform_dir/setRC.tcl
+}
+
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+
+# Work out the outline, slots and regions from the slice's size. Every box is
+# {x0 y0 x1 y1} in um. The west column holds six slots, the hub being the
+# fourth; the east column holds three, with the strip and the notch above.
+proc top_geometry {} {
+    global die_height_target slice_channel column_gap strip_height margin_x margin_y row_height
+    set master [[ord::get_db] findMaster ixc_slice]
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set width [expr {[$master getWidth] / $dbu}]
+    set height [expr {[$master getHeight] / $dbu}]
+
+    # Slices sit on a 0.432 um grid in x, where the site and the M3 and M5 tracks meet
+    set x_grid 0.432
+    set west_x $margin_x
+    set east_x [snap_up [expr {$west_x + $width + $column_gap}] $x_grid]
+    set die_width [snap_up [expr {$east_x + $width + $margin_x}] $x_grid]
+    set core_x1 [expr {$die_width - $margin_x}]
+
+    set channel [snap $slice_channel $row_height]
+    set die_height [expr {[snap [expr {$die_height_target - 2 * $margin_y}] $row_height] + 2 * $margin_y}]
+    set core_y0 $margin_y
+    set core_y1 [expr {$die_height - $margin_y}]
+
+    # Slots 1 to 3 from the south, slots 5 and 6 from the north
+    set slot(1) $core_y0
+    set slot(2) [expr {$slot(1) + $height + $channel}]
+    set slot(3) [expr {$slot(2) + $height + $channel}]
+    set slot(6) [expr {$core_y1 - $height}]
+    set slot(5) [expr {$slot(6) - $channel - $height}]
+    set hub_y0 [expr {$slot(3) + $height}]
+    set hub_y1 $slot(5)
+    set strip_y1 [expr {$hub_y0 + [snap_up $strip_height $row_height]}]
+
+    # The notch: the die's northeast corner above the strip, east of the west column
+    set notch_x [expr {$west_x + $width + $margin_x}]
+    set notch_y [expr {$strip_y1 + $margin_y}]
+    set west_x1 [expr {$west_x + $width}]
+    set east_x1 [expr {$east_x + $width}]
+
+    dict create \
+        slice_size [list $width $height] \
+        die [list 0 0 $die_width $die_height] \
+        die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+        core_polygon [list $margin_x $core_y0 $core_x1 $core_y0 $core_x1 $strip_y1 $west_x1 $strip_y1 $west_x1 $core_y1 $margin_x $core_y1] \
+        notch [list $notch_x $notch_y $die_width $die_height] \
+        column(west) $west_x column(east) $east_x \
+        slot(1) $slot(1) slot(2) $slot(2) slot(3) $slot(3) slot(5) $slot(5) slot(6) $slot(6) \
+        hub [list $west_x $hub_y0 $west_x1 $hub_y1] \
+        strip [list $west_x1 $hub_y0 $core_x1 $strip_y1] \
+        column_channel [list $west_x1 $core_y0 $east_x $hub_y0] \
+        channel(west12) [list $west_x [expr {$slot(1) + $height}] $west_x1 $slot(2)] \
+        channel(west23) [list $west_x [expr {$slot(2) + $height}] $west_x1 $slot(3)] \
+        channel(west56) [list $west_x [expr {$slot(5) + $height}] $west_x1 $slot(6)] \
+        channel(east12) [list $east_x [expr {$slot(1) + $height}] $east_x1 $slot(2)] \
+        channel(east23) [list $east_x [expr {$slot(2) + $height}] $east_x1 $slot(3)]
+}
+
+# The box beside a slice's pin edge where its own registers go: the channel,
+# the hub or the strip that the edge faces
+proc pin_edge_box {geometry instance depth} {
+    global slice_slots
+    lassign [dict get $geometry slice_size] width height
+    foreach {name column slot orientation} $slice_slots {
+        if {$name ne $instance} { continue }
+        set x0 [dict get $geometry column($column)]
+        set y0 [dict get $geometry slot($slot)]
+        if {$orientation eq "R0"} {
+            return [list $x0 [expr {$y0 + $height}] [expr {$x0 + $width}] [expr {$y0 + $height + $depth}]]
+        }
+        return [list $x0 [expr {$y0 - $depth}] [expr {$x0 + $width}] $y0]
+    }
+    error "no slot for $instance"
+}
