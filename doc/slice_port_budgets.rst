@@ -10,48 +10,54 @@ arrival and a budget set here holds at the top without correction.
 Derivation
 ----------
 
-Every data port of the slice is registered inside the slice and again at the
-top, in a register placed in the channel beside the slice's pin edge. The
-outside of an input is then one register's clock-to-output and the wire across
-the channel (at most 12 um, under 50 um with the bends to the pin); the
-outside of an output is that wire and one register's setup. At SS with 5% OCV
-both come to about 100 ps. The budget gives the top 250 ps, which leaves the
-slice 831 ps after the 30 ps of uncertainty.
+The slice captures every input and launches every output at a register next to
+its pin, so its side of each path is short. The budgets therefore follow the
+top's wiring. The top drives the probe, the fill entry and the retimed reset
+from registers in the channel beside the slice's pin edge. The outside of those
+inputs is one clock-to-output and under 50 um of wire, about 100 ps at SS with
+5% OCV, and the budget gives it 250 ps.
 
-The ready signals are the exception. The top's arbiters and skid buffers read
-or drive them in the same cycle, so the outside keeps 780 ps and the slice has
-301 ps, enough only for a register next to the pin.
+The fill data comes from one register per AXI port that feeds four slices, and
+the configuration bus from one register that feeds all eight. The response and
+miss skids sit in the hub or in AXI 1's strip, because their arbiters pop them
+in the same cycle, and the configuration read data is merged there over eight
+slices. These paths cross up to about 350 um of the top, so they get 700 ps
+outside and leave the slice 381 ps. The ready inputs come from the registered
+ready of those skids, over the same distance, and get 500 ps.
+
+``fill_ready`` is decoded from ``fill_valid`` in the same cycle, because
+revision A must stop the top's next launch before the fill register is loaded,
+and revision B must still take a beat in every cycle. That path leaves
+1,081 - 250 - 700 = 131 ps inside the slice, which holds one gate at the pins.
+
+The minimum delays are 30 ps on inputs, a top register's fastest
+clock-to-output, and -100 ps on outputs, the shortest wire from the slice's
+north edge to a capturing register in the hub or the channel.
 
 Budgets
 -------
 
-=====================================================  =========  ======  ======
+=====================================================  =========  ======  =======
 Ports                                                  Direction  Max     Min
-=====================================================  =========  ======  ======
-``probe_valid``, ``probe_data``                        in         250 ps  0 ps
-``fill_valid``, ``fill_id``, ``fill_err``,             in         250 ps  0 ps
-``fill_data``
-``cfg_valid``, ``cfg_write``, ``cfg_addr``,            in         250 ps  0 ps
+=====================================================  =========  ======  =======
+``probe_valid``, ``probe_data``                        in         250 ps  30 ps
+``fill_valid``, ``fill_id``, ``fill_err``              in         250 ps  30 ps
+``rst_n`` (retimed beside the slice)                   in         250 ps  30 ps
+``fill_data``                                          in         700 ps  30 ps
+``cfg_valid``, ``cfg_write``, ``cfg_addr``,            in         700 ps  30 ps
 ``cfg_wdata``
-``rst_n`` (retimed beside the slice)                   in         250 ps  0 ps
-``resp_ready``, ``miss_ready``                         in         780 ps  0 ps
-``resp_valid``, ``resp_data``                          out        250 ps  0 ps
-``miss_valid``, ``miss_line``, ``miss_id``             out        250 ps  0 ps
-``cfg_rvalid``, ``cfg_rdata``                          out        250 ps  0 ps
-``probe_ready``, ``fill_ready``                        out        780 ps  0 ps
-``scan_in``, ``scan_out``                              in, out    250 ps  0 ps
+``resp_ready``, ``miss_ready``                         in         500 ps  30 ps
+``resp_valid``, ``resp_data``                          out        700 ps  -100 ps
+``miss_valid``, ``miss_line``, ``miss_id``             out        700 ps  -100 ps
+``cfg_rvalid``, ``cfg_rdata``                          out        700 ps  -100 ps
+``probe_ready``, ``fill_ready``                        out        700 ps  -100 ps
+``scan_in``                                            in         250 ps  30 ps
+``scan_out``                                           out        250 ps  -100 ps
 All ports, shift mode                                  in, out    4 ns    0 ps
-=====================================================  =========  ======  ======
+=====================================================  =========  ======  =======
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 4 fF.
 The slice's constraints of both modes and its sign-off configuration hold the
-same figures.
-
-Port-to-port paths
-------------------
-
-A path from an input straight to an output gets the period less both budgets.
-The slice's first RTL has one, from ``fill_valid`` to ``fill_ready``, which
-closes in setup only while both pins stay side by side and fails hold with
-both minimum delays at 0 ps. Register ``fill_ready`` in the slice, or give the
-top's real budget for it, before these figures are frozen.
+same figures. The top is timed with the slice's own timing views, so these
+budgets only bound the slice; the top's slack on the same paths is measured
+at the top and flat.

@@ -16,22 +16,51 @@ sdc = ["constraints/ixc_slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/ixc_slice/shift.sdc"]
 
-# Port budgets of the slice, as its constraints set them
-# Data ports are registered beside the slice at the top, so the outside takes
-# 250 ps; the ready signals pass the top's arbiters and skids, so it takes 780 ps.
+# Port budgets of the slice, as its constraints set them (see the slice port
+# budgets page): near ports 250 ps outside, broadcast inputs and far outputs
+# 700 ps, ready inputs 500 ps
+[[timing.port]]
+name = "fill_data*"
+modes = ["func"]
+input_ns = [0.03, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.03, 0.70]
+output_ns = [-0.1, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*_ready"
 modes = ["func"]
-input_ns = [0.0, 0.78]
-output_ns = [0.0, 0.78]
+input_ns = [0.03, 0.50]
+output_ns = [-0.1, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "resp_*"
+modes = ["func"]
+output_ns = [-0.1, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "miss_*"
+modes = ["func"]
+output_ns = [-0.1, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns = [0.03, 0.25]
+output_ns = [-0.1, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

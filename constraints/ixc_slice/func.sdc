@@ -26,48 +26,53 @@ set_max_transition 250 [current_design]
 set_max_fanout 24 [current_design]
 
 # Ports
-set data_inputs [get_ports {probe_valid probe_data[*] fill_valid fill_id[*] fill_err fill_data[*]
-    cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
+# Inputs registered at the top beside the slice
+set near_inputs [get_ports {probe_valid probe_data[*] fill_valid fill_id[*] fill_err rst_n}]
+# Inputs from one top register shared by four or eight slices
+set bus_inputs [get_ports {fill_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+# Ready inputs from the registered ready of the top's skids in the hub or strip
 set ready_inputs [get_ports {resp_ready miss_ready}]
 set scan_inputs [get_ports {scan_in[*]}]
-set data_outputs [get_ports {resp_valid resp_data[*] miss_valid miss_line[*] miss_id[*]
-    cfg_rvalid cfg_rdata[*]}]
-set ready_outputs [get_ports {probe_ready fill_ready}]
+# Outputs captured in the hub, the strip or the read merge
+set far_outputs [get_ports {resp_valid resp_data[*] miss_valid miss_line[*] miss_id[*]
+    cfg_rvalid cfg_rdata[*] probe_ready fill_ready}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Drivers and loads of the top's cells beside the slice
 # The slice's timing views are written without the drivers, because a view
 # would count the clock port's driver into every arc; the top times its own.
 if {![info exists timing_views]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $data_inputs $ready_inputs $scan_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $near_inputs $bus_inputs $ready_inputs $scan_inputs]
 }
-set_load 4 [concat $data_outputs $ready_outputs $scan_outputs]
+set_load 4 [concat $far_outputs $scan_outputs]
 
 # Port budgets, from the mean clock arrival at the registers
-# A data port is registered at the top beside the slice, in the channel at its
-# pin edge. The outside then holds a register's clock-to-output and under 50 um
-# of wire, or that wire and a register's setup, about 100 ps at SS; it is given
-# 250 ps. A ready signal also passes the top's arbiter or skid logic, so the
-# outside keeps 780 ps and the slice must drive or take it at a register next to
-# the pin.
+# The slice captures every input and launches every output at a register next
+# to its pin, so the budgets give the top what its wiring needs. The minimum
+# delays are the top register's clock-to-output on an input, and the wire back
+# to the capturing register on an output.
 set outside [at_mean_arrival clk]
 
-# Probe, fill and configuration inputs, and the reset retimed beside the slice
-set_input_delay {*}$outside -max 250 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# Probe, fill entry and reset, from registers in the channel beside the slice
+set_input_delay {*}$outside -max 250 $near_inputs
+set_input_delay {*}$outside -min 30 $near_inputs
 
-# Response and miss outputs, and configuration read data
-set_output_delay {*}$outside -max 250 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+# Fill data and configuration, broadcast from the hub or the strip
+set_input_delay {*}$outside -max 700 $bus_inputs
+set_input_delay {*}$outside -min 30 $bus_inputs
 
-# Ready handshakes
-set_input_delay {*}$outside -max 780 $ready_inputs
-set_input_delay {*}$outside -min 0 $ready_inputs
-set_output_delay {*}$outside -max 780 $ready_outputs
-set_output_delay {*}$outside -min 0 $ready_outputs
+# Ready handshakes of the response and miss ports
+set_input_delay {*}$outside -max 500 $ready_inputs
+set_input_delay {*}$outside -min 30 $ready_inputs
 
-# Scan ports, registered like the data ports
+# Responses, misses, read data and the ready outputs, taken in the hub or the strip
+# fill_ready is decoded from fill_valid in the same cycle, so that path has
+# 1081 - 250 - 700 = 131 ps inside the slice, enough for the gate at the pins.
+set_output_delay {*}$outside -max 700 $far_outputs
+set_output_delay {*}$outside -min -100 $far_outputs
+
+# Scan ports, registered like the near ports
 set_input_delay {*}$outside -max 250 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 30 $scan_inputs
 set_output_delay {*}$outside -max 250 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min -100 $scan_outputs
