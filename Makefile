@@ -160,5 +160,6 @@ early-top: $(TOP)/synth/homam_ixc.v
 	signoff run signoff/homam_ixc.toml -j $(THREADS) --early $(TOP)/synth/homam_ixc.v --out build/signoff/homam_ixc.early
 
 include flow/homam_ixc/rules.mk
+include scripts/checks.mk
 
 FORCE:

@@ -307,12 +307,17 @@ Top
   outstanding reads are cleared only when both resets are asserted. The count
   includes a request held in the AR register. A new request waits until the
   count of requests taken before the last core reset is zero, and no request is
-  taken while the core domain is in reset.
+  taken while the core domain is in reset. While that count is not zero, every
+  R beat is dropped whatever its epoch bit, because the epoch bit alone repeats
+  after two resets.
 
 ``ixc_axi_rd``
   Per AXI port, an R register slice with skid, the epoch and drain check, and a
   512-bit fill bus to its four slices, with ``fill_valid`` and ``fill_id``
-  registered again beside each slice.
+  registered again beside each slice. During a core reset the R register keeps
+  taking beats and drops every beat it holds, and the registers beside the
+  slices are cleared, so no beat from before the reset reaches a slice after
+  it.
 
 ``ixc_ahb_if``
   AHB-Lite slave on ``hclk``. Each transfer is passed to ``clk`` by a
