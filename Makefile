@@ -159,6 +159,14 @@ $(TOP)/synth/homam_ixc.v: $(TOP)/synth/inputs.sha256
 early-top: $(TOP)/synth/homam_ixc.v
 	signoff run signoff/homam_ixc.toml -j $(THREADS) --early $(TOP)/synth/homam_ixc.v --out build/signoff/homam_ixc.early
 
+# Model checking of the miss protocol and the step pipeline, outside CI
+.PHONY: model model-tools
+model-tools:
+	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+
+model: model-tools
+	$(MAKE) -C model model
+
 include flow/homam_ixc/rules.mk
 include scripts/checks.mk
 

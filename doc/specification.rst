@@ -204,7 +204,8 @@ so that a line that became available between S2 and S3 makes the walk ready at
 once instead of leaving it waiting. S3 also turns two outcomes of S2 into a
 fetch to retry (ready, source retry): a merge into the entry that S3 allocated
 in S2's cycle when that entry got no slot, and a ready-again on a kept entry
-that is no longer kept (its slot was taken as a victim in S2's cycle). A walk
+that is no longer kept (S3 reused the entry, or took its slot as a victim, in
+S2's cycle). A walk
 that is picked before S3's check reads the slot before any fill can write it.
 
 A waiting context is woken when its entry completes (ready, source a slot, or
@@ -251,9 +252,11 @@ if a flush has cleared the insert flag), and the entry moves to the tag write
 state. The tag port then reads the set and writes it back with the way's new
 tag (insert flag set) or with the way invalid (insert flag clear or error), one
 entry at a time, ahead of probes. The entry then becomes kept, or free if it was
-flushed, failed, or has no slot. When the first waiter's step completes, the
-other waiters become ready and read the slot. An error fill writes nothing, and
-every waiter answers with status *error*.
+flushed, failed, or has no slot. The other waiters become ready in the
+first waiter's S3, and read the slot. A merging walk is a waiter of its entry
+from the end of its S2. An error fill writes nothing and clears the entry's
+matchable flag, and every waiter answers with status *error*. An entry without
+a slot is freed when its first waiter reads the fill.
 
 Fill register
 ~~~~~~~~~~~~~
