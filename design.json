@@ -26,6 +26,7 @@
     "rtl/top/ixc_reset_sync.sv",
     "rtl/top/ixc_reset_retime.sv",
     "rtl/top/ixc_skid.sv",
+    "rtl/top/ixc_skid_pass.sv",
     "rtl/top/ixc_rr_arb.sv",
     "rtl/top/ixc_lane_if.sv",
     "rtl/top/ixc_req_xbar.sv",

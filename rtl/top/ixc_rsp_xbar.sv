@@ -26,9 +26,10 @@ module ixc_rsp_xbar (
   logic [7:0]  accept;
   logic [7:0]  load;
 
-  // Slice response registers
+  // Slice responses pass straight to the arbiters, and wait in a held entry
+  // only when their lane is busy, so a hit keeps its 10 cycles.
   for (genvar s = 0; s < 8; s++) begin : g_slice
-    ixc_skid #(
+    ixc_skid_pass #(
       .WIDTH (51)
     ) u_hold (
       .clk       (clk),
