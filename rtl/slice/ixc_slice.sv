@@ -3,7 +3,7 @@
 module ixc_slice
   import ixc_slice_pkg::*;
 #(
-  parameter int CONTEXTS = 32
+  parameter int CONTEXTS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
