@@ -277,10 +277,9 @@ fix column.
        and after the fill it reads the slot left from the entry's previous
        use and walks an unrelated node.
      - High
-     - S3 turns a merge into its own same-cycle allocation that got no
-       slot into a fetch to retry, so the walk never waits on an entry
-       without a slot. The forward into S2 stays unconditional, which
-       keeps the slot decision off the compare half.
+     - The victim way is chosen in the allocating step's S2 and
+       registered, so S3 knows whether its allocation has a slot, and
+       only an allocation with a slot is forwarded into S2's match.
      - Planned (four lanes on one key in consecutive cycles, and the sequence
        in the step-pipeline model)
    * - R2-02
@@ -289,10 +288,10 @@ fix column.
        waits behind older contexts, and then reads the line that the next
        fill wrote there.
      - High
-     - S3 checks again that a kept entry used by a ready-again outcome
-       is still kept. If its slot was taken as a victim in S2's cycle,
-       the walk fetches its line again. A walk picked before that check
-       reads the slot before any fill can reach it.
+     - S2 does not match a kept entry that S3 reuses, or whose slot S3
+       takes as its victim, in the same cycle. S3's allocation depends
+       only on registers, so the suppression stays off the compare
+       half's critical path.
      - Planned (a kept entry, an S2 match and an allocation in one cycle,
        with a fill latency of 1, in the model and on the bench)
    * - R2-03

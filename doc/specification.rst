@@ -201,19 +201,22 @@ port. A new miss entry is allocated, with its victim slot, and its read is
 queued for the miss port; or the context joins an entry as a waiter; or the
 response is written into the response queue. S3 reads the entry's state again,
 so that a line that became available between S2 and S3 makes the walk ready at
-once instead of leaving it waiting. S3 also turns two outcomes of S2 into a
-fetch to retry (ready, source retry): a merge into the entry that S3 allocated
-in S2's cycle when that entry got no slot, and a ready-again on a kept entry
-that is no longer kept (S3 reused the entry, or took its slot as a victim, in
-S2's cycle). A walk
-that is picked before S3's check reads the slot before any fill can write it.
+once instead of leaving it waiting. The victim way of a new entry is chosen in
+S2 and registered, so S3 knows from a register whether its allocation has a
+slot, and only an allocation with a slot is forwarded into S2's match; a walk
+therefore never merges into an entry without a slot. S2 does not match a kept entry that S3 reuses, or whose
+slot S3 takes as its victim, in the same cycle, because the walk would then be
+ready on a slot that the new entry is about to overwrite; S3's allocation
+depends only on registers, so it is known early in the cycle.
 
 A waiting context is woken when its entry completes (ready, source a slot, or
-source error after an AXI error). A context waiting for a resource is woken when
-an entry becomes free or kept, or a response slot frees. The wake also applies
-to a context that S2 sends to wait for a resource in the same cycle, because
-otherwise the last such walk of a slice can wait forever for a resource that is
-already free.
+source error after an AXI error). Contexts waiting for a resource are
+woken one at a time, in round-robin order, in cycles in which a miss entry is
+free or kept or a response slot is free, and the next only after the last one
+woken has been picked. Because the wake follows the resource's state and not
+the event of its freeing, a context that S2 sends to wait in the cycle in which
+the resource frees is still woken. Waking every waiter at once made most of
+them wait again, and cost about nine times as many retry steps.
 
 Miss queue
 ~~~~~~~~~~
@@ -237,9 +240,12 @@ kept       The line stays in its slot until the slot or entry is reused
 ========== ==================================================================
 
 Allocation takes a free entry, else a kept entry (lowest index). The victim way
-is chosen from the set at allocation: a way whose slot is reserved by a live
-entry, named by a ready context, by the P3 buffer, or whose set is being read by
-a probe in P2, is never chosen; among the others the pseudo-LRU way is taken.
+is chosen from the set in the allocating step's S2: a way whose slot is reserved by a live
+entry, named by a ready context or by the P3 buffer, or selected by the probe
+in P2, is never chosen; among the others the pseudo-LRU way is taken. P2's
+reserved check also counts the entry that S3 allocates in the same cycle.
+Excluding the whole set that P2 reads would be simpler, but eight walks of one
+key back to back then issue several reads of one line instead of sharing one.
 A kept entry whose slot is chosen as a victim becomes free. The entry gets a
 slot (the slot flag) only when the child's level is to be inserted and a way can
 be chosen. Only an entry with a slot is matchable, so a walk merges only into an
