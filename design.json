@@ -62,15 +62,49 @@
       "sync": false
     }
   ],
-  "bench": null,
-  "spec": null,
+  "bench": {
+    "top": "homam_ixc_tb",
+    "files": [
+      "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+      "macros/models/fakeram_256x128.v",
+      "macros/models/fakeram7_64x256.v",
+      "macros/models/fakeram7_64x28.v",
+      "macros/models/fakeram_32x46.v",
+      "macros/models/fakeregfile_32x46.v",
+      "tb/ixc_tb_pkg.sv",
+      "tb/ixc_tb_lanes.sv",
+      "tb/ixc_tb_axi_slave.sv",
+      "tb/ixc_tb_ahb_master.sv",
+      "tb/homam_ixc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=regions",
+      "+test=merge",
+      "+test=full",
+      "+test=flush",
+      "+test=sets",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
   "model": null,
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeram7_64x28",
     "fakeram_32x46",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "ixc_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -37,8 +37,55 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
-  "spec": null,
+  "bench": {
+    "top": "homam_ixc_tb",
+    "files": [
+      "rtl/top/ixc_reset_sync.sv",
+      "rtl/top/ixc_reset_retime.sv",
+      "rtl/top/ixc_skid.sv",
+      "rtl/top/ixc_skid_pass.sv",
+      "rtl/top/ixc_rr_arb.sv",
+      "rtl/top/ixc_lane_if.sv",
+      "rtl/top/ixc_req_xbar.sv",
+      "rtl/top/ixc_rsp_xbar.sv",
+      "rtl/top/ixc_axi_arb.sv",
+      "rtl/top/ixc_axi_rd.sv",
+      "rtl/top/ixc_ahb_if.sv",
+      "rtl/top/ixc_cfg.sv",
+      "rtl/top/homam_ixc.sv",
+      "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+      "macros/models/fakeram_256x128.v",
+      "macros/models/fakeram7_64x256.v",
+      "macros/models/fakeram7_64x28.v",
+      "macros/models/fakeram_32x46.v",
+      "macros/models/fakeregfile_32x46.v",
+      "tb/ixc_tb_pkg.sv",
+      "tb/ixc_tb_lanes.sv",
+      "tb/ixc_tb_axi_slave.sv",
+      "tb/ixc_tb_ahb_master.sv",
+      "tb/homam_ixc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=regions",
+      "+test=merge",
+      "+test=full",
+      "+test=flush",
+      "+test=sets",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
   "model": null,
   "macros": [
     "fakeram_256x128",

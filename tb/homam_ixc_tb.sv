@@ -1,0 +1,1850 @@
+// Homam-IXC top-level testbench
+`timescale 1ns / 1ps
+module homam_ixc_tb;
+
+  import ixc_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  real period_ns;
+  real hclk_period_ns;
+
+  // Lanes
+  logic [7:0] lane_req_valid;
+  logic [7:0] lane_req_ready;
+  logic [383:0] lane_req_data;
+  logic [7:0] lane_rsp_valid;
+  logic [7:0] lane_rsp_ready;
+  logic [383:0] lane_rsp_data;
+
+  // AXI ports
+  logic axi0_arvalid;
+  logic axi0_arready;
+  logic [31:0] axi0_araddr;
+  logic [6:0] axi0_arid;
+  logic axi0_rvalid;
+  logic axi0_rready;
+  logic [511:0] axi0_rdata;
+  logic [6:0] axi0_rid;
+  logic [1:0] axi0_rresp;
+  logic axi0_rlast;
+  logic axi1_arvalid;
+  logic axi1_arready;
+  logic [31:0] axi1_araddr;
+  logic [6:0] axi1_arid;
+  logic axi1_rvalid;
+  logic axi1_rready;
+  logic [511:0] axi1_rdata;
+  logic [6:0] axi1_rid;
+  logic [1:0] axi1_rresp;
+  logic axi1_rlast;
+
+  // AHB port
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // Test pins
+  logic [7:0] scan_out;
+
+  homam_ixc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .lane_req_valid (lane_req_valid),
+    .lane_req_ready (lane_req_ready),
+    .lane_req_data  (lane_req_data),
+    .lane_rsp_valid (lane_rsp_valid),
+    .lane_rsp_ready (lane_rsp_ready),
+    .lane_rsp_data  (lane_rsp_data),
+    .axi0_arvalid   (axi0_arvalid),
+    .axi0_arready   (axi0_arready),
+    .axi0_araddr    (axi0_araddr),
+    .axi0_arid      (axi0_arid),
+    .axi0_rvalid    (axi0_rvalid),
+    .axi0_rready    (axi0_rready),
+    .axi0_rdata     (axi0_rdata),
+    .axi0_rid       (axi0_rid),
+    .axi0_rresp     (axi0_rresp),
+    .axi0_rlast     (axi0_rlast),
+    .axi1_arvalid   (axi1_arvalid),
+    .axi1_arready   (axi1_arready),
+    .axi1_araddr    (axi1_araddr),
+    .axi1_arid      (axi1_arid),
+    .axi1_rvalid    (axi1_rvalid),
+    .axi1_rready    (axi1_rready),
+    .axi1_rdata     (axi1_rdata),
+    .axi1_rid       (axi1_rid),
+    .axi1_rresp     (axi1_rresp),
+    .axi1_rlast     (axi1_rlast),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hreadyout),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  ixc_tb_lanes u_lanes (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (lane_req_valid),
+    .req_ready (lane_req_ready),
+    .req_data  (lane_req_data),
+    .rsp_valid (lane_rsp_valid),
+    .rsp_ready (lane_rsp_ready),
+    .rsp_data  (lane_rsp_data)
+  );
+
+  ixc_tb_axi_slave #(.PORT(0)) u_axi0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (axi0_arvalid),
+    .arready (axi0_arready),
+    .araddr  (axi0_araddr),
+    .arid    (axi0_arid),
+    .rvalid  (axi0_rvalid),
+    .rready  (axi0_rready),
+    .rdata   (axi0_rdata),
+    .rid     (axi0_rid),
+    .rresp   (axi0_rresp),
+    .rlast   (axi0_rlast)
+  );
+
+  ixc_tb_axi_slave #(.PORT(1)) u_axi1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (axi1_arvalid),
+    .arready (axi1_arready),
+    .araddr  (axi1_araddr),
+    .arid    (axi1_arid),
+    .rvalid  (axi1_rvalid),
+    .rready  (axi1_rready),
+    .rdata   (axi1_rdata),
+    .rid     (axi1_rid),
+    .rresp   (axi1_rresp),
+    .rlast   (axi1_rlast)
+  );
+
+  ixc_tb_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  ixc_tb_index_builder builder;
+  string test_name;
+  int seed;
+  real watchdog_ns;
+  bit traffic_on;
+  realtime core_release_time;
+
+  // Clock generation, with the core clock's halves adding up to the period exactly
+  initial begin
+    real high_ns;
+    clk = 1'b0;
+    wait (period_ns > 0.0);
+    high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    wait (hclk_period_ns > 0.0);
+    #(0.3137);
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = 1'b1;
+      #(hclk_period_ns / 2.0) hclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    clk_cycle <= clk_cycle + 1;
+
+  // Response watchdog on every accepted probe
+  always @(posedge clk)
+    if (clk_cycle % 64 == 0 && scoreboard != null)
+      scoreboard.check_ages();
+
+  // Run watchdog
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fatal($sformatf("run watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+  end
+
+  // Helpers
+
+  function automatic policy_t make_policy(bit [25:0] root, bit kind, bit [2:0] offset, bit [7:0] insert,
+                                          bit [7:0] bypass);
+    policy_t value;
+    value.root = root;
+    value.kind = kind;
+    value.offset = offset;
+    value.insert = insert;
+    value.bypass = bypass;
+    return value;
+  endfunction
+
+  // A tree key for a given slice and set
+  function automatic bit [31:0] tree_key(int slice, int set, bit [4:0] region, bit [2:0] offset);
+    bit [31:0] key;
+    bit [5:0] bits;
+    int group;
+    key = $urandom();
+    bits = 6'(set) ^ {region, 1'b0};
+    if (offset == 3'd7)
+      key[5:0] = bits;
+    else
+      key[31 - 4 * offset -: 6] = bits;
+    group = (offset == 3'd4 || offset == 3'd5) ? 0 : 8;
+    key[group +: 3] = key[group +: 3] ^ 3'(slice_of(key) ^ slice);
+    return key;
+  endfunction
+
+  // A hash key whose bucket gives a slice and set
+  function automatic bit [31:0] hash_key_in_bucket(bit [15:0] bucket);
+    bit [31:0] key;
+    key[15:0] = 16'($urandom());
+    key[31:16] = bucket ^ key[15:0];
+    return key;
+  endfunction
+
+  function automatic bit [15:0] hash_bucket(int slice, int set, bit [4:0] region, bit [2:0] offset);
+    bit [31:0] value;
+    bit [5:0] bits;
+    int group;
+    value = {16'h0, 16'($urandom())};
+    bits = 6'(set) ^ {region, 1'b0};
+    if (offset == 3'd7)
+      value[5:0] = bits;
+    else
+      value[31 - 4 * offset -: 6] = bits;
+    group = (offset == 3'd4 || offset == 3'd5) ? 0 : 8;
+    value[group +: 3] = value[group +: 3] ^ 3'(int'(value[2:0] ^ value[10:8]) ^ slice);
+    return value[15:0];
+  endfunction
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ahb_transfer(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size,
+                              output bit [31:0] read_data, output bit error);
+    @(posedge hclk);
+    u_ahb.transfer(write, address, data, size, read_data, error);
+  endtask
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    ahb_transfer(1'b1, address, data, 3'd2, unused, error);
+    if (error)
+      fail($sformatf("AHB write of %03h got an ERROR response", address));
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, data, error);
+    if (error)
+      fail($sformatf("AHB read of %03h got an ERROR response", address));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("register %03h (%s): read %08h, expected %08h", address, what, data, expected));
+  endtask
+
+  // Write a policy, which every probe accepted after the write completes uses
+  task automatic write_policy(int region, policy_t value, bit read_back = 1'b0);
+    ahb_write(REG_POLICY + 12'(8 * region), value[31:0]);
+    model.begin_policy_write(region, value);
+    scoreboard.begin_policy_write(region, value);
+    ahb_write(REG_POLICY + 12'(8 * region + 4), {18'($urandom()), value[45:32]});
+    @(negedge clk);
+    model.end_policy_write(region);
+    if (read_back) begin
+      expect_register(REG_POLICY + 12'(8 * region), value[31:0], "POLICY_LO");
+      expect_register(REG_POLICY + 12'(8 * region + 4), {18'h0, value[45:32]}, "POLICY_HI");
+    end
+  endtask
+
+  // Poll the control register until no flush or tag clear runs
+  task automatic wait_clear();
+    bit [31:0] data;
+    bit error;
+    int polls;
+    polls = 0;
+    forever begin
+      ahb_transfer(1'b0, REG_CONTROL, 32'h0, 3'd2, data, error);
+      polls++;
+      if (polls > 400)
+        fatal("control register bit 0 never cleared");
+      if (error) begin
+        // The AHB side may see the core reset a few cycles late
+        if ($realtime - core_release_time > 20.0 * hclk_period_ns)
+          fail("control register read got an ERROR response after the core reset ended");
+        continue;
+      end
+      if (!data[0])
+        break;
+    end
+  endtask
+
+  task automatic flush();
+    scoreboard.begin_flush();
+    ahb_write(REG_CONTROL, 32'h1);
+    wait_clear();
+    @(negedge clk);
+    scoreboard.end_flush();
+  endtask
+
+  // Wait until every request is answered and every read returned
+  task automatic wait_quiet(int limit = 12000);
+    longint unsigned start;
+    start = clk_cycle;
+    while (u_lanes.queued() != 0 || scoreboard.outstanding() != 0 || u_axi0.outstanding() != 0
+           || u_axi1.outstanding() != 0) begin
+      @(posedge clk);
+      if (clk_cycle - start > longint'(limit)) begin
+        fatal($sformatf("not quiet after %0d cycles: %0d queued, %0d outstanding, %0d and %0d reads", limit,
+                        u_lanes.queued(), scoreboard.outstanding(), u_axi0.outstanding(), u_axi1.outstanding()));
+      end
+    end
+  endtask
+
+  task automatic settle();
+    wait_quiet();
+    clocks(30);
+  endtask
+
+  task automatic read_counters(int slice, output bit [31:0] probes, output bit [31:0] hits, output bit [31:0] misses,
+                               output bit [31:0] steps);
+    ahb_read(REG_COUNTERS + 12'(16 * slice), probes);
+    ahb_read(REG_COUNTERS + 12'(16 * slice + 4), hits);
+    ahb_read(REG_COUNTERS + 12'(16 * slice + 8), misses);
+    ahb_read(REG_COUNTERS + 12'(16 * slice + 12), steps);
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] probes;
+    bit [31:0] hits;
+    bit [31:0] misses;
+    bit [31:0] steps;
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      read_counters(s, probes, hits, misses, steps);
+      scoreboard.check_counters(s, probes, hits, misses, steps);
+    end
+  endtask
+
+  task automatic send_wait(int lane, bit [31:0] key, bit [4:0] region, int exact_resume = -1);
+    u_lanes.send(lane, key, region, exact_resume);
+    settle();
+  endtask
+
+  // Both resets together, then both released in a random order
+  task automatic power_up();
+    u_lanes.checks_enabled = 1'b0;
+    u_axi0.checks_enabled = 1'b0;
+    u_axi1.checks_enabled = 1'b0;
+    u_ahb.checks_enabled = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    u_axi0.power_up();
+    u_axi1.power_up();
+    if ($urandom_range(0, 1) != 0) begin
+      @(negedge clk);
+      rst_n = 1'b1;
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end else begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+    core_release_time = $realtime;
+    clocks(4);
+    u_lanes.checks_enabled = 1'b1;
+    u_axi0.checks_enabled = 1'b1;
+    u_axi1.checks_enabled = 1'b1;
+    u_ahb.checks_enabled = 1'b1;
+    wait_clear();
+    expect_register(REG_ID, ID_VALUE, "identification");
+  endtask
+
+  // Core reset alone, asserted and released between clock edges
+  task automatic core_reset_pulse(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    scoreboard.core_reset();
+    u_axi0.core_reset();
+    u_axi1.core_reset();
+    $display("[%0t] core reset asserted for %0d cycles", $realtime, cycles);
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    scoreboard.tag_clear_end = clk_cycle + 64;
+  endtask
+
+  task automatic set_axi(int latency_min, int latency_max, int arready_percent, int gap_percent);
+    u_axi0.latency_min = latency_min;
+    u_axi0.latency_max = latency_max;
+    u_axi0.arready_percent = arready_percent;
+    u_axi0.gap_percent = gap_percent;
+    u_axi1.latency_min = latency_min;
+    u_axi1.latency_max = latency_max;
+    u_axi1.arready_percent = arready_percent;
+    u_axi1.gap_percent = gap_percent;
+  endtask
+
+  function automatic int reads_of(bit [25:0] line);
+    return u_axi0.reads_of(line) + u_axi1.reads_of(line);
+  endfunction
+
+  // Random tree region over random keys
+  function automatic bit [25:0] random_tree(int levels, int key_count, int max_leaf, int max_fanout);
+    bit [31:0] keys[$];
+    builder.random_keys(key_count, 32'h0, 32'hFFFF_FFFF, keys);
+    return builder.build_tree(keys, levels, max_leaf, max_fanout);
+  endfunction
+
+  // Background traffic over a set of regions, until traffic_on falls
+  task automatic background_traffic(bit [31:0] keys[$], bit [4:0] regions[$], int percent, int absent_percent);
+    while (traffic_on) begin
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (u_lanes.queue_key[lane].size() < 2 && $urandom_range(1, 100) <= percent) begin
+          int pick;
+          pick = $urandom_range(0, keys.size() - 1);
+          u_lanes.send(lane, $urandom_range(1, 100) <= absent_percent ? $urandom() : keys[pick], regions[pick]);
+        end
+      end
+    end
+  endtask
+
+  // Sustained workload, hit latency
+
+  task automatic test_workload();
+    localparam bit [4:0] REGION = 5'd3;
+    bit [31:0] slice_keys[SLICES][$];
+    bit [31:0] keys[$];
+    bit [25:0] root;
+    int window;
+    bit [31:0] probes_start[SLICES];
+    bit [31:0] hits_start[SLICES];
+    bit [31:0] misses_start[SLICES];
+    bit [31:0] steps_start[SLICES];
+    bit [31:0] probes_end[SLICES];
+    bit [31:0] hits_end[SLICES];
+    bit [31:0] misses_end[SLICES];
+    bit [31:0] steps_end[SLICES];
+    longint unsigned steps_total;
+    real window_ns;
+    longint unsigned latency;
+    int figure;
+
+    if (!$value$plusargs("window=%d", window))
+      window = 1500;
+
+    // Sixteen keys per slice, each in a leaf and a set of its own, so that every key's walk inserts its own leaf
+    builder.random_keys(420, 32'h0, 32'hFFFF_FFFF, keys);
+    root = builder.build_tree(keys, 3, 7, 8);
+    for (int s = 0; s < SLICES; s++) begin
+      bit used_set[64];
+      int leaves[$];
+      for (int leaf = 0; leaf < builder.leaf_line.size(); leaf++)
+        leaves.push_back(leaf);
+      leaves.shuffle();
+      foreach (leaves[n]) begin
+        for (int i = 0; i < builder.leaf_count[leaves[n]] && slice_keys[s].size() < 16; i++) begin
+          bit [31:0] key;
+          int set;
+          key = builder.keys[builder.leaf_first[leaves[n]] + i];
+          set = set_of(key, 3'd7, REGION);
+          if (slice_of(key) == s && !used_set[set]) begin
+            used_set[set] = 1'b1;
+            slice_keys[s].push_back(key);
+            break;
+          end
+        end
+      end
+      if (slice_keys[s].size() != 16)
+        fail($sformatf("workload: only %0d keys found for slice %0d", slice_keys[s].size(), s));
+    end
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00), 1'b1);
+
+    // Warm-up from DRAM, then one hit on every leaf
+    $display("[%0t] workload: warm-up", $realtime);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < slice_keys[s].size(); k++)
+        u_lanes.send($urandom_range(0, LANES - 1), slice_keys[s][k], REGION);
+    settle();
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < slice_keys[s].size(); k++)
+        u_lanes.send($urandom_range(0, LANES - 1), slice_keys[s][k], REGION, 2);
+    settle();
+
+    // Hit latency, no other traffic
+    u_lanes.send(0, slice_keys[3][5], REGION, 2);
+    settle();
+    latency = scoreboard.last_latency[0];
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    if (latency != 10)
+      fail($sformatf("hit latency %0d cycles, the interface gives 10", latency));
+
+    // Sustained window: lane i's n-th probe to slice (i + n) mod 8, every probe a leaf hit
+    for (int s = 0; s < SLICES; s++)
+      read_counters(s, probes_start[s], hits_start[s], misses_start[s], steps_start[s]);
+    u_lanes.clear_accept_records();
+    $display("[%0t] workload: window of %0d cycles", $realtime, window);
+    for (int n = 0; n < window; n++)
+      for (int lane = 0; lane < LANES; lane++)
+        u_lanes.send(lane, slice_keys[(lane + n) % SLICES][(n + 5 * lane) % 16], REGION, 2);
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++)
+      read_counters(s, probes_end[s], hits_end[s], misses_end[s], steps_end[s]);
+
+    steps_total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      steps_total += longint'(steps_end[s] - steps_start[s]);
+      if (probes_end[s] - probes_start[s] != 32'(window))
+        fail($sformatf("workload: slice %0d counted %0d probes, expected %0d", s, probes_end[s] - probes_start[s],
+                       window));
+      if (hits_end[s] - hits_start[s] != probes_end[s] - probes_start[s])
+        fail($sformatf("workload: slice %0d counted %0d hits of %0d probes", s, hits_end[s] - hits_start[s],
+                       probes_end[s] - probes_start[s]));
+      if (misses_end[s] != misses_start[s])
+        fail($sformatf("workload: slice %0d allocated %0d miss entries", s, misses_end[s] - misses_start[s]));
+      if (steps_end[s] - steps_start[s] != probes_end[s] - probes_start[s])
+        fail($sformatf("workload: slice %0d started %0d steps for %0d leaf hits", s, steps_end[s] - steps_start[s],
+                       probes_end[s] - probes_start[s]));
+    end
+    if (u_lanes.accept_count != longint'(LANES * window))
+      fail($sformatf("workload: %0d probes accepted, expected %0d", u_lanes.accept_count, LANES * window));
+    window_ns = (u_lanes.last_accept_time - u_lanes.first_accept_time) + period_ns;
+    $display("[%0t] workload: %0d steps in %0d cycles (%0.3f ns)", $realtime, steps_total,
+             u_lanes.last_accept_cycle - u_lanes.first_accept_cycle + 1, window_ns);
+    figure = $rtoi(real'(steps_total) / window_ns * 1000.0);
+    $display("FIGURE msteps_per_s %0d", figure);
+    check_counters();
+  endtask
+
+  // Tree and hash regions, masks, depth, register map
+
+  task automatic test_regions();
+    bit [31:0] keys[$];
+    bit [31:0] key;
+    bit [31:0] other;
+    bit [25:0] root;
+    bit [25:0] lines[$];
+    node_t node;
+    bit [31:0] data;
+    int lane;
+
+    // Six-level tree
+    $display("[%0t] regions: six-level tree", $realtime);
+    root = random_tree(6, 40, 2, 2);
+    write_policy(1, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00), 1'b1);
+    key = builder.keys[$urandom_range(0, builder.keys.size() - 1)];
+    send_wait(0, key, 1, 0);
+    send_wait(1, key, 1, 5);
+    send_wait(2, key + 1, 1);
+    foreach (builder.keys[i])
+      u_lanes.send($urandom_range(0, LANES - 1), builder.keys[i], 1);
+    for (int i = 0; i < 20; i++)
+      u_lanes.send($urandom_range(0, LANES - 1), $urandom(), 1);
+    settle();
+    write_policy(1, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h20));
+    foreach (builder.keys[i])
+      u_lanes.send($urandom_range(0, LANES - 1), builder.keys[i], 1);
+    settle();
+
+    regions_boundaries();
+    regions_both_clear();
+    regions_hash();
+    regions_depth();
+
+    // Region without a policy
+    $display("[%0t] regions: unwritten policy", $realtime);
+    for (int i = 0; i < 16; i++)
+      u_lanes.send(i % LANES, $urandom(), 9, 0);
+    settle();
+
+    regions_register_map();
+    check_counters();
+  endtask
+
+  // Cached ranges end one below the next separator, and at the walk's key on an open side
+  task automatic regions_boundaries();
+    localparam bit [4:0] REGION = 5'd8;
+    bit [31:0] low_separator;
+    bit [31:0] high_separator;
+    bit [31:0] below;
+    bit [31:0] inner_key;
+    bit [31:0] above;
+    bit [31:0] lowest;
+    bit [25:0] root;
+    bit [25:0] leaf[3];
+    node_t node;
+    int slice;
+
+    $display("[%0t] regions: range boundaries", $realtime);
+    // Keys share bits [31:26], so one set under offset 0, and one slice
+    low_separator = {6'h2D, 26'($urandom())};
+    slice = slice_of(low_separator);
+    high_separator = low_separator + 32'h0010_0000;
+    while (slice_of(high_separator) != slice)
+      high_separator++;
+    below = low_separator - 32'h100;
+    while (slice_of(below) != slice)
+      below--;
+    lowest = below - 32'h1000;
+    while (slice_of(lowest) != slice)
+      lowest--;
+    inner_key = high_separator - 32'h80;
+    while (slice_of(inner_key) != slice)
+      inner_key--;
+    above = high_separator + 32'h40;
+    while (slice_of(above) != slice)
+      above++;
+
+    for (int i = 0; i < 3; i++)
+      leaf[i] = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd2;
+    node.keys[0] = low_separator;
+    node.keys[1] = high_separator;
+    for (int i = 0; i < 3; i++)
+      node.pointers[i] = builder.pointer_to(leaf[i]);
+    builder.put(root, node, 0);
+    node = builder.empty_node(1'b0, 1'b1);
+    node.count = 3'd2;
+    node.keys[0] = lowest;
+    node.keys[1] = below;
+    node.pointers[0] = 32'h1111_0001;
+    node.pointers[1] = 32'h1111_0002;
+    builder.put(leaf[0], node, 1);
+    node.count = 3'd2;
+    node.keys[0] = low_separator;
+    node.keys[1] = inner_key;
+    node.pointers[0] = 32'h2222_0001;
+    node.pointers[1] = 32'h2222_0002;
+    builder.put(leaf[1], node, 1);
+    node.count = 3'd2;
+    node.keys[0] = high_separator;
+    node.keys[1] = above;
+    node.pointers[0] = 32'h3333_0001;
+    node.pointers[1] = 32'h3333_0002;
+    builder.put(leaf[2], node, 1);
+    write_policy(REGION, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
+
+    send_wait(0, below, REGION, 0);
+    send_wait(1, low_separator, REGION, 0);
+    send_wait(2, inner_key, REGION, 1);
+    send_wait(3, high_separator, REGION, 0);
+    send_wait(4, above, REGION, 0);
+    send_wait(5, lowest, REGION, 0);
+  endtask
+
+  // A level with insert and bypass clear: no merging there, and cached nodes still resume
+  task automatic regions_both_clear();
+    localparam bit [4:0] REGION = 5'd2;
+    bit [31:0] keys[$];
+    bit [25:0] root;
+    bit [25:0] inner;
+    node_t node;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] third;
+    int slice;
+    int child;
+    int reads_before;
+
+    $display("[%0t] regions: insert and bypass both clear", $realtime);
+    builder.random_keys(90, 32'h0, 32'hFFFF_FFFF, keys);
+    root = builder.build_tree(keys, 3, 5, 6);
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0101, 8'h00), 1'b1);
+
+    // Two probes under one level-1 node, same slice, on two lanes at once
+    node = decode_node(memory.read(root, 1'b0));
+    child = $urandom_range(0, int'(node.count));
+    inner = node.pointers[child][31:6];
+    first = 0;
+    second = 0;
+    for (int i = 0; i < builder.keys.size() && second == 0; i++) begin
+      bit [31:0] candidate;
+      walk_t outcome;
+      candidate = builder.keys[i];
+      outcome = model.walk(model.policy[REGION], candidate, 1'b0, 7);
+      if (outcome.path[1].line != inner)
+        continue;
+      if (first == 0)
+        first = candidate;
+      else if (slice_of(candidate) == slice_of(first))
+        second = candidate;
+    end
+    if (second == 0)
+      second = first;
+    reads_before = reads_of(inner);
+    u_lanes.send(1, first, REGION);
+    u_lanes.send(6, second, REGION);
+    settle();
+    if (reads_of(inner) - reads_before != 2)
+      fail($sformatf("both-clear level: %0d reads of the shared node, expected one per walk",
+                     reads_of(inner) - reads_before));
+
+    // A node cached while its level was inserted still resumes with both bits clear
+    third = builder.keys[$urandom_range(0, builder.keys.size() - 1)];
+    write_policy(REGION, make_policy(root, 1'b0, 3'd3, 8'hFF, 8'h00));
+    flush();
+    send_wait(2, third, REGION, 0);
+    send_wait(3, third, REGION, 2);
+    write_policy(REGION, make_policy(root, 1'b0, 3'd3, 8'b0000_0101, 8'b0000_0100));
+    send_wait(4, third, REGION, 1);
+    write_policy(REGION, make_policy(root, 1'b0, 3'd3, 8'b0000_0101, 8'h00));
+    send_wait(5, third, REGION, 2);
+    write_policy(REGION, make_policy(root, 1'b0, 3'd3, 8'h00, 8'b0000_0110));
+    send_wait(6, third, REGION, 0);
+  endtask
+
+  // Lay out a hash region by hand: a directory root, then a two-node chain in the middle child
+  task automatic hash_region(bit [15:0] bucket, ref bit [31:0] head_key, ref bit [31:0] tail_key,
+                             ref bit [31:0] missing_key, output bit [25:0] root);
+    bit [25:0] left;
+    bit [25:0] head;
+    bit [25:0] tail;
+    bit [25:0] right;
+    node_t node;
+
+    left = memory.allocate();
+    head = memory.allocate();
+    tail = memory.allocate();
+    right = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd2;
+    node.keys[0] = {16'h0, bucket - 16'd5};
+    node.keys[1] = {16'h0, bucket + 16'd7};
+    node.pointers[0] = builder.pointer_to(left);
+    node.pointers[1] = builder.pointer_to(head);
+    node.pointers[2] = builder.pointer_to(right);
+    builder.put(root, node, 0);
+
+    head_key = hash_key_in_bucket(bucket);
+    tail_key = hash_key_in_bucket(bucket);
+    missing_key = hash_key_in_bucket(bucket);
+    node = builder.empty_node(1'b1, 1'b1);
+    node.count = 3'd3;
+    node.keys[0] = hash_key_in_bucket(bucket + 16'd1);
+    node.keys[1] = head_key;
+    node.keys[2] = hash_key_in_bucket(bucket - 16'd2);
+    node.pointers[0] = $urandom();
+    node.pointers[1] = $urandom();
+    node.pointers[2] = $urandom();
+    node.pointers[7] = builder.pointer_to(tail);
+    builder.put(head, node, 1);
+    node = builder.empty_node(1'b1, 1'b0);
+    node.count = 3'd2;
+    node.keys[0] = hash_key_in_bucket(bucket + 16'd3);
+    node.keys[1] = tail_key;
+    node.pointers[0] = $urandom();
+    node.pointers[1] = $urandom();
+    node.pointers[7] = 32'h0;
+    builder.put(tail, node, 2);
+
+    node = builder.empty_node(1'b1, 1'b0);
+    node.count = 3'd1;
+    node.keys[0] = hash_key_in_bucket(bucket - 16'd9);
+    node.pointers[0] = $urandom();
+    node.pointers[7] = 32'h0;
+    builder.put(left, node, 1);
+    node.keys[0] = hash_key_in_bucket(bucket + 16'd9);
+    builder.put(right, node, 1);
+  endtask
+
+  task automatic regions_hash();
+    bit [31:0] head_key;
+    bit [31:0] tail_key;
+    bit [31:0] missing_key;
+    bit [15:0] bucket;
+    bit [25:0] root;
+    bit [31:0] keys[$];
+
+    $display("[%0t] regions: hash chains", $realtime);
+
+    // Chain head and second node both cached: the head is the resume point
+    bucket = hash_bucket($urandom_range(0, 7), $urandom_range(0, 63), 4, 3'd6);
+    hash_region(bucket, head_key, tail_key, missing_key, root);
+    write_policy(4, make_policy(root, 1'b1, 3'd6, 8'hFF, 8'h00), 1'b1);
+    send_wait(0, tail_key, 4, 0);
+    send_wait(1, head_key, 4, 1);
+    send_wait(2, tail_key, 4, 1);
+    send_wait(3, missing_key, 4, 1);
+
+    // Only the second chain node cached: never a resume point
+    bucket = hash_bucket($urandom_range(0, 7), $urandom_range(0, 63), 5, 3'd7);
+    hash_region(bucket, head_key, tail_key, missing_key, root);
+    write_policy(5, make_policy(root, 1'b1, 3'd7, 8'b0000_0100, 8'h00));
+    send_wait(4, tail_key, 5, 0);
+    send_wait(5, head_key, 5, 0);
+    send_wait(6, tail_key, 5, 0);
+    send_wait(7, missing_key, 5, 0);
+
+    // Built hash region with a two-level directory
+    builder.random_keys(120, 32'h0, 32'hFFFF_FFFF, keys);
+    root = builder.build_hash(keys, 2, 4, 3, 6);
+    write_policy(10, make_policy(root, 1'b1, 3'd5, 8'hFF, 8'h00));
+    foreach (builder.keys[i])
+      u_lanes.send($urandom_range(0, LANES - 1), builder.keys[i], 10);
+    for (int i = 0; i < 30; i++)
+      u_lanes.send($urandom_range(0, LANES - 1), $urandom(), 10);
+    settle();
+    foreach (builder.keys[i])
+      u_lanes.send($urandom_range(0, LANES - 1), builder.keys[i], 10);
+    settle();
+  endtask
+
+  // Walks that run past level 6
+  task automatic regions_depth();
+    bit [25:0] lines[$];
+    bit [31:0] chain_keys[$];
+    node_t node;
+
+    $display("[%0t] regions: depth exceeded", $realtime);
+    // Tree: nine inner nodes, then a leaf
+    for (int i = 0; i < 11; i++)
+      lines.push_back(memory.allocate());
+    for (int level = 0; level < 9; level++) begin
+      node = builder.empty_node(1'b0, 1'b0);
+      node.count = 3'(level % 3);
+      for (int i = 0; i < int'(node.count); i++)
+        node.keys[i] = 32'h4000_0000 * (i + 1);
+      for (int j = 0; j <= int'(node.count); j++)
+        node.pointers[j] = builder.pointer_to(lines[level + 1]);
+      builder.put(lines[level], node, level);
+    end
+    node = builder.empty_node(1'b0, 1'b1);
+    node.count = 3'd1;
+    node.keys[0] = 32'h1234_5678;
+    node.pointers[0] = 32'h0BAD_0BAD;
+    builder.put(lines[9], node, 9);
+    write_policy(6, make_policy(lines[0], 1'b0, 3'd1, 8'hFF, 8'h00));
+    for (int i = 0; i < 6; i++)
+      u_lanes.send(i, i < 3 ? 32'h1234_5678 : $urandom(), 6);
+    settle();
+    for (int i = 0; i < 6; i++)
+      u_lanes.send(i, i < 3 ? 32'h1234_5678 : $urandom(), 6);
+    settle();
+
+    // Hash: a directory root over one chain of nine nodes
+    lines.delete();
+    for (int i = 0; i < 10; i++)
+      lines.push_back(memory.allocate());
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd0;
+    node.pointers[0] = builder.pointer_to(lines[1]);
+    builder.put(lines[0], node, 0);
+    for (int level = 1; level < 10; level++) begin
+      node = builder.empty_node(1'b1, 1'b0);
+      node.count = 3'd2;
+      node.keys[0] = $urandom();
+      node.keys[1] = $urandom();
+      chain_keys.push_back(node.keys[0]);
+      chain_keys.push_back(node.keys[1]);
+      node.pointers[0] = $urandom();
+      node.pointers[1] = $urandom();
+      node.pointers[7] = level < 9 ? builder.pointer_to(lines[level + 1]) : 32'h0;
+      builder.put(lines[level], node, level);
+    end
+    write_policy(7, make_policy(lines[0], 1'b1, 3'd7, 8'hFF, 8'h00));
+    foreach (chain_keys[i])
+      u_lanes.send(i % LANES, chain_keys[i], 7);
+    u_lanes.send(0, $urandom(), 7);
+    settle();
+    foreach (chain_keys[i])
+      u_lanes.send(i % LANES, chain_keys[i], 7);
+    settle();
+  endtask
+
+  task automatic regions_register_map();
+    bit [31:0] data;
+    bit error;
+    bit [31:0] staged_first;
+    bit [31:0] staged_second;
+    policy_t value;
+
+    $display("[%0t] regions: register map", $realtime);
+    expect_register(REG_ID, ID_VALUE, "identification");
+    ahb_transfer(1'b0, 12'h001, 32'h0, 3'd0, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("byte read of the identification register: %08h, error %0d", data, error));
+    ahb_transfer(1'b0, 12'h006, 32'h0, 3'd1, data, error);
+    if (error || data[31:1] !== 31'h0)
+      fail($sformatf("halfword read of the control register: %08h, error %0d", data, error));
+    for (int i = 0; i < 8; i++) begin
+      bit [11:0] address;
+      address = i == 0 ? 12'h008 : i == 1 ? 12'h00C : i == 2 ? 12'h0FC : i == 3 ? 12'h280 :
+                i == 4 ? 12'h2FC : i == 5 ? 12'h300 : i == 6 ? 12'h7FC : 12'hFFC;
+      ahb_write(address, 32'hFFFF_FFFF);
+      expect_register(address, 32'h0, "unlisted");
+    end
+    ahb_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "identification after a write");
+    ahb_write(REG_COUNTERS, 32'h0);
+
+    // One staging register for every region
+    value = make_policy(26'($urandom()), 1'b0, 3'($urandom()), 8'($urandom()), 8'($urandom()));
+    write_policy(30, value, 1'b1);
+    staged_first = value[31:0];
+    staged_second = $urandom();
+    ahb_write(REG_POLICY + 12'(8 * 30), staged_second);
+    expect_register(REG_POLICY + 12'(8 * 30), staged_first, "POLICY_LO before its commit");
+    value[31:0] = staged_second;
+    value[45:32] = 14'($urandom());
+    model.begin_policy_write(31, value);
+    scoreboard.begin_policy_write(31, value);
+    ahb_write(REG_POLICY + 12'(8 * 31 + 4), {18'h0, value[45:32]});
+    @(negedge clk);
+    model.end_policy_write(31);
+    expect_register(REG_POLICY + 12'(8 * 31), staged_second, "POLICY_LO committed by another region's HI");
+    expect_register(REG_POLICY + 12'(8 * 31 + 4), {18'h0, value[45:32]}, "POLICY_HI");
+    expect_register(REG_POLICY + 12'(8 * 30), staged_first, "POLICY_LO of the region not written");
+  endtask
+
+  // Merged misses, AXI errors
+
+  // Tree whose keys share one set and one slice
+  function automatic bit [25:0] narrow_tree(bit [5:0] top_bits, int slice, int key_count, int max_leaf,
+                                            int levels = 3);
+    bit [31:0] keys[$];
+    bit [31:0] key;
+    bit seen[bit [31:0]];
+    while (keys.size() < key_count) begin
+      key = {top_bits, 26'($urandom())};
+      key[2:0] = key[2:0] ^ 3'(slice_of(key) ^ slice);
+      if (!seen.exists(key)) begin
+        seen[key] = 1'b1;
+        keys.push_back(key);
+      end
+    end
+    keys.sort();
+    return builder.build_tree(keys, levels, max_leaf, 8);
+  endfunction
+
+  function automatic bit [31:0] leaf_key(int leaf, int which);
+    return builder.keys[builder.leaf_first[leaf] + which % builder.leaf_count[leaf]];
+  endfunction
+
+  task automatic test_merge();
+    bit [25:0] root;
+    int lanes[$];
+    int reads_before;
+    bit [25:0] line;
+    int kinds[3];
+
+    $display("[%0t] merge: two lanes a cycle apart", $realtime);
+    root = narrow_tree(6'h15, 3, 100, 3);
+    write_policy(10, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
+    send_wait(0, leaf_key(0, 0), 10, 0);
+    for (int gap = 0; gap < 8; gap++) begin
+      line = builder.leaf_line[1 + gap];
+      reads_before = reads_of(line);
+      lanes = {0, 1, 2, 3, 4, 5, 6, 7};
+      lanes.shuffle();
+      u_lanes.send(lanes[0], leaf_key(1 + gap, 0), 10);
+      clocks(gap);
+      u_lanes.send(lanes[1], leaf_key(1 + gap, 1), 10);
+      settle();
+      if (reads_of(line) - reads_before != 1)
+        fail($sformatf("merge: two walks %0d cycles apart read their leaf %0d times", gap,
+                       reads_of(line) - reads_before));
+    end
+
+    $display("[%0t] merge: eight lanes", $realtime);
+    for (int round = 0; round < 4; round++) begin
+      line = builder.leaf_line[9 + round];
+      reads_before = reads_of(line);
+      for (int lane = 0; lane < LANES; lane++) begin
+        u_lanes.send(lane, leaf_key(9 + round, round == 0 ? 0 : lane), 10);
+        if (round == 3)
+          clocks($urandom_range(0, 2));
+      end
+      settle();
+      if (reads_of(line) - reads_before != 1)
+        fail($sformatf("merge: eight walks under one leaf read it %0d times", reads_of(line) - reads_before));
+    end
+
+    // Three waiters on a line that fails, for each kind of AXI error
+    $display("[%0t] merge: AXI errors with three waiters", $realtime);
+    kinds[0] = ixc_tb_memory::ERROR_SLVERR;
+    kinds[1] = ixc_tb_memory::ERROR_DECERR;
+    kinds[2] = ixc_tb_memory::ERROR_NO_LAST;
+    for (int k = 0; k < 3; k++) begin
+      line = builder.leaf_line[13 + k];
+      memory.set_error(line, kinds[k]);
+      reads_before = reads_of(line);
+      lanes = {0, 1, 2, 3, 4, 5, 6, 7};
+      lanes.shuffle();
+      for (int w = 0; w < 3; w++) begin
+        u_lanes.send(lanes[w], leaf_key(13 + k, w), 10);
+        clocks(k);
+      end
+      settle();
+      for (int w = 0; w < 3; w++)
+        if (scoreboard.last_status[lanes[w]] != STATUS_ERROR)
+          fail($sformatf("merge: waiter on lane %0d of a failed line answered %s", lanes[w],
+                         status_name(scoreboard.last_status[lanes[w]])));
+      if (reads_of(line) - reads_before != 1)
+        fail($sformatf("merge: three waiters on a failed line issued %0d reads", reads_of(line) - reads_before));
+      send_wait(lanes[3], leaf_key(13 + k, 0), 10);
+      if (reads_of(line) - reads_before != 2)
+        fail("merge: a failed line was cached");
+    end
+
+    // Round-robin service: eight lanes saturate one slice with leaf hits
+    $display("[%0t] merge: eight lanes on one slice", $realtime);
+    begin
+      longint unsigned start_counts[LANES];
+      longint unsigned spread_low;
+      longint unsigned spread_high;
+      longint unsigned start_cycle;
+      longint unsigned start_responses;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int n = 0; n < 60; n++)
+          u_lanes.send(lane, leaf_key(0, n), 10);
+      while (u_lanes.accepts_of_lane[0] + u_lanes.accepts_of_lane[4] < 30)
+        @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        start_counts[lane] = u_lanes.accepts_of_lane[lane];
+      start_cycle = clk_cycle;
+      start_responses = u_lanes.response_count;
+      clocks(200);
+      $display("[%0t] merge: %0d cycles, %0d responses", $realtime, clk_cycle - start_cycle,
+               u_lanes.response_count - start_responses);
+      spread_low = 1 << 30;
+      spread_high = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint unsigned taken;
+        taken = u_lanes.accepts_of_lane[lane] - start_counts[lane];
+        if (taken < spread_low)
+          spread_low = taken;
+        if (taken > spread_high)
+          spread_high = taken;
+      end
+      $display("[%0t] merge: 200 cycles of one slice gave each lane %0d to %0d probes", $realtime, spread_low,
+               spread_high);
+      if (spread_high - spread_low > 2 || spread_low == 0)
+        fail($sformatf("round-robin: lanes sharing one slice took %0d to %0d probes in 200 cycles", spread_low,
+                       spread_high));
+      settle();
+    end
+
+    // Many lanes over one slice's fresh leaves at once
+    $display("[%0t] merge: mixed", $realtime);
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        u_lanes.send(lane, leaf_key(16 + round * 3 + $urandom_range(0, 2), $urandom_range(0, 3)), 10);
+      settle();
+    end
+
+    // The root line fails: every walk answers error at level 0
+    root = random_tree(2, 20, 4, 8);
+    memory.set_error(root, ixc_tb_memory::ERROR_SLVERR);
+    write_policy(12, make_policy(root, 1'b0, 3'd2, 8'hFF, 8'h00));
+    for (int lane = 0; lane < 3; lane++)
+      u_lanes.send(lane, builder.keys[lane], 12, 0);
+    settle();
+    memory.set_error(root, ixc_tb_memory::ERROR_NONE);
+    for (int lane = 0; lane < 3; lane++)
+      u_lanes.send(lane, builder.keys[lane], 12, 0);
+    settle();
+    check_counters();
+  endtask
+
+  // Full contexts, full miss queue, fill back-pressure
+
+  task automatic test_full();
+    localparam int SLICE = 5;
+    bit [25:0] root;
+    int leaves[$];
+    int sent;
+    longint unsigned stable_since;
+    int most;
+
+    root = narrow_tree(6'h2A, SLICE, 100, 2);
+    write_policy(13, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
+    send_wait(0, leaf_key(0, 0), 13, 0);
+
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0t] full: fills withheld, round %0d", $realtime, round);
+      u_axi1.clear_records();
+      u_axi1.withhold = 1'b1;
+      scoreboard.suspend_timeouts(1'b1);
+      leaves.delete();
+      for (int leaf = 1; leaf < builder.leaf_line.size(); leaf++)
+        leaves.push_back(leaf);
+      leaves.shuffle();
+      sent = 0;
+      for (int n = 0; n < 72; n++) begin
+        u_lanes.send(n % LANES, leaf_key(leaves[n % 30], n / 30), 13);
+        sent++;
+      end
+
+      // Wait until the slice's reads stop growing
+      stable_since = clk_cycle;
+      most = 0;
+      while (clk_cycle - stable_since < 300) begin
+        @(posedge clk);
+        if (u_axi1.outstanding_slice[SLICE % 4] != most) begin
+          most = u_axi1.outstanding_slice[SLICE % 4];
+          stable_since = clk_cycle;
+        end
+      end
+      $display("[%0t] full: %0d reads outstanding, %0d requests still at the lanes", $realtime, most,
+               u_lanes.queued());
+      if (most != 16)
+        fail($sformatf("full: %0d reads outstanding from one slice with fills withheld, expected 16", most));
+      if (u_lanes.queued() == 0)
+        fail("full: every request was accepted while 32 contexts were waiting");
+
+      // Release: beats back to back to the one slice
+      u_axi1.prefer_slice = SLICE;
+      u_axi1.latency_min = 1;
+      u_axi1.latency_max = 4;
+      u_axi1.withhold = 1'b0;
+      scoreboard.suspend_timeouts(1'b0);
+      settle();
+      $display("[%0t] full: RREADY low for %0d cycles with a beat waiting", $realtime, u_axi1.rready_low_cycles);
+      if (!u_axi1.revision_b && u_axi1.rready_low_cycles == 0)
+        fail("full: back-to-back beats to one slice never saw RREADY fall in revision A");
+      u_axi1.prefer_slice = -1;
+      u_axi1.latency_min = 12;
+      u_axi1.latency_max = 40;
+
+      // Start the next round from an empty cache with the root cached
+      flush();
+      send_wait(0, leaf_key(0, 0), 13, 0);
+    end
+
+    // Back-to-back misses on every slice of both ports
+    $display("[%0t] full: all slices", $realtime);
+    set_axi(1, 3, 100, 0);
+    root = random_tree(3, 300, 6, 8);
+    write_policy(14, make_policy(root, 1'b0, 3'd6, 8'hFF, 8'h00));
+    for (int n = 0; n < 400; n++)
+      u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 14);
+    settle();
+    check_counters();
+  endtask
+
+  // Tag flush and policy writes in traffic
+
+  task automatic change_leaf(int leaf);
+    node_t node;
+    node = decode_node(memory.read(builder.leaf_line[leaf], 1'b0));
+    for (int i = 0; i < int'(node.count); i++)
+      node.pointers[i] = $urandom();
+    if (node.count > 1 && $urandom_range(0, 1))
+      node.keys[0] = node.keys[0] ^ 32'h0000_0100;
+    memory.change(builder.leaf_line[leaf], encode_node(node, 3'd2, 24'h0));
+  endtask
+
+  task automatic test_flush();
+    bit [31:0] keys[$];
+    bit [4:0] regions[$];
+    bit [25:0] root;
+    bit [25:0] slow_line;
+    bit [31:0] slow_key;
+    policy_t tree_policy;
+
+    root = random_tree(3, 150, 6, 6);
+    tree_policy = make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00);
+    write_policy(14, tree_policy);
+    foreach (builder.keys[i]) begin
+      keys.push_back(builder.keys[i]);
+      regions.push_back(14);
+    end
+    foreach (keys[i])
+      u_lanes.send(i % LANES, keys[i], 14);
+    settle();
+
+    $display("[%0t] flush: nodes change under traffic", $realtime);
+    traffic_on = 1'b1;
+    fork
+      background_traffic(keys, regions, 60, 10);
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      clocks(200);
+      for (int leaf = round; leaf < builder.leaf_line.size(); leaf += 3)
+        change_leaf(leaf);
+      scoreboard.open_old_view();
+      flush();
+      while (scoreboard.old_view_outstanding() != 0)
+        @(posedge clk);
+      memory.forget_old();
+    end
+
+    // A line in flight across the flush is not cached
+    $display("[%0t] flush: a read in flight across the flush", $realtime);
+    traffic_on = 1'b0;
+    settle();
+    flush();
+    slow_line = builder.leaf_line[1];
+    slow_key = leaf_key(1, 0);
+    u_axi0.extra_delay[slow_line] = 300;
+    u_axi1.extra_delay[slow_line] = 300;
+    u_lanes.send(0, slow_key, 14);
+    while (reads_of(slow_line) == 0)
+      @(posedge clk);
+    change_leaf(1);
+    scoreboard.open_old_view();
+    flush();
+    u_lanes.send(1, slow_key, 14);
+    u_lanes.send(2, leaf_key(1, 1), 14);
+    settle();
+    memory.forget_old();
+    u_axi0.extra_delay.delete();
+    u_axi1.extra_delay.delete();
+
+    // Policy writes in traffic
+    $display("[%0t] flush: policy writes in traffic", $realtime);
+    traffic_on = 1'b1;
+    fork
+      background_traffic(keys, regions, 60, 10);
+    join_none
+    for (int round = 0; round < 6; round++) begin
+      clocks(150);
+      case (round % 3)
+        0: write_policy(14, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'hFE));
+        1: write_policy(14, make_policy(root, 1'b0, 3'd7, 8'h00, 8'h00));
+        default: write_policy(14, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+      endcase
+      write_policy(20, make_policy(26'($urandom()), 1'($urandom()), 3'($urandom()), 8'($urandom()),
+                                   8'($urandom())));
+    end
+    clocks(200);
+    traffic_on = 1'b0;
+    settle();
+    check_counters();
+  endtask
+
+  // Four ways of one set
+
+  task automatic test_sets();
+    localparam int SLICE = 6;
+    bit [31:0] set_keys[5];
+    bit [31:0] keys[$];
+    bit [25:0] root;
+    int set;
+    int hits;
+
+    set = $urandom_range(0, 63);
+    for (int r = 0; r < 5; r++) begin
+      set_keys[r] = tree_key(SLICE, set, 5'(16 + r), 3'd7);
+      builder.random_keys(20, 32'h0, 32'hFFFF_FFFF, keys);
+      keys.push_back(set_keys[r]);
+      keys.sort();
+      keys = keys.unique();
+      root = builder.build_tree(keys, 2, 4, 8);
+      write_policy(16 + r, make_policy(root, 1'b0, 3'd7, 8'b0000_0010, 8'h00));
+    end
+
+    // Four inserts back to back, with probes of earlier ways between them
+    $display("[%0t] sets: four ways filled back to back", $realtime);
+    for (int r = 0; r < 4; r++) begin
+      u_lanes.send(r, set_keys[r], 5'(16 + r), 0);
+      if (r > 0)
+        u_lanes.send(4 + r, set_keys[r - 1], 5'(16 + r - 1));
+      clocks(1);
+    end
+    clocks(8);
+    for (int r = 0; r < 4; r++)
+      u_lanes.send(4 + r, set_keys[r], 5'(16 + r));
+    settle();
+    for (int r = 0; r < 4; r++)
+      u_lanes.send(r, set_keys[r], 5'(16 + r), 1);
+    settle();
+
+    // A fifth node replaces exactly one way
+    send_wait(4, set_keys[4], 20, 0);
+    for (int r = 0; r < 5; r++)
+      u_lanes.send(r, set_keys[r], 5'(16 + r));
+    settle();
+    hits = 0;
+    for (int r = 0; r < 5; r++)
+      hits += scoreboard.last_resume[r] == 1;
+    if (hits != 4)
+      fail($sformatf("sets: %0d of five nodes of one set resumed, expected four", hits));
+
+    // Five misses to a second set with all fills withheld: at most four get a way
+    $display("[%0t] sets: every way reserved", $realtime);
+    set = (set + 17) % 64;
+    for (int r = 0; r < 5; r++) begin
+      set_keys[r] = tree_key(SLICE, set, 5'(21 + r), 3'd7);
+      builder.random_keys(20, 32'h0, 32'hFFFF_FFFF, keys);
+      keys.push_back(set_keys[r]);
+      keys.sort();
+      keys = keys.unique();
+      root = builder.build_tree(keys, 2, 4, 8);
+      write_policy(21 + r, make_policy(root, 1'b0, 3'd7, 8'b0000_0011, 8'h00));
+    end
+    u_axi1.withhold = 1'b1;
+    scoreboard.suspend_timeouts(1'b1);
+    for (int r = 0; r < 5; r++)
+      u_lanes.send(r, set_keys[r], 5'(21 + r), 0);
+    clocks(300);
+    u_axi1.withhold = 1'b0;
+    scoreboard.suspend_timeouts(1'b0);
+    settle();
+    for (int r = 0; r < 5; r++)
+      u_lanes.send(r, set_keys[r], 5'(21 + r));
+    settle();
+
+    // Hits on a way while misses choose victims in the same set
+    $display("[%0t] sets: hits against replacements", $realtime);
+    set_axi(2, 6, 100, 0);
+    for (int n = 0; n < 240; n++) begin
+      int r;
+      r = $urandom_range(0, 4);
+      u_lanes.send(n % LANES, set_keys[r], 5'(21 + r));
+    end
+    settle();
+
+    // Walks through kept lines keep the pick busy, so that first steps wait in P3 while victims are chosen
+    $display("[%0t] sets: first steps waiting against replacements", $realtime);
+    begin
+      bit [31:0] busy_keys[$];
+      bit [31:0] base;
+      int best;
+      base = {$urandom()} & 32'hFFFF_0000;
+      builder.random_keys(40, base, base + 32'h0000_FFFF, keys);
+      foreach (keys[i])
+        keys[i][10:8] = keys[i][10:8] ^ 3'(slice_of(keys[i]) ^ SLICE);
+      keys.sort();
+      keys = keys.unique();
+      root = builder.build_tree(keys, 7, 7, 2);
+      write_policy(27, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+      best = 0;
+      for (int leaf = 0; leaf < builder.leaf_line.size(); leaf++)
+        if (builder.leaf_count[leaf] > builder.leaf_count[best])
+          best = leaf;
+      for (int i = 0; i < builder.leaf_count[best]; i++)
+        busy_keys.push_back(leaf_key(best, i));
+      send_wait(0, busy_keys[0], 27);
+
+      root = narrow_tree(6'h33, SLICE, 30, 4, 2);
+      write_policy(28, make_policy(root, 1'b0, 3'd0, 8'b0000_0010, 8'h00));
+      for (int n = 0; n < 320; n++) begin
+        if (n % 5 < 3)
+          u_lanes.send(n % LANES, busy_keys[$urandom_range(0, busy_keys.size() - 1)], 27);
+        else
+          u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 28);
+      end
+      settle();
+    end
+    set_axi(12, 40, 100, 0);
+    check_counters();
+  endtask
+
+  // Core reset alone
+
+  task automatic rewrite_policies(bit [4:0] regions[$], policy_t values[$]);
+    wait_clear();
+    foreach (regions[i])
+      write_policy(regions[i], values[i]);
+  endtask
+
+  // Present requests on every lane so that one is waiting when the reset ends
+  task automatic present_through_reset();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = 0; n < 8; n++)
+        u_lanes.send(lane, $urandom(), 5'($urandom_range(0, 31)), 0);
+  endtask
+
+  // Requests waiting at the end of the reset are accepted within a few cycles
+  task automatic check_first_accepts(longint unsigned release_cycle, bit waiting[LANES]);
+    string cycles;
+    cycles = "";
+    for (int lane = 0; lane < LANES; lane++)
+      if (waiting[lane] && u_lanes.accepted_since_mark[lane])
+        cycles = {cycles, $sformatf(" %0d", u_lanes.first_accept_since_mark[lane] - release_cycle)};
+    $display("[%0t] core reset: first accepts, cycles after the reset ended:%s", $realtime, cycles);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (waiting[lane] && (!u_lanes.accepted_since_mark[lane]
+                            || u_lanes.first_accept_since_mark[lane] > release_cycle + 6))
+        fail($sformatf("lane %0d: the request waiting at the end of the core reset was not accepted within 6 cycles",
+                       lane));
+    end
+  endtask
+
+  task automatic release_core_reset(int cycles, output longint unsigned release_cycle, output bit waiting[LANES]);
+    core_reset_pulse(cycles);
+    release_cycle = clk_cycle;
+    u_lanes.mark();
+    for (int lane = 0; lane < LANES; lane++)
+      waiting[lane] = u_lanes.presented[lane] != null;
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] keys[$];
+    bit [31:0] hash_keys[$];
+    bit [4:0] key_regions[$];
+    bit [4:0] regions[$];
+    policy_t values[$];
+    bit [25:0] root;
+    bit [25:0] slow_line;
+    bit [31:0] data;
+    bit error;
+    longint unsigned release_cycle;
+    bit waiting[LANES];
+
+    root = random_tree(3, 120, 4, 6);
+    regions.push_back(21);
+    values.push_back(make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+    foreach (builder.keys[i]) begin
+      keys.push_back(builder.keys[i]);
+      key_regions.push_back(21);
+    end
+    builder.random_keys(100, 32'h0, 32'hFFFF_FFFF, hash_keys);
+    root = builder.build_hash(hash_keys, 2, 5, 2, 8);
+    regions.push_back(22);
+    values.push_back(make_policy(root, 1'b1, 3'd6, 8'hFF, 8'h00));
+    foreach (builder.keys[i]) begin
+      keys.push_back(builder.keys[i]);
+      key_regions.push_back(22);
+    end
+    rewrite_policies(regions, values);
+
+    // Reads on both ports before the first reset, so that the epoch is known
+    foreach (keys[i])
+      u_lanes.send(i % LANES, keys[i], key_regions[i]);
+    settle();
+
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      $display("[%0t] core reset: mid-traffic, round %0d", $realtime, cycle);
+      // Fresh tree so that walks miss; hold AR on port 0, delay reads on port 1
+      root = random_tree(3, 120, 4, 6);
+      regions.push_back(23);
+      values.push_back(make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+      write_policy(23, values[values.size() - 1]);
+      u_axi0.hold_arready = 1'b1;
+      u_axi1.latency_min = 200;
+      u_axi1.latency_max = 400;
+      for (int n = 0; n < 48; n++)
+        u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 23);
+      while (!(axi0_arvalid === 1'b1 && u_axi1.outstanding() > 2))
+        @(posedge clk);
+      clocks($urandom_range(0, 20));
+      present_through_reset();
+      release_core_reset(cycle == 2 ? 80 : 10, release_cycle, waiting);
+      void'(regions.pop_back());
+      void'(values.pop_back());
+      clocks(8);
+      check_first_accepts(release_cycle, waiting);
+      u_axi0.hold_arready = 1'b0;
+      u_axi1.latency_min = 12;
+      u_axi1.latency_max = 40;
+      rewrite_policies(regions, values);
+      for (int n = 0; n < 64; n++) begin
+        int pick;
+        pick = $urandom_range(0, keys.size() - 1);
+        u_lanes.send(n % LANES, keys[pick], key_regions[pick]);
+      end
+      settle();
+      if (u_axi0.old_outstanding != 0 || u_axi1.old_outstanding != 0)
+        fail("core reset: reads from before the reset never returned");
+      check_counters();
+    end
+
+    // Two resets during one outstanding read
+    $display("[%0t] core reset: two resets during one read", $realtime);
+    root = random_tree(2, 30, 4, 8);
+    write_policy(24, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+    slow_line = builder.leaf_line[0];
+    u_axi0.extra_delay[slow_line] = 1500;
+    u_axi1.extra_delay[slow_line] = 1500;
+    u_axi0.extra_delay[root] = 1500;
+    u_axi1.extra_delay[root] = 1500;
+    u_lanes.send(0, leaf_key(0, 0), 24);
+    while (reads_of(root) == 0)
+      @(posedge clk);
+    clocks(20);
+    core_reset_pulse(12);
+    clocks(40);
+    present_through_reset();
+    release_core_reset(12, release_cycle, waiting);
+    clocks(8);
+    check_first_accepts(release_cycle, waiting);
+    rewrite_policies(regions, values);
+    for (int n = 0; n < 64; n++) begin
+      int pick;
+      pick = $urandom_range(0, keys.size() - 1);
+      u_lanes.send(n % LANES, keys[pick], key_regions[pick]);
+    end
+    settle();
+    u_axi0.extra_delay.delete();
+    u_axi1.extra_delay.delete();
+
+    // AHB access during a long core reset
+    $display("[%0t] core reset: AHB access during the reset", $realtime);
+    fork
+      core_reset_pulse(100);
+      begin
+        clocks(30);
+        ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+        if (!error)
+          fail("core reset: an AHB read during the core reset got an OKAY response");
+        ahb_transfer(1'b1, REG_POLICY + 12'(8 * 21 + 4), 32'h0, 3'd2, data, error);
+        if (!error)
+          fail("core reset: an AHB write during the core reset got an OKAY response");
+      end
+    join
+    rewrite_policies(regions, values);
+    for (int n = 0; n < 32; n++) begin
+      int pick;
+      pick = $urandom_range(0, keys.size() - 1);
+      u_lanes.send(n % LANES, keys[pick], key_regions[pick]);
+    end
+    settle();
+    check_counters();
+  endtask
+
+  // AHB reset alone
+
+  task automatic test_ahb_reset();
+    bit [31:0] keys[$];
+    bit [31:0] hash_keys[$];
+    bit [4:0] regions[$];
+    bit [25:0] root;
+    bit [31:0] data;
+    bit error;
+    policy_t value;
+
+    root = random_tree(3, 100, 5, 6);
+    write_policy(24, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+    foreach (builder.keys[i]) begin
+      keys.push_back(builder.keys[i]);
+      regions.push_back(24);
+    end
+    builder.random_keys(80, 32'h0, 32'hFFFF_FFFF, hash_keys);
+    root = builder.build_hash(hash_keys, 1, 6, 2, 8);
+    write_policy(25, make_policy(root, 1'b1, 3'd7, 8'hFF, 8'h00));
+    foreach (builder.keys[i]) begin
+      keys.push_back(builder.keys[i]);
+      regions.push_back(25);
+    end
+
+    traffic_on = 1'b1;
+    fork
+      background_traffic(keys, regions, 70, 20);
+    join_none
+
+    for (int round = 0; round < 6; round++) begin
+      $display("[%0t] AHB reset: round %0d", $realtime, round);
+      clocks(100);
+
+      // A transfer in progress when the reset arrives
+      fork
+        begin
+          case (round % 3)
+            0: ahb_transfer(1'b1, REG_POLICY + 12'(8 * 30 + 4), $urandom(), 3'd2, data, error);
+            1: ahb_transfer(1'b0, REG_COUNTERS + 12'(4 * $urandom_range(0, 31)), 32'h0, 3'd2, data, error);
+            default: ahb_transfer(1'b0, REG_CONTROL, 32'h0, 3'd2, data, error);
+          endcase
+        end
+        begin
+          repeat ($urandom_range(1, 3)) @(posedge hclk);
+          @(negedge hclk);
+          hresetn = 1'b0;
+        end
+      join
+      repeat (5) @(posedge hclk);
+
+      // A transfer in the first cycle after the reset ends
+      @(negedge hclk);
+      hresetn = 1'b1;
+      fork
+        begin
+          if (round % 2 == 0)
+            u_ahb.transfer(1'b0, REG_ID, 32'h0, 3'd2, data, error, 1'b1);
+          else
+            u_ahb.transfer(1'b0, REG_POLICY + 12'(8 * 24), 32'h0, 3'd2, data, error, 1'b1);
+        end
+        begin
+          @(posedge hclk);
+          if (ahb_hreadyout !== 1'b1)
+            fail("AHB reset: HREADYOUT low in the first cycle after the reset");
+        end
+      join
+      if (error)
+        fail("AHB reset: the transfer in the first cycle after the reset got an ERROR response");
+      else if (round % 2 == 0 && data !== ID_VALUE)
+        fail($sformatf("AHB reset: first read after the reset returned %08h", data));
+      else if (round % 2 == 1 && data !== model.policy[24][31:0])
+        fail($sformatf("AHB reset: first policy read after the reset returned %08h", data));
+
+      // The interrupted policy write is settled by writing the policy again
+      value = make_policy(26'($urandom()), 1'b0, 3'($urandom()), 8'($urandom()), 8'($urandom()));
+      write_policy(30, value, 1'b1);
+    end
+    traffic_on = 1'b0;
+    settle();
+    check_counters();
+  endtask
+
+  // Lane response back-pressure
+
+  task automatic test_backpressure();
+    bit [31:0] keys[$];
+    bit [4:0] regions[$];
+    bit [25:0] root;
+    int lane;
+
+    root = random_tree(3, 120, 5, 6);
+    write_policy(26, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+    foreach (builder.keys[i]) begin
+      keys.push_back(builder.keys[i]);
+      regions.push_back(26);
+    end
+    root = random_tree(2, 40, 7, 8);
+    write_policy(27, make_policy(root, 1'b0, 3'd5, 8'b0000_0010, 8'h00));
+    foreach (builder.keys[i]) begin
+      keys.push_back(builder.keys[i]);
+      regions.push_back(27);
+    end
+
+    set_axi(4, 60, 60, 20);
+    u_lanes.ready_percent = 30;
+    for (int n = 0; n < 1600; n++) begin
+      int pick;
+      pick = $urandom_range(0, keys.size() - 1);
+      u_lanes.send($urandom_range(0, LANES - 1), keys[pick], regions[pick], -1, 20000);
+    end
+
+    // One lane at a time refuses responses for a while
+    for (int round = 0; round < 8; round++) begin
+      lane = $urandom_range(0, LANES - 1);
+      $display("[%0t] back-pressure: lane %0d stalls", $realtime, lane);
+      u_lanes.ready_stall[lane] = 1'b1;
+      clocks(250);
+      u_lanes.ready_stall[lane] = 1'b0;
+      clocks(50);
+    end
+    for (int lane_index = 0; lane_index < LANES; lane_index++)
+      u_lanes.ready_stall[lane_index] = 1'b1;
+    clocks(300);
+    for (int lane_index = 0; lane_index < LANES; lane_index++)
+      u_lanes.ready_stall[lane_index] = 1'b0;
+    u_lanes.ready_percent = 100;
+    settle();
+    check_counters();
+  endtask
+
+  // Random mixed traffic
+
+  task automatic test_random();
+    bit [31:0] keys[$];
+    bit [4:0] key_regions[$];
+    bit [4:0] regions[$];
+    bit [25:0] roots[$];
+    bit kinds[$];
+    bit [31:0] region_keys[$];
+    bit [25:0] root;
+    int levels;
+    int max_leaf;
+    int fanout;
+    int count;
+    int pick;
+    bit errors;
+    policy_t value;
+
+    errors = seed % 2 == 0;
+    for (int r = 0; r < 6; r++) begin
+      bit [4:0] region;
+      region = 5'(r * 5 + 1);
+      if (r < 4) begin
+        levels = $urandom_range(1, 7);
+        max_leaf = $urandom_range(1, 7);
+        fanout = $urandom_range(2, 8);
+        count = max_leaf;
+        for (int l = 1; l < levels && count < 80; l++)
+          count *= fanout;
+        if (count > 80)
+          count = 80;
+        count = $urandom_range((count + 1) / 2, count);
+        builder.random_keys(count, 32'h0, 32'hFFFF_FFFF, region_keys);
+        root = builder.build_tree(region_keys, levels, max_leaf, fanout);
+        kinds.push_back(1'b0);
+      end else begin
+        int entries;
+        int chain;
+        builder.random_keys($urandom_range(20, 80), 32'h0, 32'hFFFF_FFFF, region_keys);
+        entries = $urandom_range(2, 7);
+        chain = $urandom_range(1, 3);
+        levels = (region_keys.size() + 7) / 8 + 1 <= entries * chain && $urandom_range(0, 1) ? 1 : 2;
+        root = builder.build_hash(region_keys, levels, entries, chain, 8);
+        kinds.push_back(1'b1);
+      end
+      $display("[%0t] random: region %0d, %s, %0d keys, %0d levels", $realtime, region,
+               r < 4 ? "tree" : "hash", builder.keys.size(), levels);
+      foreach (builder.keys[i]) begin
+        keys.push_back(builder.keys[i]);
+        key_regions.push_back(region);
+      end
+      regions.push_back(region);
+      roots.push_back(root);
+      value = make_policy(root, kinds[r], 3'($urandom_range(kinds[r] ? 4 : 0, 7)), 8'($urandom()),
+                          $urandom_range(0, 2) == 0 ? 8'(1 << $urandom_range(0, 7)) : 8'h00);
+      write_policy(region, value);
+      if (errors && builder.keys.size() > 4)
+        memory.set_error(builder.leaf_line.size() > 1 && r < 4 ?
+                         builder.leaf_line[$urandom_range(0, builder.leaf_line.size() - 1)] : root,
+                         $urandom_range(1, 3));
+    end
+    if (errors) begin
+      u_axi0.error_percent = 2;
+      u_axi1.error_percent = 2;
+    end
+    set_axi(4, 80, 70, 10);
+    u_lanes.valid_percent = 80;
+    u_lanes.ready_percent = 85;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("[%0t] random: phase %0d", $realtime, phase);
+      for (int n = 0; n < 600; n++) begin
+        pick = $urandom_range(0, keys.size() - 1);
+        if ($urandom_range(1, 100) <= 5)
+          u_lanes.send($urandom_range(0, LANES - 1), $urandom(), 5'($urandom_range(0, 31)), -1, 20000);
+        else
+          u_lanes.send($urandom_range(0, LANES - 1), $urandom_range(1, 100) <= 25 ? $urandom() : keys[pick],
+                       key_regions[pick], -1, 20000);
+      end
+      clocks(400);
+      case (phase)
+        0: begin
+          pick = $urandom_range(0, regions.size() - 1);
+          value = model.policy[regions[pick]];
+          value.insert = 8'($urandom());
+          value.bypass = 8'($urandom()) & 8'($urandom());
+          write_policy(regions[pick], value);
+        end
+        1: flush();
+        default: begin
+          pick = $urandom_range(0, regions.size() - 1);
+          value = model.policy[regions[pick]];
+          value.insert = 8'hFF;
+          value.bypass = 8'h00;
+          value.offset = 3'($urandom_range(kinds[pick] ? 4 : 0, 7));
+          write_policy(regions[pick], value);
+        end
+      endcase
+    end
+    settle();
+    $display("[%0t] random: %0d found, %0d absent, %0d error, %0d depth", $realtime, scoreboard.status_count[0],
+             scoreboard.status_count[1], scoreboard.status_count[2], scoreboard.status_count[3]);
+    check_counters();
+  endtask
+
+  // Run
+
+  initial begin
+    real watchdog_us;
+    clk_cycle = 0;
+    error_count = 0;
+    error_limit = 20;
+    core_release_time = 0.0;
+    traffic_on = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
+      hclk_period_ns = 4.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_us = 40.0;
+    watchdog_ns = watchdog_us * 1000.0;
+    void'($urandom(seed));
+    $timeformat(-9, 3, " ns", 0);
+    $display("homam_ixc_tb: test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, period_ns,
+             hclk_period_ns);
+
+    memory = new();
+    model = new(memory);
+    scoreboard = new(model, memory);
+    builder = new(memory);
+    u_axi0.revision_b = $test$plusargs("revision_b");
+    u_axi1.revision_b = $test$plusargs("revision_b");
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "regions": test_regions();
+      "merge": test_merge();
+      "full": test_full();
+      "flush": test_flush();
+      "sets": test_sets();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+
+    $display("[%0t] %s: %0d probes accepted, %0d answered, %0d reads, %0d cycles", $realtime, test_name,
+             scoreboard.accepted_total, scoreboard.answered_total, u_axi0.reads_total + u_axi1.reads_total, clk_cycle);
+    $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
+             $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
+             u_axi1.rready_low_cycles);
+    if (scoreboard.depth_rule_stop + scoreboard.depth_rule_read != 0)
+      $display("[%0t] walks past level 6: %0d answered depth exceeded on leaving level 6, %0d after reading level 7",
+               $realtime, scoreboard.depth_rule_stop, scoreboard.depth_rule_read);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
