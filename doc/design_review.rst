@@ -30,9 +30,9 @@ Review of the plan
      - High
      - S3's allocation or merge is forwarded into the miss check of the step
        in S2, and S3 reads the entry's state again.
-     - Planned (step-pipeline model with fills in any cycle, and a bench run
-       with two lanes probing under one uncached node one cycle apart, with
-       a response watchdog)
+     - Step-pipeline model, pipeline_a and pipeline_b (fault 13 removes
+       the S3 re-read and is caught); +test=merge, two lanes under one
+       uncached node 0 to 7 cycles apart, with the response watchdog
    * - DR-02
      - A victim slot is overwritten while a probe past P2 or a ready context
        still names it, so that walk's next step reads the wrong node. The old
@@ -41,8 +41,9 @@ Review of the plan
      - The victim is chosen when the miss is allocated, and its tag is
        invalidated then. A slot is written only when no probe past P2, no
        ready context and no other live entry names it.
-     - Planned (directed bench case against the reference model, and the
-       step-pipeline model)
+     - Step-pipeline model (slot ownership invariant); +test=sets,
+       replacements with hits between them. The bench did not provoke a
+       victim named by P3 or a ready context (a listed weakness)
    * - DR-03
      - The tag macros have no write mask. Writing one way's tag in the step
        overwrites the other three ways of the range-key row and of the shared
@@ -51,8 +52,8 @@ Review of the plan
      - Every tag write is a read-modify-write of the whole set, done ahead of
        probes, with probes to that set held until it is written. Both
        accesses count in the throughput budget.
-     - Planned (bench run filling all four ways of one set back to back, with
-       probes to each way between the inserts)
+     - +test=sets, four ways of one set filled back to back with probes
+       between the inserts
    * - DR-04
      - With insert[*L*] and bypass[*L*] both clear, misses merge but the line
        is never written, so the merged walks read a slot that holds another
@@ -62,8 +63,9 @@ Review of the plan
      - Walks merge only into an entry whose line will be inserted. An error
        response inserts and keeps nothing, and every waiting walk answers with
        status *error*.
-     - Planned (policy run with both masks clear at one level and two probes
-       sharing its node, and an error run with three merged walks)
+     - +test=regions, both masks clear at one level with two probes on
+       one node; +test=merge, three waiters on a failed line for each
+       error kind
    * - DR-05
      - In a hash region a later node of a chain does not hold every key of its
        bucket. With the chain head and the second node both cached, a probe
@@ -71,7 +73,8 @@ Review of the plan
      - High
      - A hash probe does not resume past the chain head. SR-03 gives the rule
        as the specification now states it.
-     - Planned (two-node chain, with probes to keys in both nodes)
+     - +test=regions, two-node hash chain with probes to keys in both
+       nodes
    * - DR-06
      - Revision A deadlocks. With all 16 entries pending, older contexts whose
        child line matches no entry end *ready again* and are picked for ever.
@@ -82,9 +85,8 @@ Review of the plan
      - S2 gets a fourth outcome, *wait for a resource*. Such a context is not
        ready, and is woken when an entry or a response slot frees. If all
        four ways of a set are reserved, the miss is not inserted.
-     - Planned (step-pipeline model at three contexts and one entry, and a
-       bench run with fills withheld until the queue is full, with a watchdog
-       on ``fill_ready``)
+     - Step-pipeline model at three contexts and one entry; +test=full,
+       fills withheld until 16 reads are outstanding, with the watchdog
    * - DR-07
      - Revision B as first planned picks the first waiter after the fill
        lands, so the register is read a cycle later and a slice takes a fill
@@ -96,9 +98,9 @@ Review of the plan
        cycle in which ``fill_valid`` reaches the slice and reads the fill
        register in the next. Revision A already keeps each entry's
        first waiter in flops, so revision B adds only the priority.
-     - Planned (revision B run with back-to-back beats to one slice and an
-       assertion that ``rready`` never falls, and a revision A run that shows
-       the stall)
+     - Step-pipeline model, pipeline_b with consecutive fills to one
+       slice; +test=full shows rready falling in revision A. The
+       revision B run (+revision_b) waits for the ECO
    * - DR-08
      - A core reset alone. A read issued before the reset returns after it
        with the ARID of a new miss and is taken as that miss's fill, or finds
@@ -109,8 +111,9 @@ Review of the plan
        data of the old epoch is accepted and dropped. An AR that is offered
        when the reset arrives stays valid until it is accepted, and the
        specification settles power-up.
-     - Planned (reset-alone run with read data delayed past ``rst_n``, entries
-       reused after it, and AXI protocol assertions)
+     - Message model, protocol_resets (two core resets, AR and R
+       registers); +test=core_reset, read data delayed past the reset,
+       AR held over it, two resets during one read
    * - DR-09
      - A tag flush leaves the filled lines kept in the miss queue, and a fill
        requested before the flush is inserted after it. Walks after the flush
@@ -118,8 +121,8 @@ Review of the plan
      - Medium
      - The flush frees the kept lines, marks pending entries as not to be
        inserted, and reports done only after that.
-     - Planned (flush in traffic, with the memory model changing a node
-       between the old and the new walks)
+     - Message model, protocol_flush; +test=flush, nodes changed in
+       memory between the old and new walks
    * - DR-10
      - Pick-loop timing. Chained from the SS library with 5% OCV and the
        macro's 10% derate, the compare half as first sketched takes about
@@ -130,8 +133,8 @@ Review of the plan
        within the 25% share, and the context and node macros are placed
        against the compare unit. Useful skew on the macro clocks is the next
        remedy.
-     - Planned (first placed slice at SS with OCV, reporting both halves of
-       the loop)
+     - Slice placement at SS with 5% OCV: compare half +99.6 ps, pick
+       half +143.9 ps (runs/slice-contexts-24.rst)
    * - DR-11
      - Top wiring. The horizontal runs to the east column and AXI 1's fill bus
        to a west slot needed about 1,256 wires through 40 um of windows, 86
@@ -140,22 +143,23 @@ Review of the plan
      - AXI 1 serves the east column and the slot just below the hub. Its port
        registers sit in a strip about 36 um tall under the notch, and the box
        grows to about 450 x 700 um.
-     - Planned (global route of the top with the slice abstracts, reading the
-       overflow in the strip and the channels)
+     - Global route of the top with the slice abstract
+       (runs/homam_ixc_place_1.rst): no overflow in the strip, hub or
+       channels
    * - DR-12
      - Steps and range hits were counted at the top, where no slice port shows
        them, so the throughput could not be measured.
      - Medium
      - The counters are in each slice and are read through ``cfg_rdata``.
-     - Planned (sustained workload, comparing the counters with the
-       testbench's own count)
+     - +test=workload reads the steps counters over AHB and compares
+       them with the bench's own count
    * - DR-13
      - The response carried a 2-bit resume level, while the masks allow eight
        levels.
      - Medium
      - The response holds walk tag (11 bits), status (2), resume level (3)
        and result (32).
-     - Planned (bench case with a six-level tree)
+     - +test=regions, six-level tree
    * - DR-14
      - Not a fault of the plan. Random keys through one register per lane
        reach only about 5 probes per cycle, so no run could show 7,200
@@ -163,26 +167,14 @@ Review of the plan
      - None
      - The sustained workload is defined with conflict-free steering and leaf
        hits after a warm-up.
-     - Planned (sustained workload, ``FIGURE msteps_per_s``)
+     - +test=workload, FIGURE msteps_per_s
    * - DR-15
      - Not a fault of the plan. The set index came from key[31:26], so every
        key of a region below 2\ :sup:`26` fell into one set.
      - None
      - The policy holds a 3-bit set-index offset in place of the depth, which
        the leaf flag makes unnecessary.
-     - Planned (bench run with a region of small keys, checking that they
-       spread over the sets)
-
-Changes made by the specification
----------------------------------
-
-A second reading of the plan, with the same cases worked through the pipelines,
-found six more faults. The specification resolves each as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 7 33 8 30 22
-
+     - +test=regions and +test=random, regions at several offsets
    * - ID
      - Failing case
      - Severity
@@ -199,8 +191,8 @@ found six more faults. The specification resolves each as follows.
        done one at a time ahead of probes, so the fill register is free at
        once. The slot write takes the node port in the first waiter's S2,
        ahead of ordinary picks.
-     - Planned (revision B run with inserted fills to one slice in
-       consecutive cycles, to one set and to different sets)
+     - Step-pipeline model, pipeline_b with fills in consecutive cycles
+       at inserted levels. The revision B bench run waits for the ECO
    * - SR-02
      - The range of a first or last child. The parent's separators bound such
        a child on one side only. Taking 0 or 2\ :sup:`32` - 1 for the open
@@ -209,8 +201,8 @@ found six more faults. The specification resolves each as follows.
      - High
      - The walk's own compare value bounds the open side, so every range lies
        inside the node's true range.
-     - Planned (walks through first and last children, then probes just
-       outside the walked key on the open side)
+     - +test=regions, range edges at separators and walks through first
+       and last children
    * - SR-03
      - A hash probe past the chain head. With the head evicted and the chain's
        second node cached, the shallowest covering node is the second node,
@@ -218,8 +210,7 @@ found six more faults. The specification resolves each as follows.
      - High
      - Tags carry a chain-head flag. In a hash region only chain heads and
        directory nodes are resume points, and the deepest of them is taken.
-     - Planned (two-node chain with the head evicted, probes to keys in both
-       nodes)
+     - +test=regions, a two-node chain with only the second node cached
    * - SR-04
      - Merged waiters of an entry that is not inserted. A flush clears an
        entry's insert flag after walks have merged into it. If the slot were
@@ -230,7 +221,8 @@ found six more faults. The specification resolves each as follows.
        written invalid. Only an entry with a reserved slot can be merged into.
        The forward of S3's allocation into S2 still lacks that condition
        (R2-01).
-     - Planned (flush while several walks wait on one entry)
+     - Message model, protocol_flush; +test=flush, a read in flight
+       across a flush
    * - SR-05
      - Two core resets during one read. The epoch bit toggles twice and comes
        back to its old value, so the data of a read issued before the first
@@ -240,8 +232,8 @@ found six more faults. The specification resolves each as follows.
        issued until the reads issued before the last core reset have drained.
        An AR held in the AR register across the resets is not yet counted
        (R2-04).
-     - Planned (two core resets with a read outstanding, its data returned
-       after both)
+     - Message model, protocol_resets; +test=core_reset, two resets
+       during one outstanding read
    * - SR-06
      - The tag read needs the region's offset and kind for the set index, and
        both are in the policy macro, read in the same cycle. Reading the
@@ -250,20 +242,7 @@ found six more faults. The specification resolves each as follows.
      - Each region's offset and kind, and whether its policy has been
        written, are kept in flops, so the policy and tag reads run in
        parallel and a hit stays at 10 cycles.
-     - Planned (hit-latency run in a region with a nonzero offset)
-
-Review of the specification
----------------------------
-
-The specification was then reviewed in the same way, by a reviewer who had the
-requirements, the plan, the review above and the interface and specification
-pages. Each fault below was taken into the specification as stated in its
-fix column.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 7 33 8 30 22
-
+     - +test=workload, FIGURE hit_latency_cycles
    * - ID
      - Failing case
      - Severity
@@ -280,8 +259,8 @@ fix column.
      - The victim way is chosen in the allocating step's S2 and
        registered, so S3 knows whether its allocation has a slot, and
        only an allocation with a slot is forwarded into S2's match.
-     - Planned (four lanes on one key in consecutive cycles, and the sequence
-       in the step-pipeline model)
+     - Step-pipeline model, pipeline_a_entries; +test=merge, eight lanes
+       on one leaf
    * - R2-02
      - A victim chosen in S3 can take the slot of a kept entry that the step
        in S2 matches in the same cycle. That walk becomes ready on the slot,
@@ -292,8 +271,7 @@ fix column.
        takes as its victim, in the same cycle. S3's allocation depends
        only on registers, so the suppression stays off the compare
        half's critical path.
-     - Planned (a kept entry, an S2 match and an allocation in one cycle,
-       with a fill latency of 1, in the model and on the bench)
+     - Step-pipeline model, fault 9 removes the rule and is caught
    * - R2-03
      - A walk accepted before a flush can still insert a node afterwards,
        with a range taken from a parent read before the flush. After software
@@ -303,7 +281,8 @@ fix column.
      - A flush marks every context in use as one that inserts nothing,
        by a flop per context cleared at its next allocation. The
        interface states that such walks insert nothing after the flush.
-     - Planned (flush run with a walk in the P3 buffer when the flush starts)
+     - +test=flush, flushes in traffic. A walk in the P3 buffer at the
+       flush is not provoked on purpose
    * - R2-04
      - The drain does not count an AR held in the AR register across a core
        reset. Two core resets with ``arready`` low bring the epoch back, the
@@ -314,8 +293,8 @@ fix column.
      - The count of outstanding reads includes a request held in the AR
        register, the epoch is fixed when a request enters that register,
        and no request is taken while the core domain is in reset.
-     - Planned (two core resets with ``arready`` held low across both, and
-       entries reused after them)
+     - Message model, protocol_resets with the AR register held;
+       +test=core_reset, AR held over the reset
    * - R2-05
      - Counter reads take the policy port from the probe path. The sustained
        workload reads the counters at the ends of its window, each read holds
@@ -326,7 +305,8 @@ fix column.
        are read from flops. A counter enable and a clear reach all
        slices in the same cycle, and each slice counts its own enabled
        cycles, so the window of the throughput figure is exact.
-     - Planned (sustained workload, ``FIGURE msteps_per_s``)
+     - +test=workload, FIGURE msteps_per_s over an enabled counter
+       window
    * - R2-06
      - One slice port register with a registered ``probe_ready`` either
        accepts every other cycle, 3,600 million steps per second on the
@@ -335,8 +315,7 @@ fix column.
      - Medium
      - The slice port is a two-entry buffer whose first entry is the
        port register, with a registered ``probe_ready``.
-     - Planned (sustained workload with configuration accesses in the window,
-       and the hit-latency run)
+     - +test=workload, sustained window, and the hit latency
    * - R2-07
      - The reset synchronizers end the reset inside two edges after the pin.
        An AHB transfer in the first cycle after ``hresetn`` rises is missed
@@ -346,7 +325,8 @@ fix column.
      - The interface defines the end of each reset as the synchronizer's
        second edge, and gives the first cycle in which the AHB port and
        the lanes take a transfer.
-     - Planned (an access in the first cycle after each reset)
+     - +test=core_reset and +test=ahb_reset, an access in the first
+       cycle after each reset
    * - R2-08
      - An AHB transfer that crosses a core reset can return cleared data with
        OKAY. A core reset of the shortest allowed length can be missed on the
@@ -357,8 +337,7 @@ fix column.
        reset. It answers a request that arrives during a core reset, or
        whose access a core reset cuts, with an error flag, and the AHB
        side gives an ERROR response.
-     - Planned (AHB reads and writes across a core reset of the shortest
-       length)
+     - +test=core_reset, AHB ERROR during the reset
    * - R2-09
      - A policy write that changes a region's root or kind leaves the region's
        old tags valid, so a probe accepted after the write resumes in the old
@@ -366,7 +345,7 @@ fix column.
      - Medium
      - The interface states that software must flush after changing a
        region's root or kind, or index nodes in memory.
-     - Planned (policy rewrite to a new root in traffic)
+     - Not tested: the rule is on software
    * - R2-10
      - A tag read-modify-write that spans the flush's zeroing of its set
        writes the other ways back as valid, so nodes from before the flush
@@ -376,7 +355,8 @@ fix column.
        with nothing between them, the sweep waits for one that has done
        its read, and read-modify-writes that start after the flush only
        invalidate.
-     - Planned (flush while an insert waits in the tag write state)
+     - Not provoked on purpose; +test=flush and +test=random flush with
+       inserts in flight
    * - R2-11
      - Both resets together in mid-traffic clear the AR register and the count
        of outstanding reads. ``arvalid`` falls before ``arready``, and an old
@@ -387,7 +367,7 @@ fix column.
      - The interface allows both resets together only while no AXI read
        is outstanding (a power-up reset). ``hresetn`` reaches ``clk``
        through a synchronizer for the power-up condition.
-     - Planned (crossing check, and a run with both resets in traffic)
+     - Not tested: the rule is on the system's reset controller
    * - R2-12
      - The slice port rule names ``probe_ready`` as unregistered, although
        the table calls it registered, and names the input ``resp_ready`` as an
@@ -401,7 +381,8 @@ fix column.
        driven from a register, and ``resp_ready`` and ``miss_ready`` as
        the inputs that are not captured. Their budgets are in the
        integration notes and the slice's constraints.
-     - Planned (top timing with the slice abstract)
+     - Top placement with the slice's timing view
+       (runs/homam_ixc_place_2.rst)
    * - R2-13
      - S2's checks for a free miss entry and a free response slot do not count
        what S3 takes in the same cycle. With one free entry, two steps both
@@ -409,11 +390,11 @@ fix column.
      - Low
      - S2's counts of free entries and response slots subtract what S3
        takes in the same cycle.
-     - Planned (one free entry, in the step-pipeline model)
+     - Step-pipeline model, fault 6 (response queue overflow) is caught
    * - R2-14
      - In a hash region the upper 16 bits of the compare value are zero, so
        offsets 0 to 2 put the whole region in one set, and offset 3 in four.
      - Low
      - The interface states that a hash region should use an offset of 4
        to 7.
-     - Planned (hash region at offsets 0 and 4)
+     - Not tested: the rule is on software

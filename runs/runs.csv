@@ -15,3 +15,10 @@ slice-place-3,ixc_slice,detailed placement,26.0,0.0,-6.8,,,23074.2
 slice-route-5,ixc_slice,detailed route,-7.2,-7.2,-23.3,,0,23074.2
 slice-place-4,ixc_slice,detailed placement,20.8,0.0,-6.4,,,22992.1
 slice-route-6,ixc_slice,detailed route,-9.5,-9.5,-25.7,,0,22992.1
+homam_ixc_place_2,homam_ixc,global route,-140.4,-1870.2,2.5,not read,not run,264407
+homam_ixc_place_3,homam_ixc,detailed placement,99.9,0.0,0.5,,not run,264407
+homam_ixc_place_4a,homam_ixc,global route,26.0,0.0,-1.1,4,not run,264407
+homam_ixc_place_4b,homam_ixc,detailed placement,128.8,0.0,1.0,,not run,265778
+homam_ixc_place_4b,homam_ixc,global route,-48.7,-48.7,-1.3,13,not run,265778
+slice-place-5,ixc_slice,detailed placement,29.0,0.0,-39.1,,,22376.2
+slice-route-7,ixc_slice,detailed route,6.9,0.0,-56.1,,0,22376.2

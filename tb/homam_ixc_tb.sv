@@ -202,7 +202,7 @@ module homam_ixc_tb;
     fatal($sformatf("run watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
   end
 
-  // Helpers
+  // Policy, key and timing utilities
 
   function automatic policy_t make_policy(bit [25:0] root, bit kind, bit [2:0] offset, bit [7:0] insert,
                                           bit [7:0] bypass);
