@@ -91,16 +91,76 @@ channel between slots 2 and 3.
 The early sign-off on the placed DEF passed lock, placement, constrained,
 exceptions and sdc, with SIGNOFF PARTIAL.
 
+The slice of 15:22
+------------------
+
+The slice was rebuilt once more, 237.6 um wide in place of 245.8, with a
+slice insertion delay of 220.5 ps, and the top's synthesized netlist of the
+day had 7,131 registers against 7,547. From here on the top reads a copy of
+the slice's views (``make slice-views-top``), so that every stage of a run sees
+the same slice. Placed with the flow above, the top met at placement
+(+165.8 ps) and on the routes (+37.6 ps), but the channel above slot 2 ran out
+of horizontal tracks (681 routes on 675 at the west column's edge) and
+overflowed there and at both ends of that row in the channel between the
+columns (140 tracks).
+
+Counting the routes that cross the west column's edge in that channel, by the
+register or slice pin that drives them, gave the configuration registers
+(110), AXI 1's fill bus (77), the responses, misses and read data of slices 0,
+1 and 6 (about 180), and the read data of the other slices. The response skids
+of slices 0, 1, 5 and 6 stood in the channels above slot 2, where the placer
+had put them between their slice and the hub, and the read merge's register
+stood at the same row of the channel between the columns.
+
+The response skids now stand in a band along the hub's south edge, east of the
+lane registers and their response arbiters (424 registers in 80 x 10 um). A
+box for the configuration bus and read merge registers beside it was tried
+twice and made the channels worse both times (262 and 376 tracks of overflow),
+so they are left to the placer. Those routes come down the channel between the
+columns on M3 and M5 and turn into the row above slot 2, where the M7 tracks
+over the slices would serve them without a turn. Obstructions on M3 and M5
+along that channel, to move them onto M7, were tried once: the gcells along
+the slices' edges lost their capacity and the overflow rose to over 18,000
+tracks, so they were taken out again.
+
+==============================  ============  ============  ============
+Figure                          Skids free    Skids and     Skids in the
+                                              config box    hub's band
+==============================  ============  ============  ============
+Cells placed, without taps      46,428        47,003        46,097
+Cell area                       6,492.7 um2   6,670.1 um2   6,414.9 um2
+SLVT share                      8.2%          9.4%          13.4%
+Setup WNS, placement            +165.8 ps     +187.3 ps     +181.5 ps
+Setup TNS, placement            0             0             0
+Setup WNS, global routes        +37.6 ps      -18.6 ps      +5.4 ps
+Setup TNS, global routes        0             -22.3 ps      0
+Overflow, hub and strip         0             0             0
+Overflow, channels              142           376           74
+Overflow, slice edges           153           879           74
+Routes in the channel above     681 / 675     682 / 675     647 / 675
+slot 2, on tracks
+==============================  ============  ============  ============
+
+The last column is the top's state at the end of these runs. It was placed and
+routed twice with the same figures and reports. All of its overflow lies in
+the channel between the columns: 29 gcells of one to three tracks where the
+row above slot 2 crosses it, 8 at its mouth under the hub, and 97 gcells of
+one track each that straddle the edge of slice 4 or 7 and have no horizontal
+capacity of their own. The early
+sign-off on its placed DEF passed lock, placement, constrained, exceptions and
+sdc, with SIGNOFF PARTIAL.
+
 Clock tree, first try
 ---------------------
 
 ``flow/homam_ixc/cts.tcl`` builds the trees on the placed top and measures each
 slice pin against the mean arrival at the top's registers (``make cts-top``).
 The tree builder balances against the clock tree paths in the slice's view,
-not against the report, and reached the slice pins 176.5 to 197.6 ps early
-against the planned 230.3 ps. After the tree, on placement wires, setup was
--52.8 ps (TNS -142.7 ps) and hold +11.9 ps. The tree has not been routed, and
-the difference from the plan is open.
+not against the report. On the last placement it reached the slice pins 93.6
+to 173.9 ps early against the planned 220.5 ps, the lower slices (0, 1, 5, 6)
+least, and after the tree, on placement wires, setup was -128.4 ps (TNS
+-749.3 ps) and hold +13.4 ps. The tree has not been routed, and reaching the
+planned figure is open.
 
 Not run or not checked
 ----------------------

@@ -82,7 +82,52 @@ model = ["macros/models/fakeregfile_32x46.v"]
 scheme = "synchroniser"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is asynchronous at its pin and enters through its domain's reset synchronizer"
+reason = "each reset is asynchronous at its pin and enters through its domain's reset synchronizer (u_core_reset.u_sync, u_ahb_reset.u_sync, u_ahb_reset_core.u_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_if.request"]
+modes = ["func"]
+reason = "the AHB side's four-phase request, taken into the core by u_ahb_if.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_if.ack"]
+modes = ["func"]
+reason = "the core's four-phase acknowledge, taken into the AHB side by u_ahb_if.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_if.request_addr", "u_ahb_if.request_write", "u_ahb_if.request_wdata"]
+modes = ["func"]
+reason = "held on hclk while the request is high; the core takes them only when the synchronized request starts a command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_if.ack_err", "u_ahb_if.ack_rdata"]
+modes = ["func"]
+reason = "held on clk while the acknowledge is high; the AHB side reads them only when the synchronized acknowledge arrives"
+
+# Ports that the register map and the AXI use leave unread or constant
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every access is taken as a 32-bit access to the word that holds the address"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and every transfer is a single word"
+
+[[allow]]
+what = "unread_input"
+names = ["axi*_rresp[0]"]
+reason = "rresp[1] alone tells an error (SLVERR, DECERR) from a good beat (OKAY, EXOKAY)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi*_araddr[0]", "axi*_araddr[1]", "axi*_araddr[2]", "axi*_araddr[3]", "axi*_araddr[4]", "axi*_araddr[5]"]
+reason = "every read fetches one 64-byte aligned line, so address bits [5:0] are zero"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

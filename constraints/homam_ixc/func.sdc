@@ -86,11 +86,30 @@ set_false_path -hold -from [get_ports hresetn]
 
 # Crossings between hclk and clk
 # The AHB port hands each transfer to the core by a four-phase request and
-# acknowledge, each passing a 2-flop synchronizer, while the transfer's address,
-# data and read data are held stable. These paths are bounded by one core period,
-# so that the held data settles before the synchronized request can sample it,
-# and have no hold check, since the handshake orders them.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# acknowledge, each through a 2-flop synchronizer, while the address, data and
+# read data are held stable. Only these paths cross. Each is bounded by one
+# core period, so that a held word settles before the synchronized request or
+# acknowledge can sample it, and has no hold check, since the handshake orders
+# them. The scan chain through the AHB registers enters them from a held
+# acknowledge register and leaves them from a held request register, so its
+# two scan paths between the clocks fall under the same bounds.
+set request_sync [get_pins {u_ahb_if.u_request_sync.meta*/D}]
+set ack_sync [get_pins {u_ahb_if.u_ack_sync.meta*/D}]
+set held_request [get_cells {u_ahb_if.request_addr* u_ahb_if.request_write* u_ahb_if.request_wdata*}]
+set held_ack [get_cells {u_ahb_if.ack_err* u_ahb_if.ack_rdata*}]
+
+# Request into the core's synchronizer
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks hclk] -to $request_sync
+set_false_path -hold -from [get_clocks hclk] -to $request_sync
+
+# Acknowledge into the AHB side's synchronizer
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to $ack_sync
+set_false_path -hold -from [get_clocks clk] -to $ack_sync
+
+# Address, direction and write data, held while the request is high
+set_max_delay -ignore_clock_latency 1111 -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to [get_clocks clk]
+
+# Error flag and read data, held while the acknowledge is high
+set_max_delay -ignore_clock_latency 1111 -from $held_ack -to [get_clocks hclk]
+set_false_path -hold -from $held_ack -to [get_clocks hclk]

@@ -12,9 +12,14 @@ set geometry [top_geometry]
 set out_dir build/$level/congestion
 file mkdir $out_dir
 
-# Route without timing weights: weighted by slack, the route of one placement
-# came out different from run to run, and this reading must repeat.
-global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out_dir/overflow.rpt -verbose
+# Route with the nets of the worst tenth of slack weighted, which leaves the
+# worst slack on the routes about 20 ps better than a route without weights.
+# The weighted route repeats exactly only at a fixed thread count, so the
+# top's runs pin theirs. The router writes the overflow report only while
+# gcells stay over capacity, so an old report is removed first and a missing
+# one means no overflow.
+file delete -force $out_dir/overflow.rpt
+global_route -critical_nets_percentage 10 -allow_congestion -congestion_report_file $out_dir/overflow.rpt -verbose
 
 # Regions of the floorplan where the top's own wires run
 set regions [dict create \
@@ -42,6 +47,7 @@ proc region_of {x y} {
 
 # Sum the overflow of the crowded gcells in each region and direction
 set overflow [dict create]
+if {![file exists $out_dir/overflow.rpt]} { close [open $out_dir/overflow.rpt w] }
 set report [open $out_dir/overflow.rpt]
 while {[gets $report line] >= 0} {
     if {[regexp {violation type: (\w+) congestion} $line -> direction]} { continue }
@@ -147,3 +153,5 @@ foreach {name value} $figures {
 }
 close $out
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {cap slew fanout} -digits 1 > $out_dir/paths.rpt
+save_stage $level congestion

@@ -77,10 +77,12 @@ proc keep_in_box {name box registers} {
 
 # Slice-side registers stand beside the slice's pin edge: those that drive
 # one slice's data inputs alone and those that capture one slice's data
-# outputs alone, because the slice's budgets leave the top only a register and
-# the channel's wire on each side. Registers on the ready signals are left to
-# the placer, as every register behind a handshake would follow them.
+# outputs alone. The response and miss skids are left out, because the lane
+# and AXI arbiters pop them in the same cycle, so they stand in the hub or the
+# strip with their arbiter. Registers on the ready signals are left to the
+# placer, as every register behind a handshake would follow them.
 set side_depth 5.4
+set hub_registers {*.u_hold.*}
 set captured [dict create]
 set driven [dict create]
 foreach {name column slot orientation} $slice_slots {
@@ -93,8 +95,12 @@ foreach {name column slot orientation} $slice_slots {
         if {[string match *_ready $pin] || [string match scan_* $pin]} { continue }
         if {[$iterm isOutputSignal]} { lappend outputs $net } else { lappend inputs $net }
     }
-    foreach register [registers_after $outputs] { dict lappend captured $register $name }
-    foreach register [registers_before $inputs] { dict lappend driven $register $name }
+    foreach register [registers_after $outputs] {
+        if {![matches_any $register $hub_registers]} { dict lappend captured $register $name }
+    }
+    foreach register [registers_before $inputs] {
+        if {![matches_any $register $hub_registers]} { dict lappend driven $register $name }
+    }
 }
 
 # The slice pin nearest a register in the netlist, a few cells away at most
@@ -264,23 +270,48 @@ set bterms [port_terms axi1_*]
 keep_in_box axi1 [clip [pin_band $bterms north $port_depth $port_margin] $strip_inner] \
     [concat [port_registers $bterms] [registers_named {u_axi_rd_1.* u_axi_arb_1.*}]]
 
+# The response skids stand in a band along the hub's south edge, east of the
+# lane registers and their response arbiters. Left to the placer, those of the
+# slices in slots 1 and 2 of both columns stood in the channels between them,
+# and their buses to the hub crowded the channel above slot 2.
+set lanes_box [clip [pin_band [port_terms {lane_* rst_n}] west $port_depth $port_margin] $hub_inner]
+set responses_width 80.0
+set responses_depth 10.0
+keep_in_box responses [list [lindex $lanes_box 2] [lindex $hub_inner 1] \
+    [expr {[lindex $lanes_box 2] + $responses_width}] [expr {[lindex $hub_inner 1] + $responses_depth}]] \
+    [registers_named {u_rsp_xbar.g_slice*}]
+
 set bterms [port_terms {ahb_* hresetn}]
 keep_in_box ahb [pin_band $bterms south $port_depth $port_margin] [port_registers $bterms]
 
 # Keep the placer out of the channel between the columns above the AHB
-# registers. It is the only gap that joins the hub to the lower channels, and
-# cells placed in it pull the nets that pass over the slices into its few
-# vertical tracks.
+# registers, and out of its mouth where it meets the hub and the strip. It is
+# the only gap that joins the hub to the lower channels, and cells placed in
+# it pull the nets that pass over the slices into its few vertical tracks.
+# Cells at the mouth took the vertical tracks that every route into the
+# channel passes.
 lassign [dict get $geometry column_channel] gap_x0 gap_y0 gap_x1 gap_y1
 set ahb_top [expr {$gap_y0 + $port_depth + $port_margin}]
-set blockage [odb::dbBlockage_create $block [um $gap_x0] [um $ahb_top] [um $gap_x1] [um $gap_y1]]
+set mouth_depth 10.8
+set blockage [odb::dbBlockage_create $block [um $gap_x0] [um $ahb_top] [um $gap_x1] [um [expr {$gap_y1 + $mouth_depth}]]]
 $blockage setSoft
 
 # Buffer the ports, so that each has its own driver or load at the pin
 buffer_ports
 
 global_placement -timing_driven -density $place_density
+
+# Stitch the chains by location, keeping the synchronizers' first stages off
+# their ends. The placement is not run again, because the scan nets would pull
+# the far groups of registers on each chain together.
+file mkdir build/$level/place
+stitch_top_chains 8 $sync_first_stages {u_ahb_if.ack_err* u_ahb_if.ack_rdata*} \
+    {u_ahb_if.request_addr* u_ahb_if.request_write* u_ahb_if.request_wdata*} build/$level/place/scan_chains.txt
+move_scan_port_buffers 8
 estimate_parasitics -placement
+check_flow_rules
+write_def build/$level/place/global.def
+write_verilog build/$level/place/global.v
 repair_design
 detailed_placement
 check_placement
@@ -288,13 +319,15 @@ file mkdir build/$level/place
 report_figures $level place
 file rename -force build/$level/place/figures.txt build/$level/place/figures_before_repair.txt
 
-# Repair setup at the slow corner on the placement's wires, then legalize again
-repair_timing -setup
+# Repair setup at the slow corner on the placement's wires, then legalize
+# again. The global routes of the long wires to the far slices came out up to
+# 160 ps slower than the placement's estimate, so the repair keeps a margin.
+repair_timing -setup -setup_margin 100
 detailed_placement
 check_placement
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format end > build/$level/place/timing.rpt
-report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> build/$level/place/timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {cap slew fanout} -digits 1 > build/$level/place/paths.rpt
 
 report_figures $level place
 save_stage $level place

@@ -4,6 +4,7 @@ set level homam_ixc
 source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/homam_ixc/scan.tcl
 
 # Slice views and constraints, as the make include passes them
 set slice_lef $::env(SLICE_LEF)
@@ -45,10 +46,52 @@ proc read_top_views {} {
     read_liberty $slice_lib
 }
 
+# The slice's clock insertion delay in ps: the middle of the latency range,
+# rising edge, that the slice's clock tree report gives
+proc slice_insertion_delay {} {
+    set report $::env(SLICE_CTS_LOG)
+    if {![file exists $report]} { error "setup: no slice clock tree report $report" }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set at [string first "rise -> rise" $text]
+    if {$at < 0 || ![regexp -line {^\s*([\d.]+)\s+([\d.]+)\s+latency\s*$} [string range $text $at end] -> shortest longest]} {
+        error "setup: no clock latency in $report"
+    }
+    expr {($shortest + $longest) / 2.0}
+}
+
+# The ideal clock arrivals that the timer gives a slice's clock pin, late on
+# the launch side of a path out of the slice and early on the capture side of
+# a path into it
+proc slice_clock_arrivals {} {
+    set pattern {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay \(ideal\)}
+    with_output_to_variable text { report_checks -from [get_pins u_slice_0/clk] -format full_clock -digits 3 }
+    set launch [regexp -all -inline -line $pattern $text]
+    with_output_to_variable text { report_checks -to [get_pins u_slice_0/rst_n] -format full_clock -digits 3 }
+    set capture [regexp -all -inline -line $pattern $text]
+    if {![llength $launch] || ![llength $capture]} { error "setup: no ideal clock arrival at u_slice_0/clk" }
+    list [lindex $launch 1] [lindex $capture end]
+}
+
+# Until the top has its tree, the slices' clock pins are taken as reached
+# early by the slice's insertion delay, as the tree will deliver them, so
+# that the slice's port registers and the top's share one arrival. The timer
+# already moves an ideal clock at a block pin by the block's own clock tree
+# paths, the longest when the block launches and the shortest when it
+# captures, so only the rest is added to each.
 proc read_top_constraints {} {
     global func_sdc platform_dir
     read_sdc $func_sdc
     source $platform_dir/setRC.tcl
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        set insertion [slice_insertion_delay]
+        lassign [slice_clock_arrivals] late early
+        set_clock_latency -max [expr {-$insertion - $late}] [get_pins u_slice_*/clk]
+        set_clock_latency -min [expr {-$insertion - $early}] [get_pins u_slice_*/clk]
+        puts [format "setup: slice clock pins %.1f ps early, of which the slice's view gives %.1f late and %.1f early" \
+            $insertion [expr {-$late}] [expr {-$early}]]
+    }
 }
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
