@@ -159,6 +159,13 @@ $(TOP)/synth/homam_ixc.v: $(TOP)/synth/inputs.sha256
 early-top: $(TOP)/synth/homam_ixc.v
 	signoff run signoff/homam_ixc.toml -j $(THREADS) --early $(TOP)/synth/homam_ixc.v --out build/signoff/homam_ixc.early
 
+# Small layout pictures for the documents, made from the placed levels
+.PHONY: doc-images
+doc-images: $(SLICE)/place.png $(TOP)/place/homam_ixc.png
+	mkdir -p doc/images
+	convert $(SLICE)/place.png -resize 900x doc/images/ixc_slice_place.png
+	convert $(TOP)/place/homam_ixc.png -resize 420x doc/images/homam_ixc_place.png
+
 # Model checking of the miss protocol and the step pipeline, outside CI
 .PHONY: model model-tools
 model-tools:
