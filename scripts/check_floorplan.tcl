@@ -235,9 +235,11 @@ proc loads_of {net} {
     }
     return $found
 }
-# Repair buffers nets with buffers and with pairs of inverters
+# Repair buffers nets with buffers and with pairs of inverters, the clock
+# inverters and buffers (CKINV, CKBUF) included, since timing repair uses them too
 proc is_repeater {master} {
-    expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
+    expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]
+          || [string match CKINV* $master] || [string match CKBUF* $master]}
 }
 
 # Follow repeaters from a load to the pins behind them
