@@ -89,15 +89,21 @@ module ixc_tag_store (
     end
   end
 
-  // Merge the entry's way into the set
+  // Merge the entry's way into the set. Each way is written at a constant
+  // offset, because synthesis turns a part-select at a variable offset into
+  // a shifted select wider than its source, which the simulator misreads.
   always_comb begin
     range_wdata = range_rdata;
     state_wdata = state_rdata;
-    if (write_valid) begin
-      range_wdata[64 * write_way +: 64] = {write_hi, write_lo};
-      state_wdata[21 * write_way +: 21] = write_word;
-    end else begin
-      state_wdata[21 * write_way +: 21] = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (write_way == 2'(w)) begin
+        if (write_valid) begin
+          range_wdata[64 * w +: 64] = {write_hi, write_lo};
+          state_wdata[21 * w +: 21] = write_word;
+        end else begin
+          state_wdata[21 * w +: 21] = '0;
+        end
+      end
     end
     if (sweeping) begin
       state_wdata = '0;
