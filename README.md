@@ -21,8 +21,11 @@ run `slice-contexts-24`.
 Revision A only; revision B has not been built. Timing is at SS, 0.63 V, 100 C
 with 5% OCV and 30 ps setup uncertainty, with a 10% derate on the memories,
 which have typical-only views, so every slack below is an estimate. No level
-has been through a whole sign-off run. The figures come from the commit that
-adds this table and the runs named beside them (records in `runs/`).
+has been through a whole sign-off run. The layout figures come from the runs
+named beside them (records in `runs/`), made on the RTL of commit `9fdef12`
+(24 contexts); the later rewrite of the tag store's way merge was proved equal
+to it. The bench figures come from `signoff run --only bench` on commit
+`d55663e`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,7 +42,7 @@ adds this table and the runs named beside them (records in `runs/`).
 | Cells, top's own logic | planned 16,000 | 22,778 at synthesis, slices excluded from the logic | `top-synthesis` in `runs/` |
 | Top global-route overflow (DR-11) | none in strip and channels | strip and hub 0, channel between the columns 74 | `homam_ixc_place_4` |
 | Cells moved by the ECO | at most 300 | not built | |
-| Sign-off, slice and top | SIGNOFF PASS | not run whole; `lock`, `design`, `bench` and `coverage` pass | `signoff run --only` |
+| Sign-off, slice and top | SIGNOFF PASS | not run whole; `lock`, `design`, `bench` and `coverage` pass, `mutants` is pending | `signoff run --only` |
 
 ## What is closed and what is open
 
@@ -53,9 +56,10 @@ within the placement goal.
 
 Open, in the order in which they will be worked:
 
-- The mutant check fails before it starts: the bench's workload run fails on
-  the RTL as the mutant check's Yosys reads it, while it passes on the RTL
-  itself. The cause is being found.
+- Mutants: the bench catches 25 of 30 drawn mutants over all modules at each
+  level (bar 26) and meets the bar in control logic. Both rows stand in
+  `signoff/pending`; the survivors need tests that check the cache's state
+  exactly (set indexing by offset, invalidation of a failed line's way).
 - The slice's routed SLVT share (27.7%) is over 25%, and its hold is repaired
   at SS only.
 - The top has no clock tree that meets the plan (the slices' pins must get
