@@ -594,6 +594,7 @@ module homam_ixc_tb;
     settle();
 
     regions_boundaries();
+    regions_offset_sets();
     regions_both_clear();
     regions_hash();
     regions_depth();
@@ -679,6 +680,58 @@ module homam_ixc_tb;
     send_wait(3, high_separator, REGION, 0);
     send_wait(4, above, REGION, 0);
     send_wait(5, lowest, REGION, 0);
+  endtask
+
+  // Offset 5 takes the set from bits [11:6], so keys that differ in bits [5:3] alone share a set
+  task automatic regions_offset_sets();
+    localparam bit [4:0] REGION = 5'd12;
+    bit [31:0] keys[$];
+    bit [31:0] first_key[SLICES];
+    bit [31:0] second_key[SLICES];
+    bit [25:0] root;
+    node_t node;
+
+    $display("[%0t] regions: set index at offset 5 on every slice", $realtime);
+    builder.random_keys(48, 32'h0, 32'hFFFF_FFFF, keys);
+    root = builder.build_tree(keys, 2, 6, 8);
+    node = decode_node(memory.read(root, 1'b0));
+    if (node.count < 3'd2)
+      fail($sformatf("offset sets: root with %0d separators", node.count));
+    write_policy(REGION, make_policy(root, 1'b0, 3'd5, 8'hFF, 8'h00));
+
+    // Pick each slice's keys inside a middle child, whose range both separators bound
+    for (int s = 0; s < SLICES; s++) begin
+      int child;
+      bit [31:0] low;
+      bit [31:0] span;
+      bit [31:0] key;
+      bit [2:0] step;
+      child = 1 + s % (int'(node.count) - 1);
+      low = node.keys[child - 1];
+      span = node.keys[child] - low;
+      if (span < 32'h0000_4000)
+        fail($sformatf("offset sets: child %0d spans only %0d keys", child, span));
+      key = low + 32'h1000 + 32'($urandom() % (span - 32'h2000));
+      key[2:0] = key[2:0] ^ 3'(slice_of(key) ^ s);
+      if (key[5:0] == key[11:6])
+        key[3] = !key[3];
+      first_key[s] = key;
+      do begin
+        step = 3'($urandom_range(1, 7));
+        key = first_key[s] ^ {26'h0, step, 3'b0};
+      end while (key[5:0] == key[11:6]);
+      second_key[s] = key;
+    end
+
+    // Root and leaf land in one set of each slice, then both keys resume at the leaf
+    for (int s = 0; s < SLICES; s++)
+      u_lanes.send(s, first_key[s], REGION, 0);
+    settle();
+    for (int s = 0; s < SLICES; s++) begin
+      u_lanes.send(s, first_key[s], REGION, 1);
+      u_lanes.send((s + 1) % LANES, second_key[s], REGION, 1);
+    end
+    settle();
   endtask
 
   // A level with insert and bypass clear: no merging there, and cached nodes still resume
@@ -970,6 +1023,86 @@ module homam_ixc_tb;
     return builder.keys[builder.leaf_first[leaf] + which % builder.leaf_count[leaf]];
   endfunction
 
+  // An error fill invalidates its victim way, which a probe of another region must then not resume at
+  task automatic merge_error_victim();
+    localparam int SLICE = 4;
+    localparam bit [4:0] REGION = 5'd15;
+    localparam bit [4:0] OTHER = 5'd0;
+    bit [25:0] root;
+    bit [25:0] leaf[6];
+    bit [25:0] other_root;
+    bit [31:0] keys[6];
+    bit [31:0] other_keys[5];
+    node_t node;
+    int set;
+    int hits;
+
+    $display("[%0t] merge: an error fill replaces one of four ways", $realtime);
+    set = $urandom_range(0, 63);
+
+    // Root over six leaves; leaves 1 to 4 take the set's four ways, leaf 5 fails
+    for (int j = 0; j < 6; j++)
+      leaf[j] = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd5;
+    for (int i = 0; i < 5; i++)
+      node.keys[i] = 32'h2000_0000 * (i + 1);
+    for (int j = 0; j < 6; j++)
+      node.pointers[j] = builder.pointer_to(leaf[j]);
+    builder.put(root, node, 0);
+    for (int j = 0; j < 6; j++) begin
+      keys[j] = tree_key(SLICE, set, REGION, 3'd7);
+      keys[j][31:29] = 3'(j);
+      node = builder.empty_node(1'b0, 1'b1);
+      node.count = 3'd1;
+      node.keys[0] = keys[j];
+      node.pointers[0] = 32'h5150_0000 + j;
+      builder.put(leaf[j], node, 1);
+    end
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0010, 8'h00));
+
+    // Region 0: one uncached leaf whose keys fall in the ranges of leaves 1 to 4, in the same set
+    other_root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b1);
+    node.count = 3'd4;
+    for (int j = 1; j < 5; j++) begin
+      other_keys[j] = tree_key(SLICE, set_of(keys[j], 3'd7, REGION), OTHER, 3'd7);
+      other_keys[j][31:29] = 3'(j);
+      node.keys[j - 1] = other_keys[j];
+      node.pointers[j - 1] = 32'h0E0E_0000 + j;
+    end
+    builder.put(other_root, node, 0);
+    write_policy(OTHER, make_policy(other_root, 1'b0, 3'd7, 8'h00, 8'h00));
+
+    // Fill the four ways
+    for (int j = 1; j < 5; j++)
+      send_wait(j, keys[j], REGION, 0);
+    for (int j = 1; j < 5; j++)
+      u_lanes.send(j, keys[j], REGION, 1);
+    settle();
+
+    // The failed leaf takes a way and leaves it invalid
+    memory.set_error(leaf[5], ixc_tb_memory::ERROR_SLVERR);
+    send_wait(5, keys[5], REGION, 0);
+    if (scoreboard.last_status[5] != STATUS_ERROR)
+      fail($sformatf("error victim: the failed leaf answered %s", status_name(scoreboard.last_status[5])));
+    memory.set_error(leaf[5], ixc_tb_memory::ERROR_NONE);
+
+    // Region 0 finds its own leaf, and three of the four ways still resume
+    for (int j = 1; j < 5; j++)
+      u_lanes.send(j, other_keys[j], OTHER, 0);
+    settle();
+    for (int j = 1; j < 5; j++)
+      u_lanes.send(j, keys[j], REGION);
+    settle();
+    hits = 0;
+    for (int j = 1; j < 5; j++)
+      hits += scoreboard.last_resume[j] == 1;
+    if (hits != 3)
+      fail($sformatf("error victim: %0d of four cached leaves resumed after the error fill, expected three", hits));
+  endtask
+
   task automatic test_merge();
     bit [25:0] root;
     int lanes[$];
@@ -1081,6 +1214,8 @@ module homam_ixc_tb;
         u_lanes.send(lane, leaf_key(16 + round * 3 + $urandom_range(0, 2), $urandom_range(0, 3)), 10);
       settle();
     end
+
+    merge_error_victim();
 
     // The root line fails: every walk answers error at level 0
     root = random_tree(2, 20, 4, 8);
