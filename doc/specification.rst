@@ -643,6 +643,13 @@ under a notch about 340 um tall. The plan keeps the box at about 700 um tall,
 so about 70 um of the west column's height stays spare until the first top
 floorplan uses it.
 
+The first layouts replace these estimates (run records ``slice-contexts-24``
+and ``homam_ixc_place_4``). With 32 contexts the slice synthesized to 27,569
+cells, so it is built with 24, the count of the accepted range nearest the
+plan: 25,294 cells and 3,823 um2 of cells and taps at the floorplan. At 51.96%
+the core is 235.44 x 95.04 um, and the die 237.6 x 99.36 um. The top's die is
+therefore about 500 x 700 um, with channels of 10.8 um.
+
 A hit takes 10 cycles, port to port, without contention. The request is
 accepted in cycle 0, and the table gives the register whose output is valid in
 each cycle after it. The response is on ``lane_rsp_valid`` in cycle 10.
