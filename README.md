@@ -42,7 +42,7 @@ to it. The bench figures come from `signoff run --only bench` on commit
 | Cells, top's own logic | planned 16,000 | 22,778 at synthesis, slices excluded from the logic | `top-synthesis` in `runs/` |
 | Top global-route overflow (DR-11) | none in strip and channels | strip and hub 0, channel between the columns 74 | `homam_ixc_place_4` |
 | Cells moved by the ECO | at most 300 | not built | |
-| Sign-off, slice and top | SIGNOFF PASS | not run whole; `lock`, `design`, `bench` and `coverage` pass; `mutants` passes at the top and is pending at the slice | `signoff run --only` |
+| Sign-off, slice and top | SIGNOFF PASS | not run whole; `lock`, `design`, `bench` and `coverage` and `mutants` pass at both levels | `signoff run --only` |
 
 ## What is closed and what is open
 
@@ -56,11 +56,11 @@ within the placement goal.
 
 Open, in the order in which they will be worked:
 
-- Mutants: at the top the bench catches 29 of 30 drawn mutants (bar 26) and
-  17 of 20 in control logic (bar 14). The slice's own draw caught 25 of 30
-  before the last bench additions, and stands in `signoff/pending` until a run
-  shows otherwise; its survivors need tests that check a miss entry's region,
-  a hash probe's compare value and an error flag exactly.
+- Mutants pass at both levels, but with little margin at the slice: the top
+  catches 29 of 30 drawn mutants (bar 26) and 17 of 20 in control logic (bar
+  14), the slice 26 of 30 and 15 of 20 (bars 26 and 14). The slice's
+  survivors (a miss entry's region, a hash probe's compare value, an error
+  flag) still need tests that check them exactly.
 - The slice's routed SLVT share (27.7%) is over 25%, and its hold is repaired
   at SS only.
 - The top has no clock tree that meets the plan (the slices' pins must get
