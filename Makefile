@@ -7,20 +7,26 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 PYTHON := python3
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 OPENROAD := openroad -threads $(THREADS) -no_splash
 
 SLICE := build/ixc_slice
 TOP := build/homam_ixc
+
+# Runs of the slice are pinned to four threads, beside the top's eight
+SLICE_THREADS := 4
+$(SLICE)/%: THREADS = $(SLICE_THREADS)
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("files") or []))' $(1))
 SLICE_RTL := $(call design_files,designs/ixc_slice.json)
 SS_LIBRARIES := $(shell echo 'source flow/common/platform.tcl; puts [concat [corner_libs SS] [macro_libs]]' | tclsh)
 TOP_RTL := $(call design_files,design.json)
 
+.PHONY: gds-slice final-slice signoff-slice
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice views-slice check-slice test-check-slice \
 	early-slice image-slice synth-top early-top ci-place-slice ci-equiv-slice check-floorplan-slice ci-early-top FORCE
 
-all: route-slice views-slice check-slice image-slice synth-top
+all: final-slice check-slice image-slice synth-top
 
 # Rewrite the stamp only when the sums of the inputs changed
 define stamp
@@ -100,6 +106,33 @@ $(SLICE)/final/inputs.sha256: $(SLICE)/route/ixc_slice.odb flow/ixc_slice/views.
 
 $(SLICE)/final/ixc_slice_%.lib: $(SLICE)/final/inputs.sha256
 	VIEW_CORNER=$* $(call layout,flow/ixc_slice/views.tcl,$(SLICE)/final/views_$*.log)
+
+# GDS of the routed slice, with the cells' layouts and the memories as their LEF views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LAYOUTS := $(foreach vt,L R SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MEMORY_LEFS := $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeram_32x46 fakeregfile_32x46,\
+	--lef $(PLATFORM)/lef/$(name).lef)
+gds-slice: $(SLICE)/final/ixc_slice.gds
+
+$(SLICE)/final/gds_inputs.sha256: $(SLICE)/route/ixc_slice.odb scripts/def_to_gds.py FORCE
+	$(stamp)
+
+$(SLICE)/final/ixc_slice.gds: $(SLICE)/final/gds_inputs.sha256
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(SLICE)/route/ixc_slice.def \
+		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LAYOUTS) $(MEMORY_LEFS) \
+		--out $@ > $(SLICE)/final/gds.log 2>&1; status=$$?; tail -3 $(SLICE)/final/gds.log; exit $$status
+
+# The slice's hand-over to the top: abstract, timing views of every corner and GDS
+final-slice: $(SLICE)/final/READY
+
+$(SLICE)/final/READY: $(foreach corner,SS TT FF,$(SLICE)/final/ixc_slice_$(corner).lib) $(SLICE)/final/ixc_slice.gds
+	cp $(SLICE)/route/ixc_slice.def $(SLICE)/route/ixc_slice.v $(SLICE)/final/
+	sha256sum $^ $(SLICE)/final/ixc_slice.lef $(SLICE)/final/ixc_slice.def > $@
+
+# Sign-off of the slice, every check
+signoff-slice: $(SLICE)/final/READY
+	signoff run signoff/ixc_slice.toml -j 8 --out build/signoff/ixc_slice
 
 # Hold the floorplan and the placed slice to the floorplan and scan targets
 check-slice: $(SLICE)/place/ixc_slice.odb

@@ -5,7 +5,7 @@ design = "designs/ixc_slice.json"
 
 [files]
 synth = "build/ixc_slice/synth/ixc_slice.v"
-def = "build/ixc_slice/route/ixc_slice.def"
+def = "build/ixc_slice/final/ixc_slice.def"
 gds = "build/ixc_slice/final/ixc_slice.gds"
 
 [[mode]]
@@ -31,6 +31,14 @@ name = "cfg_*"
 modes = ["func"]
 input_ns = [0.03, 0.70]
 output_ns = [-0.1, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# fill_ready follows fill_valid through one gate, so the top takes its hold
+[[timing.port]]
+name = "fill_ready"
+modes = ["func"]
+output_ns = [0.0, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

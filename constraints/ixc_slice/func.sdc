@@ -71,6 +71,11 @@ set_input_delay {*}$outside -min 30 $ready_inputs
 set_output_delay {*}$outside -max 700 $far_outputs
 set_output_delay {*}$outside -min -100 $far_outputs
 
+# The fill_valid to fill_ready path would need 78 ps of hold padding at FF,
+# more than its 131 ps of setup room at SS, so the top pads the hold of that
+# path on its own wires and this output asks no hold margin of the slice.
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+
 # Scan ports, registered like the near ports
 set_input_delay {*}$outside -max 250 $scan_inputs
 set_input_delay {*}$outside -min 30 $scan_inputs

@@ -1,12 +1,21 @@
 # Stage handling
 
-# Read the technology, cells, macros and the slow corner
-proc read_views {} {
-    global tech_lef cell_lefs macro_lefs
+# Read the technology, cells and macros, with the slow corner for setup and the fast one for hold
+# Each corner gets its own libraries, since the timer would otherwise take the
+# slow delays at the fast corner too. The memories have one typical view,
+# read at both. A level's own blocks pass their views by corner in block_libs.
+set flow_corners {SS FF}
+proc read_views {{block_libs {}}} {
+    global tech_lef cell_lefs macro_lefs flow_corners
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     foreach lef $macro_lefs { read_lef $lef }
-    foreach lib [concat [corner_libs SS] [macro_libs]] { read_liberty $lib }
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        set libs [concat [corner_libs $corner] [macro_libs]]
+        if {[dict exists $block_libs $corner]} { lappend libs {*}[dict get $block_libs $corner] }
+        foreach lib $libs { read_liberty -corner $corner $lib }
+    }
 }
 
 # Read a mode's constraints and the platform's wire values
@@ -125,4 +134,52 @@ proc report_figures {level stage {more {}}} {
         puts "figure $name $value"
     }
     close $out
+}
+
+# Swap SLVT cells back to LVT, those with the most setup slack first, until
+# SLVT is at most share_pct of the cells. A swap that leaves a pin of the
+# cell under margin_ps of setup slack is taken back. LVT and SLVT cells share
+# their footprints, so nothing moves.
+proc limit_slvt {share_pct margin_ps} {
+    set sums [area_by_kind]
+    set allowed [expr {int(floor($share_pct / 100.0 * [dict get $sums count]))}]
+    set excess [expr {[dict get $sums slvt] - $allowed}]
+    puts [format "limit_slvt: %d SLVT of %d cells, %d allowed" [dict get $sums slvt] [dict get $sums count] $allowed]
+    if {$excess <= 0} { return 0 }
+
+    # Rank the SLVT cells by the setup slack at their outputs
+    set ranked {}
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {![string match *_ASAP7_75t_SL $master]} { continue }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {![llength $outputs]} { continue }
+        lappend ranked [list [get_property [lindex $outputs 0] slack_max] $cell $master]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+
+    # Swap while the cell keeps its margin
+    set swapped 0
+    set refused 0
+    foreach entry $ranked {
+        if {$swapped >= $excess} { break }
+        lassign $entry slack cell master
+        if {$slack < $margin_ps} { break }
+        set name [get_full_name $cell]
+        set lvt [string range $master 0 end-2]L
+        if {![replace_cell $name $lvt]} { incr refused; continue }
+        set worst Inf
+        foreach pin [get_pins -of_objects $cell] {
+            set pin_slack [get_property $pin slack_max]
+            if {$pin_slack ne "" && $pin_slack < $worst} { set worst $pin_slack }
+        }
+        if {$worst < $margin_ps} {
+            replace_cell $name $master
+            incr refused
+        } else {
+            incr swapped
+        }
+    }
+    puts "limit_slvt: $swapped cells swapped to LVT, $refused taken back"
+    return $swapped
 }

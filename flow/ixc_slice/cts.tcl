@@ -9,10 +9,76 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Time the clock wires as M5, which the tree's trunks use
 set_wire_rc -clock -layer M5
 
-# Build the tree from a strong root buffer, with the registers clustered by location
+# Take the memories off the clock net
+# Built on one tree with the registers, the memories get a macro tree of their
+# own that arrives far from the registers' mean, so they are hung on the
+# registers' tree once it stands.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend memory_clocks [$iterm getInst] [$iterm getMTerm]
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins taken off the tree"
+
+# Build the register tree from a strong root buffer, with a bound on skew
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
+    -max_skew 40
+
+# Hang each memory on the nearest leaf net that has room for one more pin
+# A leaf qualifies only if buffers alone lead back to the clock port, never a
+# clock gate.
+proc ungated_leaf {driver} {
+    while {[string match BUF* [[$driver getMaster] getName]]} {
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq "" || $input eq "NULL"} { return 0 }
+        if {[$input getName] eq "clk"} { return 1 }
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+    }
+    return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} { continue }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" || [set net [$iterm getNet]] eq "NULL"} { continue }
+        if {[dict exists $leaves [$net getName]]} { continue }
+        set driver ""
+        foreach source [$net getITerms] {
+            if {[$source isOutputSignal]} { set driver [$source getInst] }
+        }
+        if {$driver eq "" || ![ungated_leaf $driver]} { continue }
+        if {[llength [$net getITerms]] > 23} { continue }
+        dict set leaves [$net getName] [list $net {*}[$driver getLocation]]
+    }
+}
+if {![dict size $leaves]} { error "cts: no leaf net of the register tree found" }
+foreach {inst mterm} $memory_clocks {
+    set pin [$inst findITerm [$mterm getName]]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set nearest Inf
+    dict for {name leaf} $leaves {
+        lassign $leaf net lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $nearest} { set nearest $distance; set best $net }
+    }
+    $pin connect $best
+    dict unset leaves [$best getName]
+    puts [format "cts: %s/%s hung on %s, %.1f um from its driver" [$inst getName] [$mterm getName] \
+        [$best getName] [ord::dbu_to_microns $nearest]]
+}
 repair_clock_nets
 
 # Count the port budgets from the tree's mean arrival, as sign-off does

@@ -14,6 +14,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+
+# Keep SLVT within its share, from the cells with the most slack
+limit_slvt 23 15
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
