@@ -75,7 +75,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -106,3 +106,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops on the floorplan and stitched into four chains after the first placement"
+
+# The scan flops have no asynchronous reset and the clock gates take scan_en
+# as their test enable, so nothing in the slice needs test_mode. The port is
+# kept as one of the scan ports that both levels declare.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset bypass or test-only logic in the slice; the clock gates' test enable is scan_en"

@@ -39,6 +39,8 @@ set_load 4 $outputs
 # The tester shifts every port at the same rate, so each side keeps 40% of the period.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# Every input comes from a register of the top in this mode too, so the
+# minimum is that register's clock-to-output, as in functional mode.
+set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

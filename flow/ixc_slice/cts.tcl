@@ -2,6 +2,7 @@
 
 source flow/ixc_slice/setup.tcl
 open_stage $level place
+set_opt_config -keep_port_buffers 1
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -28,9 +29,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 40
 
-# Hang each memory on the nearest leaf net that has room for one more pin
+# Give each memory a clock buffer of its own, fed from the net above the
+# nearest ungated leaf buffer, so that it arrives with the registers
 # A leaf qualifies only if buffers alone lead back to the clock port, never a
-# clock gate.
+# clock gate. Hung straight on a leaf, the memory's pin and wire slowed the
+# clock edge of every register on that leaf.
 proc ungated_leaf {driver} {
     while {[string match BUF* [[$driver getMaster] getName]]} {
         set input ""
@@ -47,38 +50,55 @@ proc ungated_leaf {driver} {
     }
     return 0
 }
+
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential]} { continue }
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "CLOCK" || [set net [$iterm getNet]] eq "NULL"} { continue }
-        if {[dict exists $leaves [$net getName]]} { continue }
         set driver ""
         foreach source [$net getITerms] {
             if {[$source isOutputSignal]} { set driver [$source getInst] }
         }
-        if {$driver eq "" || ![ungated_leaf $driver]} { continue }
-        if {[llength [$net getITerms]] > 23} { continue }
-        dict set leaves [$net getName] [list $net {*}[$driver getLocation]]
+        if {$driver eq "" || [dict exists $leaves [$driver getName]] || ![ungated_leaf $driver]} { continue }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { dict set leaves [$driver getName] [list [$input getNet] {*}[$driver getLocation]] }
+        }
     }
 }
-if {![dict size $leaves]} { error "cts: no leaf net of the register tree found" }
+if {![dict size $leaves]} { error "cts: no ungated leaf buffer of the register tree found" }
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set offset [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+set count 0
 foreach {inst mterm} $memory_clocks {
     set pin [$inst findITerm [$mterm getName]]
     lassign [$pin getAvgXY] found x y
-    set best ""
     set nearest Inf
     dict for {name leaf} $leaves {
         lassign $leaf net lx ly
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $nearest} { set nearest $distance; set best $net }
+        if {$distance < $nearest} { set nearest $distance; set parent $net }
     }
-    $pin connect $best
-    dict unset leaves [$best getName]
-    puts [format "cts: %s/%s hung on %s, %.1f um from its driver" [$inst getName] [$mterm getName] \
-        [$best getName] [ord::dbu_to_microns $nearest]]
+
+    # Place the buffer outside the macro's halo, on the side of its pin
+    set box [$inst getBBox]
+    set bx [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $offset : [$box xMax] + $offset}]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$count]
+    set net [odb::dbNet_create $block clknet_memory_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $bx $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "cts: %s/%s gets %s from %s, %.1f um from the leaf" [$inst getName] [$mterm getName] \
+        [$buffer getName] [$parent getName] [ord::dbu_to_microns $nearest]]
 }
+global_connect
+detailed_placement
 repair_clock_nets
 
 # Count the port budgets from the tree's mean arrival, as sign-off does

@@ -2,6 +2,7 @@
 
 source flow/ixc_slice/setup.tcl
 open_stage $level pdn
+set_opt_config -keep_port_buffers 1
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -14,6 +15,9 @@ file mkdir build/$level/place
 stitch_scan_chains $scan_chains scan_in scan_out BUFx4_ASAP7_75t_L $sync_first_stages \
     build/$level/place/scan_chains.txt
 global_connect
+
+# Buffer the ports, so that each has its own driver or load at the pin
+buffer_ports
 
 # Place again, timing- and routability-driven, from the first placement
 # A partial blockage holds the pick region below its density limit. Legalization

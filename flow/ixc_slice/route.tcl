@@ -3,6 +3,7 @@
 source flow/ixc_slice/setup.tcl
 set clock_tree_built 1
 open_stage $level cts
+set_opt_config -keep_port_buffers 1
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use_cells
