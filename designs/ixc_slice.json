@@ -82,7 +82,8 @@
       "+test=ahb_reset",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=placement"
     ]
   },
   "spec": "doc/specification.rst",

@@ -728,6 +728,19 @@ gives the activity for power, and the hit test prints
 trace is kept, and every later change of revision A must reproduce it cycle for
 cycle.
 
+The kept trace is ``tests/golden/workload_trace.txt``. It holds every output of
+``homam_ixc`` and every input that the testbench drives, sampled at each rising
+edge of ``clk`` after the core reset ends, and the AHB port at each rising edge
+of ``hclk``. A line is written only for an edge at which some port changed.
+``make check-golden-trace`` runs the workload (``+test=workload +seed=1``) with
+``+trace_check`` and stops at the first edge and port that differ, and
+``make golden-trace`` writes the trace again from the RTL. The trace applies to
+revision A only, because revision B lets a walk woken by a fill take the next
+pick, which moves the ports' timing. The testbench draws its stimulus from the
+simulator's random numbers, so the trace belongs to the simulator that wrote
+it, and a change of the testbench that draws them differently needs a new trace
+from the frozen RTL.
+
 The miss queue, the fill register and the slot protocol are model-checked in
 Murphi before their RTL, in one model of the messages and one of the step
 pipeline, cycle by cycle, at the smallest size at which requests collide. They

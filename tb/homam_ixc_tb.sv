@@ -1,5 +1,7 @@
 // Homam-IXC top-level testbench
 `timescale 1ns / 1ps
+`include "ixc_tb_trace.svh"
+
 module homam_ixc_tb;
 
   import ixc_tb_pkg::*;
@@ -156,6 +158,49 @@ module homam_ixc_tb;
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp),
     .hrdata    (ahb_hrdata)
+  );
+
+  ixc_tb_trace u_trace (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .lane_req_valid (lane_req_valid),
+    .lane_req_ready (lane_req_ready),
+    .lane_req_data  (lane_req_data),
+    .lane_rsp_valid (lane_rsp_valid),
+    .lane_rsp_ready (lane_rsp_ready),
+    .lane_rsp_data  (lane_rsp_data),
+    .axi0_arvalid   (axi0_arvalid),
+    .axi0_arready   (axi0_arready),
+    .axi0_araddr    (axi0_araddr),
+    .axi0_arid      (axi0_arid),
+    .axi0_rvalid    (axi0_rvalid),
+    .axi0_rready    (axi0_rready),
+    .axi0_rdata     (axi0_rdata),
+    .axi0_rid       (axi0_rid),
+    .axi0_rresp     (axi0_rresp),
+    .axi0_rlast     (axi0_rlast),
+    .axi1_arvalid   (axi1_arvalid),
+    .axi1_arready   (axi1_arready),
+    .axi1_araddr    (axi1_araddr),
+    .axi1_arid      (axi1_arid),
+    .axi1_rvalid    (axi1_rvalid),
+    .axi1_rready    (axi1_rready),
+    .axi1_rdata     (axi1_rdata),
+    .axi1_rid       (axi1_rid),
+    .axi1_rresp     (axi1_rresp),
+    .axi1_rlast     (axi1_rlast),
+    .scan_out       (scan_out),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata)
   );
 
   ixc_tb_index_builder builder;
@@ -1915,6 +1960,463 @@ module homam_ixc_tb;
     check_counters();
   endtask
 
+  // Placement of lines: miss entries, victim ways and hash sets, on two slices of each AXI port
+
+  localparam int PLACED_SLICES[4] = '{0, 3, 4, 7};
+  localparam int PORT_SLICES[2] = '{0, 4};
+
+  // Reads issued by one slice since the last check
+  function automatic void slice_reads(int slice, ref bit [25:0] lines[$], ref bit [6:0] ids[$]);
+    lines.delete();
+    ids.delete();
+    if (slice < 4) begin
+      foreach (u_axi0.recorded_id[i])
+        if (int'(u_axi0.recorded_id[i][5:4]) == slice) begin
+          lines.push_back(u_axi0.recorded_line[i]);
+          ids.push_back(u_axi0.recorded_id[i]);
+        end
+    end else begin
+      foreach (u_axi1.recorded_id[i])
+        if (int'(u_axi1.recorded_id[i][5:4]) == slice - 4) begin
+          lines.push_back(u_axi1.recorded_line[i]);
+          ids.push_back(u_axi1.recorded_id[i]);
+        end
+    end
+  endfunction
+
+  // Every placed slice issued the reference's reads, in order, each from the reference's entry
+  task automatic check_slice_reads(ixc_tb_placement reference, string what);
+    bit [25:0] lines[$];
+    bit [6:0] ids[$];
+    string expected;
+    string seen;
+    foreach (PLACED_SLICES[i]) begin
+      slice_reads(PLACED_SLICES[i], lines, ids);
+      expected = "";
+      seen = "";
+      foreach (reference.read_line[r])
+        expected = {expected, $sformatf(" %07h/%0d", reference.read_line[r], reference.read_entry[r])};
+      foreach (lines[r])
+        seen = {seen, $sformatf(" %07h/%0d", lines[r], ids[r][3:0])};
+      if (seen != expected)
+        fail($sformatf("%s: slice %0d read line/entry%s, expected%s", what, PLACED_SLICES[i],
+                       seen == "" ? " nothing" : seen, expected == "" ? " nothing" : expected));
+    end
+    u_axi0.recorded_line.delete();
+    u_axi0.recorded_id.delete();
+    u_axi1.recorded_line.delete();
+    u_axi1.recorded_id.delete();
+  endtask
+
+  // Leaf holding sorted keys, with random values
+  function automatic node_t leaf_node(bit [31:0] sorted[$]);
+    node_t node;
+    node = builder.empty_node(1'b0, 1'b1);
+    node.count = 3'(sorted.size());
+    foreach (sorted[k]) begin
+      node.keys[k] = sorted[k];
+      node.pointers[k] = $urandom();
+    end
+    return node;
+  endfunction
+
+  // One set of each placed slice takes six leaves in turn, so that pseudo-LRU victims show in the resume levels
+  task automatic placement_ways();
+    localparam bit [4:0] REGION = 5'd1;
+    localparam int SET = 45;
+    ixc_tb_placement reference;
+    bit [25:0] root;
+    bit [25:0] leaf[6];
+    bit [31:0] keys[4][6];
+    bit [31:0] sorted[$];
+    bit [25:0] lines[$];
+    node_t node;
+    int leaves[$];
+    bit hit;
+
+    $display("[%0t] placement: victim ways of one set", $realtime);
+    reference = new();
+    for (int j = 0; j < 6; j++)
+      leaf[j] = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd5;
+    for (int j = 0; j < 5; j++)
+      node.keys[j] = 32'h2000_0000 * (j + 1);
+    for (int j = 0; j < 6; j++)
+      node.pointers[j] = builder.pointer_to(leaf[j]);
+    builder.put(root, node, 0);
+    for (int j = 0; j < 6; j++) begin
+      sorted.delete();
+      foreach (PLACED_SLICES[i]) begin
+        keys[i][j] = tree_key(PLACED_SLICES[i], SET, REGION, 3'd7);
+        keys[i][j][31:29] = 3'(j);
+        sorted.push_back(keys[i][j]);
+      end
+      sorted.sort();
+      builder.put(leaf[j], leaf_node(sorted), 1);
+    end
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0010, 8'h00));
+
+    // Four inserts, hits that reorder them, then replacements
+    leaves = {0, 1, 2, 3, 2, 0, 4, 1, 3, 5, 0, 4, 2, 5, 1, 3};
+    repeat (12)
+      leaves.push_back($urandom_range(0, 5));
+    foreach (leaves[n]) begin
+      hit = reference.probe_hits(SET, leaves[n]);
+      if (hit) begin
+        reference.read_line.delete();
+        reference.read_entry.delete();
+      end else begin
+        lines = {root, leaf[leaves[n]]};
+        reference.walk(lines, SET, leaves[n], 1'b0);
+      end
+      foreach (PLACED_SLICES[i])
+        u_lanes.send(2 * i, keys[i][leaves[n]], REGION, hit ? 1 : 0);
+      wait_quiet();
+      clocks(10);
+      check_slice_reads(reference, $sformatf("ways: probe %0d, of leaf %0d", n, leaves[n]));
+    end
+  endtask
+
+  // Every set of one slice on each AXI port runs the same probes. The order makes each of a set's
+  // three replacement bits decide a victim after inserts into either half, from any starting state.
+  task automatic placement_sets();
+    localparam int NODES = 5;
+    localparam bit [4:0] REGIONS[8] = '{5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd24, 5'd25};
+    ixc_tb_placement reference;
+    bit [31:0] keys[2][64][NODES];
+    bit [31:0] sorted[$];
+    bit [25:0] root;
+    bit [25:0] inner[5];
+    bit [25:0] leaf;
+    node_t node;
+    int nodes[$];
+    int exact;
+
+    $display("[%0t] placement: victim ways of all 64 sets", $realtime);
+    reference = new();
+
+    // Per region, eight sets of five leaves under five inner nodes
+    for (int group = 0; group < 8; group++) begin
+      for (int k = 0; k < 5; k++)
+        inner[k] = memory.allocate();
+      root = memory.allocate();
+      node = builder.empty_node(1'b0, 1'b0);
+      node.count = 3'd4;
+      for (int k = 0; k < 4; k++)
+        node.keys[k] = 32'(8 * (k + 1)) << 26;
+      for (int k = 0; k < 5; k++)
+        node.pointers[k] = builder.pointer_to(inner[k]);
+      builder.put(root, node, 0);
+      for (int k = 0; k < 5; k++) begin
+        node = builder.empty_node(1'b0, 1'b0);
+        node.count = 3'd7;
+        for (int m = 0; m < 7; m++)
+          node.keys[m] = 32'(8 * k + m + 1) << 26;
+        for (int m = 0; m < 8; m++) begin
+          leaf = memory.allocate();
+          node.pointers[m] = builder.pointer_to(leaf);
+          sorted.delete();
+          foreach (PORT_SLICES[i]) begin
+            bit [31:0] key;
+            key = {6'(8 * k + m), 26'(tree_key(PORT_SLICES[i], 8 * group + (8 * k + m) / NODES, REGIONS[group], 3'd7))};
+            key[10:8] = key[10:8] ^ 3'(slice_of(key) ^ PORT_SLICES[i]);
+            keys[i][8 * group + (8 * k + m) / NODES][(8 * k + m) % NODES] = key;
+            sorted.push_back(key);
+          end
+          sorted.sort();
+          builder.put(leaf, leaf_node(sorted), 2);
+        end
+        builder.put(inner[k], node, 1);
+      end
+      write_policy(REGIONS[group], make_policy(root, 1'b0, 3'd7, 8'b0000_0100, 8'h00));
+    end
+
+    nodes = {3, 0, 4, 3, 2, 1, 4, 2};
+    foreach (nodes[n]) begin
+      for (int set = 0; set < 64; set++) begin
+        if (reference.probe_hits(set, nodes[n])) begin
+          exact = 2;
+        end else begin
+          exact = 0;
+          reference.insert(set, nodes[n], -1, 1'b0);
+        end
+        foreach (PORT_SLICES[i])
+          u_lanes.send((set + 4 * i) % LANES, keys[i][set][nodes[n]], REGIONS[set / 8], exact);
+      end
+      settle();
+    end
+  endtask
+
+  // Waiters of one root fill become ready together, and one of them chooses a victim while the
+  // others name the root's way. A leaf cached before them must survive the choice.
+  task automatic placement_wave();
+    localparam bit [4:0] REGION = 5'd30;
+    localparam int SET = 40;
+    localparam int WAITERS = 23;
+    bit [25:0] root;
+    bit [25:0] leaf[3];
+    bit [31:0] keys[4][3];
+    bit [31:0] sorted[$];
+    node_t node;
+
+    $display("[%0t] placement: a victim chosen while %0d walks are ready on one set", $realtime, WAITERS);
+    for (int j = 0; j < 3; j++)
+      leaf[j] = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd2;
+    node.keys[0] = 32'h4000_0000;
+    node.keys[1] = 32'h8000_0000;
+    for (int j = 0; j < 3; j++)
+      node.pointers[j] = builder.pointer_to(leaf[j]);
+    builder.put(root, node, 0);
+    for (int j = 0; j < 3; j++) begin
+      sorted.delete();
+      foreach (PLACED_SLICES[i]) begin
+        keys[i][j] = {2'(j), 30'(tree_key(PLACED_SLICES[i], SET, REGION, 3'd7))};
+        sorted.push_back(keys[i][j]);
+      end
+      sorted.sort();
+      builder.put(leaf[j], leaf_node(sorted), 1);
+    end
+
+    // Leaf 0 alone takes a way of the set, the root not cached
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0010, 8'h00));
+    foreach (PLACED_SLICES[i])
+      u_lanes.send(2 * i, keys[i][0], REGION, 0);
+    settle();
+
+    // One walk to leaf 1 fetches the slow root, and the waiters to leaf 2 merge into its read
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0011, 8'h00));
+    u_axi0.extra_delay[root] = 300;
+    u_axi1.extra_delay[root] = 300;
+    foreach (PLACED_SLICES[i])
+      u_lanes.send(2 * i, keys[i][1], REGION, 0);
+    clocks(4);
+    for (int n = 0; n < WAITERS; n++)
+      foreach (PLACED_SLICES[i])
+        u_lanes.send((4 * n + i) % LANES, keys[i][2], REGION, 0);
+    settle();
+    u_axi0.extra_delay.delete();
+    u_axi1.extra_delay.delete();
+
+    // The root's way was named and leaf 1's reserved, so leaf 2 took the pseudo-LRU way, not leaf 0's
+    for (int j = 0; j < 3; j++)
+      foreach (PLACED_SLICES[i])
+        u_lanes.send(2 * i, keys[i][j], REGION, 1);
+    settle();
+  endtask
+
+  // Walks one at a time take the miss entries in the order of the specification; every other leaf fails first
+  task automatic placement_entries();
+    localparam int LEAVES = 32;
+    ixc_tb_placement reference;
+    bit [25:0] root;
+    bit [25:0] inner[4];
+    bit [25:0] leaf[LEAVES];
+    bit [31:0] keys[4][LEAVES];
+    bit [31:0] sorted[$];
+    bit [25:0] lines[$];
+    node_t node;
+    bit failed;
+
+    $display("[%0t] placement: miss entries, region 0 with failing leaves", $realtime);
+    for (int j = 0; j < LEAVES; j++)
+      leaf[j] = memory.allocate();
+    for (int i = 0; i < 4; i++)
+      inner[i] = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd3;
+    for (int i = 0; i < 3; i++)
+      node.keys[i] = 32'h4000_0000 * (i + 1);
+    for (int i = 0; i < 4; i++)
+      node.pointers[i] = builder.pointer_to(inner[i]);
+    builder.put(root, node, 0);
+    for (int i = 0; i < 4; i++) begin
+      node = builder.empty_node(1'b0, 1'b0);
+      node.count = 3'd7;
+      for (int m = 0; m < 7; m++)
+        node.keys[m] = 32'(8 * i + m + 1) << 27;
+      for (int m = 0; m < 8; m++)
+        node.pointers[m] = builder.pointer_to(leaf[8 * i + m]);
+      builder.put(inner[i], node, 1);
+    end
+
+    // Leaf j holds one key of each placed slice, in set j of region 0
+    for (int j = 0; j < LEAVES; j++) begin
+      sorted.delete();
+      foreach (PLACED_SLICES[i]) begin
+        keys[i][j] = tree_key(PLACED_SLICES[i], j, 5'd0, 3'd7);
+        keys[i][j][31:27] = 5'(j);
+        sorted.push_back(keys[i][j]);
+      end
+      sorted.sort();
+      builder.put(leaf[j], leaf_node(sorted), 2);
+    end
+
+    // Region 0: a failed leaf frees its entry, the next walk takes it again
+    reference = new();
+    write_policy(0, make_policy(root, 1'b0, 3'd7, 8'b0000_0100, 8'h00));
+    for (int j = 0; j < LEAVES; j++) begin
+      failed = j % 2 == 0;
+      if (failed)
+        memory.set_error(leaf[j], ixc_tb_memory::ERROR_SLVERR);
+      lines = {root, inner[j / 8], leaf[j]};
+      reference.walk(lines, j, j, failed);
+      foreach (PLACED_SLICES[i])
+        u_lanes.send(2 * i, keys[i][j], 5'd0, 0);
+      wait_quiet();
+      clocks(10);
+      check_slice_reads(reference, $sformatf("entries: walk %0d, region 0, leaf %0d%s", j, j, failed ? " failing" : ""));
+    end
+
+    // Every kept leaf resumes under its own region's tag
+    for (int j = 1; j < LEAVES; j += 2)
+      foreach (PLACED_SLICES[i])
+        u_lanes.send(2 * i, keys[i][j], 5'd0, 2);
+    settle();
+    reference.read_line.delete();
+    reference.read_entry.delete();
+    check_slice_reads(reference, "entries: leaves of region 0 again");
+    for (int j = 0; j < LEAVES; j += 2)
+      memory.set_error(leaf[j], ixc_tb_memory::ERROR_NONE);
+
+    // Region 31 after a flush, every entry in turn
+    $display("[%0t] placement: miss entries, region 31", $realtime);
+    flush();
+    reference.flush();
+    write_policy(31, make_policy(root, 1'b0, 3'd7, 8'b0000_0100, 8'h00));
+    for (int j = 0; j < 16; j++) begin
+      lines = {root, inner[j / 8], leaf[j]};
+      reference.walk(lines, j ^ 62, j, 1'b0);
+      foreach (PLACED_SLICES[i])
+        u_lanes.send(2 * i, keys[i][j], 5'd31, 0);
+      wait_quiet();
+      clocks(10);
+      check_slice_reads(reference, $sformatf("entries: walk %0d, region 31, leaf %0d", j, j));
+    end
+    for (int j = 0; j < 16; j++)
+      foreach (PLACED_SLICES[i])
+        u_lanes.send(2 * i, keys[i][j], 5'd31, 2);
+    settle();
+    reference.read_line.delete();
+    reference.read_entry.delete();
+    check_slice_reads(reference, "entries: leaves of region 31 again");
+  endtask
+
+  // Chain heads cached at each hash offset resume keys whose low halves are all zeros and all ones
+  task automatic placement_hash();
+    bit [31:0] first_keys[$];
+    bit [31:0] low_keys[$];
+    bit [31:0] tail_keys[$];
+    bit [4:0] regions[$];
+
+    $display("[%0t] placement: hash sets at offsets 4 to 7", $realtime);
+    foreach (PORT_SLICES[i]) begin
+      for (int offset = 4; offset < 8; offset++) begin
+        bit [4:0] region;
+        bit [15:0] bucket;
+        bit [25:0] root;
+        bit [25:0] left;
+        bit [25:0] head;
+        bit [25:0] tail;
+        bit [25:0] right;
+        bit [31:0] chain[3];
+        node_t node;
+
+        region = 5'(8 + 4 * i + offset - 4);
+        do
+          bucket = hash_bucket(PORT_SLICES[i], 10 + 11 * (offset - 4), region, 3'(offset));
+        while (bucket < 16'h0010 || bucket > 16'hFFEF);
+
+        left = memory.allocate();
+        head = memory.allocate();
+        tail = memory.allocate();
+        right = memory.allocate();
+        root = memory.allocate();
+        node = builder.empty_node(1'b0, 1'b0);
+        node.count = 3'd2;
+        node.keys[0] = {16'h0, bucket - 16'd5};
+        node.keys[1] = {16'h0, bucket + 16'd7};
+        node.pointers[0] = builder.pointer_to(left);
+        node.pointers[1] = builder.pointer_to(head);
+        node.pointers[2] = builder.pointer_to(right);
+        builder.put(root, node, 0);
+
+        // Head: a random key, then keys whose low halves are zeros and ones
+        chain[0] = hash_key_in_bucket(bucket);
+        chain[1] = {bucket, 16'h0000};
+        chain[2] = {bucket ^ 16'hFFFF, 16'hFFFF};
+        node = builder.empty_node(1'b1, 1'b1);
+        node.count = 3'd3;
+        for (int k = 0; k < 3; k++) begin
+          node.keys[k] = chain[k];
+          node.pointers[k] = $urandom();
+        end
+        node.pointers[7] = builder.pointer_to(tail);
+        builder.put(head, node, 1);
+        first_keys.push_back(chain[0]);
+        low_keys.push_back(chain[1]);
+        low_keys.push_back(chain[2]);
+        regions.push_back(region);
+
+        node = builder.empty_node(1'b1, 1'b0);
+        node.count = 3'd1;
+        node.keys[0] = hash_key_in_bucket(bucket);
+        node.pointers[0] = $urandom();
+        node.pointers[7] = 32'h0;
+        builder.put(tail, node, 2);
+        tail_keys.push_back(node.keys[0]);
+        tail_keys.push_back(hash_key_in_bucket(bucket));
+
+        node = builder.empty_node(1'b1, 1'b0);
+        node.count = 3'd1;
+        node.keys[0] = hash_key_in_bucket(bucket - 16'd9);
+        node.pointers[0] = $urandom();
+        node.pointers[7] = 32'h0;
+        builder.put(left, node, 1);
+        node.keys[0] = hash_key_in_bucket(bucket + 16'd9);
+        builder.put(right, node, 1);
+        write_policy(region, make_policy(root, 1'b1, 3'(offset), 8'hFF, 8'h00));
+      end
+    end
+
+    foreach (first_keys[n])
+      u_lanes.send(n % LANES, first_keys[n], regions[n], 0);
+    settle();
+    foreach (low_keys[n])
+      u_lanes.send(n % LANES, low_keys[n], regions[n / 2], 1);
+    settle();
+    foreach (tail_keys[n])
+      u_lanes.send(n % LANES, tail_keys[n], regions[n / 2], 1);
+    settle();
+  endtask
+
+  task automatic test_placement();
+    set_axi(1, 3, 100, 0);
+    placement_wave();
+    flush();
+    u_axi0.record_reads = 1'b1;
+    u_axi1.record_reads = 1'b1;
+    placement_ways();
+    u_axi0.record_reads = 1'b0;
+    u_axi1.record_reads = 1'b0;
+    flush();
+    placement_sets();
+    flush();
+    u_axi0.record_reads = 1'b1;
+    u_axi1.record_reads = 1'b1;
+    placement_entries();
+    u_axi0.record_reads = 1'b0;
+    u_axi1.record_reads = 1'b0;
+    flush();
+    placement_hash();
+    check_counters();
+  endtask
+
   // Run
 
   initial begin
@@ -1948,6 +2450,12 @@ module homam_ixc_tb;
     builder = new(memory);
     u_axi0.revision_b = $test$plusargs("revision_b");
     u_axi1.revision_b = $test$plusargs("revision_b");
+    begin
+      int window;
+      u_trace.open($sformatf("+test=%s +seed=%0d%s +period_ns=%0.3f +hclk_period_ns=%0.3f", test_name, seed,
+                             $value$plusargs("window=%d", window) ? $sformatf(" +window=%0d", window) : "",
+                             period_ns, hclk_period_ns));
+    end
 
     power_up();
     case (test_name)
@@ -1961,9 +2469,11 @@ module homam_ixc_tb;
       "ahb_reset": test_ahb_reset();
       "backpressure": test_backpressure();
       "random": test_random();
+      "placement": test_placement();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
+    u_trace.close();
 
     $display("[%0t] %s: %0d probes accepted, %0d answered, %0d reads, %0d cycles", $realtime, test_name,
              scoreboard.accepted_total, scoreboard.answered_total, u_axi0.reads_total + u_axi1.reads_total, clk_cycle);

@@ -54,6 +54,11 @@ module ixc_tb_axi_slave #(
   bit revision_b;
   bit trace;
 
+  // Reads in the order of their addresses, for runs that check each read's entry
+  bit record_reads;
+  bit [25:0] recorded_line[$];
+  bit [6:0] recorded_id[$];
+
   // Reset and epoch tracking
   bit epoch_known;
   bit epoch;
@@ -83,6 +88,7 @@ module ixc_tb_axi_slave #(
     checks_enabled = 1'b0;
     revision_b = 1'b0;
     trace = $test$plusargs("trace_axi");
+    record_reads = 1'b0;
     power_up();
     arready = 1'b0;
     rvalid = 1'b0;
@@ -209,6 +215,11 @@ module ixc_tb_axi_slave #(
       epoch_known = 1'b1;
       epoch = id[6];
       scoreboard.read_issued(4 * PORT + local_slice);
+    end
+
+    if (record_reads) begin
+      recorded_line.push_back(line);
+      recorded_id.push_back(id);
     end
 
     latency = $urandom_range(latency_min, latency_max);

@@ -143,6 +143,7 @@ package ixc_tb_pkg;
   `include "ixc_tb_probe.svh"
   `include "ixc_tb_index_builder.svh"
   `include "ixc_tb_scoreboard.svh"
+  `include "ixc_tb_placement.svh"
 
   // Shared bench objects, made by the top before any traffic
   ixc_tb_memory memory;
