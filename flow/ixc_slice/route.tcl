@@ -12,7 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Route globally, then repair on the routed estimate
 global_route -congestion_report_file build/$level/route/congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+# Keep 15% of the slew limit in hand, which extraction took from the estimates
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 
