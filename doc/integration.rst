@@ -13,7 +13,7 @@ Instantiating the block
 -----------------------
 
 Instantiate ``homam_ixc`` without parameter overrides. The views are built for
-32 contexts per slice, the RTL's default.
+24 contexts per slice, the RTL's default.
 
 .. list-table::
    :header-rows: 1

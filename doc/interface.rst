@@ -274,7 +274,7 @@ Same set
   a node once its tag is written, and never a way that is being replaced.
 
 Full contexts and full miss queue
-  A slice holds 32 walks. When all are in use, its lanes' requests wait; none
+  A slice holds 24 walks. When all are in use, its lanes' requests wait; none
   is dropped. When all 16 miss entries are in use, walks that miss wait for an
   entry and then fetch their line again.
 

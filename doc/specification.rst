@@ -124,7 +124,7 @@ Beside the macros, a slice keeps in flops:
 - per set: pseudo-LRU replacement state (3 bits), updated on each probe that
   resumes at a way of the set and on each insert;
 - per context: state, source of its next step, node slot, miss entry;
-- the age matrix of the 32 contexts;
+- the age matrix of the 24 contexts;
 - the 16 miss entries;
 - the 512-bit fill register;
 - the statistics counters.
