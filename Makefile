@@ -22,7 +22,7 @@ SLICE_RTL := $(call design_files,designs/ixc_slice.json)
 SS_LIBRARIES := $(shell echo 'source flow/common/platform.tcl; puts [concat [corner_libs SS] [macro_libs]]' | tclsh)
 TOP_RTL := $(call design_files,design.json)
 
-.PHONY: gds-slice final-slice signoff-slice
+.PHONY: fix-slice gds-slice final-slice signoff-slice signoff-top signoff
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice views-slice check-slice test-check-slice \
 	early-slice image-slice synth-top early-top ci-place-slice ci-equiv-slice check-floorplan-slice ci-early-top FORCE
 
@@ -98,10 +98,23 @@ $(SLICE)/route/ixc_slice.odb: $(SLICE)/route/inputs.sha256
 	$(call layout,flow/ixc_slice/route.tcl,$(SLICE)/route/route.log)
 	@cat $(SLICE)/route/figures.txt
 
+# Repairs on the routed slice: the nets that the router left with violations
+fix-slice: $(SLICE)/fix/ixc_slice.odb
+
+$(SLICE)/fix/inputs.sha256: $(SLICE)/route/ixc_slice.odb flow/ixc_slice/fix.tcl scripts/nets_near.py $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/fix/ixc_slice.odb: $(SLICE)/fix/inputs.sha256
+	$(PYTHON) scripts/nets_near.py --def $(SLICE)/route/ixc_slice.def --report $(SLICE)/route/drc.rpt \
+		--margin 2 > $(SLICE)/fix/nets.txt
+	$(call layout,flow/ixc_slice/fix.tcl,$(SLICE)/fix/fix.log)
+	@grep "^fix:" $(SLICE)/fix/fix.log
+	@cat $(SLICE)/fix/figures.txt
+
 # Abstract and timing views of the routed slice, one session a corner
 views-slice: $(foreach corner,SS TT FF,$(SLICE)/final/ixc_slice_$(corner).lib)
 
-$(SLICE)/final/inputs.sha256: $(SLICE)/route/ixc_slice.odb flow/ixc_slice/views.tcl $(SLICE_FLOW) FORCE
+$(SLICE)/final/inputs.sha256: $(SLICE)/fix/ixc_slice.odb flow/ixc_slice/views.tcl $(SLICE_FLOW) FORCE
 	$(stamp)
 
 $(SLICE)/final/ixc_slice_%.lib: $(SLICE)/final/inputs.sha256
@@ -115,11 +128,11 @@ MEMORY_LEFS := $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fak
 	--lef $(PLATFORM)/lef/$(name).lef)
 gds-slice: $(SLICE)/final/ixc_slice.gds
 
-$(SLICE)/final/gds_inputs.sha256: $(SLICE)/route/ixc_slice.odb scripts/def_to_gds.py FORCE
+$(SLICE)/final/gds_inputs.sha256: $(SLICE)/fix/ixc_slice.odb scripts/def_to_gds.py FORCE
 	$(stamp)
 
 $(SLICE)/final/ixc_slice.gds: $(SLICE)/final/gds_inputs.sha256
-	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(SLICE)/route/ixc_slice.def \
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(SLICE)/fix/ixc_slice.def \
 		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LAYOUTS) $(MEMORY_LEFS) \
 		--out $@ > $(SLICE)/final/gds.log 2>&1; status=$$?; tail -3 $(SLICE)/final/gds.log; exit $$status
 
@@ -127,12 +140,26 @@ $(SLICE)/final/ixc_slice.gds: $(SLICE)/final/gds_inputs.sha256
 final-slice: $(SLICE)/final/READY
 
 $(SLICE)/final/READY: $(foreach corner,SS TT FF,$(SLICE)/final/ixc_slice_$(corner).lib) $(SLICE)/final/ixc_slice.gds
-	cp $(SLICE)/route/ixc_slice.def $(SLICE)/route/ixc_slice.v $(SLICE)/final/
+	cp $(SLICE)/fix/ixc_slice.def $(SLICE)/fix/ixc_slice.v $(SLICE)/final/
 	sha256sum $^ $(SLICE)/final/ixc_slice.lef $(SLICE)/final/ixc_slice.def > $@
 
 # Sign-off of the slice, every check
 signoff-slice: $(SLICE)/final/READY
 	signoff run signoff/ixc_slice.toml -j 8 --out build/signoff/ixc_slice
+
+# Sign-off of the top, every check, after the slice's
+signoff-top: $(TOP)/final/homam_ixc.gds
+	signoff run signoff/homam_ixc.toml -j 8 --out build/signoff/homam_ixc
+
+# Every level from the sources to GDS, sign-off of each, then the project's own
+# checks; each part runs even when one before it fails, and any failure fails
+# the whole
+signoff:
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Hold the floorplan and the placed slice to the floorplan and scan targets
 check-slice: $(SLICE)/place/ixc_slice.odb

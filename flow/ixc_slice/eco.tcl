@@ -6,7 +6,7 @@
 
 source flow/ixc_slice/setup.tcl
 set clock_tree_built 1
-open_stage $level route
+open_stage $level fix
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -36,7 +36,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 global_connect
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_tns
 report_wns
 report_worst_slack -min

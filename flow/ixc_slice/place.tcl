@@ -34,8 +34,13 @@ write_def build/$level/place/global.def
 write_verilog build/$level/place/global.v
 
 # Repair slew, load and fanout, then setup at the slow corner
+# Repair the scan enable's tree with its case analysis lifted
+# Under case analysis the timer gives scan_en's net no slew, so the repair
+# would leave it as it is, while sign-off holds it to the limit.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 
 # Legalize

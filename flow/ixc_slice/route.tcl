@@ -12,8 +12,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Route globally, then repair on the routed estimate
 global_route -congestion_report_file build/$level/route/congestion.rpt
 estimate_parasitics -global_routing
-# Keep 15% of the slew limit in hand, which extraction took from the estimates
-repair_design -slew_margin 15 -cap_margin 10
+# Keep 15% of the slew limit in hand, which extraction took from the estimates,
+# with the scan enable's case analysis lifted so that its tree is repaired too
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 10 -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 
@@ -34,7 +37,7 @@ check_placement
 check_wiring
 
 # Report on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_tns
 report_wns
 report_worst_slack -min

@@ -12,14 +12,14 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib [concat [corner_libs $corner] [macro_libs]] { read_liberty $lib }
-read_db build/$level/route/$level.odb
+read_db build/$level/fix/$level.odb
 
 # Time the routed slice behind its tree, without the port drivers
 set clock_tree_built 1
 set timing_views 1
 read_constraints $level func
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 file mkdir $folder
 write_timing_model -library_name ${level}_$corner $folder/${level}_$corner.lib
