@@ -204,6 +204,13 @@ $(SLICE)/place.png: $(SLICE)/place/ixc_slice.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE)/place/ixc_slice.def LAYOUT_IMAGE=$@ \
 		$(OPENROAD) scripts/layout_image.tcl
 
+# Picture of the final slice, with its routing layers
+image-slice-final: $(SLICE)/final/ixc_slice.png
+
+$(SLICE)/final/ixc_slice.png: $(SLICE)/final/READY scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE)/final/ixc_slice.def LAYOUT_IMAGE=$@ LAYOUT_LAYERS="M2 M3 M4 M5 M6" \
+		$(OPENROAD) scripts/layout_image.tcl > $(SLICE)/final/image.log 2>&1
+
 # Top synthesis, with the slices as their RTL
 synth-top: $(TOP)/synth/homam_ixc.v
 
@@ -221,9 +228,10 @@ early-top: $(TOP)/synth/homam_ixc.v
 
 # Small layout pictures for the documents, made from the placed levels
 .PHONY: doc-images
-doc-images: $(SLICE)/place.png $(TOP)/place/homam_ixc.png
+doc-images: $(SLICE)/place.png $(TOP)/place/homam_ixc.png $(SLICE)/final/ixc_slice.png
 	mkdir -p doc/images
 	convert $(SLICE)/place.png -resize 900x doc/images/ixc_slice_place.png
+	convert $(SLICE)/final/ixc_slice.png -resize 900x doc/images/ixc_slice_final.png
 	convert $(TOP)/place/homam_ixc.png -resize 420x doc/images/homam_ixc_place.png
 
 # Model checking of the miss protocol and the step pipeline, outside CI

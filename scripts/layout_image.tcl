@@ -11,12 +11,14 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 
 # Draw the cells and macros without the supply nets in a hidden window, and save it
+# LAYOUT_LAYERS names the layers shown, M4 alone by default.
+set layers [expr {[info exists ::env(LAYOUT_LAYERS)] ? $::env(LAYOUT_LAYERS) : "M4"}]
 set draw {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/M4" visible true
 }
+foreach layer $layers { append draw "gui::set_display_controls \"Layers/$layer\" visible true\n" }
 append draw "save_image -width 2000 $::env(LAYOUT_IMAGE)"
 gui::show $draw false
 puts "wrote $::env(LAYOUT_IMAGE)"
