@@ -13,62 +13,65 @@ the next pick.
 ![Placed top: eight slices around the hub, the HBM controller's notch in the northeast](doc/images/homam_ixc_place.png)
 
 The picture is the placed top of run `homam_ixc_place_4` (slice views of the
-24-context slice). `doc/images/ixc_slice_place.png` shows the placed slice of
-run `slice-contexts-24`.
+24-context slice). `doc/images/ixc_slice_final.png` shows the routed slice of
+run `slice-signoff-2`.
 
 ## Targets and results
 
-Revision A only; revision B has not been built. Timing is at SS, 0.63 V, 100 C
-with 5% OCV and 30 ps setup uncertainty, with a 10% derate on the memories,
-which have typical-only views, so every slack below is an estimate. No level
-has been through a whole sign-off run. The layout figures come from the runs
-named beside them (records in `runs/`), made on the RTL of commit `9fdef12`
-(24 contexts); the later rewrite of the tag store's way merge was proved equal
-to it. The bench figures come from `signoff run --only bench` on commit
-`d55663e`.
+Revision A only; revision B has not been built. The RTL is frozen at commit
+`d55663e`; `tests/golden/workload_trace.txt` is the sustained workload's port
+trace from that RTL, and `make check-golden-trace` compares a build with it
+cycle for cycle. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold,
+with 5% OCV, 30 ps setup uncertainty and a 10% derate on the memories, which
+have typical-only views, so every slack that touches a memory is an estimate.
+
+Slice figures come from the sign-off run `slice-signoff-2` (`SIGNOFF PASS`)
+on the layout of commit `7d29296`. Top figures come from the runs named
+beside them. Bench figures come from sign-off's bench at both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 900 MHz | placed: setup WNS +29.0 ps; routed (SS only): +6.9 ps, hold -56.1 ps at SS, FF not run | `slice-contexts-24` |
-| Core clock, top | 900 MHz | placed: setup WNS +181.5 ps; on global routes +5.4 ps; no clock tree yet | `homam_ixc_place_4` |
-| AHB clock, asynchronous | 250 MHz | not measured (no routed top) | |
-| Scan shift | 100 MHz | not measured; the slice's four chains shift in simulation | `make scan-shift-slice` |
+| Core clock, slice | 900 MHz | setup +27.8 ps at SS, hold +8.9 ps at FF, both modes | `slice-signoff-2` |
+| Core clock, top | 900 MHz | placed: setup +181.5 ps; routed and signed off: not yet | `homam_ixc_place_4` |
+| AHB clock, asynchronous | 250 MHz | not measured (no signed-off top) | |
+| Scan shift | 100 MHz | slice: shift mode met in sign-off; 4 chains shift 4,688 flops in simulation of the final netlist | `slice-signoff-2`, `make scan-shift-slice` |
 | Throughput, sustained workload | at least 7,200 million steps/s | 7,200 (`FIGURE msteps_per_s`) | testbench `+test=workload` |
 | Hit latency, port to port | at most 10 cycles | 10 (`FIGURE hit_latency_cycles`) | testbench `+test=workload` |
-| Static IR drop per rail | 1% slice, 2% top | not measured | |
-| SLVT share of cells | at most 25% | slice 20.2% placed, 27.7% routed (over); top 13.4% placed | `slice-contexts-24`, `homam_ixc_place_4` |
-| Slice utilization at the floorplan | 52% | 51.96% (core 235.44 x 95.04 um) | `slice-contexts-24` |
-| Cells, slice | planned 22,000 (24 to 48 contexts) | 25,294 at synthesis with 24 contexts (27,569 with 32) | `slice-contexts-24` |
-| Cells, top's own logic | planned 16,000 | 22,778 at synthesis, slices excluded from the logic | `top-synthesis` in `runs/` |
-| Top global-route overflow (DR-11) | none in strip and channels | strip and hub 0, channel between the columns 74 | `homam_ixc_place_4` |
+| Static IR drop per rail | 1% slice, 2% top | slice 0.54%; top not measured | `slice-signoff-2` |
+| SLVT share of cells | at most 25% | slice 23.0% routed; top 13.4% placed | `slice-signoff-2`, `homam_ixc_place_4` |
+| Slice utilization at the floorplan | 52% | 51.97% (core 235.44 x 95.04 um, die 237.6 x 99.36 um) | `make check-utilization` |
+| Clock skew and insertion, slice | 240 ps planned, skew at most 50 ps (own check) | 239.9 ps mean, skew 54.4 ps over every clock pin (over), 28.1 ps by sign-off | `make check-clock-slice` |
+| Cells, slice | planned 22,000 (24 to 48 contexts) | 25,261 at synthesis with 24 contexts; 35,719 placed | `slice-signoff-2` |
+| Cells, top's own logic | planned 16,000 | 22,778 at synthesis, slices excluded | `top-synthesis-1` |
 | Cells moved by the ECO | at most 300 | not built | |
-| Sign-off, slice and top | SIGNOFF PASS | not run whole; `lock`, `design`, `bench` and `coverage` and `mutants` pass at both levels | `signoff run --only` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS | `slice-signoff-2` |
+| Sign-off, top | SIGNOFF PASS | not run whole | |
 
 ## What is closed and what is open
 
-Nothing is signed off. Closed so far: the specification, the interface, two
-design reviews with every fix taken into the specification, the Murphi models
-of the miss protocol and the step pipeline, the RTL of both levels at full size
-(the slice at 24 contexts, the count nearest the planned 22,000 cells), the
-self-checking testbench with eleven runs that all pass with both figures met,
-90% coverage (99.8% of lines and branches), and both levels placed at 900 MHz
-within the placement goal.
+Closed: the specification, the interface, two design reviews with every fix
+taken into the specification, the Murphi models of the miss protocol and the
+step pipeline, the RTL of both levels at full size (frozen, with its golden
+trace), the self-checking testbench with twelve runs, 99.5% of lines and 99.7%
+of branches covered, and the slice, which passes every sign-off check.
 
-Open, in the order in which they will be worked:
+Open:
 
-- Mutants pass at both levels, but with little margin at the slice: the top
-  catches 29 of 30 drawn mutants (bar 26) and 17 of 20 in control logic (bar
-  14), the slice 26 of 30 and 15 of 20 (bars 26 and 14). The slice's
-  survivors (a miss entry's region, a hash probe's compare value, an error
-  flag) still need tests that check them exactly.
-- The slice's routed SLVT share (27.7%) is over 25%, and its hold is repaired
-  at SS only.
-- The top has no clock tree that meets the plan (the slices' pins must get
-  `clk` early by the slice's insertion delay), no detailed route, and 74
-  tracks of overflow in the channel between the columns.
-- No GDS, DRC, LVS, IR drop, power, equivalence of a final netlist, gate-level
-  simulation or flat timing has been run on a final layout, and revision B and
-  its ECO have not been started.
+- The top's clock tree, routing, GDS and whole sign-off run are in progress.
+- Flat timing across the hierarchy has not been run; it needs the top's final
+  netlist and parasitics.
+- The slice's skew over every clock pin, memories included, is 54.4 ps
+  against the project's 50 ps: node macro 0's clock buffer is fed from a net
+  94 um away and arrives 41 ps after the mean. Sign-off, which counts the
+  registers on port paths, passes.
+- The testbench's `+test=full` run fails in the four-state simulator (15
+  reads outstanding where it expects 16) and passes in Verilator, which
+  sign-off runs. The expectation depends on the stimulus; it stays in as a
+  listed miss.
+- The slice's mutant check leaves 1 of 30 drawn mutants (survivor 12 of the
+  last run, a fill-register load enable whose effect no port can see, as the
+  bench's notes argue) and 3 of 20 in control logic.
+- Revision B and its ECO have not been started.
 
 ## Tools
 
@@ -85,10 +88,12 @@ Open, in the order in which they will be worked:
 ## Building and testing
 
 ```
-make              # synthesis to routing of the slice, its views, and the top's synthesis
+make              # the slice to GDS with its views, and the top's synthesis
 make place-top    # the top through placement, on the slice's views
 make model        # the Murphi models of the miss queue and the step pipeline
 make checks       # the project's own checks (SLVT, utilization, clock, flat timing, scan, four-state)
+make check-golden-trace   # the workload against the frozen RTL's port trace
+make signoff      # every level to GDS, sign-off of each, and the project's checks
 bash .ci/run      # the tests that CI runs
 ```
 
