@@ -493,10 +493,15 @@ Clocking
      - ``shift``
      - Scan shift, both pins at 100 MHz
 
-The slice's clock tree is built to a planned insertion delay, with the macro
-clock pins on the same tree as the registers. The figure is taken from the
-first slice tree and then kept fixed in the slice's constraints, so that a
-rebuilt slice fits the same top. The top's tree delivers ``clk`` to each
+The slice's clock tree is built to a planned insertion delay of 240 ps at
+SS, with the macro clock pins on the same tree as the registers. The
+memories' clock pins are taken off the net while the tree is built, and each
+then gets a clock buffer of its own, fed from the net above the nearest leaf
+buffer that no clock gate lies behind, so that it arrives with the
+registers. The figure is the routed tree's mean arrival (239.9 ps in run
+``slice-signoff-2``) and is kept fixed in the project's clock check and the
+top's tree, so that a rebuilt slice fits the same top. Skew may take 50 ps at
+either level. The top's tree delivers ``clk`` to each
 slice's ``clk`` pin earlier than to its own registers by that delay, so the
 registers of both levels share one mean clock arrival. The project's own
 script measures skew and insertion delay at each level and flat.
