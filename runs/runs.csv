@@ -25,3 +25,6 @@ slice-route-7,ixc_slice,detailed route,6.9,0.0,-56.1,,0,22376.2
 homam_ixc_place_4c,homam_ixc,detailed placement,181.5,0.0,2.5,,not run,257093
 homam_ixc_place_4c,homam_ixc,global route,5.4,0.0,0.0,148,not run,257093
 slice-signoff-2,ixc_slice,sign-off,27.8,0.0,8.9,,0,23607.9
+homam_ixc_route_1a,homam_ixc,detailed route,26.4,0.0,-3.7,0,0,257093
+homam_ixc_route_1b,homam_ixc,detailed route,56.4,0.0,5.5,0,0,257093
+homam_ixc_route_1c,homam_ixc,detailed route,51.6,0.0,5.4,0,0,257093

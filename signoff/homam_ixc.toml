@@ -1,6 +1,6 @@
 # homam_ixc: the top, with eight copies of the hardened slice
 
-include = "signoff/homam_ixc.limits.toml"
+include = ["signoff/homam_ixc.limits.toml", "signoff/homam_ixc.bumps.toml"]
 design = "design.json"
 
 [files]

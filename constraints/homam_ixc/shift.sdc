@@ -50,3 +50,13 @@ set_input_delay {*}$ahb -max 4000 $ahb_inputs
 set_input_delay {*}$ahb -min 0 $ahb_inputs
 set_output_delay {*}$ahb -max 4000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
+
+# Resets
+# rst_n and hresetn are asynchronous at their pins in this mode too, and enter
+# through the reset synchronizer of their domain. Each keeps a bound of one
+# shift period from the pin, and no hold check, since its timing to the clock
+# is free.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]

@@ -312,7 +312,23 @@ estimate_parasitics -placement
 check_flow_rules
 write_def build/$level/place/global.def
 write_verilog build/$level/place/global.v
-repair_design
+
+# Repair the limits, on the test inputs too
+# Case analysis holds scan_en and test_mode in functional mode, and neither
+# the port buffering nor the repair touches such nets; unbuffered, they
+# reached the slices and clock gates with slews of up to 1.5 ns. Each gets a
+# buffer at its pin, and the case analysis is taken off for the repair.
+foreach port {scan_en test_mode} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port \
+        -location [list [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}] [ord::dbu_to_microns [$box yMin]]]
+}
+# Wires over 150 um are cut and a fifth of each slew limit is kept in hand:
+# a scan enable net that reached a clock gate across the hub came out at
+# 800 ps of slew on the routes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 150 -slew_margin 20
+read_top_constraints
 detailed_placement
 check_placement
 file mkdir build/$level/place

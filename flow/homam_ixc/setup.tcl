@@ -8,7 +8,7 @@ source flow/homam_ixc/scan.tcl
 
 # Slice views and constraints, as the make include passes them
 set slice_lef $::env(SLICE_LEF)
-set slice_lib $::env(SLICE_LIB)
+set slice_libs [dict create SS [list $::env(SLICE_LIB)] FF [list $::env(SLICE_LIB_FF)]]
 set func_sdc $::env(TOP_SDC)
 
 # Routing: M2 to M7, and over a slice M7 alone
@@ -35,15 +35,18 @@ set slice_slots {
     u_slice_7 east 3 R0
 }
 
+# Planned slice insertion delay in ps, by which the top's tree reaches every
+# slice pin ahead of the top's own registers
+set slice_clock_lead 240.0
+
 # Placement
 set place_density 0.55
 set tap_distance 25
 
 proc read_top_views {} {
-    global slice_lef slice_lib
-    read_views
+    global slice_lef slice_libs
+    read_views $slice_libs
     read_lef $slice_lef
-    read_liberty $slice_lib
 }
 
 # The slice's clock insertion delay in ps: the middle of the latency range,
@@ -75,22 +78,21 @@ proc slice_clock_arrivals {} {
 }
 
 # Until the top has its tree, the slices' clock pins are taken as reached
-# early by the slice's insertion delay, as the tree will deliver them, so
-# that the slice's port registers and the top's share one arrival. The timer
+# early by the planned slice insertion delay, as the tree will deliver them,
+# so that the slice's port registers and the top's share one arrival. The timer
 # already moves an ideal clock at a block pin by the block's own clock tree
 # paths, the longest when the block launches and the shortest when it
 # captures, so only the rest is added to each.
 proc read_top_constraints {} {
-    global func_sdc platform_dir
+    global func_sdc platform_dir slice_clock_lead
     read_sdc $func_sdc
     source $platform_dir/setRC.tcl
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-        set insertion [slice_insertion_delay]
         lassign [slice_clock_arrivals] late early
-        set_clock_latency -max [expr {-$insertion - $late}] [get_pins u_slice_*/clk]
-        set_clock_latency -min [expr {-$insertion - $early}] [get_pins u_slice_*/clk]
-        puts [format "setup: slice clock pins %.1f ps early, of which the slice's view gives %.1f late and %.1f early" \
-            $insertion [expr {-$late}] [expr {-$early}]]
+        set_clock_latency -max [expr {-$slice_clock_lead - $late}] [get_pins u_slice_*/clk]
+        set_clock_latency -min [expr {-$slice_clock_lead - $early}] [get_pins u_slice_*/clk]
+        puts [format "setup: slice clock pins %.1f ps early (the slice's tree report gives %.1f), of which the slice's view gives %.1f late and %.1f early" \
+            $slice_clock_lead [slice_insertion_delay] [expr {-$late}] [expr {-$early}]]
     }
 }
 

@@ -1,0 +1,229 @@
+# Top routing
+
+source flow/homam_ixc/setup.tcl
+
+read_top_views
+read_db build/$level/cts/$level.odb
+set clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set slice_leads [dict create]
+set out_dir build/$level/route
+file mkdir $out_dir
+source scripts/clock_figures.tcl
+
+# Report the slice pins against the registers' mean, and the registers' skew
+proc report_clock_lead {label} {
+    global slice_slots slice_clock_lead
+    set summary [clock_summary [clock_sinks clk {ixc_slice}]]
+    set mean [dict get $summary mean]
+    set worst 0.0
+    set leads {}
+    foreach {name column slot orientation} $slice_slots {
+        set pin [get_pins $name/clk]
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        set lead [expr {$mean - $arrival}]
+        set worst [expr {max($worst, abs($lead - $slice_clock_lead))}]
+        dict set ::slice_leads $name $lead
+        lappend leads [format "%s %.1f" [string range $name 2 end] $lead]
+    }
+    puts [format "route: %s, registers %.1f ps mean, skew %.1f ps, slice pins ahead by %s" $label $mean \
+        [dict get $summary skew] [join $leads ", "]]
+    return $worst
+}
+
+# Route globally, and stop on overflow: without -allow_congestion the router
+# ends with an error while gcells stay over capacity
+proc route_globally {report} {
+    global_route -critical_nets_percentage 10 -congestion_report_file $report
+}
+route_globally $out_dir/overflow.rpt
+estimate_parasitics -global_routing
+report_clock_lead "global routes"
+report_figures $level route
+file rename -force $out_dir/figures.txt $out_dir/figures_global.txt
+
+# Repair on the global routes: setup at SS, hold at both corners
+# Setup keeps 40 ps in hand: sign-off's extraction read the long wire from
+# slice 5's probe_ready to its clock gate in the hub 80 ps slower.
+# The limits were repaired at placement. repair_design on global routes
+# buffered 43,713 nets that pass over the slices (47,568 buffers, worst slack
+# from -145 to -2,246 ps), so it is not run here.
+repair_timing -setup -skip_last_gasp -setup_margin 40
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+route_globally $out_dir/overflow.rpt
+estimate_parasitics -global_routing
+report_clock_lead "repaired global routes"
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/timing_global.rpt
+report_figures $level route
+file rename -force $out_dir/figures.txt $out_dir/figures_repaired.txt
+
+# Fill the rows and route in detail
+set fillers {}
+foreach tag $vt_tags { lappend fillers FILLER*_ASAP7_75t_$tag DECAP*_ASAP7_75t_$tag }
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+check_placement
+check_wiring
+
+# Read the extracted parasitics back at each corner: the timer keeps its
+# estimates until the SPEF is read
+proc read_extraction {file} {
+    global platform_dir flow_corners
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $file
+    foreach corner $flow_corners { read_spef -corner $corner $file }
+}
+read_extraction $out_dir/$level.spef
+report_clock_lead "extracted"
+report_figures $level route [list router_violations [detailed_route_num_drvs]]
+file rename -force $out_dir/figures.txt $out_dir/figures_first.txt
+
+# Mend setup, hold and the slice pins' lead on the extracted wires
+# The branch to the slices came out 4 to 27 ps slower against the registers
+# than on the global routes, the east column's slices the most. Delay buffers
+# before the register tree's root raise every lead, and buffers before a
+# slice's leaf lower its own; only the nets of new and moved cells lose their
+# wires.
+set clock_step 24.0
+set lead_window 12.0
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5
+
+# Take the count of root buffers that leaves the worst lead nearest the
+# plan once the slices above the window are trimmed
+proc worst_after {root_buffers} {
+    global slice_leads clock_step slice_clock_lead lead_window
+    set worst 0.0
+    dict for {name lead} $slice_leads {
+        set offset [expr {$lead + $root_buffers * $clock_step - $slice_clock_lead}]
+        if {$offset > $lead_window} {
+            set offset [expr {$offset - max(1, round($offset / $clock_step)) * $clock_step}]
+        }
+        set worst [expr {max($worst, abs($offset))}]
+    }
+    return $worst
+}
+set root_buffers 0
+foreach count {1 2 3} {
+    if {[worst_after $count] < [worst_after $root_buffers]} { set root_buffers $count }
+}
+set load [get_pins clkbuf_0_clk/A]
+lassign [[$block findInst clkbuf_0_clk] getLocation] x y
+for {set k 0} {$k < $root_buffers} {incr k} {
+    set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_registers_trim -net_name clk_registers_trim]
+    set load [get_pins [get_full_name $new]/A]
+}
+set trimmed 0
+dict for {name lead} $slice_leads {
+    set excess [expr {$lead + $root_buffers * $clock_step - $slice_clock_lead}]
+    if {$excess <= $lead_window} { continue }
+    set load [get_pins ${name}_clk_leaf/A]
+    lassign [[$block findInst ${name}_clk_leaf] getLocation] x y
+    unset_dont_touch ${name}_clk_leaf
+    for {set k 0} {$k < max(1, round($excess / $clock_step))} {incr k} {
+        set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_clk_trim -net_name ${name}_clk_trim]
+        set load [get_pins [get_full_name $new]/A]
+        set_dont_touch [get_full_name $new]
+        incr trimmed
+    }
+    set_dont_touch ${name}_clk_leaf
+}
+puts "route: $root_buffers buffers before the register tree, $trimmed before slice leaves"
+
+# Split the wires whose slew is over its limit: a buffer halfway between the
+# driver and a load that sees the slow edge, or one behind a driver whose own
+# output is slow. These were scan enable nets into far clock gates and a few
+# long data nets, which the placement's estimate had passed.
+# Sign-off's extraction reads these slews up to a fifth higher, so the wires
+# are judged against 80% of the limit.
+set_max_transition 200 [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set_max_transition 250 [current_design]
+set split 0
+foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+    if {![llength $sta_pin]} { continue }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} { continue }
+    lassign [$driver getAvgXY] - x0 y0
+    if {[$iterm isOutputSignal]} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+            -location [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]] -buffer_name slew_split -net_name slew_split
+        incr split
+        continue
+    }
+
+    # Space the buffers evenly, one for each 200 ps of slew, from the load back
+    lassign [$iterm getAvgXY] - x1 y1
+    set count [expr {max(1, int($slew / 200.0))}]
+    set load $sta_pin
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set share [expr {double($k) / ($count + 1)}]
+        set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $load] \
+            -location [list [ord::dbu_to_microns [expr {int($x0 + ($x1 - $x0) * $share)}]] \
+                [ord::dbu_to_microns [expr {int($y0 + ($y1 - $y0) * $share)}]]] \
+            -buffer_name slew_split -net_name slew_split]
+        set load [get_pins [get_full_name $new]/A]
+    }
+    incr split
+}
+puts "route: $split wires split for slew"
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "route: [dict size $touched] nets of new and moved cells routed again"
+global_route -end_incremental
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+check_placement
+check_wiring
+
+# Report on extracted parasitics
+read_extraction $out_dir/$level.spef
+set offset [report_clock_lead "extracted after the repair"]
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/timing.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out_dir/hold.rpt
+report_checks -path_delay max -group_path_count 10 -fields {cap slew fanout} -digits 1 > $out_dir/paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/limits.rpt
+report_figures $level route [list slice_pin_offset_ps [format %.1f $offset] \
+    router_violations [detailed_route_num_drvs]]
+save_stage $level route
