@@ -398,3 +398,45 @@ Review of the plan
      - The interface states that a hash region should use an offset of 4
        to 7.
      - Not tested: the rule is on software
+
+Mutants that no port can see
+----------------------------
+
+The sign-off mutant check leaves one mutant of the slice that the testbench
+cannot catch, because no port of the slice or of the top shows its effect. It
+is listed here with the reason, read from the RTL, so that it is not taken for
+a missing test.
+
+``rtl/slice/ixc_fill.sv``, line 62: ``fill_valid`` stuck at 1 in the fill
+register's load enable ``fill_valid & (~held | release_fill)``, so the
+register loads ``fill_data`` in every cycle in which it is not held, with or
+without a fill.
+
+The register is read in one cycle only, the S2 cycle of the first waiter's
+fill step, in which ``release_fill`` is high. There ``ixc_step`` takes it as
+the node (``node = s2_fill ? fill_line : node_rdata``) and as the node store's
+write data (``node_write`` is ``s2_write``, which only a fill step with a slot
+sets), and the miss queue takes its bit 0 as the entry's kind. A context gets
+the fill register as its source only by ``wake_fill``, which follows its
+entry's landing (``land & ~land_err``), so every read is preceded by a landing.
+In the landing cycle ``fill_valid`` is high and both versions load the landed
+line. At the end of that cycle ``held`` is set, and it stays set until the end
+of the release cycle (``held_next = (land & ~land_err) | (held & ~release_fill)``).
+From the cycle after the landing to the cycle before the release, ``held`` is
+1 and ``release_fill`` is 0, so both versions keep the register. In the release
+cycle the read sees the line loaded at the landing, and a load at the end of
+that cycle comes too late to change it.
+
+Outside that window the mutant loads whatever the fill bus carries, and the
+next landing overwrites it before the next read. A second landing cannot fall
+inside the window, because the top sends a fill only while ``fill_ready`` is
+high (``~fill_valid & free_next``, with ``free_next`` low while the register is
+held). A fill that arrived there anyway would load nothing in either version,
+because ``~held | release_fill`` is low. An error fill sets no ``held`` and
+wakes its waiters with the error source, which does not read the register. The
+entry, slot flag and slot beside the line are loaded on ``land`` and do not
+depend on the load enable. The mutant therefore changes only the register's
+contents in cycles in which nothing reads them, and the clock gate's activity.
+The sign-off check does not prove it equivalent, so it is counted as a
+survivor. A scratch copy of the RTL with this change passes
+``+test=placement`` in the simulator, as expected.

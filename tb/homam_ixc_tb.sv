@@ -1364,6 +1364,67 @@ module homam_ixc_tb;
     memory.change(builder.leaf_line[leaf], encode_node(node, 3'd2, 24'h0));
   endtask
 
+  // A policy write takes each slice's policy port for one cycle, and the probe that waits in the
+  // port then looks its region up again. Under a stream of leaf hits to every slice the port must
+  // take a probe every cycle again afterwards, so the lanes lose only a few cycles to each write.
+  task automatic policy_write_stream();
+    localparam bit [4:0] REGION = 5'd22;
+    localparam int WINDOW = 400;
+    localparam int WRITES = 2;
+    // A write stops the probe path for its cycle and the look-up again; the rest is margin
+    localparam int LOST_PER_WRITE = 8;
+    bit [31:0] slice_keys[SLICES][$];
+    bit [31:0] keys[$];
+    bit [25:0] root;
+    longint unsigned cycles;
+
+    // Eight keys per slice, each in a leaf and a set of its own, so that every key's walk inserts its own leaf
+    root = random_tree(3, 420, 7, 8);
+    for (int s = 0; s < SLICES; s++) begin
+      bit used_set[64];
+      for (int leaf = 0; leaf < builder.leaf_line.size() && slice_keys[s].size() < 8; leaf++) begin
+        for (int i = 0; i < builder.leaf_count[leaf]; i++) begin
+          bit [31:0] key;
+          key = builder.keys[builder.leaf_first[leaf] + i];
+          if (slice_of(key) == s && !used_set[set_of(key, 3'd7, REGION)]) begin
+            used_set[set_of(key, 3'd7, REGION)] = 1'b1;
+            slice_keys[s].push_back(key);
+            keys.push_back(key);
+            break;
+          end
+        end
+      end
+      if (slice_keys[s].size() != 8)
+        fail($sformatf("flush: only %0d keys found for slice %0d", slice_keys[s].size(), s));
+    end
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+
+    // Cache every key's leaf, then stream leaf hits with policy writes in the window
+    foreach (keys[i])
+      u_lanes.send(i % LANES, keys[i], REGION);
+    settle();
+    foreach (keys[i])
+      u_lanes.send(i % LANES, keys[i], REGION, 2);
+    settle();
+    $display("[%0t] flush: %0d policy writes under a stream of leaf hits", $realtime, WRITES);
+    u_lanes.clear_accept_records();
+    for (int n = 0; n < WINDOW; n++)
+      for (int lane = 0; lane < LANES; lane++)
+        u_lanes.send(lane, slice_keys[(lane + n) % SLICES][(n + 3 * lane) % 8], REGION, 2);
+    for (int w = 0; w < WRITES; w++) begin
+      clocks(100);
+      write_policy(23, make_policy(26'($urandom()), 1'($urandom()), 3'($urandom()), 8'($urandom()), 8'($urandom())));
+    end
+    wait_quiet();
+    cycles = u_lanes.last_accept_cycle - u_lanes.first_accept_cycle + 1;
+    $display("[%0t] flush: %0d probes accepted in %0d cycles", $realtime, u_lanes.accept_count, cycles);
+    if (u_lanes.accept_count != longint'(LANES * WINDOW))
+      fail($sformatf("flush: %0d probes of the stream accepted, expected %0d", u_lanes.accept_count, LANES * WINDOW));
+    else if (cycles > longint'(WINDOW + WRITES * LOST_PER_WRITE))
+      fail($sformatf("flush: the stream took %0d cycles with %0d policy writes, at most %0d allowed", cycles, WRITES,
+                     WINDOW + WRITES * LOST_PER_WRITE));
+  endtask
+
   task automatic test_flush();
     bit [31:0] keys[$];
     bit [4:0] regions[$];
@@ -1440,6 +1501,7 @@ module homam_ixc_tb;
     clocks(200);
     traffic_on = 1'b0;
     settle();
+    policy_write_stream();
     check_counters();
   endtask
 
@@ -1960,10 +2022,10 @@ module homam_ixc_tb;
     check_counters();
   endtask
 
-  // Placement of lines: miss entries, victim ways and hash sets, on two slices of each AXI port
+  // Placement of lines: miss entries, victim ways and hash sets, in two passes of four slices
 
-  localparam int PLACED_SLICES[4] = '{0, 3, 4, 7};
-  localparam int PORT_SLICES[2] = '{0, 4};
+  // Slices of the pass that runs, two on each AXI port
+  int placed_slices[4] = '{0, 3, 4, 7};
 
   // Reads issued by one slice since the last check
   function automatic void slice_reads(int slice, ref bit [25:0] lines[$], ref bit [6:0] ids[$]);
@@ -1990,8 +2052,8 @@ module homam_ixc_tb;
     bit [6:0] ids[$];
     string expected;
     string seen;
-    foreach (PLACED_SLICES[i]) begin
-      slice_reads(PLACED_SLICES[i], lines, ids);
+    foreach (placed_slices[i]) begin
+      slice_reads(placed_slices[i], lines, ids);
       expected = "";
       seen = "";
       foreach (reference.read_line[r])
@@ -1999,7 +2061,7 @@ module homam_ixc_tb;
       foreach (lines[r])
         seen = {seen, $sformatf(" %07h/%0d", lines[r], ids[r][3:0])};
       if (seen != expected)
-        fail($sformatf("%s: slice %0d read line/entry%s, expected%s", what, PLACED_SLICES[i],
+        fail($sformatf("%s: slice %0d read line/entry%s, expected%s", what, placed_slices[i],
                        seen == "" ? " nothing" : seen, expected == "" ? " nothing" : expected));
     end
     u_axi0.recorded_line.delete();
@@ -2048,8 +2110,8 @@ module homam_ixc_tb;
     builder.put(root, node, 0);
     for (int j = 0; j < 6; j++) begin
       sorted.delete();
-      foreach (PLACED_SLICES[i]) begin
-        keys[i][j] = tree_key(PLACED_SLICES[i], SET, REGION, 3'd7);
+      foreach (placed_slices[i]) begin
+        keys[i][j] = tree_key(placed_slices[i], SET, REGION, 3'd7);
         keys[i][j][31:29] = 3'(j);
         sorted.push_back(keys[i][j]);
       end
@@ -2071,7 +2133,7 @@ module homam_ixc_tb;
         lines = {root, leaf[leaves[n]]};
         reference.walk(lines, SET, leaves[n], 1'b0);
       end
-      foreach (PLACED_SLICES[i])
+      foreach (placed_slices[i])
         u_lanes.send(2 * i, keys[i][leaves[n]], REGION, hit ? 1 : 0);
       wait_quiet();
       clocks(10);
@@ -2079,13 +2141,13 @@ module homam_ixc_tb;
     end
   endtask
 
-  // Every set of one slice on each AXI port runs the same probes. The order makes each of a set's
+  // Every set of each placed slice runs the same probes. The order makes each of a set's
   // three replacement bits decide a victim after inserts into either half, from any starting state.
   task automatic placement_sets();
     localparam int NODES = 5;
     localparam bit [4:0] REGIONS[8] = '{5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd24, 5'd25};
     ixc_tb_placement reference;
-    bit [31:0] keys[2][64][NODES];
+    bit [31:0] keys[4][64][NODES];
     bit [31:0] sorted[$];
     bit [25:0] root;
     bit [25:0] inner[5];
@@ -2118,10 +2180,10 @@ module homam_ixc_tb;
           leaf = memory.allocate();
           node.pointers[m] = builder.pointer_to(leaf);
           sorted.delete();
-          foreach (PORT_SLICES[i]) begin
+          foreach (placed_slices[i]) begin
             bit [31:0] key;
-            key = {6'(8 * k + m), 26'(tree_key(PORT_SLICES[i], 8 * group + (8 * k + m) / NODES, REGIONS[group], 3'd7))};
-            key[10:8] = key[10:8] ^ 3'(slice_of(key) ^ PORT_SLICES[i]);
+            key = {6'(8 * k + m), 26'(tree_key(placed_slices[i], 8 * group + (8 * k + m) / NODES, REGIONS[group], 3'd7))};
+            key[10:8] = key[10:8] ^ 3'(slice_of(key) ^ placed_slices[i]);
             keys[i][8 * group + (8 * k + m) / NODES][(8 * k + m) % NODES] = key;
             sorted.push_back(key);
           end
@@ -2142,8 +2204,8 @@ module homam_ixc_tb;
           exact = 0;
           reference.insert(set, nodes[n], -1, 1'b0);
         end
-        foreach (PORT_SLICES[i])
-          u_lanes.send((set + 4 * i) % LANES, keys[i][set][nodes[n]], REGIONS[set / 8], exact);
+        foreach (placed_slices[i])
+          u_lanes.send((set + 2 * i) % LANES, keys[i][set][nodes[n]], REGIONS[set / 8], exact);
       end
       settle();
     end
@@ -2174,8 +2236,8 @@ module homam_ixc_tb;
     builder.put(root, node, 0);
     for (int j = 0; j < 3; j++) begin
       sorted.delete();
-      foreach (PLACED_SLICES[i]) begin
-        keys[i][j] = {2'(j), 30'(tree_key(PLACED_SLICES[i], SET, REGION, 3'd7))};
+      foreach (placed_slices[i]) begin
+        keys[i][j] = {2'(j), 30'(tree_key(placed_slices[i], SET, REGION, 3'd7))};
         sorted.push_back(keys[i][j]);
       end
       sorted.sort();
@@ -2184,7 +2246,7 @@ module homam_ixc_tb;
 
     // Leaf 0 alone takes a way of the set, the root not cached
     write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0010, 8'h00));
-    foreach (PLACED_SLICES[i])
+    foreach (placed_slices[i])
       u_lanes.send(2 * i, keys[i][0], REGION, 0);
     settle();
 
@@ -2192,11 +2254,11 @@ module homam_ixc_tb;
     write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0011, 8'h00));
     u_axi0.extra_delay[root] = 300;
     u_axi1.extra_delay[root] = 300;
-    foreach (PLACED_SLICES[i])
+    foreach (placed_slices[i])
       u_lanes.send(2 * i, keys[i][1], REGION, 0);
     clocks(4);
     for (int n = 0; n < WAITERS; n++)
-      foreach (PLACED_SLICES[i])
+      foreach (placed_slices[i])
         u_lanes.send((4 * n + i) % LANES, keys[i][2], REGION, 0);
     settle();
     u_axi0.extra_delay.delete();
@@ -2204,9 +2266,82 @@ module homam_ixc_tb;
 
     // The root's way was named and leaf 1's reserved, so leaf 2 took the pseudo-LRU way, not leaf 0's
     for (int j = 0; j < 3; j++)
-      foreach (PLACED_SLICES[i])
+      foreach (placed_slices[i])
         u_lanes.send(2 * i, keys[i][j], REGION, 1);
     settle();
+  endtask
+
+  // Walks one at a time: leaves of sets of their own keep the lowest entries, then eight leaves of
+  // one set displace each other, so that kept entries of the next numbers are freed by victims
+  task automatic placement_displaced(int singles);
+    localparam bit [4:0] REGION = 5'd1;
+    localparam int LEAVES = 24;
+    ixc_tb_placement reference;
+    bit [25:0] root;
+    bit [25:0] inner[3];
+    bit [25:0] leaf[LEAVES];
+    bit [31:0] keys[4][LEAVES];
+    int sets[LEAVES];
+    bit [31:0] sorted[$];
+    bit [25:0] lines[$];
+    node_t node;
+    int pick;
+    bit hit;
+
+    $display("[%0t] placement: kept entries displaced by victims, above %0d kept", $realtime, singles);
+    reference = new();
+    for (int j = 0; j < LEAVES; j++)
+      leaf[j] = memory.allocate();
+    for (int k = 0; k < 3; k++)
+      inner[k] = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd2;
+    for (int k = 0; k < 2; k++)
+      node.keys[k] = 32'(8 * (k + 1)) << 27;
+    for (int k = 0; k < 3; k++)
+      node.pointers[k] = builder.pointer_to(inner[k]);
+    builder.put(root, node, 0);
+    for (int k = 0; k < 3; k++) begin
+      node = builder.empty_node(1'b0, 1'b0);
+      node.count = 3'd7;
+      for (int m = 0; m < 7; m++)
+        node.keys[m] = 32'(8 * k + m + 1) << 27;
+      for (int m = 0; m < 8; m++)
+        node.pointers[m] = builder.pointer_to(leaf[8 * k + m]);
+      builder.put(inner[k], node, 1);
+    end
+
+    // Leaves 0 to 7 share set 50, the others have a set each
+    for (int j = 0; j < LEAVES; j++) begin
+      sets[j] = j < 8 ? 50 : 12 + j;
+      sorted.delete();
+      foreach (placed_slices[i]) begin
+        keys[i][j] = tree_key(placed_slices[i], sets[j], REGION, 3'd7);
+        keys[i][j][31:27] = 5'(j);
+        sorted.push_back(keys[i][j]);
+      end
+      sorted.sort();
+      builder.put(leaf[j], leaf_node(sorted), 2);
+    end
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'b0000_0100, 8'h00));
+
+    for (int n = 0; n < singles + 16; n++) begin
+      pick = n < singles ? 8 + n : (n - singles) % 8;
+      hit = reference.probe_hits(sets[pick], pick);
+      if (hit) begin
+        reference.read_line.delete();
+        reference.read_entry.delete();
+      end else begin
+        lines = {root, inner[pick / 8], leaf[pick]};
+        reference.walk(lines, sets[pick], pick, 1'b0);
+      end
+      foreach (placed_slices[i])
+        u_lanes.send(2 * i, keys[i][pick], REGION, hit ? 2 : 0);
+      wait_quiet();
+      clocks(10);
+      check_slice_reads(reference, $sformatf("displaced: probe %0d, of leaf %0d", n, pick));
+    end
   endtask
 
   // Walks one at a time take the miss entries in the order of the specification; every other leaf fails first
@@ -2248,8 +2383,8 @@ module homam_ixc_tb;
     // Leaf j holds one key of each placed slice, in set j of region 0
     for (int j = 0; j < LEAVES; j++) begin
       sorted.delete();
-      foreach (PLACED_SLICES[i]) begin
-        keys[i][j] = tree_key(PLACED_SLICES[i], j, 5'd0, 3'd7);
+      foreach (placed_slices[i]) begin
+        keys[i][j] = tree_key(placed_slices[i], j, 5'd0, 3'd7);
         keys[i][j][31:27] = 5'(j);
         sorted.push_back(keys[i][j]);
       end
@@ -2266,7 +2401,7 @@ module homam_ixc_tb;
         memory.set_error(leaf[j], ixc_tb_memory::ERROR_SLVERR);
       lines = {root, inner[j / 8], leaf[j]};
       reference.walk(lines, j, j, failed);
-      foreach (PLACED_SLICES[i])
+      foreach (placed_slices[i])
         u_lanes.send(2 * i, keys[i][j], 5'd0, 0);
       wait_quiet();
       clocks(10);
@@ -2275,7 +2410,7 @@ module homam_ixc_tb;
 
     // Every kept leaf resumes under its own region's tag
     for (int j = 1; j < LEAVES; j += 2)
-      foreach (PLACED_SLICES[i])
+      foreach (placed_slices[i])
         u_lanes.send(2 * i, keys[i][j], 5'd0, 2);
     settle();
     reference.read_line.delete();
@@ -2292,14 +2427,14 @@ module homam_ixc_tb;
     for (int j = 0; j < 16; j++) begin
       lines = {root, inner[j / 8], leaf[j]};
       reference.walk(lines, j ^ 62, j, 1'b0);
-      foreach (PLACED_SLICES[i])
+      foreach (placed_slices[i])
         u_lanes.send(2 * i, keys[i][j], 5'd31, 0);
       wait_quiet();
       clocks(10);
       check_slice_reads(reference, $sformatf("entries: walk %0d, region 31, leaf %0d", j, j));
     end
     for (int j = 0; j < 16; j++)
-      foreach (PLACED_SLICES[i])
+      foreach (placed_slices[i])
         u_lanes.send(2 * i, keys[i][j], 5'd31, 2);
     settle();
     reference.read_line.delete();
@@ -2315,7 +2450,7 @@ module homam_ixc_tb;
     bit [4:0] regions[$];
 
     $display("[%0t] placement: hash sets at offsets 4 to 7", $realtime);
-    foreach (PORT_SLICES[i]) begin
+    foreach (placed_slices[i]) begin
       for (int offset = 4; offset < 8; offset++) begin
         bit [4:0] region;
         bit [15:0] bucket;
@@ -2329,7 +2464,7 @@ module homam_ixc_tb;
 
         region = 5'(8 + 4 * i + offset - 4);
         do
-          bucket = hash_bucket(PORT_SLICES[i], 10 + 11 * (offset - 4), region, 3'(offset));
+          bucket = hash_bucket(placed_slices[i], 10 + 11 * (offset - 4), region, 3'(offset));
         while (bucket < 16'h0010 || bucket > 16'hFFEF);
 
         left = memory.allocate();
@@ -2395,25 +2530,242 @@ module homam_ixc_tb;
     settle();
   endtask
 
+  // Four chain heads take the four ways of one set, then a chain node and a tree leaf behind two of
+  // them are cached. Only the tree leaf may resume a walk, because the chain node is no chain head.
+  task automatic placement_chains();
+    localparam int SET = 27;
+    ixc_tb_placement reference;
+    bit [31:0] head_keys[4][4];
+    bit [31:0] tail_keys[4][2][2];
+    bit [15:0] buckets[$];
+    bit [25:0] root;
+    bit [25:0] head[4];
+    bit [25:0] tail[2];
+    node_t node;
+    int exact;
+
+    $display("[%0t] placement: chain heads in every way of a set, and nodes behind them", $realtime);
+    reference = new();
+    foreach (placed_slices[i]) begin
+      bit [4:0] region;
+      region = 5'(26 + i);
+
+      // Four distinct buckets of the set, in ascending order
+      buckets.delete();
+      while (buckets.size() < 4) begin
+        bit [15:0] bucket;
+        bit fresh;
+        bucket = hash_bucket(placed_slices[i], SET, region, 3'd7);
+        fresh = bucket != 16'h0;
+        foreach (buckets[n])
+          if (buckets[n] == bucket)
+            fresh = 1'b0;
+        if (fresh)
+          buckets.push_back(bucket);
+      end
+      buckets.sort();
+
+      // Root: a directory of one head per bucket
+      for (int b = 0; b < 4; b++)
+        head[b] = memory.allocate();
+      for (int t = 0; t < 2; t++)
+        tail[t] = memory.allocate();
+      root = memory.allocate();
+      node = builder.empty_node(1'b0, 1'b0);
+      node.count = 3'd3;
+      for (int b = 1; b < 4; b++)
+        node.keys[b - 1] = {16'h0, buckets[b]};
+      for (int b = 0; b < 4; b++)
+        node.pointers[b] = builder.pointer_to(head[b]);
+      builder.put(root, node, 0);
+
+      // Heads of buckets 0 and 2 lead on to a chain node and to a tree leaf
+      for (int b = 0; b < 4; b++) begin
+        head_keys[i][b] = hash_key_in_bucket(buckets[b]);
+        node = builder.empty_node(1'b1, 1'b0);
+        node.count = 3'd1;
+        node.keys[0] = head_keys[i][b];
+        node.pointers[0] = $urandom();
+        node.pointers[7] = b % 2 == 0 ? builder.pointer_to(tail[b / 2]) : 32'h0;
+        builder.put(head[b], node, 1);
+      end
+      for (int t = 0; t < 2; t++) begin
+        do begin
+          tail_keys[i][t][0] = hash_key_in_bucket(buckets[2 * t]);
+          tail_keys[i][t][1] = hash_key_in_bucket(buckets[2 * t]);
+        end while (tail_keys[i][t][0] == tail_keys[i][t][1] || tail_keys[i][t][0] == head_keys[i][2 * t]
+                   || tail_keys[i][t][1] == head_keys[i][2 * t]);
+        if (tail_keys[i][t][0] > tail_keys[i][t][1]) begin
+          bit [31:0] lower;
+          lower = tail_keys[i][t][1];
+          tail_keys[i][t][1] = tail_keys[i][t][0];
+          tail_keys[i][t][0] = lower;
+        end
+        node = builder.empty_node(t == 0 ? 1'b1 : 1'b0, t == 0 ? 1'b0 : 1'b1);
+        node.count = 3'd2;
+        for (int k = 0; k < 2; k++) begin
+          node.keys[k] = tail_keys[i][t][k];
+          node.pointers[k] = $urandom();
+        end
+        if (t == 0)
+          node.pointers[7] = 32'h0;
+        builder.put(tail[t], node, 2);
+      end
+      write_policy(region, make_policy(root, 1'b1, 3'd7, 8'b0000_0110, 8'h00));
+    end
+
+    // Heads one at a time, one in each way of the set, then a probe of each
+    for (int b = 0; b < 4; b++) begin
+      reference.insert(SET, b, -1, 1'b0);
+      foreach (placed_slices[i])
+        u_lanes.send(2 * i, head_keys[i][b], 5'(26 + i), 0);
+      wait_quiet();
+      clocks(10);
+    end
+    for (int b = 0; b < 4; b++) begin
+      exact = reference.probe_hits(SET, b) ? 1 : 0;
+      foreach (placed_slices[i])
+        u_lanes.send(2 * i, head_keys[i][b], 5'(26 + i), exact);
+      wait_quiet();
+      clocks(10);
+    end
+
+    // Each node behind a head is fetched once, then probed again; only the cached tree leaf resumes
+    for (int t = 0; t < 2; t++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (t == 1 && reference.way_of(SET, 5) >= 0) begin
+          exact = 2;
+          void'(reference.probe_hits(SET, 5));
+        end else begin
+          exact = reference.probe_hits(SET, 2 * t) ? 1 : 0;
+          if (exact == 0)
+            reference.insert(SET, 2 * t, -1, 1'b0);
+          if (reference.way_of(SET, 4 + t) < 0)
+            reference.insert(SET, 4 + t, -1, 1'b0);
+        end
+        foreach (placed_slices[i])
+          u_lanes.send(2 * i, tail_keys[i][t][k], 5'(26 + i), exact);
+        wait_quiet();
+        clocks(10);
+      end
+    end
+  endtask
+
+  // Chains of a head and three more chain nodes, each walked once and then probed again, which
+  // must resume at the head. The first round gives the miss entries in turn to the nodes behind
+  // the heads, and the second, which starts with a lone head, gives them the entries in between.
+  task automatic placement_chain_entries();
+    localparam int CHAINS = 6;
+    bit [31:0] first_keys[4][2][CHAINS];
+    bit [31:0] again_keys[4][2][CHAINS];
+    bit [4:0] region;
+    bit [25:0] root;
+    bit [25:0] line[CHAINS][4];
+    bit [15:0] buckets[$];
+    node_t node;
+    int chains;
+
+    for (int round = 0; round < 2; round++) begin
+      chains = round == 0 ? CHAINS : 5;
+      $display("[%0t] placement: nodes behind chain heads take the miss entries, round %0d", $realtime, round);
+      foreach (placed_slices[i]) begin
+        region = 5'(16 + 4 * round + i);
+
+        // A bucket in a set of its own for each chain, in ascending order
+        buckets.delete();
+        for (int c = 0; c < chains; c++) begin
+          bit [15:0] bucket;
+          do
+            bucket = hash_bucket(placed_slices[i], 30 + 6 * round + c, region, 3'd7);
+          while (bucket == 16'h0);
+          buckets.push_back(bucket);
+        end
+        buckets.sort();
+
+        // Directory, then per bucket a head and three chain nodes, the last holding the keys; in the
+        // second round the first bucket has a head alone
+        root = memory.allocate();
+        node = builder.empty_node(1'b0, 1'b0);
+        node.count = 3'(chains - 1);
+        for (int c = 0; c < chains; c++) begin
+          for (int n = 0; n < 4; n++)
+            line[c][n] = memory.allocate();
+          if (c > 0)
+            node.keys[c - 1] = {16'h0, buckets[c]};
+          node.pointers[c] = builder.pointer_to(line[c][0]);
+        end
+        builder.put(root, node, 0);
+        for (int c = 0; c < chains; c++) begin
+          do begin
+            first_keys[i][round][c] = hash_key_in_bucket(buckets[c]);
+            again_keys[i][round][c] = hash_key_in_bucket(buckets[c]);
+          end while (first_keys[i][round][c] == again_keys[i][round][c]);
+          for (int n = 0; n < 4; n++) begin
+            node = builder.empty_node(1'b1, 1'b0);
+            node.count = 3'd0;
+            node.pointers[7] = 32'h0;
+            if ((round == 1 && c == 0 && n == 0) || n == 3) begin
+              node.count = 3'd2;
+              node.keys[0] = first_keys[i][round][c];
+              node.keys[1] = again_keys[i][round][c];
+              node.pointers[0] = $urandom();
+              node.pointers[1] = $urandom();
+            end else begin
+              node.pointers[7] = builder.pointer_to(line[c][n + 1]);
+            end
+            builder.put(line[c][n], node, n + 1);
+          end
+        end
+        write_policy(region, make_policy(root, 1'b1, 3'd7, 8'b0001_1110, 8'h00));
+      end
+
+      // Each chain is walked and cached, then probed again
+      for (int c = 0; c < chains; c++) begin
+        foreach (placed_slices[i])
+          u_lanes.send(2 * i, first_keys[i][round][c], 5'(16 + 4 * round + i), 0);
+        wait_quiet();
+        clocks(10);
+        foreach (placed_slices[i])
+          u_lanes.send(2 * i, again_keys[i][round][c], 5'(16 + 4 * round + i), 1);
+        wait_quiet();
+        clocks(10);
+      end
+      flush();
+    end
+  endtask
+
   task automatic test_placement();
     set_axi(1, 3, 100, 0);
-    placement_wave();
-    flush();
-    u_axi0.record_reads = 1'b1;
-    u_axi1.record_reads = 1'b1;
-    placement_ways();
-    u_axi0.record_reads = 1'b0;
-    u_axi1.record_reads = 1'b0;
-    flush();
-    placement_sets();
-    flush();
-    u_axi0.record_reads = 1'b1;
-    u_axi1.record_reads = 1'b1;
-    placement_entries();
-    u_axi0.record_reads = 1'b0;
-    u_axi1.record_reads = 1'b0;
-    flush();
-    placement_hash();
+    for (int pass = 0; pass < 2; pass++) begin
+      placed_slices = pass == 0 ? '{0, 3, 4, 7} : '{1, 2, 5, 6};
+      $display("[%0t] placement: pass %0d, slices %0d %0d %0d %0d", $realtime, pass, placed_slices[0],
+               placed_slices[1], placed_slices[2], placed_slices[3]);
+      placement_wave();
+      flush();
+      u_axi0.record_reads = 1'b1;
+      u_axi1.record_reads = 1'b1;
+      placement_ways();
+      for (int singles = 0; singles < 16; singles += 4) begin
+        flush();
+        placement_displaced(singles);
+      end
+      u_axi0.record_reads = 1'b0;
+      u_axi1.record_reads = 1'b0;
+      flush();
+      placement_sets();
+      flush();
+      u_axi0.record_reads = 1'b1;
+      u_axi1.record_reads = 1'b1;
+      placement_entries();
+      u_axi0.record_reads = 1'b0;
+      u_axi1.record_reads = 1'b0;
+      flush();
+      placement_hash();
+      flush();
+      placement_chains();
+      flush();
+      placement_chain_entries();
+    end
     check_counters();
   endtask
 
@@ -2437,7 +2789,7 @@ module homam_ixc_tb;
     if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
       hclk_period_ns = 4.0;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = 40.0;
+      watchdog_us = test_name == "placement" ? 80.0 : 40.0;
     watchdog_ns = watchdog_us * 1000.0;
     void'($urandom(seed));
     $timeformat(-9, 3, " ns", 0);
