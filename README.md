@@ -10,11 +10,12 @@ with 88 SRAM macros, and is to be handed over in two revisions. Revision B is a
 functional ECO of revision A's slice that lets a walk woken by a DRAM fill take
 the next pick.
 
-![Placed top: eight slices around the hub, the HBM controller's notch in the northeast](doc/images/homam_ixc_place.png)
+![Routed top: eight slices around the hub, the HBM controller's notch in the northeast](doc/images/homam_ixc_final.png)
 
-The picture is the placed top of run `homam_ixc_place_4` (slice views of the
-24-context slice). `doc/images/ixc_slice_final.png` shows the routed slice of
-run `slice-signoff-2`.
+The picture is the routed top of run `homam_ixc_route_2`, on the signed-off
+slice. `doc/images/ixc_slice_final.png` shows the routed slice of run
+`slice-signoff-2`, and `doc/images/homam_ixc_place.png` the placed top of run
+`homam_ixc_place_4`.
 
 ## Targets and results
 
@@ -26,26 +27,31 @@ with 5% OCV, 30 ps setup uncertainty and a 10% derate on the memories, which
 have typical-only views, so every slack that touches a memory is an estimate.
 
 Slice figures come from the sign-off run `slice-signoff-2` (`SIGNOFF PASS`)
-on the layout of commit `7d29296`. Top figures come from the runs named
-beside them. Bench figures come from sign-off's bench at both levels.
+on the layout of commit `7d29296`. Top figures come from the sign-off run
+`homam_ixc_signoff_1` (`SIGNOFF FAIL`, every failure on `signoff/pending`) on
+the layout of commit `51cca23` with the slice above. Bench figures come from
+sign-off's bench at both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 900 MHz | setup +27.8 ps at SS, hold +8.9 ps at FF, both modes | `slice-signoff-2` |
-| Core clock, top | 900 MHz | placed: setup +181.5 ps; routed and signed off: not yet | `homam_ixc_place_4` |
-| AHB clock, asynchronous | 250 MHz | not measured (no signed-off top) | |
-| Scan shift | 100 MHz | slice: shift mode met in sign-off; 4 chains shift 4,688 flops in simulation of the final netlist | `slice-signoff-2`, `make scan-shift-slice` |
+| Core clock, top | 900 MHz | setup -104.2 ps at SS (33 endpoints), hold -92.1 ps at FF in shift (45 endpoints) | `homam_ixc_signoff_1` |
+| Core clock, flat | 900 MHz | setup -96.3 ps at SS, hold -92.2 ps at FF | `homam_ixc_signoff_1`, `make flat-timing` |
+| AHB clock, asynchronous | 250 MHz | timed in the top's sign-off run; the hclk paths were not read out on their own | `homam_ixc_signoff_1` |
+| Scan shift | 100 MHz | slice met; top hold -92.1 ps on hclk-to-clk chain links; 4 slice chains shift 4,688 flops in simulation | `slice-signoff-2`, `homam_ixc_signoff_1`, `make scan-shift-slice` |
 | Throughput, sustained workload | at least 7,200 million steps/s | 7,200 (`FIGURE msteps_per_s`) | testbench `+test=workload` |
 | Hit latency, port to port | at most 10 cycles | 10 (`FIGURE hit_latency_cycles`) | testbench `+test=workload` |
-| Static IR drop per rail | 1% slice, 2% top | slice 0.54%; top not measured | `slice-signoff-2` |
-| SLVT share of cells | at most 25% | slice 23.0% routed; top 13.4% placed | `slice-signoff-2`, `homam_ixc_place_4` |
+| Static IR drop per rail | 1% slice, 2% top | slice 0.54%; top 5.58% (over) | `slice-signoff-2`, `homam_ixc_signoff_1` |
+| SLVT share of cells | at most 25% | slice 23.0%, top 12.9% | `slice-signoff-2`, `homam_ixc_route_2` |
 | Slice utilization at the floorplan | 52% | 51.97% (core 235.44 x 95.04 um, die 237.6 x 99.36 um) | `make check-utilization` |
-| Clock skew and insertion, slice | 240 ps planned, skew at most 50 ps (own check) | 239.9 ps mean, skew 54.4 ps over every clock pin (over), 28.1 ps by sign-off | `make check-clock-slice` |
+| Clock insertion and skew, slice | 240 ps planned, skew at most 50 ps | 239.9 ps mean, skew 54.4 ps over every clock pin (over), 28.1 ps by sign-off | `make check-clock-slice` |
+| Clock at the slice pins, top | 240 ps ahead of the registers, within 25 ps | 285 to 302 ps ahead; register skew 166.5 ps (over) | `make check-clock-top` |
 | Cells, slice | planned 22,000 (24 to 48 contexts) | 25,261 at synthesis with 24 contexts; 35,719 placed | `slice-signoff-2` |
-| Cells, top's own logic | planned 16,000 | 22,778 at synthesis, slices excluded | `top-synthesis-1` |
+| Cells, top's own logic | planned 16,000 | 22,778 at synthesis; 59,080 placed | `top-synthesis-1`, `homam_ixc_route_2` |
+| Top's die | L-shape about 500 x 700 um | 488.6 x 700.1 um, notch from (240.2, 358.0) | `homam_ixc_route_2` |
 | Cells moved by the ECO | at most 300 | not built | |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS | `slice-signoff-2` |
-| Sign-off, top | SIGNOFF PASS | not run whole | |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, failures listed in `signoff/pending` | `homam_ixc_signoff_1` |
 
 ## What is closed and what is open
 
@@ -57,9 +63,19 @@ of branches covered (run `slice-signoff-2`), and the slice, which passes every s
 
 Open:
 
-- The top's clock tree, routing, GDS and whole sign-off run are in progress.
-- Flat timing across the hierarchy has not been run; it needs the top's final
-  netlist and parasitics.
+- The top reached GDS and a whole sign-off run in both modes, which fails.
+  `signoff/pending` lists each failure with its figure: setup at the hub's
+  clock-gate enables fed from the east column, hold on scan links from hclk
+  to clk registers, slew on scan-enable and clock-gate nets, IR drop at the
+  slices, port registers off the mean clock arrival, the slices' rewired
+  scan inputs in the equivalence and RTL checks, and gate-level simulation,
+  which stops on a slice assertion when it starts from all ones. The
+  placement check of sign-off stops with an error on the L-shaped die
+  (a `tool:` row); the flow's own check_placement on the same database
+  passes and stands in.
+- Flat timing across the hierarchy (`make flat-timing`) fails at both
+  corners, and the top's clock does not meet the plan: the slice pins lead by
+  285 to 302 ps, and the top's registers spread 166.5 ps.
 - The slice's skew over every clock pin, memories included, is 54.4 ps
   against the project's 50 ps: node macro 0's clock buffer is fed from a net
   94 um away and arrives 41 ps after the mean. Sign-off, which counts the
