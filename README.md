@@ -59,7 +59,9 @@ Closed: the specification, the interface, two design reviews with every fix
 taken into the specification, the Murphi models of the miss protocol and the
 step pipeline, the RTL of both levels at full size (frozen, with its golden
 trace), the self-checking testbench with twelve runs, 99.5% of lines and 99.7%
-of branches covered (run `slice-signoff-2`), and the slice, which passes every sign-off check.
+of branches covered (run `slice-signoff-2`), and the slice, which passes every
+sign-off check. That run used the testbench of commit `49d0015`; the tests
+added since for the last mutants ran in `mutants-2` at both levels.
 
 Open:
 
@@ -102,7 +104,8 @@ Open:
   versions and the step each one runs are listed in `tools/README.rst`.
 - The ASAP7 kit in `$PDK_ROOT` and the flow's ASAP7 platform in `$FLOW_HOME`.
 - OpenROAD for pictures and the project's own timing and floorplan checks,
-  Verilator for the testbench, KLayout for the GDS merge.
+  Verilator for the testbench, KLayout's Python module for the GDS merge
+  (the Makefile takes the interpreter from `PYTHON_EXE`).
 - Rumur (Debian package `rumur`) and a C compiler for the Murphi models;
   `make model` installs it when it is missing.
 
