@@ -65,7 +65,8 @@ added since for the last mutants ran in `mutants-2` at both levels.
 
 Open:
 
-- The top reached GDS and a whole sign-off run in both modes, which fails.
+- The top reached GDS and a whole sign-off run in both modes, which fails
+  (DRC, LVS, routing and the levels check pass).
   `signoff/pending` lists each failure with its figure: setup at the hub's
   clock-gate enables fed from the east column, hold on scan links from hclk
   to clk registers, slew on scan-enable and clock-gate nets, IR drop at the
@@ -74,7 +75,8 @@ Open:
   which stops on a slice assertion when it starts from all ones. The
   placement check of sign-off stops with an error on the L-shaped die
   (a `tool:` row); the flow's own check_placement on the same database
-  passes and stands in.
+  passes and stands in. The run was not recorded (`--record`) for lack of
+  time.
 - Flat timing across the hierarchy (`make flat-timing`) fails at both
   corners, and the top's clock does not meet the plan: the slice pins lead by
   285 to 302 ps, and the top's registers spread 166.5 ps.
