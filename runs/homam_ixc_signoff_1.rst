@@ -107,3 +107,20 @@ fill assertion off until the slice has been reset (a change of the RTL's
 checking code alone, which the slice's sign-off must then see again), and
 take the stronger memory clock feed of ``runs/slice-clock-1.rst`` into the
 slice.
+
+Scan shift of the top
+---------------------
+
+``make scan-shift-top`` on the two sign-off netlists simulated 44,891 cycles
+of shift. Every chain returned its pattern (inverted on the seven chains with
+an odd count of inverting scan flops), but the check failed on its count of
+stages, because the stitch record counts only the top's own flops:
+
+.. code-block:: text
+
+   scan_shift: chain 0: 5569 stages, 39322 bits back inverted, the record says 881
+   scan_shift: chain 5: 5652 stages, 39239 bits back true, the record says 964
+   FAIL scan_shift: chain 0 has 5569 stages, the record 881; ...
+
+881 + 4 x 1,172 = 5,569, so each chain holds the top's flops and one slice's
+four chains. The script must add the slices' stages to the record.

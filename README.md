@@ -38,7 +38,7 @@ sign-off's bench at both levels.
 | Core clock, top | 900 MHz | setup -104.2 ps at SS (33 endpoints), hold -92.1 ps at FF in shift (45 endpoints) | `homam_ixc_signoff_1` |
 | Core clock, flat | 900 MHz | setup -96.3 ps at SS, hold -92.2 ps at FF | `homam_ixc_signoff_1`, `make flat-timing` |
 | AHB clock, asynchronous | 250 MHz | timed in the top's sign-off run; the hclk paths were not read out on their own | `homam_ixc_signoff_1` |
-| Scan shift | 100 MHz | slice met; top hold -92.1 ps on hclk-to-clk chain links; 4 slice chains shift 4,688 flops in simulation | `slice-signoff-2`, `homam_ixc_signoff_1`, `make scan-shift-slice` |
+| Scan shift | 100 MHz | slice met; top hold -92.1 ps on hclk-to-clk chain links; in simulation the slice's 4 chains shift 4,688 flops and the top's 8 chains 44,635 flops, but the top's check fails on its stage count (see `signoff/pending`) | `slice-signoff-2`, `homam_ixc_signoff_1`, `make scan-shift-slice`, `make scan-shift-top` |
 | Throughput, sustained workload | at least 7,200 million steps/s | 7,200 (`FIGURE msteps_per_s`) | testbench `+test=workload` |
 | Hit latency, port to port | at most 10 cycles | 10 (`FIGURE hit_latency_cycles`) | testbench `+test=workload` |
 | Static IR drop per rail | 1% slice, 2% top | slice 0.54%; top 5.58% (over) | `slice-signoff-2`, `homam_ixc_signoff_1` |
@@ -77,6 +77,9 @@ Open:
   (a `tool:` row); the flow's own check_placement on the same database
   passes and stands in. The run was not recorded (`--record`) for lack of
   time.
+- The top's scan shift check fails although every chain returns its
+  pattern: it compares the chains with the stitch record, which leaves out
+  the slices' stages.
 - Flat timing across the hierarchy (`make flat-timing`) fails at both
   corners, and the top's clock does not meet the plan: the slice pins lead by
   285 to 302 ps, and the top's registers spread 166.5 ps.
