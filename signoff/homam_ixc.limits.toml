@@ -71,3 +71,9 @@ min = 7200
 [[goal]]
 figure = "bench_hit_latency_cycles"   # FIGURE hit_latency_cycles, port to port, no contention
 max = 10
+
+# Outline at RTL freeze: the L-shaped die around the notch, 488.6 x 700.1 um
+# bounding box (342,070 um2), set by eight slices, the hub and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 343000

@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw = { fakeram_256x128 = 1.2, fakeram7_64x256 = 1.2, fakeram7_64x28 = 0.5, fakeram_32x46 = 0.5, fakeregfile_32x46 = 0.5 }
+
+# Outline at RTL freeze: the rectangle that gives 52% starting utilization,
+# 237.6 x 99.36 um (23,607.9 um2), with room for the site grid only
+[[goal]]
+figure = "die_area_um2"
+max = 23700
