@@ -70,6 +70,8 @@ foreach inst [$block getInsts] {
 if {![dict size $leaves]} { error "cts: no ungated leaf buffer of the register tree found" }
 
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set feeder_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set memory_feed_reach 30.0
 set offset [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
 set count 0
 foreach {inst mterm} $memory_clocks {
@@ -79,7 +81,22 @@ foreach {inst mterm} $memory_clocks {
     dict for {name leaf} $leaves {
         lassign $leaf net lx ly
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $nearest} { set nearest $distance; set parent $net }
+        if {$distance < $nearest} { set nearest $distance; set parent $net; set px $lx; set py $ly }
+    }
+
+    # A memory far from every ungated leaf gets a strong buffer beside that
+    # leaf, so that the long wire to it hangs on a driver of its own and not
+    # on the leaf's input net (node macro 0 arrived 41 ps late through a
+    # 94 um stub of that net)
+    if {$nearest > [ord::microns_to_dbu $memory_feed_reach]} {
+        set feeder [odb::dbInst_create $block $feeder_master clkbuf_memory_feed_$count]
+        set feed [odb::dbNet_create $block clknet_memory_feed_$count]
+        $feed setSigType CLOCK
+        [$feeder findITerm A] connect $parent
+        [$feeder findITerm Y] connect $feed
+        $feeder setLocation $px $py
+        $feeder setPlacementStatus PLACED
+        set parent $feed
     }
 
     # Place the buffer outside the macro's halo, on the side of its pin
