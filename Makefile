@@ -13,7 +13,7 @@ OPENROAD := openroad -threads $(THREADS) -no_splash
 SLICE := build/ixc_slice
 TOP := build/homam_ixc
 
-# Runs of the slice are pinned to four threads, beside the top's eight
+# Runs of the slice are pinned to four threads
 SLICE_THREADS := 4
 $(SLICE)/%: THREADS = $(SLICE_THREADS)
 

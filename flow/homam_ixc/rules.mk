@@ -5,8 +5,8 @@
 TOP ?= build/homam_ixc
 TOP_FLOW := flow/homam_ixc
 
-# Runs of the top are pinned to eight threads
-TOP_THREADS := 8
+# Runs of the top are pinned to four threads, so that three can run beside the slice
+TOP_THREADS := 4
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
 # Slice views: a copy of the routed slice's abstract, layout, timing views and
