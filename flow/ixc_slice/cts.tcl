@@ -84,25 +84,21 @@ foreach {inst mterm} $memory_clocks {
         if {$distance < $nearest} { set nearest $distance; set parent $net; set px $lx; set py $ly }
     }
 
-    # A memory far from every ungated leaf gets a strong buffer beside that
-    # leaf, so that the long wire to it hangs on a driver of its own and not
-    # on the leaf's input net (node macro 0 arrived 41 ps late through a
-    # 94 um stub of that net)
-    if {$nearest > [ord::microns_to_dbu $memory_feed_reach]} {
-        set feeder [odb::dbInst_create $block $feeder_master clkbuf_memory_feed_$count]
-        set feed [odb::dbNet_create $block clknet_memory_feed_$count]
-        $feed setSigType CLOCK
-        [$feeder findITerm A] connect $parent
-        [$feeder findITerm Y] connect $feed
-        $feeder setLocation $px $py
-        $feeder setPlacementStatus PLACED
-        set parent $feed
-    }
-
     # Place the buffer outside the macro's halo, on the side of its pin
     set box [$inst getBBox]
     set bx [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $offset : [$box xMax] + $offset}]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$count]
+    set master $buffer_master
+
+    # Drive a memory far from every ungated leaf with a strong buffer beside
+    # that leaf, so that the long wire hangs on a driver of its own and not on
+    # the leaf's input net (node macro 0 arrived 41 ps late through a 94 um
+    # stub of that net)
+    if {$nearest > [ord::microns_to_dbu $memory_feed_reach]} {
+        set master $feeder_master
+        set bx $px
+        set y $py
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
     set net [odb::dbNet_create $block clknet_memory_$count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
