@@ -41,9 +41,25 @@ LEVEL_SKEW_PS := 50
 FLAT_SKEW_PS := 75
 
 .PHONY: checks check-slvt check-utilization check-clock check-clock-slice check-clock-top flat-timing \
-	scan-shift scan-shift-slice scan-shift-top four-state test-checks
+	scan-shift scan-shift-slice scan-shift-top four-state check-taps test-checks
 
-checks: check-slvt check-utilization check-clock flat-timing scan-shift four-state
+checks: check-slvt check-utilization check-clock flat-timing scan-shift four-state check-taps
+
+# Tap limit
+# Taps stand 25 um apart in each row, staggered between rows, so every cell
+# should find one within 30 um on each of its two wells, short rows included.
+TAPS_REACH_UM := 30
+
+# Placement and tap reach of each level, in place of sign-off's placement check
+# on the top, which stops on that die
+check-taps:
+	@mkdir -p $(CHECKS)
+	TAPS_DEF=$(SLICE_FINAL_DEF) TAPS_REACH_UM=$(TAPS_REACH_UM) \
+		$(CHECK_OPENROAD) scripts/check_taps.tcl > $(CHECKS)/taps_slice.log 2>&1; status=$$?; \
+		grep -E '^(taps|PASS|FAIL)' $(CHECKS)/taps_slice.log; exit $$status
+	TAPS_DEF=$(TOP_FINAL_DEF) TAPS_REACH_UM=$(TAPS_REACH_UM) TAPS_BLOCK_LEFS=$(SLICE_FINAL_LEF) \
+		$(CHECK_OPENROAD) scripts/check_taps.tcl > $(CHECKS)/taps_top.log 2>&1; status=$$?; \
+		grep -E '^(taps|PASS|FAIL)' $(CHECKS)/taps_top.log; exit $$status
 
 # SLVT share of each level's cells
 check-slvt:
@@ -141,4 +157,6 @@ test-checks:
 		--chains 2 --threads $(CHECK_THREADS) $(SCAN_SIMULATOR) --out $(CHECKS)/cases/scan_cut,^FAIL scan_shift: chain 1 never returns)
 	$(call expect_failure,four_state,$(call four_state_sim,tests/cases/four_state_unreset.sv tests/four_state_tb.sv,four_state_tb,$(CHECKS)/cases/four_state,$(CHECK_THREADS)); \
 		status=$$?; $(PYTHON) scripts/sim_verdict.py four_state $(CHECKS)/cases/four_state/sim.log --status $$status,^FAIL four_state: [0-9]+ unknown)
+	$(call expect_failure,taps,TAPS_DEF=tests/cases/taps_far.def TAPS_REACH_UM=$(TAPS_REACH_UM) \
+		$(CHECK_OPENROAD) scripts/check_taps.tcl,^FAIL taps: 1 cells unplaced, 0 off every row, 2 with no tap)
 	@echo "PASS test-checks: every check refused its bad input"
