@@ -79,10 +79,10 @@ name = "fakeregfile_32x46"
 model = ["macros/models/fakeregfile_32x46.v"]
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is asynchronous at its pin and enters through its domain's reset synchronizer (u_core_reset.u_sync, u_ahb_reset.u_sync, u_ahb_reset_core.u_sync)"
+reason = "each reset is asynchronous at its pin and reaches only the clear and preset pins of its domain's reset synchronizers (u_core_reset, u_ahb_reset, u_ahb_reset_core), which assert at once and release on the second edge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -60,8 +60,15 @@ module homam_ixc (
   logic         core_rst_n;
   logic         ahb_rst_n;
   logic         ahb_rst_core_n;
+  logic         either_rst_n;
   logic         power_rst_n;
+  logic         lane_rst_n;
   logic [7:0]   slice_rst_n;
+
+  logic [7:0]   lane_req_ready_q;
+  logic [7:0]   lane_rsp_valid_q;
+  logic         arvalid_0;
+  logic         arvalid_1;
 
   logic [7:0]   req_valid;
   logic [7:0]   req_ready;
@@ -113,26 +120,48 @@ module homam_ixc (
   // Reset synchronizers
   ixc_reset_sync u_core_reset (
     .clk       (clk),
+    .test_mode (test_mode),
     .raw_rst_n (rst_n),
     .rst_n     (core_rst_n)
   );
 
   ixc_reset_sync u_ahb_reset (
     .clk       (hclk),
+    .test_mode (test_mode),
     .raw_rst_n (hresetn),
     .rst_n     (ahb_rst_n)
   );
 
   ixc_reset_sync u_ahb_reset_core (
     .clk       (clk),
+    .test_mode (test_mode),
     .raw_rst_n (hresetn),
     .rst_n     (ahb_rst_core_n)
   );
 
   // Detect power-up as both resets asserted together
-  always_ff @(posedge clk) begin
-    power_rst_n <= core_rst_n | ahb_rst_core_n;
-  end
+  assign either_rst_n = core_rst_n | ahb_rst_core_n;
+
+  ixc_reset_retime u_power_reset (
+    .clk   (clk),
+    .rst_n (either_rst_n),
+    .q     (power_rst_n)
+  );
+
+  // Hold the port handshakes low in reset. The registers behind them are
+  // cleared only at the next edge, and the synchronizers assert at once. The
+  // lanes take a copy of the reset of their own, near their pins, which
+  // releases in the same cycle as lane_req_ready.
+  ixc_reset_retime u_lane_reset (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (lane_rst_n)
+  );
+
+  assign lane_req_ready = lane_req_ready_q & {8{lane_rst_n}};
+  assign lane_rsp_valid = lane_rsp_valid_q & {8{lane_rst_n}};
+  assign axi0_arvalid   = arvalid_0 & power_rst_n;
+  assign axi1_arvalid   = arvalid_1 & power_rst_n;
 
   // Lanes and crossbars
   ixc_lane_if u_lane_if (
@@ -140,9 +169,9 @@ module homam_ixc (
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .lane_req_valid (lane_req_valid),
-    .lane_req_ready (lane_req_ready),
+    .lane_req_ready (lane_req_ready_q),
     .lane_req_data  (lane_req_data),
-    .lane_rsp_valid (lane_rsp_valid),
+    .lane_rsp_valid (lane_rsp_valid_q),
     .lane_rsp_ready (lane_rsp_ready),
     .lane_rsp_data  (lane_rsp_data),
     .req_valid      (req_valid),
@@ -189,7 +218,7 @@ module homam_ixc (
     .miss_ready  (miss_ready[3:0]),
     .miss_line   (miss_line[103:0]),
     .miss_id     (miss_id[15:0]),
-    .arvalid     (axi0_arvalid),
+    .arvalid     (arvalid_0),
     .arready     (axi0_arready),
     .araddr      (axi0_araddr),
     .arid        (axi0_arid),
@@ -229,7 +258,7 @@ module homam_ixc (
     .miss_ready  (miss_ready[7:4]),
     .miss_line   (miss_line[207:104]),
     .miss_id     (miss_id[31:16]),
-    .arvalid     (axi1_arvalid),
+    .arvalid     (arvalid_1),
     .arready     (axi1_arready),
     .araddr      (axi1_araddr),
     .arid        (axi1_arid),
@@ -302,9 +331,9 @@ module homam_ixc (
 
   // Slice 0
   ixc_reset_retime u_slice_reset_0 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[0])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[0])
   );
 
   ixc_slice u_slice_0 (
@@ -341,9 +370,9 @@ module homam_ixc (
 
   // Slice 1
   ixc_reset_retime u_slice_reset_1 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[1])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[1])
   );
 
   ixc_slice u_slice_1 (
@@ -380,9 +409,9 @@ module homam_ixc (
 
   // Slice 2
   ixc_reset_retime u_slice_reset_2 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[2])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[2])
   );
 
   ixc_slice u_slice_2 (
@@ -419,9 +448,9 @@ module homam_ixc (
 
   // Slice 3
   ixc_reset_retime u_slice_reset_3 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[3])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[3])
   );
 
   ixc_slice u_slice_3 (
@@ -458,9 +487,9 @@ module homam_ixc (
 
   // Slice 4
   ixc_reset_retime u_slice_reset_4 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[4])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[4])
   );
 
   ixc_slice u_slice_4 (
@@ -497,9 +526,9 @@ module homam_ixc (
 
   // Slice 5
   ixc_reset_retime u_slice_reset_5 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[5])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[5])
   );
 
   ixc_slice u_slice_5 (
@@ -536,9 +565,9 @@ module homam_ixc (
 
   // Slice 6
   ixc_reset_retime u_slice_reset_6 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[6])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[6])
   );
 
   ixc_slice u_slice_6 (
@@ -575,9 +604,9 @@ module homam_ixc (
 
   // Slice 7
   ixc_reset_retime u_slice_reset_7 (
-    .clk (clk),
-    .d   (core_rst_n),
-    .q   (slice_rst_n[7])
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .q     (slice_rst_n[7])
   );
 
   ixc_slice u_slice_7 (
