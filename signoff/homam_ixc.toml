@@ -129,8 +129,13 @@ what = "constant_output"
 names = ["axi*_araddr[0]", "axi*_araddr[1]", "axi*_araddr[2]", "axi*_araddr[3]", "axi*_araddr[4]", "axi*_araddr[5]"]
 reason = "every read fetches one 64-byte aligned line, so address bits [5:0] are zero"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock to the other; each is clocked by the launching flop's clock and opens while it is low, so the next domain takes the bit half a shift cycle later"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the flops are swapped to scan flops on the floorplan and stitched into eight chains, each through the four chains of one slice, after the first placement"
+reason = "the flops are swapped to scan flops on the floorplan and stitched after the first placement; chain i enters slice i from scan_in[i] as the RTL connects it, and the top's own flops and lockup latches are added behind the slice, before scan_out[i]"

@@ -1,8 +1,4 @@
 # Top scan chains
-#
-# Chain i runs from scan_in[i] through top flops to slice i, through the four
-# chains of that slice, and back through top flops to scan_out[i]. Both scan
-# pins are on the west edge, so each chain starts and ends at a flop near them.
 
 proc point_of_iterm {iterm} {
     set box [$iterm getBBox]
@@ -65,60 +61,82 @@ proc cheapest_insert {order start end entry exit} {
     return $best
 }
 
-proc clock_net_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    expr {$net eq "NULL" ? "" : [$net getName]}
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { break }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { break }
+        set net [$input getNet]
+    }
+    return ""
 }
 
+# Chain i enters slice i straight from scan_in[i] and passes its four chains
+# as the RTL connects them. Only then does it run through top flops, from the
+# slice's pin edge to a flop near scan_out[i], so the stitch rewires no slice
+# pin. Where the chain passes from one clock to the other, a lockup latch
+# clocked by the launching flop's clock holds the bit for half a shift cycle.
+#
 # The chain through the AHB domain enters it from a core register that
 # matches entry_patterns and leaves it from an AHB register that matches
-# exit_patterns, so that its two scan paths between the clocks are paths that
-# the constraints already bound as crossings.
+# exit_patterns, so that the functional paths on either side of its lockup
+# latches are crossings that the constraints already bound.
 proc stitch_top_chains {count sync_patterns entry_patterns exit_patterns record} {
+    set db [ord::get_db]
     set block [ord::get_db_block]
-    set hclk_net [[port_net hclk] getName]
+    set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 
-    # Pins of each chain: the top ports and the slice's first input and last output
+    # Pins of each chain: the slice's last scan output and the top's scan output
     for {set chain 0} {$chain < $count} {incr chain} {
-        set slice [$block findInst u_slice_$chain]
-        set in_port($chain) [$block findBTerm "scan_in\[$chain\]"]
+        set slice($chain) [$block findInst u_slice_$chain]
         set out_port($chain) [$block findBTerm "scan_out\[$chain\]"]
-        set slice_in($chain) [$slice findITerm "scan_in\[0\]"]
-        set slice_out($chain) [$slice findITerm "scan_out\[3\]"]
-        set anchor($chain) [point_of_iterm $slice_in($chain)]
+        set slice_out($chain) [$slice($chain) findITerm "scan_out\[3\]"]
+        set anchor($chain) [point_of_iterm $slice_out($chain)]
     }
 
-    # Heads and tails: the free flops nearest each chain's pins
+    # Clock domain of every scan flop
     set flops [scan_flops]
+    set domain [dict create]
+    foreach inst $flops {
+        dict set domain $inst [clock_root [$inst findITerm CLK]]
+    }
+
+    # Tails: the free core flops nearest each scan output, off the synchronizers' first stages
     set taken [dict create]
     for {set chain 0} {$chain < $count} {incr chain} {
-        foreach end {head tail} port [list $in_port($chain) $out_port($chain)] {
-            set point [point_of_bterm $port]
-            set best ""
-            set best_distance 0
-            foreach inst $flops {
-                if {[dict exists $taken $inst]} { continue }
-                if {[matches_any [$inst getName] [concat $sync_patterns $entry_patterns]]} { continue }
-                if {[clock_net_of $inst] eq $hclk_net} { continue }
-                set d [distance $point [inst_center $inst]]
-                if {$best eq "" || $d < $best_distance} {
-                    set best $inst
-                    set best_distance $d
-                }
+        set point [point_of_bterm $out_port($chain)]
+        set best ""
+        set best_distance 0
+        foreach inst $flops {
+            if {[dict exists $taken $inst] || [dict get $domain $inst] ne "clk"} { continue }
+            if {[matches_any [$inst getName] [concat $sync_patterns $entry_patterns]]} { continue }
+            set d [distance $point [inst_center $inst]]
+            if {$best eq "" || $d < $best_distance} {
+                set best $inst
+                set best_distance $d
             }
-            dict set taken $best 1
-            set ${end}($chain) $best
         }
+        dict set taken $best 1
+        set tail($chain) $best
     }
 
     # The AHB domain's flops go to one chain as a single run, so that the
-    # chain crosses between the clocks only twice
+    # chain changes clock only twice
     set ahb_flops {}
     set core_flops {}
     set entries {}
     foreach inst $flops {
         if {[dict exists $taken $inst]} { continue }
-        if {[clock_net_of $inst] eq $hclk_net} {
+        if {[dict get $domain $inst] eq "hclk"} {
             lappend ahb_flops $inst
         } elseif {[matches_any [$inst getName] $entry_patterns]} {
             lappend entries $inst
@@ -183,36 +201,20 @@ proc stitch_top_chains {count sync_patterns entry_patterns exit_patterns record}
     }
 
     set out [open $record w]
+    set lockups 0
     for {set chain 0} {$chain < $count} {incr chain} {
-        set head_point [inst_center $head($chain)]
         set tail_point [inst_center $tail($chain)]
-        set order [nearest_tour $members($chain) $head_point]
+        set order [nearest_tour $members($chain) $anchor($chain)]
 
         # Put the AHB run where it adds the least wire
         if {$chain == $ahb_chain} {
-            set at [cheapest_insert $order $head_point $tail_point \
+            set at [cheapest_insert $order $anchor($chain) $tail_point \
                 [inst_center [lindex $ahb_order 0]] [inst_center [lindex $ahb_order end]]]
             set order [linsert $order $at {*}$ahb_order]
         }
+        lappend order $tail($chain)
 
-        # Pass through the slice where it adds the least wire
-        set at [cheapest_insert $order $head_point $tail_point $anchor($chain) [point_of_iterm $slice_out($chain)]]
-        set before [concat [list $head($chain)] [lrange $order 0 [expr {$at - 1}]]]
-        set after [concat [lrange $order $at end] [list $tail($chain)]]
-
-        # Feed the head from the scan input, in place of the slice
-        set net [$slice_in($chain) getNet]
-        $slice_in($chain) disconnect
-        [$head($chain) findITerm SI] connect $net
-
-        # Join the flops before the slice, then enter it
-        for {set k 1} {$k < [llength $before]} {incr k} {
-            [[lindex $before $k] findITerm SI] connect [output_net [lindex $before [expr {$k - 1}]] QN]
-        }
-        $slice_in($chain) connect [output_net [lindex $before end] QN]
-
-        # Leave the slice into the flops after it, and hand the slice's load
-        # on the way to the scan output over to the tail
+        # Hand the slice's load on the way to the scan output over to the tail
         set net [$slice_out($chain) getNet]
         set tail_net [output_net $tail($chain) QN]
         foreach iterm [$net getITerms] {
@@ -225,31 +227,54 @@ proc stitch_top_chains {count sync_patterns entry_patterns exit_patterns record}
             $bterm disconnect
             $bterm connect $tail_net
         }
-        [[lindex $after 0] findITerm SI] connect $net
-        for {set k 1} {$k < [llength $after]} {incr k} {
-            [[lindex $after $k] findITerm SI] connect [output_net [lindex $after [expr {$k - 1}]] QN]
-        }
 
-        # Measure the longest step between neighbours on the chain, outside the slice
-        set longest 0
-        foreach run [list \
-            [concat [list [point_of_bterm $in_port($chain)]] [lmap inst $before { inst_center $inst }] [list $anchor($chain)]] \
-            [concat [list [point_of_iterm $slice_out($chain)]] [lmap inst $after { inst_center $inst }] [list [point_of_bterm $out_port($chain)]]]] {
-            for {set k 1} {$k < [llength $run]} {incr k} {
-                set longest [expr {max($longest, [distance [lindex $run [expr {$k - 1}]] [lindex $run $k]])}]
+        # Join the stages from the slice on, with a lockup latch wherever the clock changes
+        set stages [list u_slice_$chain]
+        set from_clock [$slice($chain) findITerm clk]
+        set from_net $net
+        set from_point $anchor($chain)
+        set chain_lockups 0
+        foreach inst $order {
+            set to_si [$inst findITerm SI]
+            if {[clock_root $from_clock] ne [dict get $domain $inst]} {
+                set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$chain_lockups]
+                [$latch findITerm CLK] connect [$from_clock getNet]
+                [$latch findITerm D] connect $from_net
+                set from_net [output_net $latch Q]
+                lassign $from_point x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                lappend stages [$latch getName]
+                incr chain_lockups
             }
+            $to_si connect $from_net
+            lappend stages [$inst getName]
+            set from_clock [$inst findITerm CLK]
+            set from_net [output_net $inst QN]
+            set from_point [inst_center $inst]
+        }
+        incr lockups $chain_lockups
+
+        # Measure the longest step between neighbours on the chain
+        set longest 0
+        set run [concat [list $anchor($chain)] [lmap inst $order { inst_center $inst }] \
+            [list [point_of_bterm $out_port($chain)]]]
+        for {set k 1} {$k < [llength $run]} {incr k} {
+            set longest [expr {max($longest, [distance [lindex $run [expr {$k - 1}]] [lindex $run $k]])}]
         }
 
-        set length [expr {[llength $before] + [llength $after]}]
+        set length [llength $order]
         puts $out "chain $chain $length scan_in\[$chain\] u_slice_$chain scan_out\[$chain\]"
-        foreach inst $before { puts $out "  [$inst getName]" }
-        puts $out "  u_slice_$chain"
-        foreach inst $after { puts $out "  [$inst getName]" }
-        puts [format "scan: chain %d has %d top flops, %d before slice %d, longest step %.1f um%s" $chain $length \
-            [llength $before] $chain [expr {$longest / 1000.0}] \
+        foreach name $stages { puts $out "  $name" }
+        puts [format "scan: chain %d has slice %d and %d top flops, %d lockup latches, longest step %.1f um%s" \
+            $chain $chain $length $chain_lockups [expr {$longest / 1000.0}] \
             [expr {$chain == $ahb_chain ? ", the AHB domain's [llength $ahb_flops] among them" : ""}]]
     }
     close $out
+
+    # Tie the latches to the grid
+    if {$lockups} { global_connect }
+    puts "scan: $lockups lockup latches"
 }
 
 # Move the buffers of the scan ports onto their pins, since they were placed
