@@ -139,6 +139,9 @@ test-checks:
 		FLAT_BLOCK_INSTANCES="u_block_0 u_block_1" $(CHECK_TIMER) scripts/flat_timing.tcl,^FAIL flat_timing: setup worst slack -)
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py --top scan_cut --netlist tests/cases/scan_cut.v \
 		--chains 2 --threads $(CHECK_THREADS) $(SCAN_SIMULATOR) --out $(CHECKS)/cases/scan_cut,^FAIL scan_shift: chain 1 never returns)
+	$(call expect_failure,scan_record,$(PYTHON) scripts/scan_shift.py --top scan_lockup --netlist tests/cases/scan_lockup.v \
+		--chains 2 --clock clk --clock hclk --hold-high rst_n --record tests/cases/scan_lockup_chains.txt \
+		--threads $(CHECK_THREADS) $(SCAN_SIMULATOR) --out $(CHECKS)/cases/scan_lockup,^FAIL scan_shift: chain 0 has 5 stages, the record 2)
 	$(call expect_failure,four_state,$(call four_state_sim,tests/cases/four_state_unreset.sv tests/four_state_tb.sv,four_state_tb,$(CHECKS)/cases/four_state,$(CHECK_THREADS)); \
 		status=$$?; $(PYTHON) scripts/sim_verdict.py four_state $(CHECKS)/cases/four_state/sim.log --status $$status,^FAIL four_state: [0-9]+ unknown)
 	@echo "PASS test-checks: every check refused its bad input"

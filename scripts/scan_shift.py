@@ -10,7 +10,7 @@ import sys
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
             "supply0", "supply1", "tri", "parameter", "localparam", "defparam", "primitive"}
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 MODULE = re.compile(r"^\s*(?:module|primitive)\s+([A-Za-z_][\w$]*)", re.M)
 
 
@@ -46,6 +46,23 @@ module DFFHQN{drive}_ASAP7_75t_{tag} (QN, D, CLK);
   always @(posedge CLK) QN <= #0.01 ~D;
 endmodule
 """
+LATCH = """
+module DLL{drive}_ASAP7_75t_{tag} (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+  always @(CLK or D) if (!CLK) Q <= #0.01 D;
+endmodule
+"""
+RESET_FLOP = """
+module DFFASRHQNx1_ASAP7_75t_{tag} (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!RESETN) QN <= #0.01 1'b1;
+    else if (!SETN) QN <= #0.01 1'b0;
+    else QN <= #0.01 ~D;
+endmodule
+"""
 GATE = """
 module ICG{drive}_ASAP7_75t_{tag} (GCLK, ENA, SE, CLK);
   output GCLK;
@@ -74,6 +91,8 @@ def cell_models(folder):
             body = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{tag}", body)
         body += "".join(SEQUENTIAL.format(drive=f"x{d}", tag=tag) for d in (1, 2, 3, 4))
         body += "".join(FLOP.format(drive=f"x{d}", tag=tag) for d in (1, 2, 3))
+        body += "".join(LATCH.format(drive=f"x{d}", tag=tag) for d in (1, 2, 3))
+        body += RESET_FLOP.format(tag=tag)
         body += "".join(GATE.format(drive=d, tag=tag)
                         for d in ("x1", "x2", "x2p67DC", "x3", "x4DC", "x4", "x5", "x5p33DC", "x6p67DC", "x8DC"))
         with open(path, "w") as handle:
@@ -105,9 +124,12 @@ os.makedirs(args.out, exist_ok=True)
 print(f"scan_shift: {args.top} with {args.chains} chains, from {', '.join(args.netlist)}")
 netlists = {path: read(path) for path in args.netlist}
 modules = {}
+instances = {}
 for text in netlists.values():
     for name, body in re.findall(r"^\s*module\s+([A-Za-z_][\w$]*)(.*?)^\s*endmodule", text, re.M | re.S):
-        modules[name] = [m for m in INSTANCE.findall(body) if m not in KEYWORDS]
+        found = [(m, i) for m, i in INSTANCE.findall(body) if m not in KEYWORDS]
+        modules[name] = [m for m, i in found]
+        instances[name] = {i.replace("\\", ""): m for m, i in found}
 if args.top not in modules:
     fail(f"no module {args.top} in the netlists")
 
@@ -223,14 +245,59 @@ def bit(text):
 
 inputs = [[bit(s[1][width - 1 - c]) for s in samples] for c in range(width)]
 outputs = [[bit(s[2][width - 1 - c]) for s in samples] for c in range(width)]
+# Count each chain's stages from the record. A scan flop is one stage, and a
+# block adds every scan flop inside it. A lockup latch is open while its clock
+# is low, so it passes the bit on within the cycle and adds none.
 expected = {}
+lockups = 0
 if not args.record:
     print("scan_shift: no chain record given, so the lengths are judged by the flop count alone")
 else:
-    for chain, length in re.findall(r"^chain (\d+) (\d+)\b", read(args.record), re.M):
-        expected[int(chain)] = int(length)
-    if sorted(expected) != list(range(width)):
-        fail(f"the record {args.record} lists chains {sorted(expected)}")
+    listed = {}
+    chain = None
+    for line in read(args.record).splitlines():
+        header = re.match(r"^chain (\d+) (\d+)\b", line)
+        if header:
+            chain = int(header.group(1))
+            listed[chain] = (int(header.group(2)), [])
+        elif line.startswith("  ") and chain is not None:
+            listed[chain][1].append(line.strip().replace("\\", ""))
+        elif line.strip():
+            fail(f"cannot read the line '{line}' of {args.record}")
+    if sorted(listed) != list(range(width)):
+        fail(f"the record {args.record} lists chains {sorted(listed)}")
+    top_instances = instances[args.top]
+    on_chains = set()
+    for chain, (length, members) in sorted(listed.items()):
+        stages = 0
+        own = 0
+        latches = 0
+        for name in members:
+            master = top_instances.get(name)
+            if master is None:
+                fail(f"chain {chain} of the record names {name}, which {args.top} does not hold")
+            if master in modules:
+                stages += scan_flops(master)
+            elif master.startswith("SDFH"):
+                stages += 1
+                own += 1
+            elif master.startswith("DLL"):
+                latches += 1
+                on_chains.add(name)
+            else:
+                fail(f"chain {chain} of the record names {name}, a {master}, "
+                     "which is neither a scan flop, a lockup latch nor a block")
+        if not members:
+            stages = own = length
+        if own != length:
+            fail(f"chain {chain} of the record counts {length} flops of {args.top} and lists {own}")
+        expected[chain] = stages
+        lockups += latches
+        print(f"scan_shift: chain {chain} of the record: {stages} stages, {own} of them in {args.top}, "
+              f"{latches} lockup latches")
+    stray = sorted(name for name, master in top_instances.items() if master.startswith("DLL") and name not in on_chains)
+    if stray:
+        fail(f"{len(stray)} latches of {args.top} lie on no chain of the record, such as {stray[0]}")
 failures = []
 total = 0
 for chain in range(width):
@@ -263,4 +330,5 @@ if total != flops and not any("never" in f for f in failures):
     failures.append(f"the chains hold {total} of {flops} scan flops")
 if failures:
     fail("; ".join(failures))
-print(f"PASS scan_shift: {width} chains shift {flops} scan flops, each pattern back with its polarity")
+print(f"PASS scan_shift: {width} chains shift {flops} scan flops through {lockups} lockup latches, "
+      "each pattern back with its polarity")
