@@ -116,11 +116,11 @@ set_false_path -hold -from $held_ack -to [get_clocks hclk]
 
 # Lockup latches
 # Where a chain changes clock it passes a lockup latch (scan_lockup_*) that
-# carries scan data alone. Paths that start at one cross between the clocks
-# and matter only in shift mode, where both clocks share one waveform, so this
-# mode leaves them untimed. The latches appear when the chains are stitched,
-# after placement.
+# carries scan data alone. Its path into the other domain is a crossing in
+# this mode, bounded by one core period like the others, with no hold check.
+# The latches appear when the chains are stitched, after placement.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-    set_false_path -from $lockups
+    set_max_delay -ignore_clock_latency 1111 -from $lockups
+    set_false_path -hold -from $lockups
 }
