@@ -32,6 +32,12 @@ clock. At power-up both resets must be asserted together, and released in any
 order. Asserting both resets together is a power-up reset, which is allowed only
 while no AXI read is outstanding.
 
+A reset takes effect as soon as its pin falls, also while its clock is
+stopped. ``lane_req_ready`` and ``lane_rsp_valid`` fall together with
+``rst_n``, without waiting for a clock edge. ``axi0_arvalid`` and
+``axi1_arvalid`` are low whenever both reset pins are low, so they are low
+from the moment power-up reset is asserted, before the clocks run.
+
 A reset ends at the second rising edge of its clock at which its pin is sampled
 high, because each reset passes a two-flop synchronizer. A port can take a
 transfer in the first cycle after that edge: the AHB port serves a transfer
@@ -308,8 +314,9 @@ Policy write against traffic
 
 Core reset (``rst_n`` alone)
   All walks in progress are lost: no response is sent for them. The lanes
-  stop accepting requests (``lane_req_ready`` low) and ``lane_rsp_valid`` falls
-  while the reset is asserted. An AR that is being offered when the reset
+  stop accepting requests (``lane_req_ready`` low) and ``lane_rsp_valid`` is
+  low from the moment ``rst_n`` falls until the reset ends. A response that is
+  being offered when ``rst_n`` falls is withdrawn and is never sent. An AR that is being offered when the reset
   arrives stays valid until the AXI port accepts it. Read data for reads issued
   before the reset (including one then held in the AR register) is accepted and
   dropped, and no new AR is issued until all of it has returned. The epoch bit of ARID toggles at each core reset. After
@@ -329,4 +336,8 @@ AHB reset (``hresetn`` alone)
 
 Power-up
   Both resets asserted together also clear the count of outstanding reads and
-  the AR holding register. A core reset alone keeps them.
+  the AR holding register. A core reset alone keeps them. From the moment both
+  pins are low, no request is accepted on a lane and nothing is offered on a
+  lane or an AR channel: ``lane_req_ready``, ``lane_rsp_valid``,
+  ``axi0_arvalid`` and ``axi1_arvalid`` are low, whatever state the registers
+  powered up in.

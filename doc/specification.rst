@@ -345,19 +345,92 @@ Top
 Resets
 ------
 
-Each domain has a reset synchronizer at the top. The slice receives the core
-reset already synchronous to ``clk``, retimed by a register near each slice. All
-other flops use synchronous resets, because the kit's scan flops have no reset
-pin. The AXI port state (AR register, outstanding count, epoch, drain count) is
-reset only while both synchronized resets are asserted.
+Each domain has a reset synchronizer at the top (``ixc_reset_sync``). It is
+built from two of the kit's flops with asynchronous clear and preset
+(``DFFASRHQNx1``), so its output is asserted as soon as the pin falls, with or
+without a running clock, and is released at the second rising edge of its
+clock at which the pin is sampled high. The slices and the lane ports take the
+core reset through retiming registers of the same kind (``ixc_reset_retime``),
+which are asserted with the synchronized reset and released one edge after it.
+All other flops use synchronous resets, because the kit's scan flops have no
+reset pin. They are cleared at the first clock edge after their reset is
+asserted.
+
+======================== ============================ ======================================
+Reset                    Source                       Resets
+======================== ============================ ======================================
+``core_rst_n``           ``u_core_reset`` (``clk``)   The top's core-domain logic
+``ahb_rst_n``            ``u_ahb_reset`` (``hclk``)   The AHB port
+``ahb_rst_core_n``       ``u_ahb_reset_core``         Only the power-up detection
+                         (``clk``)
+``power_rst_n``          ``u_power_reset``, from      The AXI port state (AR register,
+                         both of the above            outstanding count, epoch, drain count)
+``slice_rst_n[i]``       ``u_slice_reset_i``          Slice *i*
+``lane_rst_n``           ``u_lane_reset``             The lane handshakes at the pins
+======================== ============================ ======================================
+
+``power_rst_n`` is asserted while ``core_rst_n`` and ``ahb_rst_core_n`` are
+both asserted, which happens only at power-up, and is released one edge after
+the first of them. The slices and ``lane_rst_n`` leave reset one cycle after
+``core_rst_n``, in the cycle in which ``lane_req_ready`` first rises.
+
+Because the synchronous registers behind the ports are cleared only at the
+next clock edge, the handshakes at the pins are gated by the asynchronously
+asserted resets. ``lane_req_ready`` and ``lane_rsp_valid`` are low while
+``lane_rst_n`` is asserted, and ``axi0_arvalid`` and ``axi1_arvalid`` while
+``power_rst_n`` is asserted. A core reset alone does not gate the AR channel,
+so an AR that is being offered stays valid until it is accepted.
+
+In test mode (``test_mode`` = 1) every synchronizer is held released, so the
+retiming registers behind them are released too. None of these flops is a scan
+flop, and none lies on a chain.
 
 Scan and clock gating
 ---------------------
 
 Full scan covers both domains. Clock gates are the kit's ICG cells behind
-``ixc_icg``, with the test enable tied to ``scan_en``. The slice has 4 chains.
-The top has 8, and chain *i* passes through the 4 chains of slice *i*. No chain
-ends on a synchronizer's first stage.
+``ixc_icg``, with the test enable tied to ``scan_en``. The flops are swapped to
+their scan twins on the floorplan and stitched by location after the first
+global placement. The slice has 4 chains. The top has 8, and chain *i* runs as
+follows:
+
+#. from ``scan_in[i]`` into ``scan_in[0]`` of slice *i*, with no top flop
+   between them, as the RTL connects it,
+#. through the slice's 4 chains in series, as the RTL connects them,
+#. from the slice's ``scan_out[3]`` through the top's own flops, in a tour
+   from the slice's pin edge to a flop near the scan output,
+#. to ``scan_out[i]``.
+
+The stitch thus rewires only the top's scan outputs. The AHB domain's flops
+form one run on the chain whose slice is nearest to them, entered from a held
+acknowledge register and left from a held request register, so the chain
+changes clock twice.
+
+Where a chain passes from a flop of one clock to a flop of the other, the
+stitch inserts a lockup latch (``DLLx1``), named ``scan_lockup_<chain>_<n>``
+with *n* counted along the chain. The latch is clocked by the launching flop's
+clock and is open while that clock is low, so the next flop takes the bit half
+a shift period after it was launched, and the clock trees of the two domains
+may differ by nearly that much in shift mode. A latch adds no stage to the
+chain. In functional mode the paths from the latches are not timed, because
+they carry scan data alone.
+
+The stitch writes a record of each chain (``scan_chains.txt`` beside the
+placed layout) that lists its members in order: the slice, the top's flops and
+the lockup latches. The scan shift check counts a chain's stages from this
+record, with every scan flop inside the slice, and compares them with the
+delay at which the chain returns its pattern.
+
+====== ========= ========== ============== =========
+Chain  Slice     Top flops  Lockup latches Stages
+====== ========= ========== ============== =========
+0 to 4 4,688     879        0              5,567
+5      4,688     963        2              5,651
+6, 7   4,688     879        0              5,567
+====== ========= ========== ============== =========
+
+No chain ends on a synchronizer's first stage: the last flop of every chain is
+a core flop chosen away from the synchronizers.
 
 Revision B
 ----------
