@@ -88,8 +88,8 @@ proc clock_root {iterm} {
 #
 # The chain through the AHB domain enters it from a core register that
 # matches entry_patterns and leaves it from an AHB register that matches
-# exit_patterns, so that the functional paths on either side of its lockup
-# latches are crossings that the constraints already bound.
+# exit_patterns, so it changes clock beside the registers whose functional
+# paths already cross between the clocks.
 proc stitch_top_chains {count sync_patterns entry_patterns exit_patterns record} {
     set db [ord::get_db]
     set block [ord::get_db_block]
