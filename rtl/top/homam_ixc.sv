@@ -142,11 +142,9 @@ module homam_ixc (
   // Detect power-up as both resets asserted together
   assign either_rst_n = core_rst_n | ahb_rst_core_n;
 
-  ixc_reset_retime u_power_reset (
-    .clk   (clk),
-    .rst_n (either_rst_n),
-    .q     (power_rst_n)
-  );
+  always_ff @(posedge clk) begin
+    power_rst_n <= either_rst_n;
+  end
 
   // Hold the port handshakes low in reset. The registers behind them are
   // cleared only at the next edge, and the synchronizers assert at once. The
@@ -160,8 +158,11 @@ module homam_ixc (
 
   assign lane_req_ready = lane_req_ready_q & {8{lane_rst_n}};
   assign lane_rsp_valid = lane_rsp_valid_q & {8{lane_rst_n}};
-  assign axi0_arvalid   = arvalid_0 & power_rst_n;
-  assign axi1_arvalid   = arvalid_1 & power_rst_n;
+
+  // Hold the AR valids low from the moment both resets are asserted, before
+  // power_rst_n has cleared the AR registers
+  assign axi0_arvalid = arvalid_0 & either_rst_n;
+  assign axi1_arvalid = arvalid_1 & either_rst_n;
 
   // Lanes and crossbars
   ixc_lane_if u_lane_if (
