@@ -363,27 +363,30 @@ Reset                    Source                       Resets
 ``ahb_rst_n``            ``u_ahb_reset`` (``hclk``)   The AHB port
 ``ahb_rst_core_n``       ``u_ahb_reset_core``         Only the power-up detection
                          (``clk``)
-``power_rst_n``          ``u_power_reset``, from      The AXI port state (AR register,
-                         both of the above            outstanding count, epoch, drain count)
+``power_rst_n``          A register of the OR of the  The AXI port state (AR register,
+                         two above                    outstanding count, epoch, drain count)
 ``slice_rst_n[i]``       ``u_slice_reset_i``          Slice *i*
 ``lane_rst_n``           ``u_lane_reset``             The lane handshakes at the pins
 ======================== ============================ ======================================
 
-``power_rst_n`` is asserted while ``core_rst_n`` and ``ahb_rst_core_n`` are
-both asserted, which happens only at power-up, and is released one edge after
-the first of them. The slices and ``lane_rst_n`` leave reset one cycle after
-``core_rst_n``, in the cycle in which ``lane_req_ready`` first rises.
+``power_rst_n`` falls at the first edge after ``core_rst_n`` and
+``ahb_rst_core_n`` are both asserted, which happens only at power-up, and is
+released one edge after the first of them. It is an ordinary register, so the
+two resets never meet at an asynchronous pin. The slices and ``lane_rst_n``
+leave reset one cycle after ``core_rst_n``, in the cycle in which
+``lane_req_ready`` first rises.
 
 Because the synchronous registers behind the ports are cleared only at the
 next clock edge, the handshakes at the pins are gated by the asynchronously
 asserted resets. ``lane_req_ready`` and ``lane_rsp_valid`` are low while
 ``lane_rst_n`` is asserted, and ``axi0_arvalid`` and ``axi1_arvalid`` while
-``power_rst_n`` is asserted. A core reset alone does not gate the AR channel,
-so an AR that is being offered stays valid until it is accepted.
+``core_rst_n`` and ``ahb_rst_core_n`` are both asserted. A core reset alone
+does not gate the AR channel, so an AR that is being offered stays valid until
+it is accepted.
 
 In test mode (``test_mode`` = 1) every synchronizer is held released, so the
-retiming registers behind them are released too. None of these flops is a scan
-flop, and none lies on a chain.
+retiming registers behind them are released too. The synchronizers and the
+retiming registers are not scan flops and lie on no chain.
 
 Scan and clock gating
 ---------------------
@@ -425,7 +428,7 @@ delay at which the chain returns its pattern.
 Chain  Slice     Top flops  Lockup latches Stages
 ====== ========= ========== ============== =========
 0 to 4 4,688     879        0              5,567
-5      4,688     963        2              5,651
+5      4,688     964        2              5,652
 6, 7   4,688     879        0              5,567
 ====== ========= ========== ============== =========
 

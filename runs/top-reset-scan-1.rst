@@ -5,7 +5,7 @@ This run changed the top's reset synchronizers and the stitching of its scan
 chains, and checked both on the synthesized netlist and on a new placement::
 
    make synth-top floorplan-top pdn-top place-top
-   signoff run signoff/homam_ixc.toml --only bench --out build/signoff/rtl_2
+   signoff run signoff/homam_ixc.toml --only bench --out build/signoff/rtl_4
    make four-state check-golden-trace test-checks
    make scan-shift-top TOP_FINAL_NETLIST=build/homam_ixc/place/homam_ixc.v \
        SLICE_FINAL_NETLIST=build/ixc_slice/final/ixc_slice.v
@@ -36,12 +36,23 @@ stopped the run:
    port high in reset at 10: req_ready 11111111 rsp_valid 11111111 arvalid 11
 
 The synchronizers and the slices' retiming registers are now the kit's
-DFFASRHQNx1, cleared or preset by the reset, and they release as before. The
-power-up reset of the AXI ports is a retiming register of the same kind, and a
+DFFASRHQNx1, cleared or preset by the reset, and they release as before. A
 second copy of the core reset near the lanes gates ``lane_req_ready`` and
-``lane_rsp_valid``. ``power_rst_n`` gates ``axi0_arvalid`` and
-``axi1_arvalid``. In test mode the synchronizers are held released, and none of
-these flops is a scan flop.
+``lane_rsp_valid``, and the OR of the two synchronized core-side resets gates
+``axi0_arvalid`` and ``axi1_arvalid``. In test mode the synchronizers are held
+released, and none of these flops is a scan flop.
+
+A first version also made the power-up reset a retiming register, preset by
+that OR. Synthesis warned that the two resets then met at an asynchronous pin,
+where one releasing at an edge while the other asserts can pulse it:
+
+.. code-block:: text
+
+   Warning: [SV-265] rtl/top/ixc_reset_retime.sv:10: a change of clk makes registers turn that meet
+   in the set or reset of u_retime and act against each other; simulators and cells may see a pulse
+
+``power_rst_n`` went back to the ordinary register of the parent commit, and
+the figures below are from that final version.
 
 ============================== ============== ================
 Run from each start            Old netlist    New netlist
@@ -56,14 +67,14 @@ of 683 samples (zeros, ones,   78, 11
 random 1 to 3)
 ============================== ============== ================
 
-The handshake count comes from a small bench that held both pins low for
-8 ``hclk`` cycles, sampled the four handshake outputs every 50 ps from time 0,
-and released the resets. The testbench passed its 12 runs in sign-off's bench
-item (hit latency 10 cycles, 7,200 million steps per second), and the
-four-state check passed with either reset released first. Sign-off's
-crossings item passed all 7 items, the resets under scheme ``reset``. It was
-run with ``--only crossings`` on a copy of the configuration whose ``def``
-named the placed DEF, since the top has no final layout yet.
+The handshake count comes from a small bench, not kept in the project, that
+held both pins low for 8 ``hclk`` cycles, sampled the four handshake outputs
+every 50 ps from time 0, and released the resets. The testbench passed its 12
+runs in sign-off's bench item (hit latency 10 cycles, 7,200 million steps per
+second), and the four-state check passed with either reset released first.
+Sign-off's crossings item passed all 7 items, the resets under scheme
+``reset``. It was run with ``--only crossings`` on a copy of the configuration
+whose ``def`` named the placed DEF, since the top has no final layout yet.
 
 The golden trace does not match. Every handshake and every known data bit
 matches cycle for cycle, but the old RTL's first edges ran with an unknown
@@ -102,17 +113,17 @@ Figure                    Before                      After
 ========================= =========================== ===========================
 Top flops on chains 0-4,  881 (829 to 880 before      879, all behind the slice
 6, 7                      the slice)
-Top flops on chain 5      964                         963, with the AHB domain's 84
+Top flops on chain 5      964                         964, with the AHB domain's 84
 Lockup latches            0                           2, both on chain 5
-Stages, chain 5           5,652 (record: 964)         5,651 (record: 5,651)
+Stages, chain 5           5,652 (record: 964)         5,652 (record: 5,652)
 Scan shift check          FAIL                        PASS
 ========================= =========================== ===========================
 
 .. code-block:: text
 
    scan_shift: chain 0 of the record: 5567 stages, 879 of them in homam_ixc, 0 lockup latches
-   scan_shift: chain 5 of the record: 5651 stages, 963 of them in homam_ixc, 2 lockup latches
-   PASS scan_shift: 8 chains shift 44620 scan flops through 2 lockup latches, each pattern back with its polarity
+   scan_shift: chain 5 of the record: 5652 stages, 964 of them in homam_ixc, 2 lockup latches
+   PASS scan_shift: 8 chains shift 44621 scan flops through 2 lockup latches, each pattern back with its polarity
 
 In shift mode each latch opens half a period after the flop before it, so the
 next domain's flop has half a shift period of hold. At FF, on the placement's
@@ -120,8 +131,8 @@ wires:
 
 .. code-block:: text
 
-   scan_lockup_5_0 (clk) to u_ahb_if.u_ack_sync.meta/SI (hclk)          hold slack 5079.8 ps
-   scan_lockup_5_1 (hclk) to u_axi_rd_1.u_beat.out_data[515]/SI (clk)   hold slack 5187.3 ps
+   scan_lockup_5_0 (clk) to u_ahb_if.u_ack_sync.meta/SI (hclk)       hold slack 5074.6 ps
+   scan_lockup_5_1 (hclk) to u_ahb_if.u_request_sync.meta/SI (clk)   hold slack 5023.0 ps
 
 In functional mode the early checks first refused a false path from the
 latches, since a crossing must be bounded; with a bound of one core period
@@ -135,15 +146,15 @@ Placement
 ================== ================ ================
 Figure             Parent commit    This run
 ================== ================ ================
-Cells              42,768           42,699
+Cells              42,768           43,249
 Flops              7,131            7,132
-SLVT share         13.5%            10.8%
-Setup WNS          56.3 ps          29.5 ps
-Hold WNS           7.7 ps           9.6 ps
+SLVT share         13.5%            13.0%
+Setup WNS          56.3 ps          33.7 ps
+Hold WNS           7.7 ps           9.4 ps
 ================== ================ ================
 
 The worst setup path is still ``u_slice_5/resp_data`` into the response
-crossbar, and the reset paths have 378 ps or more of recovery slack. The
+crossbar, and the reset paths have 277 ps or more of recovery slack. The
 lower setup margin was not analysed further.
 
 Not run
