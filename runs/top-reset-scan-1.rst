@@ -6,6 +6,7 @@ chains, and checked both on the synthesized netlist and on a new placement::
 
    make synth-top floorplan-top pdn-top place-top
    signoff run signoff/homam_ixc.toml --only bench --out build/signoff/rtl_4
+   signoff run signoff/homam_ixc.toml --only gatesim --out build/signoff/gs_1
    make four-state check-golden-trace test-checks
    make scan-shift-top TOP_FINAL_NETLIST=build/homam_ixc/place/homam_ixc.v \
        SLICE_FINAL_NETLIST=build/ixc_slice/final/ixc_slice.v
@@ -75,6 +76,16 @@ second), and the four-state check passed with either reset released first.
 Sign-off's crossings item passed all 7 items, the resets under scheme
 ``reset``. It was run with ``--only crossings`` on a copy of the configuration
 whose ``def`` named the placed DEF, since the top has no final layout yet.
+
+Sign-off's gate-level item (``--only gatesim``) passed every one of the 12
+runs on the synthesized netlist, from all ones and from its three random
+starts. Its item for the final netlist could not run, since the top has no
+final layout:
+
+.. code-block:: text
+
+   OPEN  gatesim      12 of 13 items passed, 195 s
+         error final/build: files.def: there is no file build/homam_ixc/final/homam_ixc.def
 
 The golden trace does not match. Every handshake and every known data bit
 matches cycle for cycle, but the old RTL's first edges ran with an unknown
@@ -161,6 +172,6 @@ Not run
 -------
 
 The clock tree, routing and a whole sign-off were not run, so shift hold on
-the routed layout, the equivalence and RTL checks and sign-off's gate-level
-item are not measured. The Makefile has no rule for equivalence of the top,
+the routed layout, the equivalence and RTL checks and the gate-level runs of
+the final netlist are not measured. The Makefile has no rule for equivalence of the top,
 and none was run.
