@@ -122,7 +122,7 @@ the scan shift check counts stages from the record, with the slices' flops.
 ========================= =========================== ===========================
 Figure                    Before                      After
 ========================= =========================== ===========================
-Top flops on chains 0-4,  881 (829 to 880 before      879, all behind the slice
+Top flops on chains 0-4,  881 (406 to 880 before      879, all behind the slice
 6, 7                      the slice)
 Top flops on chain 5      964                         964, with the AHB domain's 84
 Lockup latches            0                           2, both on chain 5
@@ -173,5 +173,7 @@ Not run
 
 The clock tree, routing and a whole sign-off were not run, so shift hold on
 the routed layout, the equivalence and RTL checks and the gate-level runs of
-the final netlist are not measured. The Makefile has no rule for equivalence of the top,
-and none was run.
+the final netlist are not measured. The Makefile has no rule for equivalence
+of the top, and none was run. Mutants were not run. The hclk tree is still
+built as before; with the lockup latches, shift hold at the two crossings no
+longer depends on its delay.
