@@ -29,5 +29,18 @@ read_constraints $level $mode
 set_propagated_clock [all_clocks]
 
 # Write them with every name and number resolved
-write_sdc -digits 4 $folder/${level}_$mode.sdc
-puts "sdc: wrote $folder/${level}_$mode.sdc"
+set path $folder/${level}_$mode.sdc
+write_sdc -digits 4 $path
+
+# Drop the library's name from the port drivers
+# The timer names the slow corner's library in every set_driving_cell, which
+# a session of another corner cannot find. Without the name, each corner takes
+# the cell from its own library.
+set file [open $path]
+set text [read $file]
+close $file
+set drivers [regsub -all {(set_driving_cell) -library \S+} $text {\1} text]
+set file [open $path w]
+puts -nonewline $file $text
+close $file
+puts "sdc: wrote $path, $drivers port drivers"
