@@ -1,23 +1,121 @@
 Homam-IXC integration notes
 ===========================
 
-Homam-IXC is delivered as one hardened block, ``homam_ixc``, that contains its
-eight slices. You place it as an L-shaped macro of about 450 x 700 um, with the
-HBM controller in its notch, the northeast quarter. The query fabric attaches
-on the west edge, the HBM controller on the two notch edges and the
-configuration bus on the south edge. The ports, formats, register map and
-ordering rules are given in the interface page, and the budgets behind these
-notes in the specification.
+Homam-IXC is handed over as the hardened block ``homam_ixc``, an L-shaped
+block of 488.6 x 700.1 um whose northeast quarter is left free for the HBM
+controller. It contains eight placed copies of the hardened slice
+``ixc_slice`` (237.6 x 99.36 um) and the crossbar, AXI and AHB logic around
+them. You place ``homam_ixc`` in the chip as one block. The slice's views are
+handed over as well, so that you can time the top flat with the slices'
+netlists or reuse the slice under a top of your own. Ports, formats and
+ordering rules are given in Homam-IXC interface, and the budgets behind these
+notes in Homam-IXC specification.
 
-Instantiating the block
------------------------
+Hand-off views
+--------------
 
-Instantiate ``homam_ixc`` without parameter overrides. The views are built for
-24 contexts per slice, the RTL's default.
+``make handoff`` writes both revisions, and ``make handoff-rev_a`` or
+``make handoff-rev_b`` writes one. Each level gets a folder of its own,
+build/handoff/REVISION/LEVEL/ (for example build/handoff/rev_a/ixc_slice/).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 30 35 35
+
+   * - View
+     - Slice
+     - Top
+   * - Layout (GDS)
+     - ``ixc_slice.gds``
+     - ``homam_ixc.gds``, slices included
+   * - Routed database (DEF)
+     - ``ixc_slice.def``
+     - ``homam_ixc.def``
+   * - Final netlist
+     - ``ixc_slice.v``
+     - ``homam_ixc.v``, slices as instances
+   * - Abstract (LEF)
+     - ``ixc_slice.lef``
+     - not written
+   * - Timing model (Liberty)
+     - ``ixc_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - not written
+   * - Parasitics (SPEF)
+     - ``ixc_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``homam_ixc_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - Constraints (SDC)
+     - ``ixc_slice_func.sdc``, ``ixc_slice_shift.sdc``
+     - ``homam_ixc_func.sdc``, ``homam_ixc_shift.sdc``
+   * - Manifest
+     - ``manifest.txt``
+     - ``manifest.txt``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Corner
+     - Conditions
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - Setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - Power and IR drop
+   * - FF
+     - 0.77 V, 0 C
+     - Hold
+
+Times are in ps and capacitances in fF. The GDS, LEF, Liberty, netlist and
+DEF are copied unchanged from the layout that the sign-off run judged. The
+SPEF and SDC are written by the hand-off from that layout's DEF. The kit's
+extraction rules hold one RC corner, so the three SPEF files of a level carry
+the same parasitics.
+
+Each SDC is the mode's constraints as the timer read them on the routed
+layout, with every name and number resolved, so it needs no script of the
+project. A port budget counts from the mean clock arrival at the registers,
+and the SDC expresses this with ``-reference_pin`` on the clock pin of the
+register nearest that mean. Read an SDC only with the netlist and SPEF of the
+same level and revision.
+
+The manifest gives the sign-off run and its verdict in its header, then one
+line for each file with its sha256, its size, and the run and commit that made
+it. The hand-off stops with a message, and writes no manifest, when a view is
+missing, when a copy differs from the sums that the slice published with its
+views, when the run has no record or verdict, when the commit is unknown, or
+when the top was built on other slice views than the ones handed over.
+
+Each revision's sources and sign-off runs are make variables, which you can
+set on the command line to hand over another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Variable
+     - Revision A
+     - Revision B
+   * - ``HANDOFF_SLICE_rev_*``
+     - build/ixc_slice/final
+     - build/ixc_slice_b/final
+   * - ``HANDOFF_TOP_rev_*``
+     - build/homam_ixc
+     - build/homam_ixc_b
+   * - ``HANDOFF_SLICE_RUN_rev_*``, ``HANDOFF_SLICE_COMMIT_rev_*``
+     - ``slice-signoff-3``, ``e1d276d``
+     - not set
+   * - ``HANDOFF_TOP_RUN_rev_*``, ``HANDOFF_TOP_COMMIT_rev_*``
+     - ``homam_ixc_signoff_1``, ``51cca23``
+     - not set
+
+Placing the top
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
 
    * - Ports
      - Edge
@@ -27,179 +125,246 @@ Instantiate ``homam_ixc`` without parameter overrides. The views are built for
      - The query engines, lane *i* to engine port *i*
    * - ``axi0_*``
      - Notch, west side
-     - HBM controller read port for slices 0 to 3
+     - The HBM controller's read port for slices 0 to 3
    * - ``axi1_*``
      - Notch, south side
-     - HBM controller read port for slices 4 to 7
-   * - ``ahb_*``
+     - The HBM controller's read port for slices 4 to 7
+   * - ``ahb_*``, ``hclk``, ``hresetn``
      - South
-     - The AHB-Lite interconnect, as a slave with a 4 KB window
+     - The AHB-Lite interconnect, its clock and reset
    * - ``clk``, ``rst_n``
-     - Per the LEF
-     - Core clock and core reset
-   * - ``hclk``, ``hresetn``
-     - Per the LEF
-     - AHB clock and AHB reset
+     - West
+     - Core clock and reset
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - Per the LEF
-     - The chip's test controller. Tie ``scan_en`` and ``test_mode`` low in
-       functional use.
+     - West
+     - The chip's test controller
 
-The block uses M1 to M7 for signals and M7 to M9 for its power grid. Its M8 and
-M9 mesh expects bumps above it at a 40 um pitch for each rail. The static drop
-of 3% per rail is counted from those bumps, 2% at the top and 1% in the
-slices.
+The top routes signals on M2 to M7 and leaves M8 and M9 to its power mesh.
+Its port budgets are the specification's targets (Homam-IXC specification,
+Clocking), counted from the mean clock arrival at its registers.
 
-Clocks and resets
+Placing the slice
 -----------------
 
-``clk`` runs at 900 MHz and ``hclk`` at 250 MHz, and the two are asynchronous.
-Both resets are active low and asynchronous at the pins, and are synchronized
-inside. Every clock must run while its reset is asserted.
+This section applies to the top of this project and to any top that reuses
+the slice. The slice is placed in R0 or MX. Every signal pin is on its north
+edge, on M3 or M5, and ``clk`` is at x = 118.8 um, the middle of that edge.
+The slice routes on M1 to M6, and the parent may route over it on M7 and
+above. The slices of this top stand in two columns with 10.8 um channels.
+
+Each slice port has a budget, the time that the parent may take outside the
+pin, counted from the mean clock arrival at the registers. The figures and
+their derivation are in Slice port budgets. On every net between the two
+levels, the slice's budget and the parent's part must add up to at least one
+period less the setup uncertainty (1,081 ps), so that the net also meets
+timing when both levels are timed flat. The slice's SDC holds its budgets,
+and the parent's SDC does not repeat them. The top is timed with the slice's
+Liberty, whose arcs already contain the slice's clock tree.
+
+Clocking
+--------
+
+The slice's clock tree is built to a fixed insertion delay, so that a rebuilt
+slice fits the same top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 60 40
 
-   * - Step
-     - Power-up
-   * - 1
-     - Bring up the supplies and start both clocks.
-   * - 2
-     - Assert ``rst_n`` and ``hresetn`` together, for at least 4 cycles of
-       each clock (16 ns, set by ``hclk``).
-   * - 3
-     - Release both resets, in any order.
-   * - 4
-     - Write the policy of every region that you use, POLICY_LO and then
-       POLICY_HI. A probe to a region without a policy answers with status
-       *error*.
-   * - 5
-     - Send probes. The lanes accept requests shortly after ``rst_n`` ends
-       (the interface page gives the cycle), and hold them while each slice
-       clears its tags, for 64 cycles.
+   * - Slice clock figure at SS (run ``slice-signoff-3``)
+     - Value
+   * - Insertion delay, mean over the registers and memories
+     - 240.2 ps
+   * - Earliest and latest clock pin
+     - 228.9 ps, 270.2 ps
+   * - Skew over every clock pin
+     - 41.3 ps
 
-Only both resets together clear the AXI ports' state, which holds the AR being
-offered and the count of outstanding reads. After a core reset alone the block
-waits for every read issued before it, and issues no new read until all have
-returned. The HBM controller must therefore answer every read that the block
-issued, also across a core reset. If your reset scheme resets the HBM
-controller, assert both of the block's resets with it. Conversely, assert both
-resets together only at power-up or together with a reset of the HBM
-controller, because both together drop the AR being offered and forget the
-reads still outstanding. A reset of one domain alone is described in the
-interface page.
+The parent must deliver ``clk`` to each slice's ``clk`` pin 240 ps earlier
+than to its own registers, so that the registers of both levels share one
+mean arrival and the budgets hold without correction. In this top a clock
+branch runs from the ``clk`` pin to a node in the middle of the hub, then
+north to slices 2 and 3, south to slices 4, 1 and 0, and east along the strip
+to slices 7, 6 and 5. Each slice pin is driven by a leaf buffer of its own in
+the channel, hub or strip beside it, and delay buffers before that leaf line
+each slice up with the lead. The top's register tree is fed from the same
+node in the hub, so the trunk from the pin is common to both. The project's
+clock check holds each slice's lead to 240 ps within 25 ps.
 
-AXI attachment
---------------
+Resets
+------
 
-Each AXI port is a read-only AXI4 master with 32-bit addresses, 512-bit data and
-7-bit IDs. Every read is one 64-byte beat of an aligned line. The block has no
-ARLEN, ARSIZE or ARBURST ports, so drive them at the controller's side as one
-beat, 64 bytes and INCR. The block has no write channels, so tie off the
-write channels of these two masters at the controller.
-
-Each port can have up to 64 reads outstanding (16 per slice), with distinct
-IDs, and the data of different IDs may return in any order. A beat with SLVERR,
-DECERR or RLAST low is taken as an error. In revision A ``rready`` can fall
-while a slice's fill register is full. In revision B it never falls for that
-reason.
-
-AHB attachment
---------------
-
-The AHB-Lite port is a slave on ``hclk`` with a 12-bit address. Every access is
-taken as a 32-bit access to the word that holds the address, so ``hsize`` is
-not decoded. The port inserts wait states while the access crosses to ``clk``
-and back. An access made while the core domain is in reset gets an ERROR
-response and has no effect.
-
-Port budgets
-------------
-
-The budgets count from the mean clock arrival at the block's registers. Your
-clock tree must therefore deliver ``clk`` to the block's pin earlier than to
-your own registers by the block's insertion delay, which its Liberty model
-gives. The budget is the time that your side may take: from your launching
-register to the block's pin for an input, and from the block's pin to your
-capturing register, with setup, for an output.
+Both top resets are active low and asynchronous at their pins. Each domain's
+reset synchronizer asserts at once and releases on the second rising edge of
+its clock. A retiming register beside each slice passes the core reset on
+to the slice's ``rst_n`` in the same way, one edge later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 25 20
+   :widths: 25 35 40
 
-   * - Ports
-     - Input and output delay
-     - Driver assumed
-     - Load assumed
-   * - ``lane_*``
-     - 450 ps
-     - ``BUFx4_ASAP7_75t_R``
-     - 4 fF
-   * - ``axi0_*`` and ``axi1_*``
-     - 400 ps
-     - ``BUFx4_ASAP7_75t_R``
-     - 4 fF
-   * - ``ahb_*`` (on ``hclk``)
-     - 2.0 ns
-     - ``BUFx4_ASAP7_75t_R``
-     - 8 fF
+   * - Reset
+     - Generated by
+     - Released
+   * - Core domain
+     - ``u_core_reset``, from ``rst_n``
+     - Second ``clk`` edge after the pin rises
+   * - AHB domain
+     - ``u_ahb_reset``, from ``hresetn``
+     - Second ``hclk`` edge after the pin rises
+   * - AHB reset seen by the core
+     - ``u_ahb_reset_core``, from ``hresetn``
+     - Second ``clk`` edge after the pin rises
+   * - Slice *i* ``rst_n``
+     - ``u_slice_reset_<i>``, from the core domain's reset
+     - One ``clk`` edge after the core domain's reset
 
-Every input is registered near its pin, and every output comes from a
-register.
+The synchronizers and retiming registers are the kit's flops with
+asynchronous clear and preset. They are not on the scan chains, and
+``test_mode`` holds the synchronizers released. Inside the slice every flop
+takes ``rst_n`` synchronously, because the kit's scan flops have no reset
+pin, so ``clk`` must run while the reset is asserted, for at least 4 cycles
+(Homam-IXC interface, Clocks, resets and modes). Only the release of the
+slice's ``rst_n`` is timed, as a near input with a 250 ps budget. A top of
+your own must drive it from a register beside the slice in the same way.
+While the core reset is asserted, the lanes' handshakes and both AXI ports'
+``arvalid`` are held low.
 
 Scan
 ----
 
-The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain *i*
-passes through the top's own flops and the 4 chains of slice *i*. You shift
-with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz. The clock
-gates are transparent while ``scan_en`` is high. The views are timed in the
-functional and shift modes only. The chain lengths and the order of the flops
-are given in build/handoff/rev_a/homam_ixc_scan_chains.rpt and its revision B
-counterpart (placeholder paths, as below).
-
-Hand-off views
---------------
-
-The Makefile builds the views below for both revisions. Revision A is the
-frozen design, and revision B is its ECO, which changes only the slice's pick
-logic. Both share the same floorplan, pins and port budgets, so you can swap one
-for the other without changing your floorplan. The paths are placeholders until
-the Makefile's targets are settled.
+The top has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, and each slice
+has 4. You shift with ``scan_en`` and ``test_mode`` high and both clocks at
+100 MHz from one source. Chain *i* enters slice *i* straight from
+``scan_in[i]``, passes the slice's chains in order (the top connects each
+``scan_out[k]`` of the slice to its ``scan_in[k+1]``), and then passes the
+top's own flops to a flop near ``scan_out[i]``. Where a chain passes between
+``clk`` and ``hclk``, it goes through a lockup latch (``DLLx1``, named
+``scan_lockup_<chain>_<n>``) that is clocked by the launching flop's clock.
+In the functional mode the latches' paths into the other clock are bounded
+like the other crossings, to one core period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 50 25 25
 
-   * - View
+   * - Stages of one chain, revision A, placed top
+     - Chains 0 to 4, 6, 7
+     - Chain 5
+   * - Slice flops (4 chains of 1,172)
+     - 4,688
+     - 4,688
+   * - Top flops
+     - 879
+     - 963
+   * - Lockup latches
+     - 0
+     - 2
+   * - Stages in all
+     - 5,567
+     - 5,651
+
+Chain 5 carries the AHB domain's 84 flops. A lockup latch counts as no stage,
+because it passes the bit on within the cycle. The slice leaves ``test_mode``
+unread, since its clock gates take ``scan_en`` as their test enable.
+
+Power
+-----
+
+The slice's supply pins are 35 horizontal M6 stripes for each rail, 0.288 um
+wide and 235.44 um long at a 2.7 um pitch. The parent joins them from M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layer
+     - Grid that the parent provides
+   * - M7
+     - A VSS and VDD pair every 10.8 um over the whole slice. Each strap is
+       0.544 um wide and 0.75 um from the pair's centre line. One pair is
+       centred on the slice's middle (x = 118.8 um), where the 0.96 um gap
+       between its straps keeps the M7 tracks above ``clk`` free. Every
+       crossing with a slice pin of the same rail has a V6 array of 28 cuts.
+   * - M8, M9
+     - A mesh of 1.5 um straps every 5.0 um for each rail
+   * - Bumps
+     - 40 um pitch for each rail, 12 um pads on the M9 straps of their rail,
+       VSS offset from VDD by 22.5 um in both directions, 150 for VDD and
+       156 for VSS over the L
+
+The analysis draws each slice's current from the middle of its M6 pins,
+which is why a pair stands on that line. Each slice draws 47.3 mW at TT on
+the sustained workload (run ``slice-signoff-3``), 67.6 mA on each rail at
+0.7 V, and the eight slices 541 mA. The static drop is limited to 3% per rail,
+18.9 mV at 0.63 V. The slice is allotted 1% and measured 0.54%, and the top is
+allotted 2%, because the drops of the two levels add.
+
+Memories
+--------
+
+The kit has one typical Liberty view for each memory (``fakeram_256x128``,
+``fakeram7_64x256``, ``fakeram7_64x28``, ``fakeram_32x46`` and
+``fakeregfile_32x46``, 11 in each slice, 88 in the top). That view is read at
+every corner. To stand for the missing slow and fast views, the memories
+carry a derate of 10% (1.10 late, 0.90 early) in place of the 5% on cells and
+nets. The SDC of every mode at both levels sets it, so keep it whenever you
+time the slice or the top flat. The slice's Liberty does not depend on it,
+because every slice port is registered beside its pin and no port arc passes
+a memory. Slack, power and IR figures that include the memories rest on
+these typical views and are estimates.
+
+Revisions A and B
+-----------------
+
+Both revisions are handed over. Revision B is an ECO of the slice's pick on
+revision A's routed slice, which keeps the macros, the clock tree and all
+but 300 cells in place. The ports, pins, outline, floorplan, power grid and
+port budgets are the same, so you can swap one revision for the other
+without changing your floorplan. The ECO keeps the pins and outline, so the
+slice's abstract is expected to match revision A's, and the manifests' sums
+show whether it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
      - Revision A
      - Revision B
-   * - GDS, top and slice
-     - build/handoff/rev_a/\*.gds
-     - build/handoff/rev_b/\*.gds
-   * - LEF abstract, top and slice
-     - build/handoff/rev_a/\*.lef
-     - build/handoff/rev_b/\*.lef
-   * - Liberty, SS 0.63 V 100 C
-     - build/handoff/rev_a/\*_ss_0p63v_100c.lib
-     - build/handoff/rev_b/\*_ss_0p63v_100c.lib
-   * - Liberty, FF 0.77 V 0 C
-     - build/handoff/rev_a/\*_ff_0p77v_0c.lib
-     - build/handoff/rev_b/\*_ff_0p77v_0c.lib
-   * - Routed netlist (Verilog)
-     - build/handoff/rev_a/\*.v
-     - build/handoff/rev_b/\*.v
-   * - Parasitics (SPEF)
-     - build/handoff/rev_a/\*.spef
-     - build/handoff/rev_b/\*.spef
-   * - Constraints by mode (SDC)
-     - build/handoff/rev_a/\*_func.sdc, \*_shift.sdc
-     - build/handoff/rev_b/\*_func.sdc, \*_shift.sdc
-   * - Routed databases
-     - build/handoff/rev_a/\*.def
-     - build/handoff/rev_b/\*.def
+   * - Pick
+     - The oldest ready context
+     - The first waiter of a fill, in the cycle in which ``fill_valid``
+       reaches the slice, ahead of older ready contexts
+   * - Slice ``fill_ready``
+     - Decoded from ``fill_valid`` in the same cycle, low while the fill
+       register holds a line
+     - From a register, low during reset and high from the first cycle after
+       it
+   * - ``axi*_rready``
+     - Can fall while a slice's fill register is full
+     - High in every cycle after the power-up reset
+   * - Order after a fill
+     - As recorded in the kept port trace of the sustained workload
+     - The walk whose read returned takes the next step, so cycles and order
+       of responses can differ from revision A
+   * - Slice flops
+     - 4,688
+     - The patch removes six flops, so the ECO decides the chain lengths
 
-The slice's abstract, timing model and port budgets are handed over with the
-top's for teams that place the slice themselves. Its budgets are the
-specification's, under Clocking.
+Both revisions keep every rule of Homam-IXC interface. In revision A the
+hold of the ``fill_valid`` to ``fill_ready`` path is padded on the top's own
+wires, and in revision B that path no longer exists.
+
+Status
+------
+
+For revision A the hand-off was run on the current build. The slice's
+manifest is written from run ``slice-signoff-3`` (SIGNOFF PASS), and its
+netlist, SPEF and SDC were read back in a separate timer at SS and FF in both
+modes, within 5 ps of the sign-off's slack. The top is not signed off. Its
+last whole run (``homam_ixc_signoff_1``) failed, with its open items in the
+pending list, and its manifest is refused because the top was built on the
+slice views of run ``slice-signoff-2``. Revision B's ECO has not been run, so
+its hand-off stops on the missing slice views. No abstract or timing model of
+the top is written yet.
