@@ -123,6 +123,7 @@ make model        # the Murphi models of the miss queue and the step pipeline
 make checks       # the project's own checks (SLVT, utilization, clock, flat timing, scan, four-state)
 make check-golden-trace   # the workload against the frozen RTL's port trace
 make signoff      # every level to GDS, sign-off of each, and the project's checks
+make handoff      # both revisions' hand-off views with their manifests, from the built layouts
 bash .ci/run      # the tests that CI runs
 ```
 
