@@ -67,7 +67,10 @@ build/handoff/REVISION/LEVEL/ (for example build/handoff/rev_a/ixc_slice/).
      - 0.77 V, 0 C
      - Hold
 
-Times are in ps and capacitances in fF. The GDS, LEF, Liberty, netlist and
+The top is handed over without an abstract or a timing model, so you place
+it from its DEF and time it from its netlist, SPEF and SDC, with the slices
+as their Liberty models or flat with their own views. Times are in ps and
+capacitances in fF. The GDS, LEF, Liberty, netlist and
 DEF are copied unchanged from the layout that the sign-off run judged. The
 SPEF and SDC are written by the hand-off from that layout's DEF. The kit's
 extraction rules hold one RC corner, so the three SPEF files of a level carry
@@ -365,6 +368,7 @@ netlist, SPEF and SDC were read back in a separate timer at SS and FF in both
 modes, within 5 ps of the sign-off's slack. The top is not signed off. Its
 last whole run (``homam_ixc_signoff_1``) failed, with its open items in the
 pending list, and its manifest is refused because the top was built on the
-slice views of run ``slice-signoff-2``. Revision B's ECO has not been run, so
-its hand-off stops on the missing slice views. No abstract or timing model of
-the top is written yet.
+slice views of run ``slice-signoff-2``. Read back the same way, the top's
+setup slack at SS is 66 ps better than the sign-off's (run ``handoff-1``), so
+its SPEF is not yet to be taken as sign-off parasitics. Revision B's ECO has not been run, so
+its hand-off stops on the missing slice views.
