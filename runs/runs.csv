@@ -31,3 +31,5 @@ homam_ixc_route_1c,homam_ixc,detailed route,51.6,0.0,5.4,0,0,257093
 homam_ixc_route_2,homam_ixc,detailed route,-51.3,-266.7,3.6,0,0,339203.7
 homam_ixc_signoff_1,homam_ixc,sign-off,-104.2,-848.5,-92.1,0,see record,339203.7
 slice-signoff-3,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
+handoff-1,ixc_slice,hand-off read-back,24.1,0.0,10.1,,,23607.9
+handoff-1,homam_ixc,hand-off read-back,-37.9,-144.8,-45.6,,,339203.7
