@@ -27,6 +27,8 @@ HANDOFF_TOP_COMMIT_rev_b ?=
 HANDOFF_SLICE_FILES := ixc_slice.gds ixc_slice.lef $(foreach corner,SS TT FF,ixc_slice_$(corner).lib) ixc_slice.v ixc_slice.def
 HANDOFF_TOP_FILES := homam_ixc.gds homam_ixc.v homam_ixc.def
 handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) $(foreach mode,func shift,$(1)_$(mode).sdc)
+handoff_scripts = flow/common/spef.tcl flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl \
+	$(foreach mode,func shift,constraints/$(1)/$(mode).sdc)
 
 # Stop on the first missing source, naming every one that is missing
 define check_sources
@@ -67,7 +69,7 @@ $(HANDOFF)/$(1)/$(2)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/$(2)/,$(4) $(call
 	@rm -f $$@
 	tclsh scripts/handoff_manifest.tcl --revision $(1) --level $(2) --folder $(HANDOFF)/$(1)/$(2) \
 		--run "$(strip $(8))" --commit "$(strip $(9))" --files "$(4)" --generated "$(call handoff_written,$(2))" \
-		--ready "$(10)" --built-on "$(11)" --out $$@
+		--ready "$(10)" --built-on "$(11)" --generators "$(call handoff_scripts,$(2))" --out $$@
 endef
 
 # Slice and top of each revision

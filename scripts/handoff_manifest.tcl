@@ -25,7 +25,7 @@ proc read_sums {listing} {
 }
 
 # Read the options
-set options [dict create --ready {} --built-on {} --generated {}]
+set options [dict create --ready {} --built-on {} --generated {} --generators {}]
 foreach {name value} $argv {
     if {![string match --* $name]} { fail "unexpected argument $name" }
     dict set options $name $value
@@ -42,6 +42,7 @@ set copied [dict get $options --files]
 set generated [dict get $options --generated]
 set ready [dict get $options --ready]
 set built_on [dict get $options --built-on]
+set generators [dict get $options --generators]
 puts "manifest: $revision $level in $folder"
 
 # Check that every view is present
@@ -69,8 +70,13 @@ if {[catch {git rev-parse --verify --quiet $commit^{commit}} layout_commit]} {
     fail "commit $commit of run $run is not in this repository"
 }
 set layout_commit [string range $layout_commit 0 11]
-set handoff_commit [string range [git rev-parse HEAD] 0 11]
-if {[string trim [git status --porcelain --untracked-files=no]] ne ""} {
+
+# Take the written views' commit as the last one that changed their scripts
+# Make writes them again whenever one of those scripts changes, so that commit
+# holds the scripts that wrote them.
+set handoff_commit [git log -1 --format=%h --abbrev=12 HEAD -- {*}$generators]
+if {$handoff_commit eq ""} { fail "no commit holds [join $generators {, }]" }
+if {[string trim [git status --porcelain -- {*}$generators]] ne ""} {
     append handoff_commit "+changes"
 }
 
@@ -108,7 +114,7 @@ if {$built_on ne ""} {
 set file [open [dict get $options --out] w]
 puts $file "# Homam-IXC hand-off, $revision, $level"
 puts $file "# layout: sign-off run $run (SIGNOFF $verdict), commit $layout_commit"
-puts $file "# SPEF and SDC: written from that layout by the hand-off at commit $handoff_commit"
+puts $file "# SPEF and SDC: written from that layout by the hand-off scripts of commit $handoff_commit"
 puts $file "# sha256 bytes file run commit"
 foreach name $copied {
     puts $file [join [list [dict get $sums $name] [file size $folder/$name] $name $run $layout_commit] "  "]
