@@ -30,7 +30,7 @@ handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) $(foreach mode,
 handoff_scripts = flow/common/spef.tcl flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl \
 	$(foreach mode,func shift,constraints/$(1)/$(mode).sdc)
 
-# Stop on the first missing source, naming every one that is missing
+# Stop when a source is missing, naming every missing one
 define check_sources
 	@missing=""; for file in $(1); do test -f $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "FAIL handoff: missing$$missing"; exit 1; fi

@@ -38,6 +38,11 @@ ECO has not been run:
    FAIL handoff: missing build/ixc_slice_b/final/ixc_slice.gds build/ixc_slice_b/final/ixc_slice.lef
    build/ixc_slice_b/final/ixc_slice_SS.lib ... build/ixc_slice_b/final/READY
 
+With ``HANDOFF_SLICE_rev_b`` pointed at revision A's slice and no run named,
+the views were written and the manifest stopped on ``no sign-off run is named
+for rev_b ixc_slice``, so revision B's rules work once its views exist. That
+trial folder was deleted.
+
 The first SDC named the slow library in every ``set_driving_cell``, and a
 timer loaded at FF stopped on it (library not found). The name is now
 dropped. A copied LEF that was changed by hand was refused against the
