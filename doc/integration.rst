@@ -69,10 +69,11 @@ build/handoff/REVISION/LEVEL/ (for example build/handoff/rev_a/ixc_slice/).
 
 The top is handed over without an abstract or a timing model, so you place
 it from its DEF and time it from its netlist, SPEF and SDC, with the slices
-as their Liberty models or flat with their own views. Times are in ps and
-capacitances in fF. The GDS, LEF, Liberty, netlist and
-DEF are copied unchanged from the layout that the sign-off run judged. The
-SPEF and SDC are written by the hand-off from that layout's DEF. The kit's
+as their Liberty models or flat with their own views.
+
+Times are in ps and capacitances in fF. The GDS, LEF, Liberty, netlist and DEF
+are copied unchanged from the layout that the sign-off run judged. The SPEF
+and SDC are written by the hand-off from that layout's DEF. The kit's
 extraction rules hold one RC corner, so the three SPEF files of a level carry
 the same parasitics.
 
@@ -288,7 +289,8 @@ wide and 235.44 um long at a 2.7 um pitch. The parent joins them from M7.
        0.544 um wide and 0.75 um from the pair's centre line. One pair is
        centred on the slice's middle (x = 118.8 um), where the 0.96 um gap
        between its straps keeps the M7 tracks above ``clk`` free. Every
-       crossing with a slice pin of the same rail has a V6 array of 28 cuts.
+       strap is joined to the slice pins of its rail where it crosses them,
+       and the centred pair with a V6 array of 28 cuts at each pin.
    * - M8, M9
      - A mesh of 1.5 um straps every 5.0 um for each rail
    * - Bumps
