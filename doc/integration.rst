@@ -315,8 +315,9 @@ every corner. To stand for the missing slow and fast views, the memories
 carry a derate of 10% (1.10 late, 0.90 early) in place of the 5% on cells and
 nets. The SDC of every mode at both levels sets it, so keep it whenever you
 time the slice or the top flat. The slice's Liberty does not depend on it,
-because every slice port is registered beside its pin and no port arc passes
-a memory. Slack, power and IR figures that include the memories rest on
+because every port arc starts or ends at a register beside the pin (or, for
+``fill_ready``, at ``fill_valid`` through one gate) and none passes a memory.
+Slack, power and IR figures that include the memories rest on
 these typical views and are estimates.
 
 Revisions A and B
