@@ -24,11 +24,24 @@ HANDOFF_TOP_RUN_rev_b ?=
 HANDOFF_TOP_COMMIT_rev_b ?=
 
 # Views of each level
+# The top also gets an abstract and a timing model of its own.
 HANDOFF_SLICE_FILES := ixc_slice.gds ixc_slice.lef $(foreach corner,SS TT FF,ixc_slice_$(corner).lib) ixc_slice.v ixc_slice.def
 HANDOFF_TOP_FILES := homam_ixc.gds homam_ixc.v homam_ixc.def
-handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) $(foreach mode,func shift,$(1)_$(mode).sdc)
+HANDOFF_TOP_VIEWS := homam_ixc.lef $(foreach corner,SS TT FF,homam_ixc_$(corner).lib)
+handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) $(foreach mode,func shift,$(1)_$(mode).sdc) \
+	$(if $(filter homam_ixc,$(1)),$(HANDOFF_TOP_VIEWS))
 handoff_scripts = flow/common/spef.tcl flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl \
-	$(foreach mode,func shift,constraints/$(1)/$(mode).sdc)
+	$(foreach mode,func shift,constraints/$(1)/$(mode).sdc) $(if $(filter homam_ixc,$(1)),flow/homam_ixc/views.tcl)
+
+# The slice's views that a top was built on, in the folder given
+slice_lef = $(if $(1),$(1)/ixc_slice.lef)
+slice_lib = $(if $(1),$(1)/ixc_slice_$(2).lib)
+slice_views = $(if $(1),$(1)/ixc_slice.lef $(foreach corner,SS TT FF,$(1)/ixc_slice_$(corner).lib) $(1)/READY)
+
+define newline
+
+
+endef
 
 # Stop when a source is missing, naming every missing one
 define check_sources
@@ -36,14 +49,15 @@ define check_sources
 	if [ -n "$$missing" ]; then echo "FAIL handoff: missing$$missing"; exit 1; fi
 endef
 
-# $(call handoff_level,REVISION,LEVEL,SOURCE,FILES,BLOCK_LEFS,BLOCK_LIBS_SS,BLOCK_LIBS_FF,RUN,COMMIT,READY,BUILT_ON)
-# BUILT_ON names the slice's READY that the top copied and the one of the slice handed over.
+# $(call handoff_level,REVISION,LEVEL,SOURCE,FILES,SLICE_VIEWS,RUN,COMMIT,READY,SLICE_READY)
+# A top names the slice's views that it was built on, and the READY of the
+# slice handed over, which must list the same sums.
 define handoff_level
 $(HANDOFF)/$(1)/$(2)/sources.sha256: FORCE
 	@echo "handoff: $(1) $(2) from $(3)"
-	$$(call check_sources,$(addprefix $(3)/,$(4)) $(5) $(6) $(7) $(10) $(11))
+	$$(call check_sources,$(addprefix $(3)/,$(4)) $(call slice_views,$(5)) $(8) $(9))
 	@mkdir -p $$(@D)
-	@sha256sum $(addprefix $(3)/,$(4)) $(5) $(6) $(7) $(10) $(11) > $$@.new
+	@sha256sum $(addprefix $(3)/,$(4)) $(call slice_views,$(5)) $(8) $(9) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "changed sources: $$@"; fi
 
 $(addprefix $(HANDOFF)/$(1)/$(2)/,$(4)): $(HANDOFF)/$(1)/$(2)/%: $(HANDOFF)/$(1)/$(2)/sources.sha256
@@ -51,7 +65,7 @@ $(addprefix $(HANDOFF)/$(1)/$(2)/,$(4)): $(HANDOFF)/$(1)/$(2)/%: $(HANDOFF)/$(1)
 
 $(filter %.spef,$(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_written,$(2)))) &: $(HANDOFF)/$(1)/$(2)/sources.sha256 \
 		flow/common/spef.tcl flow/common/platform.tcl
-	HANDOFF_LEVEL=$(2) HANDOFF_FOLDER=$(HANDOFF)/$(1)/$(2) HANDOFF_DEF=$(3)/$(2).def HANDOFF_BLOCK_LEFS="$(5)" \
+	HANDOFF_LEVEL=$(2) HANDOFF_FOLDER=$(HANDOFF)/$(1)/$(2) HANDOFF_DEF=$(3)/$(2).def HANDOFF_BLOCK_LEFS="$(call slice_lef,$(5))" \
 		$$(call layout,flow/common/spef.tcl,$(HANDOFF)/$(1)/$(2)/spef.log) \
 		|| { tail -5 $(HANDOFF)/$(1)/$(2)/spef.log; exit 1; }
 	@grep "^spef:" $(HANDOFF)/$(1)/$(2)/spef.log
@@ -59,7 +73,8 @@ $(filter %.spef,$(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_written,$(2))))
 $(filter %.sdc,$(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_written,$(2)))): $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: \
 		constraints/$(2)/%.sdc $(HANDOFF)/$(1)/$(2)/$(2)_SS.spef flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl
 	HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$* HANDOFF_FOLDER=$(HANDOFF)/$(1)/$(2) HANDOFF_DEF=$(3)/$(2).def \
-		HANDOFF_BLOCK_LEFS="$(5)" HANDOFF_BLOCK_LIBS_SS="$(6)" HANDOFF_BLOCK_LIBS_FF="$(7)" \
+		HANDOFF_BLOCK_LEFS="$(call slice_lef,$(5))" \
+		HANDOFF_BLOCK_LIBS_SS="$(call slice_lib,$(5),SS)" HANDOFF_BLOCK_LIBS_FF="$(call slice_lib,$(5),FF)" \
 		$$(call layout,flow/common/sdc.tcl,$(HANDOFF)/$(1)/$(2)/sdc_$$*.log) \
 		|| { tail -5 $(HANDOFF)/$(1)/$(2)/sdc_$$*.log; exit 1; }
 	@grep "^sdc:" $(HANDOFF)/$(1)/$(2)/sdc_$$*.log
@@ -68,18 +83,31 @@ $(HANDOFF)/$(1)/$(2)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/$(2)/,$(4) $(call
 		scripts/handoff_manifest.tcl FORCE
 	@rm -f $$@
 	tclsh scripts/handoff_manifest.tcl --revision $(1) --level $(2) --folder $(HANDOFF)/$(1)/$(2) \
-		--run "$(strip $(8))" --commit "$(strip $(9))" --files "$(4)" --generated "$(call handoff_written,$(2))" \
-		--ready "$(10)" --built-on "$(11)" --generators "$(call handoff_scripts,$(2))" --out $$@
+		--run "$(strip $(6))" --commit "$(strip $(7))" --files "$(4)" --generated "$(call handoff_written,$(2))" \
+		--ready "$(8)" --built-on "$(if $(5),$(5)/READY $(9))" --generators "$(call handoff_scripts,$(2))" --out $$@
+endef
+
+# $(call handoff_top_views,REVISION,CORNER): the top's timing model at one corner, and its abstract at SS
+define handoff_top_views
+$(HANDOFF)/$(1)/homam_ixc/homam_ixc_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/homam_ixc/homam_ixc.lef) &: \
+		$(HANDOFF)/$(1)/homam_ixc/homam_ixc_$(2).spef $(HANDOFF)/$(1)/homam_ixc/homam_ixc_func.sdc \
+		flow/homam_ixc/views.tcl flow/common/platform.tcl
+	VIEW_CORNER=$(2) HANDOFF_FOLDER=$(HANDOFF)/$(1)/homam_ixc HANDOFF_DEF=$(HANDOFF_TOP_$(1))/final/homam_ixc.def \
+		HANDOFF_BLOCK_LEFS="$(call slice_lef,$(HANDOFF_TOP_$(1))/slice)" \
+		HANDOFF_BLOCK_LIBS="$(call slice_lib,$(HANDOFF_TOP_$(1))/slice,$(2))" \
+		$$(call layout,flow/homam_ixc/views.tcl,$(HANDOFF)/$(1)/homam_ixc/views_$(2).log) \
+		|| { tail -5 $(HANDOFF)/$(1)/homam_ixc/views_$(2).log; exit 1; }
+	@grep "^views:" $(HANDOFF)/$(1)/homam_ixc/views_$(2).log
 endef
 
 # Slice and top of each revision
 # The top reads its own copy of the slice's views, which must be the slice handed over.
 define handoff_revision
-$(call handoff_level,$(1),ixc_slice,$(HANDOFF_SLICE_$(1)),$(HANDOFF_SLICE_FILES),,,,\
+$(call handoff_level,$(1),ixc_slice,$(HANDOFF_SLICE_$(1)),$(HANDOFF_SLICE_FILES),,\
 	$(HANDOFF_SLICE_RUN_$(1)),$(HANDOFF_SLICE_COMMIT_$(1)),$(HANDOFF_SLICE_$(1))/READY,)
-$(call handoff_level,$(1),homam_ixc,$(HANDOFF_TOP_$(1))/final,$(HANDOFF_TOP_FILES),\
-	$(HANDOFF_TOP_$(1))/slice/ixc_slice.lef,$(HANDOFF_TOP_$(1))/slice/ixc_slice_SS.lib,$(HANDOFF_TOP_$(1))/slice/ixc_slice_FF.lib,\
-	$(HANDOFF_TOP_RUN_$(1)),$(HANDOFF_TOP_COMMIT_$(1)),,$(HANDOFF_TOP_$(1))/slice/READY $(HANDOFF_SLICE_$(1))/READY)
+$(call handoff_level,$(1),homam_ixc,$(HANDOFF_TOP_$(1))/final,$(HANDOFF_TOP_FILES),$(HANDOFF_TOP_$(1))/slice,\
+	$(HANDOFF_TOP_RUN_$(1)),$(HANDOFF_TOP_COMMIT_$(1)),,$(HANDOFF_SLICE_$(1))/READY)
+$(foreach corner,SS TT FF,$(call handoff_top_views,$(1),$(corner))$(newline))
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF)/$(1)/ixc_slice/manifest.txt $(HANDOFF)/$(1)/homam_ixc/manifest.txt

@@ -114,7 +114,7 @@ if {$built_on ne ""} {
 set file [open [dict get $options --out] w]
 puts $file "# Homam-IXC hand-off, $revision, $level"
 puts $file "# layout: sign-off run $run (SIGNOFF $verdict), commit $layout_commit"
-puts $file "# SPEF and SDC: written from that layout by the hand-off scripts of commit $handoff_commit"
+puts $file "# written by the hand-off from that layout, with the scripts of commit $handoff_commit"
 puts $file "# sha256 bytes file run commit"
 foreach name $copied {
     puts $file [join [list [dict get $sums $name] [file size $folder/$name] $name $run $layout_commit] "  "]
