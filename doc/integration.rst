@@ -36,10 +36,10 @@ build/handoff/REVISION/LEVEL/ (for example build/handoff/rev_a/ixc_slice/).
      - ``homam_ixc.v``, slices as instances
    * - Abstract (LEF)
      - ``ixc_slice.lef``
-     - not written
+     - ``homam_ixc.lef``
    * - Timing model (Liberty)
      - ``ixc_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - not written
+     - ``homam_ixc_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Parasitics (SPEF)
      - ``ixc_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``homam_ixc_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -67,15 +67,19 @@ build/handoff/REVISION/LEVEL/ (for example build/handoff/rev_a/ixc_slice/).
      - 0.77 V, 0 C
      - Hold
 
-The top is handed over without an abstract or a timing model, so you place
-it from its DEF and time it from its netlist, SPEF and SDC, with the slices
-as their Liberty models or flat with their own views.
+Times are in ps and capacitances in fF. The slice's GDS, LEF, Liberty,
+netlist and DEF, and the top's GDS, netlist and DEF, are copied unchanged from
+the layout that the sign-off run judged. The hand-off writes the rest from
+that layout's DEF. The kit's extraction rules hold one RC corner, so the
+three SPEF files of a level carry the same parasitics.
 
-Times are in ps and capacitances in fF. The GDS, LEF, Liberty, netlist and DEF
-are copied unchanged from the layout that the sign-off run judged. The SPEF
-and SDC are written by the hand-off from that layout's DEF. The kit's
-extraction rules hold one RC corner, so the three SPEF files of a level carry
-the same parasitics.
+The top's timing model is written in the functional mode, one corner a
+session, with the slices as the views that the top was built on. Its SDC is
+read without the port drivers, because a model would otherwise count the
+clock port's driver into every arc. The top's abstract blocks every layer
+that the top uses over the L alone, so the notch stays free. Its size is the
+bounding box, and the kit's technology LEF defines no overlap layer, so you
+must tell your placer that the HBM controller may stand in the notch.
 
 Each SDC is the mode's constraints as the timer read them on the routed
 layout, with every name and number resolved, so it needs no script of the
@@ -373,5 +377,6 @@ last whole run (``homam_ixc_signoff_1``) failed, with its open items in the
 pending list, and its manifest is refused because the top was built on the
 slice views of run ``slice-signoff-2``. Read back the same way, the top's
 setup slack at SS is 66 ps better than the sign-off's (run ``handoff-1``), so
-its SPEF is not yet to be taken as sign-off parasitics. Revision B's ECO has not been run, so
-its hand-off stops on the missing slice views.
+its SPEF is not yet to be taken as sign-off parasitics. The top's timing
+model has not been compared with flat timing. Revision B's ECO has not been
+run, so its hand-off stops on the missing slice views.

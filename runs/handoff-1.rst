@@ -48,6 +48,12 @@ timer loaded at FF stopped on it (library not found). The name is now
 dropped. A copied LEF that was changed by hand was refused against the
 slice's published sums.
 
+Once the top's abstract and timing model were added, the three corners took
+about 12 s each. The abstract was read back in the open flow's database: 2,040
+pins and 40 blockages, two on each of 20 layers, none over the notch. At the
+smallest load the model gives ``lane_rsp_valid[0]`` 795.6 ps after ``clk`` at SS
+and 460.6 ps at FF, so each corner carries its own clock-to-output.
+
 Read-back
 ---------
 
