@@ -1291,7 +1291,11 @@ module homam_ixc_tb;
     send_wait(0, leaf_key(0, 0), 13, 0);
 
     for (int round = 0; round < 2; round++) begin
-      $display("[%0t] full: fills withheld, round %0d", $realtime, round);
+      // Insert no level below the root, so that no miss entry gets a slot and no walk merges.
+      // Every walk then takes an entry of its own, and 24 contexts fill all 16 whatever the keys.
+      write_policy(13, make_policy(root, 1'b0, 3'd0, round == 0 ? 8'h00 : 8'h01, 8'h00));
+      $display("[%0t] full: fills withheld, round %0d, insert mask %02h", $realtime, round,
+               round == 0 ? 8'h00 : 8'h01);
       u_axi1.clear_records();
       u_axi1.withhold = 1'b1;
       scoreboard.suspend_timeouts(1'b1);
@@ -1320,7 +1324,7 @@ module homam_ixc_tb;
       if (most != 16)
         fail($sformatf("full: %0d reads outstanding from one slice with fills withheld, expected 16", most));
       if (u_lanes.queued() == 0)
-        fail("full: every request was accepted while 32 contexts were waiting");
+        fail("full: every request was accepted while every context was waiting");
 
       // Release: beats back to back to the one slice
       u_axi1.prefer_slice = SLICE;
@@ -1337,6 +1341,7 @@ module homam_ixc_tb;
       u_axi1.latency_max = 40;
 
       // Start the next round from an empty cache with the root cached
+      write_policy(13, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
       flush();
       send_wait(0, leaf_key(0, 0), 13, 0);
     end
