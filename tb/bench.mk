@@ -81,3 +81,99 @@ test-check-golden-trace:
 	@rm -f $(BENCH_OUT)/bad/missing.txt
 	$(call expect_trace_failure,missing,$(BENCH_OUT)/bad/missing.txt,cannot open)
 	@echo "PASS test-check-golden-trace: the check refused every bad trace"
+
+# Every run of the bench in four states, and the power-up run from random start states
+
+BENCH_PERIOD := +period_ns=1.111
+DESIGN_TOP := homam_ixc
+POWER_UP_OUT := build/tb_power_up
+POWER_UP_HOLDS := both core ahb
+POWER_UP_SEEDS := 1 2 3
+VERILATOR ?= verilator
+
+.PHONY: bench-four-state bench-power-up bench-power-up-verilator
+
+# $(call bench_passed,LOG): true when the run printed BENCH PASS and no failure or error
+bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -qE '^(BENCH FAIL|ERROR:|%Error)' $(1)
+
+# $(call bench_first_error,LOG): the first error line of a run
+bench_first_error = { grep -m1 '^BENCH ERROR' $(1) || grep -m1 -E '^(ERROR:|%Error)' $(1); } | cut -c1-200
+
+# $(call pending_verdict,KEY,TARGET): from the shell's failed and total counts; failing runs pass the
+# target only while KEY stands in tb/pending, and a listed key whose runs all pass fails it
+define pending_verdict
+if [ $$failed -eq 0 ]; then \
+	if grep -q '^$(1)[[:space:]]' tb/pending 2>/dev/null; then \
+		echo "FAIL $(2): all $$total runs pass, so remove $(1) from tb/pending"; exit 1; \
+	fi; \
+	echo "PASS $(2): $$total runs"; \
+elif grep -q '^$(1)[[:space:]]' tb/pending 2>/dev/null; then \
+	echo "$(2): $$failed of $$total runs fail, listed in tb/pending as $(1)"; \
+else \
+	echo "FAIL $(2): $$failed of $$total runs fail"; exit 1; \
+fi
+endef
+
+# Run each entry of the bench list in the four-state simulator, as sign-off runs them in Verilator
+bench-four-state:
+	@$(call bench_file_list,$(BENCH_OUT)/files.f)
+	@mkdir -p $(BENCH_OUT)/four_state
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(BENCH_OUT)/four_state/runs.txt
+	@failed=0; total=0; \
+	while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' =' ',-'); log=$(BENCH_OUT)/four_state/$$name.log; \
+		total=$$((total + 1)); \
+		$(call bench_sim,$(BENCH_OUT)/files.f,$(BENCH_TOP),$$log,$(BENCH_THREADS),$$args $(BENCH_PERIOD),$(BENCH_OUT)/cache); \
+		if $(call bench_passed,$$log); then \
+			echo "bench-four-state: $$args: pass"; \
+		else \
+			failed=$$((failed + 1)); echo "bench-four-state: $$args: fail, $$($(call bench_first_error,$$log))"; \
+		fi; \
+	done < $(BENCH_OUT)/four_state/runs.txt; \
+	$(call pending_verdict,bench_four_state,bench-four-state)
+
+# Power up with both pins low from a random state of the design, releasing both pins together or
+# holding one of them, in the four-state simulator
+bench-power-up:
+	@$(call bench_file_list,$(POWER_UP_OUT)/files.f)
+	@mkdir -p $(POWER_UP_OUT)/four_state
+	@failed=0; total=0; \
+	for hold in $(POWER_UP_HOLDS); do \
+		for seed in $(POWER_UP_SEEDS); do \
+			log=$(POWER_UP_OUT)/four_state/$$hold-$$seed.log; total=$$((total + 1)); \
+			$(call bench_sim_random,$(POWER_UP_OUT)/files.f,$(BENCH_TOP),$$log,$(BENCH_THREADS),+test=power_up +reset=$$hold +seed=$$seed $(BENCH_PERIOD),$(POWER_UP_OUT)/cache,$$seed,$(DESIGN_TOP)); \
+			if $(call bench_passed,$$log); then \
+				echo "bench-power-up: $$hold held, start $$seed: pass"; \
+			else \
+				failed=$$((failed + 1)); echo "bench-power-up: $$hold held, start $$seed: fail, $$($(call bench_first_error,$$log))"; \
+			fi; \
+		done; \
+	done; \
+	$(call pending_verdict,bench_power_up,bench-power-up)
+
+# The same runs in Verilator, which randomizes every variable of the design and the bench. The C++
+# is compiled without optimization, because the runs are short and an optimized build takes minutes.
+bench-power-up-verilator:
+	@$(call bench_file_list,$(POWER_UP_OUT)/files.f)
+	@mkdir -p $(POWER_UP_OUT)/verilator_runs
+	@echo "bench-power-up-verilator: building $(BENCH_TOP) with random initial values"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \
+		--top-module $(BENCH_TOP) -f $(POWER_UP_OUT)/files.f --Mdir $(POWER_UP_OUT)/verilator -j $(BENCH_THREADS) \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+		-o $(BENCH_TOP) > $(POWER_UP_OUT)/verilator_build.log 2>&1 \
+		|| { echo "FAIL bench-power-up-verilator: the build failed, see $(POWER_UP_OUT)/verilator_build.log"; exit 1; }
+	@failed=0; total=0; \
+	for hold in $(POWER_UP_HOLDS); do \
+		for seed in $(POWER_UP_SEEDS); do \
+			log=$(POWER_UP_OUT)/verilator_runs/$$hold-$$seed.log; total=$$((total + 1)); \
+			$(POWER_UP_OUT)/verilator/$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+$$seed \
+				+test=power_up +reset=$$hold +seed=$$seed $(BENCH_PERIOD) > $$log 2>&1; \
+			if $(call bench_passed,$$log); then \
+				echo "bench-power-up-verilator: $$hold held, start $$seed: pass"; \
+			else \
+				failed=$$((failed + 1)); echo "bench-power-up-verilator: $$hold held, start $$seed: fail, $$($(call bench_first_error,$$log))"; \
+			fi; \
+		done; \
+	done; \
+	$(call pending_verdict,bench_power_up,bench-power-up-verilator)

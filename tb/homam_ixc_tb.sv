@@ -247,6 +247,70 @@ module homam_ixc_tb;
     fatal($sformatf("run watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
   end
 
+  // Port rules from power-up
+  bit power_checks;
+  bit ahb_started;
+  longint unsigned core_edges;
+  int core_high_edges;
+  longint unsigned ahb_edges;
+  int ahb_high_edges;
+  longint unsigned core_reset_end;
+  longint unsigned power_check_cycles;
+
+  // Count the edges at which each pin was sampled high; the reset ends at the second
+  always @(posedge clk) begin
+    core_edges = core_edges + 1;
+    if (rst_n !== 1'b1)
+      core_high_edges = 0;
+    else if (core_high_edges < 2)
+      core_high_edges = core_high_edges + 1;
+    if (rst_n === 1'b1 && core_high_edges == 2 && core_reset_end == 0)
+      core_reset_end = core_edges;
+  end
+
+  always @(posedge hclk) begin
+    ahb_edges = ahb_edges + 1;
+    if (hresetn !== 1'b1)
+      ahb_high_edges = 0;
+    else if (ahb_high_edges < 2)
+      ahb_high_edges = ahb_high_edges + 1;
+  end
+
+  // Check the core ports in the middle of every cycle after the first edge
+  always @(negedge clk) begin
+    if (power_checks && core_edges > 0) begin
+      power_check_cycles = power_check_cycles + 1;
+      if (core_high_edges < 2) begin
+        if (lane_req_ready !== 8'h00 || lane_rsp_valid !== 8'h00)
+          fail($sformatf("power-up: lane_req_ready %02h lane_rsp_valid %02h %0d cycles after the first edge, in reset",
+                         lane_req_ready, lane_rsp_valid, core_edges));
+        if (axi0_arvalid !== 1'b0 || axi1_arvalid !== 1'b0)
+          fail($sformatf("power-up: axi0_arvalid %b axi1_arvalid %b %0d cycles after the first edge, in reset",
+                         axi0_arvalid, axi1_arvalid, core_edges));
+      end else begin
+        if (core_edges == core_reset_end && lane_req_ready !== 8'hFF)
+          fail($sformatf("power-up: lane_req_ready %02h in the first cycle after the core reset ended",
+                         lane_req_ready));
+        if ($isunknown(lane_req_ready))
+          fail($sformatf("power-up: lane_req_ready %02h after the core reset", lane_req_ready));
+        if (u_lanes.accept_count == 0 && (lane_rsp_valid !== 8'h00 || axi0_arvalid !== 1'b0 || axi1_arvalid !== 1'b0))
+          fail($sformatf("power-up: lane_rsp_valid %02h axi0_arvalid %b axi1_arvalid %b before any probe was accepted",
+                         lane_rsp_valid, axi0_arvalid, axi1_arvalid));
+      end
+      if ($isunknown(axi0_rready) || $isunknown(axi1_rready))
+        fail($sformatf("power-up: axi0_rready %b axi1_rready %b", axi0_rready, axi1_rready));
+    end
+  end
+
+  // Check the AHB port in the middle of every hclk cycle after the first edge, until a transfer starts
+  always @(negedge hclk) begin
+    if (power_checks && ahb_edges > 0 && (ahb_high_edges < 2 || !ahb_started)) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("power-up: ahb_hreadyout %b ahb_hresp %b %0d hclk cycles after the first edge, %s",
+                       ahb_hreadyout, ahb_hresp, ahb_edges, ahb_high_edges < 2 ? "in reset" : "idle"));
+    end
+  end
+
   // Policy, key and timing utilities
 
   function automatic policy_t make_policy(bit [25:0] root, bit kind, bit [2:0] offset, bit [7:0] insert,
@@ -2774,6 +2838,121 @@ module homam_ixc_tb;
     check_counters();
   endtask
 
+  // Power-up from an arbitrary state
+
+  // Take an AHB transfer whose address phase is sampled at the second rising edge after hresetn rose
+  task automatic ahb_first_transfer(bit write, bit [11:0] address, bit [31:0] write_data, output bit [31:0] data,
+                                    output bit error);
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_started = 1'b1;
+    u_ahb.transfer(write, address, write_data, 3'd2, data, error, 1'b1);
+  endtask
+
+  // Release the core pin and note the lanes that wait for the end of its reset
+  task automatic release_power_up_core(ref bit waiting[LANES]);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    u_lanes.mark();
+    for (int lane = 0; lane < LANES; lane++)
+      waiting[lane] = u_lanes.presented[lane] != null;
+  endtask
+
+  task automatic test_power_up();
+    string held;
+    bit [31:0] data;
+    bit error;
+    bit waiting[LANES];
+    string pin;
+    string late;
+    bit [31:0] keys[$];
+    bit [25:0] root;
+
+    if (!$value$plusargs("reset=%s", held))
+      held = "both";
+    if (held != "both" && held != "core" && held != "ahb")
+      fatal($sformatf("power-up: +reset=%s is not both, core or ahb", held));
+    pin = held == "both" ? "neither pin" : held == "core" ? "rst_n" : "hresetn";
+    $display("[%0t] power-up: both pins low, %s held", $realtime, pin);
+
+    u_lanes.checks_enabled = 1'b0;
+    u_axi0.checks_enabled = 1'b0;
+    u_axi1.checks_enabled = 1'b0;
+    u_ahb.checks_enabled = 1'b0;
+    power_checks = 1'b1;
+    u_axi0.power_up();
+    u_axi1.power_up();
+    present_through_reset();
+    repeat (6) @(posedge hclk);
+
+    // Release the pins, the held one last
+    case (held)
+      "both": begin
+        release_power_up_core(waiting);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+      "core": begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+        $display("[%0t] power-up: hresetn released, rst_n held", $realtime);
+        ahb_first_transfer(1'b0, REG_ID, 32'h0, data, error);
+        if (!error)
+          fail("power-up: the first AHB read after the AHB reset got OKAY with the core in reset");
+        clocks(20);
+        release_power_up_core(waiting);
+      end
+      default: begin
+        release_power_up_core(waiting);
+        $display("[%0t] power-up: rst_n released, hresetn held", $realtime);
+        repeat (30) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    endcase
+    $display("[%0t] power-up: pins high, %0d cycles checked so far", $realtime, power_check_cycles);
+
+    // Access the AHB port in its first cycle
+    if (held != "core") begin
+      ahb_first_transfer(1'b0, REG_ID, 32'h0, data, error);
+      if (error)
+        fail("power-up: the first AHB read after both resets got an ERROR response");
+      else if (data !== ID_VALUE)
+        fail($sformatf("power-up: the first AHB read after both resets returned %08h", data));
+    end
+
+    // Lanes waiting at the end of the core reset are taken at once
+    clocks(8);
+    late = "";
+    for (int lane = 0; lane < LANES; lane++)
+      if (waiting[lane] && (!u_lanes.accepted_since_mark[lane]
+                            || u_lanes.first_accept_since_mark[lane] != longint'(core_reset_end)))
+        late = {late, $sformatf(" lane %0d at %0d", lane, u_lanes.first_accept_since_mark[lane])};
+    if (late != "")
+      fail($sformatf("power-up: requests waiting at the end of the core reset taken late, expected at %0d:%s",
+                     core_reset_end, late));
+    u_lanes.checks_enabled = 1'b1;
+    u_axi0.checks_enabled = 1'b1;
+    u_axi1.checks_enabled = 1'b1;
+    u_ahb.checks_enabled = 1'b1;
+    wait_clear();
+    expect_register(REG_ID, ID_VALUE, "identification");
+    settle();
+    $display("[%0t] power-up: reset ended at cycle %0d, %0d probes answered, %0d cycles checked", $realtime,
+             core_reset_end, scoreboard.answered_total, power_check_cycles);
+    power_checks = 1'b0;
+
+    // Walk a fresh tree from the arbitrary start
+    root = random_tree(3, 120, 4, 6);
+    write_policy(9, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+    keys = builder.keys;
+    for (int n = 0; n < 240; n++)
+      u_lanes.send(n % LANES, keys[$urandom_range(0, keys.size() - 1)], 9);
+    settle();
+    check_counters();
+  endtask
+
   // Run
 
   initial begin
@@ -2783,10 +2962,18 @@ module homam_ixc_tb;
     error_limit = 20;
     core_release_time = 0.0;
     traffic_on = 1'b0;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    power_checks = 1'b0;
+    ahb_started = 1'b0;
+    core_edges = 0;
+    core_high_edges = 0;
+    ahb_edges = 0;
+    ahb_high_edges = 0;
+    core_reset_end = 0;
+    power_check_cycles = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    rst_n = test_name == "power_up";
+    hresetn = test_name == "power_up";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2801,6 +2988,14 @@ module homam_ixc_tb;
     $display("homam_ixc_tb: test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, period_ns,
              hclk_period_ns);
 
+    // Drop the pins for a power-up after time zero, because a simulator starts a variable at its
+    // value without an edge, and an asynchronous reset would then wait for the first clock edge
+    if (test_name == "power_up") begin
+      #0.05;
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+    end
+
     memory = new();
     model = new(memory);
     scoreboard = new(model, memory);
@@ -2814,7 +3009,8 @@ module homam_ixc_tb;
                              period_ns, hclk_period_ns));
     end
 
-    power_up();
+    if (test_name != "power_up")
+      power_up();
     case (test_name)
       "workload": test_workload();
       "regions": test_regions();
@@ -2827,6 +3023,7 @@ module homam_ixc_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "placement": test_placement();
+      "power_up": test_power_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

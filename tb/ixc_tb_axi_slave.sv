@@ -292,8 +292,9 @@ module ixc_tb_axi_slave #(
       if (arvalid === 1'b1 && ($isunknown(araddr) || $isunknown(arid)))
         fail($sformatf("AXI %0d: unknown ARADDR %08h or ARID %02h with ARVALID high", PORT, araddr, arid));
     end
-    // An AR raised while the reset reaches the arbiter counts as offered at the reset
-    if (rst_n === 1'b0 && reset_cycles <= 4 && arvalid === 1'b1 && !ar_waiting && !held_pending) begin
+    // An AR raised while a core reset reaches the arbiter counts as offered at the reset. A power-up
+    // clears the AR register, and checks stay off through it.
+    if (checks_enabled && rst_n === 1'b0 && reset_cycles <= 4 && arvalid === 1'b1 && !ar_waiting && !held_pending) begin
       held_pending = 1'b1;
       held_addr = araddr;
       held_id = arid;
