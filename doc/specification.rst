@@ -746,6 +746,19 @@ simulator's random numbers, so the trace belongs to the simulator that wrote
 it, and a change of the testbench that draws them differently needs a new trace
 from the frozen RTL.
 
+Every run is also made in the four-state simulator (``make bench-four-state``),
+beside the sign-off command's runs in Verilator. The two simulators draw
+different random numbers from the same seed, so a run does not drive the same
+stimulus in both. A check must therefore hold for every stimulus that its run
+can draw. The full-contexts run, for example, withholds fills with no level
+below the root inserted, because a walk that merges into another walk's miss
+entry leaves an entry unused, and 24 contexts then need not fill all 16.
+
+A run that fails on the current RTL stays in and is listed in
+``tb/pending``, one row per make target, with the failing case. Such a target
+then passes with the row, and fails once its runs all pass, so that the row is
+removed.
+
 The miss queue, the fill register and the slot protocol are model-checked in
 Murphi before their RTL, in one model of the messages and one of the step
 pipeline, cycle by cycle, at the smallest size at which requests collide. They
@@ -759,11 +772,15 @@ testbench run.
    * - Where
      - What runs
    * - CI (``bash .ci/run``)
-     - The sign-off command's lock, design and bench checks, with mutants,
-       and coverage from RTL freeze on. The flow through global placement of
-       the slice, and an equivalence proof of its last netlist. The sign-off
-       command's early checks on every level. The check of the placed design
-       against the floorplan and scan targets.
+     - The sign-off command's lock, design, bench, mutant and coverage
+       checks at both levels. Every run in the four-state simulator, and the
+       power-up runs there. The flow through global placement of the slice,
+       and an equivalence proof of its last netlist. The sign-off command's
+       early checks on every level. The check of the placed design against
+       the floorplan and scan targets.
+   * - ``make bench-power-up-verilator``
+     - The power-up runs in Verilator from random initial values, outside
+       CI because the build takes several minutes
    * - ``make signoff``
      - Every level from a clean checkout to GDS, revision B included, the
        full sign-off at every level, and the project's own scripts. These are
@@ -773,3 +790,47 @@ testbench run.
        count of cells that the ECO moves.
    * - ``make model``
      - The Murphi models, outside CI
+
+Power-up
+~~~~~~~~
+
+The power-up run (``+test=power_up``) starts the design from an arbitrary
+state with both reset pins falling before the first clock edge. With
+``+reset=both`` both pins are released after six cycles of ``hclk``, the core
+pin first. With ``+reset=core`` the core pin is held after the AHB reset has
+ended, and an AHB read in the first cycle after the AHB reset must get an ERROR
+response before the core pin is released 20 cycles of ``clk`` later. With
+``+reset=ahb`` the AHB pin is held for another 30 cycles of ``hclk`` while the
+lanes run. Requests wait on
+every lane through the reset.
+
+The testbench checks the ports in the middle of every cycle, from the first
+rising edge of each clock on, because every output comes from a register with
+a synchronous reset. While a domain is in reset, that is until the second
+rising edge of its clock at which its pin is sampled high, these must hold:
+
+==================================== =====================
+Port                                 Value
+==================================== =====================
+``lane_req_ready``                   0
+``lane_rsp_valid``                   0
+``axi0_arvalid``, ``axi1_arvalid``   0
+``axi0_rready``, ``axi1_rready``     0 or 1, never unknown
+``ahb_hreadyout``                    1
+``ahb_hresp``                        0 (OKAY)
+==================================== =====================
+
+The AHB values must also hold after the AHB reset until the first transfer
+starts. In the first cycle after the core reset ends, ``lane_req_ready`` must
+be high on every lane, and each waiting request must be taken at the next edge. No
+response and no AR may appear before a probe has been taken. The run then
+reads the identification register in the first AHB cycle after the reset,
+writes a policy and checks 240 probes and the counters.
+
+``make bench-power-up`` runs the three holds from random start states 1 to 3 in
+the four-state simulator, which keeps the design in two states for this.
+``make bench-power-up-verilator`` builds the testbench in Verilator with
+random initial values (``--x-initial unique``) and runs the same nine with
+``+verilator+rand+reset+2``, which also randomizes the testbench's own
+uninitialized variables. In the sign-off command's bench runs, which start
+from zeros, the power-up run is not listed, because the bench list is full.
