@@ -100,15 +100,18 @@ bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -qE '^(BENCH FAIL|ERROR:|%Er
 bench_first_error = { grep -m1 '^BENCH ERROR' $(1) || grep -m1 -E '^(ERROR:|%Error)' $(1); } | cut -c1-200
 
 # $(call pending_verdict,KEY,TARGET): from the shell's failed and total counts; failing runs pass the
-# target only while KEY stands in tb/pending, and a listed key whose runs all pass fails it
+# target only while KEY stands in the project's list of open items, and a listed key whose runs all
+# pass fails it
+PENDING := signoff/pending
+
 define pending_verdict
 if [ $$failed -eq 0 ]; then \
-	if grep -q '^$(1)[[:space:]]' tb/pending 2>/dev/null; then \
-		echo "FAIL $(2): all $$total runs pass, so remove $(1) from tb/pending"; exit 1; \
+	if grep -q '^$(1)[[:space:]]' $(PENDING) 2>/dev/null; then \
+		echo "FAIL $(2): all $$total runs pass, so remove $(1) from $(PENDING)"; exit 1; \
 	fi; \
 	echo "PASS $(2): $$total runs"; \
-elif grep -q '^$(1)[[:space:]]' tb/pending 2>/dev/null; then \
-	echo "$(2): $$failed of $$total runs fail, listed in tb/pending as $(1)"; \
+elif grep -q '^$(1)[[:space:]]' $(PENDING) 2>/dev/null; then \
+	echo "$(2): $$failed of $$total runs fail, listed in $(PENDING) as $(1)"; \
 else \
 	echo "FAIL $(2): $$failed of $$total runs fail"; exit 1; \
 fi
@@ -131,7 +134,7 @@ bench-four-state:
 			failed=$$((failed + 1)); echo "bench-four-state: $$args: fail, $$($(call bench_first_error,$$log))"; \
 		fi; \
 	done < $(BENCH_OUT)/four_state/runs.txt; \
-	$(call pending_verdict,bench_four_state,bench-four-state)
+	$(call pending_verdict,checks:bench_four_state,bench-four-state)
 
 # Power up with both pins low from a random state of the design, releasing both pins together or
 # holding one of them, in the four-state simulator
@@ -150,7 +153,7 @@ bench-power-up:
 			fi; \
 		done; \
 	done; \
-	$(call pending_verdict,bench_power_up,bench-power-up)
+	$(call pending_verdict,checks:bench_power_up,bench-power-up)
 
 # The same runs in Verilator, which randomizes every variable of the design and the bench. The C++
 # is compiled without optimization, because the runs are short and an optimized build takes minutes.
@@ -176,4 +179,4 @@ bench-power-up-verilator:
 			fi; \
 		done; \
 	done; \
-	$(call pending_verdict,bench_power_up,bench-power-up-verilator)
+	$(call pending_verdict,checks:bench_power_up,bench-power-up-verilator)
