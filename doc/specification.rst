@@ -755,9 +755,9 @@ below the root inserted, because a walk that merges into another walk's miss
 entry leaves an entry unused, and 24 contexts then need not fill all 16.
 
 A run that fails on the current RTL stays in and is listed in
-``tb/pending``, one row per make target, with the failing case. Such a target
-then passes with the row, and fails once its runs all pass, so that the row is
-removed.
+``signoff/pending`` under ``checks:`` and the make target's name, with the
+failing case. Such a target then passes with the row, and fails once its runs
+all pass, so that the row is removed.
 
 The miss queue, the fill register and the slot protocol are model-checked in
 Murphi before their RTL, in one model of the messages and one of the step
