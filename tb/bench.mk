@@ -91,7 +91,7 @@ POWER_UP_HOLDS := both core ahb
 POWER_UP_SEEDS := 1 2 3
 VERILATOR ?= verilator
 
-.PHONY: bench-four-state bench-power-up bench-power-up-verilator
+.PHONY: bench-four-state bench-power-up bench-power-up-verilator bench-register-map
 
 # $(call bench_passed,LOG): true when the run printed BENCH PASS and no failure or error
 bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -qE '^(BENCH FAIL|ERROR:|%Error)' $(1)
@@ -180,3 +180,16 @@ bench-power-up-verilator:
 		done; \
 	done; \
 	$(call pending_verdict,checks:bench_power_up,bench-power-up-verilator)
+
+# The register map as the interface gives it: control bits, counter addresses, enable and clear
+bench-register-map:
+	@$(call bench_file_list,$(BENCH_OUT)/files.f)
+	@mkdir -p $(BENCH_OUT)/register_map
+	@failed=0; total=1; log=$(BENCH_OUT)/register_map/sim.log; \
+	$(call bench_sim,$(BENCH_OUT)/files.f,$(BENCH_TOP),$$log,$(BENCH_THREADS),+test=register_map +seed=1 $(BENCH_PERIOD),$(BENCH_OUT)/cache); \
+	if $(call bench_passed,$$log); then \
+		echo "bench-register-map: pass"; \
+	else \
+		failed=1; echo "bench-register-map: fail, $$($(call bench_first_error,$$log))"; \
+	fi; \
+	$(call pending_verdict,checks:bench_register_map,bench-register-map)

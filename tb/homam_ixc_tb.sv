@@ -2953,6 +2953,65 @@ module homam_ixc_tb;
     check_counters();
   endtask
 
+  // Register map as the interface gives it
+
+  task automatic read_interface_counters(int slice, output bit [31:0] values[5]);
+    for (int n = 0; n < 5; n++)
+      ahb_read(REG_COUNTERS + 12'(32 * slice + 4 * n), values[n]);
+  endtask
+
+  task automatic test_register_map();
+    bit [31:0] data;
+    bit [31:0] values[5];
+    bit [31:0] held_cycles;
+    bit [25:0] root;
+
+    // Check the control register after reset
+    ahb_read(REG_CONTROL, data);
+    $display("[%0t] register map: control reads %08h after reset", $realtime, data);
+    if (data[2:1] != 2'b01)
+      fail($sformatf("register map: control reads %08h after reset, expected bit 1 set and bit 2 clear", data));
+
+    // Compare every slice's counters at its own address
+    root = random_tree(3, 120, 4, 6);
+    write_policy(9, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
+    for (int n = 0; n < 160; n++)
+      u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 9);
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_interface_counters(slice, values);
+      $display("[%0t] register map: slice %0d counters %0d %0d %0d %0d, %0d cycles", $realtime, slice, values[0],
+               values[1], values[2], values[3], values[4]);
+      scoreboard.check_counters(slice, values[0], values[1], values[2], values[3]);
+      if (values[4] == 0)
+        fail($sformatf("register map: slice %0d counted no cycles while enabled", slice));
+    end
+
+    // Stop the counters, which then hold
+    ahb_write(REG_CONTROL, 32'h0);
+    ahb_read(REG_CONTROL, data);
+    if (data[1] != 1'b0)
+      fail($sformatf("register map: control reads %08h after the enable was written 0", data));
+    read_interface_counters(0, values);
+    held_cycles = values[4];
+    clocks(50);
+    read_interface_counters(0, values);
+    if (values[4] != held_cycles)
+      fail($sformatf("register map: slice 0 cycles moved from %0d to %0d while disabled", held_cycles, values[4]));
+
+    // Clear them and start again
+    ahb_write(REG_CONTROL, 32'h6);
+    ahb_read(REG_CONTROL, data);
+    if (data[2:1] != 2'b01)
+      fail($sformatf("register map: control reads %08h after enable and clear", data));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_interface_counters(slice, values);
+      if (values[0] != 0 || values[1] != 0 || values[2] != 0 || values[3] != 0)
+        fail($sformatf("register map: slice %0d counters %0d %0d %0d %0d after the clear", slice, values[0],
+                       values[1], values[2], values[3]));
+    end
+  endtask
+
   // Run
 
   initial begin
@@ -3024,6 +3083,7 @@ module homam_ixc_tb;
       "random": test_random();
       "placement": test_placement();
       "power_up": test_power_up();
+      "register_map": test_register_map();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
