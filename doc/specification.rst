@@ -754,6 +754,12 @@ can draw. The full-contexts run, for example, withholds fills with no level
 below the root inserted, because a walk that merges into another walk's miss
 entry leaves an entry unused, and 24 contexts then need not fill all 16.
 
+Two runs are not in the sign-off command's list, which holds twelve at most.
+The power-up run is described below. The register-map run
+(``+test=register_map``, ``make bench-register-map``) reads the control
+register after reset, compares every slice's counters at the addresses of the
+register map with the testbench's counts, and stops and clears the counters.
+
 A run that fails on the current RTL stays in and is listed in
 ``signoff/pending`` under ``checks:`` and the make target's name, with the
 failing case. Such a target then passes with the row, and fails once its runs
@@ -773,8 +779,8 @@ testbench run.
      - What runs
    * - CI (``bash .ci/run``)
      - The sign-off command's lock, design, bench, mutant and coverage
-       checks at both levels. Every run in the four-state simulator, and the
-       power-up runs there. The flow through global placement of the slice,
+       checks at both levels. Every run in the four-state simulator, with
+       the power-up and register-map runs. The flow through global placement of the slice,
        and an equivalence proof of its last netlist. The sign-off command's
        early checks on every level. The check of the placed design against
        the floorplan and scan targets.
