@@ -161,7 +161,7 @@ bench-power-up-verilator:
 	@$(call bench_file_list,$(POWER_UP_OUT)/files.f)
 	@mkdir -p $(POWER_UP_OUT)/verilator_runs
 	@echo "bench-power-up-verilator: building $(BENCH_TOP) with random initial values"
-	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \
+	@$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \
 		--top-module $(BENCH_TOP) -f $(POWER_UP_OUT)/files.f --Mdir $(POWER_UP_OUT)/verilator -j $(BENCH_THREADS) \
 		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 		-o $(BENCH_TOP) > $(POWER_UP_OUT)/verilator_build.log 2>&1 \
