@@ -838,5 +838,6 @@ the four-state simulator, which keeps the design in two states for this.
 ``make bench-power-up-verilator`` builds the testbench in Verilator with
 random initial values (``--x-initial unique``) and runs the same nine with
 ``+verilator+rand+reset+2``, which also randomizes the testbench's own
-uninitialized variables. In the sign-off command's bench runs, which start
-from zeros, the power-up run is not listed, because the bench list is full.
+uninitialized variables. The sign-off command builds its bench the same way,
+so the run would start from a random state there too if it were listed with
+``+verilator+rand+reset+2`` among its plusargs.
