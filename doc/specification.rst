@@ -807,8 +807,7 @@ pin first. With ``+reset=core`` the core pin is held after the AHB reset has
 ended, and an AHB read in the first cycle after the AHB reset must get an ERROR
 response before the core pin is released 20 cycles of ``clk`` later. With
 ``+reset=ahb`` the AHB pin is held for another 30 cycles of ``hclk`` while the
-lanes run. Requests wait on
-every lane through the reset.
+lanes run. Requests wait on every lane through the reset.
 
 The testbench checks the ports in the middle of every cycle, from the first
 rising edge of each clock on, because every output comes from a register with
@@ -828,8 +827,8 @@ Port                                 Value
 
 The AHB values must also hold after the AHB reset until the first transfer
 starts. In the first cycle after the core reset ends, ``lane_req_ready`` must
-be high on every lane, and each waiting request must be taken at the next edge. No
-response and no AR may appear before a probe has been taken. The run then
+be high on every lane, and each waiting request must be taken at the next
+edge. No response and no AR may appear before a probe has been taken. The run then
 reads the identification register in the first AHB cycle after the reset,
 writes a policy and checks 240 probes and the counters.
 
