@@ -95,6 +95,19 @@ The existing core-reset run allows six cycles for the first accept and passes.
 Either the RTL or the interface page must change. Both targets are listed in
 ``signoff/pending`` as ``checks:bench_power_up`` and pass as a listed miss.
 
+To see what else the reset fix must cover, the four-state runs were repeated
+in a scratch copy, not committed, with a synchronizer that asserts on the
+pin's falling edge and releases through two flops. The lanes and AXI ports
+were then quiet in reset, and three faults remained:
+
+- The slices' assertions still fail at the first edge. The retiming register
+  beside each slice (``rtl/top/ixc_reset_retime.sv``) has no reset, so the
+  slice leaves its start state only at the second edge.
+- ``ahb_hresp`` stays 1 after the first ``hclk`` edge in reset. The AHB
+  side's reset branch (``rtl/top/ixc_ahb_if.sv``, line 63) is skipped while
+  ``address_taken`` is set, and that flop starts at an arbitrary value.
+- The waiting requests are taken one cycle late, as above.
+
 Register map
 ------------
 
@@ -149,5 +162,6 @@ Not run
 The whole ``.ci/run`` was not run, nor the top's function step with coverage.
 The power-up and register-map runs are not in sign-off's bench list, which is
 full at twelve runs, so sign-off's bench, coverage, mutant and gate-level
-checks do not run them. The netlists were not simulated, and the power-up run
-was not tried on a reset synchronizer that asserts at once.
+checks do not run them. The netlists were not simulated, and the scratch
+synchronizer was tried in the four-state simulator only, from starts 1 and 3
+with the ``both`` and ``core`` holds.
