@@ -149,8 +149,11 @@ Slice function step (``--only``)          Coverage   Bench     Mutants    Wall t
 ``lock,design,bench,mutants,coverage``    241 s      246 s     527 s      530 s
 ========================================  =========  ========  =========  =========
 
-Coverage thus added 135 s at the slice. The top's step was not run both ways.
-Taking the same share of its 249 s gives about 140 s more there. With the
+Coverage thus added 135 s at the slice. The top's step was run with coverage
+only (``tb_ci_top``), in 925 s: bench 302 s, coverage 309 s, mutants 923 s.
+Taking the slice's share of the top's coverage time gives about 140 s more
+there. The mutant figures did not move from run ``mutants-2``: 29 of 30 and 20
+of 20 at the slice, 30 of 30 and 19 of 20 at the top. With the
 four-state, power-up and register-map steps (about 3 minutes together), CI
 grows from the 23 minutes of run ``ci-2`` to about 31 minutes, over its
 20-minute aim. These times were taken on a machine with a load of about 20,
@@ -159,7 +162,8 @@ and ``ci-2`` on one with eight cores busy, so they compare only roughly.
 Not run
 -------
 
-The whole ``.ci/run`` was not run, nor the top's function step with coverage.
+The whole ``.ci/run`` was not run, nor the top's function step without
+coverage.
 The power-up and register-map runs are not in sign-off's bench list, which is
 full at twelve runs, so sign-off's bench, coverage, mutant and gate-level
 checks do not run them. The netlists were not simulated, and the scratch
