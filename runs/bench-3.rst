@@ -76,8 +76,8 @@ valid before its reset arrives. Verilator, with assertions on, did not report
 them from its three starts. The cause is the reset synchronizer
 (``rtl/top/ixc_reset_sync.sv``), which takes the pin as data, so that the reset
 reaches the top's registers at the third edge, and the slices and the AR
-registers at the fourth.
-This is design review finding RV-4, whose RTL fix is being made separately.
+registers at the fourth. The design review found the same fault in the reset
+synchronizers, and their fix is not in this branch.
 
 Every start also shows a second fault, which the reset fix alone will not
 clear. The interface page (Clocks, resets and modes) gives ``lane_req_ready``
@@ -151,11 +151,10 @@ Slice function step (``--only``)          Coverage   Bench     Mutants    Wall t
 
 Coverage thus added 135 s at the slice. The top's step was run with coverage
 only (``tb_ci_top``), in 925 s: bench 302 s, coverage 309 s, mutants 923 s.
-Taking the slice's share of the top's coverage time gives about 140 s more
+Taking the slice's share of the top's coverage time gives 140 to 170 s more
 there. The mutant figures did not move from run ``mutants-2``: 29 of 30 and 20
-of 20 at the slice, 30 of 30 and 19 of 20 at the top. With the
-four-state, power-up and register-map steps (about 3 minutes together), CI
-grows from the 23 minutes of run ``ci-2`` to about 31 minutes, over its
+of 20 at the slice, 30 of 30 and 19 of 20 at the top. With the four-state,
+power-up and register-map steps (about 3 minutes together), CI grows from the 23 minutes of run ``ci-2`` to about 31 minutes, over its
 20-minute aim. These times were taken on a machine with a load of about 20,
 and ``ci-2`` on one with eight cores busy, so they compare only roughly.
 
@@ -163,8 +162,7 @@ Not run
 -------
 
 The whole ``.ci/run`` was not run, nor the top's function step without
-coverage.
-The power-up and register-map runs are not in sign-off's bench list, which is
+coverage. The power-up and register-map runs are not in sign-off's bench list, which is
 full at twelve runs, so sign-off's bench, coverage, mutant and gate-level
 checks do not run them. The netlists were not simulated, and the scratch
 synchronizer was tried in the four-state simulator only, from starts 1 and 3
