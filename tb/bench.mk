@@ -66,14 +66,18 @@ define expect_trace_failure
 		fi
 endef
 
-# The check must stop at a changed cycle, and refuse a trace that is cut short, empty or missing
+# The check must stop at a changed handshake or a changed payload of a valid lane, and refuse a
+# trace that is cut short, empty or missing
 test-check-golden-trace:
 	@$(call bench_file_list,$(BENCH_OUT)/files.f)
 	@test -s $(GOLDEN_TRACE) || { echo "FAIL test-check-golden-trace: $(GOLDEN_TRACE) is missing"; exit 1; }
 	@mkdir -p $(BENCH_OUT)/bad
-	@tclsh tb/corrupt_trace.tcl $(GOLDEN_TRACE) $(BENCH_OUT)/bad/changed.txt > $(BENCH_OUT)/bad/changed.where
+	@tclsh tb/corrupt_trace.tcl $(GOLDEN_TRACE) $(BENCH_OUT)/bad/changed.txt handshake > $(BENCH_OUT)/bad/changed.where
 	@cat $(BENCH_OUT)/bad/changed.where
 	$(call expect_trace_failure,changed,$(BENCH_OUT)/bad/changed.txt,$$(sed -n 's/^expect //p' $(BENCH_OUT)/bad/changed.where))
+	@tclsh tb/corrupt_trace.tcl $(GOLDEN_TRACE) $(BENCH_OUT)/bad/payload.txt payload > $(BENCH_OUT)/bad/payload.where
+	@cat $(BENCH_OUT)/bad/payload.where
+	$(call expect_trace_failure,payload,$(BENCH_OUT)/bad/payload.txt,$$(sed -n 's/^expect //p' $(BENCH_OUT)/bad/payload.where))
 	@head -c $$(( $$(wc -c < $(GOLDEN_TRACE)) / 2 )) $(GOLDEN_TRACE) > $(BENCH_OUT)/bad/short.txt
 	$(call expect_trace_failure,short,$(BENCH_OUT)/bad/short.txt,is cut short)
 	@: > $(BENCH_OUT)/bad/empty.txt

@@ -266,6 +266,43 @@ module ixc_tb_trace (
     end
   endfunction
 
+  // Compare one port's sample with the golden value
+  // A payload counts only while its valid is high, because the interface
+  // leaves it undefined otherwise; an unknown valid digit counts as high.
+  // Each valid is compared before its payload, so both sides agree on it.
+  function automatic bit differs(ixc_tb_trace_stream stream, int p);
+    string name;
+    string seen;
+    string expected;
+    string valid;
+    int digits;
+    name = stream.ports[p];
+    seen = stream.held_values[p];
+    expected = stream.last_values[p];
+    if (seen.len() != expected.len())
+      return 1'b1;
+    if (name == "axi0_araddr" || name == "axi0_arid")
+      return stream.held_values[stream.index["axi0_arvalid"]] == "0" ? 1'b0 : seen != expected;
+    if (name == "axi1_araddr" || name == "axi1_arid")
+      return stream.held_values[stream.index["axi1_arvalid"]] == "0" ? 1'b0 : seen != expected;
+    if (name != "lane_rsp_data")
+      return seen != expected;
+    valid = stream.held_values[stream.index["lane_rsp_valid"]];
+    digits = seen.len() / 8;
+    for (int lane = 0; lane < 8; lane++) begin
+      string digit;
+      int first;
+      digit = valid.substr(lane < 4 ? 1 : 0, lane < 4 ? 1 : 0);
+      if (digit.atohex() % (2 ** (lane % 4 + 1)) < 2 ** (lane % 4) && digit != "x" && digit != "X"
+          && digit != "z" && digit != "Z")
+        continue;
+      first = seen.len() - digits * (lane + 1);
+      if (seen.substr(first, first + digits - 1) != expected.substr(first, first + digits - 1))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Apply the golden line of this cycle, if any, then compare every port
   function automatic void check_sample(ixc_tb_trace_stream stream);
     longint unsigned cycle;
@@ -290,7 +327,7 @@ module ixc_tb_trace (
     end
     stream.have_last = 1'b1;
     foreach (stream.ports[p]) begin
-      if (stream.held_values[p] != stream.last_values[p]) begin
+      if (differs(stream, p)) begin
         stop($sformatf("first difference at %s cycle %0d, port %s: expected %s, seen %s", stream.name, cycle,
                        stream.ports[p], stream.last_values[p], stream.held_values[p]));
         return;
