@@ -1,0 +1,366 @@
+Revision B: the first waiter of a fill takes the pick
+
+--- a/rtl/slice/ixc_ctx_state.sv
++++ b/rtl/slice/ixc_ctx_state.sv
+@@ -33,7 +33,6 @@
+   input  logic                       land,
+   input  logic                       land_err,
+   input  logic [3:0]                 land_entry,
+-  input  logic [CW-1:0]              land_first,
+ 
+   // Resources for waiting contexts
+   input  logic                       entry_available,
+@@ -123,13 +122,11 @@
+     logic own_outcome;
+     logic wake_complete;
+     logic wake_error;
+-    logic wake_fill;
+     logic wake_resource;
+ 
+     assign own_outcome        = outcome_valid & (outcome_context == CW'(c));
+     assign wake_complete      = wait_line[c] & complete & (entry[c] == complete_entry);
+     assign wake_error         = wait_line[c] & land & land_err & (entry[c] == land_entry);
+-    assign wake_fill          = wait_line[c] & land & ~land_err & (land_first == CW'(c));
+     assign wake_resource      = resource_wake[c];
+ 
+     always_ff @(posedge clk) begin
+@@ -143,8 +140,9 @@
+           busy[c] <= 1'b1;
+         end
+         if (picked[c]) begin
+-          ready[c] <= 1'b0;
+-          busy[c]  <= 1'b1;
++          ready[c]     <= 1'b0;
++          busy[c]      <= 1'b1;
++          wait_line[c] <= 1'b0;
+         end
+         if (own_outcome) begin
+           busy[c]          <= 1'b0;
+@@ -152,7 +150,7 @@
+           wait_line[c]     <= outcome == OUTCOME_MERGE | outcome == OUTCOME_ALLOCATE;
+           wait_resource[c] <= outcome == OUTCOME_WAIT_LINE | outcome == OUTCOME_WAIT_RESP;
+         end
+-        if (wake_complete | wake_error | wake_fill) begin
++        if (wake_complete | wake_error) begin
+           wait_line[c] <= 1'b0;
+           ready[c]     <= 1'b1;
+         end
+@@ -170,7 +168,7 @@
+     logic [7:0] slot_q;
+     logic [2:0] source_q;
+ 
+-    assign fields_load = own_outcome | wake_complete | wake_error | wake_fill;
++    assign fields_load = own_outcome | wake_complete | wake_error;
+ 
+     ixc_icg u_gate (
+       .clk       (clk),
+@@ -191,10 +189,8 @@
+       end else if (wake_complete) begin
+         source_q <= SOURCE_SLOT;
+         slot_q   <= complete_slot;
+-      end else if (wake_error) begin
+-        source_q <= SOURCE_ERROR;
+       end else begin
+-        source_q <= SOURCE_FILL;
++        source_q <= SOURCE_ERROR;
+       end
+     end
+ 
+@@ -202,7 +198,7 @@
+     assign slot[c]   = slot_q;
+     assign source[c] = source_q;
+ 
+-    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome == OUTCOME_READY) | wake_complete | wake_error | wake_fill | wake_resource;
++    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome == OUTCOME_READY) | wake_complete | wake_error | wake_resource;
+   end
+ 
+   assign newly_ready = ready_next & ~(ready & ~picked);
+--- a/rtl/slice/ixc_fill.sv
++++ b/rtl/slice/ixc_fill.sv
+@@ -12,15 +12,10 @@
+ 
+   // Landing on a pending entry
+   input  logic         land,
+-  input  logic         land_err,
+   input  logic [3:0]   land_entry,
+   input  logic         land_has_slot,
+   input  logic [7:0]   land_slot,
+ 
+-  // First waiter's step reads the register in S2, and is picked the cycle before
+-  input  logic         release_fill,
+-  input  logic         release_next,
+-
+   // Held line and its entry
+   output logic [511:0] line,
+   output logic [3:0]   entry,
+@@ -28,28 +23,21 @@
+   output logic [7:0]   slot
+ );
+ 
+-  logic held;
+-  logic held_next;
+   logic free_next;
+-  logic load;
+   logic gated_clk;
+ 
+-  // Hold the register until the first waiter has read it
+-  assign held_next = (land & ~land_err) | (held & ~release_fill);
+-
++  // Take a fill in every cycle after reset. The first waiter is picked in the
++  // landing cycle and reads the register in the next, and a fill in that next
++  // cycle is only loaded at its end.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      held      <= 1'b0;
+       free_next <= 1'b0;
+     end else begin
+-      held      <= held_next;
+-      free_next <= ~held_next | release_next;
++      free_next <= 1'b1;
+     end
+   end
+ 
+-  // Keep the ready output one gate from its own register, because the top
+-  // gives it most of the cycle
+-  assign fill_ready = ~fill_valid & free_next;
++  assign fill_ready = free_next;
+ 
+   // Check that the top sends a fill only while the register is free
+   always_ff @(posedge clk) begin
+@@ -59,11 +47,9 @@
+   end
+ 
+   // Load the line through a clock gate
+-  assign load = fill_valid & (~held | release_fill);
+-
+   ixc_icg u_line_gate (
+     .clk       (clk),
+-    .enable    (load),
++    .enable    (fill_valid),
+     .scan_en   (scan_en),
+     .gated_clk (gated_clk)
+   );
+--- a/rtl/slice/ixc_miss_queue.sv
++++ b/rtl/slice/ixc_miss_queue.sv
+@@ -48,10 +48,10 @@
+   output logic                      land_err,
+   output logic                      land_has_slot,
+   output logic [7:0]                land_slot,
++  output logic [CW-1:0]             land_first,
+   output logic                      landed,
+   output logic                      landed_err,
+   output logic [3:0]                landed_entry,
+-  output logic [CW-1:0]             landed_first,
+ 
+   // First waiter's step on the fill
+   input  logic                      fill_step,
+@@ -181,6 +181,7 @@
+   assign land_err      = fill_err;
+   assign land_has_slot = has_slot[fill_id];
+   assign land_slot     = slot[fill_id];
++  assign land_first    = first[fill_id];
+ 
+   // Check that every fill answers a read of this slice that is outstanding
+   always_ff @(posedge clk) begin
+@@ -189,8 +190,9 @@
+     end
+   end
+ 
+-  // Wake the waiters one cycle after the landing, off the input port's path.
+-  // A walk that joins the entry in the landing cycle is then waiting already.
++  // Wake the waiters of an error fill one cycle after the landing, off the
++  // input port's path. A walk that joins the entry in the landing cycle is
++  // then waiting already.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       landed <= 1'b0;
+@@ -202,7 +204,6 @@
+   always_ff @(posedge clk) begin
+     landed_err   <= fill_err;
+     landed_entry <= fill_id;
+-    landed_first <= first[fill_id];
+   end
+ 
+   // Pick the next read for the miss port
+--- a/rtl/slice/ixc_slice.sv
++++ b/rtl/slice/ixc_slice.sv
+@@ -164,14 +164,13 @@
+   logic                     land_err;
+   logic                     land_has_slot;
+   logic [7:0]               land_slot;
++  logic [CW-1:0]            land_first;
+   logic                     landed;
+   logic                     landed_err;
+   logic [3:0]               landed_entry;
+-  logic [CW-1:0]            landed_first;
++  logic                     fill_pick;
+   logic                     fill_step;
+   logic                     fill_step_kind;
+-  logic                     release_fill;
+-  logic                     release_next;
+   logic [511:0]             fill_line;
+   logic [3:0]               fill_entry;
+   logic                     fill_has_slot;
+@@ -319,7 +318,6 @@
+     .land            (landed),
+     .land_err        (landed_err),
+     .land_entry      (landed_entry),
+-    .land_first      (landed_first),
+     .entry_available (target_valid),
+     .resp_available  (resp_available),
+     .ready           (ready),
+@@ -365,6 +363,9 @@
+     .rdata  (node_rdata)
+   );
+ 
++  // Pick the first waiter of a fill that lands without an error
++  assign fill_pick = land & ~land_err;
++
+   ixc_step #(
+     .CONTEXTS (CONTEXTS)
+   ) u_step (
+@@ -383,12 +384,13 @@
+     .first_slot        (first_slot),
+     .first_row         (first_row),
+     .first_take        (first_take),
++    .fill_pick         (fill_pick),
++    .fill_pick_context (land_first),
++    .fill_pick_has_slot (land_has_slot),
+     .fill_line         (fill_line),
+     .fill_entry        (fill_entry),
+     .fill_has_slot     (fill_has_slot),
+     .fill_slot         (fill_slot),
+-    .release_fill      (release_fill),
+-    .release_next      (release_next),
+     .fill_step         (fill_step),
+     .fill_step_kind    (fill_step_kind),
+     .complete          (complete),
+@@ -478,10 +480,10 @@
+     .land_err        (land_err),
+     .land_has_slot   (land_has_slot),
+     .land_slot       (land_slot),
++    .land_first      (land_first),
+     .landed          (landed),
+     .landed_err      (landed_err),
+     .landed_entry    (landed_entry),
+-    .landed_first    (landed_first),
+     .fill_step       (fill_step),
+     .fill_step_entry (fill_entry),
+     .fill_step_kind  (fill_step_kind),
+@@ -509,12 +511,9 @@
+     .fill_data     (fill_data),
+     .fill_ready    (fill_ready),
+     .land          (land),
+-    .land_err      (land_err),
+     .land_entry    (fill_id),
+     .land_has_slot (land_has_slot),
+     .land_slot     (land_slot),
+-    .release_fill  (release_fill),
+-    .release_next  (release_next),
+     .line          (fill_line),
+     .entry         (fill_entry),
+     .has_slot      (fill_has_slot),
+--- a/rtl/slice/ixc_step.sv
++++ b/rtl/slice/ixc_step.sv
+@@ -26,13 +26,16 @@
+   input  logic [ROW_W-1:0]           first_row,
+   output logic                       first_take,
+ 
++  // Pick of the first waiter of a fill at the fill port
++  input  logic                       fill_pick,
++  input  logic [CW-1:0]              fill_pick_context,
++  input  logic                       fill_pick_has_slot,
++
+   // Fill register
+   input  logic [511:0]               fill_line,
+   input  logic [3:0]                 fill_entry,
+   input  logic                       fill_has_slot,
+   input  logic [7:0]                 fill_slot,
+-  output logic                       release_fill,
+-  output logic                       release_next,
+   output logic                       fill_step,
+   output logic                       fill_step_kind,
+   output logic                       complete,
+@@ -104,6 +107,7 @@
+ );
+ 
+   // S1 signals
++  logic [CONTEXTS-1:0]   fill_picked;
+   logic                  take_context;
+   logic                  take_first;
+   logic [2:0]            picked_source;
+@@ -180,12 +184,15 @@
+   logic                  s3_full;
+   logic [31:0]           s3_value;
+ 
+-  // S1: oldest ready context, else the head of P3; none while S2 writes a slot
+-  assign take_context = pick_valid & ~s2_write;
+-  assign take_first   = first_valid & ~any_ready & ~s2_write;
+-  assign pick_taken   = s2_write ? '0 : picked;
++  // S1: the first waiter of a fill at the port, else the oldest ready
++  // context, else the head of P3. The fill's waiter reads no slot, so it is
++  // the only pick while S2 writes one.
++  assign fill_picked  = {{(CONTEXTS - 1){1'b0}}, 1'b1} << fill_pick_context;
++  assign take_context = pick_valid & ~s2_write & ~fill_pick;
++  assign take_first   = first_valid & ~any_ready & ~s2_write & ~fill_pick;
++  assign pick_taken   = fill_pick ? fill_picked : (s2_write ? '0 : picked);
+   assign first_take   = take_first;
+-  assign step_started = take_context | take_first;
++  assign step_started = fill_pick | take_context | take_first;
+ 
+   always_comb begin
+     picked_source = '0;
+@@ -198,7 +205,7 @@
+     end
+   end
+ 
+-  assign s1_source = any_ready ? picked_source : first_source;
++  assign s1_source = fill_pick ? SOURCE_FILL : (any_ready ? picked_source : first_source);
+   assign s1_slot   = any_ready ? picked_slot : first_slot;
+ 
+   // S2 of a fill step writes the line into its slot
+@@ -206,9 +213,8 @@
+   assign node_enable = s2_write | any_ready | first_valid;
+   assign node_slot   = s2_write ? fill_slot : s1_slot;
+ 
+-  assign row_read         = take_context;
+-  assign release_next     = take_context & (picked_source == SOURCE_FILL);
+-  assign row_read_context = pick_index;
++  assign row_read         = take_context | fill_pick;
++  assign row_read_context = fill_pick ? fill_pick_context : pick_index;
+ 
+   // Take the row from S3 when S3 writes the picked context
+   assign bypass = take_context & s3_row_write & (s3_context == pick_index);
+@@ -218,17 +224,17 @@
+       s2_valid <= 1'b0;
+       s2_write <= 1'b0;
+     end else begin
+-      s2_valid <= take_context | take_first;
+-      s2_write <= take_context & (picked_source == SOURCE_FILL) & fill_has_slot;
++      s2_valid <= fill_pick | take_context | take_first;
++      s2_write <= fill_pick & fill_pick_has_slot;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    s2_context       <= take_context ? pick_index : first_context;
++    s2_context       <= (fill_pick | take_context) ? row_read_context : first_context;
+     s2_source        <= s1_source;
+     s2_alternate     <= take_first | bypass;
+     s2_alternate_row <= take_first ? first_row : s3_row;
+-    s2_fill          <= s1_source == SOURCE_FILL;
++    s2_fill          <= fill_pick;
+   end
+ 
+   // S2: row and node
+@@ -365,9 +371,8 @@
+   assign outcome_entry   = (next_outcome == OUTCOME_ALLOCATE) ? target : merge_entry;
+   assign resp_reserve    = s2_valid & finish & resp_available;
+ 
+-  // Fill step: release the register and complete the entry
++  // Fill step: complete the entry
+   assign fill_step      = s2_valid & s2_fill;
+-  assign release_fill   = fill_step;
+   assign fill_step_kind = node[0];
+   assign complete       = fill_step & fill_has_slot;
+   assign complete_entry = fill_entry;
