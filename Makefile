@@ -278,7 +278,23 @@ revb-bench: $(REVB)/ixc_slice.f
 	@passed=$$(grep -c "^PASS" $(REVB)/bench/results.txt); failed=$$(grep -c "^FAIL" $(REVB)/bench/results.txt); \
 		echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Synthesis of the patched slice
+# The testbench on the patched copy in Verilator, every run with +revision_b
+revb-verilate: $(REVB)/ixc_slice.f
+	@mkdir -p $(REVB)/verilator
+	@echo "revb-verilate: building $(BENCH_TOP) in Verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --top-module $(BENCH_TOP) --Mdir $(REVB)/verilator/obj \
+		-o $(BENCH_TOP) -f $(REVB)/bench.f > $(REVB)/verilator/build.log 2>&1 \
+		|| { tail -5 $(REVB)/verilator/build.log; echo "FAIL revb-verilate: see $(REVB)/verilator/build.log"; exit 1; }
+	@printf '%s\n' $(REVB_RUNS) | xargs -P 2 -I RUN sh -c 'name=$$(echo RUN | tr -c "a-z0-9\n" _); \
+		$(REVB)/verilator/obj/$(BENCH_TOP) $$(echo RUN | tr , " ") +revision_b > $(REVB)/verilator/$$name.log 2>&1; \
+		status=$$?; if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(REVB)/verilator/$$name.log; then echo "PASS RUN"; \
+		else echo "FAIL RUN (status $$status, $(REVB)/verilator/$$name.log)"; fi' | tee $(REVB)/verilator/results.txt
+	@passed=$$(grep -c "^PASS" $(REVB)/verilator/results.txt); failed=$$(grep -c "^FAIL" $(REVB)/verilator/results.txt); \
+		echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Synthesis of the patched slice, on revision A's thread count so that the two compare
+$(REVB)/ixc_slice/%: THREADS = $(SLICE_THREADS)
 revb-synth-slice: $(REVB)/ixc_slice/synth/ixc_slice.v
 
 $(REVB)/ixc_slice/synth/ixc_slice.v: $(REVB)/ixc_slice.f constraints/ixc_slice/func.sdc $(SYNTH_SCRIPTS)

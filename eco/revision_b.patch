@@ -2,7 +2,16 @@ Revision B: the first waiter of a fill takes the pick
 
 --- a/rtl/slice/ixc_ctx_state.sv
 +++ b/rtl/slice/ixc_ctx_state.sv
-@@ -33,7 +33,6 @@
+@@ -16,6 +16,8 @@
+ 
+   // Pick in S1
+   input  logic [CONTEXTS-1:0]        picked,
++  input  logic                       fill_pick,
++  input  logic [CW-1:0]              fill_pick_context,
+ 
+   // Outcome of S2
+   input  logic                       outcome_valid,
+@@ -33,7 +35,6 @@
    input  logic                       land,
    input  logic                       land_err,
    input  logic [3:0]                 land_entry,
@@ -10,33 +19,35 @@ Revision B: the first waiter of a fill takes the pick
  
    // Resources for waiting contexts
    input  logic                       entry_available,
-@@ -123,13 +122,11 @@
+@@ -121,15 +122,15 @@
+   // Next state of each context
+   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
      logic own_outcome;
++    logic own_fill_pick;
      logic wake_complete;
      logic wake_error;
 -    logic wake_fill;
      logic wake_resource;
  
      assign own_outcome        = outcome_valid & (outcome_context == CW'(c));
++    assign own_fill_pick      = fill_pick & (fill_pick_context == CW'(c));
      assign wake_complete      = wait_line[c] & complete & (entry[c] == complete_entry);
      assign wake_error         = wait_line[c] & land & land_err & (entry[c] == land_entry);
 -    assign wake_fill          = wait_line[c] & land & ~land_err & (land_first == CW'(c));
      assign wake_resource      = resource_wake[c];
  
      always_ff @(posedge clk) begin
-@@ -143,8 +140,9 @@
-           busy[c] <= 1'b1;
+@@ -146,13 +147,17 @@
+           ready[c] <= 1'b0;
+           busy[c]  <= 1'b1;
          end
-         if (picked[c]) begin
--          ready[c] <= 1'b0;
--          busy[c]  <= 1'b1;
-+          ready[c]     <= 1'b0;
-+          busy[c]      <= 1'b1;
++        if (own_fill_pick) begin
 +          wait_line[c] <= 1'b0;
-         end
++          busy[c]      <= 1'b1;
++        end
          if (own_outcome) begin
            busy[c]          <= 1'b0;
-@@ -152,7 +150,7 @@
+           ready[c]         <= outcome == OUTCOME_READY;
            wait_line[c]     <= outcome == OUTCOME_MERGE | outcome == OUTCOME_ALLOCATE;
            wait_resource[c] <= outcome == OUTCOME_WAIT_LINE | outcome == OUTCOME_WAIT_RESP;
          end
@@ -45,7 +56,7 @@ Revision B: the first waiter of a fill takes the pick
            wait_line[c] <= 1'b0;
            ready[c]     <= 1'b1;
          end
-@@ -170,7 +168,7 @@
+@@ -170,7 +175,7 @@
      logic [7:0] slot_q;
      logic [2:0] source_q;
  
@@ -54,7 +65,7 @@ Revision B: the first waiter of a fill takes the pick
  
      ixc_icg u_gate (
        .clk       (clk),
-@@ -191,10 +189,8 @@
+@@ -191,10 +196,8 @@
        end else if (wake_complete) begin
          source_q <= SOURCE_SLOT;
          slot_q   <= complete_slot;
@@ -66,7 +77,7 @@ Revision B: the first waiter of a fill takes the pick
        end
      end
  
-@@ -202,7 +198,7 @@
+@@ -202,7 +205,7 @@
      assign slot[c]   = slot_q;
      assign source[c] = source_q;
  
@@ -201,7 +212,28 @@ Revision B: the first waiter of a fill takes the pick
    logic [511:0]             fill_line;
    logic [3:0]               fill_entry;
    logic                     fill_has_slot;
-@@ -319,7 +318,6 @@
+@@ -299,6 +298,11 @@
+     .range_hit         (count_range_hit)
+   );
+ 
++  // Pick the first waiter of a fill without an error from the port alone. The
++  // entry's pending state is left out to keep its multiplexer off the pick;
++  // every fill names a pending entry, as the miss queue asserts.
++  assign fill_pick = fill_valid & ~fill_err;
++
+   ixc_ctx_state #(
+     .CONTEXTS (CONTEXTS)
+   ) u_contexts (
+@@ -308,6 +312,8 @@
+     .alloc           (context_alloc),
+     .alloc_context   (context_alloc_index),
+     .picked          (pick_taken),
++    .fill_pick       (fill_pick),
++    .fill_pick_context (land_first),
+     .outcome_valid   (outcome_valid),
+     .outcome_context (outcome_context),
+     .outcome         (outcome),
+@@ -319,7 +325,6 @@
      .land            (landed),
      .land_err        (landed_err),
      .land_entry      (landed_entry),
@@ -209,17 +241,7 @@ Revision B: the first waiter of a fill takes the pick
      .entry_available (target_valid),
      .resp_available  (resp_available),
      .ready           (ready),
-@@ -365,6 +363,9 @@
-     .rdata  (node_rdata)
-   );
- 
-+  // Pick the first waiter of a fill that lands without an error
-+  assign fill_pick = land & ~land_err;
-+
-   ixc_step #(
-     .CONTEXTS (CONTEXTS)
-   ) u_step (
-@@ -383,12 +384,13 @@
+@@ -383,12 +388,13 @@
      .first_slot        (first_slot),
      .first_row         (first_row),
      .first_take        (first_take),
@@ -235,7 +257,7 @@ Revision B: the first waiter of a fill takes the pick
      .fill_step         (fill_step),
      .fill_step_kind    (fill_step_kind),
      .complete          (complete),
-@@ -478,10 +480,10 @@
+@@ -478,10 +484,10 @@
      .land_err        (land_err),
      .land_has_slot   (land_has_slot),
      .land_slot       (land_slot),
@@ -247,7 +269,7 @@ Revision B: the first waiter of a fill takes the pick
      .fill_step       (fill_step),
      .fill_step_entry (fill_entry),
      .fill_step_kind  (fill_step_kind),
-@@ -509,12 +511,9 @@
+@@ -509,12 +515,9 @@
      .fill_data     (fill_data),
      .fill_ready    (fill_ready),
      .land          (land),
@@ -281,15 +303,7 @@ Revision B: the first waiter of a fill takes the pick
    output logic                       fill_step,
    output logic                       fill_step_kind,
    output logic                       complete,
-@@ -104,6 +107,7 @@
- );
- 
-   // S1 signals
-+  logic [CONTEXTS-1:0]   fill_picked;
-   logic                  take_context;
-   logic                  take_first;
-   logic [2:0]            picked_source;
-@@ -180,12 +184,15 @@
+@@ -180,12 +183,14 @@
    logic                  s3_full;
    logic [31:0]           s3_value;
  
@@ -300,17 +314,16 @@ Revision B: the first waiter of a fill takes the pick
 +  // S1: the first waiter of a fill at the port, else the oldest ready
 +  // context, else the head of P3. The fill's waiter reads no slot, so it is
 +  // the only pick while S2 writes one.
-+  assign fill_picked  = {{(CONTEXTS - 1){1'b0}}, 1'b1} << fill_pick_context;
 +  assign take_context = pick_valid & ~s2_write & ~fill_pick;
 +  assign take_first   = first_valid & ~any_ready & ~s2_write & ~fill_pick;
-+  assign pick_taken   = fill_pick ? fill_picked : (s2_write ? '0 : picked);
++  assign pick_taken   = (s2_write | fill_pick) ? '0 : picked;
    assign first_take   = take_first;
 -  assign step_started = take_context | take_first;
 +  assign step_started = fill_pick | take_context | take_first;
  
    always_comb begin
      picked_source = '0;
-@@ -198,7 +205,7 @@
+@@ -198,7 +203,7 @@
      end
    end
  
@@ -319,7 +332,7 @@ Revision B: the first waiter of a fill takes the pick
    assign s1_slot   = any_ready ? picked_slot : first_slot;
  
    // S2 of a fill step writes the line into its slot
-@@ -206,9 +213,8 @@
+@@ -206,9 +211,8 @@
    assign node_enable = s2_write | any_ready | first_valid;
    assign node_slot   = s2_write ? fill_slot : s1_slot;
  
@@ -331,7 +344,7 @@ Revision B: the first waiter of a fill takes the pick
  
    // Take the row from S3 when S3 writes the picked context
    assign bypass = take_context & s3_row_write & (s3_context == pick_index);
-@@ -218,17 +224,17 @@
+@@ -218,17 +222,17 @@
        s2_valid <= 1'b0;
        s2_write <= 1'b0;
      end else begin
@@ -353,7 +366,7 @@ Revision B: the first waiter of a fill takes the pick
    end
  
    // S2: row and node
-@@ -365,9 +371,8 @@
+@@ -365,9 +369,8 @@
    assign outcome_entry   = (next_outcome == OUTCOME_ALLOCATE) ? target : merge_entry;
    assign resp_reserve    = s2_valid & finish & resp_available;
  
