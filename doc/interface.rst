@@ -281,7 +281,17 @@ Full contexts and full miss queue
 Fill back-pressure
   Revision A: a slice holds one fill until the first walk waiting for it has
   read it, so ``axi*_rready`` can fall while a slice's fill register is full.
-  Revision B: ``axi*_rready`` never falls because of a fill register.
+  Revision B: a slice takes a fill in every cycle, so ``axi*_rready`` stays
+  high in every cycle after the power-up reset, and a port can return a beat
+  in every cycle, back to back to one slice included.
+
+Order after a fill (revision B)
+  The walk whose read returns takes the slice's next step, ahead of walks that
+  were ready before it, and the walks that shared the read become ready one
+  cycle later, behind those. For the same stimulus, the cycles and order of
+  responses and of later AXI reads can therefore differ from revision A. Both
+  revisions keep every rule on this page. The kept port trace of the sustained
+  workload holds for revision A only.
 
 AXI error
   A beat with ``rresp`` of SLVERR or DECERR, or with ``rlast`` low, is an

@@ -38,7 +38,7 @@ Port              Dir   Width Description
 ``miss_line``     out   26    Line address
 ``miss_id``       out   4     Miss entry
 ``fill_valid``    in    1     Registered beside the slice by the top
-``fill_ready``    out   1     Revision A: low while the fill register is held
+``fill_ready``    out   1     Low in reset, and in revision A while held
 ``fill_id``       in    4     Miss entry of the fill
 ``fill_err``      in    1     AXI error or missing RLAST
 ``fill_data``     in    512   Line, valid in the cycle of ``fill_valid``
@@ -164,13 +164,12 @@ entry's line, waiting for a resource. The source of a ready context's next step
 is one of: a node slot, the fill register, an error, a fetch to retry, an answer
 to send.
 
-S1, pick. In priority order: (revision B only) the first waiter of the entry
-named by ``fill_id`` when ``fill_valid`` is high at the slice port; the oldest
-ready context, chosen by the age matrix; the head of P3. A context becomes the
-youngest when it becomes ready. In a cycle in which S2 writes a slot of the node
-store, nothing but the revision B fill pick may be picked, because the node
-store's port is taken. The pick addresses the context register file with its
-index and the node store with its slot.
+S1, pick. In priority order: (revision B only) the fill pick described under
+*Revision B*; the oldest ready context, chosen by the age matrix; the head of
+P3. A context becomes the youngest when it becomes ready. In a cycle in which
+S2 writes a slot of the node store, nothing but the revision B fill pick may be
+picked, because the node store's port is taken. The pick addresses the context
+register file with its index and the node store with its slot.
 
 S2, compare. The context row and the node row arrive (from the node store, or
 from the fill register). The key-compare unit compares the compare value with
@@ -232,8 +231,8 @@ State      Meaning
 free       Unused
 issue      Allocated; its read waits for the miss port
 pending    The read is outstanding
-filled     Revision A: the line is in the fill register, waiting for the
-           first waiter's step
+filled     The line is in the fill register, waiting for the first
+           waiter's step (exactly one cycle in revision B)
 tag write  The line is in its slot (or was not cached); the tag write or
            invalidation waits for the tag port
 kept       The line stays in its slot until the slot or entry is reused
@@ -277,9 +276,8 @@ source, and takes its turn by age. ``fill_ready`` is low from the cycle in which
 register, and the top launches a beat to a slice only while its ``fill_ready`` is
 high.
 
-Revision B: the first waiter is picked in the cycle in which ``fill_valid`` is
-seen, and its step reads the register in the next cycle. ``fill_ready`` is
-always high, and the register takes a fill every cycle.
+Revision B: the register takes a fill in every cycle, as described under
+*Revision B*.
 
 Tag flush and tag clear
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,11 +360,265 @@ ends on a synchronizer's first stage.
 Revision B
 ----------
 
-Revision B lets the first waiter of a fill take the pick ahead of older ready
-contexts, in the cycle in which ``fill_valid`` reaches the slice, so the fill
-register takes a fill every cycle and never back-pressures a read port. Its
-change is confined to the pick: the priority pick, the suppression of revision
-A's ready marking on landing, and ``fill_ready`` tied high.
+Revision B is an ECO of the slice's pick. It lets the first waiter of a fill
+take S1 ahead of older ready contexts, in the cycle in which ``fill_valid``
+reaches the slice, so the fill register never has to hold a line and
+``fill_ready`` never falls after reset. Both revisions are built and handed
+over. Revision A's RTL and scripts are frozen, and revision B's RTL is made by
+applying the patch in ``eco/`` to a copy of them (``make revb-rtl`` writes it to
+build/revb/, with file lists for the slice, the top and the testbench). The
+ports, the macros and every other pipeline stage are the same in both
+revisions.
+
+Pick rule
+~~~~~~~~~
+
+In revision B, S1 takes the first of the following:
+
+1. The fill pick: the first waiter of the entry named by ``fill_id``, when
+   ``fill_valid`` is high and ``fill_err`` is low. The waiter reads no slot,
+   so it is taken even in a cycle in which S2 writes a slot of the node
+   store.
+2. Nothing, in a cycle in which S2 writes a slot, because the node store's
+   port is taken.
+3. The oldest ready context, chosen by the age matrix.
+4. The head of P3.
+
+The first waiter was waiting for its line, not ready, so the fill pick leaves
+the age order alone. A ready context that loses S1 to the fill pick keeps its
+place and is picked in the next cycle that has no fill pick and no slot write.
+A context taken by the fill pick leaves the waiting state at once, and enters
+the age order as the youngest only if its step ends *ready again*.
+
+Lookahead read of the fill port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers ``fill_valid``, ``fill_id`` and ``fill_err`` beside the slice
+and drives ``fill_data`` from its own register in the same cycle (cycle *t*
+below). The slice reads these ports before any register of its own. The
+entry's first waiter is held in flops of the miss queue, so the pick needs no
+memory read. The pick does not look at the entry's state, because its 16-to-1
+multiplexer would delay P3 and the probe port, which wait for the pick. It
+relies on the rule that every fill names a pending entry of the slice, which
+the top keeps by dropping read data of an earlier epoch and which the miss
+queue asserts in simulation.
+
+======= ===================================================================
+Cycle   What happens
+======= ===================================================================
+*t*     ``fill_valid`` is seen. The entry becomes *filled*. The fill pick
+        addresses the context register file with the first waiter's index.
+        At the end of the cycle the line is loaded into the fill register,
+        with the entry's index, slot flag and slot.
+*t* + 1 The waiter's S2 reads its row and the fill register. If the entry has
+        a slot, the line is written into it through the node store's port.
+        The entry moves to *tag write*, or is freed if it has no slot. A
+        fill in this cycle is loaded only at its end, after the read.
+*t* + 2 The other waiters are ready, with the slot as their source, and can
+        be picked. Ordinary picks resume unless another slot is written.
+======= ===================================================================
+
+The fill register therefore takes a fill in every cycle. ``fill_ready`` is
+driven from a register that is low while ``rst_n`` is asserted and high from
+the first cycle after the reset ends, so in revision B it is also one of the
+outputs driven from a register. The waiter's row was written by its own S3
+when it allocated the entry, a read's round trip before, so S3's bypass is
+never needed for the fill pick.
+
+One insert at a time
+~~~~~~~~~~~~~~~~~~~~
+
+A fill that is written into a slot leaves its entry in the *tag write* state,
+where the tag write waits for the tag port. The port takes one entry at a time,
+lowest index first, ahead of the probes' reads in P1, and uses two consecutive
+cycles (read, then write). Several entries can wait at once, up to all 16, and
+each keeps its way reserved while it waits. P2 therefore never selects the way
+and no new miss takes it as a victim, which is the hold of probes to that set.
+A walk whose child line is in a waiting entry is ready again on its slot,
+because the slot already holds the line. Nothing waits in the fill register.
+
+Slot write and the node port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot write takes the node store's port in the fill step's S2, ahead of
+ordinary picks and first steps, which would read the node store in that cycle.
+Only the next fill pick can share that cycle. A fill whose entry has no slot
+writes nothing, and ordinary picks resume in *t* + 1.
+
+Special cases
+~~~~~~~~~~~~~
+
+Fills in consecutive cycles at inserted levels
+  With fills for entries A and B in cycles *t* and *t* + 1, both with slots,
+  A's waiter is picked in *t* and B's in *t* + 1. A's slot is written in
+  *t* + 1 and B's in *t* + 2, each line read from the fill register in the
+  cycle after it landed. Ordinary picks are held in *t* to *t* + 2 and resume
+  in *t* + 3. Both entries then wait in *tag write*, and the tag port writes
+  their sets one after the other, lower entry first, two cycles each.
+
+Fill for an entry with merged waiters
+  The waiters that joined the entry by the end of cycle *t* (a walk that
+  merges in S2 in cycle *t* still sees the entry pending) are woken by the
+  first waiter's S2 in *t* + 1 and are ready from *t* + 2 on the slot. They
+  enter the age order behind every context that was already ready. A walk
+  whose S2 comes after *t* + 1 finds the entry in *tag write* or *kept* and is
+  ready again on the slot. An entry without a slot has no merged waiters.
+
+Error fill
+  A fill with ``fill_err`` high is not picked. The entry fails at once (to
+  *tag write*, which only invalidates its way, or to free if it has no slot),
+  and every waiter, the first included, is woken in *t* + 1 with the error as
+  its source. They are ready from *t* + 2 and answer with status *error*. The
+  register is loaded but never read.
+
+Flush during a fill
+  A flush clears the insert and matchable flags of every live entry but keeps
+  its slot. A fill pick in or after the flush's first cycle still reads the
+  fill register, and the step still writes the line into the reserved slot.
+  The tag write then invalidates the way, and the entry is freed instead of
+  kept. The first waiter and the merged waiters finish their walks on that
+  line, as every walk accepted before the flush may, and insert nothing more.
+
+Core reset with reads outstanding
+  While ``rst_n`` is asserted ``fill_ready`` is low and every entry is free.
+  The top drops the data of reads issued before the reset and clears the
+  ``fill_valid`` registers beside the slices, so no fill of an old read
+  reaches a slice after the reset. This matters more in revision B, because
+  the fill pick does not check the entry's state: a stale fill would start a
+  step for whatever context the entry last named.
+
+All contexts waiting
+  When no context is ready, S1 takes fill picks and first steps from P3 only.
+  Each fill starts its first waiter's step without passing through the age
+  order, so a fill is never delayed by the state of other contexts. The step
+  reads the register even if it then waits for a miss entry or a response
+  slot.
+
+Fill beat in the same cycle as a pick of an older context
+  The fill pick wins. The older context stays ready with its age and is
+  picked in *t* + 1 if the fill's entry has no slot, or in *t* + 2 if it has
+  one, unless further fills come first. A fill takes as many S1 cycles as its
+  first waiter's step takes in revision A (one, and one more for the slot
+  write), only in the cycles right after it lands, so the ready contexts and
+  the head of P3 wait that much longer.
+
+Implementation
+~~~~~~~~~~~~~~
+
+============================ ==================================================
+Module                       Change
+============================ ==================================================
+``ixc_step``                 S1 takes the fill pick first. The fill pick
+                             drives the row read, the picked context, S2's fill
+                             flag (``s2_fill``) and S2's slot-write flag
+                             (``s2_write``), and counts as a step. The age
+                             pick is not taken in that cycle.
+``ixc_ctx_state``            No ready marking on a landing without error. The
+                             fill pick makes its context busy and ends its
+                             wait for a line, apart from the age pick, so that
+                             ``fill_id`` does not reach the age matrix.
+``ixc_miss_queue``           The first waiter of the entry named by
+                             ``fill_id`` is an output of the cycle, no longer
+                             registered.
+``ixc_fill``                 The hold of the register is removed. The line is
+                             loaded on every ``fill_valid``, and ``fill_ready``
+                             comes from the ``free_next`` register.
+``ixc_slice``                Connections
+============================ ==================================================
+
+The patch adds no flop. The architecture plan estimated two, but S2 already
+holds a fill flag and a slot-write flag in revision A, and revision B only
+changes what sets them. The patch removes six flops: ``held`` in the fill
+register and the five bits of ``landed_first`` in the miss queue, which
+registered the first waiter for a ready marking a cycle after the landing.
+``free_next`` stays, with its input tied high after reset.
+
+Two paths are new. ``fill_valid`` and ``fill_err`` gate every other pick, P3's
+pop and through it the probe port's buffer. ``fill_id`` selects the first
+waiter through a 16-to-1 multiplexer of five bits and reaches the context
+register file's read address and the waiter's state flops. Synthesis of both
+revisions at SS, with the same script and thread count (``make synth-slice``
+and ``make revb-synth-slice``), gives:
+
+==================================== ============== ==============
+Figure                               Revision A     Revision B
+==================================== ============== ==============
+Cells, macros included               25,272         25,236
+Registers                            4,688          4,682
+Area, macros included                10,955.1 um2   10,949.0 um2
+LVT, RVT, SLVT share                 9.0, 82.0,     10.6, 80.0,
+                                     9.0%           9.3%
+Worst slack, synthesis's own         -142.1 ps      -195.6 ps
+Total negative slack                 -20,418 ps     -22,656 ps
+Worst path from a fill port          -96.5 ps       -106.6 ps
+==================================== ============== ==============
+
+These are the synthesis tool's own estimates without wires. In both
+revisions the worst path runs from ``cfg_valid`` into the probe port's
+buffer, whose enable waits for P3's room after the pick. Revision A's worst
+fill port path ends at the fill register's hold, and revision B's at the
+probe port's buffer through P3's pop. The net change of 36 cells hides the
+ECO's true size, because synthesis restructures the logic around the change.
+The ECO's own count of changed cells on the routed database is the figure to
+hold against the limit of 300.
+
+Verification
+~~~~~~~~~~~~
+
+You run every testbench run of revision A on the patched copy with
+``+revision_b``: ``make revb-bench`` in the four-state simulator and
+``make revb-verilate`` in Verilator. With ``+revision_b`` the AXI model fails a
+run in which ``axi*_rready`` is low while a beat waits, outside a reset. The
+kept port trace of the workload applies to revision A only. The revision B
+runs must also cover the cases below, at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Case
+     - Stimulus
+     - Outcome
+   * - Fills in consecutive cycles at inserted levels
+     - Withhold fills until one slice has 16 reads outstanding for lines of
+       inserted levels in different sets, then return them back to back
+       with the shortest latency.
+     - ``rready`` never low. Every walk answers correctly, and probes after
+       the burst hit the inserted lines.
+   * - Merged waiters
+     - Three or more lanes probe keys under one uncached node of an
+       inserted level, one cycle apart.
+     - One AXI read for the line. Every walk answers, with the same
+       result for equal keys.
+   * - Error fill with merged waiters
+     - As above, with an error response for the shared line.
+     - Every waiting walk answers *error*. A later probe reads the line
+       again.
+   * - Flush during fills
+     - Start a flush while reads of inserted levels are outstanding and
+       return them during the sweep. The memory model changes the nodes.
+     - Walks accepted before the flush answer. Walks accepted after it see
+       only the changed nodes.
+   * - Core reset with reads outstanding
+     - Assert ``rst_n`` alone with reads outstanding and return their data
+       after the reset, while new misses reuse the same entries.
+     - Old data is dropped, new walks answer correctly, and a probe in the
+       first cycle after the reset is accepted.
+   * - All contexts waiting
+     - Fill all 24 contexts of one slice with misses to distinct lines,
+       withhold the fills, then return them in one burst.
+     - Every walk answers. ``rready`` never low.
+   * - Fill beside older ready walks
+     - Mix hits and misses in one slice so that fills land while other
+       walks are ready.
+     - Every walk answers correctly. The order of responses is free.
+   * - Slot reuse behind a kept line
+     - A walk becomes ready again on a kept line in the cycle in which a
+       new miss takes that line's slot as its victim, and the new miss's
+       fill returns with the shortest latency.
+     - The walk answers from the line it asked for. The step pipeline
+       model finds this case when S2 does not exclude such an entry
+       (fault 9).
 
 Floorplan
 ---------
