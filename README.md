@@ -19,7 +19,7 @@ slice. `doc/images/ixc_slice_final.png` shows the routed slice of run
 
 ## Targets and results
 
-Revision A only; revision B has not been built. The RTL is frozen at commit
+Revision A only; revision B has no layout yet. The RTL is frozen at commit
 `d55663e`; `tests/golden/workload_trace.txt` is the sustained workload's port
 trace from that RTL, and `make check-golden-trace` compares a build with it
 cycle for cycle. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold,
@@ -99,7 +99,11 @@ Open:
   retry turn of the contexts waiting for a miss entry, in slice 7) changes
   only the order of retries, which neither the specification nor the
   interface fixes, so no check has an expected value for it.
-- Revision B and its ECO have not been started.
+- Revision B exists as an RTL patch (`eco/revision_b.patch`, applied by
+  `make revb-rtl`). Every testbench run passes on it in Verilator with
+  `+revision_b` (`make revb-verilate`), and `+test=full` fails in the
+  four-state simulator as in revision A (`make revb-bench`). Its ECO on the
+  routed slice, equivalence and sign-off have not been run.
 
 ## Tools
 
