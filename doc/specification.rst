@@ -569,8 +569,11 @@ You run every testbench run of revision A on the patched copy with
 ``+revision_b``: ``make revb-bench`` in the four-state simulator and
 ``make revb-verilate`` in Verilator. With ``+revision_b`` the AXI model fails a
 run in which ``axi*_rready`` is low while a beat waits, outside a reset. The
-kept port trace of the workload applies to revision A only. The revision B
-runs must also cover the cases below, at the ports.
+kept port trace of the workload applies to revision A only. The step pipeline
+model checks revision B's pick in five configurations (``make model``), with
+fills in any cycle, back to back and beside older ready contexts, error fills,
+a flush and a core reset, and found no error. The revision B runs must also
+cover the cases below, at the ports.
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,8 @@ PIPELINE_A_RESET := REVISION=0 ENTRIES=1 PROBES=3 RESETS=1
 PIPELINE_B := REVISION=1 ENTRIES=1 PROBES=4
 PIPELINE_B_ENTRIES := REVISION=1 ENTRIES=2 PROBES=3 MASKS=1
 PIPELINE_B_SAFETY := REVISION=1 ENTRIES=2 PROBES=4 MASKS=1 END_CHECK=0
+PIPELINE_B_FLUSH := REVISION=1 ENTRIES=1 PROBES=3 FLUSHES=1
+PIPELINE_B_RESET := REVISION=1 ENTRIES=1 PROBES=3 RESETS=1
 
 .PHONY: model model-faults
 
@@ -39,6 +41,8 @@ model:
 	@$(PIPELINE_FLAGS) $(RUN_MODEL) $(PIPELINE) pipeline_b $(MODEL_BUILD) pass $(PIPELINE_B)
 	@$(PIPELINE_FLAGS) $(RUN_MODEL) $(PIPELINE) pipeline_b_entries $(MODEL_BUILD) pass $(PIPELINE_B_ENTRIES)
 	@$(PIPELINE_FLAGS) $(RUN_MODEL) $(PIPELINE) pipeline_b_safety $(MODEL_BUILD) pass $(PIPELINE_B_SAFETY)
+	@$(PIPELINE_FLAGS) $(RUN_MODEL) $(PIPELINE) pipeline_b_flush $(MODEL_BUILD) pass $(PIPELINE_B_FLUSH)
+	@$(PIPELINE_FLAGS) $(RUN_MODEL) $(PIPELINE) pipeline_b_reset $(MODEL_BUILD) pass $(PIPELINE_B_RESET)
 
 # Each seeded fault must be caught
 model-faults:

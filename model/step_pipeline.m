@@ -380,7 +380,7 @@ begin
   end;
 
   picked := false;
-  if REVISION = 1 & now_fill.valid & FAULT != 7 then
+  if REVISION = 1 & now_fill.valid & !now_fill.failed & FAULT != 7 then
     picked := true;
     pick := entry_start[now_fill.entry].first_waiter;
     assert ctx_start[pick].state = C_WAIT & ctx_start[pick].entry = now_fill.entry
@@ -813,6 +813,27 @@ begin
       assert ctx_start[c].state = C_WAIT & ctx_start[c].entry = e "first waiter is not waiting for the fill";
       ctx[c].source := SRC_FILL;
       make_ready(c);
+    elsif now_fill.failed then
+      -- Revision B picks no waiter for an error fill. The entry fails at once
+      -- and every waiter answers the error, woken here a cycle before the RTL
+      -- wakes it, because this model chooses a new miss's entry in S3.
+      clear_fill(fill);
+      entry[e].failed := true;
+      entry[e].matchable := false;
+      for d: context_t do
+        if ctx[d].state = C_WAIT & !isundefined(ctx[d].entry) & ctx[d].entry = e then
+          undefine ctx[d].entry;
+          undefine ctx[d].line;
+          ctx[d].source := SRC_ERROR;
+          make_ready(d);
+        end;
+      end;
+      if entry[e].has_slot then
+        entry[e].state := E_TAG_WRITE;
+      else
+        free_entry(e);
+        wake := true;
+      end;
     elsif FAULT = 7 then
       c := entry_start[e].first_waiter;
       ctx[c].source := SRC_FILL;
@@ -964,6 +985,19 @@ cover "fills in consecutive cycles at inserted levels"
   REVISION = 0 | ENTRIES = 1
   | (fill.valid & fill_in.valid & entry[fill.entry].has_slot
      & entry[fill_in.entry].has_slot);
+
+cover "a fill arrives while an older context is ready"
+  REVISION = 0
+  | (fill_in.valid & !fill_in.failed & ready_count > 0);
+
+cover "an error fill arrives for an entry with two waiters"
+  REVISION = 0
+  | (fill_in.valid & fill_in.failed
+     & exists c: context_t do exists d: context_t do
+         c < d & ctx[c].state = C_WAIT & ctx[d].state = C_WAIT
+         & !isundefined(ctx[c].entry) & !isundefined(ctx[d].entry)
+         & ctx[c].entry = fill_in.entry & ctx[d].entry = fill_in.entry
+       end end);
 
 liveness "every walk ends"
   END_CHECK = 0
