@@ -421,7 +421,10 @@ Cycle   What happens
 The fill register therefore takes a fill in every cycle. ``fill_ready`` is
 driven from a register that is low while ``rst_n`` is asserted and high from
 the first cycle after the reset ends, so in revision B it is also one of the
-outputs driven from a register. The waiter's row was written by its own S3
+outputs driven from a register. The top is the same in both revisions. It
+still launches a beat to a slice only while that slice's ``fill_ready`` is
+high, which in revision B holds in every cycle after the reset, so its R path
+never waits on a slice and its database needs no change. The waiter's row was written by its own S3
 when it allocated the entry, a read's round trip before, so S3's bypass is
 never needed for the fill pick.
 

@@ -46,5 +46,10 @@ context waiting for the line (``make revb-bench REVB=build/revb-bad
 REVB_PATCH=tests/cases/revb_fill_pick_keeps_wait.patch``). All 12 runs failed
 in the four-state simulator, ``merge``
 with ``read of line 0000000, which holds no node`` and a response for a tag
-with no outstanding request. The revision B ECO on the routed slice, its
+with no outstanding request.
+
+The project's four-state check passes on the patched top with both reset
+orders (``make four-state`` with ``CHECK_TOP_RTL`` taken from
+build/revb/homam_ixc.f and ``CHECKS=build/revb/checks``): ``PASS four_state:
+no control output unknown in 360 edges after reset``. The revision B ECO on the routed slice, its
 equivalence proof and sign-off were not run.
