@@ -253,7 +253,7 @@ revb_list = $(PYTHON) -c 'import json, os, sys; design = json.load(open(sys.argv
 	files = ["+incdir+" + folder for folder in bench["inc"]] + [os.path.expandvars(name) for name in bench["files"]] + files if sys.argv[2] == "bench" else files; \
 	print("\n".join(files))' $(1) $(3) > $(2)
 
-.PHONY: revb-rtl revb-bench revb-verilate revb-synth-slice
+.PHONY: revb-rtl revb-bench revb-verilate revb-synth-slice revb-equiv-slice
 
 revb-rtl: $(REVB)/ixc_slice.f
 
@@ -292,6 +292,14 @@ revb-verilate: $(REVB)/ixc_slice.f
 		else echo "FAIL RUN (status $$status, $(REVB)/verilator/$$name.log)"; fi' | tee $(REVB)/verilator/results.txt
 	@passed=$$(grep -c "^PASS" $(REVB)/verilator/results.txt); failed=$$(grep -c "^FAIL" $(REVB)/verilator/results.txt); \
 		echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Prove a netlist of revision B's slice, by default its synthesis, equal to the patched RTL
+REVB_NETLIST ?= $(REVB)/ixc_slice/synth/ixc_slice.v
+revb-equiv-slice: $(REVB)/ixc_slice.f $(REVB_NETLIST)
+	mkdir -p $(REVB)/equiv/in
+	$(call reference,ixc_slice,$(SS_LIBRARIES),$(REVB)/ixc_slice.f,$(REVB)/equiv,scan_out)
+	tclsh scripts/drop_ports.tcl $(REVB_NETLIST) $(REVB)/equiv/in/net.v scan_out
+	$(call equivalence,ixc_slice,clk,$(REVB)/equiv)
 
 # Synthesis of the patched slice, on revision A's thread count so that the two compare
 $(REVB)/ixc_slice/%: THREADS = $(SLICE_THREADS)

@@ -64,5 +64,11 @@ The worst path of every run starts at ``cfg_valid`` or ``cfg_write`` and ends
 at the probe port's buffer, as in revision A. Its slack moves by tens of
 picoseconds between runs whose change does not touch it, so the figures
 compare only roughly. The patch adds no register and removes six (``held``
-and ``landed_first``). Placement, the ECO on the routed slice and its timing
-have not been run.
+and ``landed_first``).
+
+The equivalence check proves the final netlist equal to the patched RTL
+(``make revb-equiv-slice``, 16 s). Given revision A's netlist in its place
+(``REVB_NETLIST=build/ixc_slice/synth/ixc_slice.v``) it finds them different,
+first at the read enable of the context register file, which the fill pick
+now drives. Placement, the ECO on the routed slice and its timing have not
+been run.
