@@ -439,6 +439,9 @@ each keeps its way reserved while it waits. P2 therefore never selects the way
 and no new miss takes it as a victim, which is the hold of probes to that set.
 A walk whose child line is in a waiting entry is ready again on its slot,
 because the slot already holds the line. Nothing waits in the fill register.
+Because the tag port serves the tag writes first, a burst of inserting fills
+to one slice delays its new probes by two cycles for each fill, while the
+walks already in the slice go on.
 
 Slot write and the node port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
