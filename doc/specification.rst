@@ -565,6 +565,8 @@ buffer, whose enable waits for P3's room after the pick. Revision A's worst
 fill port path ends at the fill register's hold, and revision B's at the
 probe port's buffer through P3's pop. The net change of 36 cells hides the
 ECO's true size, because synthesis restructures the logic around the change.
+With the touched modules kept as blocks, ``ixc_step`` grows by 97 cells and
+``ixc_ctx_state``, ``ixc_miss_queue`` and ``ixc_fill`` lose 70 between them.
 The ECO's own count of changed cells on the routed database is the figure to
 hold against the limit of 300.
 

@@ -66,6 +66,29 @@ picoseconds between runs whose change does not touch it, so the figures
 compare only roughly. The patch adds no register and removes six (``held``
 and ``landed_first``).
 
+To see where the change lands, both revisions were synthesized once more with
+the five modules that the patch touches kept as blocks (a copy of the
+synthesis script with ``set_keep_hierarchy``), and the cells of each module
+were counted in the netlists:
+
+====================  ==================  ==================  ==========
+Module                Revision A          Revision B          Change
+                      (cells, flops)      (cells, flops)
+====================  ==================  ==================  ==========
+``ixc_step``          8,839, 285          8,936, 285          +97
+``ixc_ctx_state``     3,009, 463          2,963, 463          -46
+``ixc_miss_queue``    5,493, 1,999        5,475, 1,994        -18
+``ixc_fill``          1,073, 527          1,067, 526          -6
+``ixc_pick``          1,200, 276          1,199, 276          -1
+rest of the slice     6,283, 1,138        6,338, 1,138        +55
+total                 25,892, 4,688       25,973, 4,682       +81
+====================  ==================  ==================  ==========
+
+The rest of the slice has the same RTL in both revisions, so its +55 cells
+come from synthesis alone, around the probe path that now waits on the fill
+pick. The pick's own logic is therefore about 100 cells added in the step and
+about 70 removed in the context state, the miss queue and the fill register.
+
 The equivalence check proves the final netlist equal to the patched RTL
 (``make revb-equiv-slice``, 16 s). Given revision A's netlist in its place
 (``REVB_NETLIST=build/ixc_slice/synth/ixc_slice.v``) it finds them different,
