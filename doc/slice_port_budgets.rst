@@ -25,10 +25,11 @@ slices. These paths cross up to about 350 um of the top, so they get 700 ps
 outside and leave the slice 381 ps. The ready inputs come from the registered
 ready of those skids, over the same distance, and get 500 ps.
 
-``fill_ready`` is decoded from ``fill_valid`` in the same cycle, because
-revision A must stop the top's next launch before the fill register is loaded,
-and revision B must still take a beat in every cycle. That path leaves
-1,081 - 250 - 700 = 131 ps inside the slice, which holds one gate at the pins.
+In revision A ``fill_ready`` is decoded from ``fill_valid`` in the same cycle,
+because it must stop the top's next launch before the fill register is loaded.
+That path leaves 1,081 - 250 - 700 = 131 ps inside the slice, which holds one
+gate at the pins. Revision B drives ``fill_ready`` from a register, so the
+same budgets hold for it with room to spare.
 
 The minimum delays are 30 ps on inputs, a top register's fastest
 clock-to-output, and -100 ps on outputs, the shortest wire from the slice's
