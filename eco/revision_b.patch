@@ -153,8 +153,11 @@ Revision B: the first waiter of a fill takes the pick
    );
 --- a/rtl/slice/ixc_miss_queue.sv
 +++ b/rtl/slice/ixc_miss_queue.sv
-@@ -48,10 +48,10 @@
-   output logic                      land_err,
+@@ -45,13 +45,12 @@
+   input  logic [3:0]                fill_id,
+   input  logic                      fill_err,
+   output logic                      land,
+-  output logic                      land_err,
    output logic                      land_has_slot,
    output logic [7:0]                land_slot,
 +  output logic [CW-1:0]             land_first,
@@ -165,15 +168,18 @@ Revision B: the first waiter of a fill takes the pick
  
    // First waiter's step on the fill
    input  logic                      fill_step,
-@@ -181,6 +181,7 @@
-   assign land_err      = fill_err;
+@@ -178,9 +177,9 @@
+ 
+   // Landing of a fill on a pending entry
+   assign land          = fill_valid & (state[fill_id] == ENTRY_PENDING);
+-  assign land_err      = fill_err;
    assign land_has_slot = has_slot[fill_id];
    assign land_slot     = slot[fill_id];
 +  assign land_first    = first[fill_id];
  
    // Check that every fill answers a read of this slice that is outstanding
    always_ff @(posedge clk) begin
-@@ -189,8 +190,9 @@
+@@ -189,8 +188,9 @@
      end
    end
  
@@ -185,7 +191,7 @@ Revision B: the first waiter of a fill takes the pick
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        landed <= 1'b0;
-@@ -202,7 +204,6 @@
+@@ -202,7 +202,6 @@
    always_ff @(posedge clk) begin
      landed_err   <= fill_err;
      landed_entry <= fill_id;
@@ -195,8 +201,11 @@ Revision B: the first waiter of a fill takes the pick
    // Pick the next read for the miss port
 --- a/rtl/slice/ixc_slice.sv
 +++ b/rtl/slice/ixc_slice.sv
-@@ -164,14 +164,13 @@
-   logic                     land_err;
+@@ -161,17 +161,15 @@
+   logic                     alloc_head;
+   logic [CW-1:0]            alloc_waiter;
+   logic                     land;
+-  logic                     land_err;
    logic                     land_has_slot;
    logic [7:0]               land_slot;
 +  logic [CW-1:0]            land_first;
@@ -212,7 +221,7 @@ Revision B: the first waiter of a fill takes the pick
    logic [511:0]             fill_line;
    logic [3:0]               fill_entry;
    logic                     fill_has_slot;
-@@ -299,6 +298,11 @@
+@@ -299,6 +297,11 @@
      .range_hit         (count_range_hit)
    );
  
@@ -224,7 +233,7 @@ Revision B: the first waiter of a fill takes the pick
    ixc_ctx_state #(
      .CONTEXTS (CONTEXTS)
    ) u_contexts (
-@@ -308,6 +312,8 @@
+@@ -308,6 +311,8 @@
      .alloc           (context_alloc),
      .alloc_context   (context_alloc_index),
      .picked          (pick_taken),
@@ -233,7 +242,7 @@ Revision B: the first waiter of a fill takes the pick
      .outcome_valid   (outcome_valid),
      .outcome_context (outcome_context),
      .outcome         (outcome),
-@@ -319,7 +325,6 @@
+@@ -319,7 +324,6 @@
      .land            (landed),
      .land_err        (landed_err),
      .land_entry      (landed_entry),
@@ -241,7 +250,7 @@ Revision B: the first waiter of a fill takes the pick
      .entry_available (target_valid),
      .resp_available  (resp_available),
      .ready           (ready),
-@@ -383,12 +388,13 @@
+@@ -383,12 +387,13 @@
      .first_slot        (first_slot),
      .first_row         (first_row),
      .first_take        (first_take),
@@ -257,8 +266,11 @@ Revision B: the first waiter of a fill takes the pick
      .fill_step         (fill_step),
      .fill_step_kind    (fill_step_kind),
      .complete          (complete),
-@@ -478,10 +484,10 @@
-     .land_err        (land_err),
+@@ -475,13 +480,12 @@
+     .fill_id         (fill_id),
+     .fill_err        (fill_err),
+     .land            (land),
+-    .land_err        (land_err),
      .land_has_slot   (land_has_slot),
      .land_slot       (land_slot),
 +    .land_first      (land_first),
@@ -269,7 +281,7 @@ Revision B: the first waiter of a fill takes the pick
      .fill_step       (fill_step),
      .fill_step_entry (fill_entry),
      .fill_step_kind  (fill_step_kind),
-@@ -509,12 +515,9 @@
+@@ -509,12 +513,9 @@
      .fill_data     (fill_data),
      .fill_ready    (fill_ready),
      .land          (land),
