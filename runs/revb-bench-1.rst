@@ -4,7 +4,9 @@ Revision B on the testbench
 Every run of revision A's testbench was run on the patched copy with
 ``+revision_b``, in Verilator (``make revb-verilate``) and in the four-state
 simulator (``make revb-bench``), and revision A's runs were repeated in the
-four-state simulator for comparison. The testbench itself is unchanged.
+four-state simulator for comparison. The testbench itself is unchanged. The
+figures below are from the patch of commit ``2cbbc2d``; the earlier forms of
+the patch gave the same results.
 
 =========================  =============  ==============  ========================
 Run                        B, Verilator   B, four-state   Cycles of RREADY low on
