@@ -242,6 +242,9 @@ model-tools:
 model: model-tools
 	$(MAKE) -C model model
 
+# Revision B: the frozen RTL with the ECO's patch applied, and its checks
+include eco/revision_b.mk
+
 include flow/homam_ixc/rules.mk
 include scripts/checks.mk
 include tb/bench.mk

@@ -33,3 +33,6 @@ homam_ixc_signoff_1,homam_ixc,sign-off,-104.2,-848.5,-92.1,0,see record,339203.7
 slice-signoff-3,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
 handoff-1,ixc_slice,hand-off read-back,24.1,0.0,10.1,,,23607.9
 handoff-1,homam_ixc,hand-off read-back,-37.9,-144.8,-45.6,,,339203.7
+revb-synthesis-1a,ixc_slice,synthesis,-171.3,-35166.3,,,,10945.9
+revb-synthesis-1b,ixc_slice,synthesis,-194.2,-48579.4,,,,10941.9
+revb-synthesis-1c,ixc_slice,synthesis,-195.6,-22655.7,,,,10949.0
