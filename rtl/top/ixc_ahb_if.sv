@@ -36,7 +36,6 @@ module ixc_ahb_if (
 
   state_t      state;
   logic        address_phase;
-  logic        address_taken;
   logic        request;
   logic [9:0]  request_addr;
   logic        request_write;
@@ -53,14 +52,11 @@ module ixc_ahb_if (
 
   assign address_phase = (state == IDLE || state == ERROR_LAST) & hsel & htrans[1] & hready;
 
-  // The synchronized reset ends two cycles after the pin, and a master may start a
-  // transfer in that time. Take its address phase anyway and keep its data phase.
+  // Take an address phase at the edge that ends the reset, which still sees the
+  // synchronized reset low. Masters drive IDLE while hresetn is low, so no other
+  // edge in reset takes one.
   always_ff @(posedge hclk) begin
-    address_taken <= address_phase;
-  end
-
-  always_ff @(posedge hclk) begin
-    if (!hrst_n && !address_taken && !address_phase) begin
+    if (!hrst_n && !address_phase) begin
       state     <= IDLE;
       request   <= 1'b0;
       hreadyout <= 1'b1;
