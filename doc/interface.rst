@@ -39,11 +39,18 @@ stopped. ``lane_req_ready`` and ``lane_rsp_valid`` fall together with
 from the moment power-up reset is asserted, before the clocks run.
 
 A reset ends at the second rising edge of its clock at which its pin is sampled
-high, because each reset passes a two-flop synchronizer. A port can take a
-transfer in the first cycle after that edge: the AHB port serves a transfer
-whose address phase is sampled at the second or a later rising edge of ``hclk``
-after ``hresetn`` rises, and the lanes raise ``lane_req_ready`` from the second
-rising edge of ``clk`` after ``rst_n`` rises.
+high, because each reset passes a two-flop synchronizer. The AHB port serves a
+transfer whose address phase is sampled at that edge or a later one. The
+master must drive ``ahb_htrans`` as IDLE while ``hresetn`` is low, as AHB
+requires, because the port takes an address phase at the edge that ends its
+reset.
+
+The lanes raise ``lane_req_ready`` at the third rising edge of ``clk`` at which
+``rst_n`` is sampled high, one edge after the core reset ends. The ready
+register of each lane is cleared by the synchronized reset, so it adds a third
+stage to the two of the synchronizer. A request that is presented in the first
+cycle after the core reset ends is accepted at the next edge, and a testbench
+that checks the first accept must expect it there.
 
 Ports
 -----
@@ -222,11 +229,9 @@ Address        Access  Description
 ============== ======= ========================================================
 0x000          R       Identification, 0x4958_4301
 0x004          R/W     Control. Write bit 0 as 1 to flush every slice's tags.
-                       Bit 1 enables the statistics counters (1 after reset).
-                       Write bit 2 as 1 to clear all counters. Read: bit 0 is 1
-                       while a flush or the tag clear after a core reset is
-                       still running in any slice, bit 1 is the enable, and
-                       bit 2 reads 0.
+                       Read: bit 0 is 1 while a flush or the tag clear after a
+                       core reset is still running in any slice. The other
+                       bits read 0 and ignore writes.
 0x100 + 8 *r*  R/W     POLICY_LO of region *r*: policy bits [31:0]. A write is
                        held in a staging register and takes effect with the
                        next write of any POLICY_HI. A read returns slice 0's
@@ -235,18 +240,17 @@ Address        Access  Description
                        [45:32]. A write commits the staged POLICY_LO and these
                        bits as region *r*'s policy in all eight slices. A read
                        returns slice 0's policy bits [45:32].
-0x200 + 32 *s* R       Probes accepted by slice *s*
-0x204 + 32 *s* R       Probes of slice *s* that found a covering node
-0x208 + 32 *s* R       Miss entries allocated by slice *s* (AXI reads issued)
-0x20C + 32 *s* R       Walk steps started by slice *s*
-0x210 + 32 *s* R       Cycles of ``clk`` counted by slice *s* while enabled
+0x200 + 16 *s* R       Probes accepted by slice *s*
+0x204 + 16 *s* R       Probes of slice *s* that found a covering node
+0x208 + 16 *s* R       Miss entries allocated by slice *s* (AXI reads issued)
+0x20C + 16 *s* R       Walk steps started by slice *s*
 ============== ======= ========================================================
 
-The counters are 32 bits, wrap around, count only while enabled, and are
-cleared by the core reset and by the clear bit. The enable and the clear reach
-all slices in the same cycle, so the steps and cycles of one window can be read
-at leisure after the counters are disabled. A policy read before the region's
-first write returns an undefined value.
+The counters are 32 bits wide, wrap around, ignore writes and are cleared only
+by the core reset. An event is counted one cycle after it happens. The
+counters have no enable and no clear, so to measure a rate you read a counter
+at the start and at the end of a window and take the difference modulo 2^32.
+A policy read before the region's first write returns an undefined value.
 
 A policy write that changes a region's root or kind does not invalidate the
 region's cached nodes. Software must flush the tags after such a write, and
@@ -330,9 +334,9 @@ Core reset (``rst_n`` alone)
   arrives stays valid until the AXI port accepts it. Read data for reads issued
   before the reset (including one then held in the AR register) is accepted and
   dropped, and no new AR is issued until all of it has returned. The epoch bit of ARID toggles at each core reset. After
-  the reset, every slice clears its tags (64 cycles); requests are accepted in
-  the first cycle after the reset ends and wait in the crossbar until the clear
-  is done. Policies must be written again: a probe to a region whose policy has
+  the reset, every slice clears its tags (64 cycles). ``lane_req_ready`` rises
+  one edge after the reset ends, and accepted requests wait in the crossbar
+  until the clear is done. Policies must be written again: a probe to a region whose policy has
   not been written since the reset answers with status *error*. The statistics
   counters restart at zero. An AHB transfer that reaches the core domain while
   it is in reset, or that is cut by the reset, gets an ERROR response and has

@@ -367,6 +367,14 @@ Reset                    Source                       Resets
 ``lane_rst_n``           ``u_lane_reset``             The lane handshakes at the pins
 ======================== ============================ ======================================
 
+The AHB port's state machine skips its reset at an edge that samples an
+address phase. This lets it take a transfer whose address phase falls on the
+edge that ends the AHB reset, where the port still sees ``ahb_rst_n`` low. The
+master drives IDLE while ``hresetn`` is low, so at every other edge in reset
+the port returns to idle from any start state, with ``ahb_hreadyout`` high and
+``ahb_hresp`` low. The state machine has no other register that survives the
+reset, so its first edge in reset is enough.
+
 ``power_rst_n`` falls at the first edge after ``core_rst_n`` and
 ``ahb_rst_core_n`` are both asserted, which happens only at power-up, and is
 released one edge after the first of them. It is an ordinary register, so the
