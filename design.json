@@ -25,6 +25,7 @@
     "rtl/slice/ixc_slice.sv",
     "rtl/top/ixc_reset_sync.sv",
     "rtl/top/ixc_reset_retime.sv",
+    "rtl/top/ixc_clear_register.sv",
     "rtl/top/ixc_skid.sv",
     "rtl/top/ixc_skid_pass.sv",
     "rtl/top/ixc_rr_arb.sv",

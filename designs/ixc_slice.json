@@ -42,6 +42,7 @@
     "files": [
       "rtl/top/ixc_reset_sync.sv",
       "rtl/top/ixc_reset_retime.sv",
+      "rtl/top/ixc_clear_register.sv",
       "rtl/top/ixc_skid.sv",
       "rtl/top/ixc_skid_pass.sv",
       "rtl/top/ixc_rr_arb.sv",

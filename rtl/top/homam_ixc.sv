@@ -293,6 +293,8 @@ module homam_ixc (
   ixc_ahb_if u_ahb_if (
     .hclk        (hclk),
     .hrst_n      (ahb_rst_n),
+    .hresetn     (hresetn),
+    .test_mode   (test_mode),
     .hsel        (ahb_hsel),
     .haddr       (ahb_haddr),
     .htrans      (ahb_htrans),

@@ -4,6 +4,8 @@ module ixc_ahb_if (
   // AHB domain
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hresetn,
+  input  logic        test_mode,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -36,6 +38,7 @@ module ixc_ahb_if (
 
   state_t      state;
   logic        address_phase;
+  logic        address_taken;
   logic        request;
   logic [9:0]  request_addr;
   logic        request_write;
@@ -52,11 +55,21 @@ module ixc_ahb_if (
 
   assign address_phase = (state == IDLE || state == ERROR_LAST) & hsel & htrans[1] & hready;
 
-  // Take an address phase at the edge that ends the reset, which still sees the
-  // synchronized reset low. Masters drive IDLE while hresetn is low, so no other
-  // edge in reset takes one.
+  // The synchronized reset ends two edges after the pin, and a master may start a
+  // transfer at the first. Take its address phase anyway and keep its data phase.
+  // The pin clears address_taken at once, so that no edge in reset keeps a state
+  // from power-up. The master drives IDLE around the release, so the register's
+  // input equals its cleared value there and recovery cannot upset it.
+  ixc_clear_register u_address_taken (
+    .clk         (hclk),
+    .test_mode   (test_mode),
+    .raw_clear_n (hresetn),
+    .d           (address_phase),
+    .q           (address_taken)
+  );
+
   always_ff @(posedge hclk) begin
-    if (!hrst_n && !address_phase) begin
+    if (!hrst_n && !address_taken && !address_phase) begin
       state     <= IDLE;
       request   <= 1'b0;
       hreadyout <= 1'b1;
