@@ -40,10 +40,14 @@ from the moment power-up reset is asserted, before the clocks run.
 
 A reset ends at the second rising edge of its clock at which its pin is sampled
 high, because each reset passes a two-flop synchronizer. The AHB port serves a
-transfer whose address phase is sampled at that edge or a later one. The
-master must drive ``ahb_htrans`` as IDLE while ``hresetn`` is low, as AHB
-requires, because the port takes an address phase at the edge that ends its
-reset.
+transfer whose address phase is sampled at any rising edge of ``hclk`` after
+``hresetn`` rises, so a master can start a transfer in the cycle in which it
+releases the reset. The port takes such an address phase while its own reset
+is still asserted, and relies on two rules of AHB to do so: the master drives
+``ahb_htrans`` as IDLE while ``hresetn`` is low, and releases ``hresetn``
+just after a rising edge of ``hclk``. From the first edge of ``hclk`` at which
+``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low until the
+next transfer, whatever state the port powered up in.
 
 The lanes raise ``lane_req_ready`` at the third rising edge of ``clk`` at which
 ``rst_n`` is sampled high, one edge after the core reset ends. The ready

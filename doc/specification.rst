@@ -365,15 +365,22 @@ Reset                    Source                       Resets
                          two above                    outstanding count, epoch, drain count)
 ``slice_rst_n[i]``       ``u_slice_reset_i``          Slice *i*
 ``lane_rst_n``           ``u_lane_reset``             The lane handshakes at the pins
+``hresetn`` (pin)        Direct                       ``u_ahb_if.address_taken``
 ======================== ============================ ======================================
 
-The AHB port's state machine skips its reset at an edge that samples an
-address phase. This lets it take a transfer whose address phase falls on the
-edge that ends the AHB reset, where the port still sees ``ahb_rst_n`` low. The
-master drives IDLE while ``hresetn`` is low, so at every other edge in reset
-the port returns to idle from any start state, with ``ahb_hreadyout`` high and
-``ahb_hresp`` low. The state machine has no other register that survives the
-reset, so its first edge in reset is enough.
+The AHB port takes a transfer whose address phase is sampled at the first or
+second edge after ``hresetn`` rises, while ``ahb_rst_n`` is still asserted. Its
+state machine skips its reset at an edge that samples an address phase, and at
+the next edge while ``address_taken`` records that phase, so the data phase is
+kept. ``address_taken`` is a register of the same kind as the synchronizers
+(``ixc_clear_register``), cleared by the ``hresetn`` pin itself and held
+released in test mode. It is cleared as soon as the pin falls, so the state
+machine returns to idle at the first edge in reset from any start state. The
+clear is released asynchronously to ``hclk``. The master releases ``hresetn``
+just after a rising edge and drives IDLE at that edge, so the register's input
+equals its cleared value at the only edge near the release, and a miss of the
+recovery or removal time there cannot upset it. The next edge comes a full
+period later, which the bound on ``hresetn`` in the constraints covers.
 
 ``power_rst_n`` falls at the first edge after ``core_rst_n`` and
 ``ahb_rst_core_n`` are both asserted, which happens only at power-up, and is
@@ -390,9 +397,9 @@ asserted resets. ``lane_req_ready`` and ``lane_rsp_valid`` are low while
 does not gate the AR channel, so an AR that is being offered stays valid until
 it is accepted.
 
-In test mode (``test_mode`` = 1) every synchronizer is held released, so the
-retiming registers behind them are released too. The synchronizers and the
-retiming registers are not scan flops and lie on no chain.
+In test mode (``test_mode`` = 1) every synchronizer and ``address_taken`` are
+held released, so the retiming registers behind them are released too. None
+of these registers is a scan flop, and none lies on a chain.
 
 Scan and clock gating
 ---------------------

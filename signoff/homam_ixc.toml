@@ -79,10 +79,17 @@ name = "fakeregfile_32x46"
 model = ["macros/models/fakeregfile_32x46.v"]
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_if.u_address_taken.u_register"]
+modes = ["func"]
+reason = "the AHB port's address_taken register, cleared at once by the pin through the cell's preset so that the port is idle from the first hclk edge in reset; the master releases hresetn just after an edge and drives IDLE there, so the register's input equals its cleared value at the edge near the release"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is asynchronous at its pin and reaches only the clear and preset pins of its domain's reset synchronizers (u_core_reset, u_ahb_reset, u_ahb_reset_core), which assert at once and release on the second edge"
+reason = "each reset is asynchronous at its pin and reaches only the clear and preset pins of its domain's reset synchronizers (u_core_reset, u_ahb_reset, u_ahb_reset_core), which assert at once and release on the second edge, and hresetn also the preset of u_ahb_if.u_address_taken, which the entry above takes"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -75,8 +75,9 @@ set_output_delay {*}$core -min 0 $scan_outputs
 
 # Resets
 # rst_n and hresetn are asynchronous at their pins and enter through the reset
-# synchronizer of their domain. Each keeps a bound of one period of that domain
-# from the pin, and no hold check, since its timing to the clock is free.
+# synchronizer of their domain. hresetn also clears the AHB port's address_taken
+# register directly. Each keeps a bound of one period of that domain from the
+# pin, and no hold check, since its timing to the clock is free.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ahb 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
