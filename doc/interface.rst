@@ -52,9 +52,10 @@ next transfer, whatever state the port powered up in.
 The lanes raise ``lane_req_ready`` at the third rising edge of ``clk`` at which
 ``rst_n`` is sampled high, one edge after the core reset ends. The ready
 register of each lane is cleared by the synchronized reset, so it adds a third
-stage to the two of the synchronizer. A request that is presented in the first
-cycle after the core reset ends is accepted at the next edge, and a testbench
-that checks the first accept must expect it there.
+stage to the two of the synchronizer. A request that waits at the end of the
+core reset is therefore accepted at the fourth rising edge at which ``rst_n``
+is sampled high, and a testbench that checks the first accept must expect it
+there.
 
 Ports
 -----
