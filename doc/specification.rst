@@ -376,11 +376,11 @@ kept. ``address_taken`` is a register of the same kind as the synchronizers
 (``ixc_clear_register``), cleared by the ``hresetn`` pin itself and held
 released in test mode. It is cleared as soon as the pin falls, so the state
 machine returns to idle at the first edge in reset from any start state. The
-clear is released asynchronously to ``hclk``. The master releases ``hresetn``
-just after a rising edge and drives IDLE at that edge, so the register's input
-equals its cleared value at the only edge near the release, and a miss of the
-recovery or removal time there cannot upset it. The next edge comes a full
-period later, which the bound on ``hresetn`` in the constraints covers.
+clear is released asynchronously to ``hclk``, so the edge nearest the release
+may miss the cell's recovery or removal time. The master drives IDLE while
+``hresetn`` is low and can leave IDLE only after an edge at which it has seen
+the reset released, so the register's input equals its cleared value at that
+edge, and either outcome leaves the register cleared.
 
 ``power_rst_n`` falls at the first edge after ``core_rst_n`` and
 ``ahb_rst_core_n`` are both asserted, which happens only at power-up, and is

@@ -83,7 +83,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb_if.u_address_taken.u_register"]
 modes = ["func"]
-reason = "the AHB port's address_taken register, cleared at once by the pin through the cell's preset so that the port is idle from the first hclk edge in reset; the master releases hresetn just after an edge and drives IDLE there, so the register's input equals its cleared value at the edge near the release"
+reason = "the AHB port's address_taken register, cleared at once by the pin through the cell's preset so that the port is idle from the first hclk edge in reset; the master drives IDLE in reset and leaves IDLE only after an edge at which it has seen the release, so the register's input equals its cleared value at the edge nearest the release"
 
 [[crossing]]
 scheme = "reset"
