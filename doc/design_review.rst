@@ -302,11 +302,13 @@ Review of the plan
        throughput target leaves about 1 step in 10,000.
      - Medium
      - Only policy accesses take the policy port. Counters and status
-       are read from flops. A counter enable and a clear reach all
-       slices in the same cycle, and each slice counts its own enabled
-       cycles, so the window of the throughput figure is exact.
-     - +test=workload, FIGURE msteps_per_s over an enabled counter
-       window
+       are read from flops. The counters run from reset, and the
+       throughput window is the difference of two reads of the step
+       counters with the testbench's own accept times. The counter
+       enable, clear and cycle counter of the first fix were not built;
+       the interface page was corrected to the RTL after the
+       register-map run found the difference (RV-15).
+     - +test=workload, FIGURE msteps_per_s; make bench-register-map
    * - R2-06
      - One slice port register with a registered ``probe_ready`` either
        accepts every other cycle, 3,600 million steps per second on the

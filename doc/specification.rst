@@ -64,15 +64,16 @@ Index       Access Description
 0x00 + *r*  W      Policy of region *r* (``cfg_wdata[45:0]``)
 0x00 + *r*  R      Policy bits [31:0] of region *r*
 0x20 + *r*  R      Policy bits [45:32] of region *r*, zero-extended
-0x40        W      Bit 0: start a tag flush. Bit 1: counter enable.
-                   Bit 2: clear the counters
-0x40        R      Bit 0: flush or tag clear running. Bit 1: counter enable
+0x40        W      Bit 0: start a tag flush
+0x40        R      Bit 0: flush or tag clear running
 0x41        R      Probes accepted
 0x42        R      Probes that found a covering node
 0x43        R      Miss entries allocated
 0x44        R      Walk steps started
-0x45        R      Cycles counted while enabled
 =========== ====== ==========================================================
+
+The counters run from reset and wrap at 2\ :sup:`32`. A throughput window is
+measured as the difference of two reads of the step counter.
 
 A configuration access takes one cycle. Only a policy access takes the policy
 macro's port from the probe path, for that cycle. Reads of the control word and
