@@ -245,5 +245,6 @@ model: model-tools
 include flow/homam_ixc/rules.mk
 include scripts/checks.mk
 include tb/bench.mk
+include eco/revision_b_bench.mk
 
 FORCE:

@@ -1,0 +1,685 @@
+diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
+--- a/tb/homam_ixc_tb.sv
++++ b/tb/homam_ixc_tb.sv
+@@ -2769,6 +2769,8 @@
+     check_counters();
+   endtask
+ 
++  `include "ixc_tb_revision_b.svh"
++
+   // Run
+ 
+   initial begin
+@@ -2822,6 +2824,10 @@
+       "backpressure": test_backpressure();
+       "random": test_random();
+       "placement": test_placement();
++      "revb_pick": test_revb_pick();
++      "revb_fills": test_revb_fills();
++      "revb_events": test_revb_events();
++      "revb_misses": test_revb_misses();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     wait_quiet();
+@@ -2832,6 +2838,9 @@
+     $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
+              $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
+              u_axi1.rready_low_cycles);
++    if (u_axi0.revision_b)
++      $display("[%0t] revision B: RREADY low in %0d and %0d cycles", $realtime, u_axi0.rready_low_any,
++               u_axi1.rready_low_any);
+     if (scoreboard.depth_rule_stop + scoreboard.depth_rule_read != 0)
+       $display("[%0t] walks past level 6: %0d answered depth exceeded on leaving level 6, %0d after reading level 7",
+                $realtime, scoreboard.depth_rule_stop, scoreboard.depth_rule_read);
+diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
+--- a/tb/ixc_tb_axi_slave.sv
++++ b/tb/ixc_tb_axi_slave.sv
+@@ -42,11 +42,19 @@
+   int prefer_slice;
+   int extra_delay[bit [25:0]];
+ 
++  // Lines whose beats wait for the script, and the script of held lines with the cycles between their beats
++  bit hold_line[bit [25:0]];
++  bit [25:0] script_line[$];
++  int script_gap[$];
++  longint unsigned script_last;
++
+   // Records
+   int reads_of_line[bit [25:0]];
+   longint unsigned reads_total;
+   longint unsigned beats_total;
+   longint unsigned rready_low_cycles;
++  longint unsigned rready_low_any;
++  longint unsigned beat_cycle[bit [25:0]];
+   longint unsigned old_reads_dropped;
+   int outstanding_slice[4];
+   int most_outstanding_slice[4];
+@@ -115,6 +123,7 @@
+     reads_total = 0;
+     beats_total = 0;
+     rready_low_cycles = 0;
++    rready_low_any = 0;
+     old_reads_dropped = 0;
+     reset_cycles = 0;
+     reset_cycle = 0;
+@@ -168,6 +177,22 @@
+       most_outstanding_slice[s] = 0;
+   endfunction
+ 
++  // Hold a line's beat until the script lets it go
++  function automatic void hold(bit [25:0] line);
++    hold_line[line] = 1'b1;
++  endfunction
++
++  // Let held lines go in the given order, each a number of cycles after the one before
++  function automatic void release_script(bit [25:0] lines[$], int gaps[$]);
++    script_line = lines;
++    script_gap = gaps;
++    script_last = 0;
++  endfunction
++
++  function automatic bit script_done();
++    return script_line.size() == 0;
++  endfunction
++
+   function automatic int reads_of(bit [25:0] line);
+     return reads_of_line.exists(line) ? reads_of_line[line] : 0;
+   endfunction
+@@ -253,8 +278,21 @@
+     chosen = -1;
+     candidates = 0;
+     preferred = 1'b0;
++    // Send the script's next line once its gap has passed, and no other held line
++    if (script_line.size() != 0 && clk_cycle >= script_last + longint'(script_gap[0])) begin
++      for (int id = 0; id < 128; id++) begin
++        if (busy[id] && read_line[id] == script_line[0] && read_due[id] <= clk_cycle) begin
++          void'(script_line.pop_front());
++          void'(script_gap.pop_front());
++          script_last = clk_cycle;
++          if (script_line.find_first_index(line) with (line == read_line[id]).size() == 0)
++            hold_line.delete(read_line[id]);
++          return id;
++        end
++      end
++    end
+     for (int id = 0; id < 128; id++) begin
+-      if (!busy[id] || read_due[id] > clk_cycle || (withhold && !read_old[id]))
++      if (!busy[id] || read_due[id] > clk_cycle || (withhold && !read_old[id]) || hold_line.exists(read_line[id]))
+         continue;
+       if (prefer_slice >= 0 && int'(id[5:4]) == prefer_slice % 4 && !preferred) begin
+         preferred = 1'b1;
+@@ -307,6 +345,7 @@
+     // Read data channel
+     if (rvalid && rready === 1'b1) begin
+       beats_total++;
++      beat_cycle[read_line[rid]] = clk_cycle;
+       busy[rid] = 1'b0;
+       outstanding_slice[rid[5:4]]--;
+       if (read_old[rid]) begin
+@@ -317,10 +356,14 @@
+         scoreboard.error_beat(4 * PORT + int'(rid[5:4]), read_line[rid]);
+       end
+     end
+-    if (rvalid && rready !== 1'b1) begin
++    if (rvalid && rready !== 1'b1)
+       rready_low_cycles++;
+-      if (checks_enabled && revision_b && rst_n === 1'b1 && reset_cycles == 0)
+-        fail($sformatf("AXI %0d: RREADY low with a beat waiting, in revision B", PORT));
++
++    // Revision B never lowers RREADY, with or without a beat, in a core reset or out of it
++    if (checks_enabled && revision_b && rready !== 1'b1) begin
++      rready_low_any++;
++      fail($sformatf("AXI %0d: RREADY %b at cycle %0d in revision B (RVALID %b, core reset %0d cycles)", PORT, rready,
++                     clk_cycle, rvalid, reset_cycles));
+     end
+ 
+     beat = -1;
+diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
+--- a/tb/ixc_tb_revision_b.svh
++++ b/tb/ixc_tb_revision_b.svh
+@@ -0,0 +1,488 @@
++// Revision B runs
++
++  // From the R handshake to lane_rsp_valid of a walk whose first waiter is picked with its fill: the R
++  // register, the fill register beside the slice (the pick), S2, then S3 and the three response registers
++  localparam int FILL_TO_RESPONSE = 7;
++
++  // Root over eight leaves, every key in one slice and one set
++  bit [31:0] fan_keys[8][$];
++  bit [25:0] fan_lines[8];
++
++  // Consecutive R handshakes on each port
++  int beat_run[2];
++  int longest_beat_run[2];
++
++  always @(posedge clk) begin
++    beat_run[0] <= axi0_rvalid === 1'b1 && axi0_rready === 1'b1 ? beat_run[0] + 1 : 0;
++    beat_run[1] <= axi1_rvalid === 1'b1 && axi1_rready === 1'b1 ? beat_run[1] + 1 : 0;
++    if (beat_run[0] > longest_beat_run[0])
++      longest_beat_run[0] <= beat_run[0];
++    if (beat_run[1] > longest_beat_run[1])
++      longest_beat_run[1] <= beat_run[1];
++  end
++
++  function automatic bit [25:0] fan_tree(int slice, int set, bit [4:0] region, int keys_per_leaf);
++    bit [25:0] root;
++    bit [31:0] key;
++    node_t node;
++
++    root = memory.allocate();
++    for (int j = 0; j < 8; j++)
++      fan_lines[j] = memory.allocate();
++    node = builder.empty_node(1'b0, 1'b0);
++    node.count = 3'd7;
++    for (int i = 0; i < 7; i++)
++      node.keys[i] = 32'h2000_0000 * (i + 1);
++    for (int j = 0; j < 8; j++)
++      node.pointers[j] = builder.pointer_to(fan_lines[j]);
++    builder.put(root, node, 0);
++
++    // Leaf j holds keys whose top three bits are j
++    for (int j = 0; j < 8; j++) begin
++      fan_keys[j].delete();
++      while (fan_keys[j].size() < keys_per_leaf) begin
++        key = tree_key(slice, set, region, 3'd7);
++        key[31:29] = 3'(j);
++        if (fan_keys[j].find_first_index(k) with (k == key).size() == 0)
++          fan_keys[j].push_back(key);
++      end
++      fan_keys[j].sort();
++      node = builder.empty_node(1'b0, 1'b1);
++      node.count = 3'(keys_per_leaf);
++      for (int i = 0; i < keys_per_leaf; i++) begin
++        node.keys[i] = fan_keys[j][i];
++        node.pointers[i] = $urandom();
++      end
++      builder.put(fan_lines[j], node, 1);
++    end
++    return root;
++  endfunction
++
++  // Give a leaf new values for the same keys
++  function automatic void renew_leaf(bit [25:0] line);
++    node_t node;
++    node = decode_node(memory.read(line, 1'b0));
++    for (int i = 0; i < int'(node.count); i++)
++      node.pointers[i] = ~node.pointers[i];
++    builder.put(line, node, 1);
++  endfunction
++
++  function automatic longint unsigned beat_of(bit [25:0] line);
++    if (u_axi0.beat_cycle.exists(line))
++      return u_axi0.beat_cycle[line];
++    if (u_axi1.beat_cycle.exists(line))
++      return u_axi1.beat_cycle[line];
++    return 0;
++  endfunction
++
++  function automatic void hold_lines(bit [25:0] lines[$]);
++    foreach (lines[n]) begin
++      u_axi0.hold(lines[n]);
++      u_axi1.hold(lines[n]);
++    end
++  endfunction
++
++  function automatic void release_held(int port, bit [25:0] lines[$], int gaps[$]);
++    if (port == 0)
++      u_axi0.release_script(lines, gaps);
++    else
++      u_axi1.release_script(lines, gaps);
++  endfunction
++
++  function automatic void drop_holds();
++    u_axi0.hold_line.delete();
++    u_axi1.hold_line.delete();
++    u_axi0.script_line.delete();
++    u_axi1.script_line.delete();
++    u_axi0.script_gap.delete();
++    u_axi1.script_gap.delete();
++  endfunction
++
++  function automatic int steps_logged();
++    int steps;
++    steps = 0;
++    foreach (scoreboard.log_resume[n])
++      steps += 2 - scoreboard.log_resume[n];
++    return steps;
++  endfunction
++
++  function automatic int read_count(bit [25:0] lines[$]);
++    int count;
++    count = 0;
++    foreach (lines[n])
++      count += reads_of(lines[n]);
++    return count;
++  endfunction
++
++  // Wait until the lanes are empty and each line has one more read, then let merges settle
++  task automatic wait_reads(bit [25:0] lines[$], int counts[$]);
++    longint unsigned start;
++    bit missing;
++    start = clk_cycle;
++    do begin
++      @(posedge clk);
++      missing = u_lanes.queued() != 0;
++      foreach (lines[n])
++        missing |= reads_of(lines[n]) <= counts[n];
++      if (clk_cycle - start > 2000)
++        fatal("revision B: the held lines were never read");
++    end while (missing);
++    clocks(40);
++  endtask
++
++  task automatic slice_steps(int slice, output bit [31:0] steps);
++    bit [31:0] probes;
++    bit [31:0] hits;
++    bit [31:0] misses;
++    read_counters(slice, probes, hits, misses, steps);
++  endtask
++
++  // The first waiter of a fill takes the next pick ahead of older ready contexts
++
++  task automatic test_revb_pick();
++    localparam int SLICE = 2;
++    localparam bit [4:0] REGION = 5'd18;
++    bit [25:0] root;
++    bit [25:0] lines[$];
++    int counts[$];
++    bit [31:0] steps_before;
++    bit [31:0] steps_after;
++    longint unsigned latency;
++    longint unsigned answered;
++    int later;
++    int p;
++    int q;
++
++    root = fan_tree(SLICE, $urandom_range(0, 63), REGION, 3);
++    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
++
++    // Measure one fill in an idle slice
++    send_wait(0, fan_keys[0][0], REGION, 0);
++    send_wait(7, fan_keys[1][0], REGION, 0);
++    latency = scoreboard.last_answer_cycle[7] - beat_of(fan_lines[1]);
++    $display("[%0t] revb_pick: idle slice, R beat to response in %0d cycles", $realtime, latency);
++    if (latency != FILL_TO_RESPONSE)
++      fail($sformatf("revb_pick: a fill in an idle slice answered %0d cycles after its R beat, expected %0d", latency,
++                     FILL_TO_RESPONSE));
++
++    // Fourteen waiters on leaf p, then one walk on leaf q whose beat follows p's by a gap
++    for (int gap = 1; gap <= 8; gap++) begin
++      p = 1 + (gap % 3) * 2;
++      q = p + 1;
++      flush();
++      send_wait(0, fan_keys[0][0], REGION, 0);
++      lines = {fan_lines[p], fan_lines[q]};
++      counts = {reads_of(fan_lines[p]), reads_of(fan_lines[q])};
++      hold_lines(lines);
++      slice_steps(SLICE, steps_before);
++      scoreboard.start_log();
++      for (int n = 0; n < 14; n++)
++        u_lanes.send(n % 7, fan_keys[p][n % 3], REGION, 0);
++      u_lanes.send(7, fan_keys[q][gap % 3], REGION, 0);
++      wait_reads(lines, counts);
++      release_held(SLICE / 4, lines, {0, gap});
++      wait_quiet();
++      scoreboard.log_answers = 1'b0;
++      slice_steps(SLICE, steps_after);
++
++      latency = scoreboard.last_answer_cycle[7] - beat_of(fan_lines[q]);
++      answered = scoreboard.last_answer_cycle[7];
++      later = 0;
++      foreach (scoreboard.log_lane[n])
++        later += scoreboard.log_lane[n] != 7 && scoreboard.log_cycle[n] > answered;
++      $display("[%0t] revb_pick: gap %0d, beats at %0d and %0d, R beat to response %0d cycles, %0d of 14 older waiters answered after it",
++               $realtime, gap, beat_of(fan_lines[p]), beat_of(fan_lines[q]), latency, later);
++      if (beat_of(fan_lines[q]) - beat_of(fan_lines[p]) != longint'(gap))
++        fail($sformatf("revb_pick: beats %0d cycles apart, expected %0d", beat_of(fan_lines[q]) - beat_of(fan_lines[p]),
++                       gap));
++      if (latency != FILL_TO_RESPONSE)
++        fail($sformatf("revb_pick: gap %0d, the fill-woken walk answered %0d cycles after its R beat, expected %0d", gap,
++                       latency, FILL_TO_RESPONSE));
++      if (gap >= 3 && later == 0)
++        fail($sformatf("revb_pick: gap %0d, the fill-woken walk passed none of the 14 older ready waiters", gap));
++      if (reads_of(fan_lines[p]) - counts[0] != 1)
++        fail($sformatf("revb_pick: 14 waiters read their leaf %0d times", reads_of(fan_lines[p]) - counts[0]));
++      if (steps_after - steps_before != 32'(steps_logged()))
++        fail($sformatf("revb_pick: gap %0d, %0d steps counted for %0d nodes read", gap, steps_after - steps_before,
++                       steps_logged()));
++    end
++    check_counters();
++  endtask
++
++  // Fills in consecutive cycles at inserted levels
++
++  task automatic test_revb_fills();
++    localparam int SLICE = 6;
++    localparam int TREES = 6;
++    bit [4:0] regions[TREES];
++    bit [25:0] roots[TREES];
++    bit [25:0] tree_lines[TREES][8];
++    bit [31:0] tree_keys[TREES][8][3];
++    int sets[$];
++    bit [25:0] lines[$];
++    int counts[$];
++    int gaps[$];
++    int reads_before;
++    bit [31:0] steps_before;
++    bit [31:0] steps_after;
++    int lane;
++
++    // Six trees in six sets of one slice
++    for (int s = 0; s < 64; s++)
++      sets.push_back(s);
++    sets.shuffle();
++    for (int t = 0; t < TREES; t++) begin
++      regions[t] = 5'(24 + t);
++      roots[t] = fan_tree(SLICE, sets[t], regions[t], 3);
++      for (int j = 0; j < 8; j++) begin
++        tree_lines[t][j] = fan_lines[j];
++        for (int k = 0; k < 3; k++)
++          tree_keys[t][j][k] = fan_keys[j][k];
++      end
++      write_policy(regions[t], make_policy(roots[t], 1'b0, 3'd7, 8'hFF, 8'h00));
++    end
++    for (int t = 0; t < TREES; t++)
++      u_lanes.send(t, tree_keys[t][0][0], regions[t], 0);
++    settle();
++
++    // Leaf 1 of each tree, one to three waiters each, beats back to back
++    $display("[%0t] revb_fills: six sets, one beat a cycle", $realtime);
++    lines.delete();
++    counts.delete();
++    gaps.delete();
++    for (int t = 0; t < TREES; t++) begin
++      lines.push_back(tree_lines[t][1]);
++      counts.push_back(reads_of(tree_lines[t][1]));
++      gaps.push_back(t == 0 ? 0 : 1);
++    end
++    hold_lines(lines);
++    slice_steps(SLICE, steps_before);
++    scoreboard.start_log();
++    lane = 0;
++    for (int t = 0; t < TREES; t++)
++      for (int w = 0; w <= t % 3; w++) begin
++        u_lanes.send(lane % LANES, tree_keys[t][1][w], regions[t], 0);
++        lane++;
++      end
++    wait_reads(lines, counts);
++    release_held(SLICE / 4, lines, gaps);
++    wait_quiet();
++    scoreboard.log_answers = 1'b0;
++    slice_steps(SLICE, steps_after);
++    for (int t = 1; t < TREES; t++)
++      if (beat_of(lines[t]) != beat_of(lines[t - 1]) + 1)
++        fail($sformatf("revb_fills: beat of tree %0d at cycle %0d, %0d cycles after the one ahead, expected 1", t,
++                       beat_of(lines[t]), beat_of(lines[t]) - beat_of(lines[t - 1])));
++    foreach (lines[t])
++      if (reads_of(lines[t]) - counts[t] != 1)
++        fail($sformatf("revb_fills: %0d waiters of tree %0d read their leaf %0d times", t % 3 + 1, t,
++                       reads_of(lines[t]) - counts[t]));
++    if (steps_after - steps_before != 32'(steps_logged()))
++      fail($sformatf("revb_fills: %0d steps counted for %0d nodes read", steps_after - steps_before, steps_logged()));
++
++    // Every leaf filled back to back is now a resume point, read without DRAM
++    reads_before = read_count(lines);
++    for (int t = 0; t < TREES; t++)
++      u_lanes.send(t, tree_keys[t][1][2], regions[t], 1);
++    settle();
++    if (read_count(lines) != reads_before)
++      fail($sformatf("revb_fills: %0d leaves filled back to back were read again", read_count(lines) - reads_before));
++
++    // Two leaves of one set and one of another back to back, the middle one an error
++    $display("[%0t] revb_fills: three beats a cycle apart, the middle one an error", $realtime);
++    lines = {tree_lines[0][2], tree_lines[0][3], tree_lines[1][2]};
++    counts = {reads_of(lines[0]), reads_of(lines[1]), reads_of(lines[2])};
++    memory.set_error(lines[1], ixc_tb_memory::ERROR_SLVERR);
++    hold_lines(lines);
++    scoreboard.start_log();
++    for (int w = 0; w < 2; w++) begin
++      u_lanes.send(w, tree_keys[0][2][w], regions[0], 0);
++      u_lanes.send(2 + w, tree_keys[0][3][w], regions[0], 0);
++      u_lanes.send(4 + w, tree_keys[1][2][w], regions[1], 0);
++    end
++    wait_reads(lines, counts);
++    release_held(SLICE / 4, lines, {0, 1, 1});
++    wait_quiet();
++    scoreboard.log_answers = 1'b0;
++    memory.set_error(lines[1], ixc_tb_memory::ERROR_NONE);
++    foreach (scoreboard.log_lane[n])
++      if ((scoreboard.log_lane[n] / 2 == 1) != (scoreboard.log_status[n] == STATUS_ERROR))
++        fail($sformatf("revb_fills: key %08h on lane %0d answered %s", scoreboard.log_key[n], scoreboard.log_lane[n],
++                       status_name(scoreboard.log_status[n])));
++    reads_before = reads_of(lines[1]);
++    send_wait(2, tree_keys[0][3][2], regions[0]);
++    if (reads_of(lines[1]) != reads_before + 1)
++      fail("revb_fills: the line of the error fill was cached");
++
++    // A level that is not inserted: each walk reads the line on its own, beats back to back
++    $display("[%0t] revb_fills: four reads of one line that is not inserted, beats back to back", $realtime);
++    write_policy(regions[1], make_policy(roots[1], 1'b0, 3'd7, 8'b0000_0001, 8'h00));
++    lines = {tree_lines[1][5]};
++    reads_before = reads_of(lines[0]);
++    hold_lines(lines);
++    for (int w = 0; w < 4; w++)
++      u_lanes.send(w, tree_keys[1][5][w % 3], regions[1], 0);
++    while (reads_of(lines[0]) - reads_before < 4)
++      @(posedge clk);
++    clocks(20);
++    release_held(SLICE / 4, {lines[0], lines[0], lines[0], lines[0]}, {0, 1, 1, 1});
++    settle();
++    if (reads_of(lines[0]) - reads_before != 4)
++      fail($sformatf("revb_fills: four walks on a line that is not inserted issued %0d reads",
++                     reads_of(lines[0]) - reads_before));
++    check_counters();
++  endtask
++
++  // Flush and core reset while fills land
++
++  task automatic test_revb_events();
++    localparam int SLICE = 1;
++    localparam bit [4:0] REGION = 5'd9;
++    bit [25:0] root;
++    bit [25:0] lines[$];
++    int counts[$];
++    policy_t value;
++
++    root = fan_tree(SLICE, $urandom_range(0, 63), REGION, 3);
++    value = make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00);
++    write_policy(REGION, value);
++    lines = {fan_lines[1], fan_lines[2], fan_lines[3], fan_lines[4]};
++
++    // Beats back to back while a flush starts, at several distances
++    for (int delay = 0; delay <= 40; delay += 5) begin
++      $display("[%0t] revb_events: flush, beats start %0d cycles after its write", $realtime, delay);
++      flush();
++      send_wait(0, fan_keys[0][0], REGION, 0);
++      counts.delete();
++      foreach (lines[n])
++        counts.push_back(reads_of(lines[n]));
++      hold_lines(lines);
++      for (int j = 0; j < 4; j++)
++        for (int w = 0; w < 2; w++)
++          u_lanes.send(2 * j + w, fan_keys[1 + j][w], REGION, 0);
++      wait_reads(lines, counts);
++      fork
++        flush();
++        begin
++          clocks(delay);
++          release_held(SLICE / 4, lines, {0, 1, 1, 1});
++        end
++      join
++      wait_quiet();
++
++      // Nothing fetched before the flush is a resume point after it
++      foreach (lines[n]) begin
++        counts[n] = reads_of(lines[n]);
++        send_wait(n, fan_keys[1 + n][2], REGION, 0);
++        if (reads_of(lines[n]) != counts[n] + 1)
++          fail($sformatf("revb_events: flush %0d cycles before the beats, leaf %0d was not read again", delay, n + 1));
++      end
++    end
++
++    // Core reset while the beats of held reads reach the slice
++    for (int offset = 0; offset <= 6; offset++) begin
++      $display("[%0t] revb_events: core reset %0d cycles after the first of four beats", $realtime, offset);
++      flush();
++      send_wait(0, fan_keys[0][0], REGION);
++      counts.delete();
++      foreach (lines[n])
++        counts.push_back(reads_of(lines[n]));
++      hold_lines(lines);
++      for (int j = 0; j < 4; j++)
++        for (int w = 0; w < 2; w++)
++          u_lanes.send(2 * j + w, fan_keys[1 + j][w], REGION, 0);
++      wait_reads(lines, counts);
++      release_held(SLICE / 4, lines, {0, 1, 1, 1});
++      clocks(offset);
++      core_reset_pulse(10);
++      drop_holds();
++
++      // New values for the same keys: a beat from before the reset would answer with the old ones
++      foreach (lines[n])
++        renew_leaf(lines[n]);
++      wait_clear();
++      write_policy(REGION, value);
++      foreach (lines[n])
++        u_lanes.send(n, fan_keys[1 + n][1], REGION, 0);
++      settle();
++      if (u_axi0.old_outstanding != 0 || u_axi1.old_outstanding != 0)
++        fail("revb_events: reads from before the core reset never returned");
++    end
++    check_counters();
++  endtask
++
++  // Miss-heavy traffic, every context waiting
++
++  task automatic test_revb_misses();
++    localparam int SLICE = 5;
++    bit [25:0] root;
++    int leaves[$];
++    longint unsigned stable_since;
++    int most;
++
++    // Every context of one slice waits, then the beats come back to back
++    root = narrow_tree(6'h2A, SLICE, 100, 2);
++    write_policy(13, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
++    send_wait(0, leaf_key(0, 0), 13, 0);
++    for (int round = 0; round < 2; round++) begin
++      $display("[%0t] revb_misses: every context waits, round %0d", $realtime, round);
++      u_axi1.withhold = 1'b1;
++      scoreboard.suspend_timeouts(1'b1);
++      leaves.delete();
++      for (int leaf = 1; leaf < builder.leaf_line.size(); leaf++)
++        leaves.push_back(leaf);
++      leaves.shuffle();
++      for (int n = 0; n < 72; n++)
++        u_lanes.send(n % LANES, leaf_key(leaves[n % 30], n / 30), 13);
++      stable_since = clk_cycle;
++      most = 0;
++      while (clk_cycle - stable_since < 300) begin
++        @(posedge clk);
++        if (u_axi1.outstanding_slice[SLICE % 4] != most) begin
++          most = u_axi1.outstanding_slice[SLICE % 4];
++          stable_since = clk_cycle;
++        end
++      end
++      $display("[%0t] revb_misses: %0d reads outstanding, %0d requests still at the lanes", $realtime, most,
++               u_lanes.queued());
++      if (u_lanes.queued() == 0)
++        fail("revb_misses: every request was accepted while every context was waiting");
++      longest_beat_run[1] = 0;
++      u_axi1.prefer_slice = SLICE;
++      u_axi1.latency_min = 1;
++      u_axi1.latency_max = 4;
++      u_axi1.withhold = 1'b0;
++      scoreboard.suspend_timeouts(1'b0);
++      settle();
++      $display("[%0t] revb_misses: longest run of beats to one slice, one a cycle: %0d", $realtime,
++               longest_beat_run[1]);
++      if (longest_beat_run[1] < most)
++        fail($sformatf("revb_misses: %0d withheld beats to one slice ran back to back for only %0d cycles", most,
++                       longest_beat_run[1]));
++      u_axi1.prefer_slice = -1;
++      u_axi1.latency_min = 12;
++      u_axi1.latency_max = 40;
++      flush();
++      send_wait(0, leaf_key(0, 0), 13, 0);
++    end
++
++    // Misses on every slice, short latency, some levels not inserted and some beats in error
++    $display("[%0t] revb_misses: every slice", $realtime);
++    set_axi(1, 3, 100, 0);
++    u_axi0.error_percent = 2;
++    u_axi1.error_percent = 2;
++    longest_beat_run[0] = 0;
++    longest_beat_run[1] = 0;
++    root = random_tree(3, 300, 6, 8);
++    write_policy(14, make_policy(root, 1'b0, 3'd6, 8'hFF, 8'h00));
++    write_policy(15, make_policy(root, 1'b0, 3'd7, 8'b0000_0001, 8'h00));
++    for (int n = 0; n < 1600; n++)
++      u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 5'(14 + n % 2));
++    settle();
++    u_axi0.error_percent = 0;
++    u_axi1.error_percent = 0;
++    $display("[%0t] revb_misses: %0d and %0d beats, longest runs %0d and %0d, RREADY low %0d and %0d cycles",
++             $realtime, u_axi0.beats_total, u_axi1.beats_total, longest_beat_run[0], longest_beat_run[1],
++             u_axi0.rready_low_any, u_axi1.rready_low_any);
++    check_counters();
++  endtask
+diff -u a/tb/ixc_tb_scoreboard.svh b/tb/ixc_tb_scoreboard.svh
+--- a/tb/ixc_tb_scoreboard.svh
++++ b/tb/ixc_tb_scoreboard.svh
+@@ -35,6 +35,15 @@
+   int last_resume[LANES];
+   bit [1:0] last_status[LANES];
+   longint unsigned last_latency[LANES];
++  longint unsigned last_answer_cycle[LANES];
++
++  // Answers in the order seen, while the log is on
++  bit log_answers;
++  int log_lane[$];
++  bit [31:0] log_key[$];
++  int log_resume[$];
++  bit [1:0] log_status[$];
++  longint unsigned log_cycle[$];
+ 
+   function new(ixc_tb_model walk_model, ixc_tb_memory memory_image);
+     model = walk_model;
+@@ -44,7 +53,9 @@
+       last_resume[lane] = 0;
+       last_status[lane] = 2'd0;
+       last_latency[lane] = 0;
++      last_answer_cycle[lane] = 0;
+     end
++    log_answers = 1'b0;
+     old_view_open = 1'b0;
+     timeouts_suspended = 1'b0;
+     timeout_base_cycle = 0;
+@@ -302,10 +313,27 @@
+     last_resume[lane] = resume;
+     last_status[lane] = status;
+     last_latency[lane] = clk_cycle - probe.accept_cycle;
++    last_answer_cycle[lane] = clk_cycle;
++    if (log_answers) begin
++      log_lane.push_back(lane);
++      log_key.push_back(probe.key);
++      log_resume.push_back(resume);
++      log_status.push_back(status);
++      log_cycle.push_back(clk_cycle);
++    end
+     if (resume > 0)
+       deeper_count[probe.slice]++;
+   endfunction
+ 
++  function void start_log();
++    log_lane.delete();
++    log_key.delete();
++    log_resume.delete();
++    log_status.delete();
++    log_cycle.delete();
++    log_answers = 1'b1;
++  endfunction
++
+   function int outstanding();
+     int count;
+     count = 0;
