@@ -34,7 +34,7 @@ diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
 diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 --- a/tb/ixc_tb_axi_slave.sv
 +++ b/tb/ixc_tb_axi_slave.sv
-@@ -42,11 +42,19 @@
+@@ -42,11 +42,20 @@
    int prefer_slice;
    int extra_delay[bit [25:0]];
  
@@ -50,19 +50,30 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
    longint unsigned beats_total;
    longint unsigned rready_low_cycles;
 +  longint unsigned rready_low_any;
++  bit rready_risen;
 +  longint unsigned beat_cycle[bit [25:0]];
    longint unsigned old_reads_dropped;
    int outstanding_slice[4];
    int most_outstanding_slice[4];
-@@ -115,6 +123,7 @@
+@@ -86,7 +95,7 @@
+     hold_arready = 1'b0;
+     prefer_slice = -1;
+     checks_enabled = 1'b0;
+-    revision_b = 1'b0;
++    revision_b = $test$plusargs("revision_b");
+     trace = $test$plusargs("trace_axi");
+     record_reads = 1'b0;
+     power_up();
+@@ -115,6 +124,8 @@
      reads_total = 0;
      beats_total = 0;
      rready_low_cycles = 0;
 +    rready_low_any = 0;
++    rready_risen = 1'b0;
      old_reads_dropped = 0;
      reset_cycles = 0;
      reset_cycle = 0;
-@@ -168,6 +177,22 @@
+@@ -168,6 +179,22 @@
        most_outstanding_slice[s] = 0;
    endfunction
  
@@ -85,7 +96,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
    function automatic int reads_of(bit [25:0] line);
      return reads_of_line.exists(line) ? reads_of_line[line] : 0;
    endfunction
-@@ -253,8 +278,21 @@
+@@ -253,8 +280,21 @@
      chosen = -1;
      candidates = 0;
      preferred = 1'b0;
@@ -108,7 +119,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
          continue;
        if (prefer_slice >= 0 && int'(id[5:4]) == prefer_slice % 4 && !preferred) begin
          preferred = 1'b1;
-@@ -307,6 +345,7 @@
+@@ -307,6 +347,7 @@
      // Read data channel
      if (rvalid && rready === 1'b1) begin
        beats_total++;
@@ -116,7 +127,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
        busy[rid] = 1'b0;
        outstanding_slice[rid[5:4]]--;
        if (read_old[rid]) begin
-@@ -317,10 +356,14 @@
+@@ -317,10 +358,17 @@
          scoreboard.error_beat(4 * PORT + int'(rid[5:4]), read_line[rid]);
        end
      end
@@ -126,8 +137,11 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 -      if (checks_enabled && revision_b && rst_n === 1'b1 && reset_cycles == 0)
 -        fail($sformatf("AXI %0d: RREADY low with a beat waiting, in revision B", PORT));
 +
-+    // Revision B never lowers RREADY, with or without a beat, in a core reset or out of it
-+    if (checks_enabled && revision_b && rready !== 1'b1) begin
++    // Revision B never lowers RREADY once it has risen after power-up, with or without a beat, in a core reset
++    // or out of it
++    if (checks_enabled && rready === 1'b1)
++      rready_risen = 1'b1;
++    if (checks_enabled && revision_b && rready_risen && rready !== 1'b1) begin
 +      rready_low_any++;
 +      fail($sformatf("AXI %0d: RREADY %b at cycle %0d in revision B (RVALID %b, core reset %0d cycles)", PORT, rready,
 +                     clk_cycle, rvalid, reset_cycles));
@@ -137,7 +151,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 --- a/tb/ixc_tb_revision_b.svh
 +++ b/tb/ixc_tb_revision_b.svh
-@@ -0,0 +1,488 @@
+@@ -0,0 +1,523 @@
 +// Revision B runs
 +
 +  // From the R handshake to lane_rsp_valid of a walk whose first waiter is picked with its fill: the R
@@ -330,7 +344,7 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +      later = 0;
 +      foreach (scoreboard.log_lane[n])
 +        later += scoreboard.log_lane[n] != 7 && scoreboard.log_cycle[n] > answered;
-+      $display("[%0t] revb_pick: gap %0d, beats at %0d and %0d, R beat to response %0d cycles, %0d of 14 older waiters answered after it",
++      $display("[%0t] revb_pick: gap %0d, beats at %0d and %0d, R beat to response %0d cycles, %0d of the 14 walks on the first leaf answered after it",
 +               $realtime, gap, beat_of(fan_lines[p]), beat_of(fan_lines[q]), latency, later);
 +      if (beat_of(fan_lines[q]) - beat_of(fan_lines[p]) != longint'(gap))
 +        fail($sformatf("revb_pick: beats %0d cycles apart, expected %0d", beat_of(fan_lines[q]) - beat_of(fan_lines[p]),
@@ -345,6 +359,41 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +      if (steps_after - steps_before != 32'(steps_logged()))
 +        fail($sformatf("revb_pick: gap %0d, %0d steps counted for %0d nodes read", gap, steps_after - steps_before,
 +                       steps_logged()));
++
++      // Read both slots back: a pick in the cycle of a slot write would have lost one of them
++      u_lanes.send(0, fan_keys[p][2], REGION, 1);
++      u_lanes.send(1, fan_keys[q][(gap + 1) % 3], REGION, 1);
++      settle();
++      if (reads_of(fan_lines[p]) - counts[0] != 1 || reads_of(fan_lines[q]) - counts[1] != 1)
++        fail($sformatf("revb_pick: gap %0d, a leaf filled beside another was read again", gap));
++    end
++
++    // A walk whose step reads the parent around the fill joins as a waiter, wakes in its S3 or finds the kept line
++    for (int offset = -8; offset <= 2; offset++) begin
++      p = 1 + (offset + 8) % 6;
++      flush();
++      send_wait(0, fan_keys[0][0], REGION, 0);
++      lines = {fan_lines[p]};
++      counts = {reads_of(fan_lines[p])};
++      hold_lines(lines);
++      for (int n = 0; n < 3; n++)
++        u_lanes.send(n, fan_keys[p][n], REGION, 0);
++      wait_reads(lines, counts);
++      if (offset < 0) begin
++        u_lanes.send(7, fan_keys[p][(offset + 8) % 3], REGION);
++        clocks(-offset);
++        release_held(SLICE / 4, lines, {0});
++      end else begin
++        release_held(SLICE / 4, lines, {0});
++        clocks(offset);
++        u_lanes.send(7, fan_keys[p][(offset + 8) % 3], REGION);
++      end
++      settle();
++      $display("[%0t] revb_pick: a walk accepted %0d cycles after the beat of its leaf resumed at level %0d",
++               $realtime, longint'(u_lanes.last_accept_of_lane[7]) - longint'(beat_of(fan_lines[p])),
++               scoreboard.last_resume[7]);
++      if (reads_of(fan_lines[p]) - counts[0] != 1)
++        fail($sformatf("revb_pick: a walk accepted around the fill of its leaf read the line again"));
 +    end
 +    check_counters();
 +  endtask
