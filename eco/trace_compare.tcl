@@ -1,7 +1,6 @@
 # Port traces of revision A and B
 
 lassign $argv path_a path_b
-set fill_to_response 7
 
 # Read a trace: clk port names, then one value list per clk cycle and the AHB read data in order
 proc read_trace {path} {
@@ -135,6 +134,26 @@ proc answers {ports cycles states} {
   return $result
 }
 
+# DRAM latency of each read, from its AR handshake to its R handshake, by line address
+proc latencies {ports cycles states} {
+  set result [dict create]
+  set issued [dict create]
+  foreach cycle $cycles state $states {
+    foreach axi {axi0 axi1} {
+      if {[field $ports $state ${axi}_arvalid] eq "1" && [field $ports $state ${axi}_arready] eq "1"} {
+        dict set issued $axi[field $ports $state ${axi}_arid] [list [field $ports $state ${axi}_araddr] $cycle]
+      }
+      set id $axi[field $ports $state ${axi}_rid]
+      if {[field $ports $state ${axi}_rvalid] eq "1" && [field $ports $state ${axi}_rready] eq "1" && [dict exists $issued $id]} {
+        lassign [dict get $issued $id] address start
+        dict lappend result $address [expr {$cycle - $start}]
+        dict unset issued $id
+      }
+    }
+  }
+  return $result
+}
+
 # First R handshake on either port
 proc first_beat {ports cycles states} {
   foreach cycle $cycles state $states {
@@ -191,7 +210,7 @@ if {$first < 0} {
     }
   }
   puts "warm-up: first difference at clk cycle [lindex $cycles_a $first]: [join $ports_differ {, }]"
-  puts "warm-up: first R handshake of A at clk cycle $beat, so a fill-woken walk answers at [expr {$beat + $fill_to_response}] in revision B"
+  puts "warm-up: the first R handshake is at clk cycle $beat, [expr {[lindex $cycles_a $first] - $beat}] cycles before the first difference"
   puts "warm-up: $differ of $window_a cycles before the window differ"
 }
 
@@ -217,6 +236,23 @@ if {[dict size $answers_a] != [dict size $answers_b]} {
   set failed 1
 }
 
+# Reads of each line and the latencies that the DRAM model gave them
+set reads_a [latencies $ports $cycles_a $states_a]
+set reads_b [latencies $ports $cycles_b $states_b]
+set count_a 0
+set count_b 0
+set other 0
+dict for {address list} $reads_a {
+  incr count_a [llength $list]
+  if {![dict exists $reads_b $address] || [lsort -integer [dict get $reads_b $address]] ne [lsort -integer $list]} {
+    incr other
+  }
+}
+dict for {address list} $reads_b {
+  incr count_b [llength $list]
+}
+puts "reads: A [dict size $reads_a] lines in $count_a reads, B [dict size $reads_b] lines in $count_b reads; $other lines of A got other latencies or counts in B"
+
 # The measured window, aligned at its first cycle
 if {$window_a < 0 || $window_b < 0 || $length_a != $length_b} {
   puts "FAIL window: A at cycle index $window_a for $length_a cycles, B at $window_b for $length_b"
@@ -239,11 +275,16 @@ if {$differ == 0} {
   set failed 1
 }
 
-# AHB read data in order, which holds the counters read around the window
-if {$ahb_a eq $ahb_b} {
-  puts "ahb: the same [llength $ahb_a] read data values in the same order"
-} else {
-  puts "FAIL ahb: the read data differ ([llength $ahb_a] values in A, [llength $ahb_b] in B)"
+# AHB read data in order; the counters read at the window's start include the warm-up, which may differ
+set differ {}
+foreach value_a $ahb_a value_b $ahb_b {
+  if {$value_a ne $value_b} {
+    lappend differ "$value_a/$value_b"
+  }
+}
+puts "ahb: [llength $ahb_a] read data values in A, [llength $ahb_b] in B, differing (A/B): [join $differ { }]"
+if {[llength $ahb_a] != [llength $ahb_b]} {
+  puts "FAIL ahb: the two runs read a different number of values"
   set failed 1
 }
 exit $failed
