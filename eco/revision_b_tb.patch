@@ -151,7 +151,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 --- a/tb/ixc_tb_revision_b.svh
 +++ b/tb/ixc_tb_revision_b.svh
-@@ -0,0 +1,523 @@
+@@ -0,0 +1,535 @@
 +// Revision B runs
 +
 +  // From the R handshake to lane_rsp_valid of a walk whose first waiter is picked with its fill: the R
@@ -318,6 +318,18 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +    if (latency != FILL_TO_RESPONSE)
 +      fail($sformatf("revb_pick: a fill in an idle slice answered %0d cycles after its R beat, expected %0d", latency,
 +                     FILL_TO_RESPONSE));
++
++    // An error fill's first waiter is picked with its fill too, and answers with the error
++    memory.set_error(fan_lines[7], ixc_tb_memory::ERROR_SLVERR);
++    send_wait(7, fan_keys[7][0], REGION, 0);
++    memory.set_error(fan_lines[7], ixc_tb_memory::ERROR_NONE);
++    latency = scoreboard.last_answer_cycle[7] - beat_of(fan_lines[7]);
++    $display("[%0t] revb_pick: idle slice, error beat to response in %0d cycles", $realtime, latency);
++    if (scoreboard.last_status[7] != STATUS_ERROR)
++      fail($sformatf("revb_pick: the walk on an error beat answered %s", status_name(scoreboard.last_status[7])));
++    if (latency != FILL_TO_RESPONSE)
++      fail($sformatf("revb_pick: an error fill in an idle slice answered %0d cycles after its R beat, expected %0d",
++                     latency, FILL_TO_RESPONSE));
 +
 +    // Fourteen waiters on leaf p, then one walk on leaf q whose beat follows p's by a gap
 +    for (int gap = 1; gap <= 8; gap++) begin
