@@ -114,7 +114,7 @@ proc window {ports cycles states} {
   return [list -1 0]
 }
 
-# Cycle of each response, by lane and walk tag
+# Cycle and resume level of each response, by lane and walk tag
 proc answers {ports cycles states} {
   set result [dict create]
   foreach cycle $cycles state $states {
@@ -127,7 +127,8 @@ proc answers {ports cycles states} {
     for {set lane 0} {$lane < 8} {incr lane} {
       if {(([scan $valid %x] & [scan $ready %x]) >> $lane) & 1} {
         set word [string range $data [expr {(7 - $lane) * 12}] [expr {(7 - $lane) * 12 + 11}]]
-        dict set result "$lane [expr {[scan $word %llx] >> 37}]" $cycle
+        set value [scan $word %llx]
+        dict set result "$lane [expr {$value >> 37}]" [list $cycle [expr {($value >> 32) & 7}]]
       }
     }
   }
@@ -219,9 +220,15 @@ set answers_a [answers $ports $cycles_a $states_a]
 set answers_b [answers $ports $cycles_b $states_b]
 set shifts [dict create]
 set warm_shifts [dict create]
-dict for {walk cycle} $answers_a {
+set resumes {}
+dict for {walk answer_a} $answers_a {
+  lassign $answer_a cycle resume
   if {[dict exists $answers_b $walk]} {
-    set shift [expr {[dict get $answers_b $walk] - $cycle}]
+    lassign [dict get $answers_b $walk] cycle_b resume_b
+    set shift [expr {$cycle_b - $cycle}]
+    if {$resume != $resume_b} {
+      lappend resumes "lane [lindex $walk 0] tag [lindex $walk 1] at $resume in A and $resume_b in B"
+    }
     if {$cycle < [lindex $cycles_a $window_a]} {
       dict incr warm_shifts $shift
     } else {
@@ -231,6 +238,7 @@ dict for {walk cycle} $answers_a {
 }
 puts "answers before the window, B minus A in cycles: [lsort -integer -stride 2 $warm_shifts]"
 puts "answers in and after the window, B minus A in cycles: [lsort -integer -stride 2 $shifts]"
+puts "answers that resumed at another level: [llength $resumes] ([join $resumes {, }])"
 if {[dict size $answers_a] != [dict size $answers_b]} {
   puts "FAIL answers: A has [dict size $answers_a] and B [dict size $answers_b]"
   set failed 1
@@ -269,9 +277,9 @@ for {set n 0} {$n < $length_a} {incr n} {
 }
 set shift [expr {[lindex $cycles_b $window_b] - [lindex $cycles_a $window_a]}]
 if {$differ == 0} {
-  puts "window: $length_a cycles from clk cycle [lindex $cycles_a $window_a] of A match B from [lindex $cycles_b $window_b] (B $shift cycles later)"
+  puts "window: $length_a cycles from clk cycle [lindex $cycles_a $window_a] of A match B from [lindex $cycles_b $window_b] (a shift of $shift cycles)"
 } else {
-  puts "FAIL window: $differ of $length_a cycles differ (B $shift cycles later)"
+  puts "FAIL window: $differ of $length_a cycles differ (a shift of $shift cycles)"
   set failed 1
 }
 
