@@ -151,12 +151,18 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 --- a/tb/ixc_tb_revision_b.svh
 +++ b/tb/ixc_tb_revision_b.svh
-@@ -0,0 +1,535 @@
+@@ -0,0 +1,590 @@
 +// Revision B runs
 +
 +  // From the R handshake to lane_rsp_valid of a walk whose first waiter is picked with its fill: the R
 +  // register, the fill register beside the slice (the pick), S2, then S3 and the three response registers
 +  localparam int FILL_TO_RESPONSE = 7;
++
++  // An error fill is not picked: its waiters are ready two cycles after it reaches the slice
++  localparam int ERROR_TO_RESPONSE = 9;
++
++  // From a pick in S1 to lane_rsp_valid of a step that answers
++  localparam int PICK_TO_RESPONSE = 5;
 +
 +  // Root over eight leaves, every key in one slice and one set
 +  bit [31:0] fan_keys[8][$];
@@ -291,6 +297,41 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +    read_counters(slice, probes, hits, misses, steps);
 +  endtask
 +
++  // Answer cycles of the 14 walks on leaf p, from the pick rule: p's first waiter is picked when its fill reaches the
++  // slice, the others are ready two cycles later, and no ordinary pick is taken in q's fill cycle nor in the slot
++  // write after each fill
++  function automatic void check_waiter_cycles(int gap, longint unsigned beat_p, longint unsigned beat_q);
++    longint unsigned fill_p;
++    longint unsigned fill_q;
++    longint unsigned cycle;
++    longint unsigned expected[$];
++    longint unsigned seen[$];
++    string text;
++
++    fill_p = beat_p + 2;
++    fill_q = beat_q + 2;
++    expected.push_back(fill_p + PICK_TO_RESPONSE);
++    cycle = fill_p + 2;
++    while (expected.size() < 14) begin
++      if (cycle != fill_q && cycle != fill_q + 1)
++        expected.push_back(cycle + PICK_TO_RESPONSE);
++      cycle++;
++    end
++    foreach (scoreboard.log_lane[n])
++      if (scoreboard.log_lane[n] != 7)
++        seen.push_back(scoreboard.log_cycle[n]);
++    seen.sort();
++    if (seen != expected) begin
++      text = "";
++      foreach (seen[n])
++        text = {text, $sformatf(" %0d", longint'(seen[n]) - longint'(beat_p))};
++      text = {text, ", expected"};
++      foreach (expected[n])
++        text = {text, $sformatf(" %0d", longint'(expected[n]) - longint'(beat_p))};
++      fail($sformatf("revb_pick: gap %0d, the walks on the first leaf answered at%s, counted from its beat", gap, text));
++    end
++  endfunction
++
 +  // The first waiter of a fill takes the next pick ahead of older ready contexts
 +
 +  task automatic test_revb_pick();
@@ -319,7 +360,7 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +      fail($sformatf("revb_pick: a fill in an idle slice answered %0d cycles after its R beat, expected %0d", latency,
 +                     FILL_TO_RESPONSE));
 +
-+    // An error fill's first waiter is picked with its fill too, and answers with the error
++    // An error fill's waiters, the first included, are ready two cycles after it reaches the slice
 +    memory.set_error(fan_lines[7], ixc_tb_memory::ERROR_SLVERR);
 +    send_wait(7, fan_keys[7][0], REGION, 0);
 +    memory.set_error(fan_lines[7], ixc_tb_memory::ERROR_NONE);
@@ -327,9 +368,9 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +    $display("[%0t] revb_pick: idle slice, error beat to response in %0d cycles", $realtime, latency);
 +    if (scoreboard.last_status[7] != STATUS_ERROR)
 +      fail($sformatf("revb_pick: the walk on an error beat answered %s", status_name(scoreboard.last_status[7])));
-+    if (latency != FILL_TO_RESPONSE)
++    if (latency != ERROR_TO_RESPONSE)
 +      fail($sformatf("revb_pick: an error fill in an idle slice answered %0d cycles after its R beat, expected %0d",
-+                     latency, FILL_TO_RESPONSE));
++                     latency, ERROR_TO_RESPONSE));
 +
 +    // Fourteen waiters on leaf p, then one walk on leaf q whose beat follows p's by a gap
 +    for (int gap = 1; gap <= 8; gap++) begin
@@ -366,6 +407,7 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +                       latency, FILL_TO_RESPONSE));
 +      if (gap >= 3 && later == 0)
 +        fail($sformatf("revb_pick: gap %0d, the fill-woken walk passed none of the 14 older ready waiters", gap));
++      check_waiter_cycles(gap, beat_of(fan_lines[p]), beat_of(fan_lines[q]));
 +      if (reads_of(fan_lines[p]) - counts[0] != 1)
 +        fail($sformatf("revb_pick: 14 waiters read their leaf %0d times", reads_of(fan_lines[p]) - counts[0]));
 +      if (steps_after - steps_before != 32'(steps_logged()))
@@ -478,6 +520,19 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +      if (reads_of(lines[t]) - counts[t] != 1)
 +        fail($sformatf("revb_fills: %0d waiters of tree %0d read their leaf %0d times", t % 3 + 1, t,
 +                       reads_of(lines[t]) - counts[t]));
++
++    // Each first waiter answers as if its fill were alone
++    for (int t = 0; t < TREES; t++) begin
++      longint unsigned first;
++      first = 0;
++      foreach (scoreboard.log_key[n])
++        if ((scoreboard.log_key[n] == tree_keys[t][1][0] || scoreboard.log_key[n] == tree_keys[t][1][1]
++             || scoreboard.log_key[n] == tree_keys[t][1][2]) && (first == 0 || scoreboard.log_cycle[n] < first))
++          first = scoreboard.log_cycle[n];
++      if (first != beat_of(lines[t]) + FILL_TO_RESPONSE)
++        fail($sformatf("revb_fills: the first walk of tree %0d answered %0d cycles after its beat, expected %0d", t,
++                       longint'(first) - longint'(beat_of(lines[t])), FILL_TO_RESPONSE));
++    end
 +    if (steps_after - steps_before != 32'(steps_logged()))
 +      fail($sformatf("revb_fills: %0d steps counted for %0d nodes read", steps_after - steps_before, steps_logged()));
 +
