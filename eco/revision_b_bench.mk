@@ -3,7 +3,7 @@
 REVB_TB := build/revb_tb
 REVB_TB_RTL_PATCH := eco/revision_b.patch
 REVB_TB_PATCH := eco/revision_b_tb.patch
-REVB_TB_NEW_RUNS := +test=revb_pick +test=revb_fills +test=revb_events +test=revb_misses \
+REVB_TB_NEW_RUNS := +test=revb_pick +test=revb_fills +test=revb_events +test=revb_misses +test=revb_reuse \
 	+test=revb_events,+seed=2 +test=revb_misses,+seed=2
 REVB_TB_OLD_RUNS := $(shell $(PYTHON) -c 'import json; \
 	print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')

@@ -10,7 +10,7 @@ diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
    // Run
  
    initial begin
-@@ -2822,6 +2824,10 @@
+@@ -2822,6 +2824,11 @@
        "backpressure": test_backpressure();
        "random": test_random();
        "placement": test_placement();
@@ -18,10 +18,11 @@ diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
 +      "revb_fills": test_revb_fills();
 +      "revb_events": test_revb_events();
 +      "revb_misses": test_revb_misses();
++      "revb_reuse": test_revb_reuse();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
-@@ -2832,6 +2838,9 @@
+@@ -2832,6 +2839,9 @@
      $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
               $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
               u_axi1.rready_low_cycles);
@@ -151,7 +152,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 --- a/tb/ixc_tb_revision_b.svh
 +++ b/tb/ixc_tb_revision_b.svh
-@@ -0,0 +1,590 @@
+@@ -0,0 +1,707 @@
 +// Revision B runs
 +
 +  // From the R handshake to lane_rsp_valid of a walk whose first waiter is picked with its fill: the R
@@ -740,6 +741,123 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +    $display("[%0t] revb_misses: %0d and %0d beats, longest runs %0d and %0d, RREADY low %0d and %0d cycles",
 +             $realtime, u_axi0.beats_total, u_axi1.beats_total, longest_beat_run[0], longest_beat_run[1],
 +             u_axi0.rready_low_any, u_axi1.rready_low_any);
++    check_counters();
++  endtask
++
++  // A walk ready again on a kept line in the cycle in which a new miss takes the line's slot
++
++  task automatic test_revb_reuse();
++    localparam int SLICE = 3;
++    localparam int BURSTS = 6;
++    localparam bit [4:0] REGION = 5'd20;
++    bit [25:0] root;
++    bit [25:0] main_lines[8];
++    bit [31:0] main_keys[8][3];
++    bit [4:0] burst_regions[BURSTS];
++    bit [25:0] burst_lines[BURSTS][8];
++    bit [31:0] burst_keys[BURSTS][8][3];
++    bit [25:0] lines[$];
++    int counts[$];
++    int gaps[$];
++    int sets[$];
++    int walk_leaf;
++    int walk_key;
++    int reread;
++    int rounds_reread;
++    longint unsigned accepted;
++    longint unsigned first_beat;
++    longint unsigned last_beat;
++
++    // One tree for the kept lines, six more in other sets for beats that hold the ordinary picks
++    for (int s = 0; s < 64; s++)
++      sets.push_back(s);
++    sets.shuffle();
++    root = fan_tree(SLICE, sets[0], REGION, 3);
++    for (int j = 0; j < 8; j++) begin
++      main_lines[j] = fan_lines[j];
++      for (int k = 0; k < 3; k++)
++        main_keys[j][k] = fan_keys[j][k];
++    end
++    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
++    for (int b = 0; b < BURSTS; b++) begin
++      burst_regions[b] = 5'(21 + b);
++      write_policy(burst_regions[b], make_policy(fan_tree(SLICE, sets[1 + b], burst_regions[b], 3), 1'b0, 3'd7,
++                                                 8'hFF, 8'h00));
++      for (int j = 0; j < 8; j++) begin
++        burst_lines[b][j] = fan_lines[j];
++        for (int k = 0; k < 3; k++)
++          burst_keys[b][j][k] = fan_keys[j][k];
++      end
++    end
++    set_axi(1, 1, 100, 0);
++
++    rounds_reread = 0;
++    for (int offset = -4; offset <= 3; offset++) begin
++      for (int delay = 2; delay <= 4; delay++) begin
++        // Fill the burst trees' entries first, so that new misses reuse them and not the main tree's
++        flush();
++        for (int b = 0; b < BURSTS; b++)
++          send_wait(b, burst_keys[b][0][1], burst_regions[b], 0);
++
++        // Root and the first and last leaves, whose ranges stop at the keys that fetched them, then a fourth way
++        send_wait(0, main_keys[0][1], REGION, 0);
++        send_wait(0, main_keys[7][1], REGION, 0);
++        send_wait(0, main_keys[1][1], REGION, 0);
++
++        // Twelve held reads for the burst, and the new miss's line
++        lines.delete();
++        counts.delete();
++        for (int b = 0; b < BURSTS; b++)
++          for (int j = 1; j <= 2; j++) begin
++            lines.push_back(burst_lines[b][j]);
++            counts.push_back(reads_of(burst_lines[b][j]));
++          end
++        hold_lines(lines);
++        hold_lines({main_lines[2]});
++        for (int b = 0; b < BURSTS; b++)
++          for (int j = 1; j <= 2; j++)
++            u_lanes.send(3 + (2 * b + j) % 5, burst_keys[b][j][0], burst_regions[b], 0);
++        wait_reads(lines, counts);
++
++        // The new miss, then a walk on a kept leaf outside its range, offset cycles later
++        walk_leaf = (offset + delay) % 2 == 0 ? 0 : 7;
++        walk_key = walk_leaf == 0 ? 0 : 2;
++        counts = {reads_of(main_lines[walk_leaf])};
++        accepted = u_lanes.last_accept_of_lane[2];
++        if (offset >= 0) begin
++          u_lanes.send(1, main_keys[2][0], REGION, 0);
++          clocks(offset);
++          u_lanes.send(2, main_keys[walk_leaf][walk_key], REGION, 0);
++        end else begin
++          u_lanes.send(2, main_keys[walk_leaf][walk_key], REGION, 0);
++          clocks(-offset);
++          u_lanes.send(1, main_keys[2][0], REGION, 0);
++        end
++        while (u_lanes.last_accept_of_lane[2] == accepted)
++          @(posedge clk);
++        clocks(delay);
++
++        // Beats one a cycle, the new miss's tenth, so that its read has returned by then
++        gaps.delete();
++        for (int n = 0; n < 13; n++)
++          gaps.push_back(n == 0 ? 0 : 1);
++        lines.insert(9, main_lines[2]);
++        release_held(SLICE / 4, lines, gaps);
++        settle();
++        first_beat = beat_of(lines[0]);
++        last_beat = beat_of(lines[12]);
++        reread = reads_of(main_lines[walk_leaf]) - counts[0];
++        rounds_reread += reread;
++        $display("[%0t] revb_reuse: offset %0d, delay %0d, leaf %0d: walk accepted %0d cycles after the new miss and %0d before the burst, beats %0d cycles long with the new miss at %0d, line read again %0d times, answered %0d cycles after the burst",
++                 $realtime, offset, delay, walk_leaf,
++                 longint'(u_lanes.last_accept_of_lane[2]) - longint'(u_lanes.last_accept_of_lane[1]),
++                 longint'(first_beat) - longint'(u_lanes.last_accept_of_lane[2]),
++                 last_beat - first_beat + 1, longint'(beat_of(main_lines[2])) - longint'(first_beat), reread,
++                 longint'(scoreboard.last_answer_cycle[2]) - longint'(last_beat));
++      end
++    end
++    $display("[%0t] revb_reuse: the walk read its kept line again in %0d of 24 rounds", $realtime, rounds_reread);
++    set_axi(12, 40, 100, 0);
 +    check_counters();
 +  endtask
 diff -u a/tb/ixc_tb_scoreboard.svh b/tb/ixc_tb_scoreboard.svh
