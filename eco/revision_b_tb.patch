@@ -152,14 +152,14 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 --- a/tb/ixc_tb_revision_b.svh
 +++ b/tb/ixc_tb_revision_b.svh
-@@ -0,0 +1,707 @@
+@@ -0,0 +1,706 @@
 +// Revision B runs
 +
-+  // From the R handshake to lane_rsp_valid of a walk whose first waiter is picked with its fill: the R
-+  // register, the fill register beside the slice (the pick), S2, then S3 and the three response registers
++  // Cycles from the R handshake to lane_rsp_valid of a walk picked with its fill (R register, register beside the
++  // slice, S2, S3 and three response registers)
 +  localparam int FILL_TO_RESPONSE = 7;
 +
-+  // An error fill is not picked: its waiters are ready two cycles after it reaches the slice
++  // An error fill is not picked, so its waiters are ready two cycles after it reaches the slice
 +  localparam int ERROR_TO_RESPONSE = 9;
 +
 +  // From a pick in S1 to lane_rsp_valid of a step that answers
@@ -298,9 +298,8 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +    read_counters(slice, probes, hits, misses, steps);
 +  endtask
 +
-+  // Answer cycles of the 14 walks on leaf p, from the pick rule: p's first waiter is picked when its fill reaches the
-+  // slice, the others are ready two cycles later, and no ordinary pick is taken in q's fill cycle nor in the slot
-+  // write after each fill
++  // Check the answer cycles of the 14 walks on leaf p. The first waiter is picked when its fill reaches the slice and
++  // the others are ready two cycles later, and no ordinary pick is taken in q's fill cycle or in a slot write.
 +  function automatic void check_waiter_cycles(int gap, longint unsigned beat_p, longint unsigned beat_q);
 +    longint unsigned fill_p;
 +    longint unsigned fill_q;
@@ -415,7 +414,7 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +        fail($sformatf("revb_pick: gap %0d, %0d steps counted for %0d nodes read", gap, steps_after - steps_before,
 +                       steps_logged()));
 +
-+      // Read both slots back: a pick in the cycle of a slot write would have lost one of them
++      // Read both slots back, which a pick in a slot write cycle would have spoilt
 +      u_lanes.send(0, fan_keys[p][2], REGION, 1);
 +      u_lanes.send(1, fan_keys[q][(gap + 1) % 3], REGION, 1);
 +      settle();
@@ -571,7 +570,7 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +    if (reads_of(lines[1]) != reads_before + 1)
 +      fail("revb_fills: the line of the error fill was cached");
 +
-+    // A level that is not inserted: each walk reads the line on its own, beats back to back
++    // Four walks on one line of a level that is not inserted, each with its own read
 +    $display("[%0t] revb_fills: four reads of one line that is not inserted, beats back to back", $realtime);
 +    write_policy(regions[1], make_policy(roots[1], 1'b0, 3'd7, 8'b0000_0001, 8'h00));
 +    lines = {tree_lines[1][5]};
@@ -654,7 +653,7 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +      core_reset_pulse(10);
 +      drop_holds();
 +
-+      // New values for the same keys: a beat from before the reset would answer with the old ones
++      // Give the leaves new values, so that a beat from before the reset would answer with the old ones
 +      foreach (lines[n])
 +        renew_leaf(lines[n]);
 +      wait_clear();
