@@ -65,8 +65,8 @@ revb-tb-trace: revb-tb-sources
 		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(REVB_TB)/b/trace/sim.log; then \
 			echo "FAIL revb-tb-trace: the run did not pass (status $$status)"; exit 1; fi
 	@sed -n 's/^TRACE //p' $(REVB_TB)/b/trace/sim.log > $(REVB_TB)/b/trace/workload_trace.txt
-	tclsh eco/trace_compare.tcl $(GOLDEN_TRACE) $(REVB_TB)/b/trace/workload_trace.txt \
-		| tee $(REVB_TB)/b/trace/compare.txt
+	@tclsh eco/trace_compare.tcl $(GOLDEN_TRACE) $(REVB_TB)/b/trace/workload_trace.txt > $(REVB_TB)/b/trace/compare.txt; \
+		status=$$?; cat $(REVB_TB)/b/trace/compare.txt; exit $$status
 
 # The comparison must refuse a trace whose measured window differs in one cycle
 test-revb-tb-trace:
