@@ -21,7 +21,8 @@ Runs
 Under ``+revision_b`` the AXI model fails a run at every ``clk`` edge at which
 RREADY is not high, from the first cycle in which RREADY rises after power-up,
 through core resets and with or without a beat waiting. Every run below saw
-RREADY low in 0 cycles on both ports.
+RREADY low in 0 cycles on both ports. The table gives the four-state
+simulator's runs.
 
 ====================  ======  ========  ======  =======  ==========================================
 Run                   Result  Probes    Reads   Cycles   Figures
@@ -142,9 +143,10 @@ the same inner node, and 24 walks can need fewer than 16 lines. Under revision
 B the run's random draws differ from revision A's because its timing does, and
 the draw gives 15. The run passes in Verilator.
 
-The first patch (commit ``8b94821``) passed the same runs. The first version
-of ``revb_pick`` expected an error fill to be picked like any other, as the
-pick was first written in the specification, and failed on 9 cycles. The
+The first patch (commit ``8b94821``) gave the same results in the runs that
+existed then, all but ``revb_reuse``. The first version of ``revb_pick``
+expected an error fill to be picked like any other, as the pick was first
+written in the specification, and failed on 9 cycles. The
 specification's full revision B section now states that an error fill is not
 picked, and the run follows it.
 
@@ -198,14 +200,13 @@ levels. It draws no extra random numbers in the runs of revision A, and the
 patched testbench reproduces the golden trace on the frozen RTL (5,237 clk
 cycles and 1,454 hclk cycles match).
 
-What was not run
-----------------
+Verilator and what was not run
+------------------------------
 
-The revision B runs were built in Verilator on the first patch, where
-``revb_pick`` (with its first error expectation), ``revb_fills``,
-``revb_events``, ``revb_misses`` and ``full`` gave the same results as in the
-four-state simulator (``full`` passes there). The other runs, and
-``revb_reuse``, were not run in Verilator. None ran on a netlist, from a
-random start state, or under the sign-off command, which has no revision B
-configuration on this branch. Coverage and mutants of the patched RTL were not
-measured; the five faults above were put in by hand.
+All 19 runs were also built in Verilator on the patched RTL and testbench and
+passed there, ``full`` included, each with RREADY low in 0 cycles. The seven
+revision B runs took 12.0 s of CPU time together, ``revb_reuse`` the most
+(3.6 s), and the twelve runs of revision A took 15.4 s. None ran on a netlist,
+from a random start state, or under the sign-off command, which has no
+revision B configuration on this branch. Coverage and mutants of the patched
+RTL were not measured; the five faults above were put in by hand.
