@@ -4,8 +4,9 @@ Revision B testbench runs
 Revision B lets the first waiter of a fill take the pick in the cycle in which
 ``fill_valid`` reaches the slice, so the fill register takes a fill every cycle
 and RREADY never falls. This record gives the testbench runs on the revision B
-RTL patch as of commit ``ac6849e`` (``eco/revision_b.patch``), checked against
-the specification's section "Revision B". The testbench changes are the patch
+RTL patch as of commit ``2cbbc2d`` (``eco/revision_b.patch``), checked against
+the specification's section "Revision B". The patch of commit ``ac6849e``,
+which differs only in an unused output, gave the same figures in every run. The testbench changes are the patch
 ``eco/revision_b_tb.patch`` against ``tb/``, and ``eco/revision_b_bench.mk``
 applies both patches to copies in the build folder and runs them in the
 simulator, two at a time::
@@ -110,8 +111,8 @@ same cycle in 3 of them. With the RTL changed so that S2 matches such an
 entry, the run failed in 2 rounds with the walk answering *absent* from the
 new line.
 
-Four more faults were put into a copy of the patched RTL by hand, one at a
-time. Each made at least one of the revision B runs fail:
+Four more faults were put into a copy of the RTL with the patch of
+``ac6849e`` by hand, one at a time. Each made at least one of the revision B runs fail:
 
 ===============================================  ==========================================
 Fault                                            Runs that failed
@@ -203,8 +204,8 @@ cycles and 1,454 hclk cycles match).
 Verilator and what was not run
 ------------------------------
 
-All 19 runs were also built in Verilator on the patched RTL and testbench and
-passed there, ``full`` included, each with RREADY low in 0 cycles. The seven
+All 19 runs were also built in Verilator on the RTL with the patch of
+``ac6849e`` and the patched testbench, and passed there, ``full`` included, each with RREADY low in 0 cycles. The seven
 revision B runs took 12.0 s of CPU time together, ``revb_reuse`` the most
 (3.6 s), and the twelve runs of revision A took 15.4 s. None ran on a netlist,
 from a random start state, or under the sign-off command, which has no
