@@ -204,10 +204,12 @@ cycles and 1,454 hclk cycles match).
 Verilator and what was not run
 ------------------------------
 
-All 19 runs were also built in Verilator on the RTL with the patch of
-``ac6849e`` and the patched testbench, and passed there, ``full`` included, each with RREADY low in 0 cycles. The seven
-revision B runs took 12.0 s of CPU time together, ``revb_reuse`` the most
-(3.6 s), and the twelve runs of revision A took 15.4 s. None ran on a netlist,
+All 19 runs were also built in Verilator with the patched testbench, on the
+RTL with the patch of ``ac6849e`` and again with that of ``2cbbc2d``, and
+passed there each time, ``full`` included, each with RREADY low in 0 cycles.
+On ``2cbbc2d`` the seven revision B runs took 14.6 s of CPU time together,
+``revb_reuse`` the most (4.1 s), and the twelve runs of revision A took
+22.1 s, on a machine shared with other jobs. None ran on a netlist,
 from a random start state, or under the sign-off command, which has no
 revision B configuration on this branch. Coverage and mutants of the patched
 RTL were not measured; the five faults above were put in by hand.
