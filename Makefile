@@ -249,5 +249,6 @@ include flow/homam_ixc/rules.mk
 include scripts/checks.mk
 include tb/bench.mk
 include flow/handoff.mk
+include eco/revision_b_bench.mk
 
 FORCE:
