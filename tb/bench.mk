@@ -183,9 +183,9 @@ bench-power-up-verilator:
 			fi; \
 		done; \
 	done; \
-	$(call pending_verdict,checks:bench_power_up,bench-power-up-verilator)
+	$(call pending_verdict,checks:bench_power_up_verilator,bench-power-up-verilator)
 
-# The register map as the interface gives it: control bits, counter addresses, enable and clear
+# The register map as the interface gives it: the control bits, the counters of every slice, and their clear by the core reset alone
 bench-register-map:
 	@$(call bench_file_list,$(BENCH_OUT)/files.f)
 	@mkdir -p $(BENCH_OUT)/register_map

@@ -255,17 +255,21 @@ module homam_ixc_tb;
   longint unsigned ahb_edges;
   int ahb_high_edges;
   longint unsigned core_reset_end;
+  longint unsigned lanes_ready_edge;
   longint unsigned power_check_cycles;
 
-  // Count the edges at which each pin was sampled high; the reset ends at the second
+  // Count the edges at which each pin was sampled high. The core reset ends at the second, and the
+  // lanes raise lane_req_ready at the third.
   always @(posedge clk) begin
     core_edges = core_edges + 1;
     if (rst_n !== 1'b1)
       core_high_edges = 0;
-    else if (core_high_edges < 2)
+    else if (core_high_edges < 3)
       core_high_edges = core_high_edges + 1;
-    if (rst_n === 1'b1 && core_high_edges == 2 && core_reset_end == 0)
+    if (core_high_edges == 2 && core_reset_end == 0)
       core_reset_end = core_edges;
+    if (core_high_edges == 3 && lanes_ready_edge == 0)
+      lanes_ready_edge = core_edges;
   end
 
   always @(posedge hclk) begin
@@ -288,8 +292,11 @@ module homam_ixc_tb;
           fail($sformatf("power-up: axi0_arvalid %b axi1_arvalid %b %0d cycles after the first edge, in reset",
                          axi0_arvalid, axi1_arvalid, core_edges));
       end else begin
-        if (core_edges == core_reset_end && lane_req_ready !== 8'hFF)
-          fail($sformatf("power-up: lane_req_ready %02h in the first cycle after the core reset ended",
+        if (core_high_edges < 3 && lane_req_ready !== 8'h00)
+          fail($sformatf("power-up: lane_req_ready %02h %0d cycles after the first edge, before the third edge at which rst_n was high",
+                         lane_req_ready, core_edges));
+        if (core_edges == lanes_ready_edge && lane_req_ready !== 8'hFF)
+          fail($sformatf("power-up: lane_req_ready %02h after the third edge at which rst_n was high",
                          lane_req_ready));
         if ($isunknown(lane_req_ready))
           fail($sformatf("power-up: lane_req_ready %02h after the core reset", lane_req_ready));
@@ -2922,16 +2929,17 @@ module homam_ixc_tb;
         fail($sformatf("power-up: the first AHB read after both resets returned %08h", data));
     end
 
-    // Lanes waiting at the end of the core reset are taken at once
+    // Take the waiting requests at the fourth edge at which rst_n is high. The lanes note an accept
+    // with the cycle count of the edge before it, which is lanes_ready_edge.
     clocks(8);
     late = "";
     for (int lane = 0; lane < LANES; lane++)
       if (waiting[lane] && (!u_lanes.accepted_since_mark[lane]
-                            || u_lanes.first_accept_since_mark[lane] != longint'(core_reset_end)))
+                            || u_lanes.first_accept_since_mark[lane] != longint'(lanes_ready_edge)))
         late = {late, $sformatf(" lane %0d at %0d", lane, u_lanes.first_accept_since_mark[lane])};
     if (late != "")
-      fail($sformatf("power-up: requests waiting at the end of the core reset taken late, expected at %0d:%s",
-                     core_reset_end, late));
+      fail($sformatf("power-up: requests waiting at the end of the core reset not taken at %0d:%s",
+                     lanes_ready_edge, late));
     u_lanes.checks_enabled = 1'b1;
     u_axi0.checks_enabled = 1'b1;
     u_axi1.checks_enabled = 1'b1;
@@ -2939,8 +2947,8 @@ module homam_ixc_tb;
     wait_clear();
     expect_register(REG_ID, ID_VALUE, "identification");
     settle();
-    $display("[%0t] power-up: reset ended at cycle %0d, %0d probes answered, %0d cycles checked", $realtime,
-             core_reset_end, scoreboard.answered_total, power_check_cycles);
+    $display("[%0t] power-up: reset ended at cycle %0d, lanes ready at %0d, %0d probes answered, %0d cycles checked",
+             $realtime, core_reset_end, lanes_ready_edge, scoreboard.answered_total, power_check_cycles);
     power_checks = 1'b0;
 
     // Walk a fresh tree from the arbitrary start
@@ -2953,63 +2961,106 @@ module homam_ixc_tb;
     check_counters();
   endtask
 
-  // Register map as the interface gives it
+  // Register map
 
-  task automatic read_interface_counters(int slice, output bit [31:0] values[5]);
-    for (int n = 0; n < 5; n++)
-      ahb_read(REG_COUNTERS + 12'(32 * slice + 4 * n), values[n]);
+  task automatic read_all_counters(output bit [31:0] values[SLICES][4]);
+    for (int slice = 0; slice < SLICES; slice++)
+      read_counters(slice, values[slice][0], values[slice][1], values[slice][2], values[slice][3]);
+  endtask
+
+  task automatic compare_counters(string when);
+    bit [31:0] values[SLICES][4];
+    read_all_counters(values);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("[%0t] register map: %s, slice %0d counters %0d %0d %0d %0d", $realtime, when, slice,
+               values[slice][0], values[slice][1], values[slice][2], values[slice][3]);
+      scoreboard.check_counters(slice, values[slice][0], values[slice][1], values[slice][2], values[slice][3]);
+    end
+  endtask
+
+  task automatic register_map_traffic(int count);
+    for (int n = 0; n < count; n++)
+      u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 9);
+    settle();
   endtask
 
   task automatic test_register_map();
     bit [31:0] data;
-    bit [31:0] values[5];
-    bit [31:0] held_cycles;
+    bit [31:0] untouched[SLICES][4];
+    bit [31:0] written[SLICES][4];
     bit [25:0] root;
+    policy_t policy;
 
-    // Check the control register after reset
+    // Check the control register after reset and with every bit but the flush written
     ahb_read(REG_CONTROL, data);
     $display("[%0t] register map: control reads %08h after reset", $realtime, data);
-    if (data[2:1] != 2'b01)
-      fail($sformatf("register map: control reads %08h after reset, expected bit 1 set and bit 2 clear", data));
-
-    // Compare every slice's counters at its own address
-    root = random_tree(3, 120, 4, 6);
-    write_policy(9, make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00));
-    for (int n = 0; n < 160; n++)
-      u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 9);
-    settle();
-    for (int slice = 0; slice < SLICES; slice++) begin
-      read_interface_counters(slice, values);
-      $display("[%0t] register map: slice %0d counters %0d %0d %0d %0d, %0d cycles", $realtime, slice, values[0],
-               values[1], values[2], values[3], values[4]);
-      scoreboard.check_counters(slice, values[0], values[1], values[2], values[3]);
-      if (values[4] == 0)
-        fail($sformatf("register map: slice %0d counted no cycles while enabled", slice));
-    end
-
-    // Stop the counters, which then hold
-    ahb_write(REG_CONTROL, 32'h0);
+    if (data !== 32'h0)
+      fail($sformatf("register map: control reads %08h after reset, expected 00000000", data));
+    ahb_write(REG_CONTROL, 32'hFFFF_FFFE);
     ahb_read(REG_CONTROL, data);
-    if (data[1] != 1'b0)
-      fail($sformatf("register map: control reads %08h after the enable was written 0", data));
-    read_interface_counters(0, values);
-    held_cycles = values[4];
-    clocks(50);
-    read_interface_counters(0, values);
-    if (values[4] != held_cycles)
-      fail($sformatf("register map: slice 0 cycles moved from %0d to %0d while disabled", held_cycles, values[4]));
+    if (data !== 32'h0)
+      fail($sformatf("register map: control reads %08h after FFFFFFFE was written, expected 00000000", data));
 
-    // Clear them and start again
+    // Start a flush and read bit 0 while it runs
+    scoreboard.begin_flush();
+    ahb_write(REG_CONTROL, 32'h1);
+    ahb_read(REG_CONTROL, data);
+    $display("[%0t] register map: control reads %08h right after a flush was started", $realtime, data);
+    if (data !== 32'h1)
+      fail($sformatf("register map: control reads %08h right after a flush was started, expected 00000001", data));
+    wait_clear();
+    @(negedge clk);
+    scoreboard.end_flush();
+
+    // Compare every slice's counters at 0x200 + 16 * s
+    root = random_tree(3, 120, 4, 6);
+    policy = make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00);
+    write_policy(9, policy);
+    register_map_traffic(160);
+    compare_counters("after 160 probes");
+
+    // Write every counter and the bits that once enabled and cleared them, which changes nothing
+    read_all_counters(untouched);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int n = 0; n < 4; n++)
+        ahb_write(REG_COUNTERS + 12'(16 * slice + 4 * n), 32'hFFFF_FFFF);
     ahb_write(REG_CONTROL, 32'h6);
     ahb_read(REG_CONTROL, data);
-    if (data[2:1] != 2'b01)
-      fail($sformatf("register map: control reads %08h after enable and clear", data));
-    for (int slice = 0; slice < SLICES; slice++) begin
-      read_interface_counters(slice, values);
-      if (values[0] != 0 || values[1] != 0 || values[2] != 0 || values[3] != 0)
-        fail($sformatf("register map: slice %0d counters %0d %0d %0d %0d after the clear", slice, values[0],
-                       values[1], values[2], values[3]));
-    end
+    if (data !== 32'h0)
+      fail($sformatf("register map: control reads %08h after 00000006 was written, expected 00000000", data));
+    read_all_counters(written);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int n = 0; n < 4; n++)
+        if (written[slice][n] !== untouched[slice][n])
+          fail($sformatf("register map: counter %03h moved from %0d to %0d after writes, with no traffic",
+                         REG_COUNTERS + 12'(16 * slice + 4 * n), untouched[slice][n], written[slice][n]));
+
+    // Count on with no enable
+    ahb_write(REG_CONTROL, 32'h0);
+    register_map_traffic(80);
+    compare_counters("after 80 more");
+
+    // Keep the counters through an AHB reset alone
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    $display("[%0t] register map: AHB reset released", $realtime);
+    compare_counters("after an AHB reset");
+
+    // Clear them with a core reset alone
+    core_reset_pulse(10);
+    wait_clear();
+    read_all_counters(written);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int n = 0; n < 4; n++)
+        if (written[slice][n] !== 32'h0)
+          fail($sformatf("register map: counter %03h reads %0d after a core reset, expected 0",
+                         REG_COUNTERS + 12'(16 * slice + 4 * n), written[slice][n]));
+    write_policy(9, policy);
+    register_map_traffic(80);
+    compare_counters("after 80 probes from the core reset");
   endtask
 
   // Run
@@ -3028,6 +3079,7 @@ module homam_ixc_tb;
     ahb_edges = 0;
     ahb_high_edges = 0;
     core_reset_end = 0;
+    lanes_ready_edge = 0;
     power_check_cycles = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
