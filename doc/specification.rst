@@ -1111,8 +1111,11 @@ entry leaves an entry unused, and 24 contexts then need not fill all 16.
 Two runs are not in the sign-off command's list, which holds twelve at most.
 The power-up run is described below. The register-map run
 (``+test=register_map``, ``make bench-register-map``) reads the control
-register after reset, compares every slice's counters at the addresses of the
-register map with the testbench's counts, and stops and clears the counters.
+register after reset, after a write of every bit except the flush bit, and just
+after a flush is started. It compares every slice's counters at the addresses
+of the register map with the testbench's counts. It then checks that writes to
+the counters and to the control register leave the counters unchanged, that an
+AHB reset alone keeps them and that a core reset alone clears them.
 
 A run that fails on the current RTL stays in and is listed in
 ``signoff/pending`` under ``checks:`` and the make target's name, with the
@@ -1180,11 +1183,12 @@ Port                                 Value
 ==================================== =====================
 
 The AHB values must also hold after the AHB reset until the first transfer
-starts. In the first cycle after the core reset ends, ``lane_req_ready`` must
-be high on every lane, and each waiting request must be taken at the next
-edge. No response and no AR may appear before a probe has been taken. The run then
-reads the identification register in the first AHB cycle after the reset,
-writes a policy and checks 240 probes and the counters.
+starts. ``lane_req_ready`` must stay low in the cycle after the core reset
+ends, and be high on every lane after the third rising edge at which ``rst_n``
+is sampled high. Each waiting request must be taken at the next edge. No
+response and no AR may appear before a probe has been taken. The run then reads
+the identification register with its address phase sampled at the edge that
+ends the AHB reset, writes a policy and checks 240 probes and the counters.
 
 ``make bench-power-up`` runs the three holds from random start states 1 to 3 in
 the four-state simulator, which keeps the design in two states for this.
@@ -1194,3 +1198,12 @@ random initial values (``--x-initial unique``) and runs the same nine with
 uninitialized variables. The sign-off command builds its bench the same way,
 so the run would start from a random state there too if it were listed with
 ``+verilator+rand+reset+2`` among its plusargs.
+
+Verilator ends the top's resets early, so the Verilator runs fail while the
+four-state runs pass. It evaluates the kit's model of ``DFFASRHQNx1`` with
+blocking assignments at the clock edge, and every flop clocked at that edge
+then reads the cell's new output. The synchronizer's second stage, the
+retiming registers and the lanes' ready registers therefore all leave reset at
+the first edge at which the pin is sampled high. This does not depend on the
+phase of the cycle in which the pin rises. You must take the reset timing at
+the ports from the four-state simulator.
