@@ -1,7 +1,8 @@
 # Bump feed points for sign-off's IR drop
 #
-# Turns the power grid stage's bump list (net, layer, x, y in um) into a TOML
-# file of [power] sources that the top's sign-off configuration includes.
+# Turns the power grid stage's feed points (net, layer, x, y in um, several
+# under each bump pad) into a TOML file of [power] sources that the top's
+# sign-off configuration includes.
 
 import argparse
 import sys
@@ -32,7 +33,7 @@ def main():
         for net in ("VDD", "VSS"):
             out.write(f"sources.{net} = [\n    " + ",\n    ".join(points[net]) + ",\n]\n")
     for net in ("VDD", "VSS"):
-        print(f"bump_sources: {net} fed at {len(points[net])} bumps")
+        print(f"bump_sources: {net} fed at {len(points[net])} points")
 
 
 if __name__ == "__main__":
