@@ -590,17 +590,26 @@ Level   Layers     Use
 Slice   M1, M2     Cell rails
 Slice   M5         Straps, with straps across each macro's M4 supply pins
 Slice   M6         Straps, and the slice's supply pins
-Top     M7         Straps over the slices, joined to their M6 pins
-Top     M8, M9     Mesh fed from the bumps
+Top     M1, M2     Cell rails in the hub, the strip and the channels
+Top     M5, M6     Straps every 10.8 um per rail where the top has cells
+Top     M7         A VSS and VDD pair every 10.8 um over the whole core,
+                   joined to the slices' M6 pins at every crossing
+Top     M8, M9     Mesh of 1.5 um straps every 5.0 um per rail, fed from the
+                   bumps
 ======= ========== ==========================================================
 
-The bumps stand at a 40 um pitch for each rail, about 150 per rail over the L
-(an estimate from the bounding box). They are given to the sign-off as source
-points under each pad.
+The bumps stand at a 40 um pitch for each rail, 150 for VDD and 156 for VSS
+over the L. VSS's bumps are offset from VDD's by 22.5 um in both directions,
+half a bump pitch and half a mesh pitch, so that they land on VSS straps.
+Each bump has a 12 um pad, which lands on the three M9 straps of its rail
+below it. The sign-off is fed at every crossing of the rail's M8 and M9
+straps under a pad, nine points a bump. The bump columns are placed from the
+slices (see below), and the rows start 30 um above the core's south edge.
 
 The static drop is at most 3% per rail, 18.9 mV at 0.63 V. Because the drops
 of the two levels add, the slice is allowed 1% (6.3 mV) and the top 2%
-(12.6 mV). Macro power is counted as follows.
+(12.6 mV). The sign-off computes power and drop at the typical corner, where
+the top's 2% is 14.0 mV of 0.7 V. Macro power is counted as follows.
 
 ====================== ====== =========== ===========
 Macro                  Count  Each        Per slice
@@ -615,6 +624,72 @@ Total                  11                 9.0 mW
 
 The 88 macros of the top thus count 72 mW. The cells' power is taken from the
 final netlist with its parasitics, on the activity of the sustained workload.
+
+Grid sizing
+~~~~~~~~~~~
+
+The slice's sign-off gives 47.4 mW for one slice on the sustained workload
+(run ``slice-signoff-2``), so each slice draws 67.7 mA per rail at 0.7 V.
+Over its 237.6 x 99.36 um that is a density *j* of 2.87 uA/um2, and the
+eight slices draw 542 mA per rail. The top's own cells drew about 14 mW in
+the top's first sign-off run (``homam_ixc_signoff_1``, 393 mW in all), nearly
+all of it in the hub and the strip, about 0.4 uA/um2.
+
+The sign-off takes these resistances for the kit:
+
+=========== ========================
+Layer       Resistance
+=========== ========================
+M6          0.38 ohm/sq
+M7, M8, M9  0.401 ohm/sq
+V6, V7      8.2 ohm a cut
+V8          6.3 ohm a cut
+=========== ========================
+
+*Mesh.* The top routes no signal above M7, so M8 and M9 are made as dense as
+the rules allow. A strap may be at most 2.0 um wide, and long straps over
+1 um wide must stand 1.0 um apart. Straps of 1.5 um with 1.0 um spacing give
+a pitch of 5.0 um per rail, which divides the bump pitch, and cover 30% of
+each layer for each rail. Each rail's mesh is therefore a sheet of about
+0.401 / 0.30 = 1.34 ohm/sq in each direction. A bump feeds a 40 x 40 um cell,
+4.6 mA over a slice. For a sheet fed at points on a square lattice, the drop
+from a contact of radius *r* to the edge of its cell is about
+*I R* / 2π x (ln(*b* / *r*) - 1/2), where *b* = 40 / √π = 22.6 um. With the
+pad's nine points (*r* about 6 um) this is 0.8 mV. A 1.6 um strap every 40 um
+per rail fed at one point (10 ohm/sq, *r* about 0.8 um), as in the first top
+layouts, gives 21 mV by the same estimate.
+
+*M7.* The strap is 0.544 um wide, the widest in M7's width table, so it has
+0.74 ohm/um. It collects the current of a strip of its pitch *p* and is fed
+by an M8 strap of its rail every 5.0 um, which gives a drop of
+*j p* x 0.74 x 5.0² / 8 = 0.07 mV at *p* = 10.8 um. The slice's M6 pins
+(0.288 um, 1.32 ohm/um, one per rail every 2.7 um) bring the current sideways
+to the straps, for *j* x 2.7 x 1.32 x *p*² / 8 = 0.15 mV at 10.8 um. Neither
+sets the pitch, which follows from two other needs:
+
+- The drop analysis draws a slice's current from the middle of each of its
+  M6 pins, not along them, so the whole 67.7 mA rises near one line (x =
+  120.1 um in the west column, 368.5 um in the east). A VSS and VDD pair is
+  therefore centred on that line, 0.35 um from it, with a V6 array of 28
+  cuts (0.29 ohm) at each of the 35 pins of each rail. The pair repeats at a
+  pitch that divides the 248.4 um between the two columns' lines and is a
+  whole number of the slice's 2.7 um strap pitch: 2.7, 5.4 or 10.8 um, or
+  62.1 um and more. At 62.1 um the pins' sideways drop would be 4.9 mV, so
+  10.8 um is taken.
+- M7 is the top's only signal layer over the slices. A pair and its spacing
+  take about 22 of the 169 M7 tracks in each 10.8 um (13%), which leaves
+  about 3,200 of the 3,712 tracks across a slice. The busiest line across a
+  slice in run ``homam_ixc_route_2`` crossed 846 M7 wires.
+
+*Bumps.* VDD's bump columns stand 11.25 um west of the west column's line
+and VSS's 11.25 um east of it, so that each rail has a column equally near
+the line. In the east column, 248.4 um further, VSS's column is 2.85 um east
+of the line and VDD's 19.65 um west.
+
+*Hub and strip.* The top's own cells draw about a seventh of the slices'
+density. An M6 strap (1.32 ohm/um) that collects a 10.8 um strip between M7
+crossings 10.8 um apart drops 0.4 uA/um2 x 10.8 x 1.32 x 10.8² / 8 =
+0.08 mV, so the hub and the strip need no denser straps than the M7 pitch.
 
 Sizes and margins
 -----------------
