@@ -651,10 +651,11 @@ the rules allow. A strap may be at most 2.0 um wide, and long straps over
 1 um wide must stand 1.0 um apart. Straps of 1.5 um with 1.0 um spacing give
 a pitch of 5.0 um per rail, which divides the bump pitch, and cover 30% of
 each layer for each rail. Each rail's mesh is therefore a sheet of about
-0.401 / 0.30 = 1.34 ohm/sq in each direction. A bump feeds a 40 x 40 um cell,
-4.6 mA over a slice. For a sheet fed at points on a square lattice, the drop
+0.401 / 0.30 = 1.34 ohm/sq (*R*) in each direction. A bump feeds a
+40 x 40 um cell, 4.6 mA over a slice. For a sheet fed at points on a square
+lattice, the drop
 from a contact of radius *r* to the edge of its cell is about
-*I R* / 2π x (ln(*b* / *r*) - 1/2), where *b* = 40 / √π = 22.6 um. With the
+``I R / 2π × (ln(b / r) - 1/2)``, where ``b = 40 / √π = 22.6 um``. With the
 pad's nine points (*r* about 6 um) this is 0.8 mV. A 1.6 um strap every 40 um
 per rail fed at one point (10 ohm/sq, *r* about 0.8 um), as in the first top
 layouts, gives 21 mV by the same estimate.
@@ -662,9 +663,9 @@ layouts, gives 21 mV by the same estimate.
 *M7.* The strap is 0.544 um wide, the widest in M7's width table, so it has
 0.74 ohm/um. It collects the current of a strip of its pitch *p* and is fed
 by an M8 strap of its rail every 5.0 um, which gives a drop of
-*j p* x 0.74 x 5.0² / 8 = 0.07 mV at *p* = 10.8 um. The slice's M6 pins
+``j p × 0.74 × 5.0² / 8``, 0.07 mV at *p* = 10.8 um. The slice's M6 pins
 (0.288 um, 1.32 ohm/um, one per rail every 2.7 um) bring the current sideways
-to the straps, for *j* x 2.7 x 1.32 x *p*² / 8 = 0.15 mV at 10.8 um. Neither
+to the straps, for ``j × 2.7 × 1.32 × p² / 8``, 0.15 mV at 10.8 um. Neither
 sets the pitch, which follows from two other needs:
 
 - The drop analysis draws a slice's current from the middle of each of its
@@ -688,7 +689,7 @@ of the line and VDD's 19.65 um west.
 
 *Hub and strip.* The top's own cells draw about a seventh of the slices'
 density. An M6 strap (1.32 ohm/um) that collects a 10.8 um strip between M7
-crossings 10.8 um apart drops 0.4 uA/um2 x 10.8 x 1.32 x 10.8² / 8 =
+crossings 10.8 um apart drops ``0.4 uA/um2 × 10.8 × 1.32 × 10.8² / 8``,
 0.08 mV, so the hub and the strip need no denser straps than the M7 pitch.
 
 Sizes and margins
