@@ -32,7 +32,7 @@ lassign [dict get $geometry core_polygon] core_x0 core_y0
 
 # Strap sizes in um
 set m7_width 0.544
-set m7_spacing 0.16
+set m7_gap 0.96
 set m7_pitch 10.8
 set mesh_width 1.5
 set mesh_spacing 1.0
@@ -44,8 +44,11 @@ set pad_size 12.0
 # Each column's middle falls between the VSS and VDD straps of one pair,
 # because the drop analysis draws a slice's current from the middle of each
 # of its pins. The column pitch is a whole number of M7 pitches (248.4 um =
-# 23 x 10.8 um), so the east column is matched too.
-set m7_step [expr {$m7_width + $m7_spacing}]
+# 23 x 10.8 um), so the east column is matched too. The slice's clk pin is at
+# that middle too, so the gap inside the pair keeps about a dozen M7 tracks
+# free above it. With the straps 0.16 um apart, the global routes overflowed
+# at the clk pins and the detailed router stalled at 472 shorts on M7.
+set m7_step [expr {$m7_width + $m7_gap}]
 set m7_offset [expr {fmod($west_middle - $m7_step / 2.0 - $core_x0, $m7_pitch)}]
 set m7_offset [expr {fmod($m7_offset + $m7_pitch, $m7_pitch)}]
 set east_error [expr {fmod([lindex $slice_middles 1] - $west_middle, $m7_pitch)}]
@@ -76,7 +79,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
