@@ -671,16 +671,18 @@ sets the pitch, which follows from two other needs:
 - The drop analysis draws a slice's current from the middle of each of its
   M6 pins, not along them, so the whole 67.7 mA rises near one line (x =
   120.1 um in the west column, 368.5 um in the east). A VSS and VDD pair is
-  therefore centred on that line, 0.35 um from it, with a V6 array of 28
-  cuts (0.29 ohm) at each of the 35 pins of each rail. The pair repeats at a
-  pitch that divides the 248.4 um between the two columns' lines and is a
-  whole number of the slice's 2.7 um strap pitch: 2.7, 5.4 or 10.8 um, or
-  62.1 um and more. At 62.1 um the pins' sideways drop would be 4.9 mV, so
-  10.8 um is taken.
-- M7 is the top's only signal layer over the slices. A pair and its spacing
-  take about 22 of the 169 M7 tracks in each 10.8 um (13%), which leaves
-  about 3,200 of the 3,712 tracks across a slice. The busiest line across a
-  slice in run ``homam_ixc_route_2`` crossed 846 M7 wires.
+  therefore centred on that line, each strap 0.75 um from it, with a V6 array
+  of 28 cuts (0.29 ohm) at each of the 35 pins of each rail. The 0.96 um gap
+  inside the pair keeps about 12 M7 tracks free above the slice's ``clk``
+  pin, which is at the same x. The pair repeats at a pitch that divides the
+  248.4 um between the two columns' lines and is a whole number of the
+  slice's 2.7 um strap pitch: 2.7, 5.4 or 10.8 um, or 62.1 um and more. At
+  62.1 um the pins' sideways drop would be 4.9 mV, so 10.8 um is taken.
+- M7 is the top's only signal layer over the slices. A pair and the spacing
+  around its straps take about 23 of the 169 M7 tracks in each 10.8 um
+  (14%), which leaves about 3,200 of the 3,712 tracks across a slice. The
+  busiest line across a slice in run ``homam_ixc_route_2`` crossed 846 M7
+  wires.
 
 *Bumps.* VDD's bump columns stand 11.25 um west of the west column's line
 and VSS's 11.25 um east of it, so that each rail has a column equally near
