@@ -18,7 +18,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # Find the middle of the slices' supply pins
 # Every slice pin spans the slice's width, so the middle lies on one x in each
-# column, and the M7 pairs and bump columns are laid out from the west one.
+# column. The bump columns are laid out from the west one.
 set slice_middles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ixc_slice"} { continue }
@@ -29,32 +29,37 @@ set slice_middles [lsort -real -unique $slice_middles]
 if {[llength $slice_middles] != 2} { error "pdn: slices in [llength $slice_middles] columns, 2 expected" }
 set west_middle [lindex $slice_middles 0]
 lassign [dict get $geometry core_polygon] core_x0 core_y0
+lassign [dict get $geometry slice_size] slice_width
 
 # Strap sizes in um
 set m7_width 0.544
 set m7_gap 0.96
 set m7_pitch 10.8
+set core_m7_spacing 0.16
+set core_m7_pitch 21.6
 set mesh_width 1.5
 set mesh_spacing 1.0
 set mesh_pitch 5.0
 set bump_pitch 40.0
 set pad_size 12.0
 
-# Place the M7 pairs
-# Each column's middle falls between the VSS and VDD straps of one pair,
+# Place the M7 pairs over each slice
+# The middle of the slice falls between the VSS and VDD straps of one pair,
 # because the drop analysis draws a slice's current from the middle of each
-# of its pins. The column pitch is a whole number of M7 pitches (248.4 um =
-# 23 x 10.8 um), so the east column is matched too. The slice's clk pin is at
-# that middle too, so the gap inside the pair keeps about a dozen M7 tracks
-# free above it. With the straps 0.16 um apart, the global routes overflowed
-# at the clk pins and the detailed router stalled at 472 shorts on M7.
+# of its pins. The slice's clk pin is there too, so the gap inside the pair
+# keeps about a dozen M7 tracks free above it. The pairs stop short of the
+# slice's edges, which leaves the channels' M7 to the core grid.
 set m7_step [expr {$m7_width + $m7_gap}]
-set m7_offset [expr {fmod($west_middle - $m7_step / 2.0 - $core_x0, $m7_pitch)}]
-set m7_offset [expr {fmod($m7_offset + $m7_pitch, $m7_pitch)}]
-set east_error [expr {fmod([lindex $slice_middles 1] - $west_middle, $m7_pitch)}]
-if {abs($east_error) > 0.001 && abs($east_error - $m7_pitch) > 0.001} {
-    puts [format "pdn: the east column's middle is %.3f um off its M7 pair" $east_error]
-}
+set slice_m7_pairs [expr {2 * int(floor(($slice_width / 2.0 - $m7_step / 2.0 - $m7_width) / $m7_pitch)) + 1}]
+set slice_m7_offset [expr {$slice_width / 2.0 - $m7_step / 2.0 - ($slice_m7_pairs - 1) / 2 * $m7_pitch}]
+puts [format "pdn: %d M7 pairs over each slice, %.1f um apart" $slice_m7_pairs $m7_pitch]
+
+# Place the M7 pairs elsewhere
+# Outside the slices one pair stands in the middle of the channel between
+# the columns, at the pitch of the first top layouts.
+lassign [dict get $geometry column_channel] channel_x0 - channel_x1
+set channel_middle [expr {($channel_x0 + $channel_x1) / 2.0}]
+set core_m7_offset [expr {fmod($channel_middle - $core_x0, $core_m7_pitch)}]
 
 # Place the mesh and bump columns
 # VSS bumps stand half a bump pitch and half a mesh pitch from VDD's, in both
@@ -72,14 +77,14 @@ set m8_offset [expr {fmod($vdd_bump_y - $mesh_step - $core_y0, $mesh_pitch)}]
 set m8_offset [expr {fmod($m8_offset + $mesh_pitch, $mesh_pitch)}]
 
 # Build the core grid
-# Rails and M5 and M6 straps feed the top's own cells. M7 runs over
-# everything, and the M8 and M9 mesh takes the bumps.
+# Rails and M5 and M6 straps feed the top's own cells, and the M8 and M9 mesh
+# takes the bumps.
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $core_m7_spacing -pitch $core_m7_pitch -offset $core_m7_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
@@ -92,9 +97,12 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Join the M7 straps to the slices' M6 pins at every crossing
+# Lay the slices' M7 pairs, joined to their M6 pins at every crossing
 define_pdn_grid -name slice -macro -cells ixc_slice
+add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
+    -offset $slice_m7_offset -number_of_straps $slice_m7_pairs
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
 
 pdngen
 
