@@ -592,8 +592,9 @@ Slice   M5         Straps, with straps across each macro's M4 supply pins
 Slice   M6         Straps, and the slice's supply pins
 Top     M1, M2     Cell rails in the hub, the strip and the channels
 Top     M5, M6     Straps every 10.8 um per rail where the top has cells
-Top     M7         A VSS and VDD pair every 10.8 um over the whole core,
-                   joined to the slices' M6 pins at every crossing
+Top     M7         A VSS and VDD pair every 10.8 um over each slice, joined
+                   to its M6 pins at every crossing, and every 21.6 um
+                   elsewhere
 Top     M8, M9     Mesh of 1.5 um straps every 5.0 um per rail, fed from the
                    bumps
 ======= ========== ==========================================================
@@ -653,9 +654,8 @@ a pitch of 5.0 um per rail, which divides the bump pitch, and cover 30% of
 each layer for each rail. Each rail's mesh is therefore a sheet of about
 0.401 / 0.30 = 1.34 ohm/sq (*R*) in each direction. A bump feeds a
 40 x 40 um cell, 4.6 mA over a slice. For a sheet fed at points on a square
-lattice, the drop
-from a contact of radius *r* to the edge of its cell is about
-``I R / 2π × (ln(b / r) - 1/2)``, where ``b = 40 / √π = 22.6 um``. With the
+lattice, the drop from a contact of radius *r* to the edge of its cell is
+about ``I R / 2π × (ln(b / r) - 1/2)``, where ``b = 40 / √π = 22.6 um``. With the
 pad's nine points (*r* about 6 um) this is 0.8 mV. A 1.6 um strap every 40 um
 per rail fed at one point (10 ohm/sq, *r* about 0.8 um), as in the first top
 layouts, gives 21 mV by the same estimate.
@@ -665,34 +665,39 @@ layouts, gives 21 mV by the same estimate.
 by an M8 strap of its rail every 5.0 um, which gives a drop of
 ``j p × 0.74 × 5.0² / 8``, 0.07 mV at *p* = 10.8 um. The slice's M6 pins
 (0.288 um, 1.32 ohm/um, one per rail every 2.7 um) bring the current sideways
-to the straps, for ``j × 2.7 × 1.32 × p² / 8``, 0.15 mV at 10.8 um. Neither
-sets the pitch, which follows from two other needs:
+to the straps, for ``j × 2.7 × 1.32 × p² / 8``, 0.15 mV at 10.8 um and
+0.6 mV at 21.6 um. The pitch over the slices is 10.8 um, four of the slice's
+strap pitches, which keeps both terms near 0.2 mV. Two more needs place the
+pairs:
 
 - The drop analysis draws a slice's current from the middle of each of its
-  M6 pins, not along them, so the whole 67.7 mA rises near one line (x =
-  120.1 um in the west column, 368.5 um in the east). A VSS and VDD pair is
-  therefore centred on that line, each strap 0.75 um from it, with a V6 array
-  of 28 cuts (0.29 ohm) at each of the 35 pins of each rail. The 0.96 um gap
-  inside the pair keeps about 12 M7 tracks free above the slice's ``clk``
-  pin, which is at the same x. The pair repeats at a pitch that divides the
-  248.4 um between the two columns' lines and is a whole number of the
-  slice's 2.7 um strap pitch: 2.7, 5.4 or 10.8 um, or 62.1 um and more. At
-  62.1 um the pins' sideways drop would be 4.9 mV, so 10.8 um is taken.
+  M6 pins, not along them, so the whole 67.7 mA rises near one line, the
+  slice's middle. A VSS and VDD pair is therefore centred on that line, each
+  strap 0.75 um from it, with a V6 array of 28 cuts (0.29 ohm) at each of
+  the 35 pins of each rail. The 0.96 um gap inside the pair keeps about 12 M7
+  tracks free above the slice's ``clk`` pin, which is at the same x. The
+  pairs are laid as a grid of each slice (21 pairs), so every slice is
+  matched whatever its place and orientation.
 - M7 is the top's only signal layer over the slices. A pair and the spacing
   around its straps take about 23 of the 169 M7 tracks in each 10.8 um
   (14%), which leaves about 3,200 of the 3,712 tracks across a slice. The
   busiest line across a slice in run ``homam_ixc_route_2`` crossed 846 M7
-  wires.
+  wires. The pairs stop short of the slice's edges, and outside the slices
+  the pairs keep the 21.6 um of the first layouts, with one pair in the
+  middle of the 10.8 um channel between the columns. A pair on each edge of
+  that channel left the global routes beside slot 3 short of tracks.
 
-*Bumps.* VDD's bump columns stand 11.25 um west of the west column's line
-and VSS's 11.25 um east of it, so that each rail has a column equally near
-the line. In the east column, 248.4 um further, VSS's column is 2.85 um east
-of the line and VDD's 19.65 um west.
+*Bumps.* VDD's bump columns stand 11.25 um west of the west slices' middle
+(x = 120.1 um) and VSS's 11.25 um east of it, so that each rail has a column
+equally near that line. The east slices' middle (x = 368.5 um) is 248.4 um
+further, so there VSS's column is 2.85 um east of it and VDD's 19.65 um
+west.
 
 *Hub and strip.* The top's own cells draw about a seventh of the slices'
 density. An M6 strap (1.32 ohm/um) that collects a 10.8 um strip between M7
-crossings 10.8 um apart drops ``0.4 uA/um2 × 10.8 × 1.32 × 10.8² / 8``,
-0.08 mV, so the hub and the strip need no denser straps than the M7 pitch.
+crossings 21.6 um apart drops ``0.4 uA/um2 × 10.8 × 1.32 × 21.6² / 8``,
+0.33 mV, so the hub and the strip keep the 10.8 um M5 and M6 straps and the
+21.6 um M7 pairs of the first layouts.
 
 Sizes and margins
 -----------------
