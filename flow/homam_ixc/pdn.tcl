@@ -18,7 +18,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # Find the middle of the slices' supply pins
 # Every slice pin spans the slice's width, so the middle lies on one x in each
-# column. The bump columns are laid out from the west one.
+# column.
 set slice_middles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ixc_slice"} { continue }
@@ -29,37 +29,35 @@ set slice_middles [lsort -real -unique $slice_middles]
 if {[llength $slice_middles] != 2} { error "pdn: slices in [llength $slice_middles] columns, 2 expected" }
 set west_middle [lindex $slice_middles 0]
 lassign [dict get $geometry core_polygon] core_x0 core_y0
-lassign [dict get $geometry slice_size] slice_width
 
 # Strap sizes in um
 set m7_width 0.544
-set m7_gap 0.96
-set m7_pitch 10.8
-set core_m7_spacing 0.16
-set core_m7_pitch 21.6
+set m7_spacing 0.16
+set m7_pitch 21.6
+set middle_gap 0.96
 set mesh_width 1.5
 set mesh_spacing 1.0
 set mesh_pitch 5.0
 set bump_pitch 40.0
 set pad_size 12.0
 
-# Place the M7 pairs over each slice
-# The middle of the slice falls between the VSS and VDD straps of one pair,
-# because the drop analysis draws a slice's current from the middle of each
-# of its pins. The slice's clk pin is there too, so the gap inside the pair
-# keeps about a dozen M7 tracks free above it. The pairs stop short of the
-# slice's edges, which leaves the channels' M7 to the core grid.
-set m7_step [expr {$m7_width + $m7_gap}]
-set slice_m7_pairs [expr {2 * int(floor(($slice_width / 2.0 - $m7_step / 2.0 - $m7_width) / $m7_pitch)) + 1}]
-set slice_m7_offset [expr {$slice_width / 2.0 - $m7_step / 2.0 - ($slice_m7_pairs - 1) / 2 * $m7_pitch}]
-puts [format "pdn: %d M7 pairs over each slice, %.1f um apart" $slice_m7_pairs $m7_pitch]
-
-# Place the M7 pairs elsewhere
-# Outside the slices one pair stands in the middle of the channel between
-# the columns, at the pitch of the first top layouts.
+# Place the M7 pairs
+# One pair stands in the middle of the channel between the columns, and the
+# rest follow at the pitch of the first top layouts. Every strap runs the
+# whole height, so that a route over a slice meets no strap where it enters
+# a channel or the hub.
 lassign [dict get $geometry column_channel] channel_x0 - channel_x1
 set channel_middle [expr {($channel_x0 + $channel_x1) / 2.0}]
-set core_m7_offset [expr {fmod($channel_middle - $core_x0, $core_m7_pitch)}]
+set m7_offset [expr {fmod($channel_middle - $core_x0, $m7_pitch)}]
+
+# Place a pair on the middle of each column
+# The drop analysis draws a slice's current from the middle of each of its
+# pins, so a pair runs along that line in both columns. The slice's clk pin
+# is there too, and the gap inside the pair keeps about a dozen M7 tracks
+# free above it.
+set column_pitch [expr {[lindex $slice_middles 1] - $west_middle}]
+set middle_step [expr {$m7_width + $middle_gap}]
+set middle_offset [expr {$west_middle - $middle_step / 2.0 - $core_x0}]
 
 # Place the mesh and bump columns
 # VSS bumps stand half a bump pitch and half a mesh pitch from VDD's, in both
@@ -84,7 +82,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $core_m7_spacing -pitch $core_m7_pitch -offset $core_m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $middle_gap -pitch $column_pitch -offset $middle_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
@@ -97,12 +96,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Lay the slices' M7 pairs, joined to their M6 pins at every crossing
+# Join the M7 straps to the slices' M6 pins at every crossing
 define_pdn_grid -name slice -macro -cells ixc_slice
-add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
-    -offset $slice_m7_offset -number_of_straps $slice_m7_pairs
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid slice -layers {M7 M8}
 
 pdngen
 
