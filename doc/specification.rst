@@ -592,9 +592,9 @@ Slice   M5         Straps, with straps across each macro's M4 supply pins
 Slice   M6         Straps, and the slice's supply pins
 Top     M1, M2     Cell rails in the hub, the strip and the channels
 Top     M5, M6     Straps every 10.8 um per rail where the top has cells
-Top     M7         A VSS and VDD pair every 10.8 um over each slice, joined
-                   to its M6 pins at every crossing, and every 21.6 um
-                   elsewhere
+Top     M7         A VSS and VDD pair every 21.6 um and one on the middle
+                   of each slice column, joined to the slices' M6 pins at
+                   every crossing
 Top     M8, M9     Mesh of 1.5 um straps every 5.0 um per rail, fed from the
                    bumps
 ======= ========== ==========================================================
@@ -663,29 +663,29 @@ layouts, gives 21 mV by the same estimate.
 *M7.* The strap is 0.544 um wide, the widest in M7's width table, so it has
 0.74 ohm/um. It collects the current of a strip of its pitch *p* and is fed
 by an M8 strap of its rail every 5.0 um, which gives a drop of
-``j p × 0.74 × 5.0² / 8``, 0.07 mV at *p* = 10.8 um. The slice's M6 pins
+``j p × 0.74 × 5.0² / 8``, 0.14 mV at *p* = 21.6 um. The slice's M6 pins
 (0.288 um, 1.32 ohm/um, one per rail every 2.7 um) bring the current sideways
-to the straps, for ``j × 2.7 × 1.32 × p² / 8``, 0.15 mV at 10.8 um and
-0.6 mV at 21.6 um. The pitch over the slices is 10.8 um, four of the slice's
-strap pitches, which keeps both terms near 0.2 mV. Two more needs place the
-pairs:
+to the straps, for ``j × 2.7 × 1.32 × p² / 8``, 0.6 mV at 21.6 um. The
+pitch of the first top layouts, 21.6 um, therefore stays. Two needs add to
+it:
 
 - The drop analysis draws a slice's current from the middle of each of its
   M6 pins, not along them, so the whole 67.7 mA rises near one line, the
-  slice's middle. A VSS and VDD pair is therefore centred on that line, each
-  strap 0.75 um from it, with a V6 array of 28 cuts (0.29 ohm) at each of
-  the 35 pins of each rail. The 0.96 um gap inside the pair keeps about 12 M7
-  tracks free above the slice's ``clk`` pin, which is at the same x. The
-  pairs are laid as a grid of each slice (21 pairs), so every slice is
-  matched whatever its place and orientation.
+  slice's middle (x = 120.1 um in the west column, 368.5 um in the east). A
+  VSS and VDD pair is therefore added on each column's line, each strap
+  0.75 um from it, with a V6 array of 28 cuts (0.29 ohm) at each of the 35
+  pins of each rail. The 0.96 um gap inside the pair keeps about 12 M7
+  tracks free above the slice's ``clk`` pin, which is at the same x.
 - M7 is the top's only signal layer over the slices. A pair and the spacing
-  around its straps take about 23 of the 169 M7 tracks in each 10.8 um
-  (14%), which leaves about 3,200 of the 3,712 tracks across a slice. The
-  busiest line across a slice in run ``homam_ixc_route_2`` crossed 846 M7
-  wires. The pairs stop short of the slice's edges, and outside the slices
-  the pairs keep the 21.6 um of the first layouts, with one pair in the
-  middle of the 10.8 um channel between the columns. A pair on each edge of
-  that channel left the global routes beside slot 3 short of tracks.
+  around its straps take about 23 M7 tracks, so the 12 pairs across a
+  slice leave about 3,400 of its 3,712 tracks. The busiest line across a
+  slice in run ``homam_ixc_route_2`` crossed 846 M7 wires. Every strap runs
+  the whole height of the core, so a route over a slice never meets a strap
+  where it enters a channel, where only M7 can turn it. With pairs every
+  10.8 um over the slices, one pair fell on each edge of the channel between
+  the columns, and the global routes beside slot 3 ran short of tracks.
+  Pairs that stopped at the slices' edges met the hub's straps instead, and
+  the global routes around slice 2 ran short.
 
 *Bumps.* VDD's bump columns stand 11.25 um west of the west slices' middle
 (x = 120.1 um) and VSS's 11.25 um east of it, so that each rail has a column
@@ -696,8 +696,8 @@ west.
 *Hub and strip.* The top's own cells draw about a seventh of the slices'
 density. An M6 strap (1.32 ohm/um) that collects a 10.8 um strip between M7
 crossings 21.6 um apart drops ``0.4 uA/um2 × 10.8 × 1.32 × 21.6² / 8``,
-0.33 mV, so the hub and the strip keep the 10.8 um M5 and M6 straps and the
-21.6 um M7 pairs of the first layouts.
+0.33 mV, so the hub and the strip keep the 10.8 um M5 and M6 straps of the
+first layouts.
 
 Sizes and margins
 -----------------
