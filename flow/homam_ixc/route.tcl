@@ -135,14 +135,18 @@ dict for {name lead} $slice_leads {
     set load [get_pins ${name}_clk_leaf/A]
     lassign [[$block findInst ${name}_clk_leaf] getLocation] x y
     unset_dont_touch ${name}_clk_leaf
+    set trims {}
     for {set k 0} {$k < max(1, round($excess / $clock_step))} {incr k} {
         set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name ${name}_clk_trim -net_name ${name}_clk_trim]
         set load [get_pins [get_full_name $new]/A]
-        set_dont_touch [get_full_name $new]
+        lappend trims [get_full_name $new]
         incr trimmed
     }
+
+    # Hold the trims only once the chain is built: a buffer can't go in front of a held one
+    foreach trim $trims { set_dont_touch $trim }
     set_dont_touch ${name}_clk_leaf
 }
 puts "route: $root_buffers buffers before the register tree, $trimmed before slice leaves"
