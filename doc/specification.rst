@@ -697,7 +697,9 @@ west.
 density. An M6 strap (1.32 ohm/um) that collects a 10.8 um strip between M7
 crossings 21.6 um apart drops ``0.4 uA/um2 × 10.8 × 1.32 × 21.6² / 8``,
 0.33 mV, so the hub and the strip keep the 10.8 um M5 and M6 straps of the
-first layouts.
+first layouts. That is the average. At the hub's east edge, where the AXI 0
+port's buffers are packed and the last M5 strap stands 8 um from the edge,
+the drop came to 8.8 mV in run ``homam_ixc_pdn-1``, within the 14.0 mV.
 
 Sizes and margins
 -----------------
