@@ -16,8 +16,8 @@ The grid of the first layouts had one 1.6 um M8 and one 1.6 um M9 strap
 every 40 um per rail, fed at one point a bump, and M7 pairs every 21.6 um.
 The drop analysis draws each slice's current (47.4 mW, 67.7 mA per rail)
 from the middle of each of its M6 pins, and the sign-off's current file
-shows all of it rising through the two or three M7 straps nearest that line:
-13.4 mA in one M8 strap beside a bump, against an average of 3.6 mA a bump.
+shows most of it rising through the M7 straps nearest that line. One M8
+strap beside a bump carried 13.4 mA, and a bump 3.6 mA on average.
 A sheet estimate of that mesh (10 ohm/sq per rail, point contacts) gives
 21 mV before any crowding.
 
@@ -44,8 +44,8 @@ derives it (``flow/homam_ixc/pdn.tcl``):
   a pair with a 0.96 um gap is added on the middle of each slice column,
   over the slices' ``clk`` pins.
 
-Three M7 layouts were tried through global routing, each from the
-placement up:
+Four M7 layouts were taken from the placement into routing. The first
+three failed there, and the first of them was stopped by hand:
 
 .. list-table::
    :header-rows: 1
