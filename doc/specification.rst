@@ -945,17 +945,27 @@ Level   Layers     Use
 Slice   M1, M2     Cell rails
 Slice   M5         Straps, with straps across each macro's M4 supply pins
 Slice   M6         Straps, and the slice's supply pins
-Top     M7         Straps over the slices, joined to their M6 pins
-Top     M8, M9     Mesh fed from the bumps
+Top     M1, M2     Cell rails in the hub, the strip and the channels
+Top     M5, M6     Straps every 10.8 um per rail where the top has cells
+Top     M7         A VSS and VDD pair every 21.6 um and one on the middle
+                   of each slice column, joined to the slices' M6 pins at
+                   every crossing
+Top     M8, M9     Mesh of 1.5 um straps every 5.0 um per rail, fed from the
+                   bumps
 ======= ========== ==========================================================
 
-The bumps stand at a 40 um pitch for each rail, about 150 per rail over the L
-(an estimate from the bounding box). They are given to the sign-off as source
-points under each pad.
+The bumps stand at a 40 um pitch for each rail, 150 for VDD and 156 for VSS
+over the L. VSS's bumps are offset from VDD's by 22.5 um in both directions,
+half a bump pitch and half a mesh pitch, so that they land on VSS straps.
+Each bump has a 12 um pad, which lands on the three M9 straps of its rail
+below it. The sign-off is fed at every crossing of the rail's M8 and M9
+straps under a pad, nine points a bump. The bump columns are placed from the
+slices (see below), and the rows start 30 um above the core's south edge.
 
 The static drop is at most 3% per rail, 18.9 mV at 0.63 V. Because the drops
 of the two levels add, the slice is allowed 1% (6.3 mV) and the top 2%
-(12.6 mV). Macro power is counted as follows.
+(12.6 mV). The sign-off computes power and drop at the typical corner, where
+the top's 2% is 14.0 mV of 0.7 V. Macro power is counted as follows.
 
 ====================== ====== =========== ===========
 Macro                  Count  Each        Per slice
@@ -970,6 +980,81 @@ Total                  11                 9.0 mW
 
 The 88 macros of the top thus count 72 mW. The cells' power is taken from the
 final netlist with its parasitics, on the activity of the sustained workload.
+
+Grid sizing
+~~~~~~~~~~~
+
+The slice's sign-off gives 47.4 mW for one slice on the sustained workload
+(run ``slice-signoff-2``), so each slice draws 67.7 mA per rail at 0.7 V.
+Over its 237.6 x 99.36 um that is a density *j* of 2.87 uA/um2, and the
+eight slices draw 542 mA per rail. The top's own cells drew about 14 mW in
+the top's first sign-off run (``homam_ixc_signoff_1``, 393 mW in all), nearly
+all of it in the hub and the strip, about 0.4 uA/um2.
+
+The sign-off takes these resistances for the kit:
+
+=========== ========================
+Layer       Resistance
+=========== ========================
+M6          0.38 ohm/sq
+M7, M8, M9  0.401 ohm/sq
+V6, V7      8.2 ohm a cut
+V8          6.3 ohm a cut
+=========== ========================
+
+*Mesh.* The top routes no signal above M7, so M8 and M9 are made as dense as
+the rules allow. A strap may be at most 2.0 um wide, and long straps over
+1 um wide must stand 1.0 um apart. Straps of 1.5 um with 1.0 um spacing give
+a pitch of 5.0 um per rail, which divides the bump pitch, and cover 30% of
+each layer for each rail. Each rail's mesh is therefore a sheet of about
+0.401 / 0.30 = 1.34 ohm/sq (*R*) in each direction. A bump feeds a
+40 x 40 um cell, 4.6 mA over a slice. For a sheet fed at points on a square
+lattice, the drop from a contact of radius *r* to the edge of its cell is
+about ``I R / 2π × (ln(b / r) - 1/2)``, where ``b = 40 / √π = 22.6 um``. With the
+pad's nine points (*r* about 6 um) this is 0.8 mV. A 1.6 um strap every 40 um
+per rail fed at one point (10 ohm/sq, *r* about 0.8 um), as in the first top
+layouts, gives 21 mV by the same estimate.
+
+*M7.* The strap is 0.544 um wide, the widest in M7's width table, so it has
+0.74 ohm/um. It collects the current of a strip of its pitch *p* and is fed
+by an M8 strap of its rail every 5.0 um, which gives a drop of
+``j p × 0.74 × 5.0² / 8``, 0.14 mV at *p* = 21.6 um. The slice's M6 pins
+(0.288 um, 1.32 ohm/um, one per rail every 2.7 um) bring the current sideways
+to the straps, for ``j × 2.7 × 1.32 × p² / 8``, 0.6 mV at 21.6 um. The
+pitch of the first top layouts, 21.6 um, therefore stays. Two needs add to
+it:
+
+- The drop analysis draws a slice's current from the middle of each of its
+  M6 pins, not along them, so the whole 67.7 mA rises near one line, the
+  slice's middle (x = 120.1 um in the west column, 368.5 um in the east). A
+  VSS and VDD pair is therefore added on each column's line, each strap
+  0.75 um from it, with a V6 array of 28 cuts (0.29 ohm) at each of the 35
+  pins of each rail. The 0.96 um gap inside the pair keeps about 12 M7
+  tracks free above the slice's ``clk`` pin, which is at the same x.
+- M7 is the top's only signal layer over the slices. A pair and the spacing
+  around its straps take about 23 M7 tracks, so the 12 pairs across a
+  slice leave about 3,400 of its 3,712 tracks. The busiest line across a
+  slice in run ``homam_ixc_route_2`` crossed 846 M7 wires. Every strap runs
+  the whole height of the core, so a route over a slice never meets a strap
+  where it enters a channel, where only M7 can turn it. With pairs every
+  10.8 um over the slices, one pair fell on each edge of the channel between
+  the columns, and the global routes beside slot 3 ran short of tracks.
+  Pairs that stopped at the slices' edges met the hub's straps instead, and
+  the global routes around slice 2 ran short.
+
+*Bumps.* VDD's bump columns stand 11.25 um west of the west slices' middle
+(x = 120.1 um) and VSS's 11.25 um east of it, so that each rail has a column
+equally near that line. The east slices' middle (x = 368.5 um) is 248.4 um
+further, so there VSS's column is 2.85 um east of it and VDD's 19.65 um
+west.
+
+*Hub and strip.* The top's own cells draw about a seventh of the slices'
+density. An M6 strap (1.32 ohm/um) that collects a 10.8 um strip between M7
+crossings 21.6 um apart drops ``0.4 uA/um2 × 10.8 × 1.32 × 21.6² / 8``,
+0.33 mV, so the hub and the strip keep the 10.8 um M5 and M6 straps of the
+first layouts. That is the average. At the hub's east edge, where the AXI 0
+port's buffers are packed and the last M5 strap stands 8 um from the edge,
+the drop came to 8.8 mV in run ``homam_ixc_pdn-1``, within the 14.0 mV.
 
 Sizes and margins
 -----------------

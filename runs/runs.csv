@@ -36,3 +36,4 @@ handoff-1,homam_ixc,hand-off read-back,-37.9,-144.8,-45.6,,,339203.7
 revb-synthesis-1a,ixc_slice,synthesis,-171.3,-35166.3,,,,10945.9
 revb-synthesis-1b,ixc_slice,synthesis,-194.2,-48579.4,,,,10941.9
 revb-synthesis-1c,ixc_slice,synthesis,-195.6,-22655.7,,,,10949.0
+homam_ixc_pdn-1,homam_ixc,detailed route,-28.2,-116.5,-3.2,0,0,339203.7
