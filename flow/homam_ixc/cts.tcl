@@ -8,33 +8,186 @@ read_top_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Time the clock wires as M5, which the tree's trunks use
+# Time the register trees' wires as M5, which their lower nets use
 set_wire_rc -clock -layer M5
 
-# Take off the placement's stand-in for the tree at the slice pins
+# Take off the placement's stand-ins for the tree
 unset_clock_latency [get_pins u_slice_*/clk]
+unset_clock_latency [clock_gate_pins]
+unset_clock_latency [all_registers -clock_pins]
 
 set block [ord::get_db_block]
 set geometry [top_geometry]
 proc um {value} { ord::microns_to_dbu $value }
+source scripts/clock_figures.tcl
 
-# Take the slices off the clock net
-# The tree builder balances a slice pin against the clock tree paths in the
-# slice's view, which cover only its port registers, and reached the pins 94
-# to 174 ps early. The slices get a branch of their own instead, and the
-# register tree is delayed at its root until the two differ by the slice's
-# planned insertion delay.
+# Take every sink off the clk pin's net
+# The trunk below is built by hand: a spine from the pin to the middle of the
+# hub, and from there a branch down each column that stops beside every
+# slice pin. Each slice pin and each cluster of top registers hangs on a node
+# of that trunk, the slice through a leaf buffer and the registers through a
+# tap buffer with a tree of their own, so that a slice and the registers
+# beside it part only at the last node.
 set clk_net [[$block findBTerm clk] getNet]
-foreach {name column slot orientation} $slice_slots {
-    [[$block findInst $name] findITerm clk] disconnect
+set clk_sinks {}
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend clk_sinks $iterm }
+}
+foreach iterm $clk_sinks { $iterm disconnect }
+puts "cts: [llength $clk_sinks] sinks taken off the clk net"
+
+set trunk_cell BUFx16f_ASAP7_75t_L
+set leaf_cell BUFx8_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
+set trunk_cells {}
+set trunk_nets {}
+
+proc add_buffer {name master point input_net} {
+    global block trunk_cells trunk_nets
+    lassign $point x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend trunk_cells $inst
+    lappend trunk_nets $net
+    return $net
 }
 
-# Build the register tree from a strong root buffer, with a bound on skew
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 30
+proc slice_pin {name} {
+    global block
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
 
-# Push the tree's upper nets onto M6 and M7
+# The node of a slice: beside its pin, in the channel, hub or strip that the pin edge faces
+set leaf_gap 2.7
+proc node_point {name} {
+    global slice_slots leaf_gap
+    lassign [slice_pin $name] x y
+    foreach {slice column slot orientation} $slice_slots {
+        if {$slice eq $name} {
+            return [list $x [expr {$orientation eq "R0" ? $y + $leaf_gap : $y - $leaf_gap}]]
+        }
+    }
+}
+
+# Spine from the pin to the middle of the hub
+lassign [dict get $geometry hub] hub_x0 hub_y0 hub_x1 hub_y1
+lassign [dict get $geometry strip] strip_x0 strip_y0 strip_x1 strip_y1
+lassign [dict get $geometry column_channel] gap_x0 gap_y0 gap_x1 gap_y1
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_point [list [expr {[ord::dbu_to_microns [$port_box xMax]] + 3.0}] [ord::dbu_to_microns [$port_box yMin]]]
+lassign [node_point u_slice_4] west_x -
+lassign [node_point u_slice_7] east_x -
+set hub_point [list $west_x [expr {($hub_y0 + $hub_y1) / 2}]]
+set net [add_buffer clk_trunk_root $trunk_cell $port_point $clk_net]
+set hub_net [add_buffer clk_trunk_hub $trunk_cell $hub_point $net]
+set nodes [dict create hub [list $hub_net $hub_point]]
+
+# Branches to the slice nodes, each node feeding the next one along its column
+proc add_node {name input_net} {
+    global trunk_cell nodes
+    set point [node_point $name]
+    set net [add_buffer ${name}_clk_node $trunk_cell $point $input_net]
+    dict set nodes $name [list $net $point]
+    return $net
+}
+set net [add_node u_slice_2 $hub_net]
+add_node u_slice_3 $net
+set net [add_node u_slice_4 $hub_net]
+set net [add_node u_slice_1 $net]
+add_node u_slice_0 $net
+
+# East branch: across the hub to the strip, then down the east column
+set corner_point [list [expr {($gap_x0 + $gap_x1) / 2}] [expr {($strip_y0 + $strip_y1) / 2}]]
+set middle_point [list [expr {($west_x + [lindex $corner_point 0]) / 2}] [expr {([lindex $hub_point 1] + [lindex $corner_point 1]) / 2}]]
+set net [add_buffer clk_trunk_east $trunk_cell $middle_point $hub_net]
+set net [add_buffer clk_trunk_strip $trunk_cell $corner_point $net]
+dict set nodes strip [list $net $corner_point]
+set net [add_node u_slice_7 $net]
+set net [add_node u_slice_6 $net]
+add_node u_slice_5 $net
+
+# Hang each slice pin on its node through a leaf buffer
+foreach {name column slot orientation} $slice_slots {
+    lassign [dict get $nodes $name] node_net point
+    set leaf_net [add_buffer ${name}_clk_leaf $leaf_cell $point $node_net]
+    [[$block findInst $name] findITerm clk] connect $leaf_net
+}
+
+# Group the top's own sinks into clusters, each around a seed: beside every
+# slice pin, the four quarters of the hub, the two halves of the strip and
+# the foot of the channel between the columns, where the AHB port's core
+# registers stand. A sink joins the nearest seed. The clock gates of a
+# cluster get a tap of their own, so that their registers, a gate's delay
+# behind, can be lined up with the rest by delaying the other tap.
+set seeds [dict create]
+foreach {name column slot orientation} $slice_slots { dict set seeds $name [node_point $name] }
+set hub_xm [expr {($hub_x0 + $hub_x1) / 2}]
+set hub_ym [expr {($hub_y0 + $hub_y1) / 2}]
+dict set seeds hub_sw [list [expr {($hub_x0 + $hub_xm) / 2}] [expr {($hub_y0 + $hub_ym) / 2}]]
+dict set seeds hub_se [list [expr {($hub_xm + $hub_x1) / 2}] [expr {($hub_y0 + $hub_ym) / 2}]]
+dict set seeds hub_nw [list [expr {($hub_x0 + $hub_xm) / 2}] [expr {($hub_ym + $hub_y1) / 2}]]
+dict set seeds hub_ne [list [expr {($hub_xm + $hub_x1) / 2}] [expr {($hub_ym + $hub_y1) / 2}]]
+set strip_xm [expr {($strip_x0 + $strip_x1) / 2}]
+dict set seeds strip_w [list [expr {($strip_x0 + $strip_xm) / 2}] [expr {($strip_y0 + $strip_y1) / 2}]]
+dict set seeds strip_e [list [expr {($strip_xm + $strip_x1) / 2}] [expr {($strip_y0 + $strip_y1) / 2}]]
+dict set seeds ahb [list [expr {($gap_x0 + $gap_x1) / 2}] [expr {$gap_y0 + 20.0}]]
+
+proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+set members [dict create]
+foreach iterm $clk_sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+    lassign [$iterm getAvgXY] - x y
+    set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set best ""
+    dict for {seed seed_point} $seeds {
+        set gap [distance $point $seed_point]
+        if {$best eq "" || $gap < $best_gap} { set best $seed; set best_gap $gap }
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { append best _gates }
+    dict lappend members $best [list $iterm $point]
+}
+
+# Give each cluster a tap buffer at its middle, fed from the nearest node
+set taps [dict create]
+dict for {seed items} $members {
+    set xs [lmap item $items { lindex $item 1 0 }]
+    set ys [lmap item $items { lindex $item 1 1 }]
+    set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set feed ""
+    dict for {node entry} $nodes {
+        set gap [distance $point [lindex $entry 1]]
+        if {$feed eq "" || $gap < $feed_gap} { set feed $node; set feed_gap $gap }
+    }
+    set tap_net [add_buffer clk_tap_$seed $tap_cell $point [lindex [dict get $nodes $feed] 0]]
+    foreach item $items { [lindex $item 0] connect $tap_net }
+    dict set taps clk_tap_$seed [list $tap_net $point]
+    puts [format "cts: cluster %-9s %4d sinks, tap at (%.1f, %.1f), fed from node %s, %.1f um away" \
+        $seed [llength $items] {*}$point $feed $feed_gap]
+}
+
+# Build the register trees under the taps and the clock gates, and hclk's
+# Every gate's net is listed, since a net behind a gate gets no tree unless
+# it is.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+set tree_nets [concat [lmap net [dict values $taps] { [lindex $net 0] getName }] $gated_nets hclk]
+puts "cts: trees on [dict size $taps] taps, [llength $gated_nets] gated nets and hclk"
+clock_tree_synthesis -clk_nets $tree_nets \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew 20
+
+# Push the trunk and the trees' upper nets onto M6 and M7
 # On M2 to M5 they ran through the crowded channel between the columns, up
 # to 150 ps later than the builder's estimate on the global routes. A rule
 # of wide spacing on the lower layers and wide wires on the upper ones makes
@@ -47,122 +200,65 @@ foreach net [$block getNets] {
     assign_ndr -ndr clock_upper -net [$net getName]
     incr upper_nets
 }
-puts "cts: $upper_nets upper clock nets ruled onto M6 and M7"
-set register_root ""
-foreach iterm [$clk_net getITerms] {
-    if {[$iterm isInputSignal]} { set register_root [$iterm getInst] }
-}
-if {$register_root eq ""} { error "cts: no register tree on the clk port" }
-puts "cts: register tree from [$register_root getName]"
-
-# Slice branch
-# The branch runs from the clk pin to a node in the middle of the hub, then
-# north to slices 2 and 3, south down the west column to slices 4, 1 and 0,
-# and east along the strip and down the east column to slices 7, 6 and 5.
-# Its nets take the rule of the tree's upper nets, since the wire's
-# resistance sets most of its delay, and every slice pin has a leaf buffer of
-# its own in the channel, hub or strip beside it.
-set trunk_cell BUFx16f_ASAP7_75t_L
-set leaf_cell BUFx8_ASAP7_75t_L
-set delay_cell BUFx4_ASAP7_75t_L
-set leaf_gap 2.7
-set branch_cells {}
-set branch_nets {}
-
-proc add_branch_buffer {name master x y input_net} {
-    global block branch_cells branch_nets
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [um $x] [um $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    lappend branch_cells $inst
-    lappend branch_nets $net
-    return $net
-}
-
-proc slice_pin {name} {
-    global block
-    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
-    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-}
-
-# The leaf point of a slice: beside its pin, in the space that the pin edge faces
-proc leaf_point {name} {
-    global slice_slots leaf_gap
-    lassign [slice_pin $name] x y
-    foreach {slice column slot orientation} $slice_slots {
-        if {$slice ne $name} { continue }
-        return [list $x [expr {$orientation eq "R0" ? $y + $leaf_gap : $y - $leaf_gap}]]
-    }
-}
-
-proc add_leaf {slice input_net} {
-    global leaf_cell block
-    lassign [leaf_point $slice] x y
-    set net [add_branch_buffer ${slice}_clk_leaf $leaf_cell $x $y $input_net]
-    [[$block findInst $slice] findITerm clk] connect $net
-}
-
-lassign [dict get $geometry hub] hub_x0 hub_y0 hub_x1 hub_y1
-lassign [slice_pin u_slice_4] west_x -
-lassign [slice_pin u_slice_7] east_x -
-set hub_y [expr {($hub_y0 + $hub_y1) / 2}]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {[ord::dbu_to_microns [$port_box xMax]] + 3.0}]
-set port_y [ord::dbu_to_microns [$port_box yMin]]
-set row_12 [lindex [leaf_point u_slice_0] 1]
-set row_23 [lindex [leaf_point u_slice_1] 1]
-set strip_row [expr {$hub_y0 + 5.4}]
-
-# Trunk from the pin to the middle of the hub
-set net [add_branch_buffer clk_slices_0 $trunk_cell $port_x $port_y $clk_net]
-set net [add_branch_buffer clk_slices_1 $trunk_cell [expr {($port_x + $west_x) / 2}] [expr {($port_y + $hub_y) / 2}] $net]
-set hub_net [add_branch_buffer clk_slices_hub $trunk_cell $west_x $hub_y $net]
-
-# North to slices 2 and 3
-set net [add_branch_buffer clk_slices_north $trunk_cell $west_x [expr {$hub_y1 - 8.0}] $hub_net]
-add_leaf u_slice_2 $net
-add_leaf u_slice_3 $net
-
-# South down the west column to slices 4, 1 and 0
-set net [add_branch_buffer clk_slices_south $trunk_cell $west_x [expr {$hub_y0 + 8.0}] $hub_net]
-add_leaf u_slice_4 $net
-set net [add_branch_buffer clk_slices_west_23 $trunk_cell $west_x $row_23 $net]
-add_leaf u_slice_1 $net
-set net [add_branch_buffer clk_slices_west_12 $trunk_cell $west_x $row_12 $net]
-add_leaf u_slice_0 $net
-
-# East along the strip and down the east column to slices 7, 6 and 5
-set net [add_branch_buffer clk_slices_east_0 $trunk_cell [expr {($west_x + $hub_x1) / 2}] [expr {($hub_y + $strip_row) / 2}] $hub_net]
-set net [add_branch_buffer clk_slices_east_1 $trunk_cell [expr {($hub_x1 + $east_x) / 2}] $strip_row $net]
-set net [add_branch_buffer clk_slices_east_2 $trunk_cell $east_x $strip_row $net]
-add_leaf u_slice_7 $net
-set net [add_branch_buffer clk_slices_east_23 $trunk_cell $east_x $row_23 $net]
-add_leaf u_slice_6 $net
-set net [add_branch_buffer clk_slices_east_12 $trunk_cell $east_x $row_12 $net]
-add_leaf u_slice_5 $net
-
-# Feed the register tree from the middle of the hub too, so that the trunk
-# from the pin is common to registers and slices
-$register_root setLocation [um $west_x] [um $hub_y]
-[$register_root findITerm A] disconnect
-[$register_root findITerm A] connect $hub_net
-
-foreach net $branch_nets { assign_ndr -ndr clock_upper -net [$net getName] }
+foreach net $trunk_nets { assign_ndr -ndr clock_upper -net [$net getName] }
+puts "cts: [llength $trunk_nets] trunk nets and $upper_nets tree nets ruled onto M6 and M7"
 global_connect
 detailed_placement
-puts "cts: slice branch of [llength $branch_cells] buffers"
 
 # Count the port budgets from the tree's mean arrival, as sign-off does
 set clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
-source scripts/clock_figures.tcl
 
-# The slices' arrivals, and the registers' mean
+# Map every register clock pin to its cluster and its leaf driver
+set net_cluster [dict create]
+proc cluster_of_net {net} {
+    global net_cluster taps
+    set name [$net getName]
+    if {[dict exists $net_cluster $name]} { return [dict get $net_cluster $name] }
+    set found ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set driver [$iterm getInst]
+        if {[dict exists $taps [$driver getName]]} {
+            set found [$driver getName]
+        } else {
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK} && [$input getNet] ne "NULL"} {
+                    set found [cluster_of_net [$input getNet]]
+                }
+            }
+        }
+    }
+    dict set net_cluster $name $found
+    return $found
+}
+proc leaf_driver {pin} {
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Return the sinks of every cluster and of every leaf driver, with their arrivals
+proc cluster_arrivals {} {
+    global block
+    set clusters [dict create]
+    set leaves [dict create]
+    foreach sink [clock_sinks clk {ixc_slice}] {
+        lassign $sink name arrival
+        set iterm [$block findITerm $name]
+        set cluster [cluster_of_net [$iterm getNet]]
+        dict lappend clusters $cluster $arrival
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { dict lappend leaves [[$other getInst] getName] [list $cluster $arrival] }
+        }
+    }
+    list $clusters $leaves
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+proc median {values} { lindex [lsort -real $values] [expr {[llength $values] / 2}] }
+
 proc slice_arrivals {} {
     global slice_slots
     set arrivals [dict create]
@@ -172,12 +268,22 @@ proc slice_arrivals {} {
     }
     return $arrivals
 }
-proc register_mean {} {
-    dict get [clock_summary [clock_sinks clk {ixc_slice}]] mean
+
+# Put a chain of delay buffers before a pin, beside the cell that owns it
+proc delay_before {pin_name count prefix} {
+    global delay_cell block trunk_cells
+    set load [get_pins $pin_name]
+    set inst [[sta::sta_to_db_pin $load] getInst]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+        set new [insert_buffer -buffer_cell $delay_cell -load_pins [list $load] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $prefix -net_name $prefix]
+        lappend trunk_cells [$block findInst [get_full_name $new]]
+        set load [get_pins [get_full_name $new]/A]
+    }
 }
 
-# Tune the branch on global routes, which came out up to 90 ps slower than
-# the placement's estimate on the long runs
 proc reroute {} {
     global_route -start_incremental -allow_congestion
     global_route -end_incremental
@@ -186,155 +292,83 @@ proc reroute {} {
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-# Delay the register tree's early leaves
-# On the global routes the registers spread over 60 to 90 ps, against the
-# builder's estimate of 29, most of it in the leaves. Each leaf driver (a
-# buffer or clock gate whose net reaches registers) is judged by the mean
-# arrival of its registers, and one that is early by more than the window
-# gets delay buffers before it.
-proc leaf_groups {} {
-    global block
-    set groups [dict create]
-    foreach sink [clock_sinks clk {ixc_slice}] {
-        lassign $sink name arrival
-        set net [[$block findITerm $name] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict lappend groups [[$iterm getInst] getName] $arrival }
+# Balance on the global routes
+# The slices must meet the latest slice's arrival, and the registers that
+# arrival plus the slice's insertion delay: each cluster by its median, so
+# that a few late registers behind a gate do not move it, and then each
+# leaf driver by its own mean. Each part only gets later, by whole delay
+# buffers, so each round aims a little short and the next round takes up
+# the rest. The lead aims above the plan by the drift that the extracted
+# wires showed, which the routing stage trims off.
+set delay_step 24.0
+set window 10.0
+set lead_aim [expr {$slice_clock_lead + 8.0}]
+puts [format "cts: slice lead planned %.1f ps, aimed at %.1f; the slice's clock tree report gives %.1f" \
+    $slice_clock_lead $lead_aim [slice_insertion_delay]]
+for {set round 1} {$round <= 5} {incr round} {
+    lassign [cluster_arrivals] clusters leaves
+    set slices [slice_arrivals]
+    set latest_slice [tcl::mathfunc::max {*}[dict values $slices]]
+    set slice_aim $latest_slice
+    set register_aim [expr {$latest_slice + $lead_aim}]
+    set all [concat {*}[dict values $clusters]]
+    puts [format "cts: round %d, slices %.1f to %.1f ps, registers %.1f to %.1f (mean %.1f), aims %.1f and %.1f" $round \
+        [tcl::mathfunc::min {*}[dict values $slices]] $latest_slice [tcl::mathfunc::min {*}$all] \
+        [tcl::mathfunc::max {*}$all] [mean $all] $slice_aim $register_aim]
+    set changes 0
+
+    # Slices
+    dict for {name arrival} $slices {
+        set count [expr {int(($slice_aim - $arrival + $window / 2) / $delay_step)}]
+        if {$count > 0} { delay_before ${name}_clk_leaf/A $count ${name}_clk_delay; incr changes }
+    }
+
+    # Clusters, by their median
+    dict for {cluster times} $clusters {
+        if {$cluster eq ""} { continue }
+        set value [median $times]
+        set count [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
+        if {$count > 0} { delay_before $cluster/A $count ${cluster}_delay; incr changes }
+    }
+
+    # Leaves within each cluster, once the clusters are in line
+    if {$changes == 0} {
+        dict for {name items} $leaves {
+            if {[dict exists $taps $name]} { continue }
+            set value [mean [lmap item $items { lindex $item 1 }]]
+            set count [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
+            if {$count <= 0} { continue }
+            set inst [$block findInst $name]
+            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            delay_before $name/$input $count clk_leaf_delay
+            incr changes
         }
     }
-    return $groups
-}
-proc clock_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
-    }
-    return ""
-}
-set tree_window 12.0
-set delay_step 26.0
-for {set round 1} {$round <= 3} {incr round} {
-    set groups [leaf_groups]
-    set all [concat {*}[dict values $groups]]
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    set times [lsort -real $all]
-    set delayed 0
-    dict for {name arrivals} $groups {
-        set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {$arrival >= $mean - $tree_window} { continue }
-        set inst [$block findInst $name]
-        set input [clock_input $inst]
-        if {$input eq ""} { continue }
-        lassign [$inst getLocation] x y
-        set load [get_pins $name/[[$input getMTerm] getName]]
-        for {set k 0} {$k < max(1, round(($mean - $arrival) / $delay_step))} {incr k} {
-            set new [insert_buffer -buffer_cell $delay_cell -load_pins [list $load] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name clk_leaf_delay -net_name clk_leaf_delay]
-            set load [get_pins [get_full_name $new]/A]
-        }
-        incr delayed
-    }
-    puts [format "cts: tree round %d, registers %.1f to %.1f ps, mean %.1f, %d leaves delayed" \
-        $round [lindex $times 0] [lindex $times end] $mean $delayed]
-    if {!$delayed} { break }
+    puts "cts: round $round, $changes chains of delay buffers added"
+    if {$changes == 0} { break }
     detailed_placement
     reroute
 }
-
-# Delay each early slice by buffers before its leaf, as many as its lag takes
-set balance_tolerance 10.0
-for {set round 1} {$round <= 4} {incr round} {
-    set arrivals [slice_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts [format "cts: balance round %d, slices %.1f to %.1f ps" $round \
-        [tcl::mathfunc::min {*}[dict values $arrivals]] $latest]
-    set changed 0
-    dict for {name arrival} $arrivals {
-        set lag [expr {$latest - $arrival}]
-        if {$lag <= $balance_tolerance} { continue }
-        lassign [leaf_point $name] x y
-        for {set k 0} {$k < max(1, round($lag / $delay_step))} {incr k} {
-            set inst [insert_buffer -buffer_cell $delay_cell -load_pins [list [get_pins ${name}_clk_leaf/A]] \
-                -location [list $x $y] -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay]
-            lappend branch_cells [$block findInst [get_full_name $inst]]
-        }
-        set changed 1
-    }
-    if {!$changed} { break }
-    detailed_placement
-    reroute
-}
-
-# Delay whichever root is early, until the slices lead the registers by the
-# planned delay. The step of a delay buffer is measured as it goes, and a
-# root that was delayed once is not delayed again from the other side.
-set lead_tolerance 10.0
-set side ""
-for {set round 1} {$round <= 6} {incr round} {
-    set arrivals [slice_arrivals]
-    set slice_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set lead [expr {[register_mean] - $slice_mean}]
-    puts [format "cts: lead round %d, slices %.1f ps ahead of the registers, planned %.1f" $round $lead $slice_clock_lead]
-    if {$round > 1} {
-        set delay_step [expr {max(10.0, abs($lead - $last_lead) / $count)}]
-    }
-    set miss [expr {$lead - $slice_clock_lead}]
-    if {abs($miss) <= $lead_tolerance} { break }
-    set this_side [expr {$miss > 0 ? "slices" : "registers"}]
-    if {$side ne "" && $this_side ne $side} { break }
-    set side $this_side
-    if {$side eq "slices"} {
-        set loads [list [get_pins clk_slices_north/A] [get_pins clk_slices_south/A] [get_pins clk_slices_east_0/A]]
-    } else {
-        set loads [list [get_pins [$register_root getName]/A]]
-    }
-    set count [expr {max(1, round(abs($miss) / $delay_step))}]
-    for {set k 0} {$k < $count} {incr k} {
-        set inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $west_x $hub_y] \
-            -buffer_name clk_${side}_delay -net_name clk_${side}_delay]
-        lappend branch_cells [$block findInst [get_full_name $inst]]
-        set loads [list [get_pins [get_full_name $inst]/A]]
-    }
-    set last_lead $lead
-    detailed_placement
-    reroute
-}
-foreach inst $branch_cells { set_dont_touch [$inst getName] }
-
-# Delay the hclk tree to the mean of the clk registers
-# In shift mode the tester drives both clocks at 100 MHz, and the scan chain
-# passes between the domains; with hclk's registers 470 ps ahead of clk's, its
-# paths into clk missed hold by up to 0.6 ns at sign-off.
-set hclk_root [$block findInst clkbuf_0_hclk]
-lassign [$hclk_root getLocation] x y
-for {set round 1} {$round <= 3} {incr round} {
-    set gap [expr {[register_mean] - [dict get [clock_summary [clock_sinks hclk]] mean]}]
-    puts [format "cts: hclk round %d, registers %.1f ps ahead of those of clk" $round $gap]
-    if {$gap <= $lead_tolerance} { break }
-    set load [get_pins clkbuf_0_hclk/A]
-    for {set k 0} {$k < max(1, round($gap / $delay_step))} {incr k} {
-        set new [insert_buffer -buffer_cell $delay_cell -load_pins [list $load] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name hclk_delay -net_name hclk_delay]
-        set load [get_pins [get_full_name $new]/A]
-    }
-    detailed_placement
-    reroute
-}
+foreach inst $trunk_cells { set_dont_touch [$inst getName] }
 
 # Report each slice pin against the registers' mean
-set mean [register_mean]
-set arrivals [slice_arrivals]
+set mean [dict get [clock_summary [clock_sinks clk {ixc_slice}]] mean]
 set worst 0.0
-dict for {name arrival} $arrivals {
+dict for {name arrival} [slice_arrivals] {
     set early [expr {$mean - $arrival}]
     set worst [expr {max($worst, abs($early - $slice_clock_lead))}]
     puts [format "cts: %s clock pin %.1f ps before the registers' mean, planned %.1f" $name $early $slice_clock_lead]
 }
+lassign [cluster_arrivals] clusters leaves
+dict for {cluster times} $clusters {
+    puts [format "cts: %-22s %4d sinks, %.1f to %.1f ps, mean %.1f" $cluster [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+}
 print_clock_summary "clk registers" [clock_summary [clock_sinks clk {ixc_slice}]]
+print_clock_summary "hclk registers" [clock_summary [clock_sinks hclk]]
 
 # Repair setup, then hold with a margin for the fast corner, on the global
-# routes of the branch and the placement's wires elsewhere
+# routes of the trunk and the placement's wires elsewhere
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 10
@@ -345,7 +379,6 @@ check_placement
 # Report
 estimate_parasitics -placement
 report_clock_skew
-report_clock_latency -clock clk
 report_tns
 report_wns
 report_worst_slack -min

@@ -90,8 +90,8 @@ file rename -force $out_dir/figures.txt $out_dir/figures_first.txt
 # Mend setup, hold and the slice pins' lead on the extracted wires
 # The branch to the slices came out 4 to 27 ps slower against the registers
 # than on the global routes, the east column's slices the most. Delay buffers
-# before the register tree's root raise every lead, and buffers before a
-# slice's leaf lower its own; only the nets of new and moved cells lose their
+# before every cluster's tap raise every lead, and buffers before a slice's
+# leaf lower its own; only the nets of new and moved cells lose their
 # wires.
 set clock_step 24.0
 set lead_window 12.0
@@ -120,13 +120,17 @@ set root_buffers 0
 foreach count {1 2 3} {
     if {[worst_after $count] < [worst_after $root_buffers]} { set root_buffers $count }
 }
-set load [get_pins clkbuf_0_clk/A]
-lassign [[$block findInst clkbuf_0_clk] getLocation] x y
-for {set k 0} {$k < $root_buffers} {incr k} {
-    set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clk_registers_trim -net_name clk_registers_trim]
-    set load [get_pins [get_full_name $new]/A]
+foreach tap [get_cells clk_tap_*] {
+    set name [get_full_name $tap]
+    set load [get_pins $name/A]
+    lassign [[$block findInst $name] getLocation] x y
+    for {set k 0} {$k < $root_buffers} {incr k} {
+        set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clk_registers_trim -net_name clk_registers_trim]
+        set_dont_touch [get_full_name $new]
+        set load [get_pins [get_full_name $new]/A]
+    }
 }
 set trimmed 0
 dict for {name lead} $slice_leads {

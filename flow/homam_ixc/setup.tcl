@@ -39,6 +39,18 @@ set slice_slots {
 # slice pin ahead of the top's own registers
 set slice_clock_lead 240.0
 
+# Planned lead of a clock gate's pin over its registers in ps: the gate's
+# own delay and one buffer under it, at SS. Until the tree is built the
+# gates are timed that much early, as the tree will clock them.
+set gate_clock_lead 60.0
+
+# Wire values of the signal nets, from the extracted nets over 80 um of run
+# homam_ixc_route_2: 6,827 nets, 54% of their length on M7 and 12% on M6,
+# 19.4 ohm and 0.170 fF per um of routed length with the vias. The
+# platform's 32.3 ohm per um is the value for M2 and M3.
+set signal_resistance 1.94E-02
+set signal_capacitance 1.70E-01
+
 # Placement
 set place_density 0.55
 set tap_distance 25
@@ -84,16 +96,26 @@ proc slice_clock_arrivals {} {
 # paths, the longest when the block launches and the shortest when it
 # captures, so only the rest is added to each.
 proc read_top_constraints {} {
-    global func_sdc platform_dir slice_clock_lead
+    global func_sdc platform_dir slice_clock_lead gate_clock_lead signal_resistance signal_capacitance
     read_sdc $func_sdc
     source $platform_dir/setRC.tcl
+    set_wire_rc -signal -resistance $signal_resistance -capacitance $signal_capacitance
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        set gates [clock_gate_pins]
+        set_clock_latency [expr {-$gate_clock_lead}] $gates
+        set_clock_latency 0 [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $gates] \
+            -filter "lib_pin_name == GCLK"]] -filter "direction == input"]
         lassign [slice_clock_arrivals] late early
         set_clock_latency -max [expr {-$slice_clock_lead - $late}] [get_pins u_slice_*/clk]
         set_clock_latency -min [expr {-$slice_clock_lead - $early}] [get_pins u_slice_*/clk]
         puts [format "setup: slice clock pins %.1f ps early (the slice's tree report gives %.1f), of which the slice's view gives %.1f late and %.1f early" \
             $slice_clock_lead [slice_insertion_delay] [expr {-$late}] [expr {-$early}]]
     }
+}
+
+# The clock pins of the clock gates
+proc clock_gate_pins {} {
+    get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"
 }
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
