@@ -68,7 +68,7 @@ proc keep_in_box {name box registers} {
         set inst [$block findInst $register]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
         $group addInst $inst
-        dict set grouped $register 1
+        dict set grouped $register $group
         incr count
     }
     puts [format "place: %4d registers kept in %s {%s}" $count $name \
@@ -296,6 +296,29 @@ set mouth_depth 10.8
 set blockage [odb::dbBlockage_create $block [um $gap_x0] [um $ahb_top] [um $gap_x1] [um [expr {$gap_y1 + $mouth_depth}]]]
 $blockage setSoft
 
+# Place each clock gate with its registers
+# Left free, a gate stood beside the logic of its enable, and its gated net
+# ran to registers kept beside a far slice: the gate for slice 5's probe
+# registers stood in the hub, 600 um from them, where slice 5's ready
+# reached its enable too late. A gate joins the box that holds most of its
+# registers.
+set gates_kept 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { continue }
+    set votes [dict create]
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [dict exists $grouped $name]} { dict incr votes [dict get $grouped $name] }
+    }
+    if {![dict size $votes]} { continue }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    $best addInst $inst
+    incr gates_kept
+}
+puts "place: $gates_kept clock gates kept with their registers"
+
 # Buffer the ports, so that each has its own driver or load at the pin
 buffer_ports
 
@@ -313,21 +336,84 @@ check_flow_rules
 write_def build/$level/place/global.def
 write_verilog build/$level/place/global.v
 
-# Repair the limits, on the test inputs too
-# Case analysis holds scan_en and test_mode in functional mode, and neither
-# the port buffering nor the repair touches such nets; unbuffered, they
-# reached the slices and clock gates with slews of up to 1.5 ns. Each gets a
-# buffer at its pin, and the case analysis is taken off for the repair.
+# Build scan_en's tree by location
+# scan_en reaches every scan flop, clock gate and slice, over 7,000 pins
+# across the die, and case analysis hides its net from the repairs. Left to
+# them, it reached the clock gates with 370 ps of slew and a repair buffer
+# with 860 ps at sign-off. Each tile of the die that holds loads gets a
+# buffer of its own, the tiles of each block a buffer over them, and the
+# port a buffer that feeds the blocks. The repair then splits the tiles that
+# hold more loads than one buffer drives, with the case analysis lifted.
+proc sta_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc buffer_by_tile {net size cell prefix} {
+    set tiles [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [$iterm getAvgXY] - x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        dict lappend tiles "[expr {int($x / $size)}] [expr {int($y / $size)}]" [list [sta_pin $iterm] $x $y]
+    }
+    dict for {tile items} $tiles {
+        set xs [lmap item $items { lindex $item 1 }]
+        set ys [lmap item $items { lindex $item 2 }]
+        insert_buffer -buffer_cell $cell -load_pins [lmap item $items { lindex $item 0 }] \
+            -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+            -buffer_name $prefix -net_name $prefix
+    }
+    puts "place: [dict size $tiles] buffers of ${size} um tiles on [$net getName]"
+}
+
+# Take off the buffers that the timing-driven placement put on a net
+proc remove_buffer_tree {net} {
+    set loads {}
+    set buffers {}
+    set inner {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend buffers $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+        }
+        lappend inner {*}$next
+        set frontier $next
+    }
+    foreach inst $buffers { odb::dbInst_destroy $inst }
+    foreach old $inner { odb::dbNet_destroy $old }
+    foreach iterm $loads { $iterm connect $net }
+    puts "place: [llength $buffers] buffers taken off [$net getName], [llength $loads] loads on it"
+}
+
+set scan_tile 40.0
+set scan_block 160.0
+set scan_net [[$block findBTerm scan_en] getNet]
+remove_buffer_tree $scan_net
+buffer_by_tile $scan_net $scan_tile BUFx4_ASAP7_75t_R scan_en_tile
+buffer_by_tile $scan_net $scan_block BUFx12f_ASAP7_75t_R scan_en_block
+
+# Give scan_en and test_mode a buffer at their pins
 foreach port {scan_en test_mode} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port \
+    insert_buffer -net $port -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port \
         -location [list [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}] [ord::dbu_to_microns [$box yMin]]]
 }
+
+# Repair the limits, on the test inputs too
 # Wires over 150 um are cut and a fifth of each slew limit is kept in hand:
-# a scan enable net that reached a clock gate across the hub came out at
-# 800 ps of slew on the routes.
+# sign-off's extraction read the slews of long nets up to a fifth higher.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length 150 -slew_margin 20
+repair_design -max_wire_length 150 -slew_margin 20 -case_ports
 read_top_constraints
 detailed_placement
 check_placement
