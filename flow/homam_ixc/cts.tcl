@@ -87,7 +87,15 @@ lassign [node_point u_slice_7] east_x -
 set hub_point [list $west_x [expr {($hub_y0 + $hub_y1) / 2}]]
 set net [add_buffer clk_trunk_root $trunk_cell $port_point $clk_net]
 set hub_net [add_buffer clk_trunk_hub $trunk_cell $hub_point $net]
-set nodes [dict create hub [list $hub_net $hub_point]]
+set nodes [dict create]
+
+# Node of the hub's and the strip's registers
+# Their clusters need about 200 ps more than the spine gives them to meet
+# the slices' lead. Taken as one chain before a shared node, that delay is
+# common to them all: a chain of its own for each cluster put 55 ps between
+# the clusters at FF, where a chain's buffers speed up more than the
+# trunk's wires.
+set registers_net [add_buffer clk_trunk_registers $trunk_cell $hub_point $hub_net]
 
 # Branches to the slice nodes, each node feeding the next one along its column
 proc add_node {name input_net} {
@@ -154,33 +162,76 @@ foreach iterm $clk_sinks {
     dict lappend members $best [list $iterm $point]
 }
 
-# Give each cluster a tap buffer at its middle, fed from the nearest node
+# Give each cluster a tap buffer at its middle, fed from its slice's node,
+# from the nearest node at the AHB port, and from the registers' node in
+# the hub and the strip
 set taps [dict create]
+set shared_taps {}
 dict for {seed items} $members {
     set xs [lmap item $items { lindex $item 1 0 }]
     set ys [lmap item $items { lindex $item 1 1 }]
     set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set feed ""
-    dict for {node entry} $nodes {
-        set gap [distance $point [lindex $entry 1]]
-        if {$feed eq "" || $gap < $feed_gap} { set feed $node; set feed_gap $gap }
+    regsub {_gates$} $seed {} feed
+    if {$feed eq "ahb"} {
+        set feed ""
+        dict for {node entry} $nodes {
+            set gap [distance $point [lindex $entry 1]]
+            if {$feed eq "" || $gap < $feed_gap} { set feed $node; set feed_gap $gap }
+        }
     }
-    set tap_net [add_buffer clk_tap_$seed $tap_cell $point [lindex [dict get $nodes $feed] 0]]
+    if {[dict exists $nodes $feed]} {
+        set feed_net [lindex [dict get $nodes $feed] 0]
+        set feed_gap [distance $point [lindex [dict get $nodes $feed] 1]]
+    } else {
+        set feed registers
+        set feed_net $registers_net
+        set feed_gap [distance $point $hub_point]
+        lappend shared_taps clk_tap_$seed
+    }
+    set tap_net [add_buffer clk_tap_$seed $tap_cell $point $feed_net]
     foreach item $items { [lindex $item 0] connect $tap_net }
     dict set taps clk_tap_$seed [list $tap_net $point]
     puts [format "cts: cluster %-9s %4d sinks, tap at (%.1f, %.1f), fed from node %s, %.1f um away" \
         $seed [llength $items] {*}$point $feed $feed_gap]
 }
 
-# Build the register trees under the taps and the clock gates, and hclk's
-# Every gate's net is listed, since a net behind a gate gets no tree unless
-# it is.
+# Drive each small, compact group of gated registers from one strong buffer
+# The builder gave a gate's 51 registers three levels of buffers, so that
+# the gate was clocked about 120 ps ahead of its registers at SS, and its
+# enable, which comes from the far slices, lost that much time. One buffer
+# under the gate leaves it about 55 ps ahead.
+set gate_buffer_cell BUFx16f_ASAP7_75t_L
+set gate_buffer_loads 64
+set gate_buffer_span 60.0
 set gated_nets {}
+set single 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+    if {$net eq "NULL"} { continue }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [$iterm getAvgXY] - x y
+        lappend xs [ord::dbu_to_microns $x]
+        lappend ys [ord::dbu_to_microns $y]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $xs] > $gate_buffer_loads || $span > $gate_buffer_span} {
+        lappend gated_nets [$net getName]
+        continue
+    }
+    set new [insert_buffer -buffer_cell $gate_buffer_cell -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+        -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
+    lappend trunk_cells [$block findInst [get_full_name $new]]
+    incr single
 }
+puts "cts: $single gates drive their registers through one buffer, [llength $gated_nets] get a tree"
+
+# Build the register trees under the taps and the large gates, and hclk's
+# A net behind a gate gets no tree unless it is listed.
 set tree_nets [concat [lmap net [dict values $taps] { [lindex $net 0] getName }] $gated_nets hclk]
 puts "cts: trees on [dict size $taps] taps, [llength $gated_nets] gated nets and hclk"
 clock_tree_synthesis -clk_nets $tree_nets \
@@ -323,12 +374,22 @@ for {set round 1} {$round <= 5} {incr round} {
         if {$count > 0} { delay_before ${name}_clk_leaf/A $count ${name}_clk_delay; incr changes }
     }
 
-    # Clusters, by their median
+    # Clusters, by their median, the shared part of the hub's and strip's
+    # delay before their node
+    set counts [dict create]
     dict for {cluster times} $clusters {
         if {$cluster eq ""} { continue }
-        set value [median $times]
-        set count [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
-        if {$count > 0} { delay_before $cluster/A $count ${cluster}_delay; incr changes }
+        dict set counts $cluster [expr {int(($register_aim - [median $times] + $window / 2) / $delay_step)}]
+    }
+    set shared {}
+    dict for {cluster count} $counts {
+        if {$cluster in $shared_taps} { lappend shared $count }
+    }
+    set common [expr {[llength $shared] ? max(0, [tcl::mathfunc::min {*}$shared]) : 0}]
+    if {$common > 0} { delay_before clk_trunk_registers/A $common clk_registers_delay; incr changes }
+    dict for {cluster count} $counts {
+        set own [expr {$count - $common}]
+        if {$own > 0} { delay_before $cluster/A $own ${cluster}_delay; incr changes }
     }
 
     # Leaves within each cluster, once the clusters are in line

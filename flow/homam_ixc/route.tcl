@@ -124,6 +124,7 @@ foreach tap [get_cells clk_tap_*] {
     set name [get_full_name $tap]
     set load [get_pins $name/A]
     lassign [[$block findInst $name] getLocation] x y
+    unset_dont_touch $name
     for {set k 0} {$k < $root_buffers} {incr k} {
         set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -131,6 +132,7 @@ foreach tap [get_cells clk_tap_*] {
         set_dont_touch [get_full_name $new]
         set load [get_pins [get_full_name $new]/A]
     }
+    set_dont_touch $name
 }
 set trimmed 0
 dict for {name lead} $slice_leads {
