@@ -195,45 +195,69 @@ dict for {seed items} $members {
         $seed [llength $items] {*}$point $feed $feed_gap]
 }
 
-# Drive each small, compact group of gated registers from one strong buffer
+# Drive the registers behind each gate from one level of strong buffers
 # The builder gave a gate's 51 registers three levels of buffers, so that
 # the gate was clocked about 120 ps ahead of its registers at SS, and its
-# enable, which comes from the far slices, lost that much time. One buffer
-# under the gate leaves it about 55 ps ahead.
+# enable, which comes from the far slices, lost that much time. It gave the
+# gates of 512 and 520 registers four levels, whose loaded buffers speed up
+# less at FF than the delay chains that line the other clusters up, so that
+# those registers came 60 ps late at FF. Each gate now drives one buffer for
+# every compact group of up to 64 registers, through one more buffer where
+# it has more than one group.
 set gate_buffer_cell BUFx16f_ASAP7_75t_L
-set gate_buffer_loads 64
-set gate_buffer_span 60.0
-set gated_nets {}
+set gate_group_loads 64
+set gate_group_span 60.0
+proc sta_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc middle {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Halve a group of loads across its longer side until each half is small and compact
+proc split_loads {items} {
+    global gate_group_loads gate_group_span
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $gate_group_loads && $dx + $dy <= $gate_group_span} { return [list $items] }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]
+}
+
 set single 0
+set split 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} { continue }
-    set xs {}
-    set ys {}
+    set items {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         lassign [$iterm getAvgXY] - x y
-        lappend xs [ord::dbu_to_microns $x]
-        lappend ys [ord::dbu_to_microns $y]
+        lappend items [list [sta_pin $iterm] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $xs] > $gate_buffer_loads || $span > $gate_buffer_span} {
-        lappend gated_nets [$net getName]
-        continue
-    }
+    set groups [split_loads $items]
     set new [insert_buffer -buffer_cell $gate_buffer_cell -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-        -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
-        -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
+        -location [middle $items] -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
     lappend trunk_cells [$block findInst [get_full_name $new]]
-    incr single
+    if {[llength $groups] == 1} { incr single; continue }
+    foreach group $groups {
+        set new [insert_buffer -buffer_cell $gate_buffer_cell -load_pins [lmap item $group { lindex $item 0 }] \
+            -location [middle $group] -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
+        lappend trunk_cells [$block findInst [get_full_name $new]]
+    }
+    incr split
 }
-puts "cts: $single gates drive their registers through one buffer, [llength $gated_nets] get a tree"
+puts "cts: $single gates drive their registers through one buffer, $split through a buffer and groups of up to $gate_group_loads"
 
-# Build the register trees under the taps and the large gates, and hclk's
-# A net behind a gate gets no tree unless it is listed.
-set tree_nets [concat [lmap net [dict values $taps] { [lindex $net 0] getName }] $gated_nets hclk]
-puts "cts: trees on [dict size $taps] taps, [llength $gated_nets] gated nets and hclk"
+# Build the register trees under the taps, and hclk's
+set tree_nets [concat [lmap net [dict values $taps] { [lindex $net 0] getName }] hclk]
+puts "cts: trees on [dict size $taps] taps and hclk"
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 20
