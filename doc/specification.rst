@@ -506,6 +506,48 @@ slice's ``clk`` pin earlier than to its own registers by that delay, so the
 registers of both levels share one mean clock arrival. The project's own
 script measures skew and insertion delay at each level and flat.
 
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
+
+The top's clock structure is placed by script from the floorplan. A trunk of
+``BUFx16f`` buffers runs from a root buffer at the ``clk`` pin on the west
+edge to a node in the middle of the hub, and from there to a node beside
+each slice's clock pin: north to slices 2 and 3, south down the west column
+to slices 4, 1 and 0, and east across the hub and the strip to slices 7, 6
+and 5. Each node feeds the next one along its column. A slice's pin hangs on
+its node through a ``BUFx8`` leaf buffer. The top's own registers fall into
+clusters around seeds (beside each slice pin, the quarters of the hub, the
+halves of the strip and the foot of the channel between the columns), and
+every cluster has a tap buffer at its middle, with a tree of its own built
+by the tree builder. The registers beside a slice hang on that slice's node,
+so that the slice and its neighbours part only at the last node. The hub's
+and the strip's clusters hang on a registers node in the hub behind one
+shared delay chain. The clock gates of a cluster have a tap of their own, and
+each gate drives its registers through one ``BUFx16f`` for every compact
+group of up to 64, so that the gate is clocked one buffer ahead of them. The
+trunk's nets are routed on M6 and M7 at double width and spacing.
+
+The expected figures follow from the die at SS. The longest branch, from the
+pin to slice 5, is about 730 um and has seven trunk stages and the leaf
+buffer. A ``BUFx16f`` driving 150 um of double-width M7 (about 30 fF) takes
+about 31 ps, and the wire about 14 ps more, so the branch takes about 8 x 40
+ps, or 310 ps, to slice 5's pin. Every other slice pin is brought to that
+time by ``BUFx4`` delay buffers of about 24 ps before its leaf. The
+registers must come one slice insertion delay later, at about 310 + 240 =
+550 ps. Each cluster reaches that time through delay buffers before its tap, the
+hub's and strip's mostly in their shared chain. Skew is set by three parts:
+the tree builder's bound within a tap (20 ps), the step of a delay buffer,
+which leaves a cluster or a leaf group up to 19 ps early or 5 ps late of its
+aim, and the gates' registers, which are lined up by group. The expected
+skew at SS is therefore about 40 ps over the top's registers, under the 50 ps
+limit, and the slice pins lead by 240 to 252 ps, since the lead is aimed 8 ps
+above the plan for the drift that the extracted wires show. Note that a
+delay buffer speeds up more from SS to FF than a trunk stage with its wire,
+so clusters that are lined up at SS part at FF. The shared chain keeps that
+part common to the hub's and strip's clusters, where the port registers
+stand.
+
+
 Port budgets count from the mean clock arrival at the registers. The top's
 budgets are the specification's targets.
 

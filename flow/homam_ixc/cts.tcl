@@ -380,60 +380,75 @@ set window 10.0
 set lead_aim [expr {$slice_clock_lead + 8.0}]
 puts [format "cts: slice lead planned %.1f ps, aimed at %.1f; the slice's clock tree report gives %.1f" \
     $slice_clock_lead $lead_aim [slice_insertion_delay]]
-for {set round 1} {$round <= 5} {incr round} {
-    lassign [cluster_arrivals] clusters leaves
-    set slices [slice_arrivals]
-    set latest_slice [tcl::mathfunc::max {*}[dict values $slices]]
-    set slice_aim $latest_slice
-    set register_aim [expr {$latest_slice + $lead_aim}]
-    set all [concat {*}[dict values $clusters]]
-    puts [format "cts: round %d, slices %.1f to %.1f ps, registers %.1f to %.1f (mean %.1f), aims %.1f and %.1f" $round \
-        [tcl::mathfunc::min {*}[dict values $slices]] $latest_slice [tcl::mathfunc::min {*}$all] \
-        [tcl::mathfunc::max {*}$all] [mean $all] $slice_aim $register_aim]
-    set changes 0
+proc balance {rounds} {
+    global taps block shared_taps delay_step window lead_aim
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [cluster_arrivals] clusters leaves
+        set slices [slice_arrivals]
+        set latest_slice [tcl::mathfunc::max {*}[dict values $slices]]
+        set slice_aim $latest_slice
+        set register_aim [expr {$latest_slice + $lead_aim}]
+        set all [concat {*}[dict values $clusters]]
+        puts [format "cts: round %d, slices %.1f to %.1f ps, registers %.1f to %.1f (mean %.1f), aims %.1f and %.1f" $round \
+            [tcl::mathfunc::min {*}[dict values $slices]] $latest_slice [tcl::mathfunc::min {*}$all] \
+            [tcl::mathfunc::max {*}$all] [mean $all] $slice_aim $register_aim]
+        set changes 0
 
-    # Slices
-    dict for {name arrival} $slices {
-        set count [expr {int(($slice_aim - $arrival + $window / 2) / $delay_step)}]
-        if {$count > 0} { delay_before ${name}_clk_leaf/A $count ${name}_clk_delay; incr changes }
-    }
-
-    # Clusters, by their median, the shared part of the hub's and strip's
-    # delay before their node
-    set counts [dict create]
-    dict for {cluster times} $clusters {
-        if {$cluster eq ""} { continue }
-        dict set counts $cluster [expr {int(($register_aim - [median $times] + $window / 2) / $delay_step)}]
-    }
-    set shared {}
-    dict for {cluster count} $counts {
-        if {$cluster in $shared_taps} { lappend shared $count }
-    }
-    set common [expr {[llength $shared] ? max(0, [tcl::mathfunc::min {*}$shared]) : 0}]
-    if {$common > 0} { delay_before clk_trunk_registers/A $common clk_registers_delay; incr changes }
-    dict for {cluster count} $counts {
-        set own [expr {$count - $common}]
-        if {$own > 0} { delay_before $cluster/A $own ${cluster}_delay; incr changes }
-    }
-
-    # Leaves within each cluster, once the clusters are in line
-    if {$changes == 0} {
-        dict for {name items} $leaves {
-            if {[dict exists $taps $name]} { continue }
-            set value [mean [lmap item $items { lindex $item 1 }]]
-            set count [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
-            if {$count <= 0} { continue }
-            set inst [$block findInst $name]
-            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-            delay_before $name/$input $count clk_leaf_delay
-            incr changes
+        # Slices
+        dict for {name arrival} $slices {
+            set count [expr {int(($slice_aim - $arrival + $window / 2) / $delay_step)}]
+            if {$count > 0} { delay_before ${name}_clk_leaf/A $count ${name}_clk_delay; incr changes }
         }
+
+        # Clusters, by their median, the shared part of the hub's and strip's
+        # delay before their node
+        set counts [dict create]
+        dict for {cluster times} $clusters {
+            if {$cluster eq ""} { continue }
+            dict set counts $cluster [expr {int(($register_aim - [median $times] + $window / 2) / $delay_step)}]
+        }
+        set shared {}
+        dict for {cluster count} $counts {
+            if {$cluster in $shared_taps} { lappend shared $count }
+        }
+        set common [expr {[llength $shared] ? max(0, [tcl::mathfunc::min {*}$shared]) : 0}]
+        if {$common > 0} { delay_before clk_trunk_registers/A $common clk_registers_delay; incr changes }
+        dict for {cluster count} $counts {
+            set own [expr {$count - $common}]
+            if {$own > 0} { delay_before $cluster/A $own ${cluster}_delay; incr changes }
+        }
+
+        # Leaves within each cluster, once the clusters are in line
+        if {$changes == 0} {
+            dict for {name items} $leaves {
+                if {[dict exists $taps $name]} { continue }
+                set value [mean [lmap item $items { lindex $item 1 }]]
+                set count [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
+                if {$count <= 0} { continue }
+                set inst [$block findInst $name]
+                set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+                delay_before $name/$input $count clk_leaf_delay
+                incr changes
+            }
+        }
+        puts "cts: round $round, $changes chains of delay buffers added"
+        if {$changes == 0} { break }
+        detailed_placement
+        reroute
     }
-    puts "cts: round $round, $changes chains of delay buffers added"
-    if {$changes == 0} { break }
-    detailed_placement
-    reroute
 }
+balance 5
+foreach inst $trunk_cells { set_dont_touch [$inst getName] }
+
+# Repair setup on the balanced tree, and line the tree up again
+# Hold is repaired once, on the routing stage's global routes. Repaired here
+# as well, it padded 3,711 endpoints with 10,261 buffers, and the routing
+# stage another 1,584 with 5,124.
+repair_timing -setup
+global_connect
+detailed_placement
+reroute
+balance 2
 foreach inst $trunk_cells { set_dont_touch [$inst getName] }
 
 # Report each slice pin against the registers' mean
@@ -452,17 +467,8 @@ dict for {cluster times} $clusters {
 print_clock_summary "clk registers" [clock_summary [clock_sinks clk {ixc_slice}]]
 print_clock_summary "hclk registers" [clock_summary [clock_sinks hclk]]
 
-# Repair setup, then hold with a margin for the fast corner, on the global
-# routes of the trunk and the placement's wires elsewhere
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-global_connect
-detailed_placement
-check_placement
-
 # Report
-estimate_parasitics -placement
+check_placement
 report_clock_skew
 report_tns
 report_wns
