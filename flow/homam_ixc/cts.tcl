@@ -2,6 +2,12 @@
 
 source flow/homam_ixc/setup.tcl
 
+# Time this stage at SS alone
+# With SS and FF in one session, a pin's early arrival is the FF one and its
+# late arrival the SS one, so the midway arrival that port budgets and the
+# clock checks use read a fifth under the SS figure. A tree balanced on it
+# left the slices 288 to 316 ps ahead at SS and the registers 70 ps apart.
+set flow_corners {SS}
 read_top_views
 read_db build/$level/place/$level.odb
 read_top_constraints
@@ -350,6 +356,8 @@ proc delay_before {pin_name count prefix} {
     set load [get_pins $pin_name]
     set inst [[sta::sta_to_db_pin $load] getInst]
     lassign [$inst getLocation] x y
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     for {set k 0} {$k < $count} {incr k} {
         set new [insert_buffer -buffer_cell $delay_cell -load_pins [list $load] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -357,6 +365,7 @@ proc delay_before {pin_name count prefix} {
         lappend trunk_cells [$block findInst [get_full_name $new]]
         set load [get_pins [get_full_name $new]/A]
     }
+    $inst setDoNotTouch $kept
 }
 
 proc reroute {} {

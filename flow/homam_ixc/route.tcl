@@ -17,6 +17,9 @@ file mkdir $out_dir
 source scripts/clock_figures.tcl
 
 # Report the slice pins against the registers' mean, and the registers' skew
+# With both corners loaded, each arrival is midway between the FF early and
+# the SS late one, about a fifth under the SS figures of sign-off and the
+# project's clock check.
 proc report_clock_lead {label} {
     global slice_slots slice_clock_lead
     set summary [clock_summary [clock_sinks clk {ixc_slice}]]
@@ -87,14 +90,10 @@ report_clock_lead "extracted"
 report_figures $level route [list router_violations [detailed_route_num_drvs]]
 file rename -force $out_dir/figures.txt $out_dir/figures_first.txt
 
-# Mend setup, hold and the slice pins' lead on the extracted wires
-# The branch to the slices came out 4 to 27 ps slower against the registers
-# than on the global routes, the east column's slices the most. Delay buffers
-# before every cluster's tap raise every lead, and buffers before a slice's
-# leaf lower its own; only the nets of new and moved cells lose their
-# wires.
-set clock_step 24.0
-set lead_window 12.0
+# Mend setup and hold on the extracted wires
+# The slices' lead is left as the tree stage set it at SS: in this session
+# the midway arrival mixes the FF and SS corners, so it cannot be judged
+# here. Only the nets of new and moved cells lose their wires.
 remove_fillers
 global_route -start_incremental
 set before [dict create]
@@ -102,56 +101,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst ge
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 5
 
-# Take the count of root buffers that leaves the worst lead nearest the
-# plan once the slices above the window are trimmed
-proc worst_after {root_buffers} {
-    global slice_leads clock_step slice_clock_lead lead_window
-    set worst 0.0
-    dict for {name lead} $slice_leads {
-        set offset [expr {$lead + $root_buffers * $clock_step - $slice_clock_lead}]
-        if {$offset > $lead_window} {
-            set offset [expr {$offset - max(1, round($offset / $clock_step)) * $clock_step}]
-        }
-        set worst [expr {max($worst, abs($offset))}]
-    }
-    return $worst
-}
-set root_buffers 0
-foreach count {1 2 3} {
-    if {[worst_after $count] < [worst_after $root_buffers]} { set root_buffers $count }
-}
-foreach tap [get_cells clk_tap_*] {
-    set name [get_full_name $tap]
-    set load [get_pins $name/A]
-    lassign [[$block findInst $name] getLocation] x y
-    unset_dont_touch $name
-    for {set k 0} {$k < $root_buffers} {incr k} {
-        set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clk_registers_trim -net_name clk_registers_trim]
-        set_dont_touch [get_full_name $new]
-        set load [get_pins [get_full_name $new]/A]
-    }
-    set_dont_touch $name
-}
-set trimmed 0
-dict for {name lead} $slice_leads {
-    set excess [expr {$lead + $root_buffers * $clock_step - $slice_clock_lead}]
-    if {$excess <= $lead_window} { continue }
-    set load [get_pins ${name}_clk_leaf/A]
-    lassign [[$block findInst ${name}_clk_leaf] getLocation] x y
-    unset_dont_touch ${name}_clk_leaf
-    for {set k 0} {$k < max(1, round($excess / $clock_step))} {incr k} {
-        set new [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${name}_clk_trim -net_name ${name}_clk_trim]
-        set load [get_pins [get_full_name $new]/A]
-        set_dont_touch [get_full_name $new]
-        incr trimmed
-    }
-    set_dont_touch ${name}_clk_leaf
-}
-puts "route: $root_buffers buffers before the register tree, $trimmed before slice leaves"
+
 
 # Split the wires whose slew is over its limit: a buffer halfway between the
 # driver and a load that sees the slow edge, or one behind a driver whose own
