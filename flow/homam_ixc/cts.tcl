@@ -208,11 +208,12 @@ dict for {seed items} $members {
 # gates of 512 and 520 registers four levels, whose loaded buffers speed up
 # less at FF than the delay chains that line the other clusters up, so that
 # those registers came 60 ps late at FF. Each gate now drives one buffer for
-# every compact group of up to 64 registers, through one more buffer where
-# it has more than one group.
+# every compact group of up to 24 registers (the fanout limit), through one
+# more buffer where it has more than four groups.
 set gate_buffer_cell BUFx16f_ASAP7_75t_L
-set gate_group_loads 64
+set gate_group_loads 24
 set gate_group_span 60.0
+set gate_direct_groups 4
 proc sta_pin {iterm} {
     get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -248,18 +249,32 @@ foreach inst [$block getInsts] {
         lappend items [list [sta_pin $iterm] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
     set groups [split_loads $items]
-    set new [insert_buffer -buffer_cell $gate_buffer_cell -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-        -location [middle $items] -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
-    lappend trunk_cells [$block findInst [get_full_name $new]]
-    if {[llength $groups] == 1} { incr single; continue }
+    set inputs {}
     foreach group $groups {
+        set point [middle $group]
         set new [insert_buffer -buffer_cell $gate_buffer_cell -load_pins [lmap item $group { lindex $item 0 }] \
-            -location [middle $group] -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
+            -location $point -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
+        lappend trunk_cells [$block findInst [get_full_name $new]]
+        lappend inputs [list [get_pins [get_full_name $new]/A] {*}$point]
+    }
+    if {[llength $groups] <= $gate_direct_groups} {
+        incr single
+        continue
+    }
+
+    # Feed the group buffers of a large gate through a few more, each over
+    # a run of neighbouring groups
+    set runs [expr {int(ceil([llength $inputs] / 16.0))}]
+    set size [expr {int(ceil([llength $inputs] / double($runs)))}]
+    for {set first 0} {$first < [llength $inputs]} {incr first $size} {
+        set run [lrange $inputs $first [expr {$first + $size - 1}]]
+        set new [insert_buffer -buffer_cell $gate_buffer_cell -load_pins [lmap item $run { lindex $item 0 }] \
+            -location [middle $run] -buffer_name clk_gate_buffer -net_name clk_gate_buffer]
         lappend trunk_cells [$block findInst [get_full_name $new]]
     }
     incr split
 }
-puts "cts: $single gates drive their registers through one buffer, $split through a buffer and groups of up to $gate_group_loads"
+puts "cts: $single gates drive their groups of up to $gate_group_loads registers directly, $split through one more buffer"
 
 # Build the register trees under the taps, and hclk's
 set tree_nets [concat [lmap net [dict values $taps] { [lindex $net 0] getName }] hclk]
