@@ -353,7 +353,6 @@ proc cluster_arrivals {} {
     list $clusters $leaves
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-proc median {values} { lindex [lsort -real $values] [expr {[llength $values] / 2}] }
 
 proc slice_arrivals {} {
     global slice_slots
@@ -393,9 +392,10 @@ estimate_parasitics -global_routing
 
 # Balance on the global routes
 # The slices must meet the latest slice's arrival, and the registers that
-# arrival plus the slice's insertion delay: each cluster by its median, so
-# that a few late registers behind a gate do not move it, and then each
-# leaf driver by its own mean. Each part only gets later, by whole delay
+# arrival plus the slice's insertion delay: each cluster by its latest leaf
+# driver, and then every other leaf driver by its own mean. Lined up by
+# their medians, the clusters left the gates' latest registers 45 ps past
+# the aim, where no delay buffer could bring them back. Each part only gets later, by whole delay
 # buffers, so each round aims a little short and the next round takes up
 # the rest. The lead aims above the plan by the drift that the extracted
 # wires showed, which the routing stage trims off.
@@ -424,12 +424,20 @@ proc balance {rounds} {
             if {$count > 0} { delay_before ${name}_clk_leaf/A $count ${name}_clk_delay; incr changes }
         }
 
-        # Clusters, by their median, the shared part of the hub's and strip's
-        # delay before their node
+        # Clusters, by their latest leaf driver, the shared part of the hub's
+        # and strip's delay before their node
+        set latest_leaf [dict create]
+        dict for {name items} $leaves {
+            set value [mean [lmap item $items { lindex $item 1 }]]
+            set cluster [lindex $items 0 0]
+            if {![dict exists $latest_leaf $cluster] || $value > [dict get $latest_leaf $cluster]} {
+                dict set latest_leaf $cluster $value
+            }
+        }
         set counts [dict create]
-        dict for {cluster times} $clusters {
+        dict for {cluster value} $latest_leaf {
             if {$cluster eq ""} { continue }
-            dict set counts $cluster [expr {int(($register_aim - [median $times] + $window / 2) / $delay_step)}]
+            dict set counts $cluster [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
         }
         set shared {}
         dict for {cluster count} $counts {
