@@ -214,6 +214,10 @@ set gate_buffer_cell BUFx16f_ASAP7_75t_L
 set gate_group_loads 24
 set gate_group_span 60.0
 set gate_direct_groups 4
+
+# Each gate is an ICGx5: an ICGx1 that drove up to four of these buffers
+# across its registers left 350 ps of slew at their inputs at sign-off.
+set gate_cell ICGx5_ASAP7_75t_R
 proc sta_pin {iterm} {
     get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -248,6 +252,7 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] - x y
         lappend items [list [sta_pin $iterm] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
+    replace_cell [string map {[ \\[ ] \\]} [$inst getName]] $gate_cell
     set groups [split_loads $items]
     set inputs {}
     foreach group $groups {
@@ -397,11 +402,12 @@ estimate_parasitics -global_routing
 # their medians, the clusters left the gates' latest registers 45 ps past
 # the aim, where no delay buffer could bring them back. Each part only gets later, by whole delay
 # buffers, so each round aims a little short and the next round takes up
-# the rest. The lead aims above the plan by the drift that the extracted
-# wires showed, which the routing stage trims off.
+# the rest. The lead aims 16 ps above the plan: on the extracted wires the
+# east column's slices came 25 ps later against the registers than on the
+# global routes, and the west column's within 5 ps.
 set delay_step 24.0
 set window 10.0
-set lead_aim [expr {$slice_clock_lead + 8.0}]
+set lead_aim [expr {$slice_clock_lead + 16.0}]
 puts [format "cts: slice lead planned %.1f ps, aimed at %.1f; the slice's clock tree report gives %.1f" \
     $slice_clock_lead $lead_aim [slice_insertion_delay]]
 proc balance {rounds} {
