@@ -357,6 +357,24 @@ proc cluster_arrivals {} {
     }
     list $clusters $leaves
 }
+# The clock gate above a leaf driver, through the gate's own buffers
+proc gate_of {name} {
+    global block
+    set inst [$block findInst $name]
+    for {set level 0} {$level < 3} {incr level} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        if {![string match clk_gate_buffer* [$driver getName]]} { return "" }
+        set inst $driver
+    }
+    return ""
+}
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 proc slice_arrivals {} {
@@ -372,7 +390,7 @@ proc slice_arrivals {} {
 # Put a chain of delay buffers before a pin, beside the cell that owns it
 proc delay_before {pin_name count prefix} {
     global delay_cell block trunk_cells
-    set load [get_pins $pin_name]
+    set load [get_pins [string map {[ \\[ ] \\]} $pin_name]]
     set inst [[sta::sta_to_db_pin $load] getInst]
     lassign [$inst getLocation] x y
     set kept [$inst isDoNotTouch]
@@ -457,15 +475,28 @@ proc balance {rounds} {
         }
 
         # Leaves within each cluster, once the clusters are in line
+        # The registers behind a gate are delayed before the gate, by its
+        # latest group, so that the gate stays one buffer ahead of them and
+        # its enable keeps its time.
         if {$changes == 0} {
+            set gate_leaves [dict create]
             dict for {name items} $leaves {
                 if {[dict exists $taps $name]} { continue }
                 set value [mean [lmap item $items { lindex $item 1 }]]
+                set gate [gate_of $name]
+                if {$gate ne ""} {
+                    dict lappend gate_leaves $gate $value
+                    continue
+                }
                 set count [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
                 if {$count <= 0} { continue }
-                set inst [$block findInst $name]
-                set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-                delay_before $name/$input $count clk_leaf_delay
+                delay_before $name/A $count clk_leaf_delay
+                incr changes
+            }
+            dict for {gate values} $gate_leaves {
+                set count [expr {int(($register_aim - [tcl::mathfunc::max {*}$values] + $window / 2) / $delay_step)}]
+                if {$count <= 0} { continue }
+                delay_before $gate/CLK $count clk_gate_delay
                 incr changes
             }
         }
