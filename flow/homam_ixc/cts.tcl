@@ -173,6 +173,8 @@ foreach iterm $clk_sinks {
 # the hub and the strip
 set taps [dict create]
 set shared_taps {}
+set east_nodes {u_slice_5 u_slice_6 u_slice_7 strip}
+set east_taps [dict create]
 dict for {seed items} $members {
     set xs [lmap item $items { lindex $item 1 0 }]
     set ys [lmap item $items { lindex $item 1 1 }]
@@ -195,6 +197,7 @@ dict for {seed items} $members {
         lappend shared_taps clk_tap_$seed
     }
     set tap_net [add_buffer clk_tap_$seed $tap_cell $point $feed_net]
+    dict set east_taps clk_tap_$seed [expr {$feed in $east_nodes}]
     foreach item $items { [lindex $item 0] connect $tap_net }
     dict set taps clk_tap_$seed [list $tap_net $point]
     puts [format "cts: cluster %-9s %4d sinks, tap at (%.1f, %.1f), fed from node %s, %.1f um away" \
@@ -420,20 +423,24 @@ estimate_parasitics -global_routing
 # their medians, the clusters left the gates' latest registers 45 ps past
 # the aim, where no delay buffer could bring them back. Each part only gets later, by whole delay
 # buffers, so each round aims a little short and the next round takes up
-# the rest. The lead aims 16 ps above the plan: on the extracted wires the
-# east column's slices came 25 ps later against the registers than on the
-# global routes, and the west column's within 5 ps.
+# the rest. On the extracted wires the east branch came out 25 to 30 ps
+# slower than on the global routes, and the west within 5 ps, so all that
+# hangs on the west and the hub is aimed that much later, and the lead 8 ps
+# above the plan.
 set delay_step 24.0
 set window 10.0
-set lead_aim [expr {$slice_clock_lead + 16.0}]
+set east_drift 28.0
+set lead_aim [expr {$slice_clock_lead + 8.0}]
 puts [format "cts: slice lead planned %.1f ps, aimed at %.1f; the slice's clock tree report gives %.1f" \
     $slice_clock_lead $lead_aim [slice_insertion_delay]]
 proc balance {rounds} {
-    global taps block shared_taps delay_step window lead_aim
+    global taps block shared_taps delay_step window lead_aim east_nodes east_taps east_drift
     for {set round 1} {$round <= $rounds} {incr round} {
         lassign [cluster_arrivals] clusters leaves
         set slices [slice_arrivals]
-        set latest_slice [tcl::mathfunc::max {*}[dict values $slices]]
+        set latest_slice [tcl::mathfunc::max {*}[lmap {name arrival} $slices {
+            expr {$name in $east_nodes ? $arrival : $arrival - $east_drift}
+        }]]
         set slice_aim $latest_slice
         set register_aim [expr {$latest_slice + $lead_aim}]
         set all [concat {*}[dict values $clusters]]
@@ -444,7 +451,8 @@ proc balance {rounds} {
 
         # Slices
         dict for {name arrival} $slices {
-            set count [expr {int(($slice_aim - $arrival + $window / 2) / $delay_step)}]
+            set aim [expr {$name in $east_nodes ? $slice_aim : $slice_aim + $east_drift}]
+            set count [expr {int(($aim - $arrival + $window / 2) / $delay_step)}]
             if {$count > 0} { delay_before ${name}_clk_leaf/A $count ${name}_clk_delay; incr changes }
         }
 
@@ -461,7 +469,8 @@ proc balance {rounds} {
         set counts [dict create]
         dict for {cluster value} $latest_leaf {
             if {$cluster eq ""} { continue }
-            dict set counts $cluster [expr {int(($register_aim - $value + $window / 2) / $delay_step)}]
+            set aim [expr {[dict get $east_taps $cluster] ? $register_aim : $register_aim + $east_drift}]
+            dict set counts $cluster [expr {int(($aim - $value + $window / 2) / $delay_step)}]
         }
         set shared {}
         dict for {cluster count} $counts {
@@ -483,6 +492,8 @@ proc balance {rounds} {
             dict for {name items} $leaves {
                 if {[dict exists $taps $name]} { continue }
                 set value [mean [lmap item $items { lindex $item 1 }]]
+                set cluster [lindex $items 0 0]
+                if {$cluster ne "" && ![dict get $east_taps $cluster]} { set value [expr {$value - $east_drift}] }
                 set gate [gate_of $name]
                 if {$gate ne ""} {
                     dict lappend gate_leaves $gate $value
