@@ -530,22 +530,39 @@ trunk's nets are routed on M6 and M7 at double width and spacing.
 The expected figures follow from the die at SS. The longest branch, from the
 pin to slice 5, is about 730 um and has seven trunk stages and the leaf
 buffer. A ``BUFx16f`` driving 150 um of double-width M7 (about 30 fF) takes
-about 31 ps, and the wire about 14 ps more, so the branch takes about 8 x 40
-ps, or 310 ps, to slice 5's pin. Every other slice pin is brought to that
-time by ``BUFx4`` delay buffers of about 24 ps before its leaf. The
-registers must come one slice insertion delay later, at about 310 + 240 =
-550 ps. Each cluster reaches that time through delay buffers before its tap, the
-hub's and strip's mostly in their shared chain. Skew is set by three parts:
-the tree builder's bound within a tap (20 ps), the step of a delay buffer,
-which leaves a cluster or a leaf group up to 19 ps early or 5 ps late of its
-aim, and the gates' registers, which are lined up by group. The expected
-skew at SS is therefore about 40 ps over the top's registers, under the 50 ps
-limit, and the slice pins lead by 240 to 252 ps, since the lead is aimed 8 ps
-above the plan for the drift that the extracted wires show. Note that a
-delay buffer speeds up more from SS to FF than a trunk stage with its wire,
-so clusters that are lined up at SS part at FF. The shared chain keeps that
-part common to the hub's and strip's clusters, where the port registers
-stand.
+about 31 ps, and the wire with its vias about 15 ps more, so with the 5%
+late derate the branch takes about 8 x 50 ps, or 400 ps, to slice 5's pin.
+Every other slice pin is brought to that time by ``BUFx4`` delay buffers of
+about 24 ps before its leaf. The registers must come one slice insertion
+delay later, at about 400 + 240 = 640 ps. Each cluster reaches that time
+through delay buffers before its tap, the hub's and strip's mostly in their
+shared chain. Skew is set by three parts: the tree builder's bound within a
+tap (20 ps), the step of a delay buffer, which leaves a cluster or a leaf
+group up to 19 ps early or 5 ps late of its aim, and the difference between
+the global routes, on which the tree is balanced, and the extracted wires.
+The expected skew at SS is therefore about 40 ps over the top's registers,
+under the 50 ps limit, and the slice pins lead by 240 to 255 ps, since the
+lead is aimed 8 ps above the plan. Note that a delay buffer speeds up more
+from SS to FF than a trunk stage with its wire, so clusters that are lined
+up at SS part at FF. The shared chain keeps that part common to the hub's
+and strip's clusters, where the port registers stand.
+
+The measured figures come from the project's clock check on the extracted
+wires of run 10 in the run record "Top clock structure, clock-gate
+placement and scan-enable tree". The east branch came out 25 to 30 ps
+slower on the extracted wires than on the global routes that the tree was
+balanced on, so its slices led by less and the registers on its nodes came
+late. The tree stage now aims everything on
+the west branch and in the hub that much later.
+
+======================================= ============ ====================
+Figure at SS                            Expected     Measured
+======================================= ============ ====================
+Slice 5's pin                           400 ps       403.1 ps
+Registers, mean insertion delay         640 ps       632.5 ps
+Skew over the registers and slices      40 ps        76.1 ps
+Slice pins ahead of the registers       240 to 255   228 to 267 ps
+======================================= ============ ====================
 
 
 Port budgets count from the mean clock arrival at the registers. The top's
