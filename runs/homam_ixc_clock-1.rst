@@ -14,15 +14,17 @@ section on the top clock structure describes, on the slice of run
 ``slice-signoff-2`` and from the same placement each time after run 2::
 
    make place-top cts-top route-top final-top        # runs 1 and 2
-   make cts-top route-top final-top                   # runs 3 to 10
+   make cts-top route-top final-top                   # runs 3 to 12
    signoff run signoff/homam_ixc.toml --only slack,electrical,clocks --out build/signoff/clock_N
    make check-clock-top
    make flat-timing TOP_SIGNOFF=build/signoff/clock_N SLICE_SIGNOFF=...
 
 The flat timing read the slice's netlist of its final stage and a SPEF
 extracted from its final DEF with the same extraction rules, since the slice's
-own sign-off parasitics were not at hand. Runs 1, 2, 3, 5, 6, 7 and 9 were
-stopped at or after the tree stage, once its log showed the fault named below.
+own sign-off parasitics were not at hand. Runs 1, 2, 3, 5, 6, 7, 9, 11 and
+12 were stopped at or after the tree stage, once its log showed the fault
+named below, or for lack of time. Run 10 is the last that reached the
+final database, on the flow of commit ``afde5e1``.
 
 What each run decided
 ---------------------
@@ -30,11 +32,13 @@ What each run decided
 ============ ===================================================================
 Run          Finding, and the change that followed
 ============ ===================================================================
-1            The trunk and taps balanced the tree on the global routes, but
-             slice 5's probe gate still stood in the hub, 600 um from its
-             registers beside slice 5. Clock gates were then kept in the
-             placement box of their registers, and scan_en got its tree by
-             tiles.
+1            A trial of the tree stage on the earlier placement had shown
+             slice 5's probe gate in the hub, 600 um from its registers, so
+             clock gates are kept in the placement box of their registers.
+             In run 1 the trunk and taps balanced the tree on the global
+             routes, but scan_en's tiles found one load, since the
+             timing-driven placement had already buffered the net. Its
+             buffers are now taken off first.
 2, 3         A chain of delay buffers for each cluster left the clusters 55 to
              60 ps apart at FF though they met at SS, and the builder's four
              levels under the AXI ports' large gates were late at FF. The hub's
@@ -66,7 +70,14 @@ Run          Finding, and the change that followed
              east nodes came late, so the check read 76.1 ps of skew.
 11           Everything that hangs on the west branch and the hub is aimed 28
              ps later at the tree stage, for the east branch's drift on the
-             extracted wires, and the lead 8 ps above the plan.
+             extracted wires, and the lead 8 ps above the plan. The balance
+             took the west slices' later aim as the latest slice, so its aims
+             climbed each round (registers at 786.7 ps). Stopped.
+12           The latest slice is taken without the west's allowance. On the
+             global routes the west slices led by 245 to 254 ps and the east
+             by 273 to 279 ps, as aimed. Stopped in the second detailed route,
+             whose violations stayed between 9 and 43 for 23 minutes, so this
+             change is unchecked on the extracted wires.
 ============ ===================================================================
 
 Cause and fix
@@ -122,6 +133,7 @@ Setup endpoints missed, sign-off        33                80                5
 Hold WNS at FF in func, sign-off        passed            +2.7 ps           -19.8 ps
 Slew over the limit, sign-off           62 pins, 857 ps   25 pins, 351 ps   3 pins, 267 ps
 Fanout over the limit, sign-off         passed            passed            passed
+Port registers off the mean, sign-off   92.9 ps           not finished      25.1 ps
 Registers, mean insertion (check)       672.4 ps          620.7 ps          632.5 ps
 Registers and slices, skew (check)      166.5 ps          80.8 ps           76.1 ps
 Slice pins ahead of the registers       285 to 302 ps     217 to 254 ps     228 to 267 ps
@@ -179,9 +191,18 @@ not reached.
 Unchecked and still failing
 ---------------------------
 
-The clocks item of sign-off (port registers within 55.6 ps of the mean) did
-not finish in runs 4 and 8: its audit sessions ran past 20 minutes, and the
-runs were stopped for the next layout. Shift-mode hold still misses by up to
-525 ps on the scan links from hclk registers into clk registers, since the
-hclk tree is no longer delayed to the clk registers' mean. scan_en is still
-held by case analysis in shift mode, and not timed as an input there.
+Sign-off's clocks item ran to the end on run 10 only (30 minutes, most of it
+in its audit sessions), and passed every item: port registers within 25.1 ps
+of the mean at every corner (at most 55.6), clock slew 23.3 ps. It failed
+only because the pending list still carries its row. On runs 4 and 8 it was
+stopped unfinished for the next layout.
+
+Still failing on run 10: sign-off setup -26.6 ps on 5 endpoints, all at the
+response crossbar's gate enables fed from slice 5; hold -19.8 ps at FF on 114
+endpoints, mostly AXI 1 read data into its beat registers; slew on 3 data
+pins (267 ps); the project's clock check (skew 76.1 ps, slice 2 at 267 ps);
+and flat timing (skew 111.4 ps, setup -11.2 ps, hold -32.0 ps at FF). Shift
+mode hold still misses by up to 532 ps on the scan links from hclk registers
+into clk registers, since the hclk tree (110 ps) is no longer delayed to the
+clk registers' mean. scan_en is still held by case analysis in shift mode,
+and not timed as an input there. Flat timing ran in func mode only.

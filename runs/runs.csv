@@ -30,3 +30,9 @@ homam_ixc_route_1b,homam_ixc,detailed route,56.4,0.0,5.5,0,0,257093
 homam_ixc_route_1c,homam_ixc,detailed route,51.6,0.0,5.4,0,0,257093
 homam_ixc_route_2,homam_ixc,detailed route,-51.3,-266.7,3.6,0,0,339203.7
 homam_ixc_signoff_1,homam_ixc,sign-off,-104.2,-848.5,-92.1,0,see record,339203.7
+homam_ixc_clock_1_r4,homam_ixc,detailed route,17.6,0.0,5.1,0,0,339203.7
+homam_ixc_clock_1_r4,homam_ixc,sign-off (slack electrical),18.3,0.0,-557.3,0,not run,339203.7
+homam_ixc_clock_1_r8,homam_ixc,detailed route,-57.9,-400.0,-3.4,0,0,339203.7
+homam_ixc_clock_1_r8,homam_ixc,sign-off (slack electrical),-106.1,-2500,-525.3,0,not run,339203.7
+homam_ixc_clock_1_r10,homam_ixc,detailed route,24.1,0.0,-5.2,0,0,339203.7
+homam_ixc_clock_1_r10,homam_ixc,sign-off (slack electrical),-26.6,-85.6,-531.8,0,not run,339203.7
