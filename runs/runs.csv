@@ -37,3 +37,9 @@ revb-synthesis-1a,ixc_slice,synthesis,-171.3,-35166.3,,,,10945.9
 revb-synthesis-1b,ixc_slice,synthesis,-194.2,-48579.4,,,,10941.9
 revb-synthesis-1c,ixc_slice,synthesis,-195.6,-22655.7,,,,10949.0
 homam_ixc_pdn-1,homam_ixc,detailed route,-28.2,-116.5,-3.2,0,0,339203.7
+homam_ixc_clock_1_r4,homam_ixc,detailed route,17.6,0.0,5.1,0,0,339203.7
+homam_ixc_clock_1_r4,homam_ixc,sign-off (slack electrical),18.3,0.0,-557.3,0,not run,339203.7
+homam_ixc_clock_1_r8,homam_ixc,detailed route,-57.9,-400.0,-3.4,0,0,339203.7
+homam_ixc_clock_1_r8,homam_ixc,sign-off (slack electrical),-106.1,-2500,-525.3,0,not run,339203.7
+homam_ixc_clock_1_r10,homam_ixc,detailed route,24.1,0.0,-5.2,0,0,339203.7
+homam_ixc_clock_1_r10,homam_ixc,sign-off (slack electrical),-26.6,-85.6,-531.8,0,not run,339203.7
