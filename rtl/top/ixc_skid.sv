@@ -54,9 +54,12 @@ module ixc_skid #(
     .gated_clk (out_clk)
   );
 
+  // Load the skid entry on every transfer in, since it is read only while
+  // skid_valid is set, when in_ready is low. Its gate then waits on no late
+  // out_ready.
   ixc_icg u_skid_icg (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (in_fire),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );

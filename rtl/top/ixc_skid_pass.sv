@@ -39,9 +39,11 @@ module ixc_skid_pass #(
   end
 
   // Held entry
+  // Load it on every transfer in, since it is read only while held_valid is
+  // set, when in_ready is low. Its gate then waits on no late out_ready.
   ixc_icg u_held_icg (
     .clk       (clk),
-    .enable    (held_load),
+    .enable    (in_valid & in_ready),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
