@@ -401,6 +401,156 @@ Review of the plan
        to 7.
      - Not tested: the rule is on software
 
+Review of the first layouts
+---------------------------
+
+The first whole sign-off run of the top (``homam_ixc_signoff_1``) was reviewed
+against the requirements and the records in runs/. Each finding below gives
+the failing case as the run showed it, and the run or test that covers the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RV-1
+     - The top's registers arrive 632 to 798 ps after the clock pin (skew
+       166.5 ps), the slice pins lead them by 285 to 302 ps against 240,
+       port registers lie up to 92.9 ps off the mean, and the flat skew is
+       219.6 ps. A delayed root makes every branch long, and OCV charges
+       each branch.
+     - High
+     - A placed trunk from the clock pin to a node beside each slice pin,
+       each slice and each cluster of top registers on its own tap,
+       balanced by delay chains; the expected insertion and skew are
+       derived in the specification's clocking section.
+     - runs/homam_ixc_clock-1.rst, runs/homam_ixc_clock-2.rst;
+       ``make check-clock-top``, ``make flat-timing``; sign-off's clocks
+       item
+   * - RV-2
+     - Setup -104.2 ps at SS: the east column's ``probe_ready`` and
+       ``resp_valid`` travel about 600 um to clock-gate enables in the hub.
+     - High
+     - Each clock gate is placed in the box of its registers. The skid
+       registers' gates load on every transfer in, so their enables no
+       longer wait on ``out_ready`` (ports unchanged, workload trace
+       matches).
+     - runs/homam_ixc_clock-1.rst; ``make check-golden-trace``; sign-off's
+       bench and slack
+   * - RV-3
+     - Hold -92.1 ps in shift at FF on chain links from ``hclk`` registers
+       into ``clk`` registers.
+     - High
+     - A lockup latch (DLLx1, ``scan_lockup_*``) is inserted by the
+       stitching wherever a chain changes clock; the ``hclk`` tree stays
+       as short as its own domain needs.
+     - runs/top-reset-scan-1.rst; sign-off's slack in shift mode;
+       ``make scan-shift-top``
+   * - RV-4
+     - The reset synchronizers sampled the pin as data, so after power-up
+       with the pin low the top and the slices ran two or three cycles from
+       an arbitrary state: ``axi*_arvalid`` and ``lane_rsp_valid`` high
+       in reset, and gate-level simulation stopped at 1 ns from all ones.
+     - High
+     - Synchronizers and the slices' retiming registers of DFFASRHQNx1
+       cells that assert at once and release on the second edge, held
+       released by ``test_mode`` and off the chains; the AHB port's
+       address flag is cleared by the pin through the same kind of cell.
+     - runs/top-reset-scan-1.rst, runs/top-reset-2.rst; ``make
+       bench-power-up`` (random start states); sign-off's gatesim
+   * - RV-5
+     - Sign-off's equiv and rtl checks failed on the slices' ``scan_in[0]``,
+       which the stitching rewired.
+     - Medium
+     - Each chain enters its slice straight from ``scan_in[i]`` as the RTL
+       connects it, and the top's flops follow the slice's last chain, so
+       stitching rewires ``scan_out`` alone.
+     - runs/top-reset-scan-1.rst; sign-off's equiv and rtl
+   * - RV-6
+     - Static drop 5.58% (VDD) and 5.30% (VSS) at the top against 2%: the
+       slices' current reached their M6 pins through the top's M7 straps
+       alone.
+     - High
+     - An M8 and M9 mesh at the densest pitch the rules allow, M7 pairs
+       at 21.6 um with one pair on the middle of each slice column, and
+       each bump fed over its pad; the pitch and width are derived in the
+       specification's power section.
+     - runs/homam_ixc_pdn-1.rst; sign-off's ir
+   * - RV-7
+     - Slew over 250 ps on 62 pins, worst 857 ps on the scan enable.
+     - Medium
+     - The scan enable's buffers are rebuilt by tiles of the die by
+       script and repaired with the case analysis lifted.
+     - runs/homam_ixc_clock-1.rst; sign-off's electrical
+   * - RV-8
+     - ``+test=full`` failed in the four-state simulator and passed in
+       Verilator.
+     - Low
+     - Not a race: the two simulators draw different random stimulus from
+       one seed, and the run assumed 32 contexts. It now inserts no level
+       below the root while fills are withheld, so no walk merges and all
+       16 entries fill for any seed.
+     - runs/bench-3.rst; ``+test=full`` on 10 seeds in both simulators
+   * - RV-9
+     - Placement predicted +181.5 ps where sign-off found -104.2 ps.
+     - Medium
+     - Placement and repair use the resistance and capacitance measured on
+       the extracted long nets, and clock gates are timed early before the
+       tree. Placement still reads about 150 ps above sign-off on the same
+       endpoints.
+     - runs/homam_ixc_clock-1.rst (open, see the record)
+   * - RV-10
+     - Coverage was not collected in CI although the RTL is frozen.
+     - Low
+     - CI's function steps run ``coverage`` at both levels.
+     - .ci/run; runs/bench-3.rst
+   * - RV-11
+     - 22,778 cells of the top's own logic at synthesis became 59,080
+       placed, without a breakdown.
+     - Low
+     - The route record gives the breakdown by kind. Most hold buffers pad
+       input ports whose minimum delay is zero at the registers' mean.
+     - runs/homam_ixc_clock-1.rst
+   * - RV-12
+     - The slice's skew over every clock pin was 54.4 ps against 50, at
+       node macro 0, fed from a net 94 um away.
+     - Medium
+     - A memory more than 30 um from every ungated leaf is driven by a
+       BUFx12 beside that leaf.
+     - runs/slice-signoff-3.rst; ``make check-clock-slice``
+   * - RV-13
+     - Sign-off's placement check stops with a vector range error on the
+       L-shaped die.
+     - Low
+     - Kept as a tool row with its cause: a band of 385 row heights with
+       no row at all, which the check indexes by height in a table sized
+       by row count. ``make check-taps`` (every cell placed on a row, a tap
+       within 30 um of each well, short rows included) and the flow's
+       legality check stand in.
+     - ``make check-taps``; ``make test-checks``
+   * - RV-14
+     - The top's scan shift check compared with a record that left out the
+       slices' stages.
+     - Low
+     - The record counts every stage, slices and lockup latches included,
+       and the check refuses a record with the wrong count.
+     - ``make scan-shift-top``; ``make test-checks``
+   * - RV-15
+     - The register-map and power-up runs, written from the interface
+       page, found that the page differed from the RTL: the lanes become
+       ready one edge later, and the control register and counters had an
+       enable, a clear and a cycle counter that were never built.
+     - Medium
+     - The interface page was corrected to the RTL, whose timing the
+       frozen trace holds; nothing the requirements ask for was dropped.
+     - ``make bench-register-map``, ``make bench-power-up``;
+       runs/top-reset-2.rst, runs/bench-4.rst
+
 Mutants that no port can see
 ----------------------------
 
