@@ -1,8 +1,7 @@
-diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
 --- a/tb/homam_ixc_tb.sv
 +++ b/tb/homam_ixc_tb.sv
-@@ -2769,6 +2769,8 @@
-     check_counters();
+@@ -3063,6 +3063,8 @@
+     compare_counters("after 80 probes from the core reset");
    endtask
  
 +  `include "ixc_tb_revision_b.svh"
@@ -10,10 +9,10 @@ diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
    // Run
  
    initial begin
-@@ -2822,6 +2824,11 @@
-       "backpressure": test_backpressure();
-       "random": test_random();
+@@ -3136,6 +3138,11 @@
        "placement": test_placement();
+       "power_up": test_power_up();
+       "register_map": test_register_map();
 +      "revb_pick": test_revb_pick();
 +      "revb_fills": test_revb_fills();
 +      "revb_events": test_revb_events();
@@ -22,7 +21,7 @@ diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
-@@ -2832,6 +2839,9 @@
+@@ -3146,6 +3153,9 @@
      $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
               $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
               u_axi1.rready_low_cycles);
@@ -32,7 +31,6 @@ diff -u a/tb/homam_ixc_tb.sv b/tb/homam_ixc_tb.sv
      if (scoreboard.depth_rule_stop + scoreboard.depth_rule_read != 0)
        $display("[%0t] walks past level 6: %0d answered depth exceeded on leaving level 6, %0d after reading level 7",
                 $realtime, scoreboard.depth_rule_stop, scoreboard.depth_rule_read);
-diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
 --- a/tb/ixc_tb_axi_slave.sv
 +++ b/tb/ixc_tb_axi_slave.sv
 @@ -42,11 +42,20 @@
@@ -120,7 +118,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
          continue;
        if (prefer_slice >= 0 && int'(id[5:4]) == prefer_slice % 4 && !preferred) begin
          preferred = 1'b1;
-@@ -307,6 +347,7 @@
+@@ -308,6 +348,7 @@
      // Read data channel
      if (rvalid && rready === 1'b1) begin
        beats_total++;
@@ -128,7 +126,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
        busy[rid] = 1'b0;
        outstanding_slice[rid[5:4]]--;
        if (read_old[rid]) begin
-@@ -317,10 +358,17 @@
+@@ -318,10 +359,17 @@
          scoreboard.error_beat(4 * PORT + int'(rid[5:4]), read_line[rid]);
        end
      end
@@ -149,8 +147,7 @@ diff -u a/tb/ixc_tb_axi_slave.sv b/tb/ixc_tb_axi_slave.sv
      end
  
      beat = -1;
-diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
---- a/tb/ixc_tb_revision_b.svh
+--- /dev/null
 +++ b/tb/ixc_tb_revision_b.svh
 @@ -0,0 +1,706 @@
 +// Revision B runs
@@ -859,7 +856,6 @@ diff -u a/tb/ixc_tb_revision_b.svh b/tb/ixc_tb_revision_b.svh
 +    set_axi(12, 40, 100, 0);
 +    check_counters();
 +  endtask
-diff -u a/tb/ixc_tb_scoreboard.svh b/tb/ixc_tb_scoreboard.svh
 --- a/tb/ixc_tb_scoreboard.svh
 +++ b/tb/ixc_tb_scoreboard.svh
 @@ -35,6 +35,15 @@

@@ -60,3 +60,14 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
+
+# Crossings between hclk and clk
+# The AHB handshake's crossings, bounded in the functional mode, end on D pins,
+# which no scan flop takes while scan_en is high, so they carry no hold check
+# here either. The chains' own links between the clocks pass lockup latches
+# and stay checked.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_ahb_if.u_request_sync.meta*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb_if.u_ack_sync.meta*/D}]
+set_false_path -hold -from [get_cells {u_ahb_if.request_addr* u_ahb_if.request_write* u_ahb_if.request_wdata*}] \
+    -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_ahb_if.ack_err* u_ahb_if.ack_rdata*}] -to [get_clocks hclk]
