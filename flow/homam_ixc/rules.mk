@@ -28,7 +28,7 @@ TOP_SETUP := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl
 	$(TOP_FLOW)/setup.tcl tools/tools.mk $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_CTS_LOG) $(TOP_SDC)
 SLICE_LAYOUT := $(firstword $(wildcard build/ixc_slice/pdn/ixc_slice.def build/ixc_slice/floorplan/ixc_slice.def))
 
-.PHONY: slice-views-top abstract-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top \
+.PHONY: slice-views-top abstract-top floorplan-top pdn-top place-top cts-top route-top fix-top final-top gds-top \
 	congestion-top image-top image-route-top
 
 # Copy the slice's views once the slice has published them: READY lists the
@@ -111,10 +111,26 @@ $(TOP)/route/homam_ixc.odb: $(TOP)/route/inputs.sha256
 	@grep "^route:" $(TOP)/route/route.log
 	@cat $(TOP)/route/figures.txt
 
+# Repairs on the routed database: drivers of slow nets sized up on the
+# extracted wires, and their nets routed again
+fix-top: $(TOP)/fix/homam_ixc.odb
+
+$(TOP)/fix/inputs.sha256: $(TOP)/route/homam_ixc.odb $(TOP_FLOW)/fix.tcl scripts/slow_pins.tcl $(TOP_SETUP) FORCE
+	$(stamp)
+
+$(TOP)/fix/homam_ixc.odb: $(TOP)/fix/inputs.sha256 scripts/slow_pins.tcl
+	SLOW_DEF=$(TOP)/route/homam_ixc.def SLOW_SPEF=$(TOP)/route/homam_ixc.spef SLOW_SDC=$(TOP_SDC) \
+		SLOW_LIMIT_PS=225 SLOW_BLOCKS=$(SLICE_LEF),$(SLICE_LIB) SLOW_OUT=$(TOP)/fix/slow_pins.txt \
+		openroad -threads $(TOP_THREADS) -no_splash -exit scripts/slow_pins.tcl > $(TOP)/fix/slow_pins.log 2>&1; \
+		status=$$?; grep -E '^(slow_pins|FAIL)' $(TOP)/fix/slow_pins.log; exit $$status
+	$(call layout,$(TOP_FLOW)/fix.tcl,$(TOP)/fix/fix.log)
+	@grep "^fix:" $(TOP)/fix/fix.log | tail -3
+	@cat $(TOP)/fix/figures.txt
+
 # Final database, DEF and netlist
 final-top: $(TOP)/final/homam_ixc.def
 
-$(TOP)/final/inputs.sha256: $(TOP)/route/homam_ixc.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) FORCE
+$(TOP)/final/inputs.sha256: $(TOP)/fix/homam_ixc.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(TOP)/final/homam_ixc.def: $(TOP)/final/inputs.sha256
