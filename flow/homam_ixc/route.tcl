@@ -53,11 +53,13 @@ file rename -force $out_dir/figures.txt $out_dir/figures_global.txt
 # Repair on the global routes: setup at SS, hold at both corners
 # Setup keeps 40 ps in hand: sign-off's extraction read the long wire from
 # slice 5's probe_ready to its clock gate in the hub 80 ps slower.
+# Hold keeps 20 ps in hand: sign-off read the AXI read data into its beat
+# registers 15 ps worse at FF than this stage did (-19.8 against -5.2 ps).
 # The limits were repaired at placement. repair_design on global routes
 # buffered 43,713 nets that pass over the slices (47,568 buffers, worst slack
 # from -145 to -2,246 ps), so it is not run here.
 repair_timing -setup -skip_last_gasp -setup_margin 40
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 route_globally $out_dir/overflow.rpt
@@ -99,9 +101,7 @@ global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
-
-
+repair_timing -hold -hold_margin 20
 
 # Split the wires whose slew is over its limit: a buffer halfway between the
 # driver and a load that sees the slow edge, or one behind a driver whose own
