@@ -60,3 +60,19 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
+
+# Crossings between hclk and clk
+# Scan enable selects every flop's scan input in this mode, so the AHB port's
+# functional crossings capture nothing while the chains shift. Their D paths
+# keep the hold exceptions of functional mode, where the handshake orders
+# them. The scan paths between the clocks pass lockup latches and stay timed.
+set request_sync [get_pins {u_ahb_if.u_request_sync.meta*/D}]
+set ack_sync [get_pins {u_ahb_if.u_ack_sync.meta*/D}]
+set held_request [get_cells {u_ahb_if.request_addr* u_ahb_if.request_write* u_ahb_if.request_wdata*}]
+set held_ack [get_cells {u_ahb_if.ack_err* u_ahb_if.ack_rdata*}]
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"]
+set hclk_data_pins [get_pins -of_objects [all_registers -clock hclk] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks hclk] -to $request_sync
+set_false_path -hold -from [get_clocks clk] -to $ack_sync
+set_false_path -hold -from $held_request -to $clk_data_pins
+set_false_path -hold -from $held_ack -to $hclk_data_pins
