@@ -896,29 +896,27 @@ tap (20 ps), the step of a delay buffer, which leaves a cluster or a leaf
 group up to 19 ps early or 5 ps late of its aim, and the difference between
 the global routes, on which the tree is balanced, and the extracted wires.
 The expected skew at SS is therefore about 40 ps over the top's registers,
-under the 50 ps limit, and the slice pins lead by 230 to 255 ps, since the
-lead is aimed at the plan. Note that a delay buffer speeds up more
+under the 50 ps limit, and the slice pins lead by 240 to 255 ps, since the
+lead is aimed 8 ps above the plan. Note that a delay buffer speeds up more
 from SS to FF than a trunk stage with its wire, so clusters that are lined
 up at SS part at FF. The shared chain keeps that part common to the hub's
 and strip's clusters, where the port registers stand.
 
 The measured figures come from the project's clock check on the extracted
-wires of run 14 in the run record "Top clock on the integrated design: hold,
-shift crossings and skew". Sign-off and the clock check extract the wires
-from the written DEF, and on those the east branch comes out 16 to 25 ps
-slower than on the global routes that the tree is balanced on, while the
-west stays within 5 ps. The tree stage therefore aims everything on the west
-branch and in the hub 28 ps later. The widest spread is inside the hub's and
-the strip's gate clusters, whose registers are lined up in whole delay
-buffers.
+wires of run 10 in the run record "Top clock structure, clock-gate
+placement and scan-enable tree". The east branch came out 25 to 30 ps
+slower on the extracted wires than on the global routes that the tree was
+balanced on, so its slices led by less and the registers on its nodes came
+late. The tree stage now aims everything on
+the west branch and in the hub that much later.
 
 ======================================= ============ ====================
 Figure at SS                            Expected     Measured
 ======================================= ============ ====================
-Slice 5's pin                           400 ps       440.0 ps
-Registers, mean insertion delay         640 ps       679.1 ps
-Skew over the registers and slices      40 ps        47.5 ps
-Slice pins ahead of the registers       230 to 255   229.5 to 251.4 ps
+Slice 5's pin                           400 ps       403.1 ps
+Registers, mean insertion delay         640 ps       632.5 ps
+Skew over the registers and slices      40 ps        76.1 ps
+Slice pins ahead of the registers       240 to 255   228 to 267 ps
 ======================================= ============ ====================
 
 

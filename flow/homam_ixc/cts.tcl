@@ -425,13 +425,12 @@ estimate_parasitics -global_routing
 # buffers, so each round aims a little short and the next round takes up
 # the rest. On the extracted wires the east branch came out 25 to 30 ps
 # slower than on the global routes, and the west within 5 ps, so all that
-# hangs on the west and the hub is aimed that much later. The lead is aimed
-# at the plan: aimed 8 ps above it, the slices led by 244 to 258 ps on the
-# extracted wires.
+# hangs on the west and the hub is aimed that much later, and the lead 8 ps
+# above the plan.
 set delay_step 24.0
 set window 10.0
 set east_drift 28.0
-set lead_aim $slice_clock_lead
+set lead_aim [expr {$slice_clock_lead + 8.0}]
 puts [format "cts: slice lead planned %.1f ps, aimed at %.1f; the slice's clock tree report gives %.1f" \
     $slice_clock_lead $lead_aim [slice_insertion_delay]]
 proc balance {rounds} {
