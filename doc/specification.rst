@@ -903,20 +903,22 @@ up at SS part at FF. The shared chain keeps that part common to the hub's
 and strip's clusters, where the port registers stand.
 
 The measured figures come from the project's clock check on the extracted
-wires of run 10 in the run record "Top clock structure, clock-gate
-placement and scan-enable tree". The east branch came out 25 to 30 ps
-slower on the extracted wires than on the global routes that the tree was
-balanced on, so its slices led by less and the registers on its nodes came
-late. The tree stage now aims everything on
-the west branch and in the hub that much later.
+wires of run 13 in the run record "Top clock on the integrated design: hold,
+shift crossings and skew". Sign-off and the clock check extract the wires
+from the written DEF, and on those the east branch comes out 16 to 25 ps
+slower than on the global routes that the tree is balanced on, while the
+west stays within 5 ps. The tree stage therefore aims everything on the west
+branch and in the hub 28 ps later. The widest spread is inside the hub's and
+the strip's gate clusters, whose registers are lined up in whole delay
+buffers.
 
 ======================================= ============ ====================
 Figure at SS                            Expected     Measured
 ======================================= ============ ====================
-Slice 5's pin                           400 ps       403.1 ps
-Registers, mean insertion delay         640 ps       632.5 ps
-Skew over the registers and slices      40 ps        76.1 ps
-Slice pins ahead of the registers       240 to 255   228 to 267 ps
+Slice 5's pin                           400 ps       430.0 ps
+Registers, mean insertion delay         640 ps       685.0 ps
+Skew over the registers and slices      40 ps        49.8 ps
+Slice pins ahead of the registers       240 to 255   244.3 to 257.6 ps
 ======================================= ============ ====================
 
 

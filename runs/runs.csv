@@ -43,3 +43,7 @@ homam_ixc_clock_1_r8,homam_ixc,detailed route,-57.9,-400.0,-3.4,0,0,339203.7
 homam_ixc_clock_1_r8,homam_ixc,sign-off (slack electrical),-106.1,-2500,-525.3,0,not run,339203.7
 homam_ixc_clock_1_r10,homam_ixc,detailed route,24.1,0.0,-5.2,0,0,339203.7
 homam_ixc_clock_1_r10,homam_ixc,sign-off (slack electrical),-26.6,-85.6,-531.8,0,not run,339203.7
+homam_ixc_clock_2_r13,homam_ixc,detailed route,30.6,0.0,19.1,0,0,339203.7
+homam_ixc_clock_2_r13,homam_ixc,sign-off (slack electrical),11.9,0.0,17.9,0,not run,339203.7
+homam_ixc_clock_2_r14,homam_ixc,detailed route,19.6,0.0,18.5,0,0,339203.7
+homam_ixc_clock_2_r14,homam_ixc,sign-off (slack electrical),35.7,0.0,-1.9,0,not run,339203.7
