@@ -149,8 +149,8 @@ Run 13's flow (commit ``b7534e0``, which has the tree of commit
 this record) is the best of these runs. Sign-off's slack passed every item
 on it. Its clocks item passed every item too (port registers within 20.2 ps
 of the mean at every corner, against 55.6, and clock slew 25.3 ps), so the
-pending rows of slack and clocks are removed. The clocks item of run 14 had
-not finished when this record was written.
+pending rows of slack and clocks are removed. The clocks item of run 14 was
+stopped unfinished, once run 13 had been chosen.
 
 Still failing on run 13: slew on 5 pins at SS (``load_slew23503/A`` at
 282 ps, two AXI 1 fill-data inputs at 272 and 264 ps), and flat skew
