@@ -228,11 +228,12 @@ early-top: $(TOP)/synth/homam_ixc.v
 
 # Small layout pictures for the documents, made from the placed levels
 .PHONY: doc-images
-doc-images: $(SLICE)/place.png $(TOP)/place/homam_ixc.png $(SLICE)/final/ixc_slice.png
+doc-images: $(SLICE)/place.png $(TOP)/place/homam_ixc.png $(SLICE)/final/ixc_slice.png $(TOP)/final/homam_ixc.png
 	mkdir -p doc/images
 	convert $(SLICE)/place.png -resize 900x doc/images/ixc_slice_place.png
 	convert $(SLICE)/final/ixc_slice.png -resize 900x doc/images/ixc_slice_final.png
 	convert $(TOP)/place/homam_ixc.png -resize 420x doc/images/homam_ixc_place.png
+	convert $(TOP)/final/homam_ixc.png -resize 420x doc/images/homam_ixc_final.png
 
 # Model checking of the miss protocol and the step pipeline, outside CI
 .PHONY: model model-tools
