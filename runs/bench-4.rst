@@ -159,3 +159,14 @@ Sign-off's gate-level, coverage and mutant checks were not run, and the
 power-up and register-map runs are not in its bench list. The AHB-side
 synchronizers were not probed in the full design in Verilator. No netlist was
 simulated.
+
+Verilator with models of the two cells
+--------------------------------------
+
+The Verilator build of the power-up runs now takes the RTL's two kit cells
+(DFFASRHQNx1 and ICGx1) from ``tb/ixc_tb_cells.sv``, behavioural models
+written from the cells' Liberty functions, in place of the kit's
+primitive-based models, whose flop Verilator evaluates with blocking
+assignments inside the clock edge. ``make bench-power-up-verilator`` then
+passes all 9 runs (3 holds by 3 random starts), and its pending row was
+removed. The four-state runs keep the kit's models.
