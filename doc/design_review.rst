@@ -551,6 +551,79 @@ fix.
      - ``make bench-register-map``, ``make bench-power-up``;
        runs/top-reset-2.rst, runs/bench-4.rst
 
+Review of revision B
+--------------------
+
+Before the ECO was applied, the requirements, the specification's revision B
+section and the RTL patch alone were given to a reviewer who had no part in
+them. The reviewer worked the cases below through the patch cycle by cycle.
+Fills in consecutive cycles, a fill with merged waiters, a flush during a
+fill, a core reset with reads outstanding, all contexts waiting, and a fill
+beside an older ready context showed no fault of the patch itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RB-1
+     - A ready walk R names kept slot s. A later miss takes s as its
+       victim, its fill lands before R is picked, and the fill pick writes s
+       ahead of R's read, so R walks on the wrong node. The section named no
+       rule that prevents it, since revision A relied on the age order.
+     - High (as read from the section)
+     - No change to the RTL: the miss queue never chooses a way whose slot
+       a ready context, the P3 buffer or a live entry names. The revision B
+       section now states that rule and why revision B depends on it.
+     - DR-02's tests of the victim rule; revb_reuse (a new miss taking a
+       kept line's slot); a revision B case with a reader behind many older
+       ready contexts at the shortest fill latency was not written
+   * - RB-2
+     - Two R beats for one slice in one cycle, one from each AXI port,
+       would leave one beat waiting with ``rready`` low.
+     - Medium
+     - The section states that each slice is served by one AXI port, so the
+       case cannot occur.
+     - Every revision B run checks ``rready`` at every cycle
+   * - RB-3
+     - The pick paths that revision B lengthens lost 53.5 ps at synthesis,
+       and no routed slack was shown for them.
+     - Medium
+     - The ECO's record gives the routed slack of the pick loop in both
+       revisions and repairs the changed region.
+     - runs/slice-eco-b-2.rst; sign-off of ``ixc_slice_b``
+   * - RB-4
+     - A stale beat after a core reset takes the fill pick for a free entry
+       and hangs a context, where revision A ignores it.
+     - Low
+     - The section states the top's rule that drops every beat of a read
+       issued before a core reset (epoch and drain count, which a core reset
+       alone does not clear).
+     - revb_events, core reset during fills at 7 offsets
+   * - RB-5
+     - ``fill_ready`` rises in the second cycle after the reset, not the
+       first as the section said.
+     - Low
+     - The section states the cycle exactly.
+     - revb_events (``rready`` checked from its first rise)
+   * - RB-6
+     - The six flops that revision B removes sit on scan chains.
+     - Low
+     - The ECO closes each gap, and the chain records count the shorter
+       chains.
+     - ``make scan-shift-slice`` on revision B's netlist
+   * - RB-7
+     - The case "all 24 contexts with reads outstanding" cannot be applied:
+       the slice has 16 miss entries.
+     - Low
+     - The case states 16 reads outstanding and 8 contexts waiting for an
+       entry.
+     - revb_misses
+
 Mutants that no port can see
 ----------------------------
 

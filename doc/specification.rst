@@ -482,6 +482,23 @@ place and is picked in the next cycle that has no fill pick and no slot write.
 A context taken by the fill pick leaves the waiting state at once, and enters
 the age order as the youngest only if its step ends *ready again*.
 
+In revision A a context woken by a fill was younger than every context already
+ready, so a ready context's read of a slot always came before a later fill's
+write into that slot. Revision B removes that order, and the slot is protected
+by the victim rule of the miss queue instead: a way whose slot is named by a
+ready context, by the P3 buffer or by a live entry is never chosen as a victim.
+A slot that a ready context will read therefore receives no new line until
+that context has been picked, however many fills pass it.
+
+Registers
+~~~~~~~~~
+
+Revision B adds no flop. It removes six: the fill register's hold flag
+(``u_fill.held``) and the registered first waiter of a landing
+(``u_misses.landed_first``, five bits). The ECO closes each removed flop's
+gap in its scan chain, and the chain records and the scan shift check count
+the shorter chains.
+
 Lookahead read of the fill port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -511,9 +528,16 @@ Cycle   What happens
 ======= ===================================================================
 
 The fill register therefore takes a fill in every cycle. ``fill_ready`` is
-driven from a register that is low while ``rst_n`` is asserted and high from
-the first cycle after the reset ends, so in revision B it is also one of the
-outputs driven from a register. The top is the same in both revisions. It
+driven from a register with a synchronous reset: it is low while ``rst_n`` is
+sampled low, stays low in the first cycle after the last such edge, and is high
+from the second cycle on. In revision B it is therefore also one of the outputs
+driven from a register. Each slice is served by one AXI port (slices 0 to 3 by
+``axi0``, 4 to 7 by ``axi1``), so two beats never reach one slice in the same
+cycle. After a core reset the top drops every beat of a read issued before it, by
+the epoch in ARID and the drain count of ``ixc_axi_arb`` (see the top's
+units), which a core reset alone does not clear. Revision B depends on that
+rule more than revision A does: a stale beat would take the fill pick for an
+entry that is free, where revision A ignores it. The top is the same in both revisions. It
 still launches a beat to a slice only while that slice's ``fill_ready`` is
 high, which in revision B holds in every cycle after the reset, so its R path
 never waits on a slice and its database needs no change. The waiter's row was written by its own S3
@@ -586,7 +610,10 @@ Core reset with reads outstanding
   step for whatever context the entry last named.
 
 All contexts waiting
-  When no context is ready, S1 takes fill picks and first steps from P3 only.
+  The built slice has 24 contexts and 16 miss entries, so at most 16 reads are
+  outstanding and the other contexts wait for an entry, which they get as the
+  tag writes finish. When no context is ready, S1 takes fill picks and first
+  steps from P3 only.
   Each fill starts its first waiter's step without passing through the age
   order, so a fill is never delayed by the state of other contexts. The step
   reads the register even if it then waits for a miss entry or a response
@@ -708,9 +735,11 @@ cover the cases below, at the ports.
      - Old data is dropped, new walks answer correctly, and a probe in the
        first cycle after the reset is accepted.
    * - All contexts waiting
-     - Fill all 24 contexts of one slice with misses to distinct lines,
+     - Send misses to distinct lines from all 24 contexts of one slice, so
+       that 16 reads are outstanding and 8 contexts wait for an entry,
        withhold the fills, then return them in one burst.
-     - Every walk answers. ``rready`` never low.
+     - Every walk answers, the waiting contexts get entries as the tag writes
+       finish, and ``rready`` is never low.
    * - Fill beside older ready walks
      - Mix hits and misses in one slice so that fills land while other
        walks are ready.
