@@ -243,6 +243,7 @@ model: model-tools
 	$(MAKE) -C model model
 
 include flow/homam_ixc/rules.mk
+include flow/ixc_slice/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 

@@ -1,0 +1,99 @@
+# Slice revision B on revision A's routed database
+
+source flow/ixc_slice/setup.tcl
+source flow/ixc_slice/eco_edit.tcl
+set clock_tree_built 1
+open_stage $level fix
+set_propagated_clock [all_clocks]
+set_opt_config -keep_port_buffers 1
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+set folder build/ixc_slice_b/eco
+file mkdir $folder
+
+# Time revision A on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set slack_before [slack_figures]
+set pick_before [report_pick_loop]
+set start [placement_snapshot]
+set chains_before [trace_scan_chains scan_in scan_out $scan_chains]
+puts "eco: revision A, [dict get $slack_before text]"
+
+# Copy the changed cones into the database and sweep the dead gates
+global_route -start_incremental
+apply_eco_patch $folder/patch.txt
+
+# Give each new flop the nearest clock leaf of its own clock, then a place in a scan chain
+foreach {flop source} $eco_new_flops {
+    lassign [cell_target $flop] x y
+    $flop setLocation $x $y
+    connect_clock_leaf $flop $source
+    join_scan_chain $flop scan_en
+}
+
+# Place the new cells, with every other cell locked
+set fillers [take_fillers]
+place_new_cells $start
+put_back_fillers $fillers $start
+
+# Route the changed nets globally and time them on those routes
+set touched [touched_nets $start]
+foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco: after the patch, before repair, [dict get [slack_figures] text]"
+
+# Repair slew, load, setup and hold on the changed cells alone
+global_route -start_incremental
+hold_outside_region $start
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 10 -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -skip_cell_moves -skip_last_gasp -skip_placing_again
+repair_timing -hold -hold_margin 10 -skip_placing_again
+release_region
+set fillers [take_fillers]
+place_new_cells $start
+put_back_fillers $fillers $start
+set touched [touched_nets $start]
+foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+global_route -end_incremental
+
+# Fill the gaps and route the changed nets in detail
+set fill_masters {}
+foreach tag $vt_tags { lappend fill_masters FILLER*_ASAP7_75t_$tag DECAP*_ASAP7_75t_$tag }
+filler_placement -prefix ECO_FILLER_ $fill_masters
+global_connect
+detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+check_placement
+check_wiring
+
+# Count the chains again and write their record
+set chains_after [trace_scan_chains scan_in scan_out $scan_chains $folder/scan_chains.txt]
+set flops [llength [scan_flops]]
+set stages 0
+foreach length $chains_after { incr stages $length }
+if {$stages != $flops} { error "eco: the chains hold $stages of $flops scan flops" }
+puts "eco: scan chains of [join $chains_before {, }] stages before, [join $chains_after {, }] after, every scan flop on one"
+
+# Report on extracted parasitics
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set slack_after [slack_figures]
+set pick_after [report_pick_loop]
+set change [change_figures $start $touched]
+puts "eco: revision B, [dict get $slack_after text]"
+dict for {name value} $change { puts "eco: $name $value" }
+set more $change
+dict for {name value} $pick_before { dict set more ${name}_before $value }
+dict for {name value} $pick_after { dict set more $name $value }
+dict for {name value} $slack_before { if {$name ne "text"} { dict set more ${name}_before $value } }
+dict for {name value} $slack_after { if {$name ne "text"} { dict set more $name $value } }
+report_figures ixc_slice_b eco $more
+
+write_db $folder/ixc_slice.odb
+write_def $folder/ixc_slice.def
+write_verilog $folder/ixc_slice.v
+puts "eco: saved $folder/ixc_slice.odb"
