@@ -10,13 +10,14 @@ import sys
 from collections import defaultdict
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--before", required=True, help="synthesized netlist of the frozen revision")
+parser.add_argument("--before", required=True, help="netlist of the routed database of the frozen revision")
 parser.add_argument("--after", required=True, help="synthesized netlist of the changed RTL")
-parser.add_argument("--layout", required=True, help="netlist of the routed database of the frozen revision")
 parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for the pin directions")
 parser.add_argument("--liberty", action="append", default=[], help="cell Liberty, for the functions")
-parser.add_argument("--patterns", type=int, default=4096, help="random patterns of the simulation")
+parser.add_argument("--patterns", type=int, default=32768, help="random patterns of the simulation")
 parser.add_argument("--prefix", default="eco_b", help="prefix of the new cell and net names")
+parser.add_argument("--inserted", action="append", default=[],
+                    help="outputs that the layout added, such as the scan outputs, which are left as they are")
 parser.add_argument("--search", help="file that keeps the substitutions found, for a rerun on the same netlists")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -263,10 +264,12 @@ class Netlist:
         return net, None, None
 
 
+# The frozen revision is read from the layout itself, so that every net that
+# repair added, cloned or rebuilt is seen as it is
 before = Netlist(args.before)
 after = Netlist(args.after)
-layout = Netlist(args.layout)
-print(f"eco_cones: read {len(before.cells)}, {len(after.cells)} and {len(layout.cells)} cells", flush=True)
+layout = before
+print(f"eco_cones: read {len(before.cells)} and {len(after.cells)} cells", flush=True)
 
 FULL = (1 << args.patterns) - 1
 
@@ -381,7 +384,7 @@ def endpoints(netlist):
             key = ("reg", register(name), pin) if cell_kind == "flop" else (cell_kind, name, pin)
             found[key] = (name, pin, net)
     for port, direction in netlist.ports.items():
-        if direction == "output":
+        if direction == "output" and not any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in args.inserted):
             found[("port", port, "")] = ("port", port, port)
     return found
 
@@ -394,7 +397,9 @@ for key, (name, pin, net) in ends_after.items():
         if key[0] != "reg":
             fail(f"new endpoint {key} is not a register")
         added_flops[name] = after.master(name)
-removed_flops = sorted({ends_before[key][0] for key in ends_before if key[0] == "reg" and key not in ends_after})
+registers_after = {register(name) for name, (master, _) in after.cells.items() if kind(master) == "flop"}
+removed_flops = sorted(name for name, (master, _) in before.cells.items()
+                       if kind(master) == "flop" and register(name) not in registers_after)
 common = sorted(key for key in ends_after if key in ends_before)
 end_nets = defaultdict(list)
 for key in common:
@@ -419,25 +424,14 @@ layout_registers = {register(name): name for name, (master, _) in layout.cells.i
 
 
 def layout_net(net):
-    # Net of the layout that carries the frozen netlist's net, after a port buffer
-    if before.ports.get(net) == "output":
+    # A net that new logic may read: not a port that has a port buffer, whose
+    # output is read in its place, and not an output port
+    if before.ports.get(net) == "output" or net not in before.driver:
         return None
-    if net in before.ports:
-        loads = layout.loads.get(net, [])
-        if len(loads) == 1 and loads[0][0] != "port" and kind(layout.master(loads[0][0])) == "buffer":
-            buffer = loads[0][0]
-            for pin, other in layout.cells[buffer][1].items():
-                if is_output(layout.master(buffer), pin):
-                    return other
-        return net
-    driver = before.driver.get(net)
-    if driver is None or net not in layout.driver:
-        return None
-    name, pin = driver
-    if layout.driver[net] != (name, pin) or name not in layout.cells:
-        return None
-    if function(layout.master(name)) != function(before.master(name)):
-        return None
+    if before.ports.get(net) == "input":
+        loads = before.loads.get(net, [])
+        if len(loads) == 1 and loads[0][0] != "port" and kind(before.master(loads[0][0])) == "buffer":
+            return None
     return net
 
 
@@ -468,17 +462,33 @@ while stack:
     cone.add(net)
     master, pins = before.cells[before.driver[net][0]]
     stack.extend(other for pin, other in pins.items() if not is_output(master, pin))
-cone = sorted((net for net in cone if layout_net(net) == net), key=lambda net: simulation_before.position[net])
+
+
+# Nets on the scan paths, from each scan input pin and inserted output back
+# through the cells with one input, are left alone: the functional endpoints
+# do not see them
+scan_paths = set()
+stack = [net for name, (master, pins) in before.cells.items() if kind(master) == "flop"
+         for pin, net in pins.items() if pin == "SI" and net]
+stack += [port for port, direction in before.ports.items()
+          if direction == "output" and any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in args.inserted)]
+while stack:
+    net = stack.pop()
+    if net in scan_paths:
+        continue
+    scan_paths.add(net)
+    driver = before.driver.get(net)
+    if driver and driver[0] != "port":
+        master, pins = before.cells[driver[0]]
+        inputs = [other for pin, other in pins.items() if not is_output(master, pin)]
+        if len(inputs) == 1:
+            stack.append(inputs[0])
+
+cone = sorted((net for net in cone if layout_net(net) == net and net not in scan_paths
+               and kind(before.master(before.driver[net][0])) == "logic"),
+              key=lambda net: simulation_before.position[net])
 print(f"eco_cones: {len(needed)} nets in the new cones, {len(novel)} new values, {len(cone)} frozen nets in the old cones",
       flush=True)
-
-# Offer each frozen net the new values closest to its own, besides the constants
-offers = defaultdict(list)
-cone_values = [(net, simulation_before.values[net]) for net in cone]
-for value, net_after in novel.items():
-    nearest = min(cone_values, key=lambda item: (item[1] ^ value).bit_count())
-    offers[nearest[0]].append(((nearest[1] ^ value).bit_count(), value, net_after))
-
 
 class Overlay:
     def __init__(self, base, top):
@@ -513,7 +523,7 @@ def propagate(net_before, value, values):
 
 # The search is slow, so its result is kept for the same three netlists
 inputs_sum = hashlib.sha256()
-for path in (args.before, args.after, args.layout):
+for path in (args.before, args.after):
     with open(path, "rb") as handle:
         inputs_sum.update(handle.read())
 kept = None
@@ -525,37 +535,44 @@ if args.search and os.path.exists(args.search):
 if kept:
     substituted = {net_before: (net_after, FULL if net_after is None and constant_one else 0 if net_after is None
                                 else simulation_after.values[net_after])
-                   for net_before, net_after, constant_one in kept["substitutions"]}
+                   for net_before, net_after, constant_one in kept["substitutions"] if net_before not in scan_paths}
     print(f"eco_cones: {len(substituted)} substitutions taken from {args.search}")
 else:
+    # Offer each frozen net the new values closest to its own, besides the constants
+    offers = defaultdict(list)
+    cone_values = [(net, simulation_before.values[net]) for net in cone]
+    for value, net_after in novel.items():
+        nearest = min(cone_values, key=lambda item: (item[1] ^ value).bit_count())
+        offers[nearest[0]].append(((nearest[1] ^ value).bit_count(), value, net_after))
+
     # Give a frozen net a new value, a constant or one of the new netlist's,
     # where that makes more changed endpoints equal to the new netlist than it
-    # makes differ, in two passes. Of equal gains the value that brings the
-    # endpoints closest wins. A value that only brings them closer is refused,
-    # since its logic would stay in the layout without a function of its own.
+    # makes differ. Of equal gains the value that brings the endpoints closest
+    # wins. A value that only brings them closer is refused, since its logic
+    # would stay in the layout without a function of its own.
     substituted = {}
-    for sweep in range(2):
-        for net_before in cone:
-            if net_before in substituted or len(fanout(net_before)) > 2000:
+    for net_before in cone:
+        if net_before in substituted or len(fanout(net_before)) > 2000:
+            continue
+        options = [(None, 0), (None, FULL)] + [(net_after, value) for _, value, net_after in sorted(offers[net_before])[:2]]
+        best = None
+        for net_after, value in options:
+            if value == current[net_before]:
                 continue
-            options = [(None, 0), (None, FULL)] + [(net_after, value) for _, value, net_after in sorted(offers[net_before])[:2]]
-            best = None
-            for net_after, value in options:
-                if value == current[net_before]:
-                    continue
-                trial = propagate(net_before, value, current)
-                affected = {key for net in trial for key in end_nets.get(net, [])}
-                view = Overlay(current, trial)
-                mended = sum(1 for key in affected if key in changed and not distance(key, view))
-                broken = sum(1 for key in affected if key not in changed and distance(key, view))
-                closer = sum(distance(key, current) - distance(key, view) for key in affected)
-                score = (mended - broken, closer)
-                if mended > broken and (best is None or score > best[0]):
-                    best = (score, net_after, value, trial)
-            if best:
-                current.update(best[3])
-                substituted[net_before] = (best[1], best[2])
-                changed = {key for key in common if distance(key, current)}
+            trial = propagate(net_before, value, current)
+            affected = {key for net in trial for key in end_nets.get(net, [])}
+            view = Overlay(current, trial)
+            mended = sum(1 for key in affected if key in changed and not distance(key, view))
+            broken = sum(1 for key in affected if key not in changed and distance(key, view))
+            closer = sum(distance(key, current) - distance(key, view) for key in affected)
+            score = (mended - broken, closer)
+            if mended > broken and (best is None or score > best[0]):
+                best = (score, net_after, value, trial)
+        if best:
+            current.update(best[3])
+            substituted[net_before] = (best[1], best[2])
+            changed = {key for key in common if distance(key, current)}
+
 
 def settle(chosen):
     values = dict(simulation_before.values)
@@ -630,8 +647,8 @@ def realize(start, before_index):
             stack.pop()
             continue
         value = simulation_after.values[net]
-        found = next((ref for ref, index in reuse.get(value, []) if index < before_index), None)
         key = source_key(after, net)
+        found = next((ref for ref, index in reuse.get(value, []) if index < before_index), None)
         if found is None and key is not None:
             if key[0] == "reg" and after.driver[net][0] in added_flops:
                 found = f"new:{plain(key[1])}__{key[2]}"
@@ -711,8 +728,19 @@ for name in sorted(added_flops):
 for name in removed_flops:
     lines.append(f"remove {database(layout_registers.get(register(name), name))}")
 
+# A joined net is gone, so later lines name the net that it joined
+alias = {}
+written = []
+for line in lines:
+    words = [alias.get(word, word) for word in line.split()]
+    if words[0] == "join":
+        alias[words[1]] = words[2]
+        for other, target in alias.items():
+            if target == words[1]:
+                alias[other] = words[2]
+    written.append(" ".join(words))
 with open(args.out, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
+    handle.write("\n".join(written) + "\n")
 print(f"eco_cones: {len(new_cells)} new logic cells, {len(substituted)} nets with new drivers, "
       f"{len(changed)} endpoints rewired, {len(added_flops)} registers added and {len(removed_flops)} removed")
 for name, master in sorted(added_flops.items()):

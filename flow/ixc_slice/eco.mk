@@ -18,13 +18,13 @@ designs/ixc_slice_b.json: designs/ixc_slice.json scripts/patched_design.py
 	$(PYTHON) scripts/patched_design.py --design $< --copy $(REVB) --folders rtl --plusarg +revision_b --out $@
 
 # Cones of the changed registers, to be copied into the routed database
-$(SLICE_B)/eco/cones.sha256: $(SLICE)/synth/ixc_slice.v $(SLICE_B_SYNTH) $(SLICE)/fix/ixc_slice.odb scripts/eco_cones.py FORCE
+$(SLICE_B)/eco/cones.sha256: $(SLICE_B_SYNTH) $(SLICE)/fix/ixc_slice.odb scripts/eco_cones.py FORCE
 	$(stamp)
 
 $(SLICE_B)/eco/patch.txt: $(SLICE_B)/eco/cones.sha256
-	$(PYTHON) scripts/eco_cones.py --before $(SLICE)/synth/ixc_slice.v --after $(SLICE_B_SYNTH) \
-		--layout $(SLICE)/fix/ixc_slice.v $(addprefix --lef ,$(LEF_VIEWS)) $(addprefix --liberty ,$(SS_CELL_LIBRARIES)) \
-		--search $(SLICE_B)/eco/search.json --out $@ > $(SLICE_B)/eco/cones.log; status=$$?; cat $(SLICE_B)/eco/cones.log; exit $$status
+	$(PYTHON) scripts/eco_cones.py --before $(SLICE)/fix/ixc_slice.v --after $(SLICE_B_SYNTH) \
+		$(addprefix --lef ,$(LEF_VIEWS)) $(addprefix --liberty ,$(SS_CELL_LIBRARIES)) \
+		--inserted "scan_out*" --search $(SLICE_B)/eco/search.json --out $@ > $(SLICE_B)/eco/cones.log; status=$$?; cat $(SLICE_B)/eco/cones.log; exit $$status
 
 # The ECO on the routed database
 $(SLICE_B)/eco/inputs.sha256: $(SLICE_B)/eco/patch.txt $(SLICE)/fix/ixc_slice.odb flow/ixc_slice/eco_revb.tcl \
@@ -60,6 +60,7 @@ $(SLICE_B)/final/READY: $(foreach corner,SS TT FF,$(SLICE_B)/final/ixc_slice_$(c
 	sha256sum $^ $(SLICE_B)/final/ixc_slice.lef $(SLICE_B)/final/ixc_slice.def > $@
 
 # Prove the ECO's netlist, scan included, equal to the patched RTL in functional mode
+equiv-slice-b: THREADS = $(SLICE_THREADS)
 equiv-slice-b: $(SLICE_B)/eco/ixc_slice.odb
 	rm -rf $(SLICE_B)/equiv && mkdir -p $(SLICE_B)/equiv/in
 	$(call reference,ixc_slice,$(SS_LIBRARIES),$(REVB)/ixc_slice/synth/files.f,$(SLICE_B)/equiv,scan_out)

@@ -29,6 +29,22 @@ proc placement_snapshot {} {
     return $cells
 }
 
+# A cell of the start that stands where it stood, with the same width
+proc same_place {start inst} {
+    set name [$inst getName]
+    if {![dict exists $start $name]} { return 0 }
+    lassign [dict get $start $name] master x y
+    if {[list $x $y] ne [$inst getLocation]} { return 0 }
+    expr {[[[ord::get_db] findMaster $master] getWidth] == [[$inst getMaster] getWidth]}
+}
+
+# The same, and of the same cell but for its threshold flavour, so with the same pins
+proc same_pins {start inst} {
+    if {![same_place $start $inst]} { return 0 }
+    set was [lindex [dict get $start [$inst getName]] 0]
+    expr {[regsub {_(L|R|SL)$} $was ""] eq [regsub {_(L|R|SL)$} [[$inst getMaster] getName] ""]}
+}
+
 proc is_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
@@ -45,30 +61,33 @@ proc output_iterm {inst} {
 }
 
 # Follow a scan path from a net to the next stage: the SI pin of a scan flop,
-# or the input of the buffer that drives a scan output
-# Repair put inverter pairs on some flop outputs, so the path is followed
-# through inverters as well as buffers.
+# or the first cell input on the way to a scan output
+# Repair put inverter pairs and delay cells on some of these paths, so the
+# path is followed through every cell with one input.
 proc scan_next {net} {
-    set queue [list $net]
+    set queue [list [list $net ""]]
     set seen {}
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue item]
+        lassign $item net entry
         if {[dict exists $seen [$net getName]]} { continue }
         dict set seen [$net getName] 1
+        if {$entry ne ""} {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { return [list port $entry] }
+            }
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
                 return [list flop $iterm]
             }
-            if {[is_buffer $inst] || [string match INV* [[$inst getMaster] getName]]} {
-                set out [[output_iterm $inst] getNet]
-                if {$out eq "NULL"} { continue }
-                foreach bterm [$out getBTerms] {
-                    if {[string match scan_out* [$bterm getName]]} { return [list port $iterm] }
-                }
-                lappend queue $out
-            }
+            set inputs 0
+            foreach other [$inst getITerms] { if {[$other isInputSignal]} { incr inputs } }
+            set output [output_iterm $inst]
+            if {$inputs != 1 || $output eq "" || [$output getNet] eq "NULL"} { continue }
+            lappend queue [list [$output getNet] [expr {$entry eq "" ? $iterm : $entry}]]
         }
     }
     return {}
@@ -84,7 +103,12 @@ proc trace_scan_chains {input_port output_port count {record ""}} {
         set order {}
         while 1 {
             set next [scan_next $net]
-            if {![llength $next]} { error "scan: chain $chain stops after [llength $order] stages" }
+            if {![llength $next]} {
+                foreach iterm [$net getITerms] {
+                    puts "scan: [$net getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+                }
+                error "scan: chain $chain stops after [llength $order] stages"
+            }
             lassign $next kind iterm
             if {$kind eq "port"} { break }
             set flop [$iterm getInst]
@@ -415,9 +439,8 @@ proc place_new_cells {start} {
     set held {}
     set free {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
         set status [$inst getPlacementStatus]
-        if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        if {[same_place $start $inst]} {
             if {$status eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
                 lappend held $inst
@@ -450,10 +473,7 @@ proc put_back_fillers {fillers start} {
     set block [ord::get_db_block]
     set rows [dict create]
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            continue
-        }
+        if {[same_place $start $inst]} { continue }
         set box [$inst getBBox]
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
     }
@@ -484,11 +504,7 @@ proc touched_nets {start} {
     set names [dict create]
     foreach name $::eco_changed_nets { dict set names $name 1 }
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            continue
-        }
-        if {[is_fill [[$inst getMaster] getName]]} { continue }
+        if {[same_pins $start $inst] || [is_fill [[$inst getMaster] getName]]} { continue }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set names [$net getName] 1 }
@@ -502,31 +518,39 @@ proc touched_nets {start} {
     return $nets
 }
 
-# Hold every cell and net outside the change, and the clock tree, so that
-# repair works on the new cells, their neighbours and their nets alone
-proc hold_outside_region {start} {
+# Hold every cell and net that repair must leave as it is: outside the new
+# cells and the nets they touch (scope new), or only the clock tree, the
+# registers and the macros (scope paths)
+proc hold_outside_region {start scope} {
     set block [ord::get_db_block]
-    set region [dict create]
-    foreach net [touched_nets $start] {
-        if {[$net getSigType] eq "CLOCK"} { continue }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![[$inst getMaster] isSequential]} { dict set region [$inst getName] 1 }
-        }
+    set free_nets [dict create]
+    if {$scope eq "new"} {
+        foreach net [touched_nets $start] { dict set free_nets [$net getName] 1 }
     }
     set held_cells 0
+    set free_cells 0
     foreach inst [$block getInsts] {
-        if {![dict exists $region [$inst getName]]} {
-            $inst setDoNotTouch 1
-            incr held_cells
+        set master [$inst getMaster]
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
         }
+        if {$scope eq "new"} {
+            set hold [expr {[dict exists $start [$inst getName]] || $clock}]
+        } else {
+            set hold [expr {$clock || [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]}]
+        }
+        $inst setDoNotTouch $hold
+        if {$hold} { incr held_cells } else { incr free_cells }
     }
-    set nets [dict create]
-    foreach net [touched_nets $start] { if {[$net getSigType] ne "CLOCK"} { dict set nets [$net getName] 1 } }
+    set held_nets 0
     foreach net [$block getNets] {
-        if {![dict exists $nets [$net getName]]} { $net setDoNotTouch 1 }
+        set hold [expr {[$net getSigType] eq "CLOCK" || ($scope eq "new" && ![dict exists $free_nets [$net getName]])}]
+        $net setDoNotTouch $hold
+        if {$hold} { incr held_nets }
     }
-    puts "eco: repair may change [dict size $region] cells on [dict size $nets] nets, $held_cells cells held"
+    puts "eco: repair of the $scope cells may change $free_cells cells, $held_cells cells and $held_nets nets held"
 }
 
 proc release_region {} {

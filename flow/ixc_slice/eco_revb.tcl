@@ -45,15 +45,25 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 puts "eco: after the patch, before repair, [dict get [slack_figures] text]"
 
-# Repair slew, load, setup and hold on the changed cells alone
+# Repair slew, load and setup on the new cells alone
 global_route -start_incremental
-hold_outside_region $start
+hold_outside_region $start new
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10 -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_cell_moves -skip_last_gasp -skip_placing_again
-repair_timing -hold -hold_margin 10 -skip_placing_again
+repair_timing -setup -skip_last_gasp -skip_placing_again
 release_region
+
+# Repair setup and hold along the paths through them, in place
+# Cells of revision A keep their footprints here, so that none of them moves.
+hold_outside_region $start paths
+repair_timing -setup -match_cell_footprint -skip_cell_moves -skip_buffer_removal -skip_remap \
+    -skip_gate_cloning -skip_last_gasp -skip_placing_again
+repair_timing -hold -hold_margin 10 -match_cell_footprint -skip_placing_again
+release_region
+limit_slvt 23 15
+
+# Place the repair's cells and route their nets globally
 set fillers [take_fillers]
 place_new_cells $start
 put_back_fillers $fillers $start
