@@ -14,7 +14,7 @@ parser.add_argument("--before", required=True, help="netlist of the routed datab
 parser.add_argument("--after", required=True, help="synthesized netlist of the changed RTL")
 parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for the pin directions")
 parser.add_argument("--liberty", action="append", default=[], help="cell Liberty, for the functions")
-parser.add_argument("--patterns", type=int, default=32768, help="random patterns of the simulation")
+parser.add_argument("--patterns", type=int, default=65536, help="random patterns of the simulation")
 parser.add_argument("--prefix", default="eco_b", help="prefix of the new cell and net names")
 parser.add_argument("--inserted", action="append", default=[],
                     help="outputs that the layout added, such as the scan outputs, which are left as they are")

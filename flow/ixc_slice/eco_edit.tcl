@@ -3,6 +3,8 @@
 set eco_new_flops {}
 set eco_changed_nets {}
 set eco_removed {}
+set eco_held_cells {}
+set eco_held_nets {}
 
 # Worst setup and hold slack at each corner
 proc slack_figures {} {
@@ -541,22 +543,28 @@ proc hold_outside_region {start scope} {
         } else {
             set hold [expr {$clock || [$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]}]
         }
-        $inst setDoNotTouch $hold
-        if {$hold} { incr held_cells } else { incr free_cells }
+        if {$hold} {
+            lappend ::eco_held_cells [sta::db_inst_to_sta $inst]
+            incr held_cells
+        } else {
+            incr free_cells
+        }
     }
-    set held_nets 0
     foreach net [$block getNets] {
-        set hold [expr {[$net getSigType] eq "CLOCK" || ($scope eq "new" && ![dict exists $free_nets [$net getName]])}]
-        $net setDoNotTouch $hold
-        if {$hold} { incr held_nets }
+        if {[$net getSigType] eq "CLOCK" || ($scope eq "new" && ![dict exists $free_nets [$net getName]])} {
+            lappend ::eco_held_nets [sta::db_net_to_sta $net]
+        }
     }
-    puts "eco: repair of the $scope cells may change $free_cells cells, $held_cells cells and $held_nets nets held"
+    set_dont_touch $::eco_held_cells
+    set_dont_touch $::eco_held_nets
+    puts "eco: repair of the $scope cells may change $free_cells cells, $held_cells cells and [llength $::eco_held_nets] nets held"
 }
 
 proc release_region {} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-    foreach net [$block getNets] { $net setDoNotTouch 0 }
+    unset_dont_touch $::eco_held_cells
+    unset_dont_touch $::eco_held_nets
+    set ::eco_held_cells {}
+    set ::eco_held_nets {}
 }
 
 # Cells added, removed, moved and resized against the start, fill apart

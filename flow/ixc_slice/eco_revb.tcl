@@ -37,6 +37,7 @@ foreach {flop source} $eco_new_flops {
 set fillers [take_fillers]
 place_new_cells $start
 put_back_fillers $fillers $start
+puts "eco: after placing the patch, [change_figures $start {}]"
 
 # Route the changed nets globally and time them on those routes
 set touched [touched_nets $start]
@@ -51,17 +52,19 @@ hold_outside_region $start new
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10 -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_last_gasp -skip_placing_again
+repair_timing -setup -skip_cell_moves -skip_last_gasp -skip_placing_again
 release_region
 
 # Repair setup and hold along the paths through them, in place
-# Cells of revision A keep their footprints here, so that none of them moves.
+# Cells of revision A only change threshold flavour here, which keeps their
+# width, so that none of them moves. The footprints of the kit's Liberty do
+# not keep the width.
 hold_outside_region $start paths
-repair_timing -setup -match_cell_footprint -skip_cell_moves -skip_buffer_removal -skip_remap \
-    -skip_gate_cloning -skip_last_gasp -skip_placing_again
-repair_timing -hold -hold_margin 10 -match_cell_footprint -skip_placing_again
+repair_timing -setup -sequence vt_swap -skip_placing_again
+repair_timing -hold -hold_margin 10 -skip_size_down -skip_cell_moves -skip_placing_again
 release_region
 limit_slvt 23 15
+puts "eco: after repair, [change_figures $start {}]"
 
 # Place the repair's cells and route their nets globally
 set fillers [take_fillers]
@@ -76,8 +79,19 @@ set fill_masters {}
 foreach tag $vt_tags { lappend fill_masters FILLER*_ASAP7_75t_$tag DECAP*_ASAP7_75t_$tag }
 filler_placement -prefix ECO_FILLER_ $fill_masters
 global_connect
+puts "eco: before detailed routing, [change_figures $start {}]"
+
+# Lock every placed cell while the router works, which otherwise moves some
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 check_wiring
 
