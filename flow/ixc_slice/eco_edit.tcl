@@ -436,6 +436,22 @@ proc take_fillers {} {
     return $fillers
 }
 
+# Lock every placed cell of the start that still stands in its place
+proc lock_start_cells {start} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [same_place $start $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
+proc unlock_cells {held} {
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 # Place every new, resized or moved cell, with the others locked
 proc place_new_cells {start} {
     set held {}

@@ -47,22 +47,31 @@ estimate_parasitics -global_routing
 puts "eco: after the patch, before repair, [dict get [slack_figures] text]"
 
 # Repair slew, load and setup on the new cells alone
+# Revision A's cells stay locked through repair, whose own legalization
+# otherwise shifts some of them, clock buffers too.
 global_route -start_incremental
+set locked [lock_start_cells $start]
 hold_outside_region $start new
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10 -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_cell_moves -skip_last_gasp -skip_placing_again
 release_region
+unlock_cells $locked
 
-# Repair setup and hold along the paths through them, in place
-# Cells of revision A only change threshold flavour here, which keeps their
-# width, so that none of them moves. The footprints of the kit's Liberty do
-# not keep the width.
+# Swap threshold flavours along the paths through them
+# A flavour swap keeps the cell's width, so nothing moves. The footprints of
+# the kit's Liberty do not keep the width, so no other resize is allowed.
 hold_outside_region $start paths
 repair_timing -setup -sequence vt_swap -skip_placing_again
+release_region
+
+# Repair hold with revision A's cells locked
+set locked [lock_start_cells $start]
+hold_outside_region $start paths
 repair_timing -hold -hold_margin 10 -skip_size_down -skip_cell_moves -skip_placing_again
 release_region
+unlock_cells $locked
 limit_slvt 23 15
 puts "eco: after repair, [change_figures $start {}]"
 
