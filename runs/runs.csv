@@ -30,3 +30,4 @@ homam_ixc_route_1b,homam_ixc,detailed route,56.4,0.0,5.5,0,0,257093
 homam_ixc_route_1c,homam_ixc,detailed route,51.6,0.0,5.4,0,0,257093
 homam_ixc_route_2,homam_ixc,detailed route,-51.3,-266.7,3.6,0,0,339203.7
 homam_ixc_signoff_1,homam_ixc,sign-off,-104.2,-848.5,-92.1,0,see record,339203.7
+slice-eco-b-1,ixc_slice_b,ECO detailed route,-41.4,-2526.1,10.3,0,0,23607.9

@@ -19,7 +19,8 @@ slice. `doc/images/ixc_slice_final.png` shows the routed slice of run
 
 ## Targets and results
 
-Revision A only; revision B has not been built. The RTL is frozen at commit
+Revision A only; revision B's ECO runs but is not yet equivalent to its RTL
+(see `runs/slice-eco-b-1.rst`). The RTL is frozen at commit
 `d55663e`; `tests/golden/workload_trace.txt` is the sustained workload's port
 trace from that RTL, and `make check-golden-trace` compares a build with it
 cycle for cycle. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold,
@@ -49,7 +50,7 @@ sign-off's bench at both levels.
 | Cells, slice | planned 22,000 (24 to 48 contexts) | 25,261 at synthesis with 24 contexts; 35,719 placed | `slice-signoff-2` |
 | Cells, top's own logic | planned 16,000 | 22,778 at synthesis; 59,080 placed | `top-synthesis-1`, `homam_ixc_route_2` |
 | Top's die | L-shape about 500 x 700 um | 488.6 x 700.1 um, notch from (240.2, 358.0) | `homam_ixc_route_2` |
-| Cells moved by the ECO | at most 300 | not built | |
+| Cells moved or removed by the ECO | at most 300 | 1 moved, 235 removed (flow's count); netlist not equivalent | `slice-eco-b-1` |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS | `slice-signoff-2` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, failures listed in `signoff/pending` | `homam_ixc_signoff_1` |
 
@@ -99,7 +100,11 @@ Open:
   retry turn of the contexts waiting for a miss entry, in slice 7) changes
   only the order of retries, which neither the specification nor the
   interface fixes, so no check has an expected value for it.
-- Revision B and its ECO have not been started.
+- Revision B: `make eco-slice-b` applies the patch to revision A's routed
+  slice and routes it clean, moving 1 and removing 235 of revision A's cells,
+  but eqcheck finds its netlist different from the patched RTL and setup
+  misses by 41.4 ps at SS (`runs/slice-eco-b-1.rst`). The top has not been
+  built with it.
 
 ## Tools
 
