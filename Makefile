@@ -157,6 +157,7 @@ signoff-top: $(TOP)/final/homam_ixc.gds
 signoff:
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-slice-b || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
