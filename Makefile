@@ -243,9 +243,14 @@ model-tools:
 model: model-tools
 	$(MAKE) -C model model
 
+# Revision B: the frozen RTL with the ECO's patch applied, and its checks
+include eco/revision_b.mk
+
 include flow/homam_ixc/rules.mk
 include flow/ixc_slice/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
+include flow/handoff.mk
+include eco/revision_b_bench.mk
 
 FORCE:

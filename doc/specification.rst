@@ -38,7 +38,7 @@ Port              Dir   Width Description
 ``miss_line``     out   26    Line address
 ``miss_id``       out   4     Miss entry
 ``fill_valid``    in    1     Registered beside the slice by the top
-``fill_ready``    out   1     Revision A: low while the fill register is held
+``fill_ready``    out   1     Low in reset, and in revision A while held
 ``fill_id``       in    4     Miss entry of the fill
 ``fill_err``      in    1     AXI error or missing RLAST
 ``fill_data``     in    512   Line, valid in the cycle of ``fill_valid``
@@ -64,15 +64,16 @@ Index       Access Description
 0x00 + *r*  W      Policy of region *r* (``cfg_wdata[45:0]``)
 0x00 + *r*  R      Policy bits [31:0] of region *r*
 0x20 + *r*  R      Policy bits [45:32] of region *r*, zero-extended
-0x40        W      Bit 0: start a tag flush. Bit 1: counter enable.
-                   Bit 2: clear the counters
-0x40        R      Bit 0: flush or tag clear running. Bit 1: counter enable
+0x40        W      Bit 0: start a tag flush
+0x40        R      Bit 0: flush or tag clear running
 0x41        R      Probes accepted
 0x42        R      Probes that found a covering node
 0x43        R      Miss entries allocated
 0x44        R      Walk steps started
-0x45        R      Cycles counted while enabled
 =========== ====== ==========================================================
+
+The counters run from reset and wrap at 2\ :sup:`32`. A throughput window is
+measured as the difference of two reads of the step counter.
 
 A configuration access takes one cycle. Only a policy access takes the policy
 macro's port from the probe path, for that cycle. Reads of the control word and
@@ -164,13 +165,12 @@ entry's line, waiting for a resource. The source of a ready context's next step
 is one of: a node slot, the fill register, an error, a fetch to retry, an answer
 to send.
 
-S1, pick. In priority order: (revision B only) the first waiter of the entry
-named by ``fill_id`` when ``fill_valid`` is high at the slice port; the oldest
-ready context, chosen by the age matrix; the head of P3. A context becomes the
-youngest when it becomes ready. In a cycle in which S2 writes a slot of the node
-store, nothing but the revision B fill pick may be picked, because the node
-store's port is taken. The pick addresses the context register file with its
-index and the node store with its slot.
+S1, pick. In priority order: (revision B only) the fill pick described under
+*Revision B*; the oldest ready context, chosen by the age matrix; the head of
+P3. A context becomes the youngest when it becomes ready. In a cycle in which
+S2 writes a slot of the node store, nothing but the revision B fill pick may be
+picked, because the node store's port is taken. The pick addresses the context
+register file with its index and the node store with its slot.
 
 S2, compare. The context row and the node row arrive (from the node store, or
 from the fill register). The key-compare unit compares the compare value with
@@ -232,8 +232,8 @@ State      Meaning
 free       Unused
 issue      Allocated; its read waits for the miss port
 pending    The read is outstanding
-filled     Revision A: the line is in the fill register, waiting for the
-           first waiter's step
+filled     The line is in the fill register, waiting for the first
+           waiter's step (exactly one cycle in revision B)
 tag write  The line is in its slot (or was not cached); the tag write or
            invalidation waits for the tag port
 kept       The line stays in its slot until the slot or entry is reused
@@ -277,9 +277,8 @@ source, and takes its turn by age. ``fill_ready`` is low from the cycle in which
 register, and the top launches a beat to a slice only while its ``fill_ready`` is
 high.
 
-Revision B: the first waiter is picked in the cycle in which ``fill_valid`` is
-seen, and its step reads the register in the next cycle. ``fill_ready`` is
-always high, and the register takes a fill every cycle.
+Revision B: the register takes a fill in every cycle, as described under
+*Revision B*.
 
 Tag flush and tag clear
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,28 +344,384 @@ Top
 Resets
 ------
 
-Each domain has a reset synchronizer at the top. The slice receives the core
-reset already synchronous to ``clk``, retimed by a register near each slice. All
-other flops use synchronous resets, because the kit's scan flops have no reset
-pin. The AXI port state (AR register, outstanding count, epoch, drain count) is
-reset only while both synchronized resets are asserted.
+Each domain has a reset synchronizer at the top (``ixc_reset_sync``). It is
+built from two of the kit's flops with asynchronous clear and preset
+(``DFFASRHQNx1``), so its output is asserted as soon as the pin falls, with or
+without a running clock, and is released at the second rising edge of its
+clock at which the pin is sampled high. The slices and the lane ports take the
+core reset through retiming registers of the same kind (``ixc_reset_retime``),
+which are asserted with the synchronized reset and released one edge after it.
+All other flops use synchronous resets, because the kit's scan flops have no
+reset pin. They are cleared at the first clock edge after their reset is
+asserted.
+
+======================== ============================ ======================================
+Reset                    Source                       Resets
+======================== ============================ ======================================
+``core_rst_n``           ``u_core_reset`` (``clk``)   The top's core-domain logic
+``ahb_rst_n``            ``u_ahb_reset`` (``hclk``)   The AHB port
+``ahb_rst_core_n``       ``u_ahb_reset_core``         Only the power-up detection
+                         (``clk``)
+``power_rst_n``          A register of the OR of the  The AXI port state (AR register,
+                         two above                    outstanding count, epoch, drain count)
+``slice_rst_n[i]``       ``u_slice_reset_i``          Slice *i*
+``lane_rst_n``           ``u_lane_reset``             The lane handshakes at the pins
+``hresetn`` (pin)        Direct                       ``u_ahb_if.address_taken``
+======================== ============================ ======================================
+
+The AHB port takes a transfer whose address phase is sampled at the first or
+second edge after ``hresetn`` rises, while ``ahb_rst_n`` is still asserted. Its
+state machine skips its reset at an edge that samples an address phase, and at
+the next edge while ``address_taken`` records that phase, so the data phase is
+kept. ``address_taken`` is a register of the same kind as the synchronizers
+(``ixc_clear_register``), cleared by the ``hresetn`` pin itself and held
+released in test mode. It is cleared as soon as the pin falls, so the state
+machine returns to idle at the first edge in reset from any start state. The
+clear is released asynchronously to ``hclk``, so the edge nearest the release
+may miss the cell's recovery or removal time. The master drives IDLE while
+``hresetn`` is low and can leave IDLE only after an edge at which it has seen
+the reset released, so the register's input equals its cleared value at that
+edge, and either outcome leaves the register cleared.
+
+``power_rst_n`` falls at the first edge after ``core_rst_n`` and
+``ahb_rst_core_n`` are both asserted, which happens only at power-up, and is
+released one edge after the first of them. It is an ordinary register, so the
+two resets never meet at an asynchronous pin. The slices and ``lane_rst_n``
+leave reset one cycle after ``core_rst_n``, in the cycle in which
+``lane_req_ready`` first rises.
+
+Because the synchronous registers behind the ports are cleared only at the
+next clock edge, the handshakes at the pins are gated by the asynchronously
+asserted resets. ``lane_req_ready`` and ``lane_rsp_valid`` are low while
+``lane_rst_n`` is asserted, and ``axi0_arvalid`` and ``axi1_arvalid`` while
+``core_rst_n`` and ``ahb_rst_core_n`` are both asserted. A core reset alone
+does not gate the AR channel, so an AR that is being offered stays valid until
+it is accepted.
+
+In test mode (``test_mode`` = 1) every synchronizer and ``address_taken`` are
+held released, so the retiming registers behind them are released too. None
+of these registers is a scan flop, and none lies on a chain.
 
 Scan and clock gating
 ---------------------
 
 Full scan covers both domains. Clock gates are the kit's ICG cells behind
-``ixc_icg``, with the test enable tied to ``scan_en``. The slice has 4 chains.
-The top has 8, and chain *i* passes through the 4 chains of slice *i*. No chain
-ends on a synchronizer's first stage.
+``ixc_icg``, with the test enable tied to ``scan_en``. The flops are swapped to
+their scan twins on the floorplan and stitched by location after the first
+global placement. The slice has 4 chains. The top has 8, and chain *i* runs as
+follows:
+
+#. from ``scan_in[i]`` into ``scan_in[0]`` of slice *i*, with no top flop
+   between them, as the RTL connects it,
+#. through the slice's 4 chains in series, as the RTL connects them,
+#. from the slice's ``scan_out[3]`` through the top's own flops, in a tour
+   from the slice's pin edge to a flop near the scan output,
+#. to ``scan_out[i]``.
+
+The stitch thus rewires only the top's scan outputs. The AHB domain's flops
+form one run on the chain whose slice is nearest to them, entered from a held
+acknowledge register and left from a held request register, so the chain
+changes clock twice.
+
+Where a chain passes from a flop of one clock to a flop of the other, the
+stitch inserts a lockup latch (``DLLx1``), named ``scan_lockup_<chain>_<n>``
+with *n* counted along the chain. The latch is clocked by the launching flop's
+clock and is open while that clock is low, so the next flop takes the bit half
+a shift period after it was launched, and the clock trees of the two domains
+may differ by nearly that much in shift mode. A latch adds no stage to the
+chain. In functional mode the paths from the latches are not timed, because
+they carry scan data alone.
+
+The stitch writes a record of each chain (``scan_chains.txt`` beside the
+placed layout) that lists its members in order: the slice, the top's flops and
+the lockup latches. The scan shift check counts a chain's stages from this
+record, with every scan flop inside the slice, and compares them with the
+delay at which the chain returns its pattern.
+
+====== ========= ========== ============== =========
+Chain  Slice     Top flops  Lockup latches Stages
+====== ========= ========== ============== =========
+0 to 4 4,688     879        0              5,567
+5      4,688     964        2              5,652
+6, 7   4,688     879        0              5,567
+====== ========= ========== ============== =========
+
+No chain ends on a synchronizer's first stage: the last flop of every chain is
+a core flop chosen away from the synchronizers.
 
 Revision B
 ----------
 
-Revision B lets the first waiter of a fill take the pick ahead of older ready
-contexts, in the cycle in which ``fill_valid`` reaches the slice, so the fill
-register takes a fill every cycle and never back-pressures a read port. Its
-change is confined to the pick: the priority pick, the suppression of revision
-A's ready marking on landing, and ``fill_ready`` tied high.
+Revision B is an ECO of the slice's pick. It lets the first waiter of a fill
+take S1 ahead of older ready contexts, in the cycle in which ``fill_valid``
+reaches the slice, so the fill register never has to hold a line and
+``fill_ready`` never falls after reset. Both revisions are built and handed
+over. Revision A's RTL and scripts are frozen, and revision B's RTL is made by
+applying the patch in ``eco/`` to a copy of them (``make revb-rtl`` writes it to
+build/revb/, with file lists for the slice, the top and the testbench). The
+ports, the macros and every other pipeline stage are the same in both
+revisions.
+
+Pick rule
+~~~~~~~~~
+
+In revision B, S1 takes the first of the following:
+
+1. The fill pick: the first waiter of the entry named by ``fill_id``, when
+   ``fill_valid`` is high and ``fill_err`` is low. The waiter reads no slot,
+   so it is taken even in a cycle in which S2 writes a slot of the node
+   store.
+2. Nothing, in a cycle in which S2 writes a slot, because the node store's
+   port is taken.
+3. The oldest ready context, chosen by the age matrix.
+4. The head of P3.
+
+The first waiter was waiting for its line, not ready, so the fill pick leaves
+the age order alone. A ready context that loses S1 to the fill pick keeps its
+place and is picked in the next cycle that has no fill pick and no slot write.
+A context taken by the fill pick leaves the waiting state at once, and enters
+the age order as the youngest only if its step ends *ready again*.
+
+Lookahead read of the fill port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers ``fill_valid``, ``fill_id`` and ``fill_err`` beside the slice
+and drives ``fill_data`` from its own register in the same cycle (cycle *t*
+below). The slice reads these ports before any register of its own. The
+entry's first waiter is held in flops of the miss queue, so the pick needs no
+memory read. The pick does not look at the entry's state, because its 16-to-1
+multiplexer would delay P3 and the probe port, which wait for the pick. It
+relies on the rule that every fill names a pending entry of the slice, which
+the top keeps by dropping read data of an earlier epoch and which the miss
+queue asserts in simulation.
+
+======= ===================================================================
+Cycle   What happens
+======= ===================================================================
+*t*     ``fill_valid`` is seen. The entry becomes *filled*. The fill pick
+        addresses the context register file with the first waiter's index.
+        At the end of the cycle the line is loaded into the fill register,
+        with the entry's index, slot flag and slot.
+*t* + 1 The waiter's S2 reads its row and the fill register. If the entry has
+        a slot, the line is written into it through the node store's port.
+        The entry moves to *tag write*, or is freed if it has no slot. A
+        fill in this cycle is loaded only at its end, after the read.
+*t* + 2 The other waiters are ready, with the slot as their source, and can
+        be picked. Ordinary picks resume unless another slot is written.
+======= ===================================================================
+
+The fill register therefore takes a fill in every cycle. ``fill_ready`` is
+driven from a register that is low while ``rst_n`` is asserted and high from
+the first cycle after the reset ends, so in revision B it is also one of the
+outputs driven from a register. The top is the same in both revisions. It
+still launches a beat to a slice only while that slice's ``fill_ready`` is
+high, which in revision B holds in every cycle after the reset, so its R path
+never waits on a slice and its database needs no change. The waiter's row was written by its own S3
+when it allocated the entry, a read's round trip before, so S3's bypass is
+never needed for the fill pick.
+
+One insert at a time
+~~~~~~~~~~~~~~~~~~~~
+
+A fill that is written into a slot leaves its entry in the *tag write* state,
+where the tag write waits for the tag port. The port takes one entry at a time,
+lowest index first, ahead of the probes' reads in P1, and uses two consecutive
+cycles (read, then write). Several entries can wait at once, up to all 16, and
+each keeps its way reserved while it waits. P2 therefore never selects the way
+and no new miss takes it as a victim, which is the hold of probes to that set.
+A walk whose child line is in a waiting entry is ready again on its slot,
+because the slot already holds the line. Nothing waits in the fill register.
+Because the tag port serves the tag writes first, a burst of inserting fills
+to one slice delays its new probes by two cycles for each fill, while the
+walks already in the slice go on.
+
+Slot write and the node port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot write takes the node store's port in the fill step's S2, ahead of
+ordinary picks and first steps, which would read the node store in that cycle.
+Only the next fill pick can share that cycle. A fill whose entry has no slot
+writes nothing, and ordinary picks resume in *t* + 1.
+
+Special cases
+~~~~~~~~~~~~~
+
+Fills in consecutive cycles at inserted levels
+  With fills for entries A and B in cycles *t* and *t* + 1, both with slots,
+  A's waiter is picked in *t* and B's in *t* + 1. A's slot is written in
+  *t* + 1 and B's in *t* + 2, each line read from the fill register in the
+  cycle after it landed. Ordinary picks are held in *t* to *t* + 2 and resume
+  in *t* + 3. Both entries then wait in *tag write*, and the tag port writes
+  their sets one after the other, lower entry first, two cycles each.
+
+Fill for an entry with merged waiters
+  The waiters that joined the entry by the end of cycle *t* (a walk that
+  merges in S2 in cycle *t* still sees the entry pending) are woken by the
+  first waiter's S2 in *t* + 1 and are ready from *t* + 2 on the slot. They
+  enter the age order behind every context that was already ready. A walk
+  whose S2 comes after *t* + 1 finds the entry in *tag write* or *kept* and is
+  ready again on the slot. An entry without a slot has no merged waiters.
+
+Error fill
+  A fill with ``fill_err`` high is not picked. The entry fails at once (to
+  *tag write*, which only invalidates its way, or to free if it has no slot),
+  and every waiter, the first included, is woken in *t* + 1 with the error as
+  its source. They are ready from *t* + 2 and answer with status *error*. The
+  register is loaded but never read.
+
+Flush during a fill
+  A flush clears the insert and matchable flags of every live entry but keeps
+  its slot. A fill pick in or after the flush's first cycle still reads the
+  fill register, and the step still writes the line into the reserved slot.
+  The tag write then invalidates the way, and the entry is freed instead of
+  kept. The first waiter and the merged waiters finish their walks on that
+  line, as every walk accepted before the flush may, and insert nothing more.
+
+Core reset with reads outstanding
+  While ``rst_n`` is asserted ``fill_ready`` is low and every entry is free.
+  The top drops the data of reads issued before the reset and clears the
+  ``fill_valid`` registers beside the slices, so no fill of an old read
+  reaches a slice after the reset. This matters more in revision B, because
+  the fill pick does not check the entry's state: a stale fill would start a
+  step for whatever context the entry last named.
+
+All contexts waiting
+  When no context is ready, S1 takes fill picks and first steps from P3 only.
+  Each fill starts its first waiter's step without passing through the age
+  order, so a fill is never delayed by the state of other contexts. The step
+  reads the register even if it then waits for a miss entry or a response
+  slot.
+
+Fill beat in the same cycle as a pick of an older context
+  The fill pick wins. The older context stays ready with its age and is
+  picked in *t* + 1 if the fill's entry has no slot, or in *t* + 2 if it has
+  one, unless further fills come first. A fill takes as many S1 cycles as its
+  first waiter's step takes in revision A (one, and one more for the slot
+  write), only in the cycles right after it lands, so the ready contexts and
+  the head of P3 wait that much longer.
+
+Implementation
+~~~~~~~~~~~~~~
+
+============================ ==================================================
+Module                       Change
+============================ ==================================================
+``ixc_step``                 S1 takes the fill pick first. The fill pick
+                             drives the row read, the picked context, S2's fill
+                             flag (``s2_fill``) and S2's slot-write flag
+                             (``s2_write``), and counts as a step. The age
+                             pick is not taken in that cycle.
+``ixc_ctx_state``            No ready marking on a landing without error. The
+                             fill pick makes its context busy and ends its
+                             wait for a line, apart from the age pick, so that
+                             ``fill_id`` does not reach the age matrix.
+``ixc_miss_queue``           The first waiter of the entry named by
+                             ``fill_id`` is an output of the cycle, no longer
+                             registered.
+``ixc_fill``                 The hold of the register is removed. The line is
+                             loaded on every ``fill_valid``, and ``fill_ready``
+                             comes from the ``free_next`` register.
+``ixc_slice``                Connections
+============================ ==================================================
+
+The patch adds no flop. The architecture plan estimated two, but S2 already
+holds a fill flag and a slot-write flag in revision A, and revision B only
+changes what sets them. The patch removes six flops: ``held`` in the fill
+register and the five bits of ``landed_first`` in the miss queue, which
+registered the first waiter for a ready marking a cycle after the landing.
+``free_next`` stays, with its input tied high after reset.
+
+Two paths are new. ``fill_valid`` and ``fill_err`` gate every other pick, P3's
+pop and through it the probe port's buffer. ``fill_id`` selects the first
+waiter through a 16-to-1 multiplexer of five bits and reaches the context
+register file's read address and the waiter's state flops. Synthesis of both
+revisions at SS, with the same script and thread count (``make synth-slice``
+and ``make revb-synth-slice``), gives:
+
+==================================== ============== ==============
+Figure                               Revision A     Revision B
+==================================== ============== ==============
+Cells, macros included               25,272         25,236
+Registers                            4,688          4,682
+Area, macros included                10,955.1 um2   10,949.0 um2
+LVT, RVT, SLVT share                 9.0, 82.0,     10.6, 80.0,
+                                     9.0%           9.3%
+Worst slack, synthesis's own         -142.1 ps      -195.6 ps
+Total negative slack                 -20,418 ps     -22,656 ps
+Worst path from a fill port          -96.5 ps       -106.6 ps
+==================================== ============== ==============
+
+These are the synthesis tool's own estimates without wires. In both
+revisions the worst path runs from ``cfg_valid`` into the probe port's
+buffer, whose enable waits for P3's room after the pick. Revision A's worst
+fill port path ends at the fill register's hold, and revision B's at the
+probe port's buffer through P3's pop. The net change of 36 cells hides the
+ECO's true size, because synthesis restructures the logic around the change.
+With the touched modules kept as blocks, ``ixc_step`` grows by 97 cells and
+``ixc_ctx_state``, ``ixc_miss_queue`` and ``ixc_fill`` lose 70 between them.
+The ECO's own count of changed cells on the routed database is the figure to
+hold against the limit of 300.
+
+Verification
+~~~~~~~~~~~~
+
+You run every testbench run of revision A on the patched copy with
+``+revision_b``: ``make revb-bench`` in the four-state simulator and
+``make revb-verilate`` in Verilator. With ``+revision_b`` the AXI model fails a
+run in which ``axi*_rready`` is low while a beat waits, outside a reset. The
+kept port trace of the workload applies to revision A only. The step pipeline
+model checks revision B's pick in five configurations (``make model``), with
+fills in any cycle, back to back and beside older ready contexts, error fills,
+a flush and a core reset, and found no error. The revision B runs must also
+cover the cases below, at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Case
+     - Stimulus
+     - Outcome
+   * - Fills in consecutive cycles at inserted levels
+     - Withhold fills until one slice has 16 reads outstanding for lines of
+       inserted levels in different sets, then return them back to back
+       with the shortest latency.
+     - ``rready`` never low. Every walk answers correctly, and probes after
+       the burst hit the inserted lines.
+   * - Merged waiters
+     - Three or more lanes probe keys under one uncached node of an
+       inserted level, one cycle apart.
+     - One AXI read for the line. Every walk answers, with the same
+       result for equal keys.
+   * - Error fill with merged waiters
+     - As above, with an error response for the shared line.
+     - Every waiting walk answers *error*. A later probe reads the line
+       again.
+   * - Flush during fills
+     - Start a flush while reads of inserted levels are outstanding and
+       return them during the sweep. The memory model changes the nodes.
+     - Walks accepted before the flush answer. Walks accepted after it see
+       only the changed nodes.
+   * - Core reset with reads outstanding
+     - Assert ``rst_n`` alone with reads outstanding and return their data
+       after the reset, while new misses reuse the same entries.
+     - Old data is dropped, new walks answer correctly, and a probe in the
+       first cycle after the reset is accepted.
+   * - All contexts waiting
+     - Fill all 24 contexts of one slice with misses to distinct lines,
+       withhold the fills, then return them in one burst.
+     - Every walk answers. ``rready`` never low.
+   * - Fill beside older ready walks
+     - Mix hits and misses in one slice so that fills land while other
+       walks are ready.
+     - Every walk answers correctly. The order of responses is free.
+   * - Slot reuse behind a kept line
+     - A walk becomes ready again on a kept line in the cycle in which a
+       new miss takes that line's slot as its victim, and the new miss's
+       fill returns with the shortest latency.
+     - The walk answers from the line it asked for. The step pipeline
+       model finds this case when S2 does not exclude such an entry
+       (fault 9).
 
 Floorplan
 ---------
@@ -506,6 +861,67 @@ slice's ``clk`` pin earlier than to its own registers by that delay, so the
 registers of both levels share one mean clock arrival. The project's own
 script measures skew and insertion delay at each level and flat.
 
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
+
+The top's clock structure is placed by script from the floorplan. A trunk of
+``BUFx16f`` buffers runs from a root buffer at the ``clk`` pin on the west
+edge to a node in the middle of the hub, and from there to a node beside
+each slice's clock pin: north to slices 2 and 3, south down the west column
+to slices 4, 1 and 0, and east across the hub and the strip to slices 7, 6
+and 5. Each node feeds the next one along its column. A slice's pin hangs on
+its node through a ``BUFx8`` leaf buffer. The top's own registers fall into
+clusters around seeds (beside each slice pin, the quarters of the hub, the
+halves of the strip and the foot of the channel between the columns), and
+every cluster has a tap buffer at its middle, with a tree of its own built
+by the tree builder. The registers beside a slice hang on that slice's node,
+so that the slice and its neighbours part only at the last node. The hub's
+and the strip's clusters hang on a registers node in the hub behind one
+shared delay chain. The clock gates of a cluster have a tap of their own, and
+each gate drives its registers through one ``BUFx16f`` for every compact
+group of up to 64, so that the gate is clocked one buffer ahead of them. The
+trunk's nets are routed on M6 and M7 at double width and spacing.
+
+The expected figures follow from the die at SS. The longest branch, from the
+pin to slice 5, is about 730 um and has seven trunk stages and the leaf
+buffer. A ``BUFx16f`` driving 150 um of double-width M7 (about 30 fF) takes
+about 31 ps, and the wire with its vias about 15 ps more, so with the 5%
+late derate the branch takes about 8 x 50 ps, or 400 ps, to slice 5's pin.
+Every other slice pin is brought to that time by ``BUFx4`` delay buffers of
+about 24 ps before its leaf. The registers must come one slice insertion
+delay later, at about 400 + 240 = 640 ps. Each cluster reaches that time
+through delay buffers before its tap, the hub's and strip's mostly in their
+shared chain. Skew is set by three parts: the tree builder's bound within a
+tap (20 ps), the step of a delay buffer, which leaves a cluster or a leaf
+group up to 19 ps early or 5 ps late of its aim, and the difference between
+the global routes, on which the tree is balanced, and the extracted wires.
+The expected skew at SS is therefore about 40 ps over the top's registers,
+under the 50 ps limit, and the slice pins lead by 240 to 255 ps, since the
+lead is aimed 8 ps above the plan. Note that a delay buffer speeds up more
+from SS to FF than a trunk stage with its wire, so clusters that are lined
+up at SS part at FF. The shared chain keeps that part common to the hub's
+and strip's clusters, where the port registers stand.
+
+The measured figures come from the project's clock check on the extracted
+wires of run 13 in the run record "Top clock on the integrated design: hold,
+shift crossings and skew". Sign-off and the clock check extract the wires
+from the written DEF, and on those the east branch comes out 16 to 25 ps
+slower than on the global routes that the tree is balanced on, while the
+west stays within 5 ps. The tree stage therefore aims everything on the west
+branch and in the hub 28 ps later. The widest spread is inside the hub's and
+the strip's gate clusters, whose registers are lined up in whole delay
+buffers.
+
+======================================= ============ ====================
+Figure at SS                            Expected     Measured
+======================================= ============ ====================
+Slice 5's pin                           400 ps       430.0 ps
+Registers, mean insertion delay         640 ps       685.0 ps
+Skew over the registers and slices      40 ps        49.8 ps
+Slice pins ahead of the registers       240 to 255   244.3 to 257.6 ps
+======================================= ============ ====================
+
+
 Port budgets count from the mean clock arrival at the registers. The top's
 budgets are the specification's targets.
 
@@ -590,17 +1006,27 @@ Level   Layers     Use
 Slice   M1, M2     Cell rails
 Slice   M5         Straps, with straps across each macro's M4 supply pins
 Slice   M6         Straps, and the slice's supply pins
-Top     M7         Straps over the slices, joined to their M6 pins
-Top     M8, M9     Mesh fed from the bumps
+Top     M1, M2     Cell rails in the hub, the strip and the channels
+Top     M5, M6     Straps every 10.8 um per rail where the top has cells
+Top     M7         A VSS and VDD pair every 21.6 um and one on the middle
+                   of each slice column, joined to the slices' M6 pins at
+                   every crossing
+Top     M8, M9     Mesh of 1.5 um straps every 5.0 um per rail, fed from the
+                   bumps
 ======= ========== ==========================================================
 
-The bumps stand at a 40 um pitch for each rail, about 150 per rail over the L
-(an estimate from the bounding box). They are given to the sign-off as source
-points under each pad.
+The bumps stand at a 40 um pitch for each rail, 150 for VDD and 156 for VSS
+over the L. VSS's bumps are offset from VDD's by 22.5 um in both directions,
+half a bump pitch and half a mesh pitch, so that they land on VSS straps.
+Each bump has a 12 um pad, which lands on the three M9 straps of its rail
+below it. The sign-off is fed at every crossing of the rail's M8 and M9
+straps under a pad, nine points a bump. The bump columns are placed from the
+slices (see below), and the rows start 30 um above the core's south edge.
 
 The static drop is at most 3% per rail, 18.9 mV at 0.63 V. Because the drops
 of the two levels add, the slice is allowed 1% (6.3 mV) and the top 2%
-(12.6 mV). Macro power is counted as follows.
+(12.6 mV). The sign-off computes power and drop at the typical corner, where
+the top's 2% is 14.0 mV of 0.7 V. Macro power is counted as follows.
 
 ====================== ====== =========== ===========
 Macro                  Count  Each        Per slice
@@ -615,6 +1041,81 @@ Total                  11                 9.0 mW
 
 The 88 macros of the top thus count 72 mW. The cells' power is taken from the
 final netlist with its parasitics, on the activity of the sustained workload.
+
+Grid sizing
+~~~~~~~~~~~
+
+The slice's sign-off gives 47.4 mW for one slice on the sustained workload
+(run ``slice-signoff-2``), so each slice draws 67.7 mA per rail at 0.7 V.
+Over its 237.6 x 99.36 um that is a density *j* of 2.87 uA/um2, and the
+eight slices draw 542 mA per rail. The top's own cells drew about 14 mW in
+the top's first sign-off run (``homam_ixc_signoff_1``, 393 mW in all), nearly
+all of it in the hub and the strip, about 0.4 uA/um2.
+
+The sign-off takes these resistances for the kit:
+
+=========== ========================
+Layer       Resistance
+=========== ========================
+M6          0.38 ohm/sq
+M7, M8, M9  0.401 ohm/sq
+V6, V7      8.2 ohm a cut
+V8          6.3 ohm a cut
+=========== ========================
+
+*Mesh.* The top routes no signal above M7, so M8 and M9 are made as dense as
+the rules allow. A strap may be at most 2.0 um wide, and long straps over
+1 um wide must stand 1.0 um apart. Straps of 1.5 um with 1.0 um spacing give
+a pitch of 5.0 um per rail, which divides the bump pitch, and cover 30% of
+each layer for each rail. Each rail's mesh is therefore a sheet of about
+0.401 / 0.30 = 1.34 ohm/sq (*R*) in each direction. A bump feeds a
+40 x 40 um cell, 4.6 mA over a slice. For a sheet fed at points on a square
+lattice, the drop from a contact of radius *r* to the edge of its cell is
+about ``I R / 2π × (ln(b / r) - 1/2)``, where ``b = 40 / √π = 22.6 um``. With the
+pad's nine points (*r* about 6 um) this is 0.8 mV. A 1.6 um strap every 40 um
+per rail fed at one point (10 ohm/sq, *r* about 0.8 um), as in the first top
+layouts, gives 21 mV by the same estimate.
+
+*M7.* The strap is 0.544 um wide, the widest in M7's width table, so it has
+0.74 ohm/um. It collects the current of a strip of its pitch *p* and is fed
+by an M8 strap of its rail every 5.0 um, which gives a drop of
+``j p × 0.74 × 5.0² / 8``, 0.14 mV at *p* = 21.6 um. The slice's M6 pins
+(0.288 um, 1.32 ohm/um, one per rail every 2.7 um) bring the current sideways
+to the straps, for ``j × 2.7 × 1.32 × p² / 8``, 0.6 mV at 21.6 um. The
+pitch of the first top layouts, 21.6 um, therefore stays. Two needs add to
+it:
+
+- The drop analysis draws a slice's current from the middle of each of its
+  M6 pins, not along them, so the whole 67.7 mA rises near one line, the
+  slice's middle (x = 120.1 um in the west column, 368.5 um in the east). A
+  VSS and VDD pair is therefore added on each column's line, each strap
+  0.75 um from it, with a V6 array of 28 cuts (0.29 ohm) at each of the 35
+  pins of each rail. The 0.96 um gap inside the pair keeps about 12 M7
+  tracks free above the slice's ``clk`` pin, which is at the same x.
+- M7 is the top's only signal layer over the slices. A pair and the spacing
+  around its straps take about 23 M7 tracks, so the 12 pairs across a
+  slice leave about 3,400 of its 3,712 tracks. The busiest line across a
+  slice in run ``homam_ixc_route_2`` crossed 846 M7 wires. Every strap runs
+  the whole height of the core, so a route over a slice never meets a strap
+  where it enters a channel, where only M7 can turn it. With pairs every
+  10.8 um over the slices, one pair fell on each edge of the channel between
+  the columns, and the global routes beside slot 3 ran short of tracks.
+  Pairs that stopped at the slices' edges met the hub's straps instead, and
+  the global routes around slice 2 ran short.
+
+*Bumps.* VDD's bump columns stand 11.25 um west of the west slices' middle
+(x = 120.1 um) and VSS's 11.25 um east of it, so that each rail has a column
+equally near that line. The east slices' middle (x = 368.5 um) is 248.4 um
+further, so there VSS's column is 2.85 um east of it and VDD's 19.65 um
+west.
+
+*Hub and strip.* The top's own cells draw about a seventh of the slices'
+density. An M6 strap (1.32 ohm/um) that collects a 10.8 um strip between M7
+crossings 21.6 um apart drops ``0.4 uA/um2 × 10.8 × 1.32 × 21.6² / 8``,
+0.33 mV, so the hub and the strip keep the 10.8 um M5 and M6 straps of the
+first layouts. That is the average. At the hub's east edge, where the AXI 0
+port's buffers are packed and the last M5 strap stands 8 um from the edge,
+the drop came to 8.8 mV in run ``homam_ixc_pdn-1``, within the 14.0 mV.
 
 Sizes and margins
 -----------------
@@ -746,6 +1247,28 @@ simulator's random numbers, so the trace belongs to the simulator that wrote
 it, and a change of the testbench that draws them differently needs a new trace
 from the frozen RTL.
 
+Every run is also made in the four-state simulator (``make bench-four-state``),
+beside the sign-off command's runs in Verilator. The two simulators draw
+different random numbers from the same seed, so a run does not drive the same
+stimulus in both. A check must therefore hold for every stimulus that its run
+can draw. The full-contexts run, for example, withholds fills with no level
+below the root inserted, because a walk that merges into another walk's miss
+entry leaves an entry unused, and 24 contexts then need not fill all 16.
+
+Two runs are not in the sign-off command's list, which holds twelve at most.
+The power-up run is described below. The register-map run
+(``+test=register_map``, ``make bench-register-map``) reads the control
+register after reset, after a write of every bit except the flush bit, and just
+after a flush is started. It compares every slice's counters at the addresses
+of the register map with the testbench's counts. It then checks that writes to
+the counters and to the control register leave the counters unchanged, that an
+AHB reset alone keeps them and that a core reset alone clears them.
+
+A run that fails on the current RTL stays in and is listed in
+``signoff/pending`` under ``checks:`` and the make target's name, with the
+failing case. Such a target then passes with the row, and fails once its runs
+all pass, so that the row is removed.
+
 The miss queue, the fill register and the slot protocol are model-checked in
 Murphi before their RTL, in one model of the messages and one of the step
 pipeline, cycle by cycle, at the smallest size at which requests collide. They
@@ -759,11 +1282,15 @@ testbench run.
    * - Where
      - What runs
    * - CI (``bash .ci/run``)
-     - The sign-off command's lock, design and bench checks, with mutants,
-       and coverage from RTL freeze on. The flow through global placement of
-       the slice, and an equivalence proof of its last netlist. The sign-off
-       command's early checks on every level. The check of the placed design
-       against the floorplan and scan targets.
+     - The sign-off command's lock, design, bench, mutant and coverage
+       checks at both levels. Every run in the four-state simulator, with
+       the power-up and register-map runs. The flow through global placement of the slice,
+       and an equivalence proof of its last netlist. The sign-off command's
+       early checks on every level. The check of the placed design against
+       the floorplan and scan targets.
+   * - ``make bench-power-up-verilator``
+     - The power-up runs in Verilator from random initial values, outside
+       CI because the build takes several minutes
    * - ``make signoff``
      - Every level from a clean checkout to GDS, revision B included, the
        full sign-off at every level, and the project's own scripts. These are
@@ -773,3 +1300,57 @@ testbench run.
        count of cells that the ECO moves.
    * - ``make model``
      - The Murphi models, outside CI
+
+Power-up
+~~~~~~~~
+
+The power-up run (``+test=power_up``) starts the design from an arbitrary
+state with both reset pins falling before the first clock edge. With
+``+reset=both`` both pins are released after six cycles of ``hclk``, the core
+pin first. With ``+reset=core`` the core pin is held after the AHB reset has
+ended, and an AHB read in the first cycle after the AHB reset must get an ERROR
+response before the core pin is released 20 cycles of ``clk`` later. With
+``+reset=ahb`` the AHB pin is held for another 30 cycles of ``hclk`` while the
+lanes run. Requests wait on every lane through the reset.
+
+The testbench checks the ports in the middle of every cycle, from the first
+rising edge of each clock on, because every output comes from a register with
+a synchronous reset. While a domain is in reset, that is until the second
+rising edge of its clock at which its pin is sampled high, these must hold:
+
+==================================== =====================
+Port                                 Value
+==================================== =====================
+``lane_req_ready``                   0
+``lane_rsp_valid``                   0
+``axi0_arvalid``, ``axi1_arvalid``   0
+``axi0_rready``, ``axi1_rready``     0 or 1, never unknown
+``ahb_hreadyout``                    1
+``ahb_hresp``                        0 (OKAY)
+==================================== =====================
+
+The AHB values must also hold after the AHB reset until the first transfer
+starts. ``lane_req_ready`` must stay low in the cycle after the core reset
+ends, and be high on every lane after the third rising edge at which ``rst_n``
+is sampled high. Each waiting request must be taken at the next edge. No
+response and no AR may appear before a probe has been taken. The run then reads
+the identification register with its address phase sampled at the edge that
+ends the AHB reset, writes a policy and checks 240 probes and the counters.
+
+``make bench-power-up`` runs the three holds from random start states 1 to 3 in
+the four-state simulator, which keeps the design in two states for this.
+``make bench-power-up-verilator`` builds the testbench in Verilator with
+random initial values (``--x-initial unique``) and runs the same nine with
+``+verilator+rand+reset+2``, which also randomizes the testbench's own
+uninitialized variables. The sign-off command builds its bench the same way,
+so the run would start from a random state there too if it were listed with
+``+verilator+rand+reset+2`` among its plusargs.
+
+Verilator ends the top's resets early, so the Verilator runs fail while the
+four-state runs pass. It evaluates the kit's model of ``DFFASRHQNx1`` with
+blocking assignments at the clock edge, and every flop clocked at that edge
+then reads the cell's new output. The synchronizer's second stage, the
+retiming registers and the lanes' ready registers therefore all leave reset at
+the first edge at which the pin is sampled high. This does not depend on the
+phase of the cycle in which the pin rises. You must take the reset timing at
+the ports from the four-state simulator.

@@ -30,4 +30,21 @@ homam_ixc_route_1b,homam_ixc,detailed route,56.4,0.0,5.5,0,0,257093
 homam_ixc_route_1c,homam_ixc,detailed route,51.6,0.0,5.4,0,0,257093
 homam_ixc_route_2,homam_ixc,detailed route,-51.3,-266.7,3.6,0,0,339203.7
 homam_ixc_signoff_1,homam_ixc,sign-off,-104.2,-848.5,-92.1,0,see record,339203.7
+slice-signoff-3,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
+handoff-1,ixc_slice,hand-off read-back,24.1,0.0,10.1,,,23607.9
+handoff-1,homam_ixc,hand-off read-back,-37.9,-144.8,-45.6,,,339203.7
+revb-synthesis-1a,ixc_slice,synthesis,-171.3,-35166.3,,,,10945.9
+revb-synthesis-1b,ixc_slice,synthesis,-194.2,-48579.4,,,,10941.9
+revb-synthesis-1c,ixc_slice,synthesis,-195.6,-22655.7,,,,10949.0
+homam_ixc_pdn-1,homam_ixc,detailed route,-28.2,-116.5,-3.2,0,0,339203.7
+homam_ixc_clock_1_r4,homam_ixc,detailed route,17.6,0.0,5.1,0,0,339203.7
+homam_ixc_clock_1_r4,homam_ixc,sign-off (slack electrical),18.3,0.0,-557.3,0,not run,339203.7
+homam_ixc_clock_1_r8,homam_ixc,detailed route,-57.9,-400.0,-3.4,0,0,339203.7
+homam_ixc_clock_1_r8,homam_ixc,sign-off (slack electrical),-106.1,-2500,-525.3,0,not run,339203.7
+homam_ixc_clock_1_r10,homam_ixc,detailed route,24.1,0.0,-5.2,0,0,339203.7
+homam_ixc_clock_1_r10,homam_ixc,sign-off (slack electrical),-26.6,-85.6,-531.8,0,not run,339203.7
+homam_ixc_clock_2_r13,homam_ixc,detailed route,30.6,0.0,19.1,0,0,339203.7
+homam_ixc_clock_2_r13,homam_ixc,sign-off (slack electrical),11.9,0.0,17.9,0,not run,339203.7
+homam_ixc_clock_2_r14,homam_ixc,detailed route,19.6,0.0,18.5,0,0,339203.7
+homam_ixc_clock_2_r14,homam_ixc,sign-off (slack electrical),35.7,0.0,-1.9,0,not run,339203.7
 slice-eco-b-1,ixc_slice_b,ECO detailed route,-41.4,-2526.1,10.3,0,0,23607.9

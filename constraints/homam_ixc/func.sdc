@@ -75,8 +75,9 @@ set_output_delay {*}$core -min 0 $scan_outputs
 
 # Resets
 # rst_n and hresetn are asynchronous at their pins and enter through the reset
-# synchronizer of their domain. Each keeps a bound of one period of that domain
-# from the pin, and no hold check, since its timing to the clock is free.
+# synchronizer of their domain. hresetn also clears the AHB port's address_taken
+# register directly. Each keeps a bound of one period of that domain from the
+# pin, and no hold check, since its timing to the clock is free.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ahb 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
@@ -113,3 +114,14 @@ set_false_path -hold -from $held_request -to [get_clocks clk]
 # Error flag and read data, held while the acknowledge is high
 set_max_delay -ignore_clock_latency 1111 -from $held_ack -to [get_clocks hclk]
 set_false_path -hold -from $held_ack -to [get_clocks hclk]
+
+# Lockup latches
+# Where a chain changes clock it passes a lockup latch (scan_lockup_*) that
+# carries scan data alone. Its path into the other domain is a crossing in
+# this mode, bounded by one core period like the others, with no hold check.
+# The latches appear when the chains are stitched, after placement.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+    set_max_delay -ignore_clock_latency 1111 -from $lockups
+    set_false_path -hold -from $lockups
+}

@@ -19,8 +19,7 @@ slice. `doc/images/ixc_slice_final.png` shows the routed slice of run
 
 ## Targets and results
 
-Revision A only; revision B's ECO runs but is not yet equivalent to its RTL
-(see `runs/slice-eco-b-1.rst`). The RTL is frozen at commit
+Revision A only; revision B has no layout yet. The RTL is frozen at commit
 `d55663e`; `tests/golden/workload_trace.txt` is the sustained workload's port
 trace from that RTL, and `make check-golden-trace` compares a build with it
 cycle for cycle. Timing is at SS, 0.63 V, 100 C for setup and at FF for hold,
@@ -50,7 +49,7 @@ sign-off's bench at both levels.
 | Cells, slice | planned 22,000 (24 to 48 contexts) | 25,261 at synthesis with 24 contexts; 35,719 placed | `slice-signoff-2` |
 | Cells, top's own logic | planned 16,000 | 22,778 at synthesis; 59,080 placed | `top-synthesis-1`, `homam_ixc_route_2` |
 | Top's die | L-shape about 500 x 700 um | 488.6 x 700.1 um, notch from (240.2, 358.0) | `homam_ixc_route_2` |
-| Cells moved or removed by the ECO | at most 300 | 1 moved, 235 removed (flow's count); netlist not equivalent | `slice-eco-b-1` |
+| Cells moved by the ECO | at most 300 | not built | |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS | `slice-signoff-2` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, failures listed in `signoff/pending` | `homam_ixc_signoff_1` |
 
@@ -100,11 +99,11 @@ Open:
   retry turn of the contexts waiting for a miss entry, in slice 7) changes
   only the order of retries, which neither the specification nor the
   interface fixes, so no check has an expected value for it.
-- Revision B: `make eco-slice-b` applies the patch to revision A's routed
-  slice and routes it clean, moving 1 and removing 235 of revision A's cells,
-  but eqcheck finds its netlist different from the patched RTL and setup
-  misses by 41.4 ps at SS (`runs/slice-eco-b-1.rst`). The top has not been
-  built with it.
+- Revision B exists as an RTL patch (`eco/revision_b.patch`, applied by
+  `make revb-rtl`). Every testbench run passes on it in Verilator with
+  `+revision_b` (`make revb-verilate`), and `+test=full` fails in the
+  four-state simulator as in revision A (`make revb-bench`). Its ECO on the
+  routed slice, equivalence and sign-off have not been run.
 
 ## Tools
 
@@ -128,6 +127,7 @@ make model        # the Murphi models of the miss queue and the step pipeline
 make checks       # the project's own checks (SLVT, utilization, clock, flat timing, scan, four-state)
 make check-golden-trace   # the workload against the frozen RTL's port trace
 make signoff      # every level to GDS, sign-off of each, and the project's checks
+make handoff      # both revisions' hand-off views with their manifests, from the built layouts
 bash .ci/run      # the tests that CI runs
 ```
 
