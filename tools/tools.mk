@@ -21,6 +21,9 @@ layout = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 reference = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
 	--threads $(THREADS) --findings $(4)/in/findings.txt -o $(4)/in/ref.v $$(cat $(3)) > $(4)/reference.log 2>&1
 
+# $(call cone_proof,THREADS): the command that proves two netlists of cones equal, given their folder
+cone_proof = tclsh tools/cone_proof.tcl $(1)
+
 # $(call equivalence,TOP,CLOCKS,FOLDER): the checker refuses links and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/
 equivalence = tclsh tools/equiv_job.tcl $(1) "$(2)" $(THREADS) $(3) && \
