@@ -3,9 +3,9 @@
 import argparse
 import gzip
 import hashlib
-import json
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -14,11 +14,12 @@ parser.add_argument("--before", required=True, help="netlist of the routed datab
 parser.add_argument("--after", required=True, help="synthesized netlist of the changed RTL")
 parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for the pin directions")
 parser.add_argument("--liberty", action="append", default=[], help="cell Liberty, for the functions")
-parser.add_argument("--patterns", type=int, default=65536, help="random patterns of the simulation")
+parser.add_argument("--patterns", type=int, default=4096, help="random patterns of the simulation")
 parser.add_argument("--prefix", default="eco_b", help="prefix of the new cell and net names")
 parser.add_argument("--inserted", action="append", default=[],
                     help="outputs that the layout added, such as the scan outputs, which are left as they are")
-parser.add_argument("--search", help="file that keeps the substitutions found, for a rerun on the same netlists")
+parser.add_argument("--prove", required=True, help="command that proves the cones of a folder equal, given the folder")
+parser.add_argument("--proof-folder", required=True, help="folder of the proofs")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -307,10 +308,8 @@ class Simulation:
     def __init__(self, netlist):
         self.netlist = netlist
         self.values = {}
-        self.order = []
         for net in list(netlist.driver):
             self.evaluate(net)
-        self.position = {net: index for index, net in enumerate(self.order)}
 
     def inputs(self, net):
         name, pin = self.netlist.driver[net]
@@ -344,27 +343,8 @@ class Simulation:
                 stack.extend(missing)
                 continue
             self.values[net] = self.compute(net, self.values)
-            self.order.append(net)
             stack.pop()
         return self.values[start]
-
-    def fanout(self, nets):
-        # Logic nets after the given ones, in evaluation order
-        found = set()
-        stack = list(nets)
-        while stack:
-            net = stack.pop()
-            for name, pin in self.netlist.loads.get(net, []):
-                if name == "port":
-                    continue
-                master, pins = self.netlist.cells[name]
-                if kind(master) not in ("logic", "buffer"):
-                    continue
-                for other_pin, other in pins.items():
-                    if is_output(master, other_pin) and other not in found:
-                        found.add(other)
-                        stack.append(other)
-        return sorted(found, key=lambda net: self.position.get(net, -1))
 
 
 simulation_before = Simulation(before)
@@ -401,22 +381,10 @@ registers_after = {register(name) for name, (master, _) in after.cells.items() i
 removed_flops = sorted(name for name, (master, _) in before.cells.items()
                        if kind(master) == "flop" and register(name) not in registers_after)
 common = sorted(key for key in ends_after if key in ends_before)
-end_nets = defaultdict(list)
-for key in common:
-    end_nets[ends_before[key][2]].append(key)
 
 
-def mismatches(values):
-    return {key for key in common
-            if values.get(ends_before[key][2], simulation_before.values.get(ends_before[key][2]))
-            != simulation_after.values[ends_after[key][2]]}
-
-
-current = dict(simulation_before.values)
-changed = mismatches(current)
-for key in changed:
-    if key[2] == "CLK":
-        fail(f"the clock of {key[1]} changed")
+changed = {key for key in common
+           if simulation_before.values[ends_before[key][2]] != simulation_after.values[ends_after[key][2]]}
 print(f"eco_cones: {len(changed)} of {len(common)} endpoints changed, {len(added_flops)} registers added, "
       f"{len(removed_flops)} removed", flush=True)
 
@@ -435,8 +403,100 @@ def layout_net(net):
     return net
 
 
-# Nets of the new netlist in the changed cones whose values the frozen one lacks
-known = set(simulation_before.values.values())
+# Cones are proven equal by the equivalence checker: each pair of nets is one
+# output of two small netlists over the same registers, ports and macro pins
+source_names = {}
+
+
+def cone_body(netlist, nets, wire_prefix):
+    names = {}
+    body = []
+    seen_cells = set()
+
+    def name(net):
+        key = source_key(netlist, net)
+        if key is not None:
+            if key[0] == "const":
+                return "1'b1" if key[1] == "1" else "1'b0"
+            return source_names.setdefault(key, f"s{len(source_names)}")
+        return names.setdefault(net, f"{wire_prefix}{len(names)}")
+
+    stack = list(nets.values())
+    while stack:
+        net = stack.pop()
+        if source_key(netlist, net) is not None:
+            continue
+        cell = netlist.driver[net][0]
+        if cell in seen_cells:
+            continue
+        seen_cells.add(cell)
+        master, pins = netlist.cells[cell]
+        connections = []
+        for pin, other in pins.items():
+            if other is None:
+                continue
+            connections.append(f".{pin}({name(other)})")
+            if not is_output(master, pin):
+                stack.append(other)
+        body.append(f"  {master} c{len(body)} ({', '.join(connections)});")
+    for index, net in nets.items():
+        body.append(f"  BUFx2_ASAP7_75t_R o{index}_buffer (.A({name(net)}), .Y(o{index}));")
+    return body, list(names.values())
+
+
+def write_cones(path, body, wires, outputs):
+    ports = sorted(source_names.values()) + [f"o{index}" for index in outputs]
+    with open(path, "w") as handle:
+        handle.write(f"module cones ({', '.join(ports)});\n")
+        for port in sorted(source_names.values()):
+            handle.write(f"  input {port};\n")
+        for index in outputs:
+            handle.write(f"  output o{index};\n")
+        for wire in wires:
+            handle.write(f"  wire {wire};\n")
+        handle.write("\n".join(body) + "\nendmodule\n")
+
+
+def prove(pairs, label):
+    # Pairs of (frozen net, new net); returns the indices proven equal. Each
+    # run drops the outputs that the checker found different, until it passes.
+    folder = os.path.join(args.proof_folder, label)
+    os.makedirs(os.path.join(folder, "in"), exist_ok=True)
+    remaining = list(range(len(pairs)))
+    while remaining:
+        candidate, candidate_wires = cone_body(before, {index: pairs[index][0] for index in remaining}, "a")
+        golden, golden_wires = cone_body(after, {index: pairs[index][1] for index in remaining}, "b")
+        write_cones(os.path.join(folder, "in", "candidate.v"), candidate, candidate_wires, remaining)
+        write_cones(os.path.join(folder, "in", "golden.v"), golden, golden_wires, remaining)
+        differ = os.path.join(folder, "differ.txt")
+        if os.path.exists(differ):
+            os.remove(differ)
+        status = subprocess.run(f"{args.prove} {folder}", shell=True).returncode
+        if status == 0:
+            break
+        found = set()
+        if status == 1 and os.path.exists(differ):
+            with open(differ) as handle:
+                found = {int(word[1:]) for word in handle.read().split() if re.fullmatch(r"o\d+", word)}
+        if not found:
+            fail(f"the proof of {label} gave no answer (status {status}, {folder})")
+        remaining = [index for index in remaining if index not in found]
+        print(f"eco_cones: {label}: {len(found)} outputs differ, {len(remaining)} left to prove", flush=True)
+    print(f"eco_cones: {label}: {len(remaining)} of {len(pairs)} pairs proven equal", flush=True)
+    return set(remaining)
+
+
+# Endpoints that the simulation finds equal are proven so, or taken as changed
+unchanged = [key for key in common if key not in changed]
+pairs = [(ends_before[key][2], ends_after[key][2]) for key in unchanged]
+proven = prove(pairs, "endpoints")
+changed |= {key for index, key in enumerate(unchanged) if index not in proven}
+for key in changed:
+    if key[2] == "CLK":
+        fail(f"the clock of {key[1]} changed")
+print(f"eco_cones: {len(changed)} endpoints changed after the proof", flush=True)
+
+# Nets of the new netlist in the changed cones
 needed = set()
 stack = [ends_after[key][2] for key in changed] + [after.cells[name][1]["D"] for name in added_flops]
 while stack:
@@ -446,177 +506,35 @@ while stack:
     needed.add(net)
     master, pins = after.cells[after.driver[net][0]]
     stack.extend(other for pin, other in pins.items() if not is_output(master, pin))
-novel = {}
-for net in needed:
-    value = simulation_after.values[net]
-    if value not in known and kind(after.master(after.driver[net][0])) != "buffer":
-        novel.setdefault(value, net)
 
-# Frozen nets in the cones of the changed endpoints that the layout still has
-cone = set()
-stack = [ends_before[key][2] for key in changed]
-while stack:
-    net = stack.pop()
-    if net in cone or net not in before.driver or source_key(before, net) is not None:
+# Registers, ports and macro pins as the layout carries them, through buffers
+source_nets = {}
+for net in before.driver:
+    if layout_net(net) is None:
         continue
-    cone.add(net)
-    master, pins = before.cells[before.driver[net][0]]
-    stack.extend(other for pin, other in pins.items() if not is_output(master, pin))
+    origin = before.source(net)[0]
+    key = source_key(before, origin)
+    if key is not None and (key not in source_nets or net == origin):
+        source_nets[key] = net
 
-
-# Nets on the scan paths, from each scan input pin and inserted output back
-# through the cells with one input, are left alone: the functional endpoints
-# do not see them
-scan_paths = set()
-stack = [net for name, (master, pins) in before.cells.items() if kind(master) == "flop"
-         for pin, net in pins.items() if pin == "SI" and net]
-stack += [port for port, direction in before.ports.items()
-          if direction == "output" and any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in args.inserted)]
-while stack:
-    net = stack.pop()
-    if net in scan_paths:
-        continue
-    scan_paths.add(net)
-    driver = before.driver.get(net)
-    if driver and driver[0] != "port":
-        master, pins = before.cells[driver[0]]
-        inputs = [other for pin, other in pins.items() if not is_output(master, pin)]
-        if len(inputs) == 1:
-            stack.append(inputs[0])
-
-cone = sorted((net for net in cone if layout_net(net) == net and net not in scan_paths
-               and kind(before.master(before.driver[net][0])) == "logic"),
-              key=lambda net: simulation_before.position[net])
-print(f"eco_cones: {len(needed)} nets in the new cones, {len(novel)} new values, {len(cone)} frozen nets in the old cones",
-      flush=True)
-
-class Overlay:
-    def __init__(self, base, top):
-        self.base = base
-        self.top = top
-
-    def __getitem__(self, net):
-        return self.top[net] if net in self.top else self.base[net]
-
-
-def distance(key, values):
-    return (values[ends_before[key][2]] ^ simulation_after.values[ends_after[key][2]]).bit_count()
-
-
-reach = {}
-
-
-def fanout(net_before):
-    if net_before not in reach:
-        reach[net_before] = simulation_before.fanout([net_before])
-    return reach[net_before]
-
-
-def propagate(net_before, value, values):
-    trial = {net_before: value}
-    view = Overlay(values, trial)
-    for net in fanout(net_before):
-        if net != net_before:
-            trial[net] = simulation_before.compute(net, view)
-    return trial
-
-
-# The search is slow, so its result is kept for the same three netlists
-inputs_sum = hashlib.sha256()
-for path in (args.before, args.after):
-    with open(path, "rb") as handle:
-        inputs_sum.update(handle.read())
-kept = None
-if args.search and os.path.exists(args.search):
-    with open(args.search) as handle:
-        kept = json.load(handle)
-    if kept.get("inputs") != inputs_sum.hexdigest():
-        kept = None
-if kept:
-    substituted = {net_before: (net_after, FULL if net_after is None and constant_one else 0 if net_after is None
-                                else simulation_after.values[net_after])
-                   for net_before, net_after, constant_one in kept["substitutions"] if net_before not in scan_paths}
-    print(f"eco_cones: {len(substituted)} substitutions taken from {args.search}")
-else:
-    # Offer each frozen net the new values closest to its own, besides the constants
-    offers = defaultdict(list)
-    cone_values = [(net, simulation_before.values[net]) for net in cone]
-    for value, net_after in novel.items():
-        nearest = min(cone_values, key=lambda item: (item[1] ^ value).bit_count())
-        offers[nearest[0]].append(((nearest[1] ^ value).bit_count(), value, net_after))
-
-    # Give a frozen net a new value, a constant or one of the new netlist's,
-    # where that makes more changed endpoints equal to the new netlist than it
-    # makes differ. Of equal gains the value that brings the endpoints closest
-    # wins. A value that only brings them closer is refused, since its logic
-    # would stay in the layout without a function of its own.
-    substituted = {}
-    for net_before in cone:
-        if net_before in substituted or len(fanout(net_before)) > 2000:
-            continue
-        options = [(None, 0), (None, FULL)] + [(net_after, value) for _, value, net_after in sorted(offers[net_before])[:2]]
-        best = None
-        for net_after, value in options:
-            if value == current[net_before]:
-                continue
-            trial = propagate(net_before, value, current)
-            affected = {key for net in trial for key in end_nets.get(net, [])}
-            view = Overlay(current, trial)
-            mended = sum(1 for key in affected if key in changed and not distance(key, view))
-            broken = sum(1 for key in affected if key not in changed and distance(key, view))
-            closer = sum(distance(key, current) - distance(key, view) for key in affected)
-            score = (mended - broken, closer)
-            if mended > broken and (best is None or score > best[0]):
-                best = (score, net_after, value, trial)
-        if best:
-            current.update(best[3])
-            substituted[net_before] = (best[1], best[2])
-            changed = {key for key in common if distance(key, current)}
-
-
-def settle(chosen):
-    values = dict(simulation_before.values)
-    for net_before, (net_after, value) in chosen.items():
-        values.update(propagate(net_before, value, values))
-    return values, {key for key in common if distance(key, values)}
-
-
-# Keep a substitution only where it leaves more endpoints equal
-current, changed = settle(substituted)
-for net_before in [] if kept else list(substituted):
-    trial = dict(substituted)
-    del trial[net_before]
-    values, rest = settle(trial)
-    if len(rest) <= len(changed):
-        substituted = trial
-        current, changed = values, rest
-print(f"eco_cones: {len(substituted)} frozen nets take new drivers, {len(changed)} endpoints still differ", flush=True)
-if args.search:
-    with open(args.search, "w") as handle:
-        json.dump({"inputs": inputs_sum.hexdigest(),
-                   "substitutions": [[net_before, net_after, value == FULL]
-                                     for net_before, (net_after, value) in substituted.items()]}, handle)
-
-# Nets of the layout by value: a net with a new driver carries the new value,
-# and its old driver moves to a net of its own that keeps the old one. Each
-# net notes the last substitution, in the frozen netlist's order, that it
-# comes after.
-order = sorted(substituted, key=lambda net: simulation_before.position[net])
-late = {}
-for index, net_before in enumerate(order):
-    for net in [net_before] + fanout(net_before):
-        late[net] = index
-reuse = defaultdict(list)
-for net, value in current.items():
+# Nets of the layout that the new logic may read, found by value and kept
+# only where the proof shows them equal
+by_value = defaultdict(list)
+for net, value in simulation_before.values.items():
     found = layout_net(net)
-    if found is None:
-        continue
-    reuse[value].append((f"db:{found}", late.get(net, -1)))
-    if net in substituted:
-        master, pins = before.cells[before.driver[net][0]]
-        inputs = [other for pin, other in pins.items() if not is_output(master, pin)]
-        reuse[simulation_before.values[net]].append(
-            (f"new:{args.prefix}_keep_{plain(net)}", max([late.get(other, -1) for other in inputs] + [-1])))
+    if found is not None and source_key(before, net) is None:
+        by_value[value].append(found)
+offers = [(net_before, net_after) for net_after in sorted(needed)
+          if kind(after.master(after.driver[net_after][0])) != "buffer"
+          for net_before in by_value.get(simulation_after.values[net_after], [])[:3]]
+accepted = prove(offers, "reuse")
+reuse = {}
+for index in sorted(accepted):
+    net_before, net_after = offers[index]
+    reuse.setdefault(net_after, net_before)
+print(f"eco_cones: {len(needed)} nets in the new cones, {len(offers)} offered from the layout, "
+      f"{len(reuse)} taken", flush=True)
+
 
 lines = []
 new_cells = []
@@ -624,9 +542,8 @@ built = {}
 count = [0]
 
 
-def constant(bit, owner=""):
-    # A tie cell for each value, or one of its own for a net that takes a constant
-    cell = f"{args.prefix}_tie_{bit}{owner}"
+def constant(bit):
+    cell = f"{args.prefix}_tie_{bit}"
     if cell not in new_cells:
         lines.append(f"cell {cell} {'TIEHIx1_ASAP7_75t_R' if bit == '1' else 'TIELOx1_ASAP7_75t_R'}")
         lines.append(f"pin {cell} {'H' if bit == '1' else 'L'} new:{cell}")
@@ -634,11 +551,9 @@ def constant(bit, owner=""):
     return f"new:{cell}"
 
 
-def realize(start, before_index):
+def realize(start):
     # A net of the layout with the value of the new netlist's net, copying its
-    # gates where none has it. Logic that will drive the frozen net of that
-    # substitution reads nothing that comes after it or a later one, so that
-    # it forms no loop.
+    # gates where no proven net of the layout has it
     memo = built
     stack = [start]
     while stack:
@@ -646,14 +561,15 @@ def realize(start, before_index):
         if net in memo:
             stack.pop()
             continue
-        value = simulation_after.values[net]
         key = source_key(after, net)
-        found = next((ref for ref, index in reuse.get(value, []) if index < before_index), None)
-        if found is None and key is not None:
+        found = f"db:{reuse[net]}" if net in reuse else None
+        if key is not None:
             if key[0] == "reg" and after.driver[net][0] in added_flops:
                 found = f"new:{plain(key[1])}__{key[2]}"
             elif key[0] == "const":
                 found = constant(key[1])
+            elif key in source_nets:
+                found = f"db:{source_nets[key]}"
             else:
                 fail(f"no net of the layout carries {key}")
         if found is not None:
@@ -694,18 +610,6 @@ for name, master in sorted(added_flops.items()):
     lines.append(f"flop {database(register(name))} {master} {database(clock_source)}")
     lines.append(f"pin {database(register(name))} QN new:{plain(register(name))}__QN")
 
-# Move each old driver aside and let the new logic drive its net
-for net_before in substituted:
-    cell, pin = before.driver[net_before]
-    lines.append(f"move {database(cell)} {pin} new:{args.prefix}_keep_{plain(net_before)}")
-for index, net_before in enumerate(order):
-    net_after, value = substituted[net_before]
-    found = realize(net_after, index) if net_after else constant("1" if value else "0", f"_{plain(net_before)}")
-    if found.startswith("new:"):
-        lines.append(f"join {found} db:{net_before}")
-    else:
-        lines.append(f"join db:{net_before} {found}")
-
 # Drive the remaining endpoints from copies of their new cones
 for key in sorted(changed):
     name, pin, net_after = ends_after[key]
@@ -721,28 +625,17 @@ for key in sorted(changed):
         cell = name
     if cell not in layout.cells:
         fail(f"no cell {cell} in the layout")
-    lines.append(f"rewire {database(cell)} {pin} {realize(net_after, len(order) + 1)}")
+    lines.append(f"rewire {database(cell)} {pin} {realize(net_after)}")
 for name in sorted(added_flops):
-    lines.append(f"pin {database(register(name))} D {realize(after.cells[name][1]['D'], len(order) + 1)}")
+    lines.append(f"pin {database(register(name))} D {realize(after.cells[name][1]['D'])}")
 
 for name in removed_flops:
     lines.append(f"remove {database(layout_registers.get(register(name), name))}")
 
-# A joined net is gone, so later lines name the net that it joined
-alias = {}
-written = []
-for line in lines:
-    words = [alias.get(word, word) for word in line.split()]
-    if words[0] == "join":
-        alias[words[1]] = words[2]
-        for other, target in alias.items():
-            if target == words[1]:
-                alias[other] = words[2]
-    written.append(" ".join(words))
 with open(args.out, "w") as handle:
-    handle.write("\n".join(written) + "\n")
-print(f"eco_cones: {len(new_cells)} new logic cells, {len(substituted)} nets with new drivers, "
-      f"{len(changed)} endpoints rewired, {len(added_flops)} registers added and {len(removed_flops)} removed")
+    handle.write("\n".join(lines) + "\n")
+print(f"eco_cones: {len(new_cells)} new logic cells, {len(changed)} endpoints rewired, "
+      f"{len(added_flops)} registers added and {len(removed_flops)} removed")
 for name, master in sorted(added_flops.items()):
     print(f"eco_cones: new register {register(name)} ({master})")
 for name in removed_flops:

@@ -17,14 +17,15 @@ SLICE_B_SYNTH := $(REVB)/ixc_slice/synth/ixc_slice.v
 designs/ixc_slice_b.json: designs/ixc_slice.json scripts/patched_design.py
 	$(PYTHON) scripts/patched_design.py --design $< --copy $(REVB) --folders rtl --plusarg +revision_b --out $@
 
-# Cones of the changed registers, to be copied into the routed database
+# Cones of the changed endpoints, to be copied into the routed database
 $(SLICE_B)/eco/cones.sha256: $(SLICE_B_SYNTH) $(SLICE)/fix/ixc_slice.odb scripts/eco_cones.py FORCE
 	$(stamp)
 
 $(SLICE_B)/eco/patch.txt: $(SLICE_B)/eco/cones.sha256
 	$(PYTHON) scripts/eco_cones.py --before $(SLICE)/fix/ixc_slice.v --after $(SLICE_B_SYNTH) \
 		$(addprefix --lef ,$(LEF_VIEWS)) $(addprefix --liberty ,$(SS_CELL_LIBRARIES)) \
-		--inserted "scan_out*" --search $(SLICE_B)/eco/search.json --out $@ > $(SLICE_B)/eco/cones.log; status=$$?; cat $(SLICE_B)/eco/cones.log; exit $$status
+		--inserted "scan_out*" --prove "$(call cone_proof,$(SLICE_THREADS))" --proof-folder $(SLICE_B)/eco/proof \
+		--out $@ > $(SLICE_B)/eco/cones.log; status=$$?; cat $(SLICE_B)/eco/cones.log; exit $$status
 
 # The ECO on the routed database
 $(SLICE_B)/eco/inputs.sha256: $(SLICE_B)/eco/patch.txt $(SLICE)/fix/ixc_slice.odb flow/ixc_slice/eco_revb.tcl \
