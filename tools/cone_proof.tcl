@@ -39,6 +39,20 @@ if {[file exists eqcheck_report.json]} {
     close $report
 }
 close $differ
+
+# List each net of the candidate that alone can mend every difference, with
+# the golden's net that it should carry
+set suspects [open suspects.txt w]
+if {[file exists eqcheck.log]} {
+    set log [open eqcheck.log]
+    foreach line [split [read $log] \n] {
+        if {[regexp {suspect: \S+ \(\S+\) net (\S+), should be the golden's (\S+); a change here can mend all} $line -> net golden]} {
+            puts $suspects "$net $golden"
+        }
+    }
+    close $log
+}
+close $suspects
 cd $here
 puts "cone_proof: $folder, [exec tail -1 $folder/eqcheck.log]"
 exit $code
