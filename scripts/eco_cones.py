@@ -5,6 +5,7 @@ import gzip
 import hashlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -20,6 +21,7 @@ parser.add_argument("--inserted", action="append", default=[],
                     help="outputs that the layout added, such as the scan outputs, which are left as they are")
 parser.add_argument("--prove", required=True, help="command that proves the cones of a folder equal, given the folder")
 parser.add_argument("--proof-folder", required=True, help="folder of the proofs")
+parser.add_argument("--rounds", type=int, default=1, help="rounds of new drivers for frozen nets")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -385,7 +387,7 @@ common = sorted(key for key in ends_after if key in ends_before)
 
 changed = {key for key in common
            if simulation_before.values[ends_before[key][2]] != simulation_after.values[ends_after[key][2]]}
-print(f"eco_cones: {len(changed)} of {len(common)} endpoints changed, {len(added_flops)} registers added, "
+print(f"eco_cones: {len(changed)} of {len(common)} endpoints differ on random patterns, {len(added_flops)} registers added, "
       f"{len(removed_flops)} removed", flush=True)
 
 layout_registers = {register(name): name for name, (master, _) in layout.cells.items() if kind(master) == "flop"}
@@ -403,45 +405,77 @@ def layout_net(net):
     return net
 
 
+# Nets on the scan paths, from each scan input pin and inserted output back
+# through the cells with one input, keep their drivers
+scan_paths = set()
+stack = [net for name, (master, pins) in before.cells.items() if kind(master) == "flop"
+         for pin, net in pins.items() if pin == "SI" and net]
+stack += [port for port, direction in before.ports.items()
+          if direction == "output" and any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in args.inserted)]
+while stack:
+    net = stack.pop()
+    if net in scan_paths:
+        continue
+    scan_paths.add(net)
+    driver = before.driver.get(net)
+    if driver and driver[0] != "port":
+        master, pins = before.cells[driver[0]]
+        inputs = [other for pin, other in pins.items() if not is_output(master, pin)]
+        if len(inputs) == 1:
+            stack.append(inputs[0])
+
+
 # Cones are proven equal by the equivalence checker: each pair of nets is one
-# output of two small netlists over the same registers, ports and macro pins
+# output of two small netlists over the same registers, ports and macro pins.
+# A frozen net that takes a new driver is read as the new netlist's cone.
 source_names = {}
 
 
-def cone_body(netlist, nets, wire_prefix):
+def cone_body(netlist, nets, wire_prefix, substitutes):
     names = {}
     body = []
-    seen_cells = set()
+    seen = set()
 
-    def name(net):
-        key = source_key(netlist, net)
+    def name(source, net):
+        key = source_key(source, net)
         if key is not None:
             if key[0] == "const":
                 return "1'b1" if key[1] == "1" else "1'b0"
             return source_names.setdefault(key, f"s{len(source_names)}")
-        return names.setdefault(net, f"{wire_prefix}{len(names)}")
+        prefix = wire_prefix if source is netlist else "m"
+        return names.setdefault((prefix, net), f"{prefix}{len(names)}")
 
-    stack = list(nets.values())
+    stack = [(netlist, net) for net in nets.values()]
     while stack:
-        net = stack.pop()
-        if source_key(netlist, net) is not None:
+        source, net = stack.pop()
+        if source_key(source, net) is not None:
             continue
-        cell = netlist.driver[net][0]
-        if cell in seen_cells:
+        if source is netlist and net in substitutes:
+            if ("new", net) not in seen:
+                seen.add(("new", net))
+                body.append(f"  BUFx2_ASAP7_75t_R c{len(body)} (.A({name(after, substitutes[net])}), .Y({name(source, net)}));")
+                stack.append((after, substitutes[net]))
             continue
-        seen_cells.add(cell)
-        master, pins = netlist.cells[cell]
+        cell = source.driver[net][0]
+        if (id(source), cell) in seen:
+            continue
+        seen.add((id(source), cell))
+        master, pins = source.cells[cell]
         connections = []
         for pin, other in pins.items():
             if other is None:
                 continue
-            connections.append(f".{pin}({name(other)})")
+            if is_output(master, pin) and source is netlist and other in substitutes:
+                connections.append(f".{pin}()")
+                continue
+            connections.append(f".{pin}({name(source, other)})")
             if not is_output(master, pin):
-                stack.append(other)
+                stack.append((source, other))
         body.append(f"  {master} c{len(body)} ({', '.join(connections)});")
     for index, net in nets.items():
-        body.append(f"  BUFx2_ASAP7_75t_R o{index}_buffer (.A({name(net)}), .Y(o{index}));")
-    return body, list(names.values())
+        body.append(f"  BUFx2_ASAP7_75t_R o{index}_buffer (.A({name(netlist, net)}), .Y(o{index}));")
+    lookup = {wire: net for (prefix, net), wire in names.items()}
+    return body, list(names.values()), lookup
 
 
 def write_cones(path, body, wires, outputs):
@@ -457,48 +491,108 @@ def write_cones(path, body, wires, outputs):
         handle.write("\n".join(body) + "\nendmodule\n")
 
 
-def prove(pairs, label):
-    # Pairs of (frozen net, new net); returns the indices proven equal. Each
-    # run drops the outputs that the checker found different, until it passes.
+proof_runs = defaultdict(int)
+
+
+def check(pairs, indices, label, substitutes):
+    # One run of the checker on some pairs of (frozen net, new net). Returns
+    # its status, the pairs that differ and the frozen nets that the checker
+    # names as able to mend every difference, each with its new net.
     folder = os.path.join(args.proof_folder, label)
     os.makedirs(os.path.join(folder, "in"), exist_ok=True)
+    candidate, candidate_wires, candidate_nets = cone_body(before, {index: pairs[index][0] for index in indices}, "a", substitutes)
+    golden, golden_wires, golden_nets = cone_body(after, {index: pairs[index][1] for index in indices}, "b", {})
+    write_cones(os.path.join(folder, "in", "candidate.v"), candidate, candidate_wires, indices)
+    write_cones(os.path.join(folder, "in", "golden.v"), golden, golden_wires, indices)
+    for name in ("differ.txt", "suspects.txt"):
+        if os.path.exists(os.path.join(folder, name)):
+            os.remove(os.path.join(folder, name))
+    status = subprocess.run(f"{args.prove} {folder}", shell=True).returncode
+    proof_runs[label] += 1
+    shutil.copy(os.path.join(folder, "eqcheck.log"), os.path.join(folder, f"run_{proof_runs[label]}.log"))
+    differ = set()
+    suspects = []
+    if status == 1:
+        with open(os.path.join(folder, "differ.txt")) as handle:
+            differ = {int(word[1:]) for word in handle.read().split() if re.fullmatch(r"o\d+", word)}
+        with open(os.path.join(folder, "suspects.txt")) as handle:
+            for line in handle:
+                wire, golden_wire = line.split()
+                if wire in candidate_nets and golden_wire in golden_nets:
+                    suspects.append((candidate_nets[wire], golden_nets[golden_wire]))
+    if status not in (0, 1) or (status == 1 and not differ):
+        fail(f"the proof of {label} gave no answer (status {status}, {folder})")
+    return status, differ, suspects
+
+
+def prove(pairs, label, substitutes):
+    # The indices of the pairs proven equal. Each run drops the pairs that the
+    # checker found different, until it passes.
     remaining = list(range(len(pairs)))
     while remaining:
-        candidate, candidate_wires = cone_body(before, {index: pairs[index][0] for index in remaining}, "a")
-        golden, golden_wires = cone_body(after, {index: pairs[index][1] for index in remaining}, "b")
-        write_cones(os.path.join(folder, "in", "candidate.v"), candidate, candidate_wires, remaining)
-        write_cones(os.path.join(folder, "in", "golden.v"), golden, golden_wires, remaining)
-        differ = os.path.join(folder, "differ.txt")
-        if os.path.exists(differ):
-            os.remove(differ)
-        status = subprocess.run(f"{args.prove} {folder}", shell=True).returncode
+        status, differ, _ = check(pairs, remaining, label, substitutes)
         if status == 0:
             break
-        found = set()
-        if status == 1 and os.path.exists(differ):
-            with open(differ) as handle:
-                found = {int(word[1:]) for word in handle.read().split() if re.fullmatch(r"o\d+", word)}
-        if not found:
-            fail(f"the proof of {label} gave no answer (status {status}, {folder})")
-        remaining = [index for index in remaining if index not in found]
-        print(f"eco_cones: {label}: {len(found)} outputs differ, {len(remaining)} left to prove", flush=True)
-    print(f"eco_cones: {label}: {len(remaining)} of {len(pairs)} pairs proven equal", flush=True)
+        remaining = [index for index in remaining if index not in differ]
+        print(f"eco_cones: {label}: {len(differ)} differ, {len(remaining)} left to prove", flush=True)
+    print(f"eco_cones: {label}: {len(remaining)} of {len(pairs)} proven equal", flush=True)
     return set(remaining)
 
 
-# Endpoints that the simulation finds equal are proven so, or taken as changed
-unchanged = [key for key in common if key not in changed]
-pairs = [(ends_before[key][2], ends_after[key][2]) for key in unchanged]
-proven = prove(pairs, "endpoints")
-changed |= {key for index, key in enumerate(unchanged) if index not in proven}
+def can_take_driver(net):
+    # A frozen logic net, off the scan paths, that new logic may drive
+    driver = before.driver.get(net)
+    return (layout_net(net) == net and net not in scan_paths and driver is not None and driver[0] != "port"
+            and kind(before.master(driver[0])) == "logic")
+
+
+def group(key):
+    # Endpoints of one register vector or array, or of one macro pin vector
+    if key[0] in ("macro", "gate"):
+        return f"{key[1]}/{base_pin(key[2])}"
+    return re.sub(r"\[\d+\]", "", register(key[1]))
+
+
+# Give frozen nets new drivers where the checker finds that one net can mend
+# every difference of a group of endpoints. The proof below judges every
+# endpoint after them.
+pairs = [(ends_before[key][2], ends_after[key][2]) for key in common]
+everything = list(range(len(pairs)))
+substitutes = {}
+status, differ, suspects = check(pairs, everything, "endpoints", substitutes)
+print(f"eco_cones: {len(differ)} of {len(pairs)} endpoints differ before new drivers", flush=True)
+for attempt in range(args.rounds):
+    if status == 0:
+        break
+    groups = defaultdict(list)
+    for index in differ:
+        groups[group(common[index])].append(index)
+    found = {}
+    for name, members in sorted(groups.items(), key=lambda item: -len(item[1])):
+        _, _, named = check(pairs, sorted(members), "groups", substitutes)
+        for net_before, net_after in named:
+            if can_take_driver(net_before) and net_before not in substitutes:
+                found.setdefault(net_before, net_after)
+                print(f"eco_cones: {name} ({len(members)} endpoints): {net_before} takes the new netlist's {net_after}", flush=True)
+                break
+    if not found:
+        break
+    substitutes.update(found)
+    status, differ, _ = check(pairs, everything, "endpoints", substitutes)
+    print(f"eco_cones: round {attempt + 1}: {len(found)} new drivers, {len(differ)} endpoints differ in the first run", flush=True)
+
+# Endpoints that still differ are driven from copies of the new cones
+proven = prove(pairs, "endpoints", substitutes)
+changed = {key for index, key in enumerate(common) if index not in proven}
 for key in changed:
     if key[2] == "CLK":
         fail(f"the clock of {key[1]} changed")
-print(f"eco_cones: {len(changed)} endpoints changed after the proof", flush=True)
+print(f"eco_cones: {len(substitutes)} frozen nets take new drivers, {len(changed)} endpoints still differ", flush=True)
 
-# Nets of the new netlist in the changed cones
+# Nets of the new netlist in the changed cones and in the new drivers
 needed = set()
 stack = [ends_after[key][2] for key in changed] + [after.cells[name][1]["D"] for name in added_flops]
+stack += list(substitutes.values())
 while stack:
     net = stack.pop()
     if net in needed or net not in after.driver or source_key(after, net) is not None:
@@ -527,13 +621,94 @@ for net, value in simulation_before.values.items():
 offers = [(net_before, net_after) for net_after in sorted(needed)
           if kind(after.master(after.driver[net_after][0])) != "buffer"
           for net_before in by_value.get(simulation_after.values[net_after], [])[:3]]
-accepted = prove(offers, "reuse")
+accepted = prove(offers, "reuse", substitutes)
 reuse = {}
 for index in sorted(accepted):
     net_before, net_after = offers[index]
     reuse.setdefault(net_after, net_before)
 print(f"eco_cones: {len(needed)} nets in the new cones, {len(offers)} offered from the layout, "
       f"{len(reuse)} taken", flush=True)
+
+# The new drivers read no net after any of them, so that they form no loop
+after_substitutes = set()
+stack = list(substitutes)
+while stack:
+    net = stack.pop()
+    if net in after_substitutes:
+        continue
+    after_substitutes.add(net)
+    for name, pin in before.loads.get(net, []):
+        if name == "port" or kind(before.master(name)) not in ("logic", "buffer"):
+            continue
+        master, pins = before.cells[name]
+        stack.extend(other for other_pin, other in pins.items() if is_output(master, other_pin) and other)
+early_reuse = {net_after: net_before for net_after, net_before in reuse.items() if net_before not in after_substitutes}
+
+
+# Cells of the layout that the patch leaves without a reader, by endpoint.
+# New gates take such a cell of the same master from the cone that their
+# endpoint drops, where there is one, so that it is rewired in place rather
+# than removed.
+rewired_pins = set()
+for key in changed:
+    if key[0] == "port":
+        cell = layout.driver[key[1]][0]
+        rewired_pins.add((cell, next(pin for pin in layout.cells[cell][1] if not is_output(layout.master(cell), pin))))
+    elif key[0] == "reg":
+        rewired_pins.add((layout_registers.get(key[1]), ends_before[key][1]))
+    else:
+        rewired_pins.add((ends_before[key][0], ends_before[key][1]))
+removed_cells = {layout_registers.get(register(name), name) for name in removed_flops}
+live_nets = set(reuse.values()) | set(source_nets.values()) | set(substitutes)
+stack = []
+for name, (master, pins) in before.cells.items():
+    if kind(master) in ("logic", "buffer", "physical", "one", "zero") or name in removed_cells:
+        continue
+    stack += [net for pin, net in pins.items() if net and not is_output(master, pin) and (name, pin) not in rewired_pins]
+stack += [port for port, direction in before.ports.items() if direction == "output"]
+stack += list(live_nets)
+live_cells = set()
+while stack:
+    net = stack.pop()
+    driver = before.driver.get(net)
+    if driver is None or driver[0] == "port" or net in substitutes:
+        continue
+    name = driver[0]
+    if name in live_cells:
+        continue
+    master, pins = before.cells[name]
+    if kind(master) not in ("logic", "buffer"):
+        continue
+    live_cells.add(name)
+    stack += [other for pin, other in pins.items() if other and not is_output(master, pin) and (name, pin) not in rewired_pins]
+dead_cells = {name for name, (master, _) in before.cells.items()
+              if kind(master) in ("logic", "buffer") and name not in live_cells}
+dead_cells -= {before.driver[net][0] for net in substitutes}
+
+
+def dead_pool(key):
+    pool = defaultdict(list)
+    stack = [ends_before[key][2]] if key[0] != "port" else []
+    if key[0] == "port":
+        cell = layout.driver[key[1]][0]
+        stack = [net for pin, net in layout.cells[cell][1].items() if not is_output(layout.master(cell), pin)]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        driver = before.driver.get(net)
+        if driver is None or driver[0] == "port" or driver[0] not in dead_cells or driver[0] in seen:
+            continue
+        seen.add(driver[0])
+        master, pins = before.cells[driver[0]]
+        outputs = [pin for pin in pins if is_output(master, pin)]
+        if len(outputs) == 1:
+            pool[master].append(driver[0])
+        stack += [other for pin, other in pins.items() if other and not is_output(master, pin)]
+    return pool
+
+
+taken_cells = set()
+print(f"eco_cones: {len(dead_cells)} cells of the layout lose every reader", flush=True)
 
 
 lines = []
@@ -551,7 +726,7 @@ def constant(bit):
     return f"new:{cell}"
 
 
-def realize(start):
+def realize(start, table, pool=None):
     # A net of the layout with the value of the new netlist's net, copying its
     # gates where no proven net of the layout has it
     memo = built
@@ -562,7 +737,7 @@ def realize(start):
             stack.pop()
             continue
         key = source_key(after, net)
-        found = f"db:{reuse[net]}" if net in reuse else None
+        found = f"db:{table[net]}" if net in table else None
         if key is not None:
             if key[0] == "reg" and after.driver[net][0] in added_flops:
                 found = f"new:{plain(key[1])}__{key[2]}"
@@ -590,6 +765,14 @@ def realize(start):
         if missing:
             stack.extend(missing)
             continue
+        spare = next((name for name in (pool or {}).get(master, []) if name not in taken_cells), None)
+        if spare:
+            taken_cells.add(spare)
+            for input_pin, other in inputs:
+                lines.append(f"rewire {database(spare)} {input_pin} {memo[other]}")
+            memo[net] = f"db:{before.cells[spare][1][pin]}"
+            stack.pop()
+            continue
         count[0] += 1
         cell = f"{args.prefix}_{count[0]}"
         lines.append(f"cell {cell} {master}")
@@ -610,6 +793,17 @@ for name, master in sorted(added_flops.items()):
     lines.append(f"flop {database(register(name))} {master} {database(clock_source)}")
     lines.append(f"pin {database(register(name))} QN new:{plain(register(name))}__QN")
 
+# Move each old driver aside and let the new logic drive its net
+for net_before in substitutes:
+    cell, pin = before.driver[net_before]
+    lines.append(f"move {database(cell)} {pin} new:{args.prefix}_keep_{plain(net_before)}")
+for net_before, net_after in substitutes.items():
+    found = realize(net_after, early_reuse)
+    if found.startswith("new:"):
+        lines.append(f"join {found} db:{net_before}")
+    else:
+        lines.append(f"join db:{net_before} {found}")
+
 # Drive the remaining endpoints from copies of their new cones
 for key in sorted(changed):
     name, pin, net_after = ends_after[key]
@@ -625,16 +819,28 @@ for key in sorted(changed):
         cell = name
     if cell not in layout.cells:
         fail(f"no cell {cell} in the layout")
-    lines.append(f"rewire {database(cell)} {pin} {realize(net_after)}")
+    lines.append(f"rewire {database(cell)} {pin} {realize(net_after, reuse, dead_pool(key))}")
 for name in sorted(added_flops):
-    lines.append(f"pin {database(register(name))} D {realize(after.cells[name][1]['D'])}")
+    lines.append(f"pin {database(register(name))} D {realize(after.cells[name][1]['D'], reuse)}")
 
 for name in removed_flops:
     lines.append(f"remove {database(layout_registers.get(register(name), name))}")
 
+# A joined net is gone, so later lines name the net that it joined
+alias = {}
+written = []
+for line in lines:
+    words = [alias.get(word, word) for word in line.split()]
+    if words[0] == "join":
+        alias[words[1]] = words[2]
+        for other, target in alias.items():
+            if target == words[1]:
+                alias[other] = words[2]
+    written.append(" ".join(words))
 with open(args.out, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
-print(f"eco_cones: {len(new_cells)} new logic cells, {len(changed)} endpoints rewired, "
+    handle.write("\n".join(written) + "\n")
+print(f"eco_cones: {len(new_cells)} new logic cells, {len(taken_cells)} cells of the layout rewired in place, "
+      f"{len(substitutes)} nets with new drivers, {len(changed)} endpoints rewired, "
       f"{len(added_flops)} registers added and {len(removed_flops)} removed")
 for name, master in sorted(added_flops.items()):
     print(f"eco_cones: new register {register(name)} ({master})")

@@ -15,13 +15,21 @@ gds = "build/ixc_slice_b/final/ixc_slice.gds"
 start = "build/ixc_slice/final/ixc_slice.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_fill.held*", "u_misses.landed_first*"]
-reason = "revision B drops the fill register's hold flag and the registered first waiter, so these flops leave the clock tree's sinks"
+reason = "revision B drops the fill register's hold flag and the registered first waiter (six flops), so these flops leave the clock tree's sinks; it adds no flop"
 
 # The ECO's size: at most 300 of revision A's cells moved or removed
 [[goal]]
 figure = "cells_moved_or_removed"
 value = "cells_moved + cells_removed"
 max = 300
+
+# Revision B's RTL removes six registers (u_fill.held, u_misses.landed_first[4:0])
+# and adds none, against revision A's 4,688
+[[goal]]
+figure = "registers_removed"
+value = "4688 - registers"
+min = 6
+max = 6
 
 [[goal]]
 figure = "cells_added"

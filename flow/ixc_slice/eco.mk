@@ -11,7 +11,7 @@ SS_CELL_LIBRARIES := $(shell echo 'source flow/common/platform.tcl; puts [corner
 REVB ?= build/revb
 SLICE_B_SYNTH := $(REVB)/ixc_slice/synth/ixc_slice.v
 
-.PHONY: eco-slice-b views-slice-b gds-slice-b equiv-slice-b signoff-slice-b
+.PHONY: eco-slice-b views-slice-b gds-slice-b equiv-slice-b signoff-slice-b scan-shift-slice-b
 
 # Design file of the patched copy, whose testbench runs take revision B's option
 designs/ixc_slice_b.json: designs/ixc_slice.json scripts/patched_design.py
@@ -68,6 +68,11 @@ equiv-slice-b: $(SLICE_B)/eco/ixc_slice.odb
 	tclsh scripts/drop_ports.tcl $(SLICE_B)/eco/ixc_slice.v $(SLICE_B)/equiv/in/net.v scan_out
 	$(call equivalence,ixc_slice,clk,$(SLICE_B)/equiv)
 
+# Shift a pattern through every chain of revision B, against the chains that the ECO recorded
+scan-shift-slice-b: $(SLICE_B)/final/READY
+	$(MAKE) scan-shift-slice SLICE_FINAL_NETLIST=$(SLICE_B)/final/ixc_slice.v SLICE_CHAINS=$(SLICE_B)/eco/scan_chains.txt \
+		CHECKS=$(SLICE_B)/checks
+
 # Sign-off of revision B, every check
 signoff-slice-b: $(SLICE_B)/final/READY
-	signoff run signoff/ixc_slice_b.toml -j 8 --out build/signoff/ixc_slice_b
+	signoff run signoff/ixc_slice_b.toml -j 4 --out build/signoff/ixc_slice_b

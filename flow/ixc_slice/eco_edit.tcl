@@ -321,7 +321,7 @@ proc sweep_dead {names} {
 }
 
 # Centre of the placed cells that share a net with a cell
-proc cell_target {inst} {
+proc cell_target {inst {fanout_limit 30}} {
     set sum_x 0
     set sum_y 0
     set count 0
@@ -329,7 +329,7 @@ proc cell_target {inst} {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
         set others [$net getITerms]
-        if {[llength $others] > 30} { continue }
+        if {[llength $others] > $fanout_limit} { continue }
         foreach other $others {
             set cell [$other getInst]
             if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} { continue }
@@ -469,10 +469,12 @@ proc place_new_cells {start} {
     }
 
     # Start each unplaced cell at the centre of its neighbours, in rounds
-    for {set round 0} {$round < 6 && [llength $free]} {incr round} {
+    # A tie cell reads only nets of high fanout, so the last round takes those too.
+    for {set round 0} {$round < 40 && [llength $free]} {incr round} {
         set waiting {}
+        set fanout_limit [expr {$round < 39 ? 30 : 100000}]
         foreach inst $free {
-            set target [cell_target $inst]
+            set target [cell_target $inst $fanout_limit]
             if {![llength $target]} { lappend waiting $inst; continue }
             $inst setLocation {*}$target
             $inst setPlacementStatus PLACED

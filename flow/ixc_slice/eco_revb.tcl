@@ -59,12 +59,16 @@ repair_timing -setup -skip_cell_moves -skip_last_gasp -skip_placing_again
 release_region
 unlock_cells $locked
 
-# Swap threshold flavours along the paths through them
+# Swap threshold flavours along the paths through them, only where the new cells fall short
 # A flavour swap keeps the cell's width, so nothing moves. The footprints of
 # the kit's Liberty do not keep the width, so no other resize is allowed.
-hold_outside_region $start paths
-repair_timing -setup -sequence vt_swap -skip_placing_again
-release_region
+set setup_after_new [sta::worst_slack -max]
+puts "eco: after repair of the new cells, setup [format %.1f $setup_after_new] ps at SS on global routes"
+if {$setup_after_new < 0} {
+    hold_outside_region $start paths
+    repair_timing -setup -sequence vt_swap -skip_placing_again
+    release_region
+}
 
 # Repair hold with revision A's cells locked
 set locked [lock_start_cells $start]
