@@ -102,8 +102,12 @@ Open:
 - Revision B exists as an RTL patch (`eco/revision_b.patch`, applied by
   `make revb-rtl`). Every testbench run passes on it in Verilator with
   `+revision_b` (`make revb-verilate`), and `+test=full` fails in the
-  four-state simulator as in revision A (`make revb-bench`). Its ECO on the
-  routed slice, equivalence and sign-off have not been run.
+  four-state simulator as in revision A (`make revb-bench`). `make
+  eco-slice-b` applies it to revision A's routed slice, and the result is
+  proven equivalent to the patched RTL (`make equiv-slice-b`), but setup
+  misses by 242.8 ps at SS and 1,296 of revision A's cells are moved or
+  removed against 300 (`runs/slice-eco-b-2.rst`). The top has not been built
+  with it.
 
 ## Tools
 
