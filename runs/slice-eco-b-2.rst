@@ -80,6 +80,13 @@ Chain    Revision A  Revision B
 3        1,172       1,172
 =======  ==========  ==========
 
+``make scan-shift-slice-b`` runs the slice's scan shift check on revision B's
+netlist against that record, and passes:
+
+.. code-block:: text
+
+   PASS scan_shift: 4 chains shift 4682 scan flops through 0 lockup latches, each pattern back with its polarity
+
 Figures
 -------
 
