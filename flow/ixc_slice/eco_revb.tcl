@@ -108,6 +108,12 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 check_wiring
 
+# Count what the router left
+set report [open $folder/drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco: $router_violations router violations left"
+
 # Count the chains again and write their record
 set chains_after [trace_scan_chains scan_in scan_out $scan_chains $folder/scan_chains.txt]
 set flops [llength [scan_flops]]
@@ -121,6 +127,7 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set slack_after [slack_figures]
 set pick_after [report_pick_loop]
 set change [change_figures $start $touched]
+dict set change router_violations $router_violations
 puts "eco: revision B, [dict get $slack_after text]"
 dict for {name value} $change { puts "eco: $name $value" }
 set more $change
