@@ -108,7 +108,7 @@ Hold, FF                        +1.3 ps       +8.1 ps
 Hold, SS                        +8.3 ps       +7.2 ps
 Pick loop, compare half         +56.7 ps      -242.8 ps
 Pick loop, pick half            +71.8 ps      -19.9 ps
-Router violations               0             0
+Router violations               0             30,399
 SLVT share                                    22.1%
 ==============================  ============  ============
 
@@ -134,6 +134,26 @@ Repair of the new cells alone, with revision A's cells held, brought setup
 from -1,508 ps to -322 ps on global routes, and threshold swaps along the paths
 to -248 ps. Most of the resized cells are those swaps.
 
+The detailed router, with every placed cell locked, did not close. It started
+from 59,053 violations and stopped after 8 rounds with 30,399 (6,277 shorts),
+and asked for more room around the new cells. The flow did not count them, so
+the stage looked clean until sign-off's LVS found the shorts. The stage now
+writes the count into its figures (``router_violations``). That change was
+made after this run, which the committed script would rebuild.
+
+Why the patch is large
+----------------------
+
+For each row of the age matrix the checker names one net of revision A whose
+change mends the row. These nets are the inverted outputs of the removed
+first-waiter registers (``net1746`` is the inverse of
+``u_misses.landed_first[1]``, ``net1748`` of ``landed_first[2]``). In revision
+A the pick logic reads the registered first waiter, and in revision B it reads
+the first waiter of the landing fill at once (``first[fill_id]``). The patch
+removes those registers and copies the whole cones of their readers. Gating the
+named nets by the fill pick was tried in a separate run and mended none of the
+276 age matrix endpoints, since the nets need the new first waiter, not a gate.
+
 Open
 ----
 
@@ -145,5 +165,7 @@ Open
   alternate row of S2 (92) change only through ``pick_taken`` and the pop of
   P3, but the checker found no single net of revision A to carry the new
   function, so their whole cones were copied.
-- A smaller patch needs new drivers for ``pick_taken`` of every context at
-  once. It was not built.
+- A smaller patch should drive the five ``landed_first`` output nets from
+  revision B's first waiter of the landing fill, with the polarity that their
+  readers expect, and prove the result as above. It was not built.
+- The detailed router left 30,399 violations, and LVS fails on them.
