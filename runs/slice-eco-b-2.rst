@@ -1,5 +1,5 @@
 Slice revision B, the ECO proven equivalent (not signed off)
-=============================================================
+============================================================
 
 ``make eco-slice-b`` on the final routed database of revision A (run
 ``slice-signoff-3``), with the current revision B patch of ``eco/``. In this
@@ -141,6 +141,41 @@ the stage looked clean until sign-off's LVS found the shorts. The stage now
 writes the count into its figures (``router_violations``). That change was
 made after this run, which the committed script would rebuild.
 
+Sign-off
+--------
+
+One whole run of ``make signoff-slice-b`` (``signoff run
+signoff/ixc_slice_b.toml -j 4``, 47 minutes, not recorded) ended in SIGNOFF
+FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ixc_slice_b (not signed off): 22 passed; failed: mutants, routing, drc, lvs, parasitics, record; open: slack, goals
+
+Equivalence with the patched RTL, the frozen items (ports, clock tree, pins,
+pin order, outline, with the six registers excepted), the testbench, the
+gate-level simulation, the electrical checks, IR drop and the register goal
+(exactly six removed) passed. The failures follow from the unclosed routing
+(343 shorts and 1 open in LVS, 2,967 DRC errors, one net without parasitics),
+the setup miss, and the size goal (1,296 against 300). The mutant check could
+not start, because the run ``test=core_reset,revision_b`` fails with no mutant
+on in the RTL as that check reads it. The record check fails because no row of
+revision B was ever recorded. Sign-off's slack:
+
+=========  =========  ============  ============
+Mode       Corner     Setup         Hold
+=========  =========  ============  ============
+func       SS         -226.1 ps     +7.8 ps
+func       FF         +49.8 ps      +8.8 ps
+shift      SS         +5,064 ps     +7.8 ps
+shift      FF         +5,446 ps     +8.8 ps
+=========  =========  ============  ============
+
+At TT the functional mode misses by 36.1 ps on five endpoints
+(``cfg_addr[6]`` to ``u_probe.port_data[51]``). The scan shift check
+(``make scan-shift-slice-b``) is not part of the sign-off run and passed
+separately, as above.
+
 Why the patch is large
 ----------------------
 
@@ -168,4 +203,8 @@ Open
 - A smaller patch should drive the five ``landed_first`` output nets from
   revision B's first waiter of the landing fill, with the polarity that their
   readers expect, and prove the result as above. It was not built.
-- The detailed router left 30,399 violations, and LVS fails on them.
+- The detailed router left 30,399 violations, and LVS, routing, DRC and
+  parasitics fail on them.
+- The mutant check of the revision B testbench run ``core_reset`` fails before
+  any mutant is on. It was not looked into.
+- Revision B is not signed off. The top has not been built with it.

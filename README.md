@@ -106,8 +106,9 @@ Open:
   eco-slice-b` applies it to revision A's routed slice, and the result is
   proven equivalent to the patched RTL (`make equiv-slice-b`), but setup
   misses by 242.8 ps at SS and 1,296 of revision A's cells are moved or
-  removed against 300 (`runs/slice-eco-b-2.rst`). The top has not been built
-  with it.
+  removed against 300, and the ECO's detailed routing left violations that
+  fail LVS and DRC. Its one whole sign-off run failed (`runs/slice-eco-b-2.rst`),
+  so revision B is not signed off. The top has not been built with it.
 
 ## Tools
 
