@@ -22,7 +22,6 @@ parser.add_argument("--inserted", action="append", default=[],
 parser.add_argument("--prove", required=True, help="command that proves the cones of a folder equal, given the folder")
 parser.add_argument("--proof-folder", required=True, help="folder of the proofs")
 parser.add_argument("--rounds", type=int, default=1, help="rounds of new drivers for frozen nets")
-parser.add_argument("--gate-width", type=int, default=8, help="endpoints of a register vector that make its suspects worth gating")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -430,21 +429,6 @@ while stack:
 # output of two small netlists over the same registers, ports and macro pins.
 # A frozen net that takes a new driver is read as the new netlist's cone.
 source_names = {}
-FILL_PICK = ("fill_valid", "fill_err")
-
-
-def gate_cells(variant, old_net, new_net, port_name, prefix):
-    # A frozen net gated by the fill pick (fill_valid and not fill_err):
-    # held low through it (and_not) or raised by it (or)
-    valid, error = (port_name(port) for port in FILL_PICK)
-    cells = [f"  INVx1_ASAP7_75t_R {prefix}0 (.A({error}), .Y({prefix}error_n));",
-             f"  AND2x2_ASAP7_75t_R {prefix}1 (.A({valid}), .B({prefix}error_n), .Y({prefix}pick));"]
-    if variant[0] == "and_not":
-        cells += [f"  INVx1_ASAP7_75t_R {prefix}2 (.A({prefix}pick), .Y({prefix}pick_n));",
-                  f"  AND2x2_ASAP7_75t_R {prefix}3 (.A({old_net}), .B({prefix}pick_n), .Y({new_net}));"]
-    else:
-        cells += [f"  OR2x2_ASAP7_75t_R {prefix}3 (.A({old_net}), .B({prefix}pick), .Y({new_net}));"]
-    return [f"  wire {prefix}error_n, {prefix}pick, {prefix}pick_n;"] + cells
 
 
 def cone_body(netlist, nets, wire_prefix, substitutes):
@@ -453,7 +437,7 @@ def cone_body(netlist, nets, wire_prefix, substitutes):
     seen = set()
 
     def name(source, net):
-        key = None if isinstance(net, tuple) else source_key(source, net)
+        key = source_key(source, net)
         if key is not None:
             if key[0] == "const":
                 return "1'b1" if key[1] == "1" else "1'b0"
@@ -464,22 +448,13 @@ def cone_body(netlist, nets, wire_prefix, substitutes):
     stack = [(netlist, net) for net in nets.values()]
     while stack:
         source, net = stack.pop()
-        if isinstance(net, tuple):
-            net = net[1]
-        elif source_key(source, net) is not None:
+        if source_key(source, net) is not None:
             continue
-        elif source is netlist and net in substitutes and not isinstance(substitutes[net], tuple):
+        if source is netlist and net in substitutes:
             if ("new", net) not in seen:
                 seen.add(("new", net))
                 body.append(f"  BUFx2_ASAP7_75t_R c{len(body)} (.A({name(after, substitutes[net])}), .Y({name(source, net)}));")
                 stack.append((after, substitutes[net]))
-            continue
-        elif source is netlist and net in substitutes:
-            if ("new", net) not in seen:
-                seen.add(("new", net))
-                body.extend(gate_cells(substitutes[net], name(source, ("old", net)), name(source, net),
-                                       lambda port: name(before, port), f"g{len(body)}_"))
-                stack.append((source, ("old", net)))
             continue
         cell = source.driver[net][0]
         if (id(source), cell) in seen:
@@ -491,10 +466,7 @@ def cone_body(netlist, nets, wire_prefix, substitutes):
             if other is None:
                 continue
             if is_output(master, pin) and source is netlist and other in substitutes:
-                if isinstance(substitutes[other], tuple):
-                    connections.append(f".{pin}({name(source, ('old', other))})")
-                else:
-                    connections.append(f".{pin}()")
+                connections.append(f".{pin}()")
                 continue
             connections.append(f".{pin}({name(source, other)})")
             if not is_output(master, pin):
@@ -546,8 +518,8 @@ def check(pairs, indices, label, substitutes):
         with open(os.path.join(folder, "suspects.txt")) as handle:
             for line in handle:
                 wire, golden_wire = line.split()
-                if wire in candidate_nets and (golden_wire in golden_nets or golden_wire == "-"):
-                    suspects.append((candidate_nets[wire], golden_nets.get(golden_wire, "-")))
+                if wire in candidate_nets and golden_wire in golden_nets:
+                    suspects.append((candidate_nets[wire], golden_nets[golden_wire]))
     if status not in (0, 1) or (status == 1 and not differ):
         fail(f"the proof of {label} gave no answer (status {status}, {folder})")
     return status, differ, suspects
@@ -598,27 +570,11 @@ for attempt in range(args.rounds):
     found = {}
     for name, members in sorted(groups.items(), key=lambda item: -len(item[1])):
         _, _, named = check(pairs, sorted(members), "groups", substitutes)
-        named = [(net_before, net_after) for net_before, net_after in named
-                 if can_take_driver(net_before) and net_before not in substitutes and net_before not in found]
-        choice = next(((net_before, net_after) for net_before, net_after in named if net_after != "-"), None)
-        if choice:
-            print(f"eco_cones: {name} ({len(members)} endpoints): {choice[0]} takes the new netlist's {choice[1]}", flush=True)
-
-        # Try the fill pick as a gate on the first suspects of a register vector
-        tries = named[:3] if choice is None and len(members) >= args.gate_width else []
-        for net_before, _ in tries:
-            for variant in (("and_not",), ("or",)):
-                trial = dict(substitutes)
-                trial[net_before] = variant
-                if check(pairs, sorted(members), "groups", trial)[0] == 0:
-                    choice = (net_before, variant)
-                    print(f"eco_cones: {name} ({len(members)} endpoints): {net_before} gated by the fill pick ({variant[0]})",
-                          flush=True)
-                    break
-            if choice:
+        for net_before, net_after in named:
+            if can_take_driver(net_before) and net_before not in substitutes:
+                found.setdefault(net_before, net_after)
+                print(f"eco_cones: {name} ({len(members)} endpoints): {net_before} takes the new netlist's {net_after}", flush=True)
                 break
-        if choice:
-            found[choice[0]] = choice[1]
     if not found:
         break
     substitutes.update(found)
@@ -636,7 +592,7 @@ print(f"eco_cones: {len(substitutes)} frozen nets take new drivers, {len(changed
 # Nets of the new netlist in the changed cones and in the new drivers
 needed = set()
 stack = [ends_after[key][2] for key in changed] + [after.cells[name][1]["D"] for name in added_flops]
-stack += [net_after for net_after in substitutes.values() if not isinstance(net_after, tuple)]
+stack += list(substitutes.values())
 while stack:
     net = stack.pop()
     if net in needed or net not in after.driver or source_key(after, net) is not None:
@@ -715,7 +671,7 @@ live_cells = set()
 while stack:
     net = stack.pop()
     driver = before.driver.get(net)
-    if driver is None or driver[0] == "port" or (net in substitutes and not isinstance(substitutes[net], tuple)):
+    if driver is None or driver[0] == "port" or net in substitutes:
         continue
     name = driver[0]
     if name in live_cells:
@@ -837,42 +793,12 @@ for name, master in sorted(added_flops.items()):
     lines.append(f"flop {database(register(name))} {master} {database(clock_source)}")
     lines.append(f"pin {database(register(name))} QN new:{plain(register(name))}__QN")
 
-def fill_gate(net_before, variant):
-    # The old value of a frozen net gated by the fill pick
-    if "fill_pick" not in built:
-        valid, error = (f"db:{source_nets[('port', port)]}" for port in FILL_PICK)
-        lines.extend([f"cell {args.prefix}_fill_error_n INVx1_ASAP7_75t_R",
-                      f"pin {args.prefix}_fill_error_n A {error}",
-                      f"pin {args.prefix}_fill_error_n Y new:{args.prefix}_fill_error_n",
-                      f"cell {args.prefix}_fill_pick AND2x2_ASAP7_75t_R",
-                      f"pin {args.prefix}_fill_pick A {valid}",
-                      f"pin {args.prefix}_fill_pick B new:{args.prefix}_fill_error_n",
-                      f"pin {args.prefix}_fill_pick Y new:{args.prefix}_fill_pick",
-                      f"cell {args.prefix}_fill_pick_n INVx1_ASAP7_75t_R",
-                      f"pin {args.prefix}_fill_pick_n A new:{args.prefix}_fill_pick",
-                      f"pin {args.prefix}_fill_pick_n Y new:{args.prefix}_fill_pick_n"])
-        new_cells.extend(f"{args.prefix}_{name}" for name in ("fill_error_n", "fill_pick", "fill_pick_n"))
-        built["fill_pick"] = True
-    count[0] += 1
-    cell = f"{args.prefix}_{count[0]}"
-    master, pick = ("AND2x2_ASAP7_75t_R", "fill_pick_n") if variant[0] == "and_not" else ("OR2x2_ASAP7_75t_R", "fill_pick")
-    lines.extend([f"cell {cell} {master}",
-                  f"pin {cell} A new:{args.prefix}_keep_{plain(net_before)}",
-                  f"pin {cell} B new:{args.prefix}_{pick}",
-                  f"pin {cell} Y new:{cell}_Y"])
-    new_cells.append(cell)
-    return f"new:{cell}_Y"
-
-
 # Move each old driver aside and let the new logic drive its net
 for net_before in substitutes:
     cell, pin = before.driver[net_before]
     lines.append(f"move {database(cell)} {pin} new:{args.prefix}_keep_{plain(net_before)}")
 for net_before, net_after in substitutes.items():
-    if isinstance(net_after, tuple):
-        found = fill_gate(net_before, net_after)
-    else:
-        found = realize(net_after, early_reuse)
+    found = realize(net_after, early_reuse)
     if found.startswith("new:"):
         lines.append(f"join {found} db:{net_before}")
     else:
