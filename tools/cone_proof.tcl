@@ -40,16 +40,14 @@ if {[file exists eqcheck_report.json]} {
 }
 close $differ
 
-# List the nets of the candidate that the checker suspects, each with the
-# golden's net that alone would mend every difference, or a dash
+# List each net of the candidate that alone can mend every difference, with
+# the golden's net that it should carry
 set suspects [open suspects.txt w]
 if {[file exists eqcheck.log]} {
     set log [open eqcheck.log]
     foreach line [split [read $log] \n] {
         if {[regexp {suspect: \S+ \(\S+\) net (\S+), should be the golden's (\S+); a change here can mend all} $line -> net golden]} {
             puts $suspects "$net $golden"
-        } elseif {[regexp {suspect: \S+ \(\S+\) net (\S+)} $line -> net]} {
-            puts $suspects "$net -"
         }
     }
     close $log
