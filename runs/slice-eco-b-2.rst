@@ -40,8 +40,8 @@ propose candidates, and the equivalence checker decides:
   net of revision B that it should carry. This gave five new drivers (the
   node macros' read enable, ``fill_ready``, ``u_fill.free_next``,
   ``u_cfg.events`` and ``u_step.s2_alternate``). Gating the suspects of wide
-  register vectors by the fill pick was tried and not kept, because no single
-  net mends a row of the age matrix.
+  register vectors by the fill pick was tried and not kept, as described
+  below.
 - A gate that the patch leaves without a reader is rewired in place where a
   new gate of the same master is needed in the cone of the same endpoint
   (699 gates). The others are removed.
