@@ -14,9 +14,8 @@ Cause of the failed equivalence
 
 The first runs compared the two netlists on random values of the registers,
 ports and macro outputs. Many changes of revision B show only in states that
-random values almost never reach. The age matrix, for example, changes only
-when a context is the oldest ready one and a fill is picked in the same
-cycle. On the current netlists 444 endpoints differed on random patterns,
+random values almost never reach, such as those of the age matrix (see
+below). On the current netlists 444 endpoints differed on random patterns,
 but the proof finds 907 that differ. A net of revision A that matched a value
 of revision B on every pattern could still be wrong in a rare state, and the
 equivalence check found one of those at the node macros' read enable.
