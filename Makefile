@@ -157,6 +157,7 @@ signoff-top: $(TOP)/final/homam_ixc.gds
 signoff:
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-slice-b || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
@@ -247,6 +248,7 @@ model: model-tools
 include eco/revision_b.mk
 
 include flow/homam_ixc/rules.mk
+include flow/ixc_slice/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 include flow/handoff.mk
