@@ -159,6 +159,7 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-slice-b || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-top-b || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -253,5 +254,6 @@ include scripts/checks.mk
 include tb/bench.mk
 include flow/handoff.mk
 include eco/revision_b_bench.mk
+include eco/homam_ixc_b.mk
 
 FORCE:

@@ -66,7 +66,7 @@
   "bench": {
     "top": "homam_ixc_tb",
     "files": [
-      "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+      "tb/ixc_tb_cells.sv",
       "macros/models/fakeram_256x128.v",
       "macros/models/fakeram7_64x256.v",
       "macros/models/fakeram7_64x28.v",

@@ -54,7 +54,7 @@
       "rtl/top/ixc_ahb_if.sv",
       "rtl/top/ixc_cfg.sv",
       "rtl/top/homam_ixc.sv",
-      "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+      "tb/ixc_tb_cells.sv",
       "macros/models/fakeram_256x128.v",
       "macros/models/fakeram7_64x256.v",
       "macros/models/fakeram7_64x28.v",

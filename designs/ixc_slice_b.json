@@ -42,6 +42,7 @@
     "files": [
       "build/revb/rtl/top/ixc_reset_sync.sv",
       "build/revb/rtl/top/ixc_reset_retime.sv",
+      "build/revb/rtl/top/ixc_clear_register.sv",
       "build/revb/rtl/top/ixc_skid.sv",
       "build/revb/rtl/top/ixc_skid_pass.sv",
       "build/revb/rtl/top/ixc_rr_arb.sv",
@@ -53,7 +54,7 @@
       "build/revb/rtl/top/ixc_ahb_if.sv",
       "build/revb/rtl/top/ixc_cfg.sv",
       "build/revb/rtl/top/homam_ixc.sv",
-      "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+      "tb/ixc_tb_cells.sv",
       "macros/models/fakeram_256x128.v",
       "macros/models/fakeram7_64x256.v",
       "macros/models/fakeram7_64x28.v",

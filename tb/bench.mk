@@ -161,13 +161,8 @@ bench-power-up:
 
 # The same runs in Verilator, which randomizes every variable of the design and the bench. The C++
 # is compiled without optimization, because the runs are short and an optimized build takes minutes.
-# The kit's models of the RTL's two cells are replaced by tb/ixc_tb_cells.sv, since Verilator lets a
-# flop behind the kit's reset flop see that flop's new value in the same edge.
 bench-power-up-verilator:
 	@$(call bench_file_list,$(POWER_UP_OUT)/files.f)
-	@grep -q 'asap7sc7p5t_SEQ_RVT_TT_220101.v$$' $(POWER_UP_OUT)/files.f \
-		|| { echo "FAIL bench-power-up-verilator: the file list names no kit sequential models to replace"; exit 1; }
-	@sed -i 's|^.*asap7sc7p5t_SEQ_RVT_TT_220101.v$$|tb/ixc_tb_cells.sv|' $(POWER_UP_OUT)/files.f
 	@mkdir -p $(POWER_UP_OUT)/verilator_runs
 	@echo "bench-power-up-verilator: building $(BENCH_TOP) with random initial values"
 	@$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \

@@ -1,9 +1,10 @@
-// Cell models for Verilator
+// Models of the kit cells in the RTL
 
 // Flip-flop with clear and preset, both active low
 // The kit's primitive-based model of this cell is turned into blocking
-// assignments inside the clock edge's code, so a flop behind it takes its new
-// value in the same edge; this model keeps the edge's ordering.
+// assignments inside the clock edge's code by Verilator-based benches, so a
+// flop behind it took its new value in the same edge; this model keeps the
+// edge's ordering in every simulator.
 module DFFASRHQNx1_ASAP7_75t_R (
   output logic QN,
   input  logic D,
@@ -24,7 +25,9 @@ module DFFASRHQNx1_ASAP7_75t_R (
     end
   end
 
-  assign QN = ~state;
+  // Show a clear or preset at once, also one held from time zero, which
+  // gives the edge-triggered block no event until the first clock edge
+  assign QN = !RESETN ? 1'b1 : !SETN ? 1'b0 : ~state;
 
 endmodule
 
