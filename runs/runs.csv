@@ -50,3 +50,4 @@ homam_ixc_clock_2_r14,homam_ixc,sign-off (slack electrical),35.7,0.0,-1.9,0,not 
 slice-eco-b-1,ixc_slice_b,ECO detailed route,-41.4,-2526.1,10.3,0,0,23607.9
 slice-eco-b-2,ixc_slice_b,ECO detailed route,-242.8,-101606.9,7.2,0,0,23607.9
 slice-eco-b-2,ixc_slice_b,sign-off,-226.1,-87540,7.8,,2967,23607.9
+homam_ixc_signoff_2,homam_ixc,sign-off,11.8,0.0,17.8,0,0,342068.1

@@ -1,4 +1,19 @@
 name,figure,value
+homam_ixc,bench_hit_latency_cycles,10
+homam_ixc,bench_msteps_per_s,7200
+homam_ixc,cell_area_um2,8294.15
+homam_ixc,core_area_um2,289865
+homam_ixc,die_area_um2,342068
+homam_ixc,excepted_endpoints,265
+homam_ixc,exceptions,24
+homam_ixc,hold_slack_ns,0.017844
+homam_ixc,max_delays_ns,15.111
+homam_ixc,period_ns,1.111
+homam_ixc,power_mw,394.359
+homam_ixc,setup_slack_ns,0.011774
+homam_ixc,synth_cells,22928
+homam_ixc,timed_endpoints,39819
+homam_ixc,wire_length_um,1.54334e+06
 ixc_slice,bench_hit_latency_cycles,10
 ixc_slice,bench_msteps_per_s,7200
 ixc_slice,cell_area_um2,4780.93
