@@ -429,9 +429,11 @@ fix.
        each slice and each cluster of top registers on its own tap,
        balanced by delay chains; the expected insertion and skew are
        derived in the specification's clocking section.
-     - runs/homam_ixc_clock-1.rst, runs/homam_ixc_clock-2.rst;
-       ``make check-clock-top``, ``make flat-timing``; sign-off's clocks
-       item
+     - runs/homam_ixc_clock-1.rst, runs/homam_ixc_clock-2.rst,
+       runs/homam_ixc_signoff_2.rst: sign-off's clocks item and ``make
+       check-clock-top`` pass (skew 49.8 ps, slice pins 244 to 258 ps
+       ahead); the flat skew (75.8 ps at SS, 82.8 ps at FF against 75)
+       stays open
    * - RV-2
      - Setup -104.2 ps at SS: the east column's ``probe_ready`` and
        ``resp_valid`` travel about 600 um to clock-gate enables in the hub.
@@ -440,8 +442,8 @@ fix.
        registers' gates load on every transfer in, so their enables no
        longer wait on ``out_ready`` (ports unchanged, workload trace
        matches).
-     - runs/homam_ixc_clock-1.rst; ``make check-golden-trace``; sign-off's
-       bench and slack
+     - runs/homam_ixc_clock-1.rst, runs/homam_ixc_signoff_2.rst (setup
+       +11.8 ps); ``make check-golden-trace``; sign-off's bench
    * - RV-3
      - Hold -92.1 ps in shift at FF on chain links from ``hclk`` registers
        into ``clk`` registers.
@@ -480,7 +482,8 @@ fix.
        at 21.6 um with one pair on the middle of each slice column, and
        each bump fed over its pad; the pitch and width are derived in the
        specification's power section.
-     - runs/homam_ixc_pdn-1.rst; sign-off's ir
+     - runs/homam_ixc_pdn-1.rst; sign-off's ir in
+       runs/homam_ixc_signoff_2.rst (1.51%)
    * - RV-7
      - Slew over 250 ps on 62 pins, worst 857 ps on the scan enable.
      - Medium
@@ -501,9 +504,9 @@ fix.
      - Medium
      - Placement and repair use the resistance and capacitance measured on
        the extracted long nets, and clock gates are timed early before the
-       tree. Placement still reads about 150 ps above sign-off on the same
-       endpoints.
-     - runs/homam_ixc_clock-1.rst (open, see the record)
+       tree. Placement still reads about 110 ps above sign-off on the same
+       endpoints, so this stays open.
+     - runs/homam_ixc_clock-2.rst (open)
    * - RV-10
      - Coverage was not collected in CI although the RTL is frozen.
      - Low
