@@ -63,3 +63,18 @@ through 2 lockup latches at the top) and four-state runs pass, and the tap
 check passes at both levels. Flat timing passes setup (+30.1 ps at SS) and hold
 (+9.2 ps at FF) and fails on flat clock skew alone: 75.8 ps at SS and 82.8 ps
 at FF against 75 ps.
+
+After the run
+-------------
+
+The slice was signed off again on commit ``1e54d23`` (``slice-signoff-4``,
+``SIGNOFF PASS``), after which ``signoff run signoff/homam_ixc.toml --only
+levels`` passed. The top's function checks were run again on that commit,
+whose testbench takes models of the RTL's two kit cells
+(``--only bench,mutants,gatesim,coverage``): bench 16 of 16, coverage 100% of
+lines and 99.8% of branches, gate-level simulation 24 of 24, and mutants 29 of
+30 (19 of 20 in control). The new survivor, ``power_rst_n`` stuck at 1 in the
+AHB command flag's reset (``rtl/top/ixc_ahb_if.sv`` line 155), has no test
+yet; the other is the retry turn of slice 7 of earlier runs. A whole run of
+the top was not repeated, so its last whole verdict stays ``SIGNOFF FAIL`` on
+levels, with every other check passing and placement open on the tool row.
