@@ -22,7 +22,7 @@ close $job
 # Run in the real folder, as the checker refuses links and inputs there
 set here [pwd]
 cd [file normalize $folder]
-set status [catch {exec eqcheck --config job.yaml > eqcheck.log 2>@1} message options]
+set status [catch {exec eqcheck --config job.yaml > checker.log 2>@1} message options]
 set code 0
 if {$status} {
     set code [lindex [dict get $options -errorcode] end]
@@ -43,8 +43,8 @@ close $differ
 # List each net of the candidate that alone can mend every difference, with
 # the golden's net that it should carry
 set suspects [open suspects.txt w]
-if {[file exists eqcheck.log]} {
-    set log [open eqcheck.log]
+if {[file exists checker.log]} {
+    set log [open checker.log]
     foreach line [split [read $log] \n] {
         if {[regexp {suspect: \S+ \(\S+\) net (\S+), should be the golden's (\S+); a change here can mend all} $line -> net golden]} {
             puts $suspects "$net $golden"
@@ -54,5 +54,5 @@ if {[file exists eqcheck.log]} {
 }
 close $suspects
 cd $here
-puts "cone_proof: $folder, [exec tail -1 $folder/eqcheck.log]"
+puts "cone_proof: $folder, [exec tail -1 $folder/checker.log]"
 exit $code
