@@ -91,14 +91,14 @@ from the fill port.
 Equivalence
 -----------
 
-``make equiv-slice-b`` fails: eqcheck finds the ECO's netlist different from
+``make equiv-slice-b`` fails: the equivalence checker finds the ECO's netlist different from
 the patched RTL at ``u_rows.g_bank[0].g_half[0].u_rows.u_macro.ren_in`` in
 the second frame. The synthesized revision B passes the same job against the
 same RTL, so the fault is in the patch. The search compares next-state
 functions on random values only, and at 32,768 patterns it had still taken a
 value for context 18's ``source_q[0]`` that was wrong on a wider set, so some
 new driver is probably right on every pattern drawn and wrong on a rare
-state. Compared with the synthesized revision B as the golden, eqcheck names
+state. Compared with the synthesized revision B as the golden, the checker names
 ``eco_b_11`` and ``eco_b_13`` and the read and write enables of the context
 register files as suspects.
 
@@ -110,7 +110,7 @@ Cause and fix, run by run
   setup fell to -660 ps. Only exact matches are taken now.
 - The second search named nets of revision A's synthesized netlist, but repair
   had rebuilt inverter pairs there, so a net could carry the other polarity in
-  the layout, and eqcheck refused the netlist. The search now reads the routed
+  the layout, and the checker refused the netlist. The search now reads the routed
   netlist itself.
 - Two constant drivers fell on scan paths, which the functional endpoints do
   not see, and cut chains 0 and 1. Nets on scan paths are now left alone, and

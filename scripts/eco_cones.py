@@ -509,7 +509,7 @@ def check(pairs, indices, label, substitutes):
             os.remove(os.path.join(folder, name))
     status = subprocess.run(f"{args.prove} {folder}", shell=True).returncode
     proof_runs[label] += 1
-    shutil.copy(os.path.join(folder, "eqcheck.log"), os.path.join(folder, f"run_{proof_runs[label]}.log"))
+    shutil.copy(os.path.join(folder, "checker.log"), os.path.join(folder, f"run_{proof_runs[label]}.log"))
     differ = set()
     suspects = []
     if status == 1:
