@@ -19,7 +19,7 @@ run `slice-signoff-3`.
 
 ## Release 1.0
 
-Release 1.0 is commit `2aa1d40`; the commits after it change only this README. It hands over revision A's slice, signed
+Release 1.0 is commit `501367d`; the commits after it change only this README. It hands over revision A's slice, signed
 off, and revision A's top, whose every check passes but the placement check
 that stops on the L-shaped die and the project's flat clock skew. Revision B
 ships as its RTL patch, its testbench and its ECO scripts; its routed slice
