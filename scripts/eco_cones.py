@@ -10,6 +10,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from eco_netlist import Netlist, base_pin, database, function, is_output, kind, plain, read_lef, register
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True, help="netlist of the routed database of the frozen revision")
 parser.add_argument("--after", required=True, help="synthesized netlist of the changed RTL")
@@ -22,6 +24,7 @@ parser.add_argument("--inserted", action="append", default=[],
 parser.add_argument("--prove", required=True, help="command that proves the cones of a folder equal, given the folder")
 parser.add_argument("--proof-folder", required=True, help="folder of the proofs")
 parser.add_argument("--rounds", type=int, default=1, help="rounds of new drivers for frozen nets")
+parser.add_argument("--hand", help="edits made by hand ahead of the analysis, in the layout stage's patch language")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -31,76 +34,7 @@ def fail(text):
     sys.exit(1)
 
 
-# Pin directions and macro classes from the LEF views
-outputs = defaultdict(set)
-blocks = set()
-for path in args.lef:
-    master = pin = None
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                master = words[1]
-            elif words[0] == "CLASS" and master and words[1] == "BLOCK":
-                blocks.add(master)
-            elif words[0] == "PIN":
-                pin = words[1]
-            elif words[0] == "DIRECTION" and master and pin and words[1] == "OUTPUT":
-                outputs[master].add(pin)
-
-
-def base_pin(pin):
-    return pin.split("[")[0]
-
-
-def is_output(master, pin):
-    return pin in outputs[master] or base_pin(pin) in outputs[master]
-
-
-# Cell function without drive strength and threshold flavour
-FUNCTION = re.compile(r"^(.*?)x(?:p\d+|\d+)f?_ASAP7_75t_(?:L|R|SL)$")
-
-
-def function(master):
-    match = FUNCTION.match(master)
-    name = match.group(1) if match else master
-    if name == "SDFH":
-        return "DFFHQN"
-    return name
-
-
-def kind(master):
-    if master in blocks:
-        return "macro"
-    name = function(master)
-    if name.startswith("ICG"):
-        return "gate"
-    if name.startswith(("DFF", "SDF", "DHL", "DLL")):
-        return "flop"
-    if name.startswith("TIEHI"):
-        return "one"
-    if name.startswith("TIELO"):
-        return "zero"
-    if name.startswith(("BUF", "HB")):
-        return "buffer"
-    if name.startswith(("TAPCELL", "FILLER", "DECAP")):
-        return "physical"
-    return "logic"
-
-
-def register(name):
-    return name.split("$")[0]
-
-
-def database(name):
-    # The database keeps the brackets of an escaped cell name escaped
-    return name.replace("[", "\\[").replace("]", "\\]")
-
-
-def plain(name):
-    return re.sub(r"\W", "_", name)
+read_lef(args.lef)
 
 
 # Output functions of the logic cells, as sums of products
@@ -140,137 +74,16 @@ def truth_table(terms, masks, full):
     return value
 
 
-class Netlist:
-    TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ]+|[(){}.,;\[\]:]|\S")
-
-    def __init__(self, path):
-        with open(path) as handle:
-            text = handle.read()
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        self.ports = {}
-        self.widths = {}
-        self.cells = {}
-        self.driver = {}
-        self.loads = defaultdict(list)
-        for statement in text.split(";"):
-            self.statement(statement.strip())
-        for name, (master, pins) in self.cells.items():
-            for pin, net in pins.items():
-                if net is None:
-                    continue
-                if is_output(master, pin):
-                    self.driver[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
-        for name, direction in self.ports.items():
-            if direction == "input":
-                self.driver[name] = ("port", name)
-            else:
-                self.loads[name].append(("port", name))
-
-    def bits(self, name, low_high):
-        if low_high is None:
-            return [name]
-        high, low = low_high
-        step = -1 if high >= low else 1
-        return [f"{name}[{index}]" for index in range(high, low + step, step)]
-
-    def statement(self, text):
-        if not text:
-            return
-        words = text.split(None, 1)
-        head = words[0]
-        if head in ("module", "endmodule") or text.startswith("endmodule"):
-            return
-        if head in ("input", "output", "wire", "inout"):
-            match = re.match(r"(\w+)\s*(?:\[(\d+):(\d+)\])?\s*(.*)", text, re.S)
-            direction, high, low, names = match.groups()
-            span = (int(high), int(low)) if high is not None else None
-            for name in names.split(","):
-                name = name.strip()
-                if name.startswith("\\"):
-                    name = name[1:]
-                if not name:
-                    continue
-                self.widths[name] = span
-                if direction in ("input", "output"):
-                    for bit in self.bits(name, span):
-                        self.ports[bit] = direction
-            return
-        if head == "assign":
-            fail("assign statements are not handled")
-        tokens = self.TOKEN.findall(text)
-        if len(tokens) < 3 or tokens[2] != "(":
-            return
-        master = tokens[0]
-        name = tokens[1][1:] if tokens[1].startswith("\\") else tokens[1]
-        pins = {}
-        k = 3
-        while k < len(tokens):
-            if tokens[k] == ".":
-                pin = tokens[k + 1]
-                k += 3
-                depth = 1
-                expression = []
-                while depth:
-                    token = tokens[k]
-                    if token == "(":
-                        depth += 1
-                    elif token == ")":
-                        depth -= 1
-                        if not depth:
-                            break
-                    expression.append(token)
-                    k += 1
-                nets = self.expand(expression)
-                if len(nets) == 1:
-                    pins[pin] = nets[0]
-                else:
-                    for index, net in enumerate(reversed(nets)):
-                        pins[f"{pin}[{index}]"] = net
-            k += 1
-        self.cells[name] = (master, pins)
-
-    def expand(self, expression):
-        nets = []
-        for token in expression:
-            if token in ("{", "}", ","):
-                continue
-            if token.startswith("\\"):
-                nets.append(token[1:])
-            elif re.match(r"\d+'b", token):
-                nets.extend(f"const{bit}" for bit in token.split("b")[1])
-            elif token in self.widths and self.widths[token] is not None:
-                nets.extend(self.bits(token, self.widths[token]))
-            else:
-                nets.append(token)
-        if not nets:
-            nets = [None]
-        return nets
-
-    def master(self, name):
-        return self.cells[name][0]
-
-    def source(self, net):
-        # What drives a net, seen through buffers
-        seen = 0
-        while net in self.driver:
-            name, pin = self.driver[net]
-            if name == "port" or kind(self.master(name)) != "buffer":
-                return net, name, pin
-            inputs = [n for p, n in self.cells[name][1].items() if not is_output(self.master(name), p)]
-            net = inputs[0]
-            seen += 1
-            if seen > 100:
-                break
-        return net, None, None
-
-
 # The frozen revision is read from the layout itself, so that every net that
 # repair added, cloned or rebuilt is seen as it is
 before = Netlist(args.before)
 after = Netlist(args.after)
+hand_lines = []
+if args.hand:
+    with open(args.hand) as handle:
+        hand_lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    before.apply(hand_lines)
+    print(f"eco_cones: {len(hand_lines)} edits by hand applied first", flush=True)
 layout = before
 print(f"eco_cones: read {len(before.cells)} and {len(after.cells)} cells", flush=True)
 
@@ -829,7 +642,7 @@ for name in removed_flops:
 # A joined net is gone, so later lines name the net that it joined
 alias = {}
 written = []
-for line in lines:
+for line in hand_lines + lines:
     words = [alias.get(word, word) for word in line.split()]
     if words[0] == "join":
         alias[words[1]] = words[2]

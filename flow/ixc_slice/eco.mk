@@ -17,12 +17,23 @@ SLICE_B_SYNTH := $(REVB)/ixc_slice/synth/ixc_slice.v
 designs/ixc_slice_b.json: designs/ixc_slice.json scripts/patched_design.py
 	$(PYTHON) scripts/patched_design.py --design $< --copy $(REVB) --folders rtl --plusarg +revision_b --out $@
 
-# Cones of the changed endpoints, to be copied into the routed database
-$(SLICE_B)/eco/cones.sha256: $(SLICE_B_SYNTH) $(SLICE)/fix/ixc_slice.odb scripts/eco_cones.py FORCE
+# Edits by hand where revision B's pick meets revision A's netlist: the fill
+# pick blocks the ordinary picks beside the slot write, and the removed
+# first-waiter registers read as no context
+$(SLICE_B)/eco/hand.sha256: $(SLICE)/fix/ixc_slice.odb scripts/eco_revb_hand.py scripts/eco_netlist.py FORCE
+	$(stamp)
+
+$(SLICE_B)/eco/hand.txt: $(SLICE_B)/eco/hand.sha256
+	$(PYTHON) scripts/eco_revb_hand.py --before $(SLICE)/fix/ixc_slice.v $(addprefix --lef ,$(LEF_VIEWS)) \
+		--out $@ > $(SLICE_B)/eco/hand.log; status=$$?; cat $(SLICE_B)/eco/hand.log; exit $$status
+
+# Cones of the endpoints that still change, to be copied into the routed database
+$(SLICE_B)/eco/cones.sha256: $(SLICE_B_SYNTH) $(SLICE)/fix/ixc_slice.odb $(SLICE_B)/eco/hand.txt scripts/eco_cones.py \
+		scripts/eco_netlist.py FORCE
 	$(stamp)
 
 $(SLICE_B)/eco/patch.txt: $(SLICE_B)/eco/cones.sha256
-	$(PYTHON) scripts/eco_cones.py --before $(SLICE)/fix/ixc_slice.v --after $(SLICE_B_SYNTH) \
+	$(PYTHON) scripts/eco_cones.py --before $(SLICE)/fix/ixc_slice.v --after $(SLICE_B_SYNTH) --hand $(SLICE_B)/eco/hand.txt \
 		$(addprefix --lef ,$(LEF_VIEWS)) $(addprefix --liberty ,$(SS_CELL_LIBRARIES)) \
 		--inserted "scan_out*" --prove "$(call cone_proof,$(SLICE_THREADS))" --proof-folder $(SLICE_B)/eco/proof \
 		--out $@ > $(SLICE_B)/eco/cones.log; status=$$?; cat $(SLICE_B)/eco/cones.log; exit $$status
