@@ -162,4 +162,6 @@ test-checks:
 		status=$$?; $(PYTHON) scripts/sim_verdict.py four_state $(CHECKS)/cases/four_state/sim.log --status $$status,^FAIL four_state: [0-9]+ unknown)
 	$(call expect_failure,taps,TAPS_DEF=tests/cases/taps_far.def TAPS_REACH_UM=$(TAPS_REACH_UM) \
 		$(CHECK_OPENROAD) scripts/check_taps.tcl,^FAIL taps: 1 cells unplaced, 0 off every row, 2 with no tap)
+	$(call expect_failure,eco_patch,$(PYTHON) scripts/eco_netlist.py --netlist tests/cases/eco_small.v \
+		--patch tests/cases/eco_clash.txt --lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,^FAIL eco: cells and nets share names: eco_extra)
 	@echo "PASS test-checks: every check refused its bad input"

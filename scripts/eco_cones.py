@@ -534,9 +534,9 @@ def constant(bit):
     cell = f"{args.prefix}_tie_{bit}"
     if cell not in new_cells:
         lines.append(f"cell {cell} {'TIEHIx1_ASAP7_75t_R' if bit == '1' else 'TIELOx1_ASAP7_75t_R'}")
-        lines.append(f"pin {cell} {'H' if bit == '1' else 'L'} new:{cell}")
+        lines.append(f"pin {cell} {'H' if bit == '1' else 'L'} new:{cell}_Y")
         new_cells.append(cell)
-    return f"new:{cell}"
+    return f"new:{cell}_Y"
 
 
 def realize(start, table, pool=None):

@@ -246,3 +246,25 @@ class Netlist:
             else:
                 fail(f"patch line not allowed before the analysis: {line}")
         self.index()
+
+        # A netlist reader refuses a cell and a net of one name
+        clashes = sorted(set(self.cells) & (set(self.driver) | set(self.loads)))
+        if clashes:
+            fail(f"cells and nets share names: {', '.join(clashes[:5])}")
+
+
+# Apply a patch to a netlist and report what it adds, as a check of the patch alone
+if __name__ == "__main__":
+    import argparse
+
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+    read_lef(args.lef)
+    netlist = Netlist(args.netlist)
+    count = len(netlist.cells)
+    with open(args.patch) as handle:
+        netlist.apply([line.strip() for line in handle if line.strip() and not line.startswith("#")])
+    print(f"PASS eco_patch: {len(netlist.cells) - count} cells added to {count}")

@@ -71,11 +71,11 @@ def new_cell(name, master, pins):
 s2_write = register_cell("u_step.s2_write")
 inverted_write = netlist.cells[s2_write][1]["QN"]
 p = args.prefix
-new_cell(f"{p}_fill_ok", "INVx1_ASAP7_75t_R", {"A": f"db:{port_buffer('fill_err')}", "Y": f"new:{p}_fill_ok"})
+new_cell(f"{p}_fill_ok", "INVx1_ASAP7_75t_R", {"A": f"db:{port_buffer('fill_err')}", "Y": f"new:{p}_fill_ok_Y"})
 new_cell(f"{p}_no_fill_pick", "NAND2xp5_ASAP7_75t_R",
-         {"A": f"db:{port_buffer('fill_valid')}", "B": f"new:{p}_fill_ok", "Y": f"new:{p}_no_fill_pick"})
+         {"A": f"db:{port_buffer('fill_valid')}", "B": f"new:{p}_fill_ok_Y", "Y": f"new:{p}_no_fill_pick_Y"})
 new_cell(f"{p}_nblock", "AND2x2_ASAP7_75t_R",
-         {"A": f"db:{inverted_write}", "B": f"new:{p}_no_fill_pick", "Y": f"new:{p}_nblock"})
+         {"A": f"db:{inverted_write}", "B": f"new:{p}_no_fill_pick_Y", "Y": f"new:{p}_nblock_Y"})
 
 
 def keeps_write(cell, pin):
@@ -133,7 +133,7 @@ in_place = sorted(cell for cell, found in cell_reach.items() if found == {"pick"
 copied = sorted(cell for cell, found in cell_reach.items() if found == {"pick", "keep"})
 
 # The net that a pick gate reads in place of a net of the cone
-pick_net = {inverted_write: f"new:{p}_nblock"}
+pick_net = {inverted_write: f"new:{p}_nblock_Y"}
 for index, cell in enumerate(copied):
     for pin, net in outputs_of(cell):
         pick_net[net] = f"new:{p}_copy{index}_{pin}"
@@ -179,7 +179,7 @@ for net, ref in list(pick_net.items()):
         endpoints += 1
 
 # 2. The removed first-waiter registers read as all ones
-new_cell(f"{p}_zero", "TIELOx1_ASAP7_75t_R", {"L": f"new:{p}_zero"})
+new_cell(f"{p}_zero", "TIELOx1_ASAP7_75t_R", {"L": f"new:{p}_zero_Y"})
 tied = 0
 for bit in range(5):
     cell = register_cell(f"u_misses.landed_first[{bit}]")
@@ -187,7 +187,7 @@ for bit in range(5):
     for reader, pin in netlist.loads.get(net, []):
         if reader == "port" or pin == "SI":
             continue
-        lines.append(f"rewire {database(reader)} {pin} new:{p}_zero")
+        lines.append(f"rewire {database(reader)} {pin} new:{p}_zero_Y")
         tied += 1
 
 with open(args.out, "w") as handle:
