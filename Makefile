@@ -161,6 +161,7 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-top-b || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-b || status=1; \
 	exit $$status
 
 # Hold the floorplan and the placed slice to the floorplan and scan targets

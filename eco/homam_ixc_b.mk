@@ -29,3 +29,21 @@ $(TOP_B)/final/homam_ixc.gds: $(TOP_B)/final/homam_ixc.def $(SLICE_B_FINAL)/READ
 # Sign-off of the top of revision B, every check
 signoff-top-b: $(TOP_B)/final/homam_ixc.gds designs/homam_ixc_b.json revb-tb-sources
 	signoff run signoff/homam_ixc_b.toml -j 8 --out build/signoff/homam_ixc_b
+
+# The project's checks on revision B's layouts and sign-off runs. The slice's
+# floorplan is revision A's, so its utilization is judged with revision B's
+# synthesis in it. The top's chains were not stitched again, so they have no
+# record of their own, and they shift without one.
+REVB_TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/homam_ixc_b.json"))["files"]))')
+
+.PHONY: checks-b
+checks-b: designs/homam_ixc_b.json revb-tb-sources
+	@status=0; \
+	$(MAKE) -k check-slvt check-clock flat-timing scan-shift check-taps four-state \
+		SLICE_FINAL=$(SLICE_B_FINAL) TOP_FINAL=$(TOP_B)/final \
+		SLICE_SIGNOFF=build/signoff/ixc_slice_b TOP_SIGNOFF=build/signoff/homam_ixc_b \
+		SLICE_CHAINS=$(SLICE_B)/eco/scan_chains.txt TOP_CHAINS=none CHECKS=build/checks_b \
+		CHECK_TOP_RTL="$(REVB_TOP_RTL)" || status=1; \
+	$(MAKE) check-utilization SLICE=build/ixc_slice CHECKS=build/checks_b \
+		SLICE_SYNTH_NETLIST=$(SLICE_B_SYNTH) || status=1; \
+	exit $$status

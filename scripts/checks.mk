@@ -16,6 +16,7 @@ SLICE_FINAL ?= $(SLICE)/final
 TOP_FINAL ?= $(TOP)/final
 SLICE_SIGNOFF ?= build/signoff/ixc_slice
 TOP_SIGNOFF ?= build/signoff/homam_ixc
+SLICE_SYNTH_NETLIST ?= $(SLICE)/synth/ixc_slice.v
 SLICE_FINAL_DEF ?= $(SLICE_FINAL)/ixc_slice.def
 TOP_FINAL_DEF ?= $(TOP_FINAL)/homam_ixc.def
 SLICE_FINAL_LEF ?= $(SLICE_FINAL)/ixc_slice.lef
@@ -69,7 +70,7 @@ check-slvt:
 # Slice utilization at the floorplan
 check-utilization:
 	@mkdir -p $(CHECKS)
-	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE)/synth/ixc_slice.v UTIL_TARGET_PCT=52 \
+	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE_SYNTH_NETLIST) UTIL_TARGET_PCT=52 \
 		$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; status=$$?; \
 		grep -E '^(utilization|PASS|FAIL)' $(CHECKS)/utilization.log; exit $$status
 
