@@ -18,16 +18,18 @@ set status [catch {
     set sdc [setting SLOW_SDC]
     set limit_ps [setting SLOW_LIMIT_PS]
     set out [setting SLOW_OUT]
-    foreach path [list $def $spef $sdc] {
+    foreach path [list $def $sdc] {
         if {![file readable $path]} { finish FAIL "cannot read $path" }
     }
+    if {$spef ne "extract" && ![file readable $spef]} { finish FAIL "cannot read $spef" }
 
     # Read the views at SS, the layout and its extracted wires
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     foreach lef $macro_lefs { read_lef $lef }
     foreach lib [concat [corner_libs SS] [macro_libs]] { read_liberty $lib }
-    foreach {lef lib} [split [setting SLOW_BLOCKS] ","] {
+    set blocks [expr {[info exists ::env(SLOW_BLOCKS)] ? $::env(SLOW_BLOCKS) : ""}]
+    foreach {lef lib} [split $blocks ","] {
         read_lef $lef
         read_liberty $lib
     }
@@ -35,7 +37,21 @@ set status [catch {
     set clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    read_spef $spef
+    # Extract the wires here where no parasitics file is given
+    # The technology LEF gives the cuts no resistance, so they take the kit's
+    # via values (in kilohms) first, as the extraction at sign-off does.
+    if {$spef eq "extract"} {
+        set rc [open $platform_dir/setRC.tcl]
+        foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc]] {
+            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+        }
+        close $rc
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $out.spef
+        read_spef $out.spef
+    } else {
+        read_spef $spef
+    }
 
     # List every pin whose slew passes the bound, with its net's driver
     set_max_transition $limit_ps [current_design]

@@ -1,6 +1,7 @@
 # Top repairs on the routed database
 
 source flow/homam_ixc/setup.tcl
+source flow/common/size_up.tcl
 
 # Load the slow corner alone: with the fast one beside it the timer reads
 # slews midway between the two, a fifth under sign-off's
@@ -21,57 +22,9 @@ file mkdir $out_dir
 # sign-off's (load_slew23503/A: under 200 ps here, 291.7 ps in the open
 # timer on the same wires and 265.8 ps at sign-off), so the list is made
 # there, at 90% of the limit.
-set drivers [dict create]
-set listing [open $out_dir/slow_pins.txt]
-foreach line [split [string trim [read $listing]] "\n"] {
-    if {$line eq ""} { continue }
-    lassign $line pin slew driver
-    if {$driver eq ""} { error "fix: no driver for $pin" }
-    set inst [$block findInst $driver]
-    if {$inst eq "NULL"} { error "fix: no instance $driver from the list" }
-    if {![$inst isDoNotTouch]} { dict set drivers $driver $slew }
-    puts "fix: $pin at $slew ps, driven by $driver"
-}
-close $listing
-
-# Size each slow net's driver up within its family
-# A buffer, inverter or scan flop takes a stronger size of its own kind;
-# other cells keep their size and are listed.
-set families {
-    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-    {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
-}
-set resized 0
 remove_fillers
 global_route -start_incremental
-set touched [dict create]
-dict for {name slew} $drivers {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $master - base tag
-    set family {}
-    foreach candidate $families {
-        if {$base in $candidate} { set family $candidate }
-    }
-    set at [lsearch -exact $family $base]
-    if {$at < 0 || $at == [llength $family] - 1} {
-        puts "fix: $name ($master) left as it is"
-        continue
-    }
-    set bigger [lindex $family [expr {min($at + 2, [llength $family] - 1)}]]_ASAP7_75t_$tag
-    if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
-        puts "fix: $name ($master) has no $bigger"
-        continue
-    }
-    replace_cell $name $bigger
-    incr resized
-    puts "fix: $name $master to $bigger"
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
+set touched [size_up_slow_drivers $out_dir/slow_pins.txt]
 
 # Legalize, then route the nets of the resized cells again
 set before [dict create]
@@ -87,7 +40,7 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "fix: $resized of [dict size $drivers] drivers sized up, [dict size $touched] nets routed again"
+puts "fix: [dict size $touched] nets routed again"
 global_route -end_incremental
 set fillers {}
 foreach tag $vt_tags { lappend fillers FILLER*_ASAP7_75t_$tag DECAP*_ASAP7_75t_$tag }

@@ -115,7 +115,7 @@ $(TOP)/route/homam_ixc.odb: $(TOP)/route/inputs.sha256
 # extracted wires, and their nets routed again
 fix-top: $(TOP)/fix/homam_ixc.odb
 
-$(TOP)/fix/inputs.sha256: $(TOP)/route/homam_ixc.odb $(TOP_FLOW)/fix.tcl scripts/slow_pins.tcl $(TOP_SETUP) FORCE
+$(TOP)/fix/inputs.sha256: $(TOP)/route/homam_ixc.odb $(TOP_FLOW)/fix.tcl flow/common/size_up.tcl scripts/slow_pins.tcl $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(TOP)/fix/homam_ixc.odb: $(TOP)/fix/inputs.sha256 scripts/slow_pins.tcl

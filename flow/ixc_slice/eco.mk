@@ -48,19 +48,33 @@ $(SLICE_B)/eco/ixc_slice.odb: $(SLICE_B)/eco/inputs.sha256
 	@grep "^eco:" $(SLICE_B)/eco/eco.log
 	@cat $(SLICE_B)/eco/figures.txt
 
+# Repair of the pins near the slew limit, listed by the open timer
+$(SLICE_B)/fix/inputs.sha256: $(SLICE_B)/eco/ixc_slice.odb flow/ixc_slice/eco_fix.tcl flow/common/size_up.tcl \
+		flow/ixc_slice/eco_edit.tcl scripts/slow_pins.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE_B)/fix/ixc_slice.odb: $(SLICE_B)/fix/inputs.sha256
+	SLOW_DEF=$(SLICE_B)/eco/ixc_slice.def SLOW_SPEF=extract SLOW_SDC=constraints/ixc_slice/func.sdc \
+		SLOW_LIMIT_PS=225 SLOW_OUT=$(SLICE_B)/fix/slow_pins.txt \
+		openroad -threads $(SLICE_THREADS) -no_splash -exit scripts/slow_pins.tcl > $(SLICE_B)/fix/slow_pins.log 2>&1; \
+		status=$$?; grep -E '^(slow_pins|FAIL)' $(SLICE_B)/fix/slow_pins.log; exit $$status
+	$(call layout,flow/ixc_slice/eco_fix.tcl,$(SLICE_B)/fix/fix.log)
+	@grep "^fix:" $(SLICE_B)/fix/fix.log | tail -3
+	@cat $(SLICE_B)/fix/figures.txt
+
 # Abstract and timing views, one session a corner
 views-slice-b: $(foreach corner,SS TT FF,$(SLICE_B)/final/ixc_slice_$(corner).lib)
 
-$(SLICE_B)/final/ixc_slice_%.lib: $(SLICE_B)/eco/ixc_slice.odb flow/ixc_slice/eco_views.tcl
+$(SLICE_B)/final/ixc_slice_%.lib: $(SLICE_B)/fix/ixc_slice.odb flow/ixc_slice/eco_views.tcl
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(call layout,flow/ixc_slice/eco_views.tcl,$(SLICE_B)/final/views_$*.log)
 
 # GDS of revision B
 gds-slice-b: $(SLICE_B)/final/ixc_slice.gds
 
-$(SLICE_B)/final/ixc_slice.gds: $(SLICE_B)/eco/ixc_slice.odb scripts/def_to_gds.py
+$(SLICE_B)/final/ixc_slice.gds: $(SLICE_B)/fix/ixc_slice.odb scripts/def_to_gds.py
 	@mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(SLICE_B)/eco/ixc_slice.def \
+	$(KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(SLICE_B)/fix/ixc_slice.def \
 		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LAYOUTS) $(MEMORY_LEFS) \
 		--out $@ > $(SLICE_B)/final/gds.log 2>&1; status=$$?; tail -3 $(SLICE_B)/final/gds.log; exit $$status
 
@@ -68,15 +82,15 @@ $(SLICE_B)/final/ixc_slice.gds: $(SLICE_B)/eco/ixc_slice.odb scripts/def_to_gds.
 eco-slice-b: $(SLICE_B)/final/READY
 
 $(SLICE_B)/final/READY: $(foreach corner,SS TT FF,$(SLICE_B)/final/ixc_slice_$(corner).lib) $(SLICE_B)/final/ixc_slice.gds
-	cp $(SLICE_B)/eco/ixc_slice.def $(SLICE_B)/eco/ixc_slice.v $(SLICE_B)/final/
+	cp $(SLICE_B)/fix/ixc_slice.def $(SLICE_B)/fix/ixc_slice.v $(SLICE_B)/final/
 	sha256sum $^ $(SLICE_B)/final/ixc_slice.lef $(SLICE_B)/final/ixc_slice.def > $@
 
 # Prove the ECO's netlist, scan included, equal to the patched RTL in functional mode
 equiv-slice-b: THREADS = $(SLICE_THREADS)
-equiv-slice-b: $(SLICE_B)/eco/ixc_slice.odb
+equiv-slice-b: $(SLICE_B)/fix/ixc_slice.odb
 	rm -rf $(SLICE_B)/equiv && mkdir -p $(SLICE_B)/equiv/in
 	$(call reference,ixc_slice,$(SS_LIBRARIES),$(REVB)/ixc_slice/synth/files.f,$(SLICE_B)/equiv,scan_out)
-	tclsh scripts/drop_ports.tcl $(SLICE_B)/eco/ixc_slice.v $(SLICE_B)/equiv/in/net.v scan_out
+	tclsh scripts/drop_ports.tcl $(SLICE_B)/fix/ixc_slice.v $(SLICE_B)/equiv/in/net.v scan_out
 	$(call equivalence,ixc_slice,clk,$(SLICE_B)/equiv)
 
 # Shift a pattern through every chain of revision B, against the chains that the ECO recorded

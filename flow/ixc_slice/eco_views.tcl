@@ -12,7 +12,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib [concat [corner_libs $corner] [macro_libs]] { read_liberty $lib }
-read_db build/ixc_slice_b/eco/$level.odb
+read_db build/ixc_slice_b/fix/$level.odb
 
 # Time the routed slice behind its tree, without the port drivers
 set clock_tree_built 1
