@@ -1738,6 +1738,87 @@ module homam_ixc_tb;
       waiting[lane] = u_lanes.presented[lane] != null;
   endtask
 
+  // Power-up reset that joins a core reset and cuts a POLICY_HI write whose request reached the core
+  // domain during the core reset. The AHB reset drops the request only at the first hclk edge after
+  // rst_n is first sampled high, so the request synchronizer still holds it in the first cycle after
+  // the core reset. The write must have no effect there, and the region stays unwritten.
+  task automatic power_up_joins_core_reset(int region, policy_t value, bit [31:0] keys[$]);
+    realtime clk_edge;
+    realtime cut_edge;
+    realtime sampled_edge;
+    realtime release_delay;
+    real offset;
+    bit [31:0] unused;
+    bit error;
+    int errors;
+
+    $display("[%0t] core reset: joined by the AHB reset during a POLICY_HI write of region %0d", $realtime, region);
+    wait_quiet();
+    wait_clear();
+
+    // Stage the low word, which the cut write would commit
+    ahb_write(REG_POLICY + 12'(8 * region), value[31:0]);
+
+    // Assert the core reset alone
+    @(negedge clk);
+    rst_n = 1'b0;
+    scoreboard.core_reset();
+    u_axi0.core_reset();
+    u_axi1.core_reset();
+    clocks(8);
+    clk_edge = $realtime;
+
+    // Choose the address phase so that the hclk edge that takes the AHB reset lies well inside a clk cycle
+    do begin
+      @(negedge hclk);
+      cut_edge = $realtime + 2.5 * hclk_period_ns;
+      offset = cut_edge - clk_edge - period_ns * $floor((cut_edge - clk_edge) / period_ns);
+    end while (offset < 0.25 * period_ns || offset > 0.75 * period_ns);
+    sampled_edge = cut_edge - offset;
+
+    // Drive the write, pull hresetn after its request rose, and release rst_n half a cycle before sampled_edge
+    fork
+      u_ahb.transfer(1'b1, REG_POLICY + 12'(8 * region + 4), {18'($urandom()), value[45:32]}, 3'd2, unused, error,
+                     1'b1);
+      begin
+        repeat (2) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        u_axi0.power_up();
+        u_axi1.power_up();
+        release_delay = sampled_edge - 0.5 * period_ns - $realtime;
+        if (release_delay <= 0.0)
+          fatal($sformatf("core reset: no time between hresetn falling and rst_n rising (%0.3f ns)", release_delay));
+        #(release_delay);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+        scoreboard.tag_clear_end = clk_cycle + 64;
+        $display("[%0t] core reset: rst_n released, sampled at %0.3f ns, hclk edge with hresetn low at %0.3f ns",
+                 $realtime, sampled_edge, cut_edge);
+      end
+    join
+    if (!u_ahb.aborted)
+      fail("core reset: the POLICY_HI write ended before the AHB reset cut it");
+
+    // Hold the AHB reset, then release it just after an hclk edge
+    repeat (5) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait_clear();
+
+    // Every probe to the region must find no policy
+    errors = scoreboard.status_count[STATUS_ERROR];
+    for (int n = 0; n < 16; n++)
+      u_lanes.send(n % LANES, keys[$urandom_range(0, keys.size() - 1)], 5'(region));
+    settle();
+    errors = scoreboard.status_count[STATUS_ERROR] - errors;
+    $display("[%0t] core reset: %0d of 16 probes to region %0d answered with status error after the cut write",
+             $realtime, errors, region);
+    if (errors != 16)
+      fail($sformatf("core reset: %0d of 16 probes to region %0d found a policy, so the cut POLICY_HI write took effect",
+                     16 - errors, region));
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] keys[$];
     bit [31:0] hash_keys[$];
@@ -1852,6 +1933,17 @@ module homam_ixc_tb;
           fail("core reset: an AHB write during the core reset got an OKAY response");
       end
     join
+    rewrite_policies(regions, values);
+    for (int n = 0; n < 32; n++) begin
+      int pick;
+      pick = $urandom_range(0, keys.size() - 1);
+      u_lanes.send(n % LANES, keys[pick], key_regions[pick]);
+    end
+    settle();
+    check_counters();
+
+    // Power-up reset over a core reset, with a write in flight
+    power_up_joins_core_reset(27, values[0], keys);
     rewrite_policies(regions, values);
     for (int n = 0; n < 32; n++) begin
       int pick;
