@@ -14,6 +14,21 @@ homam_ixc,setup_slack_ns,0.011774
 homam_ixc,synth_cells,22928
 homam_ixc,timed_endpoints,39819
 homam_ixc,wire_length_um,1.54334e+06
+homam_ixc_b,bench_hit_latency_cycles,10
+homam_ixc_b,bench_msteps_per_s,7200
+homam_ixc_b,cell_area_um2,8294.15
+homam_ixc_b,core_area_um2,289865
+homam_ixc_b,die_area_um2,342068
+homam_ixc_b,excepted_endpoints,265
+homam_ixc_b,exceptions,24
+homam_ixc_b,hold_slack_ns,0.017844
+homam_ixc_b,max_delays_ns,15.111
+homam_ixc_b,period_ns,1.111
+homam_ixc_b,power_mw,15.9499
+homam_ixc_b,setup_slack_ns,0.002287
+homam_ixc_b,synth_cells,22928
+homam_ixc_b,timed_endpoints,39819
+homam_ixc_b,wire_length_um,1.54334e+06
 ixc_slice,bench_hit_latency_cycles,10
 ixc_slice,bench_msteps_per_s,7200
 ixc_slice,cell_area_um2,4780.93
@@ -28,3 +43,19 @@ ixc_slice,setup_slack_ns,0.028837
 ixc_slice,synth_cells,25261
 ixc_slice,timed_endpoints,21270
 ixc_slice,wire_length_um,349226
+ixc_slice_b,bench_hit_latency_cycles,10
+ixc_slice_b,bench_msteps_per_s,7200
+ixc_slice_b,cell_area_um2,4824.83
+ixc_slice_b,cells_moved_or_removed,217
+ixc_slice_b,core_area_um2,22376.2
+ixc_slice_b,die_area_um2,23607.9
+ixc_slice_b,excepted_endpoints,0
+ixc_slice_b,exceptions,2
+ixc_slice_b,hold_slack_ns,0.009519
+ixc_slice_b,period_ns,1.111
+ixc_slice_b,power_mw,47.4596
+ixc_slice_b,registers_removed,6
+ixc_slice_b,setup_slack_ns,0.007679
+ixc_slice_b,synth_cells,25225
+ixc_slice_b,timed_endpoints,21246
+ixc_slice_b,wire_length_um,370069
