@@ -16,6 +16,7 @@ SLICE_FINAL ?= $(SLICE)/final
 TOP_FINAL ?= $(TOP)/final
 SLICE_SIGNOFF ?= build/signoff/ixc_slice
 TOP_SIGNOFF ?= build/signoff/homam_ixc
+SLICE_SYNTH_NETLIST ?= $(SLICE)/synth/ixc_slice.v
 SLICE_FINAL_DEF ?= $(SLICE_FINAL)/ixc_slice.def
 TOP_FINAL_DEF ?= $(TOP_FINAL)/homam_ixc.def
 SLICE_FINAL_LEF ?= $(SLICE_FINAL)/ixc_slice.lef
@@ -69,7 +70,7 @@ check-slvt:
 # Slice utilization at the floorplan
 check-utilization:
 	@mkdir -p $(CHECKS)
-	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE)/synth/ixc_slice.v UTIL_TARGET_PCT=52 \
+	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE_SYNTH_NETLIST) UTIL_TARGET_PCT=52 \
 		$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; status=$$?; \
 		grep -E '^(utilization|PASS|FAIL)' $(CHECKS)/utilization.log; exit $$status
 
@@ -162,4 +163,6 @@ test-checks:
 		status=$$?; $(PYTHON) scripts/sim_verdict.py four_state $(CHECKS)/cases/four_state/sim.log --status $$status,^FAIL four_state: [0-9]+ unknown)
 	$(call expect_failure,taps,TAPS_DEF=tests/cases/taps_far.def TAPS_REACH_UM=$(TAPS_REACH_UM) \
 		$(CHECK_OPENROAD) scripts/check_taps.tcl,^FAIL taps: 1 cells unplaced, 0 off every row, 2 with no tap)
+	$(call expect_failure,eco_patch,$(PYTHON) scripts/eco_netlist.py --netlist tests/cases/eco_small.v \
+		--patch tests/cases/eco_clash.txt --lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,^FAIL eco: cells and nets share names: eco_extra)
 	@echo "PASS test-checks: every check refused its bad input"
