@@ -178,10 +178,9 @@ Power                           47.46 mW
 ==============================  ============
 
 Sign-off counts 217 cells of revision A moved or removed, where the ECO
-stage's own count gives 219 (216 removed and 3 moved); the stage counts the
-three moved cells and the two removed registers' neighbours by name and
-sign-off by instance, and the difference was not traced further. Sign-off is
-the figure that the goal judges.
+stage's own count gives 219 (216 removed and 3 moved); the cause of the
+difference of two was not traced. Sign-off's figure is the one that the goal
+judges.
 
 What this run does not cover: the project's own scripts on revision B
 (``make checks-b``: flat timing, clock check, scan shift, four-state
