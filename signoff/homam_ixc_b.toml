@@ -63,6 +63,8 @@ name = "ixc_slice"
 lef = "build/ixc_slice_b/final/ixc_slice.lef"
 gds = "build/ixc_slice_b/final/ixc_slice.gds"
 lib = { slow = "build/ixc_slice_b/final/ixc_slice_SS.lib", typical = "build/ixc_slice_b/final/ixc_slice_TT.lib", fast = "build/ixc_slice_b/final/ixc_slice_FF.lib" }
+# Revision B's slice is judged by a run of its own configuration, ixc_slice_b
+report = "build/signoff/ixc_slice_b/report.json"
 
 # The memories inside the slice, with models of their own
 [[macro]]

@@ -37,7 +37,7 @@ figure names the run that made it; the sign-off runs are recorded in
 | Target | Specification | Revision A, slice | Revision A, top | Revision B, slice | Revision B, top |
 |---|---|---|---|---|---|
 | Core clock 900 MHz, setup at SS | slack >= 0 | +28.8 ps (`slice-signoff-3`) | +11.8 ps (`homam_ixc_signoff_2`) | -226.1 ps, 783 endpoints (`slice-eco-b-2`) | not built |
-| Hold at FF, both modes | slack >= 0 | +7.9 ps (`slice-signoff-3`) | +17.8 ps (`homam_ixc_signoff_2`) | +7.8 ps (`slice-eco-b-2`) | not built |
+| Hold at FF, both modes | slack >= 0 | +7.9 ps (`slice-signoff-3`) | +17.8 ps (`homam_ixc_signoff_2`) | +9.5 ps (`slice-eco-b-3`) | +17.8 ps (first run, SIGNOFF FAIL, see below) |
 | AHB clock 250 MHz, asynchronous | met | no AHB port | timed in `homam_ixc_signoff_2`, crossings pass | no AHB port | not built |
 | Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,688 flops (`make scan-shift-slice`) | 8 chains, 44,620 flops, 2 lockup latches (`make scan-shift-top`) | 4 chains, 4,682 flops (`make scan-shift-slice-b`) | not built |
 | Sustained throughput | at least 7,200 million steps/s | 7,200 (bench) | 7,200 (bench) | 7,200 (`revb-tb-runs`) | 7,200 (`revb-tb-runs`) |
@@ -47,13 +47,13 @@ figure names the run that made it; the sign-off runs are recorded in
 | Slice utilization at the floorplan | 52% | 51.97% | | same floorplan | |
 | Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 41.3 ps, insertion 240.2 ps | 49.8 ps; slice pins 244 to 258 ps ahead (plan 240 within 25); flat 75.8 ps at SS, 82.8 ps at FF (over) | not measured | not built |
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,070 um2) | same | same |
-| ECO size | at most 300 cells moved or removed | | | 1,296 moved or removed (over), 4,667 added | |
+| ECO size | at most 300 cells moved or removed | | | 217 moved or removed (`slice-eco-b-3`), 642 added, 3,031 resized | top layout unchanged |
 | Equivalence with the RTL | proved | passes | passes | passes (`make equiv-slice-b`) | not built |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`slice-signoff-4`) | SIGNOFF FAIL in `homam_ixc_signoff_2` on levels alone (the slice report was stale); levels passed again after `slice-signoff-4`; placement stays a `tool:` row (OPEN) | SIGNOFF FAIL (`slice-eco-b-2`) | not run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`slice-signoff-4`) | SIGNOFF FAIL in `homam_ixc_signoff_2` on levels alone (the slice report was stale); levels passed again after `slice-signoff-4`; placement stays a `tool:` row (OPEN) | SIGNOFF PASS (`slice-eco-b-3`) | SIGNOFF FAIL (first run, see below) |
 
 Revision A's slice figures come from `slice-signoff-3` (layout of commit
 `e1d276d`), its top's from `homam_ixc_signoff_2` (layout of commit `d3277ab`,
-on that slice). Revision B's slice figures come from `slice-eco-b-2` (not recorded, since it failed), and the revision B bench figures from `make revb-tb-runs` on the patched RTL and testbench. The bench
+on that slice). Revision B's slice figures come from `slice-eco-b-3` (recorded, commit `e236ea8` with its working tree, see the record), and the revision B bench figures from `make revb-tb-runs` on the patched RTL and testbench. The bench
 figures come from sign-off's bench at each level.
 
 ## What is signed off and what is open
@@ -85,19 +85,20 @@ Not signed off:
   (`runs/homam_ixc_clock-1.rst`, `runs/homam_ixc_clock-2.rst`); the figure
   stays listed with its cause, the east branch's delay on the DEF's
   extraction against the routing stage's.
-- Revision B's slice: the ECO on revision A's routed slice is proved
-  equivalent to the patched RTL, but its one whole sign-off run
-  (`slice-eco-b-2`) failed. The patch search copies the cones of 907
-  changed endpoints, so 4,667 cells are added and 1,296 of revision A's
-  cells moved or removed against 300, the router did not close around the
-  new cells (LVS shorts, DRC), and setup misses by 226.1 ps at SS. The
-  record names the likely path to a small patch (drive the removed
-  first-waiter registers' readers from the landing fill's first waiter). The
-  patch itself, its specification section, its review (`doc/design_review.rst`,
-  RB-1 to RB-7) and its 19 testbench runs are done.
-- Revision B's top: its rules and sign-off configuration exist
-  (`make top-b`, `signoff/homam_ixc_b.toml`), but it was not built, since
-  revision B's slice has no clean layout.
+- Revision B's slice is signed off (SIGNOFF PASS, 29 checks, run
+  `slice-eco-b-3`): a hand-guided patch of 347 cells on revision A's routed
+  slice, 217 cells moved or removed against 300, equivalence proved. The
+  project's own scripts on revision B (`make checks-b`) were not run on that
+  layout.
+- Revision B's top: one whole run of `signoff/homam_ixc_b.toml` ended
+  SIGNOFF FAIL (23 passed). The bench, coverage, mutant and gate-level
+  checks stop in `+test=core_reset` with `+revision_b`: the revision B
+  testbench's rule that RREADY stays high once risen is not armed again
+  after the power-up reset that this run adds, which clears the R register
+  slice (a test miss, listed). The frozen check refuses a start equal to the
+  final layout, since the top's DEF is revision A's unchanged. The levels
+  check found no run of its own for revision B's slice GDS; the slice's
+  [[macro]] entry now names that run's report, not yet run again.
 - `make signoff` from a clean checkout, all levels and both revisions in one
   command, was not run in this session (about four hours here). A clean
   clone rebuilt both levels of revision A with identical DEF, views and
