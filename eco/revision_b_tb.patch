@@ -49,7 +49,7 @@
    longint unsigned beats_total;
    longint unsigned rready_low_cycles;
 +  longint unsigned rready_low_any;
-+  bit rready_risen;
++  bit [1:0] rready_risen;
 +  longint unsigned beat_cycle[bit [25:0]];
    longint unsigned old_reads_dropped;
    int outstanding_slice[4];
@@ -137,10 +137,10 @@
 -        fail($sformatf("AXI %0d: RREADY low with a beat waiting, in revision B", PORT));
 +
 +    // Revision B never lowers RREADY once it has risen after power-up, with or without a beat, in a core reset
-+    // or out of it
-+    if (checks_enabled && rready === 1'b1)
-+      rready_risen = 1'b1;
-+    if (checks_enabled && revision_b && rready_risen && rready !== 1'b1) begin
++    // or out of it. A power-up reset (power_up) clears the R slice, and the rule is armed again once RREADY has fallen and risen
++    rready_risen = !checks_enabled ? 2'd1 : rready === 1'b1 ? (rready_risen == 2'd0 ? 2'd0 : 2'd2)
++                   : (rready_risen == 2'd2 ? 2'd2 : 2'd1);
++    if (checks_enabled && revision_b && rready_risen == 2'd2 && rready !== 1'b1) begin
 +      rready_low_any++;
 +      fail($sformatf("AXI %0d: RREADY %b at cycle %0d in revision B (RVALID %b, core reset %0d cycles)", PORT, rready,
 +                     clk_cycle, rvalid, reset_cycles));

@@ -95,7 +95,10 @@ Not signed off:
   checks stop in `+test=core_reset` with `+revision_b`: the revision B
   testbench's rule that RREADY stays high once risen is not armed again
   after the power-up reset that this run adds, which clears the R register
-  slice (a test miss, listed). The frozen check refuses a start equal to the
+  slice. The testbench now arms the rule again once RREADY has fallen and
+  risen after a power-up reset; `core_reset`, `revb_misses` and `revb_pick`
+  pass with `+revision_b` (`make revb-tb-runs`), and sign-off's function
+  checks on revision B's top were not run again. The frozen check refuses a start equal to the
   final layout, since the top's DEF is revision A's unchanged. The levels
   check found no run of its own for revision B's slice GDS; the slice's
   [[macro]] entry now names that run's report, not yet run again.
