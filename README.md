@@ -99,7 +99,9 @@ Not signed off:
   risen after a power-up reset; `core_reset`, `revb_misses` and `revb_pick`
   pass with `+revision_b` (`make revb-tb-runs`), and sign-off's function
   checks on revision B's top were not run again. The frozen check refuses a start equal to the
-  final layout, since the top's DEF is revision A's unchanged. The levels
+  final layout, since the top's DEF is revision A's unchanged (a `tool:`
+  row; `scripts/check_unchanged.sh` in `make checks-b`, which compares the
+  two tops' DEF and netlist byte for byte, stands in). The levels
   check found no run of its own for revision B's slice GDS; the slice's
   [[macro]] entry now names that run's report, not yet run again.
 - `make signoff` from a clean checkout, all levels and both revisions in one
