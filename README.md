@@ -98,7 +98,9 @@ Not signed off:
   slice. The testbench now arms the rule again once RREADY has fallen and
   risen after a power-up reset; `core_reset`, `revb_misses` and `revb_pick`
   pass with `+revision_b` (`make revb-tb-runs`), and sign-off's function
-  checks on revision B's top were not run again. The frozen check refuses a start equal to the
+  checks on revision B's top then passed in a partial run (`--only
+  function`), and levels passed (`runs/homam_ixc_b-2.rst`); the whole run
+  was not made again. The frozen check refuses a start equal to the
   final layout, since the top's DEF is revision A's unchanged (a `tool:`
   row; `scripts/check_unchanged.sh` in `make checks-b`, which compares the
   two tops' DEF and netlist byte for byte, stands in). The levels
