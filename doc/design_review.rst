@@ -630,10 +630,10 @@ beside an older ready context showed no fault of the patch itself.
 Mutants that no port can see
 ----------------------------
 
-The sign-off mutant check leaves one mutant of the slice that the testbench
-cannot catch, because no port of the slice or of the top shows its effect. It
-is listed here with the reason, read from the RTL, so that it is not taken for
-a missing test.
+The sign-off mutant check leaves one mutant of revision A's slice and two of
+revision B's that the testbench cannot catch, because no port of the slice or of the top shows its effect. They
+are listed here with the reason, read from the RTL, so that they are not taken
+for missing tests.
 
 ``rtl/slice/ixc_fill.sv``, line 62: ``fill_valid`` stuck at 1 in the fill
 register's load enable ``fill_valid & (~held | release_fill)``, so the
@@ -668,3 +668,27 @@ contents in cycles in which nothing reads them, and the clock gate's activity.
 The sign-off check does not prove it equivalent, so it is counted as a
 survivor. A scratch copy of the RTL with this change passes
 ``+test=placement`` in the simulator, as expected.
+
+Revision B's slice (run ``slice-eco-b-4``) leaves two mutants of its fill
+register outside the control logic:
+
+- ``rtl/common/ixc_icg.sv``, line 10: the scan enable of the line's clock
+  gate (``u_fill.u_line_gate``) stuck at 1, so the line register loads
+  ``fill_data`` in every cycle.
+- ``rtl/slice/ixc_fill.sv``, line 62: ``land`` stuck at 1, so the entry, slot
+  flag and slot beside the line load ``land_entry``, ``land_has_slot`` and
+  ``land_slot`` in every cycle.
+
+In revision B the first waiter of a fill is picked in the landing cycle and
+reads the register in the next cycle only. Every reader of the four fields is
+gated by that read: the step takes the line as the node only with ``s2_fill``,
+the node store takes the slot address from the register only with
+``s2_write``, and the miss queue and the completion take the entry and slot
+flag only with ``fill_step``. In the landing cycle both versions load the
+landed fill, since ``fill_valid`` and ``land`` are high, and the read in the
+next cycle sees it. A load at the end of the read cycle comes too late to
+change that read, and the next read follows the next landing, which loads the
+register again. An error fill neither lands nor wakes a reader of the
+register. The mutants therefore change the register only in cycles in which
+nothing reads it. This was read from the RTL; no scratch simulation of these
+two mutants was run.
