@@ -688,7 +688,8 @@ flag only with ``fill_step``. In the landing cycle both versions load the
 landed fill, since ``fill_valid`` and ``land`` are high, and the read in the
 next cycle sees it. A load at the end of the read cycle comes too late to
 change that read, and the next read follows the next landing, which loads the
-register again. An error fill neither lands nor wakes a reader of the
-register. The mutants therefore change the register only in cycles in which
+register again. An error fill lands and loads the register in both versions,
+but its entry skips the filled state and its waiters answer with the error
+source, so no step reads the register after it. The mutants therefore change the register only in cycles in which
 nothing reads it. This was read from the RTL; no scratch simulation of these
 two mutants was run.
