@@ -18,7 +18,15 @@ $(TOP_B)/final/homam_ixc.def: $(TOP)/final/homam_ixc.def
 	@mkdir -p $(@D)
 	cp $(TOP)/final/homam_ixc.def $(TOP)/final/homam_ixc.v $(@D)/
 
-$(TOP_B)/final/homam_ixc.gds: $(TOP_B)/final/homam_ixc.def $(SLICE_B_FINAL)/READY scripts/def_to_gds.py
+# Copy the revision B slice's views that the top is built on, for the hand-off
+$(TOP_B)/slice/READY: $(SLICE_B_FINAL)/READY
+	sha256sum --quiet -c $(SLICE_B_FINAL)/READY
+	@mkdir -p $(@D)
+	cp $(SLICE_B_FINAL)/ixc_slice.lef $(SLICE_B_FINAL)/ixc_slice.gds \
+		$(foreach corner,SS TT FF,$(SLICE_B_FINAL)/ixc_slice_$(corner).lib) $(@D)/
+	cp $(SLICE_B_FINAL)/READY $@
+
+$(TOP_B)/final/homam_ixc.gds: $(TOP_B)/final/homam_ixc.def $(TOP_B)/slice/READY scripts/def_to_gds.py
 	sha256sum --quiet -c $(SLICE_B_FINAL)/READY
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(TOP_B)/final/homam_ixc.def \
 		$(foreach lef,$(TOP_GDS_LEFS) $(abspath $(SLICE_B_FINAL)/ixc_slice.lef),--lef $(lef)) \
