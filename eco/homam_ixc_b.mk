@@ -40,7 +40,7 @@ signoff-top-b: $(TOP_B)/final/homam_ixc.gds designs/homam_ixc_b.json revb-tb-sou
 
 # The project's checks on revision B's layouts and sign-off runs. The slice's
 # floorplan is revision A's, so its utilization is judged with revision B's
-# synthesis in it. The top's chains were not stitched again, so they have no
+# synthesized cells in place of revision A's. The top's chains were not stitched again, so they have no
 # record of their own, and they shift without one. The top's DEF and netlist
 # must equal revision A's byte for byte, which stands in for sign-off's frozen
 # check on the top (that check refuses a start equal to the final layout).
@@ -55,7 +55,7 @@ checks-b: designs/homam_ixc_b.json revb-tb-sources
 		SLICE_CHAINS=$(SLICE_B)/eco/scan_chains.txt TOP_CHAINS=none CHECKS=build/checks_b \
 		CHECK_TOP_RTL="$(REVB_TOP_RTL)" || status=1; \
 	$(MAKE) check-utilization SLICE=build/ixc_slice CHECKS=build/checks_b \
-		SLICE_SYNTH_NETLIST=$(SLICE_B_SYNTH) || status=1; \
+		SLICE_SYNTH_NETLIST=$(SLICE_B_SYNTH) UTIL_KEPT_FLOORPLAN=1 || status=1; \
 	bash scripts/check_unchanged.sh $(TOP)/final/homam_ixc.def $(TOP_B)/final/homam_ixc.def \
 		$(TOP)/final/homam_ixc.v $(TOP_B)/final/homam_ixc.v || status=1; \
 	exit $$status

@@ -24,7 +24,7 @@ homam_ixc_b,exceptions,24
 homam_ixc_b,hold_slack_ns,0.017844
 homam_ixc_b,max_delays_ns,15.111
 homam_ixc_b,period_ns,1.111
-homam_ixc_b,power_mw,15.9499
+homam_ixc_b,power_mw,395.627
 homam_ixc_b,setup_slack_ns,0.002287
 homam_ixc_b,synth_cells,22928
 homam_ixc_b,timed_endpoints,39819

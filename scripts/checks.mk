@@ -71,6 +71,7 @@ check-slvt:
 check-utilization:
 	@mkdir -p $(CHECKS)
 	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE_SYNTH_NETLIST) UTIL_TARGET_PCT=52 \
+		UTIL_KEPT_FLOORPLAN=$(UTIL_KEPT_FLOORPLAN) \
 		$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; status=$$?; \
 		grep -E '^(utilization|PASS|FAIL)' $(CHECKS)/utilization.log; exit $$status
 
@@ -142,6 +143,8 @@ test-checks:
 	$(call expect_failure,slvt,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v,^FAIL slvt: SLVT on 2 of 4 cells)
 	$(call expect_failure,unchanged,bash scripts/check_unchanged.sh tests/cases/unchanged_before.txt tests/cases/unchanged_after.txt,^FAIL unchanged: .* differs from .* at byte 3)
 	$(call expect_failure,utilization,UTIL_DEF=tests/cases/utilization_sparse.def \
+		UTIL_NETLIST=tests/cases/utilization_sparse.v $(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: 0.56%)
+	$(call expect_failure,utilization_kept,UTIL_DEF=tests/cases/utilization_sparse.def UTIL_KEPT_FLOORPLAN=1 \
 		UTIL_NETLIST=tests/cases/utilization_sparse.v $(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: 0.56%)
 	$(call expect_failure,clock,CLOCK_LEVEL=clock_skewed CLOCK_DEF=tests/cases/clock_skewed.def \
 		CLOCK_SDC=tests/cases/clock_skewed.sdc CLOCK_PARASITICS=placement CLOCK_MAX_SKEW_PS=$(LEVEL_SKEW_PS) \
