@@ -1,7 +1,7 @@
 Project checks on revision B
 ============================
 
-``make checks-b`` on commit ``6c0f081``, on revision B's slice of run
+``make checks-b`` on commit ``180274d``, on revision B's slice of run
 ``slice-eco-b-4`` and revision B's top of run ``homam_ixc_b-3``, took 6
 minutes at two threads. Every check but flat timing at FF and utilization
 passed:

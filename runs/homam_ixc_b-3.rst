@@ -1,7 +1,7 @@
 Revision B's top, whole sign-off run
 ====================================
 
-``signoff run signoff/homam_ixc_b.toml -j 8 --record`` on commit ``6c0f081``,
+``signoff run signoff/homam_ixc_b.toml -j 8 --record`` on commit ``6844a47``,
 on the layouts rebuilt from an empty build folder (``runs/repeat-2.rst``),
 after revision B's slice passed its own run (``slice-eco-b-4``). The run
 took 49 minutes, 42 of them before DRC ended.
