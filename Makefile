@@ -160,7 +160,7 @@ signoff:
 	$(MAKE) signoff-slice-b || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-top-b || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	$(MAKE) checks-b || status=1; \
 	exit $$status
 

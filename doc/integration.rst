@@ -112,11 +112,11 @@ set on the command line to hand over another run.
      - build/homam_ixc
      - build/homam_ixc_b
    * - ``HANDOFF_SLICE_RUN_rev_*``, ``HANDOFF_SLICE_COMMIT_rev_*``
-     - ``slice-signoff-3``, ``e1d276d``
-     - not set
+     - ``slice-signoff-5``, ``0862c1a``
+     - ``slice-eco-b-4``, ``0862c1a``
    * - ``HANDOFF_TOP_RUN_rev_*``, ``HANDOFF_TOP_COMMIT_rev_*``
-     - ``homam_ixc_signoff_1``, ``51cca23``
-     - not set
+     - ``homam_ixc_signoff_4``, ``180274d``
+     - ``homam_ixc_b-3``, ``6844a47``
 
 Placing the top
 ---------------
@@ -369,14 +369,15 @@ wires, and in revision B that path no longer exists.
 Status
 ------
 
-For revision A the hand-off was run on the current build. The slice's
-manifest is written from run ``slice-signoff-3`` (SIGNOFF PASS), and its
-netlist, SPEF and SDC were read back in a separate timer at SS and FF in both
-modes, within 5 ps of the sign-off's slack. The top is not signed off. Its
-last whole run (``homam_ixc_signoff_1``) failed, with its open items in the
-pending list, and its manifest is refused because the top was built on the
-slice views of run ``slice-signoff-2``. Read back the same way, the top's
-setup slack at SS is 66 ps better than the sign-off's (run ``handoff-1``), so
-its SPEF is not yet to be taken as sign-off parasitics. The top's timing
-model has not been compared with flat timing. Revision B's ECO has not been
-run, so its hand-off stops on the missing slice views.
+The hand-off was run for both revisions on layouts rebuilt from an empty
+build folder (run ``handoff-2``), and all four manifests were written. The
+slices are signed off (runs ``slice-signoff-5`` and ``slice-eco-b-4``, SIGNOFF
+PASS). The tops are not: runs ``homam_ixc_signoff_4`` and ``homam_ixc_b-3`` end
+SIGNOFF OPEN, because sign-off's placement check stops on the L-shaped die,
+and on revision B's top its frozen check refuses a layout equal to its
+start. Every other check of both tops passes. The SPEF of the three corners
+is one file, since the kit has one set of RC rules. You should note that the
+read-back in a separate timer (run ``handoff-1``) found the top's setup
+slack at SS 66 ps better than sign-off's on an older layout, so take the
+top's SPEF as an estimate, and that the read-back was not repeated on these
+views. The top's timing model has not been compared with flat timing.

@@ -1,0 +1,35 @@
+Release runs on the rebuilt layouts
+===================================
+
+``signoff run --release`` holds a configuration to the release bars, under
+which nothing may be open, and also compares the figures with
+``runs/signoff.csv``. Each configuration ran with its own output folder on
+the layouts rebuilt from an empty build folder (``runs/repeat-2.rst``).
+
+==========================  ===========  ======================================  ========
+Configuration               Commit       Result                                  Time
+==========================  ===========  ======================================  ========
+``ixc_slice`` (revision A)  ``6844a47``  SIGNOFF PASS, 29 passed                 31 min
+``ixc_slice_b``             ``6844a47``  SIGNOFF PASS, 30 passed                 30 min
+==========================  ===========  ======================================  ========
+
+Both slices pass. The mutant check under the release bars sets aside, by
+rule and without proof, 95 drawn mutants of revision A and 94 of revision B
+that change only a memory's idle pins, unused reads, the order of words or
+scan mode, and draws others in their place. The remaining survivors are the
+fill register's, argued in the design review's section "Mutants that no port
+can see":
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1768 s
+         note: survivor 12 (all): rtl/slice/ixc_fill.sv:62: u_fill.fill_valid stuck at 1 in 'fill_valid & (~held | release_fill)', in the logic of u_fill.load
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ixc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  goals        4 of 4 items passed, 0 s
+         note: cells_added = 642, with no bound
+         note: cells_resized = 3034, with no bound
+         note: nets_rerouted = 6320, with no bound
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ixc_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
