@@ -13,18 +13,38 @@ port.
 
 <img src="doc/images/homam_ixc_final.png" alt="Routed top: eight slices around the hub, the HBM controller's notch in the northeast" width="300">
 
-The picture is the routed top of sign-off run `homam_ixc_signoff_2` (layout of
-commit `d3277ab`); `doc/images/ixc_slice_final.png` shows the routed slice of
-run `slice-signoff-3`.
+The picture is the routed top of revision A. Its DEF is that of sign-off runs
+`homam_ixc_signoff_2` and `homam_ixc_signoff_4` (identical, see
+`runs/repeat-2.rst`); `doc/images/ixc_slice_final.png` shows the routed slice
+of runs `slice-signoff-3` and `slice-signoff-5`.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit `501367d`; the commits after it change only this README. It hands over revision A's slice, signed
-off, and revision A's top, whose every check passes but the placement check
-that stops on the L-shaped die and the project's flat clock skew. Revision B
-ships as its RTL patch, its testbench and its ECO scripts; its routed slice
-does not meet its targets and is not signed off, and its top was not built.
-`make handoff` builds the hand-off views of each built level.
+Both slices are signed off: `signoff run` ends SIGNOFF PASS on revision A's
+slice (`slice-signoff-5`) and on revision B's slice (`slice-eco-b-4`), and
+both pass their release runs (`runs/release-2.rst`). Neither top is signed
+off. Both end SIGNOFF OPEN, with every other check passing, because the
+sign-off's placement check stops with a vector range error on the top's
+L-shaped die, and on revision B's top the frozen check refuses a layout equal
+to its start. Both are `tool:` rows in `signoff/pending`, with the project's
+own checks standing in. The project's flat clock skew (75 ps) is missed at
+the top, by 0.8 ps at SS and 7.8 ps at FF on revision A and by 7.1 ps at FF
+on revision B.
+
+The figures below come from the runs of commits `0862c1a` to `4f46161`, all
+made on layouts rebuilt from an empty build folder, whose revision A DEFs
+equal those of the earlier signed-off layouts byte for byte
+(`runs/repeat-2.rst`).
+
+## Release
+
+Release 1.1 is commit `RELEASE_COMMIT`. It hands over both revisions at both
+levels: the slices signed off, the tops at SIGNOFF OPEN on their `tool:` rows,
+and `make handoff` builds each level's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC with a manifest naming the run that made them
+(`runs/handoff-2.rst`, `doc/integration.rst`). Release 1.0 (commit
+`501367d`) handed over revision A only, with revision B as its RTL patch and
+ECO scripts.
 
 ## Targets and results
 
@@ -36,91 +56,58 @@ figure names the run that made it; the sign-off runs are recorded in
 
 | Target | Specification | Revision A, slice | Revision A, top | Revision B, slice | Revision B, top |
 |---|---|---|---|---|---|
-| Core clock 900 MHz, setup at SS | slack >= 0 | +28.8 ps (`slice-signoff-3`) | +11.8 ps (`homam_ixc_signoff_2`) | -226.1 ps, 783 endpoints (`slice-eco-b-2`) | not built |
-| Hold at FF, both modes | slack >= 0 | +7.9 ps (`slice-signoff-3`) | +17.8 ps (`homam_ixc_signoff_2`) | +9.5 ps (`slice-eco-b-3`) | +17.8 ps (first run, SIGNOFF FAIL, see below) |
-| AHB clock 250 MHz, asynchronous | met | no AHB port | timed in `homam_ixc_signoff_2`, crossings pass | no AHB port | not built |
-| Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,688 flops (`make scan-shift-slice`) | 8 chains, 44,620 flops, 2 lockup latches (`make scan-shift-top`) | 4 chains, 4,682 flops (`make scan-shift-slice-b`) | not built |
-| Sustained throughput | at least 7,200 million steps/s | 7,200 (bench) | 7,200 (bench) | 7,200 (`revb-tb-runs`) | 7,200 (`revb-tb-runs`) |
-| Hit latency, port to port | at most 10 cycles | 10 | 10 | 10 | 10 |
-| Static IR drop per rail | 1% slice, 2% top | 0.54% (`slice-signoff-3`) | 1.51% (`homam_ixc_signoff_2`) | passes (`slice-eco-b-2`) | not built |
-| SLVT share of cells | at most 25% | 11.5% | 13.7% | not measured | not built |
-| Slice utilization at the floorplan | 52% | 51.97% | | same floorplan | |
-| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 41.3 ps, insertion 240.2 ps | 49.8 ps; slice pins 244 to 258 ps ahead (plan 240 within 25); flat 75.8 ps at SS, 82.8 ps at FF (over) | not measured | not built |
+| Core clock 900 MHz, setup at SS | slack >= 0 | +28.8 ps (`slice-signoff-5`) | +11.8 ps (`homam_ixc_signoff_4`) | +7.7 ps (`slice-eco-b-4`) | +2.3 ps (`homam_ixc_b-3`) |
+| Hold at FF, both modes | slack >= 0 | +7.9 ps (`slice-signoff-5`) | +17.8 ps (`homam_ixc_signoff_4`) | +9.5 ps (`slice-eco-b-4`) | +17.8 ps (`homam_ixc_b-3`) |
+| AHB clock 250 MHz, asynchronous | met | no AHB port | timed, crossings pass (`homam_ixc_signoff_4`) | no AHB port | timed, crossings pass (`homam_ixc_b-3`) |
+| Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,688 flops (`checks-1`) | 8 chains, 44,620 flops, 2 lockup latches (`checks-1`) | 4 chains, 4,682 flops (`checks-b-1`) | 8 chains, 44,572 flops (`checks-b-1`) |
+| Sustained throughput | at least 7,200 million steps/s | 7,200 (`slice-signoff-5`) | 7,200 (`homam_ixc_signoff_4`) | 7,200 (`slice-eco-b-4`) | 7,200 (`homam_ixc_b-3`) |
+| Hit latency, port to port | at most 10 cycles | 10 (`slice-signoff-5`) | 10 (`homam_ixc_signoff_4`) | 10 (`slice-eco-b-4`) | 10 (`homam_ixc_b-3`) |
+| Static IR drop per rail | 1% slice, 2% top | 0.54% (`slice-signoff-5`) | 1.51% (`homam_ixc_signoff_4`) | 0.54% (`slice-eco-b-4`) | 1.53% (`homam_ixc_b-3`) |
+| SLVT share of cells | at most 25% | 11.5% (`checks-1`) | 13.7% (`checks-1`) | 18.8% (`checks-b-1`) | 13.7% (`checks-b-1`) |
+| Slice utilization at the floorplan | 52% | 51.97% (`checks-1`) | | 51.94% on the kept floorplan (`checks-b-1`) | |
+| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 41.3 ps, insertion 240.2 ps (`checks-1`) | 49.8 ps; flat 75.8 ps at SS, 82.8 ps at FF, over (`checks-1`) | 43.7 ps, insertion 242.7 ps (`checks-b-1`) | 49.8 ps; flat 73.4 ps at SS, 82.1 ps at FF, over at FF (`checks-b-1`) |
+| Port register skew (sign-off) | 5% of the period | 11.7 ps (`slice-signoff-5`) | 19.3 ps (`homam_ixc_signoff_4`) | 12.1 ps (`slice-eco-b-4`) | 19.3 ps (`homam_ixc_b-3`) |
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,070 um2) | same | same |
-| ECO size | at most 300 cells moved or removed | | | 217 moved or removed (`slice-eco-b-3`), 642 added, 3,031 resized | top layout unchanged |
-| Equivalence with the RTL | proved | passes | passes | passes (`make equiv-slice-b`) | not built |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`slice-signoff-4`) | SIGNOFF FAIL in `homam_ixc_signoff_2` on levels alone (the slice report was stale); levels passed again after `slice-signoff-4`; placement stays a `tool:` row (OPEN) | SIGNOFF PASS (`slice-eco-b-3`) | SIGNOFF FAIL (first run, see below) |
+| ECO size | at most 300 cells moved or removed | | | 217 moved or removed, 642 added, 3,034 resized, 6,320 nets rerouted (`slice-eco-b-4`) | top layout unchanged (`checks-b-1`) |
+| Equivalence with the RTL | proved | passes (`slice-signoff-5`) | passes (`homam_ixc_signoff_4`) | passes (`slice-eco-b-4`) | passes (`homam_ixc_b-3`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`slice-signoff-5`) | SIGNOFF OPEN, placement `tool:` row (`homam_ixc_signoff_4`) | SIGNOFF PASS (`slice-eco-b-4`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`homam_ixc_b-3`) |
+| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`release-2`) | see `runs/release-2.rst` | SIGNOFF PASS (`release-2`) | see `runs/release-2.rst` |
 
-Revision A's slice figures come from `slice-signoff-3` (layout of commit
-`e1d276d`), its top's from `homam_ixc_signoff_2` (layout of commit `d3277ab`,
-on that slice). Revision B's slice figures come from `slice-eco-b-3` (recorded, commit `e236ea8` with its working tree, see the record), and the revision B bench figures from `make revb-tb-runs` on the patched RTL and testbench. The bench
-figures come from sign-off's bench at each level.
+## What is open
 
-## What is signed off and what is open
+- Sign-off of both tops. Sign-off's placement check stops with
+  `vector::_M_range_check` on the L-shaped die, whose rows leave one band of
+  385 row heights empty beside the notch. Tried again with sign-off 1.6d on
+  this session's layouts, it stops the same way. The flow's legality check
+  and `make check-taps` stand in (`tool:` rows `homam_ixc:placement:legal`
+  and `homam_ixc_b:placement:legal`).
+- The frozen check of revision B's top refuses a final layout equal to its
+  start, which is what an ECO inside the slice leaves at the top.
+  `scripts/check_unchanged.sh` in `make checks-b` holds the two tops' DEF
+  and netlist equal byte for byte and stands in (`tool:` row
+  `homam_ixc_b:frozen:run`).
+- The project's flat clock skew, over 75 ps at FF on both revisions and at
+  SS on revision A. Flat setup and hold slack pass. Three clock structures
+  were tried (`runs/homam_ixc_clock-1.rst`, `runs/homam_ixc_clock-2.rst`),
+  and the row `checks:flat_timing` gives the cause.
+- Placement's slack estimate at the top reads about 110 ps above sign-off on
+  the same endpoints (design review, RV-9).
+- `make signoff` as one command from a clean checkout was not run. Its parts
+  were run one by one from an empty build folder in this session (the
+  rebuild, `signoff-slice`, `signoff-slice-b`, the two tops' whole runs,
+  `checks` and `checks-b`), which is what the target runs.
+- Mutants that survive with no test: see the mutant paragraph below.
 
-Signed off: revision A's slice, SIGNOFF PASS in run `slice-signoff-4` on
-commit `1e54d23` (its layout is that of run `slice-signoff-3`, commit
-`e1d276d`), recorded in `runs/signoff.csv`. Its release run, on an earlier
-commit, failed the mutant check on the kit's model of the top's reset flop,
-which the testbench no longer uses (`runs/release-1.rst`).
+Everything open stands in `signoff/pending` with its figure.
 
-Not signed off:
-
-- Revision A's top: every check of its layout passed in the whole run
-  `homam_ixc_signoff_2` (setup +11.8 ps at SS, hold +17.8 ps at FF, IR drop
-  1.51%, DRC, LVS, equivalence, gate-level simulation, clocks, electrical).
-  That run failed on the levels check alone, because the slice's sign-off
-  report predated the top RTL that the slice's testbench compiles; the
-  slice was signed off again (`slice-signoff-4`) and the levels check
-  passed on its own run after it. The function checks (bench, coverage,
-  gate-level simulation, mutants) were run again on the release commit's
-  testbench and pass. The placement check of sign-off stops on the L-shaped
-  die (a `tool:` row), so the verdict cannot be SIGNOFF PASS; every other
-  check passes. A new mutant survivor (the AHB command flag's power-up
-  reset, `ixc_ahb_if.sv` line 155) has no test yet.
-- The project's flat clock skew: 75.8 ps at SS and 82.8 ps at FF against
-  75 ps (`make flat-timing`), although the top's own skew (49.8 ps) and the
-  slices' lead (244 to 258 ps against 240 within 25) each pass. Flat setup
-  (+30.1 ps) and hold (+9.2 ps) pass. Three clock structures were tried
-  (`runs/homam_ixc_clock-1.rst`, `runs/homam_ixc_clock-2.rst`); the figure
-  stays listed with its cause, the east branch's delay on the DEF's
-  extraction against the routing stage's.
-- Revision B's slice is signed off (SIGNOFF PASS, 29 checks, run
-  `slice-eco-b-3`): a hand-guided patch of 347 cells on revision A's routed
-  slice, 217 cells moved or removed against 300, equivalence proved. The
-  project's own scripts on revision B (`make checks-b`) were not run on that
-  layout.
-- Revision B's top: one whole run of `signoff/homam_ixc_b.toml` ended
-  SIGNOFF FAIL (23 passed). The bench, coverage, mutant and gate-level
-  checks stop in `+test=core_reset` with `+revision_b`: the revision B
-  testbench's rule that RREADY stays high once risen is not armed again
-  after the power-up reset that this run adds, which clears the R register
-  slice. The testbench now arms the rule again once RREADY has fallen and
-  risen after a power-up reset; `core_reset`, `revb_misses` and `revb_pick`
-  pass with `+revision_b` (`make revb-tb-runs`), and sign-off's function
-  checks on revision B's top then passed in a partial run (`--only
-  function`), and levels passed (`runs/homam_ixc_b-2.rst`); the whole run
-  was not made again. The frozen check refuses a start equal to the
-  final layout, since the top's DEF is revision A's unchanged (a `tool:`
-  row; `scripts/check_unchanged.sh` in `make checks-b`, which compares the
-  two tops' DEF and netlist byte for byte, stands in). The levels
-  check found no run of its own for revision B's slice GDS; the slice's
-  [[macro]] entry now names that run's report, not yet run again.
-- `make signoff` from a clean checkout, all levels and both revisions in one
-  command, was not run in this session (about four hours here). A clean
-  clone rebuilt both levels of revision A with identical DEF, views and
-  netlists (`runs/repeat-1.rst`).
-- Release runs (`signoff run --release`) were run on revision A's slice
-  only (`runs/release-1.rst`).
-
-Everything open stands in `signoff/pending` with its figure. The placement
-check of sign-off stops with a vector range error on the top's L-shaped die,
-whose rows leave one band of 385 row heights empty; that row starts with
-`tool:`, and the flow's legality check with `make check-taps` stand in.
-
-Mutants: at the slice the survivor is the fill register's load enable, argued
-unobservable in the design review's section "Mutants that no port can see".
-
+Mutants: at revision A's slice the survivor is the fill register's load
+enable, and at revision B's slice two more mutants of the fill register
+survive. All three change only the register's contents in cycles in which
+nothing reads it, argued in the design review's section "Mutants that no port
+can see". At the top, control survivor 104 of revision A (the resource turn
+of the context state) and 92 and 102 of revision B (the miss queue's filled
+state and the same resource turn) had no test in runs
+`homam_ixc_signoff_4` and `homam_ixc_b-3`.
 
 ## Tools
 
