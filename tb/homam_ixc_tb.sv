@@ -3155,6 +3155,21 @@ module homam_ixc_tb;
     compare_counters("after 80 probes from the core reset");
   endtask
 
+  // Resource wakes checked in each slice. A netlist holds no context state module, so no checker
+  // is bound there and the line says so.
+  function automatic void report_wakes();
+    string line;
+    if (resource_wakes.size() == 0) begin
+      $display("[%0t] resource wakes: not checked, no context state in the design", $realtime);
+      return;
+    end
+    line = "";
+    foreach (resource_wakes[name])
+      line = {line, $sformatf(" %0d/%0d", resource_wakes[name], resource_wakes_across[name])};
+    $display("[%0t] resource wakes checked in %0d slices (wakes/across the turn):%s", $realtime,
+             resource_wakes.size(), line);
+  endfunction
+
   // Run
 
   initial begin
@@ -3241,6 +3256,7 @@ module homam_ixc_tb;
     if (scoreboard.depth_rule_stop + scoreboard.depth_rule_read != 0)
       $display("[%0t] walks past level 6: %0d answered depth exceeded on leaving level 6, %0d after reading level 7",
                $realtime, scoreboard.depth_rule_stop, scoreboard.depth_rule_read);
+    report_wakes();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

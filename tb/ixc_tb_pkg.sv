@@ -61,6 +61,11 @@ package ixc_tb_pkg;
   // Cycle count of clk, kept by the top
   longint unsigned clk_cycle;
 
+  // Resource wakes seen by the wake order checkers, by instance, and those with candidates on both
+  // sides of the turn
+  longint unsigned resource_wakes[string];
+  longint unsigned resource_wakes_across[string];
+
   // Bench error count and the limit at which a run stops
   int error_count;
   int error_limit = 20;
