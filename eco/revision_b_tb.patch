@@ -1,15 +1,28 @@
 --- a/tb/homam_ixc_tb.sv
 +++ b/tb/homam_ixc_tb.sv
-@@ -3063,6 +3063,8 @@
-     compare_counters("after 80 probes from the core reset");
-   endtask
+@@ -3170,6 +3170,21 @@
+              resource_wakes.size(), line);
+   endfunction
  
 +  `include "ixc_tb_revision_b.svh"
++
++  // Fills checked for a single filled cycle in each slice
++  function automatic void report_filled();
++    string line;
++    if (filled_entries.size() == 0) begin
++      $display("[%0t] revision B: filled state not checked, no miss queue in the design", $realtime);
++      return;
++    end
++    line = "";
++    foreach (filled_entries[name])
++      line = {line, $sformatf(" %0d", filled_entries[name])};
++    $display("[%0t] revision B: filled entries checked in %0d slices:%s", $realtime, filled_entries.size(), line);
++  endfunction
 +
    // Run
  
    initial begin
-@@ -3136,6 +3138,11 @@
+@@ -3243,6 +3258,11 @@
        "placement": test_placement();
        "power_up": test_power_up();
        "register_map": test_register_map();
@@ -21,13 +34,15 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
-@@ -3146,6 +3153,9 @@
+@@ -3253,6 +3273,11 @@
      $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
               $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
               u_axi1.rready_low_cycles);
 +    if (u_axi0.revision_b)
 +      $display("[%0t] revision B: RREADY low in %0d and %0d cycles", $realtime, u_axi0.rready_low_any,
 +               u_axi1.rready_low_any);
++    if (u_axi0.revision_b)
++      report_filled();
      if (scoreboard.depth_rule_stop + scoreboard.depth_rule_read != 0)
        $display("[%0t] walks past level 6: %0d answered depth exceeded on leaving level 6, %0d after reading level 7",
                 $realtime, scoreboard.depth_rule_stop, scoreboard.depth_rule_read);
@@ -147,6 +162,67 @@
      end
  
      beat = -1;
+--- a/tb/ixc_tb_checkers.sv
++++ b/tb/ixc_tb_checkers.sv
+@@ -93,3 +93,46 @@
+   .resource_wake      (resource_wake),
+   .picked             (picked)
+ );
++
++// Revision B: a miss entry stays filled for exactly one cycle
++module ixc_tb_filled_once #(
++  parameter int ENTRIES = 16,
++  parameter logic [2:0] FILLED = 3'd3
++) (
++  input logic                    clk,
++  input logic                    rst_n,
++  input logic [ENTRIES-1:0][2:0] state
++);
++
++  import ixc_tb_pkg::*;
++
++  string name;
++  bit [ENTRIES-1:0] filled_before;
++
++  initial begin
++    name = $sformatf("%m");
++    filled_entries[name] = 0;
++    filled_before = '0;
++  end
++
++  always @(negedge clk) begin
++    if (rst_n !== 1'b1) begin
++      filled_before = '0;
++    end else begin
++      for (int e = 0; e < ENTRIES; e++) begin
++        if (state[e] === FILLED && filled_before[e])
++          fail($sformatf("%m: miss entry %0d filled for a second cycle, revision B leaves the state after one", e));
++        if (state[e] === FILLED && !filled_before[e])
++          filled_entries[name]++;
++        filled_before[e] = state[e] === FILLED;
++      end
++    end
++  end
++
++endmodule
++
++bind ixc_miss_queue ixc_tb_filled_once #(.ENTRIES(ENTRIES), .FILLED(ENTRY_FILLED)) u_filled_once (
++  .clk   (clk),
++  .rst_n (rst_n),
++  .state (state)
++);
+--- a/tb/ixc_tb_pkg.sv
++++ b/tb/ixc_tb_pkg.sv
+@@ -66,6 +66,9 @@
+   longint unsigned resource_wakes[string];
+   longint unsigned resource_wakes_across[string];
+ 
++  // Revision B: fills seen by the filled state checkers, by instance
++  longint unsigned filled_entries[string];
++
+   // Bench error count and the limit at which a run stops
+   int error_count;
+   int error_limit = 20;
 --- /dev/null
 +++ b/tb/ixc_tb_revision_b.svh
 @@ -0,0 +1,706 @@
