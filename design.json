@@ -76,7 +76,6 @@
       "tb/ixc_tb_lanes.sv",
       "tb/ixc_tb_axi_slave.sv",
       "tb/ixc_tb_ahb_master.sv",
-      "tb/ixc_tb_checkers.sv",
       "tb/homam_ixc_tb.sv"
     ],
     "inc": [

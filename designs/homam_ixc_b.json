@@ -76,7 +76,6 @@
       "build/revb_tb/b/src/tb/ixc_tb_lanes.sv",
       "build/revb_tb/b/src/tb/ixc_tb_axi_slave.sv",
       "build/revb_tb/b/src/tb/ixc_tb_ahb_master.sv",
-      "build/revb_tb/b/src/tb/ixc_tb_checkers.sv",
       "build/revb_tb/b/src/tb/homam_ixc_tb.sv"
     ],
     "inc": [

@@ -10,7 +10,7 @@
 +  function automatic void report_filled();
 +    string line;
 +    if (filled_entries.size() == 0) begin
-+      $display("[%0t] revision B: filled state not checked, no miss queue in the design", $realtime);
++      $display("[%0t] revision B: filled state not checked, no checker bound", $realtime);
 +      return;
 +    end
 +    line = "";

@@ -11,11 +11,16 @@ GOLDEN_RUN := +test=workload +seed=1 +period_ns=1.111
 
 .PHONY: golden-trace check-golden-trace test-check-golden-trace
 
-# $(call bench_file_list,FILE): the testbench's include folders and files, then the top's RTL
+# Checkers bound into the slice. They stay out of design.json, because the sign-off's bench must not
+# reach inside the design, and run in every simulator run of these targets.
+BENCH_CHECKERS := tb/ixc_tb_checkers.sv
+
+# $(call bench_file_list,FILE): the testbench's include folders and files, the top's RTL, then the checkers
 bench_file_list = mkdir -p $(dir $(1)) && $(PYTHON) -c 'import json, os; \
 	design = json.load(open("design.json")); bench = design["bench"]; \
 	print("\n".join(["+incdir+" + folder for folder in bench["inc"]] + \
-	[os.path.expandvars(name) for name in bench["files"] + design["files"]]))' > $(1)
+	[os.path.expandvars(name) for name in bench["files"] + design["files"]]))' > $(1) \
+	&& printf '%s\n' $(BENCH_CHECKERS) >> $(1)
 
 # $(call trace_check,TRACE,LOG): the workload run compared with a trace
 trace_check = $(call bench_sim,$(BENCH_OUT)/files.f,$(BENCH_TOP),$(2),$(BENCH_THREADS),$(GOLDEN_RUN) +trace_check=$(1),$(BENCH_OUT)/cache)

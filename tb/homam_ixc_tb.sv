@@ -3155,12 +3155,12 @@ module homam_ixc_tb;
     compare_counters("after 80 probes from the core reset");
   endtask
 
-  // Resource wakes checked in each slice. A netlist holds no context state module, so no checker
-  // is bound there and the line says so.
+  // Resource wakes checked in each slice. The checkers are bound only where the simulator's file list
+  // adds them (tb/bench.mk), not in the sign-off's runs or in a netlist, and the line then says so.
   function automatic void report_wakes();
     string line;
     if (resource_wakes.size() == 0) begin
-      $display("[%0t] resource wakes: not checked, no context state in the design", $realtime);
+      $display("[%0t] resource wakes: not checked, no checker bound", $realtime);
       return;
     end
     line = "";
