@@ -1,6 +1,6 @@
 --- a/tb/homam_ixc_tb.sv
 +++ b/tb/homam_ixc_tb.sv
-@@ -3170,6 +3170,21 @@
+@@ -3259,6 +3259,21 @@
               resource_wakes.size(), line);
    endfunction
  
@@ -22,7 +22,7 @@
    // Run
  
    initial begin
-@@ -3243,6 +3258,11 @@
+@@ -3332,6 +3347,11 @@
        "placement": test_placement();
        "power_up": test_power_up();
        "register_map": test_register_map();
@@ -34,7 +34,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
-@@ -3253,6 +3273,11 @@
+@@ -3342,6 +3362,11 @@
      $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
               $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
               u_axi1.rready_low_cycles);

@@ -1347,6 +1347,93 @@ module homam_ixc_tb;
     check_counters();
   endtask
 
+  // Walks that wait for a miss entry retry their reads in round-robin order of their contexts. The test
+  // places them in contexts 7, 8, 18 and 19, since contexts are taken lowest index first, so that the
+  // turn must pass from 7 to 8 with a waiter on each side. It must run before any walk of slice 7 has
+  // waited for a resource, because the turn starts at 0 only after reset.
+  task automatic full_wake_order();
+    localparam int SLICE = 7;
+    localparam bit [4:0] HOLD_REGION = 5'd16;
+    localparam bit [4:0] MERGE_REGION = 5'd17;
+    localparam bit [4:0] RETRY_REGION = 5'd18;
+    bit [31:0] hold_keys[$];
+    bit [31:0] merge_keys[$];
+    bit [31:0] retry_keys[4][$];
+    bit [25:0] hold_root;
+    bit [25:0] merge_root;
+    bit [25:0] retry_root[4];
+    int order[$];
+    string seen;
+
+    // Build one-level trees, so that every walk ends on the line it waits for
+    hold_root = narrow_tree(6'h11, SLICE, 4, 4, 1);
+    hold_keys = builder.keys;
+    merge_root = narrow_tree(6'h12, SLICE, 4, 4, 1);
+    merge_keys = builder.keys;
+    for (int n = 0; n < 4; n++) begin
+      retry_root[n] = narrow_tree(6'(6'h13 + n), SLICE, 4, 4, 1);
+      retry_keys[n] = builder.keys;
+    end
+
+    // Insert only the merge region's root, so that only its entry is matchable
+    write_policy(HOLD_REGION, make_policy(hold_root, 1'b0, 3'd0, 8'h00, 8'h00));
+    write_policy(MERGE_REGION, make_policy(merge_root, 1'b0, 3'd0, 8'h01, 8'h00));
+    for (int n = 0; n < 4; n++)
+      write_policy(RETRY_REGION + 5'(n), make_policy(retry_root[n], 1'b0, 3'd0, 8'h00, 8'h00));
+
+    // Return the held fills back to back, so that entries free faster than walks are woken and no
+    // woken walk finds the entries taken again
+    u_axi1.latency_min = 20;
+    u_axi1.latency_max = 20;
+    u_axi1.extra_delay[hold_root] = 600;
+    u_axi1.extra_delay[merge_root] = 150;
+    u_axi1.recorded_line.delete();
+    u_axi1.recorded_id.delete();
+    u_axi1.record_reads = 1'b1;
+
+    // Take all 16 entries from contexts 0 to 5 and 9 to 17, with contexts 6 to 8 on one line
+    $display("[%0t] full: wake order, 16 entries held in slice %0d", $realtime, SLICE);
+    for (int n = 0; n < 6; n++)
+      u_lanes.send(0, hold_keys[n % 4], HOLD_REGION);
+    for (int n = 0; n < 3; n++)
+      u_lanes.send(0, merge_keys[n], MERGE_REGION);
+    for (int n = 0; n < 9; n++)
+      u_lanes.send(0, hold_keys[n % 4], HOLD_REGION);
+    clocks(250);
+
+    // Give the kept entry of the merge region to context 6, then queue four walks for an entry
+    u_lanes.send(0, hold_keys[0], HOLD_REGION);
+    clocks(30);
+    for (int n = 0; n < 4; n++)
+      u_lanes.send(0, retry_keys[n][0], RETRY_REGION + 5'(n));
+    clocks(50);
+    for (int n = 0; n < 4; n++)
+      if (u_axi1.reads_of(retry_root[n]) != 0)
+        fail($sformatf("full: wake order, walk %0d read its line before the held entries were freed", n));
+    if (u_axi1.reads_of(merge_root) != 1)
+      fail($sformatf("full: wake order, the merge region's line was read %0d times, expected once",
+                     u_axi1.reads_of(merge_root)));
+
+    // Compare the order of the retried reads once the held fills return
+    settle();
+    u_axi1.record_reads = 1'b0;
+    u_axi1.extra_delay.delete(hold_root);
+    u_axi1.extra_delay.delete(merge_root);
+    u_axi1.latency_min = 12;
+    u_axi1.latency_max = 40;
+    foreach (u_axi1.recorded_line[i])
+      for (int n = 0; n < 4; n++)
+        if (u_axi1.recorded_line[i] == retry_root[n])
+          order.push_back(n);
+    seen = "";
+    foreach (order[i])
+      seen = {seen, $sformatf(" %0d", order[i])};
+    $display("[%0t] full: wake order, retried reads in the order%s", $realtime, seen);
+    if (order.size() != 4 || order[0] != 0 || order[1] != 1 || order[2] != 2 || order[3] != 3)
+      fail($sformatf("full: walks waiting for an entry in contexts 7, 8, 18 and 19 retried in the order%s, expected 0 1 2 3",
+                     seen));
+  endtask
+
   // Full contexts, full miss queue, fill back-pressure
 
   task automatic test_full();
@@ -1356,6 +1443,8 @@ module homam_ixc_tb;
     int sent;
     longint unsigned stable_since;
     int most;
+
+    full_wake_order();
 
     root = narrow_tree(6'h2A, SLICE, 100, 2);
     write_policy(13, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
