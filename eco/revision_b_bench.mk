@@ -68,10 +68,12 @@ revb-tb-trace: revb-tb-sources
 	@tclsh eco/trace_compare.tcl $(GOLDEN_TRACE) $(REVB_TB)/b/trace/workload_trace.txt > $(REVB_TB)/b/trace/compare.txt; \
 		status=$$?; cat $(REVB_TB)/b/trace/compare.txt; exit $$status
 
-# The comparison must refuse a trace whose measured window differs in one cycle
+# The comparison must refuse a trace whose measured window differs in one cycle. The changed line is
+# a payload, which lands in the window, because the middle handshake change falls in the warm-up,
+# which the comparison reports without judging.
 test-revb-tb-trace:
 	@mkdir -p $(REVB_TB)/bad
-	@tclsh tb/corrupt_trace.tcl $(GOLDEN_TRACE) $(REVB_TB)/bad/changed.txt
+	@tclsh tb/corrupt_trace.tcl $(GOLDEN_TRACE) $(REVB_TB)/bad/changed.txt payload
 	@if tclsh eco/trace_compare.tcl $(GOLDEN_TRACE) $(REVB_TB)/bad/changed.txt > $(REVB_TB)/bad/compare.txt; then \
 		echo "FAIL test-revb-tb-trace: a changed window was accepted"; exit 1; fi
 	@grep "^FAIL" $(REVB_TB)/bad/compare.txt
