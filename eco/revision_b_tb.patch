@@ -164,7 +164,7 @@
      beat = -1;
 --- a/tb/ixc_tb_checkers.sv
 +++ b/tb/ixc_tb_checkers.sv
-@@ -93,3 +93,46 @@
+@@ -94,3 +94,47 @@
    .resource_wake      (resource_wake),
    .picked             (picked)
  );
@@ -196,7 +196,8 @@
 +    end else begin
 +      for (int e = 0; e < ENTRIES; e++) begin
 +        if (state[e] === FILLED && filled_before[e])
-+          fail($sformatf("%m: miss entry %0d filled for a second cycle, revision B leaves the state after one", e));
++          fail($sformatf("%s: miss entry %0d filled for a second cycle, revision B leaves the state after one", name,
++                         e));
 +        if (state[e] === FILLED && !filled_before[e])
 +          filled_entries[name]++;
 +        filled_before[e] = state[e] === FILLED;

@@ -37,7 +37,7 @@ module ixc_tb_wake_order #(
       turn = 0;
       last_woken = -1;
     end else if ($isunknown({wait_resource, resource_candidate, resource_wake, picked})) begin
-      fail($sformatf("%m: unknown wake state, candidates %h wake %h", resource_candidate, resource_wake));
+      fail($sformatf("%s: unknown wake state, candidates %h wake %h", name, resource_candidate, resource_wake));
     end else begin
       woken = -1;
       for (int c = 0; c < CONTEXTS; c++)
@@ -58,17 +58,18 @@ module ixc_tb_wake_order #(
       end
 
       if ($countones(resource_wake) > 1)
-        fail($sformatf("%m: %0d contexts woken for a resource in one cycle (%h)", $countones(resource_wake),
+        fail($sformatf("%s: %0d contexts woken for a resource in one cycle (%h)", name, $countones(resource_wake),
                        resource_wake));
       else if (woken >= 0 && !wait_resource[woken])
-        fail($sformatf("%m: context %0d woken for a resource while not waiting for one", woken));
+        fail($sformatf("%s: context %0d woken for a resource while not waiting for one", name, woken));
       else if (woken >= 0 && last_woken >= 0)
-        fail($sformatf("%m: context %0d woken before context %0d, woken last, was picked", woken, last_woken));
+        fail($sformatf("%s: context %0d woken before context %0d, woken last, was picked", name, woken,
+                       last_woken));
       else if (woken >= 0 && woken != expected)
-        fail($sformatf("%m: context %0d woken for a resource, expected %0d, the first candidate from turn %0d (candidates %h)",
-                       woken, expected, turn, resource_candidate));
+        fail($sformatf("%s: context %0d woken for a resource, expected %0d, the first candidate from turn %0d (candidates %h)",
+                       name, woken, expected, turn, resource_candidate));
       else if (woken < 0 && expected >= 0 && last_woken < 0)
-        fail($sformatf("%m: no context woken with candidates %h and none woken still unpicked", resource_candidate));
+        fail($sformatf("%s: no context woken with candidates %h and none woken still unpicked", name, resource_candidate));
 
       // Follow the rotation and the last woken context's pick
       if (last_woken >= 0 && picked[last_woken])
