@@ -120,6 +120,11 @@ whose rows leave one band of 385 row heights empty; that row starts with
 
 Mutants: at the slice the survivor is the fill register's load enable, argued
 unobservable in the design review's section "Mutants that no port can see".
+Revision A's top has no survivor. Revision B's top keeps one, a miss entry
+that stays filled for a second cycle, which only a checker bound into the miss
+queue sees. Sign-off's bench may not reach inside the design, so the
+checkers bound into the slice run in the project's own simulator runs
+(`make bench-four-state`, `make revb-tb-runs`) and not in sign-off.
 
 
 ## Tools
