@@ -104,6 +104,7 @@ Commands, one sign-off run at a time, with ``-j 3``::
    signoff run signoff/homam_ixc.toml --only mutants -j 3 --out build/signoff/h_mut_a
    make revb-tb-sources designs/homam_ixc_b.json
    signoff run signoff/homam_ixc_b.toml --only mutants -j 3 --out build/signoff/h_mut_b
+   signoff run signoff/homam_ixc_b.toml --only design,bench -j 3 --out build/signoff/h_bench_b
    signoff run signoff/ixc_slice.toml --only mutants -j 3 --out build/signoff/h_mut_slice
    make bench-four-state check-golden-trace test-check-golden-trace
    make revb-tb-runs revb-tb-trace test-revb-tb-trace
@@ -134,7 +135,9 @@ explains, and its check set aside mutant 95 by rule.
 
 ``h_bench_a`` passed design (14 of 14) and bench (16 of 16 items, 88 s, 9.8 s
 of simulation), with ``bench_hit_latency_cycles`` 10 and
-``bench_msteps_per_s`` 7200. In Verilator and in the four-state simulator the
+``bench_msteps_per_s`` 7200. ``h_bench_b``, run after the record's other
+sign-off runs, passed the same checks on revision B (16 of 16 items, 92 s)
+with the same figures. In Verilator and in the four-state simulator the
 port test retries in the order 0 1 2 3 on both revisions.
 
 The project's own runs all pass: ``make bench-four-state`` (12 runs, with the
@@ -164,8 +167,7 @@ it was tried.
 Not run
 -------
 
-The whole sign-off of either top, ``--only design,bench`` for revision B's
-top, coverage, gate-level simulation, ``make revb-tb-refuse-a`` and the
+The whole sign-off of either top, coverage, gate-level simulation, ``make revb-tb-refuse-a`` and the
 power-up runs were not run. The revision B mutant check ran on revision B's
 testbench as patched at commit ``6bc6e67``. The later commit changed only the
 checkers' messages, which the sign-off does not compile.
