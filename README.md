@@ -104,10 +104,15 @@ Mutants: at revision A's slice the survivor is the fill register's load
 enable, and at revision B's slice two more mutants of the fill register
 survive. All three change only the register's contents in cycles in which
 nothing reads it, argued in the design review's section "Mutants that no port
-can see". At the top, control survivor 104 of revision A (the resource turn
-of the context state) and 92 and 102 of revision B (the miss queue's filled
-state and the same resource turn) had no test in runs
-`homam_ixc_signoff_4` and `homam_ixc_b-3`.
+can see". At the top, the runs `homam_ixc_signoff_4` and `homam_ixc_b-3` left
+control survivor 104 of revision A and 102 of revision B (the resource turn
+of the context state) and 92 of revision B (a miss entry that stays filled
+for a second cycle). `+test=full` now checks the resource turn's order at
+the AXI port and catches 104 and 102 (`runs/mutants-3.rst`). Survivor 92
+stays: only a checker bound into the miss queue sees it, and sign-off's bench
+may not reach inside the design, so the bound checkers run in the project's
+own simulator runs (`make bench-four-state`, `make revb-tb-runs`) and not in
+sign-off.
 
 ## Tools
 
