@@ -693,3 +693,20 @@ but its entry skips the filled state and its waiters answer with the error
 source, so no step reads the register after it. The mutants therefore change the register only in cycles in which
 nothing reads it. This was read from the RTL; no scratch simulation of these
 two mutants was run.
+
+Mutants that only a bound checker sees
+--------------------------------------
+
+Revision B's top leaves control mutant 92 (``ixc_miss_queue.sv``, the
+condition that ends the filled state inverted in ``u_slice_4``), so that an
+entry stays filled for a second cycle, against the specification's rule of
+exactly one cycle in revision B. A checker bound into every miss queue
+(``tb/ixc_tb_checkers.sv``, added by revision B's testbench patch) fails on
+it in both simulators, but sign-off's bench may not reach inside the design
+and its mutant run simulates a flattened netlist, so the checker runs only in
+the project's own simulator runs and the mutant survives sign-off's check.
+Read from the RTL, and not proved, the extra cycle delays the freeing of an
+entry without a slot by one cycle and can turn the one walk that meets it
+into a merging waiter that S3 makes ready at once, which breaks no rule of
+the interface. No test at the ports was written for it
+(``runs/mutants-3.rst``). It stays listed as a mutant without a sign-off test.
