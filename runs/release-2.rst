@@ -11,6 +11,8 @@ Configuration               Commit       Result                                 
 ==========================  ===========  ======================================  ========
 ``ixc_slice`` (revision A)  ``6844a47``  SIGNOFF PASS, 29 passed                 31 min
 ``ixc_slice_b``             ``6844a47``  SIGNOFF PASS, 30 passed                 30 min
+``homam_ixc`` (revision A)  ``44d0dd2``  SIGNOFF FAIL, 29 passed, placement       46 min
+                                         failed
 ==========================  ===========  ======================================  ========
 
 Both slices pass. The mutant check under the release bars sets aside, by
@@ -33,3 +35,21 @@ can see":
          note: nets_rerouted = 6320, with no bound
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ixc_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision A's top passes every check under the release bars but placement,
+whose legality item is the ``tool:`` row ``homam_ixc:placement:legal``. Under
+``--release`` an open row is not allowed, so the row counts as a failure and
+the verdict is SIGNOFF FAIL. The record check compares the run's figures
+with ``runs/signoff.csv`` and passes:
+
+.. code-block:: text
+
+   ERROR placement    3 of 4 items passed, 43 s
+         error legal: check_placement gave no verdict; ... [open: tool: the sign-off's check_placement stops with "vector::_M_range_check: ...
+   PASS  mutants      2 of 2 items passed, 1603 s
+         note: survivor 104 (control): rtl/slice/ixc_ctx_state.sv:115: ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL homam_ixc (not signed off): 29 passed; failed: placement; not applicable: frozen, antenna, rebuilt, faults
+
+This run predates the testbench's port test of the resource turn, so it
+still lists survivor 104.
