@@ -31,7 +31,7 @@ own checks standing in. The project's flat clock skew (75 ps) is missed at
 the top, by 0.8 ps at SS and 7.8 ps at FF on revision A and by 7.1 ps at FF
 on revision B.
 
-The figures below come from the runs of commits `0862c1a` to `4f46161`, all
+The figures below come from the runs of commits `0862c1a` to `ff5f177`, all
 made on layouts rebuilt from an empty build folder, whose revision A DEFs
 equal those of the earlier signed-off layouts byte for byte
 (`runs/repeat-2.rst`).
@@ -70,8 +70,8 @@ figure names the run that made it; the sign-off runs are recorded in
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,070 um2) | same | same |
 | ECO size | at most 300 cells moved or removed | | | 217 moved or removed, 642 added, 3,034 resized, 6,320 nets rerouted (`slice-eco-b-4`) | top layout unchanged (`checks-b-1`) |
 | Equivalence with the RTL | proved | passes (`slice-signoff-5`) | passes (`homam_ixc_signoff_4`) | passes (`slice-eco-b-4`) | passes (`homam_ixc_b-3`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`slice-signoff-5`) | SIGNOFF OPEN, placement `tool:` row (`homam_ixc_signoff_4`) | SIGNOFF PASS (`slice-eco-b-4`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`homam_ixc_b-3`) |
-| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`release-2`) | see `runs/release-2.rst` | SIGNOFF PASS (`release-2`) | see `runs/release-2.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`slice-signoff-5`, again on the current testbench in `slice-signoff-6`) | SIGNOFF OPEN, placement `tool:` row (`homam_ixc_signoff_4`; function and levels again in `tops-function-1`) | SIGNOFF PASS (`slice-eco-b-4`, again in `slice-eco-b-5`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`homam_ixc_b-3`; function and levels again in `tops-function-1`) |
+| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`release-2`) | SIGNOFF FAIL on the placement `tool:` row alone, 29 passed (`release-2`) | SIGNOFF PASS (`release-2`) | REVB_RELEASE (`release-2`) |
 
 ## What is open
 
@@ -96,7 +96,8 @@ figure names the run that made it; the sign-off runs are recorded in
   were run one by one from an empty build folder in this session (the
   rebuild, `signoff-slice`, `signoff-slice-b`, the two tops' whole runs,
   `checks` and `checks-b`), which is what the target runs.
-- Mutants that survive with no test: see the mutant paragraph below.
+- Revision B's top keeps one control mutant without a sign-off test (92,
+  see the mutant paragraph below).
 
 Everything open stands in `signoff/pending` with its figure.
 
@@ -104,15 +105,14 @@ Mutants: at revision A's slice the survivor is the fill register's load
 enable, and at revision B's slice two more mutants of the fill register
 survive. All three change only the register's contents in cycles in which
 nothing reads it, argued in the design review's section "Mutants that no port
-can see". At the top, the runs `homam_ixc_signoff_4` and `homam_ixc_b-3` left
-control survivor 104 of revision A and 102 of revision B (the resource turn
-of the context state) and 92 of revision B (a miss entry that stays filled
-for a second cycle). `+test=full` now checks the resource turn's order at
-the AXI port and catches 104 and 102 (`runs/mutants-3.rst`). Survivor 92
-stays: only a checker bound into the miss queue sees it, and sign-off's bench
-may not reach inside the design, so the bound checkers run in the project's
-own simulator runs (`make bench-four-state`, `make revb-tb-runs`) and not in
-sign-off.
+can see". At the top, `+test=full` now checks the resource turn's order at
+the AXI port, and revision A's top has no survivor (`tops-function-1`).
+Revision B's top keeps control survivor 92 (a miss entry that stays filled
+for a second cycle). Only a checker bound into the miss queue sees it, and
+sign-off's bench may not reach inside the design, so the bound checkers run
+in the project's own simulator runs (`make bench-four-state`, `make
+revb-tb-runs`) and not in sign-off (`runs/mutants-3.rst`, design review
+section "Mutants that only a bound checker sees").
 
 ## Tools
 
