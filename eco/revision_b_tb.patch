@@ -164,7 +164,7 @@
      beat = -1;
 --- a/tb/ixc_tb_checkers.sv
 +++ b/tb/ixc_tb_checkers.sv
-@@ -94,3 +94,47 @@
+@@ -97,3 +97,50 @@
    .resource_wake      (resource_wake),
    .picked             (picked)
  );
@@ -183,6 +183,7 @@
 +
 +  string name;
 +  bit [ENTRIES-1:0] filled_before;
++  bit reset_seen;
 +
 +  initial begin
 +    name = $sformatf("%m");
@@ -190,10 +191,12 @@
 +    filled_before = '0;
 +  end
 +
++  // Judge only after the slice's reset has been seen, since a power-up may start in any state
 +  always @(negedge clk) begin
 +    if (rst_n !== 1'b1) begin
 +      filled_before = '0;
-+    end else begin
++      reset_seen = rst_n === 1'b0;
++    end else if (reset_seen) begin
 +      for (int e = 0; e < ENTRIES; e++) begin
 +        if (state[e] === FILLED && filled_before[e])
 +          fail($sformatf("%s: miss entry %0d filled for a second cycle, revision B leaves the state after one", name,

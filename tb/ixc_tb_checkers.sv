@@ -22,6 +22,7 @@ module ixc_tb_wake_order #(
   int expected;
   bit below;
   bit above;
+  bit reset_seen;
 
   initial begin
     name = $sformatf("%m");
@@ -31,14 +32,16 @@ module ixc_tb_wake_order #(
     last_woken = -1;
   end
 
-  // Check each cycle in its middle, against a rotation kept here
+  // Check each cycle in its middle, against a rotation kept here. After a power-up from a random
+  // state no rule holds until the slice's reset has been seen.
   always @(negedge clk) begin
     if (rst_n !== 1'b1) begin
       turn = 0;
       last_woken = -1;
-    end else if ($isunknown({wait_resource, resource_candidate, resource_wake, picked})) begin
+      reset_seen = rst_n === 1'b0;
+    end else if (reset_seen && $isunknown({wait_resource, resource_candidate, resource_wake, picked})) begin
       fail($sformatf("%s: unknown wake state, candidates %h wake %h", name, resource_candidate, resource_wake));
-    end else begin
+    end else if (reset_seen) begin
       woken = -1;
       for (int c = 0; c < CONTEXTS; c++)
         if (resource_wake[c])
