@@ -13,6 +13,8 @@ Configuration               Commit       Result                                 
 ``ixc_slice_b``             ``6844a47``  SIGNOFF PASS, 30 passed                 30 min
 ``homam_ixc`` (revision A)  ``44d0dd2``  SIGNOFF FAIL, 29 passed, placement       46 min
                                          failed
+``homam_ixc_b``             ``ff5f177``  SIGNOFF FAIL, 29 passed, frozen and      50 min
+                                         placement failed
 ==========================  ===========  ======================================  ========
 
 Both slices pass. The mutant check under the release bars sets aside, by
@@ -53,3 +55,20 @@ with ``runs/signoff.csv`` and passes:
 
 This run predates the testbench's port test of the resource turn, so it
 still lists survivor 104.
+
+Revision B's top, run on the merged testbench, fails in the same way on its
+two ``tool:`` rows, ``homam_ixc_b:placement:legal`` and
+``homam_ixc_b:frozen:run``, and passes every other check, the record check
+included. Its mutant check keeps survivor 92 (``runs/mutants-3.rst``):
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 10 s
+         error run: frozen.start is the final layout itself [open: tool: ...
+   ERROR placement    3 of 4 items passed, 54 s
+         error legal: check_placement gave no verdict; ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL homam_ixc_b (not signed off): 29 passed; failed: frozen, placement; not applicable: antenna, rebuilt, faults
+
+No release run passes at either top while sign-off's placement check cannot
+judge the L-shaped die.

@@ -71,7 +71,7 @@ figure names the run that made it; the sign-off runs are recorded in
 | ECO size | at most 300 cells moved or removed | | | 217 moved or removed, 642 added, 3,034 resized, 6,320 nets rerouted (`slice-eco-b-4`) | top layout unchanged (`checks-b-1`) |
 | Equivalence with the RTL | proved | passes (`slice-signoff-5`) | passes (`homam_ixc_signoff_4`) | passes (`slice-eco-b-4`) | passes (`homam_ixc_b-3`) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (`slice-signoff-5`, again on the current testbench in `slice-signoff-6`) | SIGNOFF OPEN, placement `tool:` row (`homam_ixc_signoff_4`; function and levels again in `tops-function-1`) | SIGNOFF PASS (`slice-eco-b-4`, again in `slice-eco-b-5`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`homam_ixc_b-3`; function and levels again in `tops-function-1`) |
-| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`release-2`) | SIGNOFF FAIL on the placement `tool:` row alone, 29 passed (`release-2`) | SIGNOFF PASS (`release-2`) | REVB_RELEASE (`release-2`) |
+| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`release-2`) | SIGNOFF FAIL on the placement `tool:` row alone, 29 passed (`release-2`) | SIGNOFF PASS (`release-2`) | SIGNOFF FAIL on the placement and frozen `tool:` rows alone, 29 passed (`release-2`) |
 
 ## What is open
 
