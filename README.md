@@ -27,7 +27,8 @@ off. Both end SIGNOFF OPEN, with every other check passing, because the
 sign-off's placement check stops with a vector range error on the top's
 L-shaped die, and on revision B's top the frozen check refuses a layout equal
 to its start. Both are `tool:` rows in `signoff/pending`, with the project's
-own checks standing in. The project's flat clock skew (75 ps) is missed at
+own checks standing in, and the same rows fail both tops' release runs,
+where nothing may stay open. The project's flat clock skew (75 ps) is missed at
 the top, by 0.8 ps at SS and 7.8 ps at FF on revision A and by 7.1 ps at FF
 on revision B.
 
