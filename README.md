@@ -35,11 +35,13 @@ on revision B.
 The figures below come from the runs of commits `0862c1a` to `ff5f177`, all
 made on layouts rebuilt from an empty build folder, whose revision A DEFs
 equal those of the earlier signed-off layouts byte for byte
-(`runs/repeat-2.rst`).
+(`runs/repeat-2.rst`). CI (`bash .ci/run`) passed every step on commit
+`0a895fc` in a fresh clone (`runs/ci-3.rst`).
 
 ## Release
 
-Release 1.1 is commit `RELEASE_COMMIT`. It hands over both revisions at both
+Release 1.1 is commit `cb76463`; the commits after it change only this
+README. It hands over both revisions at both
 levels: the slices signed off, the tops at SIGNOFF OPEN on their `tool:` rows,
 and `make handoff` builds each level's GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF and SDC with a manifest naming the run that made them
