@@ -17,9 +17,19 @@ cycle of a power-up from random state, before the slice's reset had been
 asserted. The checkers now judge nothing until they have seen the slice's
 reset, and revision B's filled-state checker was changed the same way. The
 four-state runs still report the wakes checked in every slice (for example
-``38/17 93/61 126/92 ...`` wakes and wakes across the turn in one run). The
-checkers' runs on hand-made mutants (``runs/mutants-3.rst``) were not made
-again after this change.
+``38/17 93/61 126/92 ...`` wakes and wakes across the turn in one run). On
+scratch copies of the RTL outside the repository, with the mutants made by
+hand as in ``runs/mutants-3.rst``, both changed checkers still fail in the
+four-state simulator:
+
+.. code-block:: text
+
+   +test=backpressure, turn 10 after context 7 in every slice:
+   BENCH ERROR at 601.051 ns (cycle 541): homam_ixc_tb.dut.u_slice_4.u_contexts.u_wake_order: context 10 woken for a resource, expected 8, the first candidate from turn 8 (candidates 01ff00)
+   BENCH FAIL: 20 errors, stopping
+
+   +test=merge +revision_b, the filled state's end condition inverted in every miss queue:
+   BENCH ERROR at 293.304 ns (cycle 264): homam_ixc_tb.dut.u_slice_3.u_misses.u_filled_once: miss entry 0 filled for a second cycle, revision B leaves the state after one
 
 The second run, on commit ``0a895fc``, passed every step in about 15
 minutes:
