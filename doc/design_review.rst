@@ -691,8 +691,10 @@ change that read, and the next read follows the next landing, which loads the
 register again. An error fill lands and loads the register in both versions,
 but its entry skips the filled state and its waiters answer with the error
 source, so no step reads the register after it. The mutants therefore change the register only in cycles in which
-nothing reads it. This was read from the RTL; no scratch simulation of these
-two mutants was run.
+nothing reads it. This was read from the RTL. A scratch copy of revision B's
+RTL with both mutants made by hand passes every one of the twelve bench runs
+of revision B's top (``+revision_b``) in the four-state simulator, as
+expected.
 
 Mutants that only a bound checker sees
 --------------------------------------

@@ -28,5 +28,6 @@ The recorded figures in ``runs/signoff.csv`` came out unchanged, so the ECO
 repeats exactly from committed files. The two survivors are not in the
 control logic. Both change only the fill register's contents in cycles in
 which nothing reads them; the design review's section "Mutants that no port
-can see" gives the reasoning, which was read from the RTL and not run as a
-scratch simulation.
+can see" gives the reasoning, read from the RTL. A scratch copy of the RTL
+with both mutants made by hand, outside the repository, later passed all
+twelve bench runs of revision B's top in the four-state simulator.
