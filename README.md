@@ -40,7 +40,7 @@ equal those of the earlier signed-off layouts byte for byte
 
 ## Release
 
-Release 1.1 is commit `ce311bc`; the commits after it change only this
+Release 1.1 is commit `9857474`; the commits after it change only this
 README. It hands over both revisions at both
 levels: the slices signed off, the tops at SIGNOFF OPEN on their `tool:` rows,
 and `make handoff` builds each level's GDS, LEF, Liberty at SS, TT and FF,
