@@ -3,7 +3,7 @@
 source flow/homam_ixc/setup.tcl
 
 read_top_views
-read_db build/$level/fix/$level.odb
+read_db build/$level/trim/$level.odb
 set clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]

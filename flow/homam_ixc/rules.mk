@@ -28,7 +28,7 @@ TOP_SETUP := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl
 	$(TOP_FLOW)/setup.tcl tools/tools.mk $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_CTS_LOG) $(TOP_SDC)
 SLICE_LAYOUT := $(firstword $(wildcard build/ixc_slice/pdn/ixc_slice.def build/ixc_slice/floorplan/ixc_slice.def))
 
-.PHONY: slice-views-top abstract-top floorplan-top pdn-top place-top cts-top route-top fix-top final-top gds-top \
+.PHONY: slice-views-top abstract-top floorplan-top pdn-top place-top cts-top route-top fix-top trim-top final-top gds-top \
 	congestion-top image-top image-route-top
 
 # Copy the slice's views once the slice has published them: READY lists the
@@ -127,10 +127,23 @@ $(TOP)/fix/homam_ixc.odb: $(TOP)/fix/inputs.sha256 scripts/slow_pins.tcl
 	@grep "^fix:" $(TOP)/fix/fix.log | tail -3
 	@cat $(TOP)/fix/figures.txt
 
+# Clock trim on the routed database: clock buffers of the branches that set
+# the flat skew's extremes given another threshold, no cell moved and no wire
+# changed
+trim-top: $(TOP)/trim/homam_ixc.odb
+
+$(TOP)/trim/inputs.sha256: $(TOP)/fix/homam_ixc.odb $(TOP_FLOW)/trim.tcl $(TOP_SETUP) FORCE
+	$(stamp)
+
+$(TOP)/trim/homam_ixc.odb: $(TOP)/trim/inputs.sha256
+	$(call layout,$(TOP_FLOW)/trim.tcl,$(TOP)/trim/trim.log)
+	@grep "^trim:" $(TOP)/trim/trim.log
+	@cat $(TOP)/trim/figures.txt
+
 # Final database, DEF and netlist
 final-top: $(TOP)/final/homam_ixc.def
 
-$(TOP)/final/inputs.sha256: $(TOP)/fix/homam_ixc.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) FORCE
+$(TOP)/final/inputs.sha256: $(TOP)/trim/homam_ixc.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(TOP)/final/homam_ixc.def: $(TOP)/final/inputs.sha256
