@@ -145,15 +145,17 @@ $(SLICE)/final/READY: $(foreach corner,SS TT FF,$(SLICE)/final/ixc_slice_$(corne
 
 # Sign-off of the slice, every check
 signoff-slice: $(SLICE)/final/READY
-	signoff run signoff/ixc_slice.toml -j 8 --out build/signoff/ixc_slice
+	signoff run signoff/ixc_slice.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/ixc_slice
 
 # Sign-off of the top, every check, after the slice's
 signoff-top: $(TOP)/final/homam_ixc.gds
-	signoff run signoff/homam_ixc.toml -j 8 --out build/signoff/homam_ixc
+	signoff run signoff/homam_ixc.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/homam_ixc
 
 # Every level from the sources to GDS, sign-off of each, then the project's own
 # checks; each part runs even when one before it fails, and any failure fails
-# the whole
+# the whole. SIGNOFF_FLAGS passes options to every sign-off run, such as
+# --record, which renews the levels' rows in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \

@@ -36,7 +36,7 @@ $(TOP_B)/final/homam_ixc.gds: $(TOP_B)/final/homam_ixc.def $(TOP_B)/slice/READY 
 
 # Sign-off of the top of revision B, every check
 signoff-top-b: $(TOP_B)/final/homam_ixc.gds designs/homam_ixc_b.json revb-tb-sources
-	signoff run signoff/homam_ixc_b.toml -j 8 --out build/signoff/homam_ixc_b
+	signoff run signoff/homam_ixc_b.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/homam_ixc_b
 
 # The project's checks on revision B's layouts and sign-off runs. The slice's
 # floorplan is revision A's, so its utilization is judged with revision B's

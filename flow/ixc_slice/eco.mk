@@ -100,4 +100,4 @@ scan-shift-slice-b: $(SLICE_B)/final/READY
 
 # Sign-off of revision B, every check
 signoff-slice-b: $(SLICE_B)/final/READY
-	signoff run signoff/ixc_slice_b.toml -j 4 --out build/signoff/ixc_slice_b
+	signoff run signoff/ixc_slice_b.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/ixc_slice_b
