@@ -931,7 +931,7 @@ from SS to FF than a trunk stage with its wire, so clusters that are lined
 up at SS part at FF. The shared chain keeps that part common to the hub's
 and strip's clusters, where the port registers stand.
 
-The measured figures come from the project's clock check on the extracted
+The first measured figures came from the project's clock check on the extracted
 wires of run 13 in the run record "Top clock on the integrated design: hold,
 shift crossings and skew". Sign-off and the clock check extract the wires
 from the written DEF, and on those the east branch comes out 16 to 25 ps
@@ -941,13 +941,26 @@ branch and in the hub 28 ps later. The widest spread is inside the hub's and
 the strip's gate clusters, whose registers are lined up in whole delay
 buffers.
 
+Flat across the hierarchy, the clusters that a whole delay buffer leaves late
+set the extremes: at FF the AHB cluster, behind eight delay buffers, and at
+SS the strip gates' cluster, behind a slow first tree buffer. A trim stage on
+the routed database gives those ten buffers the SLVT threshold, which shares
+the cells' outline and pins, so that no cell or wire moves (run record "Top
+clock trim: the flat skew within 75 ps"). SLVT speeds a buffer up about three
+times as much at SS as at FF, so the AHB cluster's tree under its tap keeps
+LVT: with it the cluster would become the top's earliest at SS by more than
+the 50 ps skew allows. The measured column is the clock check on the trimmed
+layout of that record (run ``trim_2``); before the trim it read 685.0 ps
+mean, 49.8 ps skew and 244.3 to 257.6 ps of lead.
+
 ======================================= ============ ====================
-Figure at SS                            Expected     Measured
+Figure, at SS unless named             Expected     Measured
 ======================================= ============ ====================
 Slice 5's pin                           400 ps       430.0 ps
-Registers, mean insertion delay         640 ps       685.0 ps
-Skew over the registers and slices      40 ps        49.8 ps
-Slice pins ahead of the registers       240 to 255   244.3 to 257.6 ps
+Registers, mean insertion delay         640 ps       684.0 ps
+Skew over the registers and slices      40 ps        44.2 ps
+Slice pins ahead of the registers       240 to 255   243.2 to 256.5 ps
+Flat skew over every register, SS / FF  at most 75   66.7 / 71.2 ps
 ======================================= ============ ====================
 
 
