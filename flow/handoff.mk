@@ -118,3 +118,25 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# Read each level's hand-off views back into a timer of their own, with no
+# other file of the project: setup and hold in both modes at SS and FF
+READBACK_RUNS := $(foreach level,ixc_slice homam_ixc,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
+
+define handoff_readback
+.PHONY: handoff-readback-$(1)
+handoff-readback-$(1): $(addprefix $(HANDOFF)/$(1)/readback/,$(addsuffix .log,$(READBACK_RUNS)))
+	@grep -h "readback:" $$^
+
+$(HANDOFF)/$(1)/readback/%.log: FORCE
+	@mkdir -p $$(@D)
+	@READBACK_FOLDER=$(HANDOFF)/$(1) READBACK_LEVEL=$$(word 1,$$(subst -, ,$$*)) \
+		READBACK_MODE=$$(word 2,$$(subst -, ,$$*)) READBACK_CORNER=$$(word 3,$$(subst -, ,$$*)) \
+		$$(CHECK_TIMER) scripts/handoff_readback.tcl > $$@.tmp 2>&1; status=$$$$?; mv $$@.tmp $$@; \
+		grep -E "^(PASS|FAIL) readback" $$@ || echo "FAIL readback: no verdict in $$@"; exit $$$$status
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_readback,$(revision))))
+
+.PHONY: handoff-readback
+handoff-readback: $(addprefix handoff-readback-,$(HANDOFF_REVISIONS))
