@@ -432,8 +432,12 @@ fix.
      - runs/homam_ixc_clock-1.rst, runs/homam_ixc_clock-2.rst,
        runs/homam_ixc_signoff_2.rst: sign-off's clocks item and ``make
        check-clock-top`` pass (skew 49.8 ps, slice pins 244 to 258 ps
-       ahead); the flat skew (75.8 ps at SS, 82.8 ps at FF against 75)
-       stays open
+       ahead), but the flat skew read 75.8 ps at SS and 82.8 ps at FF
+       against 75. runs/homam_ixc_clock-3.rst: a trim stage on the routed
+       top gives ten clock buffers of the two late clusters the SLVT
+       threshold (no cell or wire moves); flat skew 66.7 ps at SS and 71.2
+       ps at FF, the top's own skew 44.2 ps; the whole runs and checks of
+       ``make signoff`` on that layout are in runs/signoff-make-1.rst
    * - RV-2
      - Setup -104.2 ps at SS: the east column's ``probe_ready`` and
        ``resp_valid`` travel about 600 um to clock-gate enables in the hub.
