@@ -10,18 +10,18 @@ $(HANDOFF)/%: THREADS = 4
 # Revision A, the frozen design
 HANDOFF_SLICE_rev_a ?= build/ixc_slice/final
 HANDOFF_TOP_rev_a ?= build/homam_ixc
-HANDOFF_SLICE_RUN_rev_a ?= slice-signoff-5
-HANDOFF_SLICE_COMMIT_rev_a ?= 0862c1a
-HANDOFF_TOP_RUN_rev_a ?= homam_ixc_signoff_4
-HANDOFF_TOP_COMMIT_rev_a ?= 180274d
+HANDOFF_SLICE_RUN_rev_a ?= signoff-make-1
+HANDOFF_SLICE_COMMIT_rev_a ?= f124d4b
+HANDOFF_TOP_RUN_rev_a ?= signoff-make-1
+HANDOFF_TOP_COMMIT_rev_a ?= f124d4b
 
 # Revision B, the slice's ECO and the top built on it
 HANDOFF_SLICE_rev_b ?= build/ixc_slice_b/final
 HANDOFF_TOP_rev_b ?= build/homam_ixc_b
-HANDOFF_SLICE_RUN_rev_b ?= slice-eco-b-4
-HANDOFF_SLICE_COMMIT_rev_b ?= 0862c1a
-HANDOFF_TOP_RUN_rev_b ?= homam_ixc_b-3
-HANDOFF_TOP_COMMIT_rev_b ?= 6844a47
+HANDOFF_SLICE_RUN_rev_b ?= signoff-make-1
+HANDOFF_SLICE_COMMIT_rev_b ?= f124d4b
+HANDOFF_TOP_RUN_rev_b ?= signoff-make-1
+HANDOFF_TOP_COMMIT_rev_b ?= f124d4b
 
 # Views of each level
 # The top also gets an abstract and a timing model of its own.
