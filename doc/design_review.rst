@@ -716,3 +716,46 @@ entry without a slot by one cycle and can turn the one walk that meets it
 into a merging waiter that S3 makes ready at once, which breaks no rule of
 the interface. No test at the ports was written for it
 (``runs/mutants-3.rst``). It stays listed as a mutant without a sign-off test.
+
+Findings after release 1.1
+--------------------------
+
+These were found by the project's own measurements in the runs named, not by
+a review of another author.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - AF-1
+     - Flat across the hierarchy, the clock skew was 75.8 ps at SS and
+       82.8 ps at FF against 75: the AHB cluster, behind eight delay
+       buffers, came last at FF, and the strip gates' cluster, behind a
+       slow first tree buffer, came last at SS.
+     - Medium
+     - A trim stage on the routed top gives ten of those buffers the SLVT
+       threshold, which moves no cell and no wire. The AHB tap's own tree
+       keeps LVT, since SLVT gains three times as much at SS and would make
+       that cluster the top's earliest by more than 50 ps.
+     - runs/homam_ixc_clock-3.rst; runs/signoff-make-1.rst (flat skew 66.7
+       / 71.2 ps on revision A, 64.3 / 70.5 ps on revision B; every project
+       check passes)
+   * - AF-2
+     - Read back into a timer of its own, the slice's hand-off views miss at
+       output ports where sign-off passes: hold -3.1 ps at FF on
+       ``resp_data[18]`` (revision A), -4.8 ps (revision B), setup -2.1 ps
+       at SS on ``miss_line[11]`` (revision B). With sign-off's own
+       parasitics the read-back still reads -5.1 ps on ``resp_data[26]``,
+       where sign-off reads +12.5 ps.
+     - Low
+     - None yet; the cause was not found. The top does not read the slice's
+       SDC (it times the slice from its Liberty models, and flat timing with
+       both levels' sign-off parasitics passes). The integration notes tell
+       users to take the slice SDC's output budgets as a few picoseconds
+       tighter than sign-off's.
+     - runs/handoff-3.rst (``make handoff-readback``)

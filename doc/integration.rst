@@ -112,11 +112,11 @@ set on the command line to hand over another run.
      - build/homam_ixc
      - build/homam_ixc_b
    * - ``HANDOFF_SLICE_RUN_rev_*``, ``HANDOFF_SLICE_COMMIT_rev_*``
-     - ``slice-signoff-5``, ``0862c1a``
-     - ``slice-eco-b-4``, ``0862c1a``
+     - ``signoff-make-1``, ``f124d4b``
+     - ``signoff-make-1``, ``f124d4b``
    * - ``HANDOFF_TOP_RUN_rev_*``, ``HANDOFF_TOP_COMMIT_rev_*``
-     - ``homam_ixc_signoff_4``, ``180274d``
-     - ``homam_ixc_b-3``, ``6844a47``
+     - ``signoff-make-1``, ``f124d4b``
+     - ``signoff-make-1``, ``f124d4b``
 
 Placing the top
 ---------------
@@ -369,15 +369,28 @@ wires, and in revision B that path no longer exists.
 Status
 ------
 
-The hand-off was run for both revisions on layouts rebuilt from an empty
-build folder (run ``handoff-2``), and all four manifests were written. The
-slices are signed off (runs ``slice-signoff-5`` and ``slice-eco-b-4``, SIGNOFF
-PASS). The tops are not: runs ``homam_ixc_signoff_4`` and ``homam_ixc_b-3`` end
-SIGNOFF OPEN, because sign-off's placement check stops on the L-shaped die,
-and on revision B's top its frozen check refuses a layout equal to its
-start. Every other check of both tops passes. The SPEF of the three corners
-is one file, since the kit has one set of RC rules. You should note that the
-read-back in a separate timer (run ``handoff-1``) found the top's setup
-slack at SS 66 ps better than sign-off's on an older layout, so take the
-top's SPEF as an estimate, and that the read-back was not repeated on these
-views. The top's timing model has not been compared with flat timing.
+The hand-off was run for both revisions on the layouts of run
+``signoff-make-1``, which ``make signoff`` rebuilt from a clean checkout
+(run ``handoff-3``), and all four manifests were written. The slices are
+signed off (SIGNOFF PASS). The tops are not: both end SIGNOFF OPEN, because
+sign-off's placement check stops on the L-shaped die, and on revision B's
+top its frozen check refuses a layout equal to its start. Every other check
+of both tops passes, and the project's flat timing across both levels passes
+on both revisions, its clock skew included (66.7 ps at SS and 71.2 ps at FF
+on revision A, against 75). The top's layout carries the clock trim of run
+record "Top clock trim: the flat skew within 75 ps": ten clock buffers with
+the SLVT threshold, no cell or wire moved. The SPEF of the three corners is
+one file, since the kit has one set of RC rules.
+
+``make handoff-readback`` reads each level's views back into a timer of
+their own. On these views the top's read-back agrees with sign-off within
+1.4 ps (setup +11.7 ps at SS, hold +16.6 ps at FF). You should note that the
+slice's read-back, with its own SDC, misses at its output ports where
+sign-off passes: hold -3.1 ps at FF on ``resp_data[18]`` (revision A), -4.8
+ps (revision B), and setup -2.1 ps at SS on ``miss_line[11]`` (revision B).
+The same happens with sign-off's own parasitics, so the difference lies in
+the written constraints or in how the two timers apply them; the cause was
+not found (run ``handoff-3``). Take the slice SDC's output budgets as a
+few picoseconds tighter than sign-off's. The top times the slice from its
+Liberty models and does not read that SDC. The top's timing model has not
+been compared with flat timing.

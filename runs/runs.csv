@@ -52,3 +52,8 @@ slice-eco-b-2,ixc_slice_b,ECO detailed route,-242.8,-101606.9,7.2,0,0,23607.9
 slice-eco-b-2,ixc_slice_b,sign-off,-226.1,-87540,7.8,,2967,23607.9
 homam_ixc_signoff_2,homam_ixc,sign-off,11.8,0.0,17.8,0,0,342068.1
 slice-signoff-4,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
+homam_ixc_clock_3_trim_2,homam_ixc,sign-off (slack electrical clocks),11.0,0.0,15.2,0,not run,342068.1
+signoff-make-1,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
+signoff-make-1,ixc_slice_b,sign-off,7.7,0.0,9.5,,0,23607.9
+signoff-make-1,homam_ixc,sign-off,11.0,0.0,15.2,0,0,342068.1
+signoff-make-1,homam_ixc_b,sign-off,2.3,0.0,15.2,0,0,342068.1
