@@ -753,7 +753,11 @@ a review of another author.
        parasitics the read-back still reads -5.1 ps on ``resp_data[26]``,
        where sign-off reads +12.5 ps.
      - Low
-     - None yet; the cause was not found. The top does not read the slice's
+     - None yet. Likely cause, not confirmed: timed with propagated clocks,
+       the written SDC counts each output delay from the reference
+       register's late clock arrival (148.3 ps) against the launch
+       register's early one (123.0 ps); read with ideal clocks the port
+       gives +13.2 ps, near sign-off's. The top does not read the slice's
        SDC (it times the slice from its Liberty models, and flat timing with
        both levels' sign-off parasitics passes). The integration notes tell
        users to take the slice SDC's output budgets as a few picoseconds

@@ -388,9 +388,12 @@ their own. On these views the top's read-back agrees with sign-off within
 slice's read-back, with its own SDC, misses at its output ports where
 sign-off passes: hold -3.1 ps at FF on ``resp_data[18]`` (revision A), -4.8
 ps (revision B), and setup -2.1 ps at SS on ``miss_line[11]`` (revision B).
-The same happens with sign-off's own parasitics, so the difference lies in
-the written constraints or in how the two timers apply them; the cause was
-not found (run ``handoff-3``). Take the slice SDC's output budgets as a
+The same happens with sign-off's own parasitics. The likely cause, not
+confirmed, is that the written SDC counts each output delay from a
+reference register's clock pin, so that with propagated clocks and OCV the
+reference's late arrival stands against the launch register's early one,
+where sign-off counts the budget from a fixed mean arrival (run
+``handoff-3``). Take the slice SDC's output budgets as a
 few picoseconds tighter than sign-off's. The top times the slice from its
 Liberty models and does not read that SDC. The top's timing model has not
 been compared with flat timing.

@@ -54,10 +54,18 @@ again, so the SPEF is not the cause. The written SDC's output delays count
 from a reference register's clock pin, and that pin arrives within 2 ps of
 the mean clock arrival at both SS and FF in the read-back session, so the
 pick of the pin is not the cause either. Sign-off's own session names another
-register near the mean. The cause was not found; a likely one, not confirmed,
-is which of the reference pin's early and late arrivals the two timers take
-for a minimum output delay, since with 5% OCV they lie about 13 ps apart at
-FF. Until that is settled, a user of the slice's hand-off SDC reads its
+register near the mean. The path report of the read-back shows where the
+time goes: the launch register's clock arrives at 123.0 ps on the early
+path, the reference register's at 148.3 ps on the late one, so the output
+delay counts from a clock 25.3 ps later than the launch (3.4 ps of it given
+back as common path pessimism), and the slack is -5.1 ps. Read with the
+committed constraints and ideal clocks in the same session, the same port
+reads +13.2 ps, close to sign-off's +12.5 ps. The likely cause, not
+confirmed in sign-off's own session, is therefore that the hand-off SDC, timed
+with propagated clocks, puts the reference register's late clock path (with
+its 5% OCV) against the launch register's early one, where sign-off counts
+the budget from a fixed mean arrival, as the specification's port budgets
+do. Until that is settled, a user of the slice's hand-off SDC reads its
 output budgets a few picoseconds tighter than sign-off does. The top does
 not use the slice's SDC: it times the slice from its Liberty models, and the
 flat timing check across both levels passes (``signoff-make-1``).
