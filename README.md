@@ -42,7 +42,7 @@ only records, documents and the hand-off's run names.
 
 ## Release
 
-Release 1.2 is commit `ee92b58`; the commits after it change only this
+Release 1.2 is commit `4f3b4ba`; the commits after it change only this
 README. It hands over both revisions at both levels from the layouts of
 `signoff-make-1`: the slices signed off, the tops at SIGNOFF OPEN on their
 `tool:` rows. `make handoff` builds each level's GDS, LEF, Liberty at SS, TT
@@ -102,7 +102,9 @@ figure names the run that made it; the sign-off runs are recorded in
 - Read back into a timer of its own, the slice's hand-off SDC reads its
   output ports a few picoseconds tighter than sign-off (hold -3.1 ps at FF
   on revision A, -4.8 ps on revision B; setup -2.1 ps at SS on revision B),
-  also with sign-off's own parasitics. The cause was not found; the top's
+  also with sign-off's own parasitics. The likely cause, not confirmed, is
+  the written SDC's reference register, whose late clock arrival the
+  output delays count from under OCV; the top's
   read-back agrees with sign-off within 1.4 ps (`runs/handoff-3.rst`, design
   review AF-2).
 
