@@ -28,7 +28,8 @@ HANDOFF_TOP_COMMIT_rev_b ?= f124d4b
 HANDOFF_SLICE_FILES := ixc_slice.gds ixc_slice.lef $(foreach corner,SS TT FF,ixc_slice_$(corner).lib) ixc_slice.v ixc_slice.def
 HANDOFF_TOP_FILES := homam_ixc.gds homam_ixc.v homam_ixc.def
 HANDOFF_TOP_VIEWS := homam_ixc.lef $(foreach corner,SS TT FF,homam_ixc_$(corner).lib)
-handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) $(foreach mode,func shift,$(1)_$(mode).sdc) \
+handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) \
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(1)_$(mode)_$(corner).sdc)) \
 	$(if $(filter homam_ixc,$(1)),$(HANDOFF_TOP_VIEWS))
 handoff_scripts = flow/common/spef.tcl flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl \
 	$(foreach mode,func shift,constraints/$(1)/$(mode).sdc) $(if $(filter homam_ixc,$(1)),flow/homam_ixc/views.tcl)
@@ -70,14 +71,7 @@ $(filter %.spef,$(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_written,$(2))))
 		|| { tail -5 $(HANDOFF)/$(1)/$(2)/spef.log; exit 1; }
 	@grep "^spef:" $(HANDOFF)/$(1)/$(2)/spef.log
 
-$(filter %.sdc,$(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_written,$(2)))): $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: \
-		constraints/$(2)/%.sdc $(HANDOFF)/$(1)/$(2)/$(2)_SS.spef flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl
-	HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$* HANDOFF_FOLDER=$(HANDOFF)/$(1)/$(2) HANDOFF_DEF=$(3)/$(2).def \
-		HANDOFF_BLOCK_LEFS="$(call slice_lef,$(5))" \
-		HANDOFF_BLOCK_LIBS_SS="$(call slice_lib,$(5),SS)" HANDOFF_BLOCK_LIBS_FF="$(call slice_lib,$(5),FF)" \
-		$$(call layout,flow/common/sdc.tcl,$(HANDOFF)/$(1)/$(2)/sdc_$$*.log) \
-		|| { tail -5 $(HANDOFF)/$(1)/$(2)/sdc_$$*.log; exit 1; }
-	@grep "^sdc:" $(HANDOFF)/$(1)/$(2)/sdc_$$*.log
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call handoff_sdc,$(1),$(2),$(3),$(5),$(mode),$(corner))$(newline)))
 
 $(HANDOFF)/$(1)/$(2)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/$(2)/,$(4) $(call handoff_written,$(2))) \
 		scripts/handoff_manifest.tcl FORCE
@@ -87,10 +81,23 @@ $(HANDOFF)/$(1)/$(2)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/$(2)/,$(4) $(call
 		--ready "$(8)" --built-on "$(if $(5),$(5)/READY $(9))" --generators "$(call handoff_scripts,$(2))" --out $$@
 endef
 
+# $(call handoff_sdc,REVISION,LEVEL,SOURCE,SLICE_VIEWS,MODE,CORNER): one mode's constraints at one corner
+# Each corner has a session of its own, because the port budgets' reference
+# register is the one nearest the mean clock arrival at the corners loaded.
+define handoff_sdc
+$(HANDOFF)/$(1)/$(2)/$(2)_$(5)_$(6).sdc: constraints/$(2)/$(5).sdc $(HANDOFF)/$(1)/$(2)/$(2)_$(6).spef \
+		flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl
+	HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(5) HANDOFF_CORNER=$(6) HANDOFF_FOLDER=$(HANDOFF)/$(1)/$(2) HANDOFF_DEF=$(3)/$(2).def \
+		HANDOFF_BLOCK_LEFS="$(call slice_lef,$(4))" HANDOFF_BLOCK_LIBS="$(call slice_lib,$(4),$(6))" \
+		$$(call layout,flow/common/sdc.tcl,$(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log) \
+		|| { tail -5 $(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log; exit 1; }
+	@grep "^sdc:" $(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log
+endef
+
 # $(call handoff_top_views,REVISION,CORNER): the top's timing model at one corner, and its abstract at SS
 define handoff_top_views
 $(HANDOFF)/$(1)/homam_ixc/homam_ixc_$(2).lib $(if $(filter SS,$(2)),$(HANDOFF)/$(1)/homam_ixc/homam_ixc.lef) &: \
-		$(HANDOFF)/$(1)/homam_ixc/homam_ixc_$(2).spef $(HANDOFF)/$(1)/homam_ixc/homam_ixc_func.sdc \
+		$(HANDOFF)/$(1)/homam_ixc/homam_ixc_$(2).spef $(HANDOFF)/$(1)/homam_ixc/homam_ixc_func_$(2).sdc \
 		flow/homam_ixc/views.tcl flow/common/platform.tcl
 	VIEW_CORNER=$(2) HANDOFF_FOLDER=$(HANDOFF)/$(1)/homam_ixc HANDOFF_DEF=$(HANDOFF_TOP_$(1))/final/homam_ixc.def \
 		HANDOFF_BLOCK_LEFS="$(call slice_lef,$(HANDOFF_TOP_$(1))/slice)" \
@@ -121,6 +128,10 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # Read each level's hand-off views back into a timer of their own, with no
 # other file of the project: setup and hold in both modes at SS and FF
+# The timer is OpenSTA, as in sign-off. The router's timer derates the clock
+# path of an output budget's reference register the other way under OCV, so
+# it reads the slice's output ports up to 19 ps tighter (READBACK_TIMER).
+READBACK_TIMER ?= sta -threads 4 -no_splash -exit
 READBACK_RUNS := $(foreach level,ixc_slice homam_ixc,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
 
 define handoff_readback
@@ -132,7 +143,7 @@ $(HANDOFF)/$(1)/readback/%.log: FORCE
 	@mkdir -p $$(@D)
 	@READBACK_FOLDER=$(HANDOFF)/$(1) READBACK_LEVEL=$$(word 1,$$(subst -, ,$$*)) \
 		READBACK_MODE=$$(word 2,$$(subst -, ,$$*)) READBACK_CORNER=$$(word 3,$$(subst -, ,$$*)) \
-		$$(CHECK_TIMER) scripts/handoff_readback.tcl > $$@.tmp 2>&1; status=$$$$?; mv $$@.tmp $$@; \
+		$$(READBACK_TIMER) scripts/handoff_readback.tcl > $$@.tmp 2>&1; status=$$$$?; mv $$@.tmp $$@; \
 		grep -E "^(PASS|FAIL) readback" $$@ || echo "FAIL readback: no verdict in $$@"; exit $$$$status
 endef
 

@@ -28,7 +28,7 @@ set status [catch {
     if {$corner ni {SS TT FF}} { finish FAIL "corner $corner, SS, TT or FF expected" }
     set netlist $folder/$level/$level.v
     set spef $folder/$level/${level}_$corner.spef
-    set sdc $folder/$level/${level}_$mode.sdc
+    set sdc $folder/$level/${level}_${mode}_$corner.sdc
     set files [list $netlist $spef $sdc]
     set libs [concat [corner_libs $corner] [macro_libs]]
     if {$level eq "homam_ixc"} { lappend libs $folder/ixc_slice/ixc_slice_$corner.lib }

@@ -19,7 +19,7 @@ read_spef $folder/${level}_$corner.spef
 # Read the functional constraints without the port drivers
 # A timing model counts the clock port's driver into every arc, which would
 # hide hold at the chip, so the drivers are left to the chip's own timing.
-set file [open $folder/${level}_func.sdc]
+set file [open $folder/${level}_func_$corner.sdc]
 set lines [split [read $file] \n]
 close $file
 set constraints $folder/views_$corner.sdc
