@@ -29,7 +29,7 @@ TOP_SETUP := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl
 SLICE_LAYOUT := $(firstword $(wildcard build/ixc_slice/pdn/ixc_slice.def build/ixc_slice/floorplan/ixc_slice.def))
 
 .PHONY: slice-views-top abstract-top floorplan-top pdn-top place-top cts-top route-top fix-top trim-top final-top gds-top \
-	congestion-top image-top image-route-top
+	congestion-top estimate-top image-top image-route-top
 
 # Copy the slice's views once the slice has published them: READY lists the
 # sums of its final views, and the copy is refused while they do not match.
@@ -174,6 +174,17 @@ $(TOP)/congestion/inputs.sha256: $(TOP)/place/homam_ixc.odb $(TOP_FLOW)/congesti
 $(TOP)/congestion/regions.txt: $(TOP)/congestion/inputs.sha256
 	$(call layout,$(TOP_FLOW)/congestion.tcl,$(TOP)/congestion/congestion.log)
 	@cat $@
+
+# Setup estimate of the placed top with the planned clock and hold padding
+# It reports only, and no layout stage reads it.
+estimate-top: $(TOP)/estimate/figures.txt
+
+$(TOP)/estimate/inputs.sha256: $(TOP)/place/homam_ixc.odb $(TOP_FLOW)/estimate.tcl $(TOP_SETUP) FORCE
+	$(stamp)
+
+$(TOP)/estimate/figures.txt: $(TOP)/estimate/inputs.sha256
+	$(call layout,$(TOP_FLOW)/estimate.tcl,$(TOP)/estimate/estimate.log)
+	@grep "^estimate:" $(TOP)/estimate/estimate.log
 
 # Layout pictures of the placed top
 image-top: $(TOP)/place/homam_ixc.png
