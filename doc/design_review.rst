@@ -508,9 +508,20 @@ fix.
      - Medium
      - Placement and repair use the resistance and capacitance measured on
        the extracted long nets, and clock gates are timed early before the
-       tree. Placement still reads about 110 ps above sign-off on the same
-       endpoints, so this stays open.
-     - runs/homam_ixc_clock-2.rst (open)
+       tree. A report-only stage (``make estimate-top``) times the placed
+       top with the specification's planned clock and an estimate of hold
+       padding. On the 40 worst sign-off endpoints the difference is mostly
+       hold buffers (207 ps on average at SS, up to 395 ps on lane input
+       paths) and the clock (86 ps). The planned clock predicts its part
+       within about 30 ps; the hold padding on port paths is not predicted.
+       The estimate's worst slack is +17.8 ps against sign-off's +11.0 ps,
+       but on another endpoint, and only 1 of the 40 endpoints is within
+       20 ps. After three attempts this stays open, limited by the hold
+       padding of the input ports: their minimum input delay is 0 at the
+       registers' mean clock arrival (about 640 ps at SS), and the timer
+       shares no clock path between the reference register and the capture
+       register, so each side takes the full 5% OCV.
+     - runs/homam_ixc_clock-2.rst; runs/homam_ixc_estimate-1.rst (open)
    * - RV-10
      - Coverage was not collected in CI although the RTL is frozen.
      - Low
@@ -753,13 +764,28 @@ a review of another author.
        parasitics the read-back still reads -5.1 ps on ``resp_data[26]``,
        where sign-off reads +12.5 ps.
      - Low
-     - None yet. Likely cause, not confirmed: timed with propagated clocks,
-       the written SDC counts each output delay from the reference
-       register's late clock arrival (148.3 ps) against the launch
-       register's early one (123.0 ps); read with ideal clocks the port
-       gives +13.2 ps, near sign-off's. The top does not read the slice's
-       SDC (it times the slice from its Liberty models, and flat timing with
-       both levels' sign-off parasitics passes). The integration notes tell
-       users to take the slice SDC's output budgets as a few picoseconds
-       tighter than sign-off's.
-     - runs/handoff-3.rst (``make handoff-readback``)
+     - Two causes. The SDC was written with SS and FF loaded together, so
+       its budgets named the register nearest the mean at both corners,
+       where sign-off takes the one nearest the mean at each corner: the
+       hand-off now writes one SDC per mode and corner, each in a session of
+       that corner alone. The read-back ran in the router's timer, which
+       times a hold check against the reference register's late clock
+       path, where OpenSTA (sign-off's timer) takes the early one: the
+       read-back now runs in OpenSTA and agrees with sign-off within 4 ps.
+       In the router's timer the slice's output hold at FF still reads
+       -3.4 ps (revision A) and -1.3 ps (revision B), which the integration
+       notes give to users whose timer works that way.
+     - runs/handoff-4.rst (``make handoff-readback``)
+   * - AF-3
+     - The top's placement stage reads its constraints twice, once before
+       the port buffers and once after the first repair. The second read
+       measures the slice pins' planned latency, which the first read set,
+       and cancels it, so placement's repair and its report time each slice
+       pin with the slice view's own clock paths (252.0 ps late, 202.3 ps
+       early) in place of the planned 240 ps. Its worst placed figure is
+       37.7 ps more optimistic than with one read.
+     - Low
+     - None yet. Fixing it changes the placement and rebuilds the whole top
+       and its clock trim, which was not done in this iteration. The routed
+       top times the slices behind the built tree and signs off regardless.
+     - runs/homam_ixc_estimate-1.rst (open)

@@ -44,8 +44,10 @@ build/handoff/REVISION/LEVEL/ (for example build/handoff/rev_a/ixc_slice/).
      - ``ixc_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``homam_ixc_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - Constraints (SDC)
-     - ``ixc_slice_func.sdc``, ``ixc_slice_shift.sdc``
-     - ``homam_ixc_func.sdc``, ``homam_ixc_shift.sdc``
+     - ``ixc_slice_func_SS.sdc`` and ``ixc_slice_shift_SS.sdc``, the same
+       for TT and FF
+     - ``homam_ixc_func_SS.sdc`` and ``homam_ixc_shift_SS.sdc``, the same
+       for TT and FF
    * - Manifest
      - ``manifest.txt``
      - ``manifest.txt``
@@ -81,12 +83,13 @@ that the top uses over the L alone, so the notch stays free. Its size is the
 bounding box, and the kit's technology LEF defines no overlap layer, so you
 must tell your placer that the HBM controller may stand in the notch.
 
-Each SDC is the mode's constraints as the timer read them on the routed
-layout, with every name and number resolved, so it needs no script of the
-project. A port budget counts from the mean clock arrival at the registers,
-and the SDC expresses this with ``-reference_pin`` on the clock pin of the
-register nearest that mean. Read an SDC only with the netlist and SPEF of the
-same level and revision.
+Each SDC is one mode's constraints as the timer read them on the routed
+layout at one corner, with every name and number resolved, so it needs no
+script of the project. A port budget counts from the mean clock arrival at
+the registers, and the SDC expresses this with ``-reference_pin`` on the
+clock pin of the register nearest that mean. That register differs from
+corner to corner, so read the SDC of the corner that you time, and only with
+the netlist and SPEF of the same level and revision.
 
 The manifest gives the sign-off run and its verdict in its header, then one
 line for each file with its sha256, its size, and the run and commit that made
@@ -382,18 +385,24 @@ record "Top clock trim: the flat skew within 75 ps": ten clock buffers with
 the SLVT threshold, no cell or wire moved. The SPEF of the three corners is
 one file, since the kit has one set of RC rules.
 
-``make handoff-readback`` reads each level's views back into a timer of
-their own. On these views the top's read-back agrees with sign-off within
-1.4 ps (setup +11.7 ps at SS, hold +16.6 ps at FF). You should note that the
-slice's read-back, with its own SDC, misses at its output ports where
-sign-off passes: hold -3.1 ps at FF on ``resp_data[18]`` (revision A), -4.8
-ps (revision B), and setup -2.1 ps at SS on ``miss_line[11]`` (revision B).
-The same happens with sign-off's own parasitics. The likely cause, not
-confirmed, is that the written SDC counts each output delay from a
-reference register's clock pin, so that with propagated clocks and OCV the
-reference's late arrival stands against the launch register's early one,
-where sign-off counts the budget from a fixed mean arrival (run
-``handoff-3``). Take the slice SDC's output budgets as a
-few picoseconds tighter than sign-off's. The top times the slice from its
-Liberty models and does not read that SDC. The top's timing model has not
-been compared with flat timing.
+``make handoff-readback`` reads each level's views back into OpenSTA, the
+timer that sign-off uses, with no other file of the project (run
+``handoff-4``). Every read-back agrees with sign-off within 4 ps, and none
+misses: the slice reads setup +25.0 ps at SS and hold +10.9 ps at FF on
+revision A (+6.9 ps and +10.1 ps on revision B), and the top setup +10.7 ps
+at SS and hold +16.6 ps at FF. The output budgets' reference register
+affects the result in two ways that you should know:
+
+* Use the SDC of the corner that you time. An SDC written with SS and FF
+  loaded together named a compromise register, and the slice's output hold
+  at FF then read a few picoseconds under sign-off.
+* Timers differ in the clock path that they take for the reference register
+  under OCV. OpenSTA times a hold check against its early path, as sign-off
+  does. The router's own timer takes the late path, and on the same files
+  reads the slice's output hold at FF as -3.4 ps on ``resp_data[18]``
+  (revision A) and -1.3 ps (revision B), about 16 ps under OpenSTA. If your
+  timer does the same, treat the slice's output hold budgets as that much
+  tighter. The top times the slice from its Liberty models and does not read
+  the slice's SDC, and the flat timing check across both levels passes.
+
+The top's timing model has not been compared with flat timing.
