@@ -789,3 +789,15 @@ a review of another author.
        and its clock trim, which was not done in this iteration. The routed
        top times the slices behind the built tree and signs off regardless.
      - runs/homam_ixc_estimate-1.rst (open)
+   * - AF-4
+     - The hold repair pads the lane input paths well beyond its 20 ps
+       margin. The buffers after a port pad the shortest path of any
+       register that the port feeds, and every other path from that port
+       carries them: ``lane[6] skid_data[48]`` ends with 344.8 ps of hold
+       buffers at SS and a hold slack of +113.6 ps at SS and +55.0 ps at
+       FF. These paths are the top's worst setup paths (+11.0 ps).
+     - Low
+     - None yet. Padding at each register's input instead of after the
+       port would give the lane paths back most of that delay, at the cost
+       of a new placement and repair of the whole top.
+     - runs/homam_ixc_estimate-1.rst (open)
