@@ -714,19 +714,21 @@ expected.
 Mutants that only a bound checker sees
 --------------------------------------
 
-Revision B's top leaves control mutant 92 (``ixc_miss_queue.sv``, the
-condition that ends the filled state inverted in ``u_slice_4``), so that an
-entry stays filled for a second cycle, against the specification's rule of
-exactly one cycle in revision B. A checker bound into every miss queue
-(``tb/ixc_tb_checkers.sv``, added by revision B's testbench patch) fails on
-it in both simulators, but sign-off's bench may not reach inside the design
-and its mutant run simulates a flattened netlist, so the checker runs only in
-the project's own simulator runs and the mutant survives sign-off's check.
-Read from the RTL, and not proved, the extra cycle delays the freeing of an
-entry without a slot by one cycle and can turn the one walk that meets it
-into a merging waiter that S3 makes ready at once, which breaks no rule of
-the interface. No test at the ports was written for it
-(``runs/mutants-3.rst``). It stays listed as a mutant without a sign-off test.
+Revision B's top left control mutant 92 (``ixc_miss_queue.sv``, the
+condition that ends the filled state inverted in entry 0 of ``u_slice_4``),
+so that an entry stays filled for a second cycle, against the
+specification's rule of exactly one cycle in revision B. The checker bound
+into every miss queue (``tb/ixc_tb_checkers.sv``, added by revision B's
+testbench patch) fails on it, but sign-off's bench cannot bind it. The extra
+cycle frees an entry without a slot one cycle late, and a walk waiting for an
+entry then reads its line one cycle late at the AXI port. With
+``+revision_b``, ``+test=full`` now checks this at the ports in slice 4:
+after a good fill of each of the 16 entries, the waiting walk's read must
+come exactly one cycle later after the R beat than after an error fill,
+which frees its entry at once. The comparison assumes that the walk woken
+after the error fill does not meet the error waiter's own pick, a timing
+that the specification does not fix. Mutant 92 is caught in sign-off's
+mutant check, and revision B's top has no survivor (``runs/mutants-4.rst``).
 
 Findings after release 1.1
 --------------------------

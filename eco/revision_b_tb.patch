@@ -1,6 +1,15 @@
 --- a/tb/homam_ixc_tb.sv
 +++ b/tb/homam_ixc_tb.sv
-@@ -3259,6 +3259,21 @@
+@@ -1445,6 +1445,8 @@
+     int most;
+ 
+     full_wake_order();
++    if (u_axi1.revision_b)
++      full_freed_entry();
+ 
+     root = narrow_tree(6'h2A, SLICE, 100, 2);
+     write_policy(13, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
+@@ -3259,6 +3261,21 @@
               resource_wakes.size(), line);
    endfunction
  
@@ -22,7 +31,7 @@
    // Run
  
    initial begin
-@@ -3332,6 +3347,11 @@
+@@ -3332,6 +3349,11 @@
        "placement": test_placement();
        "power_up": test_power_up();
        "register_map": test_register_map();
@@ -34,7 +43,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
-@@ -3342,6 +3362,11 @@
+@@ -3342,6 +3364,11 @@
      $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
               $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
               u_axi1.rready_low_cycles);
@@ -229,7 +238,7 @@
    int error_limit = 20;
 --- /dev/null
 +++ b/tb/ixc_tb_revision_b.svh
-@@ -0,0 +1,706 @@
+@@ -0,0 +1,859 @@
 +// Revision B runs
 +
 +  // Cycles from the R handshake to lane_rsp_valid of a walk picked with its fill (R register, register beside the
@@ -935,6 +944,159 @@
 +    $display("[%0t] revb_reuse: the walk read its kept line again in %0d of 24 rounds", $realtime, rounds_reread);
 +    set_axi(12, 40, 100, 0);
 +    check_counters();
++  endtask
++
++  // A walk waiting for an entry after a good fill and after an error fill
++
++  // IDs of the outstanding reads of a line on AXI port 1
++  function automatic bit [127:0] port1_reads(bit [25:0] line);
++    bit [127:0] ids;
++    for (int id = 0; id < 128; id++)
++      ids[id] = u_axi1.busy[id] && u_axi1.read_line[id] == line;
++    return ids;
++  endfunction
++
++  // ID of the latest outstanding read of a line on AXI port 1
++  function automatic int port1_latest_read(bit [25:0] line);
++    int latest;
++    latest = -1;
++    for (int id = 0; id < 128; id++)
++      if (u_axi1.busy[id] && u_axi1.read_line[id] == line
++          && (latest < 0 || u_axi1.read_issue[id] > u_axi1.read_issue[latest]))
++        latest = id;
++    return latest;
++  endfunction
++
++  // Return one held read of a line while a walk waits for an entry, and give the freed entry's ID, the ID of the
++  // walk's read and the cycles from the R beat to the walk's AR
++  task automatic retry_after_fill(bit [25:0] freed_line, bit [25:0] retry_line, bit [31:0] retry_key,
++                                  bit [4:0] retry_region, output int freed_id, output int retry_id,
++                                  output longint delay);
++    bit [127:0] held;
++    bit [127:0] freed;
++    longint unsigned beats;
++    longint unsigned start;
++    int reads;
++
++    // Send the walk and let it wait for an entry
++    reads = reads_of(retry_line);
++    u_lanes.send(0, retry_key, retry_region);
++    clocks(60);
++    if (reads_of(retry_line) != reads)
++      fail("full: freed entry, a walk read its line while all 16 entries were in use");
++
++    // Release one beat, lowest ID first. The script's second entry never comes due, so the line's other reads
++    // stay held.
++    held = port1_reads(freed_line);
++    beats = u_axi1.beats_total;
++    u_axi1.release_script({freed_line, freed_line}, {0, 1 << 30});
++    start = clk_cycle;
++    while (u_axi1.beats_total == beats) begin
++      @(posedge clk);
++      if (clk_cycle - start > 1000)
++        fatal("full: freed entry, the held beat was never sent");
++    end
++    freed = held & ~port1_reads(freed_line);
++    if ($countones(freed) != 1)
++      fatal($sformatf("full: freed entry, %0d reads of line %07h ended with one beat", $countones(freed), freed_line));
++    freed_id = 0;
++    while (!freed[freed_id])
++      freed_id++;
++
++    // Wait for the walk's read
++    while (reads_of(retry_line) == reads) begin
++      @(posedge clk);
++      if (clk_cycle - start > 1000)
++        fatal("full: freed entry, the walk waiting for an entry never read its line");
++    end
++    retry_id = port1_latest_read(retry_line);
++    delay = longint'(u_axi1.read_issue[retry_id]) - longint'(u_axi1.beat_cycle[freed_line]);
++    if (retry_id != freed_id)
++      fail($sformatf("full: freed entry, the waiting walk read its line with ARID %02h, expected %02h of the freed entry",
++                     retry_id, freed_id));
++  endtask
++
++  // An entry without a slot is freed by its first waiter's step, one cycle after its fill reaches the slice, and
++  // an error fill frees its entry at once. A walk waiting for an entry is woken by the entry's state, so its read
++  // must reach the AXI port exactly one cycle later after a good fill than after an error fill, for every entry.
++  task automatic full_freed_entry();
++    localparam int SLICE = 4;
++    localparam bit [4:0] HOLD_REGION = 5'd24;
++    localparam bit [4:0] RETRY_REGION = 5'd25;
++    bit [31:0] hold_keys[$];
++    bit [31:0] retry_keys[$];
++    bit [25:0] hold_root;
++    bit [25:0] retry_root;
++    bit [127:0] error_read;
++    int freed_id;
++    int retry_id;
++    longint error_delay;
++    longint delay;
++    longint unsigned start;
++    string delays;
++    string late;
++
++    // Build one-level trees and insert none, so that every walk takes an entry without a slot
++    hold_root = narrow_tree(6'h21, SLICE, 4, 4, 1);
++    hold_keys = builder.keys;
++    retry_root = narrow_tree(6'h22, SLICE, 4, 4, 1);
++    retry_keys = builder.keys;
++    write_policy(HOLD_REGION, make_policy(hold_root, 1'b0, 3'd0, 8'h00, 8'h00));
++    write_policy(RETRY_REGION, make_policy(retry_root, 1'b0, 3'd0, 8'h00, 8'h00));
++
++    // Take all 16 entries with reads of one held line, the first of them failing
++    $display("[%0t] full: freed entry, 16 entries held in slice %0d", $realtime, SLICE);
++    hold_lines({hold_root, retry_root});
++    scoreboard.suspend_timeouts(1'b1);
++    memory.set_error(hold_root, ixc_tb_memory::ERROR_SLVERR);
++    u_lanes.send(0, hold_keys[0], HOLD_REGION);
++    start = clk_cycle;
++    while (reads_of(hold_root) == 0) begin
++      @(posedge clk);
++      if (clk_cycle - start > 1000)
++        fatal("full: freed entry, the first walk never read its line");
++    end
++    memory.set_error(hold_root, ixc_tb_memory::ERROR_NONE);
++    error_read = port1_reads(hold_root);
++    for (int n = 1; n < 16; n++)
++      u_lanes.send(0, hold_keys[n % 4], HOLD_REGION);
++    while (u_axi1.outstanding_slice[SLICE % 4] < 16 || u_lanes.queued() != 0) begin
++      @(posedge clk);
++      if (clk_cycle - start > 2000)
++        fatal($sformatf("full: freed entry, %0d reads of slice %0d outstanding, expected 16",
++                        u_axi1.outstanding_slice[SLICE % 4], SLICE));
++    end
++
++    // Free the failing read's entry first
++    retry_after_fill(hold_root, retry_root, retry_keys[0], RETRY_REGION, freed_id, retry_id, error_delay);
++    if (!error_read[freed_id])
++      fatal($sformatf("full: freed entry, the first beat sent was ARID %02h, not the failing read", freed_id));
++    $display("[%0t] full: freed entry, error fill of entry %0d, the waiting walk read its line %0d cycles after the R beat",
++             $realtime, freed_id % 16, error_delay);
++
++    // Free every other entry by a good fill, then the first entry again, whose read is now a waiting walk's
++    delays = "";
++    late = "";
++    for (int n = 1; n <= 16; n++) begin
++      retry_after_fill(n < 16 ? hold_root : retry_root, retry_root, retry_keys[n % 4], RETRY_REGION, freed_id,
++                       retry_id, delay);
++      delays = {delays, $sformatf(" %0d", delay)};
++      if (delay != error_delay + 1) begin
++        if (late != "")
++          late = {late, ","};
++        late = {late, $sformatf(" entry %0d after %0d", freed_id % 16, delay)};
++      end
++    end
++    $display("[%0t] full: freed entry, good fills of entries 1 to 15 and 0, the waiting walks read their lines%s cycles after the R beats",
++             $realtime, delays);
++    if (late != "")
++      fail($sformatf("full: freed entry, walks waiting for an entry read their lines at the wrong cycle after the R beat of a good fill (%s), expected %0d, one cycle later than after an error fill",
++                     late.substr(1, late.len() - 1), error_delay + 1));
++
++    // Let the held reads return
++    drop_holds();
++    scoreboard.suspend_timeouts(1'b0);
++    settle();
 +  endtask
 --- a/tb/ixc_tb_scoreboard.svh
 +++ b/tb/ixc_tb_scoreboard.svh
