@@ -3,8 +3,8 @@ CI on a fresh clone, with revision B's port test
 
 ``HOME= bash .ci/run`` ran twice in a fresh clone with an empty build folder.
 The first run, on commit ``a08eefd`` (the hand-off's SDC per corner and the
-placement estimate stage), took 13.7 minutes alone beside one sign-off
-run's mutant check. The second, ``HOME= nice bash .ci/run`` on commit
+placement estimate stage), took 13.7 minutes beside other simulator runs.
+The second, ``HOME= nice bash .ci/run`` on commit
 ``269ddf3`` (revision B's port test for mutant 92), ran from 07:03 to 07:23
 UTC on 2026-12-23 beside two sign-off runs of the tops. Every step passed
 both times:
