@@ -22,38 +22,47 @@ DEFs).
 
 ## Status
 
-`make signoff` rebuilt both levels of both revisions from a clean checkout
-and judged them in one command (run `signoff-make-1`, commit `f124d4b`,
-2 h 14 min, exit status 0). Both slices are signed off: `signoff run` ends
-SIGNOFF PASS on revision A's slice and on revision B's slice. Neither top is
-signed off. Both end SIGNOFF OPEN, with every other check passing, because
-the sign-off's placement check stops with a vector range error on the top's
-L-shaped die, and on revision B's top the frozen check refuses a layout equal
-to its start. Both are `tool:` rows in `signoff/pending`, with the project's
-own checks standing in, and the same rows fail both tops' release runs,
-where nothing may stay open. Every project check passes on both revisions,
-the flat clock skew included since the top's clock trim
+Both slices are signed off: `signoff run` ends SIGNOFF PASS on revision A's
+slice and on revision B's slice. Neither top is signed off. Both end SIGNOFF
+OPEN, with every other check passing, because the sign-off's placement check
+stops with a vector range error on the top's L-shaped die, and on revision
+B's top the frozen check refuses a layout equal to its start. Both are
+`tool:` rows in `signoff/pending`, with the project's own checks standing
+in. They were tried again on 2026-12-23 with sign-off 1.6d (runs
+`try_placement_4` and `try_placement_b4`) and stopped the same way, and the
+same rows fail both tops' release runs, where nothing may stay open. Every
+project check passes on both revisions, the flat clock skew included
 (`runs/homam_ixc_clock-3.rst`).
 
-The figures below come from run `signoff-make-1` (commit `f124d4b`) unless
-another run is named. CI (`bash .ci/run`) passed all 16 steps on commit
-`c6f7b56` in a fresh clone with an empty HOME (`runs/ci-4.rst`), and again
-on commit `f0b60e8` (13.5 minutes, 16 passed, 0 failed); the commits after
-it change only documents.
+`make signoff` rebuilt both levels of both revisions from a clean checkout
+and judged them in one command (run `signoff-make-1`, commit `f124d4b`,
+2 h 14 min, exit status 0). No layout input has changed since. The figures
+below come from that run unless another run is named. Revision B's top went
+through sign-off again on commit `269ddf3` (run `homam_ixc_b-4`), after its
+testbench gained the port test that catches mutant 92: SIGNOFF OPEN on the
+same two rows, with the same figures and no surviving mutant. CI (`bash .ci/run`) passed all 16 steps in
+a fresh clone with an empty HOME on commit `a08eefd` (13.7 minutes) and on
+commit `269ddf3` (20 minutes beside two sign-off runs, `runs/ci-5.rst`); the
+commits after it change only records, documents and the reasons in
+`signoff/pending`.
 
 ## Release
 
-Release 1.2 is commit `4f3b4ba`; the commits after it change only this
-README. It hands over both revisions at both levels from the layouts of
-`signoff-make-1`: the slices signed off, the tops at SIGNOFF OPEN on their
-`tool:` rows. `make handoff` builds each level's GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF and SDC with a manifest naming the run that made them,
-and `make handoff-readback` reads each level's views back into a timer of
-their own (`runs/handoff-3.rst`, `doc/integration.rst`). The release runs
-are in `runs/release-3.rst`. Release 1.2 differs from release 1.1 (commit
-`9857474`) in the top's clock trim, which closes the flat clock skew, and in
-the one-command `make signoff` run. Release 1.0 (commit `501367d`) handed
-over revision A only.
+Release 1.3 is commit `b82132a`; the commits after it change only this
+README. It hands over both revisions at both levels from the layouts of `signoff-make-1`: the slices signed off, the tops
+at SIGNOFF OPEN on their `tool:` rows. `make handoff` builds each level's
+GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC for
+each mode and corner, with a manifest naming the run that made them, and
+`make handoff-readback` reads each level's views back into OpenSTA, the
+timer that sign-off uses (`runs/handoff-4.rst`, `doc/integration.rst`).
+Every read-back agrees with sign-off within 4 ps. The release runs are in
+`runs/release-4.rst`. Release 1.3 differs from release 1.2 (commit
+`4f3b4ba`) in the hand-off's SDC, now one file per corner, and the read-back in
+OpenSTA, which together close the slice's read-back gap, in revision B's
+port test for mutant 92, and in the report-only placement estimate
+(`make estimate-top`). Release
+1.1 is commit `9857474`, and release 1.0 (commit `501367d`) handed over
+revision A only.
 
 ## Targets and results
 
@@ -79,52 +88,51 @@ figure names the run that made it; the sign-off runs are recorded in
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,070 um2) | same | same |
 | ECO size | at most 300 cells moved or removed | | | 217 moved or removed, 642 added, 3,034 resized, 6,320 nets rerouted (`signoff-make-1`) | top layout unchanged (`signoff-make-1`) |
 | Equivalence with the RTL | proved | passes (`signoff-make-1`) | passes (`signoff-make-1`) | passes (`signoff-make-1`) | passes (`signoff-make-1`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-1`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-1`) | SIGNOFF PASS (`signoff-make-1`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`signoff-make-1`) |
-| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS, 29 passed (`release-3`) | SIGNOFF FAIL on the placement `tool:` row alone, 29 passed (`release-3`) | SIGNOFF PASS, 30 passed (`release-3`) | SIGNOFF FAIL on the placement and frozen `tool:` rows alone, 29 passed (`release-3`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-1`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-1`) | SIGNOFF PASS (`signoff-make-1`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`signoff-make-1`, `homam_ixc_b-4`) |
+| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS, 29 passed (`release4_ixc_slice`) | SIGNOFF FAIL on the placement `tool:` row alone, 29 passed (`release4_homam_ixc`) | SIGNOFF PASS, 30 passed (`release4_ixc_slice_b`) | SIGNOFF FAIL on the placement and frozen `tool:` rows alone, 29 passed (`release4_homam_ixc_b`) |
 
 ## What is open
 
 - Sign-off of both tops. Sign-off's placement check stops with
   `vector::_M_range_check` on the L-shaped die, whose rows leave one band of
-  385 row heights empty beside the notch. It stopped the same way in
-  `signoff-make-1` (`__n (which is 2206) >= this->size() (which is 1827)`).
-  The flow's legality check and `make check-taps` stand in (`tool:` rows
+  385 row heights empty beside the notch (`__n (which is 2206) >=
+  this->size() (which is 1827)`, again in `try_placement_4`). The flow's
+  legality check and `make check-taps` stand in (`tool:` rows
   `homam_ixc:placement:legal` and `homam_ixc_b:placement:legal`).
 - The frozen check of revision B's top refuses a final layout equal to its
   start, which is what an ECO inside the slice leaves at the top.
   `scripts/check_unchanged.sh` in `make checks-b` holds the two tops' DEF
   and netlist equal byte for byte and stands in (`tool:` row
   `homam_ixc_b:frozen:run`).
-- Placement's slack estimate at the top reads about 110 ps above sign-off on
-  the same endpoints (design review, RV-9); placement within 20 ps was not
-  reached.
-- Revision B's top keeps one control mutant without a sign-off test (92,
-  see the mutant paragraph below).
-- Read back into a timer of its own, the slice's hand-off SDC reads its
-  output ports a few picoseconds tighter than sign-off (hold -3.1 ps at FF
-  on revision A, -4.8 ps on revision B; setup -2.1 ps at SS on revision B),
-  also with sign-off's own parasitics. The likely cause, not confirmed, is
-  the written SDC's reference register, whose late clock arrival the
-  output delays count from under OCV; the top's
-  read-back agrees with sign-off within 1.4 ps (`runs/handoff-3.rst`, design
-  review AF-2).
+- Placement's slack estimate at the top reads about 110 ps above sign-off.
+  A third attempt, `make estimate-top`, times the placed top with the
+  planned clock and an estimate of hold padding: its worst slack is
+  +17.8 ps against sign-off's +11.0 ps, but on another endpoint, and only 1
+  of the 40 worst sign-off endpoints is within 20 ps. The hold buffers on
+  the lane input paths (207 ps on average at SS) are the part that it does
+  not predict (`runs/homam_ixc_estimate-1.rst`, design review RV-9).
+- The top's placement stage reads its constraints twice, which cancels the
+  slice pins' planned latency there (design review AF-3), and the hold
+  repair pads the lane input paths well past its margin (AF-4). Both would
+  change the top's placement, which was not rebuilt.
+- In a timer that takes the reference register's late clock path for a hold
+  check, as the router's own timer does, the slice's output hold at FF
+  reads -3.4 ps (revision A) and -1.3 ps (revision B); OpenSTA and sign-off
+  read them positive (`runs/handoff-4.rst`, integration notes).
 
 The sign-off items that stay open stand in `signoff/pending` with their
-reasons. The placement estimate, mutant 92 and the read-back gap are not
+reasons. The placement estimate and the findings AF-3 and AF-4 are not
 sign-off items; the design review lists them.
 
 Mutants: at revision A's slice the survivor is the fill register's load
 enable, and at revision B's slice two more mutants of the fill register
 survive. All three change only the register's contents in cycles in which
 nothing reads it, argued in the design review's section "Mutants that no port
-can see". At the top, `+test=full` now checks the resource turn's order at
-the AXI port, and revision A's top has no survivor (`tops-function-1`).
-Revision B's top keeps control survivor 92 (a miss entry that stays filled
-for a second cycle). Only a checker bound into the miss queue sees it, and
-sign-off's bench may not reach inside the design, so the bound checkers run
-in the project's own simulator runs (`make bench-four-state`, `make
-revb-tb-runs`) and not in sign-off (`runs/mutants-3.rst`, design review
-section "Mutants that only a bound checker sees").
+can see". At the top, `+test=full` checks the resource turn's order at the
+AXI port, and with `+revision_b` the cycle at which a walk waiting for an
+entry reads its line after a fill, so neither top has a survivor
+(`runs/mutants-4.rst`; revision A `release4_homam_ixc`, revision B
+`homam_ixc_b-4`).
 
 ## Tools
 
@@ -135,6 +143,7 @@ section "Mutants that only a bound checker sees").
 - The ASAP7 kit in `$PDK_ROOT` and the flow's ASAP7 platform in `$FLOW_HOME`.
 - OpenROAD for pictures, the project's own timing, clock, tap and floorplan
   checks and the list of slow pins that the top's repair stage mends,
+  OpenSTA (`sta`) for the hand-off read-back,
   Verilator for the testbench, KLayout's Python module for the GDS merge (the
   Makefile takes the interpreter from `PYTHON_EXE`).
 - Rumur (Debian package `rumur`) and a C compiler for the Murphi models;
@@ -154,7 +163,8 @@ make revb-tb-runs # every testbench run on revision B
 make signoff      # every level to GDS, sign-off of each, and the project's checks
                   # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 make handoff      # both revisions' hand-off views with their manifests, from the built layouts
-make handoff-readback     # each hand-off read back into a timer of its own
+make handoff-readback     # each hand-off read back into OpenSTA
+make estimate-top # the placed top's setup with the planned clock (a report only)
 bash .ci/run      # the tests that CI runs
 ```
 
