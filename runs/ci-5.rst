@@ -29,6 +29,8 @@ both times:
    === top-early: pass (58 s)
    16 passed, 0 failed
 
-The step times above are those of the second run. The commits after
+The step times above are those of the second run. A third run, on the
+README commit ``0553f06`` of release 1.3, from 07:55 to 08:09 UTC alone on
+the machine, passed all 16 steps too (14 minutes). The commits after
 ``269ddf3`` change only records, documents and the reasons in
 ``signoff/pending``.

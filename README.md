@@ -42,9 +42,9 @@ through sign-off again on commit `269ddf3` (run `homam_ixc_b-4`), after its
 testbench gained the port test that catches mutant 92: SIGNOFF OPEN on the
 same two rows, with the same figures and no surviving mutant. CI (`bash .ci/run`) passed all 16 steps in
 a fresh clone with an empty HOME on commit `a08eefd` (13.7 minutes) and on
-commit `269ddf3` (20 minutes beside two sign-off runs, `runs/ci-5.rst`); the
-commits after it change only records, documents and the reasons in
-`signoff/pending`.
+commit `269ddf3` (20 minutes beside two sign-off runs), and on commit
+`0553f06` (14 minutes, `runs/ci-5.rst`); the commits after it change only
+records and this README.
 
 ## Release
 
