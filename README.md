@@ -49,8 +49,9 @@ records and this README.
 ## Release
 
 Release 1.3 is commit `b82132a`; the commits after it change only this
-README. It hands over both revisions at both levels from the layouts of `signoff-make-1`: the slices signed off, the tops
-at SIGNOFF OPEN on their `tool:` rows. `make handoff` builds each level's
+README and the CI record. It hands over both revisions at both levels from
+the layouts of `signoff-make-1`: the slices signed off, the tops at SIGNOFF
+OPEN on their `tool:` rows. `make handoff` builds each level's
 GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC for
 each mode and corner, with a manifest naming the run that made them, and
 `make handoff-readback` reads each level's views back into OpenSTA, the
