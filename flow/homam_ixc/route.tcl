@@ -15,6 +15,7 @@ set slice_leads [dict create]
 set out_dir build/$level/route
 file mkdir $out_dir
 source scripts/clock_figures.tcl
+source flow/homam_ixc/hold_trim.tcl
 
 # Report the slice pins against the registers' mean, and the registers' skew
 # With both corners loaded, each arrival is midway between the FF early and
@@ -100,8 +101,20 @@ remove_fillers
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
-repair_timing -setup -skip_last_gasp
+# Setup keeps 40 ps in hand here too, as on the global routes. Without it
+# the paths that the hold trim below leaves as they were set the worst
+# slack: in a trial on this database 23.0 ps at the end of this stage, where
+# the margin gave 45.3 ps.
+repair_timing -setup -skip_last_gasp -setup_margin 40
 repair_timing -hold -hold_margin 20
+
+# Take out the hold padding that no end needs, and move it off the worst
+# setup paths (flow/homam_ixc/hold_trim.tcl): the ends under 100 ps of setup
+# slack, on this timer about 20 ps over sign-off's. The trim keeps 3 ps in
+# hand for the wire that joins the nets on either side of a buffer taken out.
+trim_hold_buffers 20 3
+unpad_setup_paths 100 20
+trim_hold_buffers 20 3
 
 # Split the wires whose slew is over its limit: a buffer halfway between the
 # driver and a load that sees the slow edge, or one behind a driver whose own

@@ -103,7 +103,7 @@ $(TOP)/cts/homam_ixc.odb: $(TOP)/cts/inputs.sha256
 # Global and detailed routing, with repair on the global routes
 route-top: $(TOP)/route/homam_ixc.odb
 
-$(TOP)/route/inputs.sha256: $(TOP)/cts/homam_ixc.odb $(TOP_FLOW)/route.tcl scripts/clock_figures.tcl $(TOP_SETUP) FORCE
+$(TOP)/route/inputs.sha256: $(TOP)/cts/homam_ixc.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold_trim.tcl scripts/clock_figures.tcl $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(TOP)/route/homam_ixc.odb: $(TOP)/route/inputs.sha256
