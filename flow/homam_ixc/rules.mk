@@ -29,7 +29,7 @@ TOP_SETUP := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl
 SLICE_LAYOUT := $(firstword $(wildcard build/ixc_slice/pdn/ixc_slice.def build/ixc_slice/floorplan/ixc_slice.def))
 
 .PHONY: slice-views-top abstract-top floorplan-top pdn-top place-top cts-top route-top fix-top trim-top final-top gds-top \
-	congestion-top estimate-top image-top image-route-top
+	congestion-top estimate-top estimate-compare-top image-top image-route-top
 
 # Copy the slice's views once the slice has published them: READY lists the
 # sums of its final views, and the copy is refused while they do not match.
@@ -185,6 +185,14 @@ $(TOP)/estimate/inputs.sha256: $(TOP)/place/homam_ixc.odb $(TOP_FLOW)/estimate.t
 $(TOP)/estimate/figures.txt: $(TOP)/estimate/inputs.sha256
 	$(call layout,$(TOP_FLOW)/estimate.tcl,$(TOP)/estimate/estimate.log)
 	@grep "^estimate:" $(TOP)/estimate/estimate.log
+
+# The estimate beside a sign-off run's setup slacks at SS, report only
+ESTIMATE_SIGNOFF ?= build/signoff/homam_ixc
+estimate-compare-top: $(TOP)/estimate/figures.txt
+	$(PYTHON) scripts/estimate_compare.py --estimate $(TOP)/estimate/endpoints.tsv \
+		--signoff $(ESTIMATE_SIGNOFF)/timing/func/SS/sta.tsv --run $(notdir $(ESTIMATE_SIGNOFF)) \
+		> $(TOP)/estimate/compare.rst
+	@tail -7 $(TOP)/estimate/compare.rst
 
 # Layout pictures of the placed top
 image-top: $(TOP)/place/homam_ixc.png
