@@ -520,8 +520,15 @@ fix.
        padding of the input ports: their minimum input delay is 0 at the
        registers' mean clock arrival (about 640 ps at SS), and the timer
        shares no clock path between the reference register and the capture
-       register, so each side takes the full 5% OCV.
-     - runs/homam_ixc_clock-2.rst; runs/homam_ixc_estimate-1.rst (open)
+       register, so each side takes the full 5% OCV. After the hold trim of
+       AF-4 (placement unchanged, run signoff-make-2) the estimate's worst
+       slack is +17.8 ps against sign-off's +15.0 ps, sign-off's worst
+       endpoint is estimated 7.5 ps high, and 153 of sign-off's 200 worst
+       endpoints are within 20 ps (14 before), but only 5 of the worst 40:
+       lane paths that keep shared port padding miss by 130 to 200 ps.
+       Stays open.
+     - runs/homam_ixc_clock-2.rst; runs/homam_ixc_estimate-1.rst;
+       runs/homam_ixc_hold-trim-1.rst (open)
    * - RV-10
      - Coverage was not collected in CI although the RTL is frozen.
      - Low
@@ -787,10 +794,15 @@ a review of another author.
        early) in place of the planned 240 ps. Its worst placed figure is
        37.7 ps more optimistic than with one read.
      - Low
-     - None yet. Fixing it changes the placement and rebuilds the whole top
-       and its clock trim, which was not done in this iteration. The routed
-       top times the slices behind the built tree and signs off regardless.
-     - runs/homam_ixc_estimate-1.rst (open)
+     - Tried, not taken in: removing the slice pins' latency before each
+       measurement keeps it at both readings (the second reading stays, for
+       the lockup latches that stitching adds). Placement then read +110.3
+       ps, and a trial layout +43.0 ps of setup at sign-off, but the new
+       tree no longer fits the clock trim (flat skew 81.6 ps at SS without
+       it) and one net detoured past the slew limit. A trim derived on the
+       new tree is still to be made. The routed top times the slices behind
+       the built tree and signs off regardless.
+     - runs/homam_ixc_estimate-1.rst; runs/homam_ixc_place-once-1.rst (open)
    * - AF-4
      - The hold repair pads the lane input paths well beyond its 20 ps
        margin. The buffers after a port pad the shortest path of any
@@ -799,7 +811,26 @@ a review of another author.
        buffers at SS and a hold slack of +113.6 ps at SS and +55.0 ps at
        FF. These paths are the top's worst setup paths (+11.0 ps).
      - Low
-     - None yet. Padding at each register's input instead of after the
-       port would give the lane paths back most of that delay, at the cost
-       of a new placement and repair of the whole top.
-     - runs/homam_ixc_estimate-1.rst (open)
+     - The routing stage takes out each hold buffer whose removal keeps the
+       20 ps margin at both corners (in rounds, no two on one path, within
+       reach of the driver, off scan paths), then takes the padding off the
+       worst paths of the ends under 100 ps of setup slack and lets the
+       repair pad the short paths where they leave them
+       (flow/homam_ixc/hold_trim.tcl, commit 6583ef1). The placement did
+       not change. Hold buffers 18,707 to 12,149; setup WNS at sign-off
+       +11.0 to +15.0 ps, now on the scan input of slice 5; hold at FF
+       +14.6 ps. Some lane paths still carry port padding that another
+       register of the port needs (lane 2 ``skid_data[48]``, +37.1 ps).
+     - runs/homam_ixc_hold-trim-1.rst; runs/signoff-make-2.rst
+   * - AF-5
+     - After the hold trim the top's hand-off read-back no longer agrees
+       with sign-off: setup at SS +30.4 ps against +15.0 ps, hold at SS
+       +6.8 ps against +25.8 ps. With sign-off's SPEF in place of the
+       hand-off's the same session reads +16.2 and +25.8 ps, so the
+       hand-off's SPEF, from the flow's own extraction, is the cause (19.9
+       ps less delay on the AHB cluster's clock path). The paths that lost
+       their padding show it.
+     - Medium
+     - None yet. The integration notes give both readings. Handing over
+       sign-off's SPEF, or an extraction that matches it, is still to do.
+     - runs/handoff-5.rst (open)

@@ -115,11 +115,11 @@ set on the command line to hand over another run.
      - build/homam_ixc
      - build/homam_ixc_b
    * - ``HANDOFF_SLICE_RUN_rev_*``, ``HANDOFF_SLICE_COMMIT_rev_*``
-     - ``signoff-make-1``, ``f124d4b``
-     - ``signoff-make-1``, ``f124d4b``
+     - ``signoff-make-2``, ``6583ef1``
+     - ``signoff-make-2``, ``6583ef1``
    * - ``HANDOFF_TOP_RUN_rev_*``, ``HANDOFF_TOP_COMMIT_rev_*``
-     - ``signoff-make-1``, ``f124d4b``
-     - ``signoff-make-1``, ``f124d4b``
+     - ``signoff-make-2``, ``6583ef1``
+     - ``signoff-make-2``, ``6583ef1``
 
 Placing the top
 ---------------
@@ -373,8 +373,9 @@ Status
 ------
 
 The hand-off was run for both revisions on the layouts of run
-``signoff-make-1``, which ``make signoff`` rebuilt from a clean checkout
-(run ``handoff-3``), and all four manifests were written. The slices are
+``signoff-make-2``, which ``make signoff`` rebuilt from a clean checkout
+(run ``handoff-5``), and all four manifests were written. The top's layout
+carries the routing stage's hold trim (runs/homam_ixc_hold-trim-1.rst). The slices are
 signed off (SIGNOFF PASS). The tops are not: both end SIGNOFF OPEN, because
 sign-off's placement check stops on the L-shaped die, and on revision B's
 top its frozen check refuses a layout equal to its start. Every other check
@@ -387,10 +388,15 @@ one file, since the kit has one set of RC rules.
 
 ``make handoff-readback`` reads each level's views back into OpenSTA, the
 timer that sign-off uses, with no other file of the project (run
-``handoff-4``). Every read-back agrees with sign-off within 4 ps, and none
-misses: the slice reads setup +25.0 ps at SS and hold +10.9 ps at FF on
-revision A (+6.9 ps and +10.1 ps on revision B), and the top setup +10.7 ps
-at SS and hold +16.6 ps at FF. The output budgets' reference register
+``handoff-5``). Every read-back passes. The slice reads setup +25.0 ps at SS
+and hold +10.9 ps at FF on revision A (+6.9 ps and +10.1 ps on revision B),
+within 4 ps of sign-off. The top does not agree as closely: it reads setup
++30.4 ps at SS where sign-off reads +15.0 ps, and hold +6.8 ps at SS where
+sign-off reads +25.8 ps (at FF +10.9 against +14.6 ps). The cause is the
+top's SPEF, which the flow's own extraction writes: with sign-off's SPEF the
+same session reads +16.2 and +25.8 ps. Take sign-off's figures for the top,
+and budget its setup about 15 ps under what the handed-over SPEF shows
+(design review AF-5, open). The output budgets' reference register
 affects the result in two ways that you should know:
 
 * Use the SDC of the corner that you time. An SDC written with SS and FF

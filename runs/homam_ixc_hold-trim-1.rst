@@ -108,6 +108,42 @@ Hold buffers (``hold*``)                18,707                 12,149
 Every other cell class (logic, registers, clock tree, port, long-wire,
 slew and setup buffers, taps) has the same count before and after.
 
+The whole sign-off of this layout, rebuilt from a clean checkout, is run
+``signoff-make-2`` (``runs/signoff-make-2.rst``): the same figures, power
+392.8 mW (394.4 before), worst IR drop 1.35% (1.51%), and revision B's top
++16.0 ps of setup (+2.3 ps before).
+
+Placement estimate against sign-off
+-----------------------------------
+
+The placement did not change, so the estimate of ``make estimate-top``
+(``runs/homam_ixc_estimate-1.rst``) stands. ``make estimate-compare-top``
+(``scripts/estimate_compare.py``) sets it beside ``signoff-make-2``'s setup
+slacks at SS; its summary lines, as printed, against ``release4_homam_ixc``
+(the layout before the trim) and ``signoff-make-2``:
+
+.. code-block:: text
+
+   release4_homam_ixc
+   sign-off worst setup slack: 11.0 ps at u_lane_if.g_lane[6].u_req.skid_data[48]$_DFF_P_/D
+   estimate worst setup slack: 17.8 ps at u_slice_5/fill_id[1]
+   of sign-off's worst 40: 1 within 20 ps, mean error +159.4 ps
+   of sign-off's worst 200: 14 within 20 ps
+   all common endpoints: median error -11.8 ps, 1256 within 20 ps
+
+   signoff-make-2
+   sign-off worst setup slack: 15.0 ps at u_slice_5/scan_in[0]
+   estimate worst setup slack: 17.8 ps at u_slice_5/fill_id[1]
+   of sign-off's worst 40: 5 within 20 ps, mean error +53.2 ps
+   of sign-off's worst 200: 153 within 20 ps
+   all common endpoints: median error -18.5 ps, 1438 within 20 ps
+
+Sign-off's worst endpoint, ``u_slice_5/scan_in[0]``, is estimated at +22.5
+ps (+7.5 ps off). The misses among the worst 40 are lane request paths
+(estimated 130 to 200 ps over sign-off) that still carry port padding that
+another register of the same port needs, and response crossbar paths from
+slice 5 (estimated 13 to 38 ps over).
+
 Not done
 --------
 
@@ -118,3 +154,10 @@ Not done
   was not judged, because the shift mode is not loaded in the stage.
 * The trim judges each buffer with the route stage's timer. Sign-off's
   figures above are the only comparison with sign-off's timer.
+* The setup path step covers the ends under 100 ps on the routing stage's
+  timer when it runs; lane paths that fell under it later (lane 2
+  ``skid_data[48]``, +37.1 ps at sign-off) kept the padding shared by their
+  port and their adder.
+* The hand-off read-back of the top no longer agrees with sign-off within
+  4 ps (``runs/handoff-5.rst``): paths that lost their padding show the
+  difference between the flow's extraction and sign-off's.

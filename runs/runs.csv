@@ -58,3 +58,9 @@ signoff-make-1,ixc_slice_b,sign-off,7.7,0.0,9.5,,0,23607.9
 signoff-make-1,homam_ixc,sign-off,11.0,0.0,15.2,0,0,342068.1
 signoff-make-1,homam_ixc_b,sign-off,2.3,0.0,15.2,0,0,342068.1
 homam_ixc_estimate-1,homam_ixc,placement estimate,17.8,,,,,
+exp_slack_1,homam_ixc,sign-off (slack electrical clocks),15.0,0.0,14.6,,,
+exp2_slack_1,homam_ixc,sign-off (slack electrical clocks),43.0,0.0,15.0,,,
+signoff-make-2,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
+signoff-make-2,ixc_slice_b,sign-off,7.7,0.0,9.5,,0,23607.9
+signoff-make-2,homam_ixc,sign-off,15.0,0.0,14.6,0,0,342068.1
+signoff-make-2,homam_ixc_b,sign-off,16.0,0.0,14.6,0,0,342068.1

@@ -13,12 +13,11 @@ port.
 
 <img src="doc/images/homam_ixc_final.png" alt="Routed top: eight slices around the hub, the HBM controller's notch in the northeast" width="300">
 
-The picture is the routed top of revision A, made from the DEF of sign-off
-run `homam_ixc_signoff_2`. The clock trim since then changed ten cells'
-threshold and moved no cell or wire, so the picture is also that of run
-`signoff-make-1`. `doc/images/ixc_slice_final.png` shows the routed slice of
-runs `slice-signoff-3`, `slice-signoff-5` and `signoff-make-1` (identical
-DEFs).
+The picture is the routed top of revision A, made from the DEF of run
+`signoff-make-2` (`make doc-images`); revision B's top is the same layout.
+`doc/images/ixc_slice_final.png` shows the routed slice of runs
+`slice-signoff-3`, `slice-signoff-5`, `signoff-make-1` and `signoff-make-2`
+(identical DEFs).
 
 ## Status
 
@@ -29,41 +28,37 @@ stops with a vector range error on the top's L-shaped die, and on revision
 B's top the frozen check refuses a layout equal to its start. Both are
 `tool:` rows in `signoff/pending`, with the project's own checks standing
 in. They were tried again on 2026-12-23 with sign-off 1.6d (runs
-`try_placement_4` and `try_placement_b4`) and stopped the same way, and the
-same rows fail both tops' release runs, where nothing may stay open. Every
-project check passes on both revisions, the flat clock skew included
-(`runs/homam_ixc_clock-3.rst`).
+`try_placement_5` and `try_placement_b5`, and in `signoff-make-2`) and
+stopped the same way, and the same rows fail both tops' release runs, where
+nothing may stay open. Every project check passes on both revisions, the
+flat clock skew included.
 
-`make signoff` rebuilt both levels of both revisions from a clean checkout
-and judged them in one command (run `signoff-make-1`, commit `f124d4b`,
-2 h 14 min, exit status 0). No layout input has changed since. The figures
-below come from that run unless another run is named. Revision B's top went
-through sign-off again on commit `269ddf3` (run `homam_ixc_b-4`), after its
-testbench gained the port test that catches mutant 92: SIGNOFF OPEN on the
-same two rows, with the same figures and no surviving mutant. CI (`bash .ci/run`) passed all 16 steps in
-a fresh clone with an empty HOME on commit `a08eefd` (13.7 minutes) and on
-commit `269ddf3` (20 minutes beside two sign-off runs), and on commit
-`0553f06` (14 minutes, `runs/ci-5.rst`); the commits after it change only
-records and this README.
+Since release 1.3 the top's routing stage takes out the hold padding that no
+end needs and moves it off the worst setup paths (commit `6583ef1`,
+`runs/homam_ixc_hold-trim-1.rst`, design review AF-4): 6,558 fewer hold
+buffers, setup at SS +15.0 ps on revision A's top (was +11.0) and +16.0 ps
+on revision B's (was +2.3), hold at FF +14.6 ps (was +15.2). `make signoff`
+rebuilt both levels of both revisions from a clean checkout of that commit
+and judged them in one command (run `signoff-make-2`, 2 h 9.5 min, exit
+status 0, `runs/signoff-make-2.rst`). The figures below come from that run
+unless another run is named.
 
 ## Release
 
-Release 1.3 is commit `b82132a`; the commits after it change only this
-README and the CI record. It hands over both revisions at both levels from
-the layouts of `signoff-make-1`: the slices signed off, the tops at SIGNOFF
-OPEN on their `tool:` rows. `make handoff` builds each level's
-GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC for
-each mode and corner, with a manifest naming the run that made them, and
-`make handoff-readback` reads each level's views back into OpenSTA, the
-timer that sign-off uses (`runs/handoff-4.rst`, `doc/integration.rst`).
-Every read-back agrees with sign-off within 4 ps. The release runs are in
-`runs/release-4.rst`. Release 1.3 differs from release 1.2 (commit
-`4f3b4ba`) in the hand-off's SDC, now one file per corner, and the read-back in
-OpenSTA, which together close the slice's read-back gap, in revision B's
-port test for mutant 92, and in the report-only placement estimate
-(`make estimate-top`). Release
-1.1 is commit `9857474`, and release 1.0 (commit `501367d`) handed over
-revision A only.
+Release 1.4 is the commit whose message starts "Release 1.4"; the commits
+after it change only this README and the CI record. It hands over both revisions at
+both levels from the layouts of `signoff-make-2`: the slices signed off, the
+tops at SIGNOFF OPEN on their `tool:` rows. `make handoff` builds each
+level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and
+SDC for each mode and corner, with a manifest naming the run that made them,
+and `make handoff-readback` reads each level's views back into OpenSTA, the
+timer that sign-off uses (`runs/handoff-5.rst`, `doc/integration.rst`). The
+slices' read-backs agree with sign-off within 4 ps; the top's does not
+(design review AF-5, below). The release runs are in `runs/release-5.rst`.
+Release 1.4 differs from release 1.3 (commit `b82132a`) in the top's hold
+trim, and so in the top's layout and hand-off. Release 1.2 is commit
+`4f3b4ba`, release 1.1 `9857474`, and release 1.0 (commit `501367d`) handed
+over revision A only.
 
 ## Targets and results
 
@@ -75,22 +70,22 @@ figure names the run that made it; the sign-off runs are recorded in
 
 | Target | Specification | Revision A, slice | Revision A, top | Revision B, slice | Revision B, top |
 |---|---|---|---|---|---|
-| Core clock 900 MHz, setup at SS | slack >= 0 | +28.8 ps (`signoff-make-1`) | +11.0 ps (`signoff-make-1`) | +7.7 ps (`signoff-make-1`) | +2.3 ps (`signoff-make-1`) |
-| Hold at FF, both modes | slack >= 0 | +7.9 ps (`signoff-make-1`) | +15.2 ps (`signoff-make-1`) | +9.5 ps (`signoff-make-1`) | +15.2 ps (`signoff-make-1`) |
-| AHB clock 250 MHz, asynchronous | met | no AHB port | timed, crossings pass (`signoff-make-1`) | no AHB port | timed, crossings pass (`signoff-make-1`) |
-| Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,688 flops (`signoff-make-1`) | 8 chains, 44,620 flops, 2 lockup latches (`signoff-make-1`) | 4 chains, 4,682 flops (`signoff-make-1`) | 8 chains, 44,572 flops (`signoff-make-1`) |
-| Sustained throughput | at least 7,200 million steps/s | 7,200 (`signoff-make-1`) | 7,200 (`signoff-make-1`) | 7,200 (`signoff-make-1`) | 7,200 (`signoff-make-1`) |
-| Hit latency, port to port | at most 10 cycles | 10 (`signoff-make-1`) | 10 (`signoff-make-1`) | 10 (`signoff-make-1`) | 10 (`signoff-make-1`) |
-| Static IR drop per rail | 1% slice, 2% top | 0.54% (`signoff-make-1`) | 1.51% (`signoff-make-1`) | 0.54% (`signoff-make-1`) | 1.53% (`signoff-make-1`) |
-| SLVT share of cells | at most 25% | 11.5% (`signoff-make-1`) | 13.7% (`signoff-make-1`) | 18.8% (`signoff-make-1`) | 13.7% (`signoff-make-1`) |
-| Slice utilization at the floorplan | 52% | 51.97% (`signoff-make-1`) | | 51.94% on the kept floorplan (`signoff-make-1`) | |
-| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 41.3 ps, insertion 240.2 ps (`signoff-make-1`) | 44.2 ps; flat 66.7 ps at SS, 71.2 ps at FF (`signoff-make-1`) | 43.7 ps, insertion 242.7 ps (`signoff-make-1`) | 44.2 ps; flat 64.3 ps at SS, 70.5 ps at FF (`signoff-make-1`) |
-| Port register skew (sign-off) | 5% of the period | 11.7 ps (`signoff-make-1`) | 20.5 ps (`signoff-make-1`) | 12.1 ps (`signoff-make-1`) | 20.5 ps (`signoff-make-1`) |
+| Core clock 900 MHz, setup at SS | slack >= 0 | +28.8 ps (`signoff-make-2`) | +15.0 ps (`signoff-make-2`) | +7.7 ps (`signoff-make-2`) | +16.0 ps (`signoff-make-2`) |
+| Hold at FF, both modes | slack >= 0 | +7.9 ps (`signoff-make-2`) | +14.6 ps (`signoff-make-2`) | +9.5 ps (`signoff-make-2`) | +14.6 ps (`signoff-make-2`) |
+| AHB clock 250 MHz, asynchronous | met | no AHB port | timed, crossings pass (`signoff-make-2`) | no AHB port | timed, crossings pass (`signoff-make-2`) |
+| Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,688 flops (`signoff-make-2`) | 8 chains, 44,620 flops, 2 lockup latches (`signoff-make-2`) | 4 chains, 4,682 flops (`signoff-make-2`) | 8 chains, 44,572 flops (`signoff-make-2`) |
+| Sustained throughput | at least 7,200 million steps/s | 7,200 (`signoff-make-2`) | 7,200 (`signoff-make-2`) | 7,200 (`signoff-make-2`) | 7,200 (`signoff-make-2`) |
+| Hit latency, port to port | at most 10 cycles | 10 (`signoff-make-2`) | 10 (`signoff-make-2`) | 10 (`signoff-make-2`) | 10 (`signoff-make-2`) |
+| Static IR drop per rail | 1% slice, 2% top | 0.54% (`signoff-make-2`) | 1.35% (`signoff-make-2`) | 0.54% (`signoff-make-2`) | 1.37% (`signoff-make-2`) |
+| SLVT share of cells | at most 25% | 11.5% (`signoff-make-2`) | 15.3% (`signoff-make-2`) | 18.8% (`signoff-make-2`) | 15.3% (`signoff-make-2`) |
+| Slice utilization at the floorplan | 52% | 51.97% (`signoff-make-2`) | | 51.94% on the kept floorplan (`signoff-make-2`) | |
+| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 41.3 ps, insertion 240.2 ps (`signoff-make-2`) | 44.3 ps; flat 66.7 ps at SS, 71.2 ps at FF (`signoff-make-2`) | 43.7 ps, insertion 242.7 ps (`signoff-make-2`) | 44.3 ps; flat 64.3 ps at SS, 70.4 ps at FF (`signoff-make-2`) |
+| Port register skew (sign-off) | 5% of the period | 11.7 ps (`signoff-make-2`) | 20.1 ps (`signoff-make-2`) | 12.1 ps (`signoff-make-2`) | 20.1 ps (`signoff-make-2`) |
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,070 um2) | same | same |
-| ECO size | at most 300 cells moved or removed | | | 217 moved or removed, 642 added, 3,034 resized, 6,320 nets rerouted (`signoff-make-1`) | top layout unchanged (`signoff-make-1`) |
-| Equivalence with the RTL | proved | passes (`signoff-make-1`) | passes (`signoff-make-1`) | passes (`signoff-make-1`) | passes (`signoff-make-1`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-1`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-1`) | SIGNOFF PASS (`signoff-make-1`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`signoff-make-1`, `homam_ixc_b-4`) |
-| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS, 29 passed (`release4_ixc_slice`) | SIGNOFF FAIL on the placement `tool:` row alone, 29 passed (`release4_homam_ixc`) | SIGNOFF PASS, 30 passed (`release4_ixc_slice_b`) | SIGNOFF FAIL on the placement and frozen `tool:` rows alone, 29 passed (`release4_homam_ixc_b`) |
+| ECO size | at most 300 cells moved or removed | | | 217 moved or removed, 642 added, 3,034 resized, 6,320 nets rerouted (`signoff-make-2`) | top layout unchanged (`signoff-make-2`) |
+| Equivalence with the RTL | proved | passes (`signoff-make-2`) | passes (`signoff-make-2`) | passes (`signoff-make-2`) | passes (`signoff-make-2`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-2`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-2`) | SIGNOFF PASS (`signoff-make-2`) | SIGNOFF OPEN, placement and frozen `tool:` rows (`signoff-make-2`) |
+| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS, 29 passed (`release5_ixc_slice`) | SIGNOFF FAIL on the placement `tool:` row alone, 29 passed (`release5_homam_ixc`) | SIGNOFF PASS, 30 passed (`release5_ixc_slice_b`) | SIGNOFF FAIL on the placement and frozen `tool:` rows alone, 29 passed (`release5_homam_ixc_b`) |
 
 ## What is open
 
@@ -105,24 +100,29 @@ figure names the run that made it; the sign-off runs are recorded in
   `scripts/check_unchanged.sh` in `make checks-b` holds the two tops' DEF
   and netlist equal byte for byte and stands in (`tool:` row
   `homam_ixc_b:frozen:run`).
-- Placement's slack estimate at the top reads about 110 ps above sign-off.
-  A third attempt, `make estimate-top`, times the placed top with the
-  planned clock and an estimate of hold padding: its worst slack is
-  +17.8 ps against sign-off's +11.0 ps, but on another endpoint, and only 1
-  of the 40 worst sign-off endpoints is within 20 ps. The hold buffers on
-  the lane input paths (207 ps on average at SS) are the part that it does
-  not predict (`runs/homam_ixc_estimate-1.rst`, design review RV-9).
+- Placement's slack estimate at the top. `make estimate-top` times the
+  placed top with the planned clock and an estimate of hold padding, and
+  `make estimate-compare-top` sets it beside sign-off: after the hold trim
+  its worst slack is +17.8 ps against sign-off's +15.0 ps and 153 of
+  sign-off's 200 worst endpoints are within 20 ps, but only 5 of the worst
+  40; lane paths that keep shared port padding miss by 130 to 200 ps
+  (`runs/homam_ixc_hold-trim-1.rst`, design review RV-9).
 - The top's placement stage reads its constraints twice, which cancels the
-  slice pins' planned latency there (design review AF-3), and the hold
-  repair pads the lane input paths well past its margin (AF-4). Both would
-  change the top's placement, which was not rebuilt.
+  slice pins' planned latency there (design review AF-3). A trial fix gave
+  +43.0 ps of setup at sign-off, but the new clock tree needs a clock trim of
+  its own (flat skew 81.6 ps at SS without one) and one net detoured past the
+  slew limit, so it was not taken in (`runs/homam_ixc_place-once-1.rst`).
+- The top's hand-off SPEF, from the flow's own extraction, reads the top's
+  worst setup 15.4 ps more optimistic and its hold at SS 19.0 ps more
+  pessimistic than sign-off (design review AF-5, `runs/handoff-5.rst`);
+  the integration notes say to take sign-off's figures.
 - In a timer that takes the reference register's late clock path for a hold
   check, as the router's own timer does, the slice's output hold at FF
   reads -3.4 ps (revision A) and -1.3 ps (revision B); OpenSTA and sign-off
   read them positive (`runs/handoff-4.rst`, integration notes).
 
 The sign-off items that stay open stand in `signoff/pending` with their
-reasons. The placement estimate and the findings AF-3 and AF-4 are not
+reasons. The placement estimate and the findings AF-3 and AF-5 are not
 sign-off items; the design review lists them.
 
 Mutants: at revision A's slice the survivor is the fill register's load
@@ -132,8 +132,8 @@ nothing reads it, argued in the design review's section "Mutants that no port
 can see". At the top, `+test=full` checks the resource turn's order at the
 AXI port, and with `+revision_b` the cycle at which a walk waiting for an
 entry reads its line after a fill, so neither top has a survivor
-(`runs/mutants-4.rst`; revision A `release4_homam_ixc`, revision B
-`homam_ixc_b-4`).
+(`runs/mutants-4.rst`; `release5_homam_ixc` and `release5_homam_ixc_b`
+caught 30 of 30 each).
 
 ## Tools
 
