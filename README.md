@@ -45,8 +45,9 @@ unless another run is named.
 
 ## Release
 
-Release 1.4 is the commit whose message starts "Release 1.4"; the commits
-after it change only this README and the CI record. It hands over both revisions at
+Release 1.4 is commit `f1be37c`; the commits after it change only this
+README and the CI record. CI (`bash .ci/run`) passed all 16 steps in a
+fresh clone of `f1be37c` with an empty HOME (12 minutes, `runs/ci-6.rst`). It hands over both revisions at
 both levels from the layouts of `signoff-make-2`: the slices signed off, the
 tops at SIGNOFF OPEN on their `tool:` rows. `make handoff` builds each
 level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and
