@@ -31,7 +31,7 @@ HANDOFF_TOP_VIEWS := homam_ixc.lef $(foreach corner,SS TT FF,homam_ixc_$(corner)
 handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) \
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(1)_$(mode)_$(corner).sdc)) \
 	$(if $(filter homam_ixc,$(1)),$(HANDOFF_TOP_VIEWS))
-handoff_scripts = flow/common/spef.tcl flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl \
+handoff_scripts = flow/common/spef.tcl flow/common/extraction.tcl flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl \
 	$(foreach mode,func shift,constraints/$(1)/$(mode).sdc) $(if $(filter homam_ixc,$(1)),flow/homam_ixc/views.tcl)
 
 # The slice's views that a top was built on, in the folder given
@@ -64,10 +64,13 @@ $(HANDOFF)/$(1)/$(2)/sources.sha256: FORCE
 $(addprefix $(HANDOFF)/$(1)/$(2)/,$(4)): $(HANDOFF)/$(1)/$(2)/%: $(HANDOFF)/$(1)/$(2)/sources.sha256
 	cp $(3)/$$* $$@
 
+# The parasitics come from OpenROAD's extractor, the release that sign-off
+# extracts with, so that the hand-off's SPEF is sign-off's: the router's own
+# extractor gives the top about 7% more capacitance (design review AF-5).
 $(filter %.spef,$(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_written,$(2)))) &: $(HANDOFF)/$(1)/$(2)/sources.sha256 \
-		flow/common/spef.tcl flow/common/platform.tcl
+		flow/common/spef.tcl flow/common/extraction.tcl flow/common/platform.tcl
 	HANDOFF_LEVEL=$(2) HANDOFF_FOLDER=$(HANDOFF)/$(1)/$(2) HANDOFF_DEF=$(3)/$(2).def HANDOFF_BLOCK_LEFS="$(call slice_lef,$(5))" \
-		$$(call layout,flow/common/spef.tcl,$(HANDOFF)/$(1)/$(2)/spef.log) \
+		$(OPENROAD) -exit flow/common/spef.tcl > $(HANDOFF)/$(1)/$(2)/spef.log 2>&1 \
 		|| { tail -5 $(HANDOFF)/$(1)/$(2)/spef.log; exit 1; }
 	@grep "^spef:" $(HANDOFF)/$(1)/$(2)/spef.log
 

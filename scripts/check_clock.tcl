@@ -1,6 +1,7 @@
 # Clock skew and insertion delay of one level
 
 source flow/common/platform.tcl
+source flow/common/extraction.tcl
 source scripts/clock_figures.tcl
 
 proc finish {verdict text} {
@@ -49,6 +50,8 @@ set status [catch {
     # Take the parasitics from the routed wires, the placement or a SPEF
     switch -- $parasitics {
         extract {
+            # The cuts take the kit's via resistance first, as at sign-off
+            set_cut_resistance
             define_process_corner -ext_model_index 0 X
             extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
             write_spef $out_dir/$level.spef

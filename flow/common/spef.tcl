@@ -1,6 +1,7 @@
 # Parasitics of a routed level
 
 source flow/common/platform.tcl
+source flow/common/extraction.tcl
 set level $::env(HANDOFF_LEVEL)
 set folder $::env(HANDOFF_FOLDER)
 
@@ -12,9 +13,10 @@ foreach lef $::env(HANDOFF_BLOCK_LEFS) { read_lef $lef }
 read_def $::env(HANDOFF_DEF)
 
 # Extract the routed wires
-# The LEF gives no resistance, so the platform's layer and via values must be
-# set first, or the extraction guesses them from the shapes.
-source $platform_dir/setRC.tcl
+# The technology LEF gives the cuts no resistance, so they take the kit's via
+# values first, as sign-off's extraction does; without them every via
+# extracts at 0 ohm.
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Write one file for each timing corner
