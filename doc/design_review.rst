@@ -831,6 +831,14 @@ a review of another author.
        ps less delay on the AHB cluster's clock path). The paths that lost
        their padding show it.
      - Medium
-     - None yet. The integration notes give both readings. Handing over
-       sign-off's SPEF, or an extraction that matches it, is still to do.
-     - runs/handoff-5.rst (open)
+     - Two causes in the hand-off's SPEF: every via extracted at 0 ohm,
+       since the technology LEF gives the cuts no resistance, and the
+       router's own extractor gives the top 6.7% more capacitance than
+       OpenROAD's, which sign-off uses. The hand-off now extracts in
+       OpenROAD with the platform's via values
+       (``flow/common/extraction.tcl``, commit 19b851d); its SPEF equals
+       sign-off's byte for byte but for the date, and the read-back gives
+       the top +15.0 ps setup and +25.8 / +14.6 ps hold (SS / FF), as
+       sign-off does. The clock check extracts with the via values too.
+       Closed.
+     - runs/handoff-6.rst

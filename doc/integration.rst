@@ -374,7 +374,8 @@ Status
 
 The hand-off was run for both revisions on the layouts of run
 ``signoff-make-2``, which ``make signoff`` rebuilt from a clean checkout
-(run ``handoff-5``), and all four manifests were written. The top's layout
+(run ``handoff-6``, with the scripts of commit 19b851d), and all four
+manifests were written. The top's layout
 carries the routing stage's hold trim (runs/homam_ixc_hold-trim-1.rst). The slices are
 signed off (SIGNOFF PASS). The tops are not: both end SIGNOFF OPEN, because
 sign-off's placement check stops on the L-shaped die, and on revision B's
@@ -388,15 +389,16 @@ one file, since the kit has one set of RC rules.
 
 ``make handoff-readback`` reads each level's views back into OpenSTA, the
 timer that sign-off uses, with no other file of the project (run
-``handoff-5``). Every read-back passes. The slice reads setup +25.0 ps at SS
-and hold +10.9 ps at FF on revision A (+6.9 ps and +10.1 ps on revision B),
-within 4 ps of sign-off. The top does not agree as closely: it reads setup
-+30.4 ps at SS where sign-off reads +15.0 ps, and hold +6.8 ps at SS where
-sign-off reads +25.8 ps (at FF +10.9 against +14.6 ps). The cause is the
-top's SPEF, which the flow's own extraction writes: with sign-off's SPEF the
-same session reads +16.2 and +25.8 ps. Take sign-off's figures for the top,
-and budget its setup about 15 ps under what the handed-over SPEF shows
-(design review AF-5, open). The output budgets' reference register
+``handoff-6``). Every read-back passes, and each agrees with sign-off: the
+top reads setup +15.0 ps at SS (+16.0 ps on revision B) and hold +25.8 ps
+at SS and +14.6 ps at FF, the slice setup +28.9 ps at SS and hold +7.9 ps
+(revision A; +7.7 ps and +8.7 ps on revision B). The SPEF is extracted by
+OpenROAD, the release that sign-off uses, with the kit's via resistance,
+and equals sign-off's own SPEF but for its date line. An earlier hand-off
+extracted with the router's own extractor and no via resistance read the
+top's setup 15.4 ps optimistic (design review AF-5, closed); if you extract
+the layout yourself, give the cut layers the platform's via values first.
+The output budgets' reference register
 affects the result in two ways that you should know:
 
 * Use the SDC of the corner that you time. An SDC written with SS and FF
@@ -404,8 +406,9 @@ affects the result in two ways that you should know:
   at FF then read a few picoseconds under sign-off.
 * Timers differ in the clock path that they take for the reference register
   under OCV. OpenSTA times a hold check against its early path, as sign-off
-  does. The router's own timer takes the late path, and on the same files
-  reads the slice's output hold at FF as -3.4 ps on ``resp_data[18]``
+  does. The router's own timer takes the late path, and on the files of run
+  ``handoff-4`` reads the slice's output hold at FF as -3.4 ps on
+  ``resp_data[18]``
   (revision A) and -1.3 ps (revision B), about 16 ps under OpenSTA. If your
   timer does the same, treat the slice's output hold budgets as that much
   tighter. The top times the slice from its Liberty models and does not read
