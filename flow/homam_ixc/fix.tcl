@@ -55,6 +55,8 @@ check_wiring
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$level.spef
 read_spef $out_dir/$level.spef
+read_top_constraints
+set_propagated_clock [all_clocks]
 report_tns
 report_wns
 report_worst_slack -min

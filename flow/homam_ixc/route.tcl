@@ -82,11 +82,17 @@ check_wiring
 
 # Read the extracted parasitics back at each corner: the timer keeps its
 # estimates until the SPEF is read
+# The port budgets name the register nearest the mean clock arrival when the
+# constraints are read, so they are read again on the extracted wires, as
+# sign-off reads them: read on the estimates, the scan_in[5] budget took a
+# register 13 ps earlier than sign-off's and read that path 13 ps long.
 proc read_extraction {file} {
     global platform_dir flow_corners
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $file
     foreach corner $flow_corners { read_spef -corner $corner $file }
+    read_top_constraints
+    set_propagated_clock [all_clocks]
 }
 read_extraction $out_dir/$level.spef
 report_clock_lead "extracted"

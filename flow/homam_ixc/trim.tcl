@@ -37,9 +37,9 @@ set flow_corners {SS}
 read_top_views
 read_db build/$level/fix/$level.odb
 set clock_tree_built 1
+read_spef build/$level/fix/$level.spef
 read_top_constraints
 set_propagated_clock [all_clocks]
-read_spef build/$level/fix/$level.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 
