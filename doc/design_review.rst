@@ -526,9 +526,16 @@ fix.
        endpoint is estimated 7.5 ps high, and 153 of sign-off's 200 worst
        endpoints are within 20 ps (14 before), but only 5 of the worst 40:
        lane paths that keep shared port padding miss by 130 to 200 ps.
-       Stays open.
+       With the routing stage reading its constraints on the extracted
+       wires (AF-6; placement unchanged, run signoff-make-3) the estimate's
+       worst slack is +17.8 ps against sign-off's +19.4 ps, sign-off's
+       worst endpoint is estimated 3.1 ps high, 163 of the 200 worst are
+       within 20 ps and 9 of the worst 40: 37 of those 40 are response
+       crossbar paths of lanes 1 and 3, estimated 7 to 38 ps high, and one
+       lane request path keeps a 108 ps miss. Stays open.
      - runs/homam_ixc_clock-2.rst; runs/homam_ixc_estimate-1.rst;
-       runs/homam_ixc_hold-trim-1.rst (open)
+       runs/homam_ixc_hold-trim-1.rst;
+       runs/homam_ixc_route-constraints-1.rst (open)
    * - RV-10
      - Coverage was not collected in CI although the RTL is frozen.
      - Low
@@ -842,3 +849,20 @@ a review of another author.
        sign-off does. The clock check extracts with the via values too.
        Closed.
      - runs/handoff-6.rst
+   * - AF-6
+     - The top's routing stage read its worst setup slack at +45.4 ps where
+       sign-off read +15.0 ps on the same layout (``u_slice_5/scan_in[0]``),
+       so its setup repair did not see the path that sign-off found worst.
+     - Low
+     - Two causes of about 13 ps each. The port budgets count from the
+       register nearest the mean clock arrival, chosen when the constraints
+       are read, and the stage read them before the extracted SPEF: the
+       ``scan_in[5]`` budget took a register 13.0 ps earlier than
+       sign-off's. The routing stage now reads the constraints again after
+       each extraction (commit 9897fde); it then reads +18.7 ps, and
+       sign-off +19.4 ps (trial) on the rebuilt layout. The router's own
+       extractor, which gives the top 6.7% more capacitance than sign-off's,
+       accounted for the other 13.5 ps on the old layout; on the rebuilt one
+       the stage and sign-off agree within 1 ps at the worst endpoint, and
+       that extractor is kept.
+     - runs/homam_ixc_route-constraints-1.rst

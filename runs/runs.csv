@@ -68,3 +68,10 @@ handoff-6,ixc_slice,hand-off read-back,28.9,0.0,7.9,,,23607.9
 handoff-6,ixc_slice_b,hand-off read-back,7.7,0.0,8.7,,,23607.9
 handoff-6,homam_ixc,hand-off read-back,15.0,0.0,14.6,,,342068.1
 handoff-6,homam_ixc_b,hand-off read-back,16.0,0.0,14.6,,,342068.1
+homam_ixc_route_constraints_1,homam_ixc,detailed route,18.7,0.0,19.2,0,0,339203.7
+exp_slack_a,homam_ixc,sign-off (slack electrical clocks),19.4,0.0,14.9,,,
+exp_slack_b,homam_ixc_b,sign-off (slack electrical clocks),20.4,0.0,14.9,,,
+signoff-make-3,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
+signoff-make-3,ixc_slice_b,sign-off,7.7,0.0,9.5,,0,23607.9
+signoff-make-3,homam_ixc,sign-off,19.4,0.0,14.9,0,0,342068.1
+signoff-make-3,homam_ixc_b,sign-off,20.4,0.0,14.9,0,0,342068.1

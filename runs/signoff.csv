@@ -1,34 +1,34 @@
 name,figure,value
 homam_ixc,bench_hit_latency_cycles,10
 homam_ixc,bench_msteps_per_s,7200
-homam_ixc,cell_area_um2,7775.85
+homam_ixc,cell_area_um2,7747.46
 homam_ixc,core_area_um2,289865
 homam_ixc,die_area_um2,342068
 homam_ixc,excepted_endpoints,265
 homam_ixc,exceptions,24
-homam_ixc,hold_slack_ns,0.014607
+homam_ixc,hold_slack_ns,0.01492
 homam_ixc,max_delays_ns,15.111
 homam_ixc,period_ns,1.111
-homam_ixc,power_mw,392.831
-homam_ixc,setup_slack_ns,0.015042
+homam_ixc,power_mw,392.739
+homam_ixc,setup_slack_ns,0.019411
 homam_ixc,synth_cells,22928
 homam_ixc,timed_endpoints,39819
-homam_ixc,wire_length_um,1.53956e+06
+homam_ixc,wire_length_um,1.54228e+06
 homam_ixc_b,bench_hit_latency_cycles,10
 homam_ixc_b,bench_msteps_per_s,7200
-homam_ixc_b,cell_area_um2,7775.85
+homam_ixc_b,cell_area_um2,7747.46
 homam_ixc_b,core_area_um2,289865
 homam_ixc_b,die_area_um2,342068
 homam_ixc_b,excepted_endpoints,265
 homam_ixc_b,exceptions,24
-homam_ixc_b,hold_slack_ns,0.014607
+homam_ixc_b,hold_slack_ns,0.01492
 homam_ixc_b,max_delays_ns,15.111
 homam_ixc_b,period_ns,1.111
-homam_ixc_b,power_mw,394.072
-homam_ixc_b,setup_slack_ns,0.016009
+homam_ixc_b,power_mw,393.978
+homam_ixc_b,setup_slack_ns,0.020377
 homam_ixc_b,synth_cells,22928
 homam_ixc_b,timed_endpoints,39819
-homam_ixc_b,wire_length_um,1.53956e+06
+homam_ixc_b,wire_length_um,1.54228e+06
 ixc_slice,bench_hit_latency_cycles,10
 ixc_slice,bench_msteps_per_s,7200
 ixc_slice,cell_area_um2,4780.93
