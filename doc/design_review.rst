@@ -866,3 +866,17 @@ a review of another author.
        the stage and sign-off agree within 1 ps at the worst endpoint, and
        that extractor is kept.
      - runs/homam_ixc_route-constraints-1.rst
+   * - AF-7
+     - On the layout of signoff-make-3 the top's hand-off read-back reads
+       setup +14.7 ps at SS (revision A) and +15.7 ps (B) where sign-off
+       reads +19.4 and +20.4 ps, on the same endpoint and with the same
+       SPEF.
+     - Low
+     - None yet. The hand-off's SDC is written in the router's timer, whose
+       clock arrivals differ from OpenSTA's by about a picosecond, so the
+       ``scan_in[5]`` budget names another register near the mean
+       (``u_axi_rd_0.fill_data[300]`` against sign-off's
+       ``fill_valid[3]``). The hand-off's budget is the tighter one. Writing
+       the SDC in OpenROAD, as the SPEF now is, wrote no port budgets in a
+       first attempt. The integration notes give both figures.
+     - runs/handoff-7.rst (open)

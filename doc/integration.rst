@@ -373,15 +373,16 @@ Status
 ------
 
 The hand-off was run for both revisions on the layouts of run
-``signoff-make-2``, which ``make signoff`` rebuilt from a clean checkout
-(run ``handoff-6``, with the scripts of commit 19b851d), and all four
-manifests were written. The top's layout
-carries the routing stage's hold trim (runs/homam_ixc_hold-trim-1.rst). The slices are
+``signoff-make-3``, which ``make signoff`` rebuilt from a clean checkout
+(run ``handoff-7``), and all four manifests were written. The top's layout
+carries the routing stage's hold trim (runs/homam_ixc_hold-trim-1.rst), and
+its routing stage reads the constraints on the extracted wires
+(runs/homam_ixc_route-constraints-1.rst). The slices are
 signed off (SIGNOFF PASS). The tops are not: both end SIGNOFF OPEN, because
 sign-off's placement check stops on the L-shaped die, and on revision B's
 top its frozen check refuses a layout equal to its start. Every other check
 of both tops passes, and the project's flat timing across both levels passes
-on both revisions, its clock skew included (66.7 ps at SS and 71.2 ps at FF
+on both revisions, its clock skew included (64.6 ps at SS and 71.4 ps at FF
 on revision A, against 75). The top's layout carries the clock trim of run
 record "Top clock trim: the flat skew within 75 ps": ten clock buffers with
 the SLVT threshold, no cell or wire moved. The SPEF of the three corners is
@@ -389,12 +390,15 @@ one file, since the kit has one set of RC rules.
 
 ``make handoff-readback`` reads each level's views back into OpenSTA, the
 timer that sign-off uses, with no other file of the project (run
-``handoff-6``). Every read-back passes, and each agrees with sign-off: the
-top reads setup +15.0 ps at SS (+16.0 ps on revision B) and hold +25.8 ps
-at SS and +14.6 ps at FF, the slice setup +28.9 ps at SS and hold +7.9 ps
-(revision A; +7.7 ps and +8.7 ps on revision B). The SPEF is extracted by
-OpenROAD, the release that sign-off uses, with the kit's via resistance,
-and equals sign-off's own SPEF but for its date line. An earlier hand-off
+``handoff-7``). Every read-back passes. The slice agrees with sign-off:
+setup +28.9 ps at SS and hold +7.9 ps (revision A; +7.7 ps and +8.7 ps on
+revision B). The top's hold agrees (+26.0 ps at SS, +14.9 ps at FF), but its
+setup reads +14.7 ps (revision A) and +15.7 ps (B) where sign-off reads
++19.4 and +20.4 ps: the SDC's budget for ``scan_in[5]`` names a different
+register near the mean clock arrival than sign-off's constraints do (design
+review AF-7, open), and is the tighter of the two. The SPEF is extracted by
+OpenROAD, the release that sign-off uses, with the kit's via resistance, and
+equals sign-off's own SPEF but for its date line. An earlier hand-off
 extracted with the router's own extractor and no via resistance read the
 top's setup 15.4 ps optimistic (design review AF-5, closed); if you extract
 the layout yourself, give the cut layers the platform's via values first.
