@@ -31,7 +31,7 @@ HANDOFF_TOP_VIEWS := homam_ixc.lef $(foreach corner,SS TT FF,homam_ixc_$(corner)
 handoff_written = $(foreach corner,SS TT FF,$(1)_$(corner).spef) \
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(1)_$(mode)_$(corner).sdc)) \
 	$(if $(filter homam_ixc,$(1)),$(HANDOFF_TOP_VIEWS))
-handoff_scripts = flow/common/spef.tcl flow/common/extraction.tcl flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl \
+handoff_scripts = flow/common/spef.tcl flow/common/extraction.tcl flow/common/sdc.tcl flow/common/platform.tcl \
 	$(foreach mode,func shift,constraints/$(1)/$(mode).sdc) $(if $(filter homam_ixc,$(1)),flow/homam_ixc/views.tcl)
 
 # The slice's views that a top was built on, in the folder given
@@ -89,11 +89,13 @@ endef
 # register is the one nearest the mean clock arrival at the corners loaded.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(2)/$(2)_$(5)_$(6).sdc: constraints/$(2)/$(5).sdc $(HANDOFF)/$(1)/$(2)/$(2)_$(6).spef \
-		flow/common/sdc.tcl flow/common/stage.tcl flow/common/platform.tcl
+		flow/common/sdc.tcl flow/common/platform.tcl
 	HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(5) HANDOFF_CORNER=$(6) HANDOFF_FOLDER=$(HANDOFF)/$(1)/$(2) HANDOFF_DEF=$(3)/$(2).def \
 		HANDOFF_BLOCK_LEFS="$(call slice_lef,$(4))" HANDOFF_BLOCK_LIBS="$(call slice_lib,$(4),$(6))" \
-		$$(call layout,flow/common/sdc.tcl,$(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log) \
+		$(OPENROAD) -exit flow/common/sdc.tcl > $(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log 2>&1 \
 		|| { tail -5 $(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log; exit 1; }
+	@! grep -E "STA-036[0-9].*not found" $(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log \
+		|| { echo "FAIL handoff: a name in constraints/$(2)/$(5).sdc matches nothing"; exit 1; }
 	@grep "^sdc:" $(HANDOFF)/$(1)/$(2)/sdc_$(5)_$(6).log
 endef
 

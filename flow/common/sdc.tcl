@@ -1,7 +1,6 @@
 # Constraints of a routed level, as read
 
 source flow/common/platform.tcl
-source flow/common/stage.tcl
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
@@ -25,8 +24,14 @@ read_def $::env(HANDOFF_DEF)
 read_spef $folder/${level}_$corner.spef
 
 # Read the mode's constraints behind the built clock tree
+# This runs in OpenROAD, the timer that sign-off uses, so that the port
+# budgets name the register that sign-off names: the router's timer gives
+# clock arrivals about a picosecond apart from OpenSTA's and named another
+# register near the mean (design review AF-7). A name that matches nothing
+# prints STA-036x, which the make rule refuses.
 set clock_tree_built 1
-read_constraints $level $mode
+read_sdc constraints/$level/$mode.sdc
+if {[llength [all_clocks]] == 0} { error "sdc: no clock in constraints/$level/$mode.sdc" }
 set_propagated_clock [all_clocks]
 
 # Write them with every name and number resolved
