@@ -867,16 +867,18 @@ a review of another author.
        that extractor is kept.
      - runs/homam_ixc_route-constraints-1.rst
    * - AF-7
-     - On the layout of signoff-make-3 the top's hand-off read-back reads
+     - On the layout of signoff-make-3 the top's hand-off read-back read
        setup +14.7 ps at SS (revision A) and +15.7 ps (B) where sign-off
-       reads +19.4 and +20.4 ps, on the same endpoint and with the same
-       SPEF.
-     - Low
-     - None yet. The hand-off's SDC is written in the router's timer, whose
-       clock arrivals differ from OpenSTA's by about a picosecond, so the
-       ``scan_in[5]`` budget names another register near the mean
-       (``u_axi_rd_0.fill_data[300]`` against sign-off's
-       ``fill_valid[3]``). The hand-off's budget is the tighter one. Writing
-       the SDC in OpenROAD, as the SPEF now is, wrote no port budgets in a
-       first attempt. The integration notes give both figures.
-     - runs/handoff-7.rst (open)
+       reads +19.4 and +20.4 ps, with the same SPEF; the slices' shift-mode
+       read-back read setup +8.9 ns where sign-off reads +1.9 ns.
+     - Medium
+     - The hand-off's SDCs were written in the router's timer, which chose
+       other reference registers for the port budgets than OpenSTA: at the
+       top one a picosecond off the mean, in the slices' shift mode
+       registers behind clock gates, which OpenSTA leaves unclocked with the
+       test enable held at 1, so the output budgets had no clock there. The
+       SDCs are now written in OpenROAD (``flow/common/sdc.tcl``), and a
+       constraint name that matches nothing stops the rule. Every read-back
+       figure then agrees with sign-off within 0.1 ps but slice B's shift
+       setup (2.3 ps). Closed.
+     - runs/handoff-7.rst

@@ -390,13 +390,17 @@ one file, since the kit has one set of RC rules.
 
 ``make handoff-readback`` reads each level's views back into OpenSTA, the
 timer that sign-off uses, with no other file of the project (run
-``handoff-7``). Every read-back passes. The slice agrees with sign-off:
-setup +28.9 ps at SS and hold +7.9 ps (revision A; +7.7 ps and +8.7 ps on
-revision B). The top's hold agrees (+26.0 ps at SS, +14.9 ps at FF), but its
-setup reads +14.7 ps (revision A) and +15.7 ps (B) where sign-off reads
-+19.4 and +20.4 ps: the SDC's budget for ``scan_in[5]`` names a different
-register near the mean clock arrival than sign-off's constraints do (design
-review AF-7, open), and is the tighter of the two. The SPEF is extracted by
+``handoff-7``). Every read-back passes and agrees with sign-off within
+0.1 ps, but for revision B's slice in shift mode (2.3 ps more): the slice
+reads setup +28.8 ps at SS and hold +7.9 ps (revision A; +7.7 ps and
++9.5 ps at FF on revision B), the top setup +19.4 ps at SS (+20.4 ps on
+revision B) and hold +26.0 ps at SS and +14.9 ps at FF. The SDCs are written
+by OpenROAD, whose timer sign-off uses, so that each port budget names the
+reference register that sign-off names; written by the router's timer they
+named other registers, which read the top's setup 4.7 ps tighter and, in
+the slices' shift mode, named registers behind clock gates that OpenSTA
+leaves unclocked, leaving the slices' output budgets unclocked there (design
+review AF-7, closed). Hand-offs before release 1.5 had that fault. The SPEF is extracted by
 OpenROAD, the release that sign-off uses, with the kit's via resistance, and
 equals sign-off's own SPEF but for its date line. An earlier hand-off
 extracted with the router's own extractor and no via resistance read the

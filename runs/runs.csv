@@ -75,7 +75,7 @@ signoff-make-3,ixc_slice,sign-off,28.8,0.0,7.9,,0,23607.9
 signoff-make-3,ixc_slice_b,sign-off,7.7,0.0,9.5,,0,23607.9
 signoff-make-3,homam_ixc,sign-off,19.4,0.0,14.9,0,0,342068.1
 signoff-make-3,homam_ixc_b,sign-off,20.4,0.0,14.9,0,0,342068.1
-handoff-7,ixc_slice,hand-off read-back,28.9,0.0,7.9,,,23607.9
-handoff-7,ixc_slice_b,hand-off read-back,7.7,0.0,8.7,,,23607.9
-handoff-7,homam_ixc,hand-off read-back,14.7,0.0,14.9,,,342068.1
-handoff-7,homam_ixc_b,hand-off read-back,15.7,0.0,14.9,,,342068.1
+handoff-7,ixc_slice,hand-off read-back,28.8,0.0,7.9,,,23607.9
+handoff-7,ixc_slice_b,hand-off read-back,7.7,0.0,9.5,,,23607.9
+handoff-7,homam_ixc,hand-off read-back,19.4,0.0,14.9,,,342068.1
+handoff-7,homam_ixc_b,hand-off read-back,20.4,0.0,14.9,,,342068.1
