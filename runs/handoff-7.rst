@@ -71,8 +71,9 @@ found.`` and the rule's test ended ``FAIL handoff: a name in
 constraints/ixc_slice/func.sdc matches nothing`` with status 1. In the second
 pass every figure agrees with sign-off's within 0.1 ps except slice B's
 shift setup (2.3 ps more), and the top's SDC names ``fill_valid[3]`` as
-sign-off does. The manifests name the hand-off scripts' commit as
-``19b851d49c17+changes``, the working tree with this change before its
-commit.
+sign-off does. The second pass's manifests named the hand-off scripts' commit as
+``19b851d49c17+changes`` (the working tree before this change was
+committed); ``make handoff`` after the commit rewrote only the manifests,
+which now name ``3e22718dd27b``, and ran no layout tool.
 
 This is design review finding AF-7, found and closed by this run.
