@@ -52,8 +52,10 @@ below come from that run unless another run is named.
 
 ## Release
 
-Release 1.5 is the commit that adds its release runs' record
-(`runs/release-6.rst`); CI is run on it before this README names it. It hands over both
+Release 1.5 is commit `564fc11`; the commits after it change only this
+README and the CI record. CI (`bash .ci/run`) passed all 16 steps in a
+fresh clone of `564fc11` with an empty HOME (14 minutes, `runs/ci-7.rst`).
+It hands over both
 revisions at both levels from the layouts of `signoff-make-3`: the slices
 signed off, the tops at SIGNOFF OPEN on their `tool:` rows. `make handoff`
 builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each
