@@ -161,8 +161,8 @@ Hash region
   the bucket as above. The directory leads to hash-chain nodes (kind 1). A
   chain node holds ``count`` entry keys, compared with the key itself, and
   pointer *i* is the value of entry *i*. Pointer 7 is the next node of the
-  chain, and zero ends it. A tree leaf in a hash region is searched with the
-  key, as in a tree region.
+  chain, and a pointer 7 whose 32 bits are all zero ends it. A tree leaf in a
+  hash region is searched with the key, as in a tree region.
 
 A walk counts levels from 0 at the root. The node at level 7 is read like any
 other. If it neither ends the walk nor holds the key, the walk answers with
@@ -181,7 +181,8 @@ parent's first or last child), the walk's own compare value is the bound on
 that side. The root's range is [0, 2^32 - 1]. A chain node reached through a
 chain's pointer 7 gets the range [bucket, bucket] and is not a chain head. A
 node fetched again after the slice ran out of miss entries gets the range
-[value, value]. Each range therefore lies inside the node's true range.
+[value, value], except a root, which keeps [0, 2^32 - 1]. Each range
+therefore lies inside the node's true range.
 
 A probe resumes at the deepest covering node: the valid tag of the probe's
 region whose range holds the compare value, with the largest level, among the
@@ -239,16 +240,21 @@ Address        Access  Description
                        bits read 0 and ignore writes.
 0x100 + 8 *r*  R/W     POLICY_LO of region *r*: policy bits [31:0]. A write is
                        held in a staging register and takes effect with the
-                       next write of any POLICY_HI. A read returns slice 0's
-                       policy bits [31:0].
+                       next write of any POLICY_HI. It keeps its value after a
+                       commit and through a core reset, and is undefined after
+                       power-up. A read returns slice 0's policy bits [31:0].
 0x104 + 8 *r*  R/W     POLICY_HI of region *r*: bits [13:0] are policy bits
                        [45:32]. A write commits the staged POLICY_LO and these
                        bits as region *r*'s policy in all eight slices. A read
                        returns slice 0's policy bits [45:32].
-0x200 + 16 *s* R       Probes accepted by slice *s*
+0x200 + 16 *s* R       Probes taken into slice *s*'s two-entry port, which is
+                       ahead of its 24 walks
 0x204 + 16 *s* R       Probes of slice *s* that found a covering node
 0x208 + 16 *s* R       Miss entries allocated by slice *s* (AXI reads issued)
-0x20C + 16 *s* R       Walk steps started by slice *s*
+0x20C + 16 *s* R       Walk steps started by slice *s*: each node read, and
+                       each step that reads no node (a root's fetch when no
+                       node covers the key, an error answer, a retry after a
+                       wait for a miss entry or a response slot)
 ============== ======= ========================================================
 
 The counters are 32 bits wide, wrap around, ignore writes and are cleared only
@@ -281,12 +287,16 @@ Hit latency
 Same key or same node from several lanes
   Each probe is walked on its own. Walks that need the same line while it is
   being fetched share one AXI read when the line is to be written into the
-  cache; otherwise each walk issues its own read. Every walk gets the same
-  result, and the order of their responses is free.
+  cache; otherwise each walk issues its own read, or may take the line with
+  no AXI read if its slice still keeps it from an earlier read. Every walk
+  gets the same result, and the order of their responses is free.
 
 Same set
   Inserts into one set are done one after the other. A probe to the set sees
-  a node once its tag is written, and never a way that is being replaced.
+  a node once its tag is written, and never a way that is being replaced. An
+  insert takes the set's pseudo-LRU way among the ways that no live miss
+  entry, waiting walk or probe holds, so it can replace a valid node while
+  another way is empty.
 
 Full contexts and full miss queue
   A slice holds 24 walks. When all are in use, its lanes' requests wait; none
@@ -310,26 +320,35 @@ Order after a fill (revision B)
 
 AXI error
   A beat with ``rresp`` of SLVERR or DECERR, or with ``rlast`` low, is an
-  error. Every walk waiting for that line answers with status *error*. The
-  line is not cached.
+  error. Every walk waiting for that line answers with status *error*. A walk
+  that joins the read before its beat reaches the slice answers error too. In
+  revision A the beat can wait in the top while the slice holds an earlier
+  fill. The line is not cached.
 
 Read data of another epoch
-  Read data whose ID does not match an outstanding read of the current epoch
-  is accepted and dropped (see *Core reset*).
+  Read data of a read issued before the last core reset is accepted and
+  dropped (see *Core reset*). Every other beat must answer an outstanding
+  read, as AXI requires.
 
 Tag flush against walks
   A flush, started by writing 1 to bit 0 of the control register, makes every
   slice stop accepting probes, clear all tags, forget the lines kept in its miss
-  queue, and mark lines still being fetched as not to be cached. Walks that were
-  accepted before the flush finish, possibly on nodes read before it, and
-  insert nothing into the cache from then on. Every probe accepted after the
-  control register reads 0 sees only nodes fetched after the flush began.
+  queue, and mark lines still being fetched as not to be cached. Walks that
+  their slice had taken in before the flush began finish, possibly on nodes
+  read before it, and insert nothing into the cache from then on. A probe that
+  is still in the request crossbar or in its slice's port when the flush
+  begins is walked after the flush, like a later probe. Every probe accepted
+  after the control register reads 0 sees only nodes fetched after the flush
+  began.
 
 Policy write against traffic
   A policy write completes on the AHB port after every slice has applied it.
   A probe accepted on a lane after the write completes uses the new policy.
   Walks already in a slice keep the masks they read. A probe accepted during
-  the write may use either policy.
+  the write may use either policy. A probe uses the policy that its slice
+  holds when the probe enters the slice, so a probe accepted before the write
+  can use the new one. A walk inserts under the offset in force when it
+  inserts.
 
 Core reset (``rst_n`` alone)
   All walks in progress are lost: no response is sent for them. The lanes

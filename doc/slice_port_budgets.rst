@@ -33,7 +33,9 @@ same budgets hold for it with room to spare.
 
 The minimum delays are 30 ps on inputs, a top register's fastest
 clock-to-output, and -100 ps on outputs, the shortest wire from the slice's
-north edge to a capturing register in the hub or the channel.
+north edge to a capturing register in the hub or the channel. ``fill_ready``
+gets 0 ps, because the top pads the hold of the ``fill_valid`` to
+``fill_ready`` path on its own wires.
 
 Budgets
 -------
@@ -51,10 +53,12 @@ Ports                                                  Direction  Max     Min
 ``resp_valid``, ``resp_data``                          out        700 ps  -100 ps
 ``miss_valid``, ``miss_line``, ``miss_id``             out        700 ps  -100 ps
 ``cfg_rvalid``, ``cfg_rdata``                          out        700 ps  -100 ps
-``probe_ready``, ``fill_ready``                        out        700 ps  -100 ps
+``probe_ready``                                        out        700 ps  -100 ps
+``fill_ready``                                         out        700 ps  0 ps
 ``scan_in``                                            in         250 ps  30 ps
 ``scan_out``                                           out        250 ps  -100 ps
-All ports, shift mode                                  in, out    4 ns    0 ps
+All inputs, shift mode                                 in         4 ns    30 ps
+All outputs, shift mode                                out        4 ns    0 ps
 =====================================================  =========  ======  =======
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 4 fF.

@@ -188,8 +188,8 @@ compare's one-hot result selects the child's match. The outcome is registered:
 - wait for a resource: no miss entry is free, counting the one that S3
   takes in the same cycle (the child's line and the
   context's next state are written to the row, and the fetch is retried with the
-  range [value, value]), or no response slot is free (the result and status are
-  written to the row).
+  range [value, value], except a root, which keeps [0, 2^32 - 1]), or no
+  response slot is free (the result and status are written to the row).
 
 The context's new state is set at the end of S2, so a context that is ready
 again can be picked in the next cycle. Its row is written by S3 in that same
@@ -954,7 +954,7 @@ layout of that record (run ``trim_2``); before the trim it read 685.0 ps
 mean, 49.8 ps skew and 244.3 to 257.6 ps of lead.
 
 ======================================= ============ ====================
-Figure, at SS unless named             Expected     Measured
+Figure, at SS unless named              Expected     Measured
 ======================================= ============ ====================
 Slice 5's pin                           400 ps       430.0 ps
 Registers, mean insertion delay         640 ps       684.0 ps

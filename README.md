@@ -89,6 +89,7 @@ figure names the run that made it; the sign-off runs are recorded in
 | AHB clock 250 MHz, asynchronous | met | no AHB port | timed, crossings pass (`signoff-make-3`) | no AHB port | timed, crossings pass (`signoff-make-3`) |
 | Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,688 flops (`signoff-make-3`) | 8 chains, 44,620 flops, 2 lockup latches (`signoff-make-3`) | 4 chains, 4,682 flops (`signoff-make-3`) | 8 chains, 44,572 flops (`signoff-make-3`) |
 | Sustained throughput | at least 7,200 million steps/s | 7,200 (`signoff-make-3`) | 7,200 (`signoff-make-3`) | 7,200 (`signoff-make-3`) | 7,200 (`signoff-make-3`) |
+| Contexts per slice | 24 to 48 accepted, 32 planned; miss-heavy throughput scales with the count | 24 | | 24 | |
 | Hit latency, port to port | at most 10 cycles | 10 (`signoff-make-3`) | 10 (`signoff-make-3`) | 10 (`signoff-make-3`) | 10 (`signoff-make-3`) |
 | Static IR drop per rail | 1% slice, 2% top | 0.54% (`signoff-make-3`) | 1.38% (`signoff-make-3`) | 0.54% (`signoff-make-3`) | 1.40% (`signoff-make-3`) |
 | SLVT share of cells | at most 25% | 11.5% (`signoff-make-3`) | 15.4% (`signoff-make-3`) | 18.8% (`signoff-make-3`) | 15.4% (`signoff-make-3`) |
