@@ -17,16 +17,15 @@ Revision B: the first waiter of a fill takes the pick
    input  logic [3:0]                 land_entry,
 -  input  logic [CW-1:0]              land_first,
  
-   // Resources for waiting contexts
-   input  logic                       entry_available,
-@@ -121,15 +122,15 @@
-   // Next state of each context
-   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-     logic own_outcome;
+   // Wake on a kept line in S3
+   input  logic                       kept_wake,
+@@ -140,14 +141,14 @@
+     (* keep *) logic own_outcome;
+     (* keep *) logic wake_complete;
+     (* keep *) logic wake_error;
+-    (* keep *) logic wake_fill;
+     (* keep *) logic wake_kept;
 +    logic own_fill_pick;
-     logic wake_complete;
-     logic wake_error;
--    logic wake_fill;
      logic wake_resource;
  
      assign own_outcome        = outcome_valid & (outcome_context == CW'(c));
@@ -35,9 +34,9 @@ Revision B: the first waiter of a fill takes the pick
      assign wake_error         = wait_line[c] & land & land_err & (entry[c] == land_entry);
 -    assign wake_fill          = wait_line[c] & land & ~land_err & (land_first == CW'(c));
      assign wake_resource      = resource_wake[c];
+     assign wake_kept          = kept_wake & (kept_wake_context == CW'(c));
  
-     always_ff @(posedge clk) begin
-@@ -146,13 +147,17 @@
+@@ -165,13 +166,17 @@
            ready[c] <= 1'b0;
            busy[c]  <= 1'b1;
          end
@@ -47,25 +46,25 @@ Revision B: the first waiter of a fill takes the pick
 +        end
          if (own_outcome) begin
            busy[c]          <= 1'b0;
-           ready[c]         <= outcome == OUTCOME_READY;
-           wait_line[c]     <= outcome == OUTCOME_MERGE | outcome == OUTCOME_ALLOCATE;
-           wait_resource[c] <= outcome == OUTCOME_WAIT_LINE | outcome == OUTCOME_WAIT_RESP;
+           ready[c]         <= outcome_ready;
+           wait_line[c]     <= outcome_line;
+           wait_resource[c] <= outcome_resource;
          end
--        if (wake_complete | wake_error | wake_fill) begin
-+        if (wake_complete | wake_error) begin
+-        if (wake_complete | wake_error | wake_fill | wake_kept) begin
++        if (wake_complete | wake_error | wake_kept) begin
            wait_line[c] <= 1'b0;
            ready[c]     <= 1'b1;
          end
-@@ -170,7 +175,7 @@
+@@ -189,7 +194,7 @@
      logic [7:0] slot_q;
      logic [2:0] source_q;
  
--    assign fields_load = own_outcome | wake_complete | wake_error | wake_fill;
-+    assign fields_load = own_outcome | wake_complete | wake_error;
+-    assign fields_load = own_outcome | wake_complete | wake_error | wake_fill | wake_kept;
++    assign fields_load = own_outcome | wake_complete | wake_error | wake_kept;
  
      ixc_icg u_gate (
        .clk       (clk),
-@@ -191,10 +196,8 @@
+@@ -213,10 +218,8 @@
        end else if (wake_complete) begin
          source_q <= SOURCE_SLOT;
          slot_q   <= complete_slot;
@@ -77,12 +76,12 @@ Revision B: the first waiter of a fill takes the pick
        end
      end
  
-@@ -202,7 +205,7 @@
+@@ -224,7 +227,7 @@
      assign slot[c]   = slot_q;
      assign source[c] = source_q;
  
--    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome == OUTCOME_READY) | wake_complete | wake_error | wake_fill | wake_resource;
-+    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome == OUTCOME_READY) | wake_complete | wake_error | wake_resource;
+-    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome_ready) | wake_complete | wake_error | wake_fill | wake_kept | wake_resource;
++    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome_ready) | wake_complete | wake_error | wake_kept | wake_resource;
    end
  
    assign newly_ready = ready_next & ~(ready & ~picked);
@@ -153,7 +152,7 @@ Revision B: the first waiter of a fill takes the pick
    );
 --- a/rtl/slice/ixc_miss_queue.sv
 +++ b/rtl/slice/ixc_miss_queue.sv
-@@ -45,13 +45,12 @@
+@@ -50,13 +50,12 @@
    input  logic [3:0]                fill_id,
    input  logic                      fill_err,
    output logic                      land,
@@ -168,7 +167,7 @@ Revision B: the first waiter of a fill takes the pick
  
    // First waiter's step on the fill
    input  logic                      fill_step,
-@@ -178,9 +177,9 @@
+@@ -188,9 +187,9 @@
  
    // Landing of a fill on a pending entry
    assign land          = fill_valid & (state[fill_id] == ENTRY_PENDING);
@@ -179,7 +178,7 @@ Revision B: the first waiter of a fill takes the pick
  
    // Check that every fill answers a read of this slice that is outstanding
    always_ff @(posedge clk) begin
-@@ -189,8 +188,9 @@
+@@ -199,8 +198,9 @@
      end
    end
  
@@ -191,7 +190,7 @@ Revision B: the first waiter of a fill takes the pick
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        landed <= 1'b0;
-@@ -202,7 +202,6 @@
+@@ -212,7 +212,6 @@
    always_ff @(posedge clk) begin
      landed_err   <= fill_err;
      landed_entry <= fill_id;
@@ -201,7 +200,7 @@ Revision B: the first waiter of a fill takes the pick
    // Pick the next read for the miss port
 --- a/rtl/slice/ixc_slice.sv
 +++ b/rtl/slice/ixc_slice.sv
-@@ -161,17 +161,15 @@
+@@ -169,17 +169,15 @@
    logic                     alloc_head;
    logic [CW-1:0]            alloc_waiter;
    logic                     land;
@@ -221,7 +220,7 @@ Revision B: the first waiter of a fill takes the pick
    logic [511:0]             fill_line;
    logic [3:0]               fill_entry;
    logic                     fill_has_slot;
-@@ -299,6 +297,11 @@
+@@ -307,6 +305,11 @@
      .range_hit         (count_range_hit)
    );
  
@@ -233,7 +232,7 @@ Revision B: the first waiter of a fill takes the pick
    ixc_ctx_state #(
      .CONTEXTS (CONTEXTS)
    ) u_contexts (
-@@ -308,6 +311,8 @@
+@@ -316,6 +319,8 @@
      .alloc           (context_alloc),
      .alloc_context   (context_alloc_index),
      .picked          (pick_taken),
@@ -242,15 +241,15 @@ Revision B: the first waiter of a fill takes the pick
      .outcome_valid   (outcome_valid),
      .outcome_context (outcome_context),
      .outcome         (outcome),
-@@ -319,7 +324,6 @@
+@@ -327,7 +332,6 @@
      .land            (landed),
      .land_err        (landed_err),
      .land_entry      (landed_entry),
 -    .land_first      (landed_first),
-     .entry_available (target_valid),
-     .resp_available  (resp_available),
-     .ready           (ready),
-@@ -383,12 +387,13 @@
+     .kept_wake         (kept_wake),
+     .kept_wake_context (kept_wake_context),
+     .kept_wake_slot    (kept_wake_slot),
+@@ -397,12 +401,13 @@
      .first_slot        (first_slot),
      .first_row         (first_row),
      .first_take        (first_take),
@@ -266,7 +265,7 @@ Revision B: the first waiter of a fill takes the pick
      .fill_step         (fill_step),
      .fill_step_kind    (fill_step_kind),
      .complete          (complete),
-@@ -475,13 +480,12 @@
+@@ -502,13 +507,12 @@
      .fill_id         (fill_id),
      .fill_err        (fill_err),
      .land            (land),
@@ -281,7 +280,7 @@ Revision B: the first waiter of a fill takes the pick
      .fill_step       (fill_step),
      .fill_step_entry (fill_entry),
      .fill_step_kind  (fill_step_kind),
-@@ -509,12 +513,9 @@
+@@ -536,12 +540,9 @@
      .fill_data     (fill_data),
      .fill_ready    (fill_ready),
      .land          (land),
@@ -296,7 +295,7 @@ Revision B: the first waiter of a fill takes the pick
      .has_slot      (fill_has_slot),
 --- a/rtl/slice/ixc_step.sv
 +++ b/rtl/slice/ixc_step.sv
-@@ -26,13 +26,16 @@
+@@ -31,13 +31,16 @@
    input  logic [ROW_W-1:0]           first_row,
    output logic                       first_take,
  
@@ -315,9 +314,9 @@ Revision B: the first waiter of a fill takes the pick
    output logic                       fill_step,
    output logic                       fill_step_kind,
    output logic                       complete,
-@@ -180,12 +183,14 @@
-   logic                  s3_full;
-   logic [31:0]           s3_value;
+@@ -206,12 +209,14 @@
+   logic                  same_tag;
+   logic                  kept_take;
  
 -  // S1: oldest ready context, else the head of P3; none while S2 writes a slot
 -  assign take_context = pick_valid & ~s2_write;
@@ -335,7 +334,7 @@ Revision B: the first waiter of a fill takes the pick
  
    always_comb begin
      picked_source = '0;
-@@ -198,7 +203,7 @@
+@@ -224,7 +229,7 @@
      end
    end
  
@@ -344,7 +343,7 @@ Revision B: the first waiter of a fill takes the pick
    assign s1_slot   = any_ready ? picked_slot : first_slot;
  
    // S2 of a fill step writes the line into its slot
-@@ -206,9 +211,8 @@
+@@ -232,9 +237,8 @@
    assign node_enable = s2_write | any_ready | first_valid;
    assign node_slot   = s2_write ? fill_slot : s1_slot;
  
@@ -354,9 +353,26 @@ Revision B: the first waiter of a fill takes the pick
 +  assign row_read         = take_context | fill_pick;
 +  assign row_read_context = fill_pick ? fill_pick_context : pick_index;
  
+   // Mark every context at a flush, so that a walk taken in before it inserts
+   // nothing more. A context allocated in the flush's first cycle has read the
+@@ -253,7 +257,15 @@
+     end
+   end
+ 
+-  assign s1_no_insert = take_context ? |(picked & no_insert) : no_insert[first_context];
++  always_comb begin
++    if (fill_pick) begin
++      s1_no_insert = no_insert[fill_pick_context];
++    end else if (take_context) begin
++      s1_no_insert = |(picked & no_insert);
++    end else begin
++      s1_no_insert = no_insert[first_context];
++    end
++  end
+ 
    // Take the row from S3 when S3 writes the picked context
    assign bypass = take_context & s3_row_write & (s3_context == pick_index);
-@@ -218,17 +222,17 @@
+@@ -263,17 +275,17 @@
        s2_valid <= 1'b0;
        s2_write <= 1'b0;
      end else begin
@@ -375,10 +391,10 @@ Revision B: the first waiter of a fill takes the pick
      s2_alternate_row <= take_first ? first_row : s3_row;
 -    s2_fill          <= s1_source == SOURCE_FILL;
 +    s2_fill          <= fill_pick;
+     s2_no_insert     <= s1_no_insert | flush_start;
    end
  
-   // S2: row and node
-@@ -365,9 +369,8 @@
+@@ -420,9 +432,8 @@
    assign outcome_entry   = (next_outcome == OUTCOME_ALLOCATE) ? target : merge_entry;
    assign resp_reserve    = s2_valid & finish & resp_available;
  

@@ -9,7 +9,7 @@
  
      root = narrow_tree(6'h2A, SLICE, 100, 2);
      write_policy(13, make_policy(root, 1'b0, 3'd0, 8'hFF, 8'h00));
-@@ -3259,6 +3261,21 @@
+@@ -3571,6 +3573,21 @@
               resource_wakes.size(), line);
    endfunction
  
@@ -31,7 +31,7 @@
    // Run
  
    initial begin
-@@ -3332,6 +3349,11 @@
+@@ -3647,6 +3664,11 @@
        "placement": test_placement();
        "power_up": test_power_up();
        "register_map": test_register_map();
@@ -43,7 +43,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
-@@ -3342,6 +3364,11 @@
+@@ -3657,6 +3679,11 @@
      $display("[%0t] AXI: %0d and %0d reads from before a core reset returned, RREADY low on a waiting beat %0d and %0d cycles",
               $realtime, u_axi0.old_reads_dropped, u_axi1.old_reads_dropped, u_axi0.rready_low_cycles,
               u_axi1.rready_low_cycles);

@@ -24,10 +24,10 @@ value = "cells_moved + cells_removed"
 max = 300
 
 # Revision B's RTL removes six registers (u_fill.held, u_misses.landed_first[4:0])
-# and adds none, against revision A's 4,688
+# and adds none, against revision A's 4,726
 [[goal]]
 figure = "registers_removed"
-value = "4688 - registers"
+value = "4726 - registers"
 min = 6
 max = 6
 

@@ -1668,6 +1668,9 @@ module homam_ixc_tb;
     settle();
     policy_write_stream();
     check_counters();
+
+    // Walks in flight when a flush begins
+    test_flush_walks();
   endtask
 
   // Four ways of one set
@@ -1785,6 +1788,312 @@ module homam_ixc_tb;
       settle();
     end
     set_axi(12, 40, 100, 0);
+    check_counters();
+
+    // Two inserts into one set in close cycles
+    test_set_inserts();
+  endtask
+
+  // Walks across a flush, inserts into one set, lines kept in the miss queue
+
+  // Root split at multiples of 2000_0000 over eight leaves, each key in the leaf of its bits [31:29]
+  function automatic bit [25:0] eighths_tree(bit [31:0] keys[$], bit [31:0] values[$], output bit [25:0] leaves[8]);
+    bit [63:0] entries[$];
+    bit [25:0] root;
+    node_t node;
+
+    for (int j = 0; j < 8; j++)
+      leaves[j] = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd7;
+    for (int j = 1; j < 8; j++)
+      node.keys[j - 1] = 32'h2000_0000 * j;
+    for (int j = 0; j < 8; j++)
+      node.pointers[j] = builder.pointer_to(leaves[j]);
+    builder.put(root, node, 0);
+
+    for (int j = 0; j < 8; j++) begin
+      entries.delete();
+      foreach (keys[i])
+        if (int'(keys[i][31:29]) == j)
+          entries.push_back({keys[i], values[i]});
+      entries.sort();
+      node = builder.empty_node(1'b0, 1'b1);
+      node.count = 3'(entries.size());
+      foreach (entries[n]) begin
+        node.keys[n] = entries[n][63:32];
+        node.pointers[n] = entries[n][31:0];
+      end
+      builder.put(leaves[j], node, 1);
+    end
+    return root;
+  endfunction
+
+  task automatic read_hits(int slice, output bit [31:0] hits);
+    ahb_read(REG_COUNTERS + 12'(16 * slice + 4), hits);
+  endtask
+
+  // Send one probe alone, and check its resume level and the slice's count of probes that found a covering node
+  task automatic send_counted(string what, int lane, bit [31:0] key, bit [4:0] region, int exact_resume,
+                              int hits_expected);
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    read_hits(slice_of(key), hits_before);
+    send_wait(lane, key, region, exact_resume);
+    read_hits(slice_of(key), hits_after);
+    $display("[%0t] %s: key %08h of region %0d answered %s at level %0d, hit counter of slice %0d up %0d", $realtime,
+             what, key, region, status_name(scoreboard.last_status[lane]), scoreboard.last_resume[lane], slice_of(key),
+             hits_after - hits_before);
+    if (scoreboard.last_resume[lane] != exact_resume)
+      fail($sformatf("%s: key %08h of region %0d resumed at level %0d, expected %0d", what, key, region,
+                     scoreboard.last_resume[lane], exact_resume));
+    if (hits_after - hits_before != 32'(hits_expected))
+      fail($sformatf("%s: key %08h of region %0d moved the hit counter of slice %0d by %0d, expected %0d", what, key,
+                     region, slice_of(key), hits_after - hits_before, hits_expected));
+  endtask
+
+  task automatic test_flush_walks();
+    localparam int SLICE = 1;
+    localparam bit [4:0] REGION = 5'd5;
+    localparam bit [4:0] DEEP_REGION = 5'd6;
+    bit [25:0] root;
+    bit [25:0] low_leaf;
+    bit [25:0] high_leaf;
+    bit [25:0] new_leaf;
+    bit [31:0] key;
+    bit [31:0] other_key;
+    node_t node;
+    policy_t policy;
+    walk_t walk;
+    int set;
+    int reads_before;
+
+    $display("[%0t] flush_walks: a root beat held across a flush of a changed index", $realtime);
+    set = $urandom_range(0, 63);
+    key = tree_key(SLICE, set, REGION, 3'd7);
+    key[31:28] = 4'($urandom_range(1, 3));
+    other_key = tree_key(SLICE, set, REGION, 3'd7);
+    other_key[31:30] = 2'b01;
+
+    // Build a root split at 8000_0000, with the first key in the low leaf
+    low_leaf = memory.allocate();
+    high_leaf = memory.allocate();
+    new_leaf = memory.allocate();
+    root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b1);
+    node.count = 3'd1;
+    node.keys[0] = key;
+    node.pointers[0] = 32'h111;
+    builder.put(low_leaf, node, 1);
+    node.keys[0] = 32'h8000_0000 | $urandom();
+    node.pointers[0] = 32'h222;
+    builder.put(high_leaf, node, 1);
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd1;
+    node.keys[0] = 32'h8000_0000;
+    node.pointers[0] = builder.pointer_to(low_leaf);
+    node.pointers[1] = builder.pointer_to(high_leaf);
+    builder.put(root, node, 0);
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'h02, 8'h00));
+    flush();
+
+    // Hold every beat, so that the root's read stays in flight
+    u_axi0.withhold = 1'b1;
+    u_axi1.withhold = 1'b1;
+    u_lanes.send(0, key, REGION);
+    while (reads_of(root) == 0)
+      @(posedge clk);
+    $display("[%0t] flush_walks: root of key %08h read, beat held", $realtime, key);
+
+    // Move the split to 4000_0000 over a new leaf with the second key, and change the first key's value
+    node = builder.empty_node(1'b0, 1'b1);
+    node.count = 3'd1;
+    node.keys[0] = other_key;
+    node.pointers[0] = 32'h333;
+    builder.put(new_leaf, node, 1);
+    node.keys[0] = key;
+    node.pointers[0] = 32'h444;
+    memory.change(low_leaf, encode_node(node, 3'd1, 24'h0));
+    node = builder.empty_node(1'b0, 1'b0);
+    node.count = 3'd1;
+    node.keys[0] = 32'h4000_0000;
+    node.pointers[0] = builder.pointer_to(low_leaf);
+    node.pointers[1] = builder.pointer_to(new_leaf);
+    memory.change(root, encode_node(node, 3'd0, 24'h0));
+    scoreboard.open_old_view();
+    flush();
+
+    // Return the old root after the flush
+    $display("[%0t] flush_walks: flush done, beat released", $realtime);
+    u_axi0.withhold = 1'b0;
+    u_axi1.withhold = 1'b0;
+    settle();
+    memory.forget_old();
+    $display("[%0t] flush_walks: key %08h answered %s at level %0d", $realtime, key,
+             status_name(scoreboard.last_status[0]), scoreboard.last_resume[0]);
+
+    // Probe the second key, which lies in the low leaf's old range but now leads to the new leaf
+    send_wait(1, other_key, REGION, 0);
+    $display("[%0t] flush_walks: key %08h answered %s at level %0d", $realtime, other_key,
+             status_name(scoreboard.last_status[1]), scoreboard.last_resume[1]);
+    if (scoreboard.last_status[1] != STATUS_FOUND || scoreboard.last_resume[1] != 0)
+      fail($sformatf("flush_walks: key %08h answered %s at level %0d, expected found 00000333 at level 0",
+                     other_key, status_name(scoreboard.last_status[1]), scoreboard.last_resume[1]));
+
+    // Flush while a four-level walk has reads in flight, then probe its key again
+    set_axi(40, 40, 100, 0);
+    root = random_tree(4, 60, 3, 3);
+    policy = make_policy(root, 1'b0, 3'd7, 8'hFF, 8'h00);
+    write_policy(DEEP_REGION, policy);
+    for (int round = 0; round < 2; round++) begin
+      flush();
+      key = builder.keys[$urandom_range(0, builder.keys.size() - 1)];
+      walk = model.walk(policy, key, 1'b0, 7);
+      $display("[%0t] flush_walks: four-level walk of key %08h, flush at its read of level %0d", $realtime, key,
+               round);
+      reads_before = reads_of(walk.path[round].line);
+      u_lanes.send(2, key, DEEP_REGION);
+      while (reads_of(walk.path[round].line) == reads_before)
+        @(posedge clk);
+      flush();
+      settle();
+      send_wait(3, key, DEEP_REGION, 0);
+      $display("[%0t] flush_walks: key %08h probed again resumed at level %0d", $realtime, key,
+               scoreboard.last_resume[3]);
+      if (scoreboard.last_resume[3] != 0)
+        fail($sformatf("flush_walks: key %08h resumed at level %0d after a flush during its walk, expected 0",
+                       key, scoreboard.last_resume[3]));
+    end
+    set_axi(12, 40, 100, 0);
+    check_counters();
+  endtask
+
+  task automatic test_set_inserts();
+    localparam bit [4:0] REGION = 5'd7;
+    localparam int ROUNDS = 4;
+    bit [25:0] root;
+    bit [25:0] leaves[8];
+    bit [31:0] keys[$];
+    bit [31:0] values[$];
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    string what;
+    int slice;
+    int set;
+    int reads_before;
+
+    // Reads return 8 cycles after their address, so that both leaves land close together
+    set_axi(8, 8, 100, 0);
+    for (int round = 0; round < ROUNDS; round++) begin
+      // Use a set that no earlier round touched, so that its replacement state is still the one after reset
+      slice = round < 2 ? 2 : 5;
+      set = 9 + 13 * round;
+      keys.delete();
+      values.delete();
+      for (int n = 0; n < 4; n++) begin
+        keys.push_back(tree_key(slice, set, REGION, 3'd7));
+        keys[n][31:29] = n == 0 ? 3'd7 : 3'(n - 1);
+        values.push_back($urandom());
+      end
+      root = eighths_tree(keys, values, leaves);
+      $display("[%0t] set_inserts: round %0d, slice %0d set %0d, two leaves %s", $realtime, round, slice, set,
+               round % 2 == 0 ? "sent in one cycle on lanes 0 and 1" : "sent back to back on lane 0");
+
+      // Cache the root alone
+      write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'h01, 8'h00));
+      flush();
+      send_wait(0, keys[0], REGION, 0);
+
+      // Insert leaves 0 and 1 from the cached root, two walks a cycle apart
+      write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'h02, 8'h00));
+      read_hits(slice, hits_before);
+      u_lanes.send(0, keys[1], REGION, 0);
+      u_lanes.send(round % 2 == 0 ? 1 : 0, keys[2], REGION, 0);
+      settle();
+      read_hits(slice, hits_after);
+      if (hits_after - hits_before != 2)
+        fail($sformatf("set_inserts: round %0d, %0d of two walks resumed at the cached root", round,
+                       hits_after - hits_before));
+
+      // Check that the set holds the root and both leaves
+      write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'h00, 8'h00));
+      reads_before = reads_of(root);
+      what = $sformatf("set_inserts: round %0d", round);
+      send_counted(what, 0, keys[1], REGION, 1, 1);
+      send_counted(what, 0, keys[2], REGION, 1, 1);
+      send_counted(what, 0, keys[3], REGION, 0, 1);
+      if (reads_of(root) != reads_before)
+        fail($sformatf("set_inserts: round %0d, the root was read again from memory after two inserts into its set",
+                       round));
+    end
+    set_axi(12, 40, 100, 0);
+    check_counters();
+  endtask
+
+  task automatic test_kept_line();
+    localparam int SLICE = 4;
+    localparam bit [4:0] ROOT_REGION = 5'd10;
+    localparam bit [4:0] RANGE_REGION = 5'd11;
+    localparam bit [4:0] FIRST_REGION = 5'd12;
+    localparam bit [4:0] SHARING_REGION = 5'd13;
+    localparam bit [31:0] LOW_KEY = 32'hE074_C37C;
+    localparam bit [31:0] HIGH_KEY = 32'hFA6A_77FC;
+    bit [25:0] root;
+    bit [25:0] leaves[8];
+    bit [31:0] keys[$];
+    bit [31:0] values[$];
+    bit [31:0] key;
+    policy_t policy;
+    int first_set;
+    int second_set;
+
+    // Keep the root in the miss queue, then take it from a walk of another set
+    first_set = $urandom_range(0, 63);
+    second_set = (first_set + $urandom_range(1, 63)) % 64;
+    keys.delete();
+    for (int n = 0; n < 3; n++) begin
+      keys.push_back(tree_key(SLICE, n == 0 ? first_set : second_set, ROOT_REGION, 3'd7));
+      keys[n][31:29] = 3'(2 * n + 1);
+      values.push_back($urandom());
+    end
+    root = eighths_tree(keys, values, leaves);
+    $display("[%0t] kept_line: root kept from slice %0d set %0d, taken by a walk of set %0d", $realtime, SLICE,
+             first_set, second_set);
+    write_policy(ROOT_REGION, make_policy(root, 1'b0, 3'd7, 8'h01, 8'h00));
+    flush();
+    send_counted("kept_line: root", 0, keys[0], ROOT_REGION, 0, 0);
+    send_counted("kept_line: root", 1, keys[1], ROOT_REGION, 0, 0);
+    $display("[%0t] kept_line: root read %0d times", $realtime, reads_of(root));
+    send_counted("kept_line: root", 2, keys[2], ROOT_REGION, 0, 1);
+
+    // Cache leaf 7 up to the lower key, then take its kept line for the higher key
+    $display("[%0t] kept_line: last leaf cached as [e0000000, %08h], taken for %08h, slice %0d set %0d", $realtime,
+             LOW_KEY, HIGH_KEY, slice_of(HIGH_KEY), set_of(HIGH_KEY, 3'd7, RANGE_REGION));
+    keys = {LOW_KEY, HIGH_KEY};
+    values = {$urandom(), $urandom()};
+    root = eighths_tree(keys, values, leaves);
+    write_policy(RANGE_REGION, make_policy(root, 1'b0, 3'd7, 8'h02, 8'h00));
+    flush();
+    send_counted("kept_line: range", 0, LOW_KEY, RANGE_REGION, 0, 0);
+    send_counted("kept_line: range", 1, LOW_KEY, RANGE_REGION, 1, 1);
+    send_counted("kept_line: range", 2, HIGH_KEY, RANGE_REGION, 0, 0);
+    send_counted("kept_line: range", 3, HIGH_KEY, RANGE_REGION, 1, 1);
+
+    // Share one index between two regions, the second taking the leaf that the first keeps
+    key = tree_key(SLICE, $urandom_range(0, 63), FIRST_REGION, 3'd7);
+    $display("[%0t] kept_line: regions %0d and %0d share one index, key %08h", $realtime, FIRST_REGION,
+             SHARING_REGION, key);
+    keys = {key};
+    values = {$urandom()};
+    root = eighths_tree(keys, values, leaves);
+    policy = make_policy(root, 1'b0, 3'd7, 8'h02, 8'h00);
+    write_policy(FIRST_REGION, policy);
+    write_policy(SHARING_REGION, policy);
+    flush();
+    send_counted("kept_line: shared index", 0, key, FIRST_REGION, 0, 0);
+    send_counted("kept_line: shared index", 1, key, SHARING_REGION, 0, 0);
+    send_counted("kept_line: shared index", 2, key, SHARING_REGION, 1, 1);
     check_counters();
   endtask
 
@@ -3024,6 +3333,9 @@ module homam_ixc_tb;
       placement_chain_entries();
     end
     check_counters();
+
+    // Inserts after a walk takes a kept line
+    test_kept_line();
   endtask
 
   // Power-up from an arbitrary state
@@ -3325,6 +3637,9 @@ module homam_ixc_tb;
       "full": test_full();
       "flush": test_flush();
       "sets": test_sets();
+      "flush_walks": test_flush_walks();
+      "set_inserts": test_set_inserts();
+      "kept_line": test_kept_line();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "backpressure": test_backpressure();

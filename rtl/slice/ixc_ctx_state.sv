@@ -35,6 +35,11 @@ module ixc_ctx_state
   input  logic [3:0]                 land_entry,
   input  logic [CW-1:0]              land_first,
 
+  // Wake on a kept line in S3
+  input  logic                       kept_wake,
+  input  logic [CW-1:0]              kept_wake_context,
+  input  logic [7:0]                 kept_wake_slot,
+
   // Resources for waiting contexts
   input  logic                       entry_available,
   input  logic                       resp_available,
@@ -118,12 +123,25 @@ module ixc_ctx_state
     end
   end
 
+  // Outcome classes, shared by the contexts
+  // These nets and each context's outcome and wake terms are kept apart in
+  // synthesis, so that an ECO of the context state finds them in the routed
+  // netlist and changes a context's next state with a few gates.
+  (* keep *) logic outcome_ready;
+  (* keep *) logic outcome_line;
+  (* keep *) logic outcome_resource;
+
+  assign outcome_ready    = outcome == OUTCOME_READY;
+  assign outcome_line     = outcome == OUTCOME_MERGE | outcome == OUTCOME_ALLOCATE;
+  assign outcome_resource = outcome == OUTCOME_WAIT_LINE | outcome == OUTCOME_WAIT_RESP;
+
   // Next state of each context
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    logic own_outcome;
-    logic wake_complete;
-    logic wake_error;
-    logic wake_fill;
+    (* keep *) logic own_outcome;
+    (* keep *) logic wake_complete;
+    (* keep *) logic wake_error;
+    (* keep *) logic wake_fill;
+    (* keep *) logic wake_kept;
     logic wake_resource;
 
     assign own_outcome        = outcome_valid & (outcome_context == CW'(c));
@@ -131,6 +149,7 @@ module ixc_ctx_state
     assign wake_error         = wait_line[c] & land & land_err & (entry[c] == land_entry);
     assign wake_fill          = wait_line[c] & land & ~land_err & (land_first == CW'(c));
     assign wake_resource      = resource_wake[c];
+    assign wake_kept          = kept_wake & (kept_wake_context == CW'(c));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -148,11 +167,11 @@ module ixc_ctx_state
         end
         if (own_outcome) begin
           busy[c]          <= 1'b0;
-          ready[c]         <= outcome == OUTCOME_READY;
-          wait_line[c]     <= outcome == OUTCOME_MERGE | outcome == OUTCOME_ALLOCATE;
-          wait_resource[c] <= outcome == OUTCOME_WAIT_LINE | outcome == OUTCOME_WAIT_RESP;
+          ready[c]         <= outcome_ready;
+          wait_line[c]     <= outcome_line;
+          wait_resource[c] <= outcome_resource;
         end
-        if (wake_complete | wake_error | wake_fill) begin
+        if (wake_complete | wake_error | wake_fill | wake_kept) begin
           wait_line[c] <= 1'b0;
           ready[c]     <= 1'b1;
         end
@@ -170,7 +189,7 @@ module ixc_ctx_state
     logic [7:0] slot_q;
     logic [2:0] source_q;
 
-    assign fields_load = own_outcome | wake_complete | wake_error | wake_fill;
+    assign fields_load = own_outcome | wake_complete | wake_error | wake_fill | wake_kept;
 
     ixc_icg u_gate (
       .clk       (clk),
@@ -188,6 +207,9 @@ module ixc_ctx_state
           OUTCOME_WAIT_RESP: source_q <= SOURCE_ANSWER;
           default:           source_q <= SOURCE_SLOT;
         endcase
+      end else if (wake_kept) begin
+        source_q <= SOURCE_SLOT;
+        slot_q   <= kept_wake_slot;
       end else if (wake_complete) begin
         source_q <= SOURCE_SLOT;
         slot_q   <= complete_slot;
@@ -202,7 +224,7 @@ module ixc_ctx_state
     assign slot[c]   = slot_q;
     assign source[c] = source_q;
 
-    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome == OUTCOME_READY) | wake_complete | wake_error | wake_fill | wake_resource;
+    assign ready_next[c] = (ready[c] & ~picked[c]) | (own_outcome & outcome_ready) | wake_complete | wake_error | wake_fill | wake_kept | wake_resource;
   end
 
   assign newly_ready = ready_next & ~(ready & ~picked);

@@ -33,6 +33,11 @@ module ixc_miss_queue
   output logic [ENTRIES-1:0]        merge_match,
   output logic [ENTRIES-1:0][25:0]  lines,
   output logic [ENTRIES-1:0][7:0]   slots,
+  output logic [ENTRIES-1:0][4:0]   regions,
+  output logic [ENTRIES-1:0][2:0]   levels,
+  output logic [ENTRIES-1:0]        heads,
+  output logic [ENTRIES-1:0][31:0]  los,
+  output logic [ENTRIES-1:0][31:0]  his,
 
   // Ways held by live entries
   input  logic [5:0]                probe_set,
@@ -129,6 +134,11 @@ module ixc_miss_queue
     assign displaced[e]   = alloc & alloc_has_slot & is_kept[e] & (slot[e] == alloc_slot);
     assign lines[e]       = line[e];
     assign slots[e]       = slot[e];
+    assign regions[e]     = region[e];
+    assign levels[e]      = level[e];
+    assign heads[e]       = head[e];
+    assign los[e]         = lo[e];
+    assign his[e]         = hi[e];
 
     // A kept entry whose slot S3 takes as its victim this cycle is not matched
     assign ready_match[e] = matchable[e] & (is_tagwrite[e] | is_kept[e]) & ~displaced[e];
@@ -293,9 +303,10 @@ module ixc_miss_queue
         insert[e]    <= 1'b0;
         error[e]     <= 1'b0;
       end else if (allocated[e]) begin
+        // An allocation in the flush's first cycle comes from a walk taken in before it
         state[e]     <= ENTRY_ISSUE;
-        matchable[e] <= alloc_has_slot & alloc_insert;
-        insert[e]    <= alloc_insert;
+        matchable[e] <= alloc_has_slot & alloc_insert & ~flush_start;
+        insert[e]    <= alloc_insert & ~flush_start;
         error[e]     <= 1'b0;
       end else begin
         if (flush_start) begin

@@ -82,7 +82,7 @@ module ixc_slice
   logic         probe_touch;
   logic [5:0]   probe_touch_set;
   logic [1:0]   probe_touch_way;
-  logic [1:0]   victim_way_lru;
+  logic [2:0]   victim_lru;
 
   // Probe path
   logic [5:0]          reserved_set;
@@ -143,6 +143,14 @@ module ixc_slice
   // Miss queue and fill
   logic [ENTRIES-1:0][25:0] entry_lines;
   logic [ENTRIES-1:0][7:0]  entry_slots;
+  logic [ENTRIES-1:0][4:0]  entry_regions;
+  logic [ENTRIES-1:0][2:0]  entry_levels;
+  logic [ENTRIES-1:0]       entry_heads;
+  logic [ENTRIES-1:0][31:0] entry_los;
+  logic [ENTRIES-1:0][31:0] entry_his;
+  logic                     kept_wake;
+  logic [CW-1:0]            kept_wake_context;
+  logic [7:0]               kept_wake_slot;
   logic [ENTRIES-1:0]       ready_match;
   logic [ENTRIES-1:0]       merge_match;
   logic                     target_valid;
@@ -247,7 +255,7 @@ module ixc_slice
     .insert_touch_set (alloc_slot[7:2]),
     .insert_touch_way (alloc_slot[1:0]),
     .victim_set       (step_set),
-    .victim_way       (victim_way_lru)
+    .victim_bits      (victim_lru)
   );
 
   ixc_probe_path #(
@@ -320,6 +328,9 @@ module ixc_slice
     .land_err        (landed_err),
     .land_entry      (landed_entry),
     .land_first      (landed_first),
+    .kept_wake         (kept_wake),
+    .kept_wake_context (kept_wake_context),
+    .kept_wake_slot    (kept_wake_slot),
     .entry_available (target_valid),
     .resp_available  (resp_available),
     .ready           (ready),
@@ -368,8 +379,11 @@ module ixc_slice
   ixc_step #(
     .CONTEXTS (CONTEXTS)
   ) u_step (
-    .clk               (clk),
-    .rst_n             (rst_n),
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .flush_start         (flush_start),
+    .context_alloc       (context_alloc),
+    .context_alloc_index (context_alloc_index),
     .any_ready         (any_ready),
     .pick_valid        (pick_valid),
     .picked            (picked),
@@ -408,6 +422,11 @@ module ixc_slice
     .step_offset       (step_offset),
     .entry_lines       (entry_lines),
     .entry_slots       (entry_slots),
+    .entry_regions     (entry_regions),
+    .entry_levels      (entry_levels),
+    .entry_heads       (entry_heads),
+    .entry_los         (entry_los),
+    .entry_his         (entry_his),
     .ready_match       (ready_match),
     .merge_match       (merge_match),
     .target_valid      (target_valid),
@@ -430,12 +449,15 @@ module ixc_slice
     .first_named       (first_named),
     .probe_hit         (probe_stage_hit),
     .probe_slot        (probe_stage_slot),
-    .victim_way_lru    (victim_way_lru),
+    .victim_lru        (victim_lru),
     .outcome_valid     (outcome_valid),
     .outcome_context   (outcome_context),
     .outcome           (outcome),
     .outcome_slot      (outcome_slot),
     .outcome_entry     (outcome_entry),
+    .kept_wake         (kept_wake),
+    .kept_wake_context (kept_wake_context),
+    .kept_wake_slot    (kept_wake_slot),
     .resp_available    (resp_available),
     .resp_reserve      (resp_reserve),
     .resp_push         (resp_push),
@@ -467,6 +489,11 @@ module ixc_slice
     .merge_match     (merge_match),
     .lines           (entry_lines),
     .slots           (entry_slots),
+    .regions         (entry_regions),
+    .levels          (entry_levels),
+    .heads           (entry_heads),
+    .los             (entry_los),
+    .his             (entry_his),
     .probe_set       (reserved_set),
     .probe_reserved  (probe_reserved),
     .step_set        (step_set),

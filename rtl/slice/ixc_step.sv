@@ -9,6 +9,11 @@ module ixc_step
   input  logic                       clk,
   input  logic                       rst_n,
 
+  // Flush and context allocation in P1
+  input  logic                       flush_start,
+  input  logic                       context_alloc,
+  input  logic [CW-1:0]              context_alloc_index,
+
   // Pick of the oldest ready context
   input  logic                       any_ready,
   input  logic                       pick_valid,
@@ -60,6 +65,11 @@ module ixc_step
   // Miss queue
   input  logic [ENTRIES-1:0][25:0]   entry_lines,
   input  logic [ENTRIES-1:0][7:0]    entry_slots,
+  input  logic [ENTRIES-1:0][4:0]    entry_regions,
+  input  logic [ENTRIES-1:0][2:0]    entry_levels,
+  input  logic [ENTRIES-1:0]         entry_heads,
+  input  logic [ENTRIES-1:0][31:0]   entry_los,
+  input  logic [ENTRIES-1:0][31:0]   entry_his,
   input  logic [ENTRIES-1:0]         ready_match,
   input  logic [ENTRIES-1:0]         merge_match,
   input  logic                       target_valid,
@@ -84,7 +94,7 @@ module ixc_step
   input  logic [3:0]                 first_named,
   input  logic                       probe_hit,
   input  logic [7:0]                 probe_slot,
-  input  logic [1:0]                 victim_way_lru,
+  input  logic [2:0]                 victim_lru,
 
   // Outcome to the context state
   output logic                       outcome_valid,
@@ -92,6 +102,11 @@ module ixc_step
   output logic [2:0]                 outcome,
   output logic [7:0]                 outcome_slot,
   output logic [3:0]                 outcome_entry,
+
+  // Wake on a kept line whose tag is the walk's own
+  output logic                       kept_wake,
+  output logic [CW-1:0]              kept_wake_context,
+  output logic [7:0]                 kept_wake_slot,
 
   // Response queue
   input  logic                       resp_available,
@@ -111,6 +126,8 @@ module ixc_step
   logic [2:0]            s1_source;
   logic [7:0]            s1_slot;
   logic                  bypass;
+  logic                  s1_no_insert;
+  logic [CONTEXTS-1:0]   no_insert;
 
   // S2 registers
   logic                  s2_valid;
@@ -120,6 +137,7 @@ module ixc_step
   logic [ROW_W-1:0]      s2_alternate_row;
   logic                  s2_write;
   logic                  s2_fill;
+  logic                  s2_no_insert;
 
   // S2 signals
   logic [ROW_W-1:0]      row;
@@ -154,10 +172,13 @@ module ixc_step
   logic                  child_insert;
   logic [7:0]            insert_bits;
   logic [7:0]            ready_slot;
+  logic [3:0]            ready_entry;
   logic [3:0]            merge_entry;
   logic [3:0]            excluded;
   logic                  victim_found;
   logic [1:0]            victim_way;
+  logic [3:0][1:0]       victim_order;
+  logic [3:0]            kept_named;
   logic [2:0]            next_outcome;
   logic [ROW_W-1:0]      next_row;
   logic                  range_full;
@@ -179,6 +200,11 @@ module ixc_step
   logic                  s3_hi_is_value;
   logic                  s3_full;
   logic [31:0]           s3_value;
+  logic                  s3_check;
+  logic [3:0]            s3_check_entry;
+  logic [7:0]            s3_check_slot;
+  logic                  same_tag;
+  logic                  kept_take;
 
   // S1: oldest ready context, else the head of P3; none while S2 writes a slot
   assign take_context = pick_valid & ~s2_write;
@@ -210,6 +236,25 @@ module ixc_step
   assign release_next     = take_context & (picked_source == SOURCE_FILL);
   assign row_read_context = pick_index;
 
+  // Mark every context at a flush, so that a walk taken in before it inserts
+  // nothing more. A context allocated in the flush's first cycle has read the
+  // tags before the sweep, so the mark wins over the allocation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      no_insert <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (flush_start) begin
+          no_insert[c] <= 1'b1;
+        end else if (context_alloc && context_alloc_index == CW'(c)) begin
+          no_insert[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign s1_no_insert = take_context ? |(picked & no_insert) : no_insert[first_context];
+
   // Take the row from S3 when S3 writes the picked context
   assign bypass = take_context & s3_row_write & (s3_context == pick_index);
 
@@ -229,6 +274,7 @@ module ixc_step
     s2_alternate     <= take_first | bypass;
     s2_alternate_row <= take_first ? first_row : s3_row;
     s2_fill          <= s1_source == SOURCE_FILL;
+    s2_no_insert     <= s1_no_insert | flush_start;
   end
 
   // S2: row and node
@@ -256,7 +302,7 @@ module ixc_step
     .lines             (entry_lines),
     .ready_match       (ready_match),
     .merge_match       (merge_match),
-    .forward_valid     (s3_valid & s3_alloc & s3_has_slot & s3_insert),
+    .forward_valid     (alloc & s3_has_slot & s3_insert),
     .forward_line      (s3_row[ROW_LINE +: 26]),
     .node_kind         (node_kind),
     .node_leaf         (node_leaf),
@@ -307,17 +353,19 @@ module ixc_step
   // Child of the step
   assign child_level  = fetch_step ? level : level + 3'd1;
   assign child_head   = fetch_step ? ((level == 3'd0) | row[ROW_HEAD]) : ~node_kind;
-  assign child_insert = insert_bits[child_level];
+  assign child_insert = insert_bits[child_level] & ~s2_no_insert & ~flush_start;
   assign range_full   = fetch_step & (level == 3'd0);
   assign range_point  = fetch_step | node_kind;
 
   // Lowest matching entry
   always_comb begin
     ready_slot  = '0;
+    ready_entry = '0;
     merge_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (ready_entries[e]) begin
-        ready_slot = entry_slots[e];
+        ready_slot  = entry_slots[e];
+        ready_entry = 4'(e);
       end
       if (merge_entries[e]) begin
         merge_entry = 4'(e);
@@ -328,17 +376,24 @@ module ixc_step
     end
   end
 
-  // Victim way: never one that a live entry, a ready context, P3 or P2 names
-  assign excluded     = step_reserved | step_named | first_named | ((probe_hit && probe_slot[7:2] == step_set) ? (4'b0001 << probe_slot[1:0]) : 4'b0000);
+  // Victim way: never one that a live entry, a ready context, P3, P2 or S3's
+  // kept line names
+  assign kept_named   = (s3_valid && s3_check && s3_check_slot[7:2] == step_set) ? (4'b0001 << s3_check_slot[1:0]) : 4'b0000;
+  assign excluded     = step_reserved | step_named | first_named | kept_named
+                      | ((probe_hit && probe_slot[7:2] == step_set) ? (4'b0001 << probe_slot[1:0]) : 4'b0000);
   assign victim_found = ~&excluded;
 
+  // Ways in pseudo-LRU order: the tree's way, its sibling, then the other half
+  assign victim_order[0] = victim_lru[0] ? {1'b1, victim_lru[2]} : {1'b0, victim_lru[1]};
+  assign victim_order[1] = victim_order[0] ^ 2'b01;
+  assign victim_order[2] = victim_lru[0] ? {1'b0, victim_lru[1]} : {1'b1, victim_lru[2]};
+  assign victim_order[3] = victim_order[2] ^ 2'b01;
+
   always_comb begin
-    victim_way = victim_way_lru;
-    if (excluded[victim_way_lru]) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (!excluded[w]) begin
-          victim_way = 2'(w);
-        end
+    victim_way = victim_order[3];
+    for (int i = 2; i >= 0; i--) begin
+      if (!excluded[victim_order[i]]) begin
+        victim_way = victim_order[i];
       end
     end
   end
@@ -347,7 +402,7 @@ module ixc_step
   always_comb begin
     if (finish) begin
       next_outcome = resp_available ? OUTCOME_DONE : OUTCOME_WAIT_RESP;
-    end else if (ready_hit) begin
+    end else if (ready_hit && !child_insert) begin
       next_outcome = OUTCOME_READY;
     end else if (merge_hit | forward_hit) begin
       next_outcome = OUTCOME_MERGE;
@@ -410,6 +465,9 @@ module ixc_step
     s3_hi          <= child_hi;
     s3_hi_is_value <= range_point | child_hi_is_value;
     s3_full        <= range_full;
+    s3_check       <= ready_hit & child_insert;
+    s3_check_entry <= ready_entry;
+    s3_check_slot  <= ready_slot;
   end
 
   // S3: row, allocation and response
@@ -418,7 +476,21 @@ module ixc_step
   assign row_wdata         = s3_row;
 
   assign s3_value     = compare_value(s3_row[ROW_KEY +: 32], s3_row[ROW_KIND]);
-  assign alloc        = s3_valid & s3_alloc;
+
+  // An inserting walk whose child is a kept line waits on a new entry from S2.
+  // S3 compares the kept entry's tag with the walk's own and, where they are
+  // the same or the walk has no way, wakes the walk on the kept slot in place
+  // of the read. The compare runs on registers, off S2's compare path.
+  assign same_tag = (entry_regions[s3_check_entry] == alloc_region) & (entry_slots[s3_check_entry][7:2] == s3_slot[7:2])
+                  & (entry_levels[s3_check_entry] == alloc_level) & (entry_heads[s3_check_entry] == alloc_head)
+                  & (entry_los[s3_check_entry] == alloc_lo) & (entry_his[s3_check_entry] == alloc_hi);
+  assign kept_take = s3_valid & s3_alloc & s3_check & (same_tag | ~s3_has_slot);
+
+  assign kept_wake         = kept_take;
+  assign kept_wake_context = s3_context;
+  assign kept_wake_slot    = s3_check_slot;
+
+  assign alloc        = s3_valid & s3_alloc & ~kept_take;
   assign alloc_entry  = s3_target;
   assign alloc_line   = s3_row[ROW_LINE +: 26];
   assign alloc_level  = s3_row[ROW_LEVEL +: 3];

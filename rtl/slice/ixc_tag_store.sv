@@ -34,7 +34,7 @@ module ixc_tag_store (
   input  logic [5:0]   insert_touch_set,
   input  logic [1:0]   insert_touch_way,
   input  logic [5:0]   victim_set,
-  output logic [1:0]   victim_way
+  output logic [2:0]   victim_bits
 );
 
   logic        sweep_pending;
@@ -51,7 +51,7 @@ module ixc_tag_store (
   logic [255:0] range_wdata;
   logic [83:0]  state_wdata;
   logic [63:0][2:0] lru;
-  logic [2:0]  victim_bits;
+  logic [2:0]  inserted_bits;
   logic        touch_late;
   logic [5:0]  touch_late_set;
   logic [1:0]  touch_late_way;
@@ -184,8 +184,19 @@ module ixc_tag_store (
     end
   end
 
-  // Least recently used way of a set
-  assign victim_bits = lru[victim_set];
-  assign victim_way  = victim_bits[0] ? {1'b1, victim_bits[2]} : {1'b0, victim_bits[1]};
+  // Replacement bits of the victim's set, with this cycle's insert applied.
+  // The insert's own set is read from its register, so that only the set
+  // compare and a 2:1 select sit behind the victim's set index.
+  always_comb begin
+    inserted_bits = lru[insert_touch_set];
+    inserted_bits[0] = ~insert_touch_way[1];
+    if (insert_touch_way[1]) begin
+      inserted_bits[2] = ~insert_touch_way[0];
+    end else begin
+      inserted_bits[1] = ~insert_touch_way[0];
+    end
+  end
+
+  assign victim_bits = (insert_touch && insert_touch_set == victim_set) ? inserted_bits : lru[victim_set];
 
 endmodule
