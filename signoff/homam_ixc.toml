@@ -89,7 +89,7 @@ reason = "the AHB port's address_taken register, cleared at once by the pin thro
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is asynchronous at its pin and reaches only the clear and preset pins of its domain's reset synchronizers (u_core_reset, u_ahb_reset, u_ahb_reset_core), which assert at once and release on the second edge, and hresetn also the preset of u_ahb_if.u_address_taken, which the entry above takes"
+reason = "each reset is asynchronous at its pin and reaches only the clear and preset pins of its domain's reset synchronizers (u_core_reset, u_ahb_reset, u_ahb_reset_core), which assert at once and release on the second edge, and hresetn also the preset of u_ahb_if.u_address_taken, which the entry above takes; the core reset's at-once output gates the lanes' handshakes, sets the slices' and lanes' reset registers and clears the registers that a core reset clears, and reaches the registers that a core reset keeps on the AR paths and the AHB port's core side only through the two-flop synchronizer u_core_reset_edge, so that it changes their next state only at clk edges, and the R paths, which drop every beat while it is asserted; power-up is taken from both at-once outputs by the single register power_rst_n"
 
 [[crossing]]
 scheme = "synchroniser"

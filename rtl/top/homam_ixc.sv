@@ -58,6 +58,7 @@ module homam_ixc (
 );
 
   logic         core_rst_n;
+  logic         core_edge_rst_n;
   logic         ahb_rst_n;
   logic         ahb_rst_core_n;
   logic         either_rst_n;
@@ -139,6 +140,18 @@ module homam_ixc (
     .rst_n     (ahb_rst_core_n)
   );
 
+  // Take the core reset again at clk edges for the registers that a core
+  // reset keeps on the AR path and the AHB port's core side, so that a fall
+  // close to an edge cannot split their decisions. The R path keeps the
+  // at-once reset: it must drain its beats as soon as the slices stop taking
+  // fills, or revision B's RREADY would fall.
+  ixc_sync u_core_reset_edge (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_edge_rst_n)
+  );
+
   // Detect power-up as both resets asserted together
   assign either_rst_n = core_rst_n | ahb_rst_core_n;
 
@@ -212,7 +225,7 @@ module homam_ixc (
   // AXI read port 0
   ixc_axi_arb u_axi_arb_0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_edge_rst_n),
     .power_rst_n (power_rst_n),
     .scan_en     (scan_en),
     .miss_valid  (miss_valid[3:0]),
@@ -252,7 +265,7 @@ module homam_ixc (
   // AXI read port 1
   ixc_axi_arb u_axi_arb_1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_edge_rst_n),
     .power_rst_n (power_rst_n),
     .scan_en     (scan_en),
     .miss_valid  (miss_valid[7:4]),
@@ -305,7 +318,7 @@ module homam_ixc (
     .hresp       (ahb_hresp),
     .hrdata      (ahb_hrdata),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_edge_rst_n),
     .power_rst_n (power_rst_n),
     .cmd_valid   (cmd_valid),
     .cmd_write   (cmd_write),
