@@ -357,7 +357,7 @@ Core reset (``rst_n`` alone)
   being offered when ``rst_n`` falls is withdrawn and is never sent. An AR that is being offered when the reset
   arrives stays valid until the AXI port accepts it. Read data for reads issued
   before the reset (including one then held in the AR register) is accepted and
-  dropped, and no new AR is issued until all of it has returned. The epoch bit of ARID toggles at each core reset. After
+  dropped, and no new AR is issued until all of it has returned. The epoch bit of ARID toggles once at each core reset. A pin that falls again before ``lane_req_ready`` has risen continues the reset that has just ended, and the epoch does not toggle again. After
   the reset, every slice clears its tags (64 cycles). ``lane_req_ready`` rises
   one edge after the reset ends, and accepted requests wait in the crossbar
   until the clear is done. Policies must be written again: a probe to a region whose policy has

@@ -353,12 +353,20 @@ core reset through retiming registers of the same kind (``ixc_reset_retime``),
 which are asserted with the synchronized reset and released one edge after it.
 All other flops use synchronous resets, because the kit's scan flops have no
 reset pin. They are cleared at the first clock edge after their reset is
-asserted.
+asserted. The registers that a core reset keeps on the AXI ports' AR paths
+and on the AHB port's core side take the core reset through a two-flop
+synchronizer (``u_core_reset_edge``), asserted and released two edges after
+``core_rst_n``, because a fall close to an edge could reach some of them
+before the edge and others after it. The R paths take ``core_rst_n`` itself,
+so that they drain every beat as soon as the slices stop taking fills, and
+every beat that they hold during a core reset is dropped.
 
 ======================== ============================ ======================================
 Reset                    Source                       Resets
 ======================== ============================ ======================================
-``core_rst_n``           ``u_core_reset`` (``clk``)   The top's core-domain logic
+``core_rst_n``           ``u_core_reset`` (``clk``)   The top's other core-domain logic
+``core_edge_rst_n``      ``u_core_reset_edge``        The AXI ports' AR paths and the
+                         (``clk``)                    AHB port's core side
 ``ahb_rst_n``            ``u_ahb_reset`` (``hclk``)   The AHB port
 ``ahb_rst_core_n``       ``u_ahb_reset_core``         Only the power-up detection
                          (``clk``)
@@ -849,8 +857,8 @@ flow of the step pipeline, from west to east.
 
 Every macro has its signal pins on one edge, on M4, which is why the node
 macros stand in mirrored pairs. The core's height is fixed by the node macros,
-their halo and the north strip, and its width follows from the area at 52%
-utilization. The pick channel is held below 60% local density, so that revision
+their halo and the north strip, and its width follows from the area at 52.9%
+utilization, which gives the die of 237.6 x 99.36 um. The pick channel is held below 60% local density, so that revision
 B's cells fit beside it and the ECO moves no more than 300 cells.
 
 Clocking
@@ -1270,7 +1278,13 @@ hash regions with their insert and bypass masks, merged misses from many lanes,
 full contexts and a full miss queue, fill back-pressure, AXI error responses,
 tag flushes and policy writes in traffic, and each domain's reset alone in
 mid-traffic with an access in the first cycle after it. Each case of the design
-review has its run. The sustained workload prints ``FIGURE msteps_per_s`` and
+review has its run. The flush run ends with walks that a flush finds in their
+slice, which must insert nothing after it. The sets run ends with two inserts
+into one set in the same cycle and one cycle apart, after which the set must
+hold all three nodes. The placement run ends with walks that take a kept line
+under another tag, whose node must then cover their own keys. Each of these
+runs can also be made alone (``+test=flush_walks``, ``+test=set_inserts`` and
+``+test=kept_line``). The sustained workload prints ``FIGURE msteps_per_s`` and
 gives the activity for power, and the hit test prints
 ``FIGURE hit_latency_cycles``. After RTL freeze the sustained workload's port
 trace is kept, and every later change of revision A must reproduce it cycle for

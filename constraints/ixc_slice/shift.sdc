@@ -39,8 +39,10 @@ set_load 4 $outputs
 # The tester shifts every port at the same rate, so each side keeps 40% of the period.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $inputs
-# Every input comes from a register of the top in this mode too, so the
-# minimum is that register's clock-to-output, as in functional mode.
+# Every input but scan_in[0] comes from a register of the top in this mode
+# too, so the minimum is that register's clock-to-output, as in functional
+# mode. scan_in[0] comes straight from the top's scan_in pin, so the parent
+# must give that path the same 30 ps minimum.
 set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
