@@ -30,7 +30,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, sys.path[0])
-from eco_netlist import Netlist, database, fail, is_output, kind, read_lef, register
+from eco_netlist import Netlist, database, fail, function, is_output, kind, read_lef, register
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True, help="netlist of revision A's routed database")
@@ -179,13 +179,25 @@ for net, ref in list(pick_net.items()):
         endpoints += 1
 
 # 2. The removed first-waiter registers read as all ones
+# A buffer or inverter that leads only to scan inputs is the register's scan
+# path, which the ECO closes when it removes the register, so it stays.
+def scan_path_only(cell, depth=0):
+    master, pins = netlist.cells[cell]
+    if depth > 8 or kind(master) != "buffer" and not function(master).startswith("INV"):
+        return False
+    outputs = [net for pin, net in pins.items() if is_output(master, pin)]
+    loads = [load for net in outputs for load in netlist.loads.get(net, [])]
+    return bool(loads) and all(reader != "port" and (pin == "SI" or scan_path_only(reader, depth + 1))
+                               for reader, pin in loads)
+
+
 new_cell(f"{p}_zero", "TIELOx1_ASAP7_75t_R", {"L": f"new:{p}_zero_Y"})
 tied = 0
 for bit in range(5):
     cell = register_cell(f"u_misses.landed_first[{bit}]")
     net = netlist.cells[cell][1]["QN"]
     for reader, pin in netlist.loads.get(net, []):
-        if reader == "port" or pin == "SI":
+        if reader == "port" or pin == "SI" or scan_path_only(reader):
             continue
         lines.append(f"rewire {database(reader)} {pin} new:{p}_zero_Y")
         tied += 1

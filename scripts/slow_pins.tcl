@@ -59,7 +59,13 @@ set status [catch {
     set listing [open $out w]
     set count 0
     foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
-        set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+        # Brackets in an instance name are literal, and in a macro's pin name a bus index
+        set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+        if {![llength $sta_pin]} {
+            set slash [string last / $pin]
+            set instance [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+            set sta_pin [get_pins -quiet $instance/[string range $pin [expr {$slash + 1}] end]]
+        }
         if {![llength $sta_pin]} { finish FAIL "cannot find the reported pin $pin" }
         set driver ""
         foreach other [get_pins -of_objects [get_nets -of_objects $sta_pin]] {

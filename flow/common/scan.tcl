@@ -61,15 +61,19 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order one band of flops in a serpentine from north to south
-proc serpentine {flops bin} {
+# Order one band of flops in a serpentine from north to south, starting at
+# the end of the north row nearer to x_start
+proc serpentine {flops bin x_start} {
     set rows [dict create]
     foreach inst $flops {
         lassign [inst_center $inst] x y
         dict lappend rows [expr {$y / $bin}] [list $x $inst]
     }
     set order {}
-    set eastward 1
+    set north [lsort -integer -index 0 [dict get $rows [lindex [lsort -integer -decreasing [dict keys $rows]] 0]]]
+    set west_x [lindex $north 0 0]
+    set east_x [lindex $north end 0]
+    set eastward [expr {abs($x_start - $west_x) <= abs($x_start - $east_x)}]
     foreach key [lsort -integer -decreasing [dict keys $rows]] {
         set row [lsort -integer -index 0 [dict get $rows $key]]
         if {!$eastward} { set row [lreverse $row] }
@@ -166,7 +170,10 @@ proc stitch_scan_chains {count input_port output_port buffer sync_patterns recor
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set order [serpentine [lrange $flops $first $last] $bin]
+        # Start the chain next to its input pin, to keep that wire short
+        set pin_box [[lindex [[$block findBTerm "$input_port\[$chain\]"] getBPins] 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set order [serpentine [lrange $flops $first $last] $bin $pin_x]
         set order [keep_ends_free $order $sync_patterns]
 
         # Feed the first stage from the chain's input port

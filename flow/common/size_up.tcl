@@ -2,7 +2,8 @@
 
 # Size each listed net's driver up two steps within its family
 # A buffer, inverter or scan flop takes a stronger size of its own kind; other
-# cells keep their size and are listed. The listing has one pin a line with its
+# logic cells get a buffer beside them, and the rest keep their size and are
+# listed. The listing has one pin a line with its
 # slew and its driver, as scripts/slow_pins.tcl writes it. Returns the nets of
 # the resized cells.
 proc size_up_slow_drivers {listing_path} {
@@ -26,6 +27,7 @@ proc size_up_slow_drivers {listing_path} {
         {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
     }
     set resized 0
+    set buffered 0
     set touched [dict create]
     dict for {name slew} $drivers {
         set inst [$block findInst $name]
@@ -36,6 +38,24 @@ proc size_up_slow_drivers {listing_path} {
             if {$base in $candidate} { set family $candidate }
         }
         set at [lsearch -exact $family $base]
+        if {$at < 0 && ![[$inst getMaster] isSequential]} {
+            # Buffer a cell that has no stronger size beside its output
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+            }
+            if {$output eq ""} { error "fix: $name has no driven output" }
+            lassign [$inst getLocation] x y
+            set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$tag -net [get_nets [[$output getNet] getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slow_buffer]
+            incr buffered
+            puts "fix: $name ($master) buffered by [get_full_name $buffer]"
+            foreach iterm [concat [$inst getITerms] [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms]] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+            }
+            continue
+        }
         if {$at < 0 || $at == [llength $family] - 1} {
             puts "fix: $name ($master) left as it is"
             continue
@@ -53,6 +73,6 @@ proc size_up_slow_drivers {listing_path} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
     }
-    puts "fix: $resized of [dict size $drivers] drivers sized up"
+    puts "fix: $resized of [dict size $drivers] drivers sized up, $buffered buffered"
     return $touched
 }

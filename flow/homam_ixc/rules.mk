@@ -127,12 +127,11 @@ $(TOP)/fix/homam_ixc.odb: $(TOP)/fix/inputs.sha256 scripts/slow_pins.tcl
 	@grep "^fix:" $(TOP)/fix/fix.log | tail -3
 	@cat $(TOP)/fix/figures.txt
 
-# Clock trim on the routed database: clock buffers of the branches that set
-# the flat skew's extremes given another threshold, no cell moved and no wire
-# changed
+# Clock trim on the routed database: delay buffers in front of the taps whose
+# registers come early on the extracted wires
 trim-top: $(TOP)/trim/homam_ixc.odb
 
-$(TOP)/trim/inputs.sha256: $(TOP)/fix/homam_ixc.odb $(TOP_FLOW)/trim.tcl $(TOP_SETUP) FORCE
+$(TOP)/trim/inputs.sha256: $(TOP)/fix/homam_ixc.odb $(TOP_FLOW)/trim.tcl scripts/clock_figures.tcl $(TOP_SETUP) FORCE
 	$(stamp)
 
 $(TOP)/trim/homam_ixc.odb: $(TOP)/trim/inputs.sha256

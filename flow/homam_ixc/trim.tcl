@@ -1,37 +1,20 @@
 # Top clock trim on the routed database
 #
-# The clock tree lines its clusters up at SS in whole delay buffers of about
-# 24 ps. Measured flat across the hierarchy on sign-off's extraction of run
-# homam_ixc_signoff_4, two clusters set the clock's extremes:
-#  - at FF, the registers under clk_tap_ahb (u_cfg, u_ahb_if and the AHB
-#    reset synchronizers), behind a chain of eight delay buffers, come last,
-#    17.5 ps after every other sink (466.2 ps against 448.7);
-#  - at SS, the AXI 1 arbiter's skid registers under clk_tap_strip_w_gates,
-#    whose first tree buffer drives eight leaves with a 58 ps edge, come last
-#    (714.2 ps against the earliest slice register's 638.4).
-# The trims below give buffers of those branches the kit's SLVT threshold in
-# place of LVT: the eight delay buffers and the tap of the AHB cluster, and
-# the strip gates' first tree buffer. The cells of the three thresholds share
-# their outline and pins, so no cell moves and no wire changes; only the
-# masters change. SLVT gains about three times as much at SS as at FF, and
-# the AHB cluster must not become the top's earliest at SS by more than its
-# 50 ps skew allows, so its tree under the tap keeps LVT. On that extraction,
-# with these cells swapped in the timer, the flat skew came to 66.7 ps at SS
-# and 71.2 ps at FF (75.8 and 82.8 before), the top registers' skew at SS to
-# 44.2 ps (49.8), and the flat setup and hold slacks stayed as they were.
-# With the tap's tree swapped as well, FF came to 68.5 ps but the top
-# registers' skew at SS to 52.7 ps. Each entry names a pattern and the count
-# of instances it must match, so that a tree built differently stops the
-# stage instead of trimming other buffers.
+# The tree stage lines its clusters up on global routes, and the detailed
+# router then lays the long wires from the hub's register node to the strip's
+# taps on other layers from one layout to the next: on one layout the strip's
+# gated registers came 45 ps late at SS, on the next its plain registers 50 ps
+# early, while every other cluster stayed within 25 ps, and the slices' own
+# registers came 50 to 75 ps ahead of the top's. This stage measures each
+# tap's registers and each slice's leaf on the routing stage's extraction at
+# SS and puts whole delay buffers in front of a tap or a slice leaf that comes
+# early, so that they meet the top registers' median. A slice's registers are
+# taken at its leaf's output plus the slice's insertion delay from its clock
+# tree report. The flat timing check then judges the result on sign-off's
+# extraction.
 
 source flow/homam_ixc/setup.tcl
-
-# pattern, count of instances it must match, threshold tag to give them
-set trims {
-    clk_tap_ahb_delay*                      8   SL
-    clk_tap_ahb                             1   SL
-    clkbuf_0_clk_tap_strip_w_gates_clk      1   SL
-}
+source scripts/clock_figures.tcl
 
 set flow_corners {SS}
 read_top_views
@@ -41,62 +24,144 @@ read_spef build/$level/fix/$level.spef
 read_top_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set db [ord::get_db]
+set delay_cell BUFx4_ASAP7_75t_L
+# A delay buffer and its wire to the next take about 27 ps at SS
+set delay_step 27.0
 
-# Arrival of the clock at the output of a cell, at SS on the routing stage's
-# extraction (sign-off extracts the DEF again, and the flat timing check
-# judges the result)
-proc output_arrival {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            return [get_property $pin arrival_max_rise]
+# Find the tap above a clock pin, through buffers and clock gates
+proc tap_of {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[regexp {^clk_tap_[A-Za-z0-9_]+$} $name] && ![string match *_delay* $name]} { return $name }
+        set iterm ""
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} { set iterm $other }
         }
+        if {$iterm eq ""} { return "" }
     }
-    error "trim: [$inst getName] has no output"
+    return ""
 }
 
-set chosen {}
-foreach {pattern count tag} $trims {
-    set insts {}
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} { lappend insts $inst }
-    }
-    if {[llength $insts] != $count} {
-        error "trim: $pattern matches [llength $insts] instances, $count expected"
-    }
-    foreach inst $insts {
-        set old [[$inst getMaster] getName]
-        if {![regsub {_ASAP7_75t_[A-Z]+$} $old "_ASAP7_75t_$tag" new]} { error "trim: $old is not a kit cell" }
-        set master [$db findMaster $new]
-        if {$master eq "NULL"} { error "trim: no master $new" }
-        lappend chosen [list [$inst getName] $inst $old $master [output_arrival $inst]]
-    }
+# Group the top's registers by tap, at SS on the routing stage's extraction
+set sinks [clock_sinks clk {ixc_slice}]
+set arrivals [lsort -real [lmap item $sinks { lindex $item 1 }]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set groups [dict create]
+foreach item $sinks {
+    lassign $item pin arrival
+    set tap [tap_of $pin]
+    if {$tap ne ""} { dict lappend groups $tap $arrival }
 }
-# The tree's cells are kept from repair (dont_touch): lift that for the swap
-# alone and set it again
-foreach item $chosen {
-    set inst [lindex $item 1]
+puts [format "trim: %d registers under %d taps, median %.1f ps, skew %.1f ps" [llength $sinks] [dict size $groups] \
+    $median [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+
+# Delay each tap whose registers come early by more than half a step
+# The tap's mean is set against the median, so that one early group moves
+# and the rest stay as they are.
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+set touched [dict create]
+set added 0
+set trim_cells {}
+proc delay_before {name count} {
+    global block delay_cell touched added
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set load [get_pins $name/A]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    $inst swapMaster [lindex $item 3]
+    for {set k 0} {$k < $count} {incr k} {
+        set new [insert_buffer -buffer_cell $delay_cell -load_pins [list $load] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_trim -net_name ${name}_trim]
+        set cell [$block findInst [get_full_name $new]]
+        lappend ::trim_cells $cell
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                $net setSigType CLOCK
+                dict set touched [$net getName] $net
+            }
+        }
+        set load [get_pins [get_full_name $new]/A]
+        incr added
+    }
     $inst setDoNotTouch $kept
 }
-set swapped 0
-foreach item [lsort -index 0 $chosen] {
-    lassign $item name inst old master before
-    puts [format "trim: %-40s %s -> %s, clock out at %.1f ps, was %.1f" $name $old [$master getName] \
-        [output_arrival $inst] $before]
-    incr swapped
-}
-puts "trim: $swapped clock buffers given another threshold"
 
-# The wires are the routing stage's, unchanged: check them and report
+dict for {tap values} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {int(($median - $mean) / $delay_step + 0.5)}]
+    puts [format "trim: %-36s %4d registers, %.1f to %.1f ps, mean %.1f, %d delay buffers" $tap [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [expr {max($count, 0)}]]
+    if {$count > 0} { delay_before $tap $count }
+}
+
+# A slice's registers spread over 49 ps, more than the top's, so the slices
+# are aimed 10 ps under the median to keep both inside one window
+set insertion [slice_insertion_delay]
+set slice_aim [expr {$median - 10.0}]
+foreach {name column slot orientation} $slice_slots {
+    set pin [get_pins ${name}_clk_leaf/Y]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set count [expr {int(($slice_aim - $insertion - $arrival) / $delay_step + 0.5)}]
+    puts [format "trim: %-36s leaf at %.1f ps, registers at about %.1f, %d delay buffers" $name $arrival \
+        [expr {$arrival + $insertion}] [expr {max($count, 0)}]]
+    if {$count > 0} { delay_before ${name}_clk_leaf $count }
+}
+# Keep the new delay buffers from repair, as the tree's own
+foreach cell $trim_cells { $cell setDoNotTouch 1 }
+puts "trim: $added delay buffers added"
+
+# Legalize, then route the changed nets again
+file mkdir build/$level/trim
+detailed_placement
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] eq [$inst getLocation]} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "trim: [dict size $touched] nets routed again"
+global_route -end_incremental
+set fillers {}
+foreach tag $vt_tags { lappend fillers FILLER*_ASAP7_75t_$tag DECAP*_ASAP7_75t_$tag }
+filler_placement $fillers
+global_connect
+detailed_route -output_drc build/$level/trim/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+set router_violations [detailed_route_num_drvs]
 check_placement
 set faults [check_wiring]
 if {$faults} { error "trim: the wiring has $faults faults" }
+
+# Save before extraction, which drops the router's patches
+save_stage $level trim
+
+# Measure again on the new extraction and report
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/$level/trim/$level.spef
+read_spef build/$level/trim/$level.spef
+read_top_constraints
+set_propagated_clock [all_clocks]
+print_clock_summary "clk registers after the trim" [clock_summary [clock_sinks clk {ixc_slice}]]
 report_tns
 report_wns
 report_worst_slack -min
-report_figures $level trim [list trimmed_cells $swapped]
-save_stage $level trim
+report_figures $level trim [list trim_buffers $added router_violations $router_violations]

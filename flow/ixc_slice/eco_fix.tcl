@@ -54,8 +54,27 @@ set router_violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "fix: $router_violations router violations left"
 
-# Report on extracted parasitics
+# Swap thresholds along the paths that miss setup on the extracted wires
+# The ECO repairs on global routes, and the routed wires of the patch's long
+# nets read up to 40 ps slower. The kit's threshold flavours of a cell share
+# its outline and pins, so a swap moves no cell and changes no wire; the
+# stage stops if a cell moved all the same.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set setup_routed [sta::worst_slack -max]
+puts "fix: setup [format %.1f $setup_routed] ps at SS on the extracted wires"
+if {$setup_routed < 0} {
+    set before_swap [placement_snapshot]
+    # A swap changes no area, but the repair weighs its gain against area as
+    # well, and at its default weight took none
+    set_opt_config -area_per_period 30
+    repair_timing -setup -sequence vt_swap -setup_margin 3 -skip_placing_again
+    set swaps [change_figures $before_swap {}]
+    if {[dict get $swaps cells_moved] || [dict get $swaps cells_added] || [dict get $swaps cells_removed]} {
+        error "fix: the threshold swaps moved, added or removed cells: $swaps"
+    }
+    puts "fix: [dict get $swaps cells_resized] cells given another threshold"
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $folder/limits.rpt
