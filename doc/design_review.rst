@@ -882,3 +882,34 @@ a review of another author.
        figure then agrees with sign-off within 0.1 ps but slice B's shift
        setup (2.3 ps). Closed.
      - runs/handoff-7.rst
+   * - AF-8
+     - Revision B's ECO on the mended revision A copied the whole S2 cone
+       into every context's next state (3,086 new cells, 50,592 router
+       violations): no net of revision A's netlist matched the context
+       state's outcome terms.
+     - High
+     - The context state's outcome classes and each context's outcome and
+       wake terms are kept nets in synthesis; the patch has 405 cells and
+       routes clean. Closed.
+     - runs/walk-mends-1.rst
+   * - AF-9
+     - On the mended RTL, revision B's slice misses setup at SS by 29.1 ps
+       on paths from ``fill_valid`` through the fill pick's blocking and
+       from the context register files into the contexts' slot fields,
+       where revision A has 62 ps.
+     - High
+     - Three attempts (the ECO as it stood, setup margin in its repair,
+       threshold swaps on the extracted wires); the margin moved 9,498 of
+       revision A's cells, over the frozen goal of 300. Open, listed in
+       signoff/pending.
+     - runs/walk-mends-1.rst
+   * - AF-10
+     - The top's clock trim, a list of named buffers, stopped on the tree of
+       the mended design, and the detailed router lays the hub-to-strip
+       clock wires differently from one layout to the next (the strip's
+       registers 45 ps late on one layout, 50 ps early on the next).
+     - Medium
+     - The trim measures each tap's registers and each slice leaf on the
+       extracted wires and puts delay buffers in front of the early ones;
+       flat skew 70.6 ps at SS and 71.3 ps at FF on the working build.
+     - runs/walk-mends-1.rst

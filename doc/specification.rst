@@ -676,12 +676,12 @@ and ``make revb-synth-slice``), gives:
 ==================================== ============== ==============
 Figure                               Revision A     Revision B
 ==================================== ============== ==============
-Cells, macros included               25,272         25,236
-Registers                            4,688          4,682
-Area, macros included                10,955.1 um2   10,949.0 um2
-LVT, RVT, SLVT share                 9.0, 82.0,     10.6, 80.0,
-                                     9.0%           9.3%
-Worst slack, synthesis's own         -142.1 ps      -195.6 ps
+Cells, macros included               27,070         27,111
+Registers                            4,726          4,720
+Area, macros included                11,145.7 um2   11,140.6 um2
+LVT, RVT, SLVT share                 10.4, 79.2,    8.4, 82.2,
+                                     10.3%          9.3%
+Worst slack, synthesis's own         -178.9 ps      -159.8 ps
 Total negative slack                 -20,418 ps     -22,656 ps
 Worst path from a fill port          -96.5 ps       -106.6 ps
 ==================================== ============== ==============
