@@ -31,18 +31,18 @@ homam_ixc_b,timed_endpoints,39819
 homam_ixc_b,wire_length_um,1.54228e+06
 ixc_slice,bench_hit_latency_cycles,10
 ixc_slice,bench_msteps_per_s,7200
-ixc_slice,cell_area_um2,4780.93
+ixc_slice,cell_area_um2,4949.88
 ixc_slice,core_area_um2,22376.2
 ixc_slice,die_area_um2,23607.9
 ixc_slice,excepted_endpoints,0
 ixc_slice,exceptions,2
-ixc_slice,hold_slack_ns,0.007947
+ixc_slice,hold_slack_ns,0.008732
 ixc_slice,period_ns,1.111
-ixc_slice,power_mw,47.3313
-ixc_slice,setup_slack_ns,0.028837
-ixc_slice,synth_cells,25261
-ixc_slice,timed_endpoints,21270
-ixc_slice,wire_length_um,349226
+ixc_slice,power_mw,47.5852
+ixc_slice,setup_slack_ns,0.034144
+ixc_slice,synth_cells,27059
+ixc_slice,timed_endpoints,21422
+ixc_slice,wire_length_um,385446
 ixc_slice_b,bench_hit_latency_cycles,10
 ixc_slice_b,bench_msteps_per_s,7200
 ixc_slice_b,cell_area_um2,4824.83
