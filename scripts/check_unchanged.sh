@@ -15,7 +15,7 @@ while [ $# -gt 0 ]; do
     if cmp -s "$before" "$after"; then
         echo "unchanged: $after equals $before ($(wc -c < "$after") bytes)"
     else
-        echo "FAIL unchanged: $after differs from $before at $(cmp "$before" "$after" | sed 's/.*differ: //')"
+        echo "FAIL unchanged: $after differs from $before at $(LC_ALL=C cmp "$before" "$after" | sed 's/.*differ: //')"
         status=1
     fi
 done

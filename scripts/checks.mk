@@ -141,7 +141,7 @@ endef
 test-checks:
 	@mkdir -p $(CHECKS)/cases
 	$(call expect_failure,slvt,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v,^FAIL slvt: SLVT on 2 of 4 cells)
-	$(call expect_failure,unchanged,bash scripts/check_unchanged.sh tests/cases/unchanged_before.txt tests/cases/unchanged_after.txt,^FAIL unchanged: .* differs from .* at byte 3)
+	$(call expect_failure,unchanged,bash scripts/check_unchanged.sh tests/cases/unchanged_before.txt tests/cases/unchanged_after.txt,^FAIL unchanged: .* differs from .* at char 3)
 	$(call expect_failure,utilization,UTIL_DEF=tests/cases/utilization_sparse.def \
 		UTIL_NETLIST=tests/cases/utilization_sparse.v $(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: 0.56%)
 	$(call expect_failure,utilization_kept,UTIL_DEF=tests/cases/utilization_sparse.def UTIL_KEPT_FLOORPLAN=1 \
