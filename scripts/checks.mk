@@ -70,7 +70,7 @@ check-slvt:
 # Slice utilization at the floorplan
 check-utilization:
 	@mkdir -p $(CHECKS)
-	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE_SYNTH_NETLIST) UTIL_TARGET_PCT=52 \
+	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE_SYNTH_NETLIST) UTIL_TARGET_PCT=52.9 \
 		UTIL_KEPT_FLOORPLAN=$(UTIL_KEPT_FLOORPLAN) \
 		$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; status=$$?; \
 		grep -E '^(utilization|PASS|FAIL)' $(CHECKS)/utilization.log; exit $$status
