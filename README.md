@@ -53,15 +53,21 @@ figures below come from that run unless another run is named.
 
 ## Release
 
-Release 1.6 is commit RELCOMMIT; the commits after it change only this
-README and the CI record. CI (`bash .ci/run`) CIRESULT
+Release 1.6 is commit `acbde60`; the commits after it change this README,
+the run records, `signoff/pending` and the project utilization check's
+target (52% to 52.9%, not run again), and no layout input. CI (`bash .ci/run`)
+passed all 16 steps in a fresh clone of `acbde60` with an empty HOME and the
+locale unset (`runs/ci-8.rst`).
 It hands over both revisions at both levels from the layouts of
 `signoff-make-4`: revision A's slice signed off, revision B's slice and the
 tops at SIGNOFF OPEN on their `signoff/pending` rows. `make handoff` builds
 each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each
 corner and SDC for each mode and corner, with a manifest naming the run that
 made them, and `make handoff-readback` reads each level's views back into
-OpenSTA (HANDOFFREC, `doc/integration.rst`). RELEASERUNS
+OpenSTA (`doc/integration.rst`); for this release the hand-off was run
+after the records were written, and its result is in the closing section of
+`runs/signoff-make-4.rst` if it landed. No release run (`--release`) was
+made for release 1.6.
 Release 1.6 differs from release 1.5 (commit `564fc11`) in the RTL of both
 levels, every layout, and the flow changes that the new netlists needed.
 Release 1.4 is commit `f1be37c`, release 1.3 `b82132a`, release 1.2
