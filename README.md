@@ -64,10 +64,10 @@ tops at SIGNOFF OPEN on their `signoff/pending` rows. `make handoff` builds
 each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each
 corner and SDC for each mode and corner, with a manifest naming the run that
 made them, and `make handoff-readback` reads each level's views back into
-OpenSTA (`doc/integration.rst`); for this release the hand-off was run
-after the records were written, and its result is in the closing section of
-`runs/signoff-make-4.rst` if it landed. No release run (`--release`) was
-made for release 1.6.
+OpenSTA (`runs/handoff-8.rst`, `doc/integration.rst`). For release 1.6
+revision A's read-backs agree with sign-off; revision B's had not finished
+at landing and are not reported. No release run (`--release`) was made for
+release 1.6.
 Release 1.6 differs from release 1.5 (commit `564fc11`) in the RTL of both
 levels, every layout, and the flow changes that the new netlists needed.
 Release 1.4 is commit `f1be37c`, release 1.3 `b82132a`, release 1.2
