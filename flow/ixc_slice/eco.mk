@@ -49,7 +49,7 @@ $(SLICE_B)/eco/ixc_slice.odb: $(SLICE_B)/eco/inputs.sha256
 	@cat $(SLICE_B)/eco/figures.txt
 
 # Repair of the pins near the slew limit, listed by the open timer
-$(SLICE_B)/fix/inputs.sha256: $(SLICE_B)/eco/ixc_slice.odb flow/ixc_slice/eco_fix.tcl flow/common/size_up.tcl \
+$(SLICE_B)/fix/inputs.sha256: $(SLICE_B)/eco/ixc_slice.odb flow/ixc_slice/eco_fix.tcl flow/common/size_up.tcl flow/ixc_slice/eco_setup.tcl \
 		flow/ixc_slice/eco_edit.tcl scripts/slow_pins.tcl $(SLICE_FLOW) FORCE
 	$(stamp)
 
