@@ -77,6 +77,7 @@ for {set round 1} {$round <= 2 && $setup_now < $closing_margin} {incr round} {
     if {![dict size $sized] && ![llength $buffers]} {
         put_back_fillers $fillers $before_pass
         global_route -end_incremental
+        global_connect
         puts "fix: setup round $round changed nothing"
         break
     }
