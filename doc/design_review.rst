@@ -900,9 +900,14 @@ a review of another author.
      - High
      - Three attempts (the ECO as it stood, setup margin in its repair,
        threshold swaps on the extracted wires); the margin moved 9,498 of
-       revision A's cells, over the frozen goal of 300. Open, listed in
-       signoff/pending.
-     - runs/walk-mends-1.rst
+       revision A's cells, over the frozen goal of 300. The paths showed
+       two weak drivers of revision A under the ECO's new loads and one net
+       that the ECO routed again with a detour (148 um for 79). A setup
+       pass on the routed database sizes drivers into free sites, gives end
+       registers their SLVT twins and buffers slow wires, moving no cell of
+       revision A; the slice's slack check passes and the row is removed
+       (run ixc_slice_b_close3). Closed.
+     - runs/walk-mends-1.rst, runs/revb-setup-1.rst
    * - AF-10
      - The top's clock trim, a list of named buffers, stopped on the tree of
        the mended design, and the detailed router lays the hub-to-strip

@@ -32,30 +32,49 @@ which fail on the RTL before the mends in both revisions and pass after
 them. Both levels of both revisions were laid out again from the mended RTL
 (flow changes in commit `c9e4ff5`).
 
-Revision A's slice is signed off: `signoff run` ends SIGNOFF PASS. Revision
-B's slice is not: its ECO on the mended revision A misses setup at SS by
-15.5 ps on paths from `fill_valid` through the fill pick and into the
-contexts' slot fields, after three attempts within the ECO's limit of 300
-cells moved or removed (design review AF-9, a row of `signoff/pending`).
+Revision A's slice is signed off: `signoff run` ends SIGNOFF PASS
+(`signoff-make-4`). Revision B's slice missed setup at SS by 15.5 ps in
+`signoff-make-4`; a setup pass on its routed ECO database (commits
+`ebf532e` and `2980cbf`: drivers sized into free sites, end registers given
+their SLVT twins, one buffer on a detoured wire, no cell of revision A
+moved) closes it, and run `ixc_slice_b_close3` on the working build of
+`2980cbf` passes every check but `record`, whose figures in
+`runs/signoff.csv` were still those of the old layout (setup -15.5 ps
+recorded, +7.5 ps measured). A run with `--record` to renew them
+(`ixc_slice_b_close4`) was started before landing; see
+`runs/revb-setup-1.rst` for whether it ended before the landing commit.
 Neither top is signed off. Revision A's top ends SIGNOFF OPEN on the
 sign-off's placement check alone, which stops with a vector range error on
-the L-shaped die (a `tool:` row of `signoff/pending`, tried again in
-`signoff-make-4`, same stop); every other check passes, at +2.7 ps of setup.
-Revision B's top has the same `tool:` row and the frozen check's `tool:` row,
-and two timing items that come from revision B's slice view (its minimum
-period and the budget of `fill_valid` into slice 4), listed with the slice's
-miss.
+the L-shaped die (a `tool:` row of `signoff/pending`, tried again on
+2026-12-24 in `try_placement_7`, same stop); every other check passes, at
++2.7 ps of setup (`signoff-make-4`). Revision B's top has the same `tool:`
+row and the frozen check's `tool:` row. Its full run on the new slice views
+(`homam_ixc_b_close1`) failed three more checks. Slack failed only because
+two pending rows for misses from the old slice view no longer had anything
+under them; with the rows removed, the slack check alone passes
+(`try_slack_b2`: setup +2.5 ps, hold +5.9 ps). Levels and record failed
+because no run of revision B's slice had yet ended PASS on its GDS: levels
+wants one, and without it the top's power leaves out the slices' (14.4 mW
+measured against 395.6 mW recorded, which is 14.4 plus eight times the
+slice's 47.6). `try_levels_b1` failed the same way while the slice's
+`--record` run was still going. No full run of revision B's top was made
+after these changes.
 
 `make signoff` rebuilt both levels of both revisions from a clean checkout of
 `c9e4ff5` (with the later commits, which change no layout input) and judged
-them in one command (run `signoff-make-4`, `runs/signoff-make-4.rst`). The
-figures below come from that run unless another run is named.
+them in one command (run `signoff-make-4`, `runs/signoff-make-4.rst`).
+Revision B's figures in the table below come from the runs of
+`runs/revb-setup-1.rst` (working build of `2980cbf`, not a clean checkout);
+the others come from `signoff-make-4` unless another run is named.
 
 ## Release
 
-Release 1.6 is commit `acbde60`; the commits after it change this README,
-the run records, `signoff/pending` and the project utilization check's
-target (52% to 52.9%, not run again), and no layout input. CI (`bash .ci/run`)
+Release 1.6 is commit `acbde60`. The commits after it up to `41078f9`
+change this README, the run records, `signoff/pending` and the project
+utilization check's target (52% to 52.9%, not run again), and no layout
+input; commits `ebf532e` and `2980cbf` change revision B's slice layout
+(its setup pass), which is not yet in a release: no clean `make signoff`,
+hand-off or release run was made of it. CI (`bash .ci/run`)
 passed all 16 steps in a fresh clone of `acbde60` with an empty HOME and the
 locale unset (`runs/ci-8.rst`).
 It hands over both revisions at both levels from the layouts of
@@ -84,42 +103,36 @@ figure names the run that made it; the sign-off runs are recorded in
 
 | Target | Specification | Revision A, slice | Revision A, top | Revision B, slice | Revision B, top |
 |---|---|---|---|---|---|
-| Core clock 900 MHz, setup at SS | slack >= 0 | +34.1 ps (`signoff-make-4`) | +2.7 ps (`signoff-make-4`) | -15.5 ps, 47 of 10,577 endpoints (`signoff-make-4`, listed) | -1.6 ps into slice 4's `fill_valid`, from the slice's view (`signoff-make-4`, listed) |
-| Hold at FF, both modes | slack >= 0 | +8.7 ps (`signoff-make-4`) | +5.9 ps (`signoff-make-4`) | +10.0 ps (`signoff-make-4`) | +5.9 ps (`signoff-make-4`) |
+| Core clock 900 MHz, setup at SS | slack >= 0 | +34.1 ps (`signoff-make-4`) | +2.7 ps (`signoff-make-4`) | +7.5 ps (`ixc_slice_b_close3`) | +2.5 ps (`try_slack_b2`) |
+| Hold at FF, both modes | slack >= 0 | +8.7 ps (`signoff-make-4`) | +5.9 ps (`signoff-make-4`) | +6.6 ps (`ixc_slice_b_close3`) | +5.9 ps (`try_slack_b2`) |
 | AHB clock 250 MHz, asynchronous | met | no AHB port | timed, crossings pass (`signoff-make-4`) | no AHB port | timed, crossings pass (`signoff-make-4`) |
 | Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,726 flops (`signoff-make-4`) | 8 chains, 44,926 flops, 2 lockup latches (`signoff-make-4`) | 4 chains (`signoff-make-4`) | 8 chains (`signoff-make-4`) |
-| Sustained throughput | at least 7,200 million steps/s | 7,200 (`signoff-make-4`) | 7,200 (`signoff-make-4`) | 7,200 (`signoff-make-4`) | 7,200 (`signoff-make-4`) |
+| Sustained throughput | at least 7,200 million steps/s | 7,200 (`signoff-make-4`) | 7,200 (`signoff-make-4`) | 7,200 (`ixc_slice_b_close3`) | 7,200 (`signoff-make-4`) |
 | Contexts per slice | 24 to 48 accepted, 32 planned; miss-heavy throughput scales with the count | 24 | | 24 | |
-| Hit latency, port to port | at most 10 cycles | 10 (`signoff-make-4`) | 10 (`signoff-make-4`) | 10 (`signoff-make-4`) | 10 (`signoff-make-4`) |
-| Static IR drop per rail | 1% slice, 2% top | 0.54% (`signoff-make-4`) | 1.19% (`signoff-make-4`) | 0.54% (`signoff-make-4`) | 1.20% (`signoff-make-4`) |
-| SLVT share of cells | at most 25% | 23.0% (`signoff-make-4`) | 15.0% (`signoff-make-4`) | 23.0% (`signoff-make-4`) | 15.0% (`signoff-make-4`) |
+| Hit latency, port to port | at most 10 cycles | 10 (`signoff-make-4`) | 10 (`signoff-make-4`) | 10 (`ixc_slice_b_close3`) | 10 (`signoff-make-4`) |
+| Static IR drop per rail | 1% slice, 2% top | 0.54% (`signoff-make-4`) | 1.19% (`signoff-make-4`) | 0.54% (`ixc_slice_b_close3`) | 1.20% (`signoff-make-4`) |
+| SLVT share of cells | at most 25% | 23.0% (`signoff-make-4`) | 15.0% (`signoff-make-4`) | 23.0% (flow figure of the `fix` stage of `2980cbf`; the project check not run again) | 15.0% (`signoff-make-4`) |
 | Slice utilization at the floorplan | 52% planned | 52.81% at the planned outline (floorplan stage); the project check still held 52% in `signoff-make-4` and failed at 52.83%, now 52.9% | | same floorplan | |
-| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 49.0 ps, insertion 239.4 ps (`signoff-make-4`) | 42.5 ps; flat 66.1 ps at SS, 71.2 ps at FF (`signoff-make-4`) | 49.1 ps, insertion 240.9 ps (`signoff-make-4`) | 42.5 ps; flat 66.2 ps at SS, flat setup -15.4 ps (`signoff-make-4`, listed) |
-| Port register skew (sign-off) | 5% of the period | 13.9 ps (`signoff-make-4`) | 23.3 ps (`signoff-make-4`) | 13.0 ps (`signoff-make-4`) | 23.3 ps (`signoff-make-4`) |
+| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 49.0 ps, insertion 239.4 ps (`signoff-make-4`) | 42.5 ps; flat 66.1 ps at SS, 71.2 ps at FF (`signoff-make-4`) | 49.1 ps, insertion 240.9 ps on the layout of `signoff-make-4`; not run again on the new layout (sign-off reads 28.1 ps over its port registers' tree in `ixc_slice_b_close3`) | 42.5 ps; flat 66.2 ps at SS and 70.9 ps at FF, flat setup +4.4 ps, hold +5.8 ps (`make flat-timing` on runs `ixc_slice_b_close2` and `homam_ixc_b_close1`) |
+| Port register skew (sign-off) | 5% of the period | 13.9 ps (`signoff-make-4`) | 23.3 ps (`signoff-make-4`) | 13.0 ps (`ixc_slice_b_close3`) | 23.3 ps (`signoff-make-4`) |
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,068 um2) | same | same |
-| ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 701 added, 1,440 resized (`signoff-make-4`) | top layout unchanged (`signoff-make-4`) |
-| Equivalence with the RTL | proved | passes (`signoff-make-4`) | passes (`signoff-make-4`) | passes (`signoff-make-4`) | passes (`signoff-make-4`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-4`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-4`) | SIGNOFF OPEN, setup at SS (`signoff-make-4`) | SIGNOFF FAIL in `signoff-make-4` on two slack items listed only while it ran (`try_slack_b` reads them OPEN), with the placement and frozen `tool:` rows |
+| ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 702 added, 1,476 resized (`ixc_slice_b_close3`) | top layout unchanged (`signoff-make-4`) |
+| Equivalence with the RTL | proved | passes (`signoff-make-4`) | passes (`signoff-make-4`) | passes (`ixc_slice_b_close3`) | passes (`signoff-make-4`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-4`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-4`) | SIGNOFF FAIL on `record` alone: the recorded figures were the old layout's (`ixc_slice_b_close3`) | SIGNOFF FAIL in `homam_ixc_b_close1`: OPEN on the placement and frozen `tool:` rows; slack on two pending rows left empty (since removed, `try_slack_b2` passes); levels and record for want of a passing slice run |
 | Release run | SIGNOFF PASS under `--release` | not made for release 1.6 | not made for release 1.6 | not made for release 1.6 | not made for release 1.6 |
 
 ## What is open
 
-- Sign-off of revision B's slice: setup at SS misses by 15.5 ps (47 of
-  10,577 endpoints) on paths from `fill_valid` through the fill pick's
-  blocking of the ordinary picks and from the context register files into
-  the contexts' slot fields. The ECO's cells and wires cost about 100 ps
-  there against revision A; 40 ps of margin in the ECO's repair moved 9,498
-  of revision A's cells, over the limit of 300, and threshold swaps on the
-  routed wires gained 10 ps (design review AF-9, `runs/walk-mends-1.rst`,
-  row `ixc_slice_b:slack:setup/func/SS` of `signoff/pending`).
 - Sign-off of both tops. Sign-off's placement check stops with
   `vector::_M_range_check` on the L-shaped die, whose rows leave one band of
   385 row heights empty beside the notch (`__n (which is 2206) >=
-  this->size() (which is 1827)`, again in `try_placement_4`). The flow's
+  this->size() (which is 1827)` in `try_placement_4`, `__n 2203` in
+  `try_placement_7` on 2026-12-24). The flow's
   legality check and `make check-taps` stand in (`tool:` rows
   `homam_ixc:placement:legal` and `homam_ixc_b:placement:legal`).
 - The frozen check of revision B's top refuses a final layout equal to its
-  start, which is what an ECO inside the slice leaves at the top.
+  start, which is what an ECO inside the slice leaves at the top (again in
+  `try_frozen_b7` on 2026-12-24).
   `scripts/check_unchanged.sh` in `make checks-b` holds the two tops' DEF
   and netlist equal byte for byte and stands in (`tool:` row
   `homam_ixc_b:frozen:run`).
