@@ -88,7 +88,15 @@ simulation, bench (7,200 million steps/s, hit latency 10 cycles), mutants
 
 ``signoff run signoff/ixc_slice_b.toml -j 8 --record --out
 build/signoff/ixc_slice_b_close4`` renews the slice's rows of
-``runs/signoff.csv``; it was started at 15:24 UTC, before landing.
+``runs/signoff.csv`` and ends **SIGNOFF PASS ixc_slice_b: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record**.
+
+``signoff run signoff/homam_ixc_b.toml --only levels -j 2 --out
+build/signoff/try_levels_b2`` still fails: the top's configuration reads
+the slice's run from ``build/signoff/ixc_slice_b``, which holds an older
+run, not ``ixc_slice_b_close4``. A run into that folder (``make
+signoff-slice-b``) and a full run of revision B's top were not made before
+landing.
 
 ``signoff run signoff/homam_ixc_b.toml -j 8 --out build/signoff/homam_ixc_b_close1``
 (started on the views of ``ebf532e``, which equal those of ``2980cbf``;

@@ -45,17 +45,17 @@ ixc_slice,timed_endpoints,21422
 ixc_slice,wire_length_um,385446
 ixc_slice_b,bench_hit_latency_cycles,10
 ixc_slice_b,bench_msteps_per_s,7200
-ixc_slice_b,cell_area_um2,4990.75
+ixc_slice_b,cell_area_um2,4991.11
 ixc_slice_b,cells_moved_or_removed,275
 ixc_slice_b,core_area_um2,22376.2
 ixc_slice_b,die_area_um2,23607.9
 ixc_slice_b,excepted_endpoints,0
 ixc_slice_b,exceptions,2
-ixc_slice_b,hold_slack_ns,0.009997
+ixc_slice_b,hold_slack_ns,0.00661
 ixc_slice_b,period_ns,1.111
-ixc_slice_b,power_mw,47.6439
+ixc_slice_b,power_mw,47.6452
 ixc_slice_b,registers_removed,6
-ixc_slice_b,setup_slack_ns,-0.015475
+ixc_slice_b,setup_slack_ns,0.007495
 ixc_slice_b,synth_cells,27100
 ixc_slice_b,timed_endpoints,21398
-ixc_slice_b,wire_length_um,405553
+ixc_slice_b,wire_length_um,405596

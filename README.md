@@ -38,11 +38,15 @@ Revision A's slice is signed off: `signoff run` ends SIGNOFF PASS
 `ebf532e` and `2980cbf`: drivers sized into free sites, end registers given
 their SLVT twins, one buffer on a detoured wire, no cell of revision A
 moved) closes it, and run `ixc_slice_b_close3` on the working build of
-`2980cbf` passes every check but `record`, whose figures in
+`2980cbf` passed every check but `record`, whose figures in
 `runs/signoff.csv` were still those of the old layout (setup -15.5 ps
-recorded, +7.5 ps measured). A run with `--record` to renew them
-(`ixc_slice_b_close4`) was started before landing; see
-`runs/revb-setup-1.rst` for whether it ended before the landing commit.
+recorded, +7.5 ps measured). The run with `--record` that renewed them,
+`ixc_slice_b_close4`, ends **SIGNOFF PASS** (29 checks): revision B's slice
+is signed off on the working build of `2980cbf`. The top's levels check
+reads the slice's run from `build/signoff/ixc_slice_b`, which still held an
+older run, so it failed again in `try_levels_b2`; a run into that folder
+(`make signoff-slice-b`) and then a full run of revision B's top are still
+to be made.
 Neither top is signed off. Revision A's top ends SIGNOFF OPEN on the
 sign-off's placement check alone, which stops with a vector range error on
 the L-shaped die (a `tool:` row of `signoff/pending`, tried again on
@@ -118,7 +122,7 @@ figure names the run that made it; the sign-off runs are recorded in
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,068 um2) | same | same |
 | ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 702 added, 1,476 resized (`ixc_slice_b_close3`) | top layout unchanged (`signoff-make-4`) |
 | Equivalence with the RTL | proved | passes (`signoff-make-4`) | passes (`signoff-make-4`) | passes (`ixc_slice_b_close3`) | passes (`signoff-make-4`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-4`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-4`) | SIGNOFF FAIL on `record` alone: the recorded figures were the old layout's (`ixc_slice_b_close3`) | SIGNOFF FAIL in `homam_ixc_b_close1`: OPEN on the placement and frozen `tool:` rows; slack on two pending rows left empty (since removed, `try_slack_b2` passes); levels and record for want of a passing slice run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-4`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-4`) | SIGNOFF PASS (`ixc_slice_b_close4`, with `--record`; `ixc_slice_b_close3` failed `record` alone on the old layout's figures) | SIGNOFF FAIL in `homam_ixc_b_close1`: OPEN on the placement and frozen `tool:` rows; slack on two pending rows left empty (since removed, `try_slack_b2` passes); levels and record for want of a passing slice run |
 | Release run | SIGNOFF PASS under `--release` | not made for release 1.6 | not made for release 1.6 | not made for release 1.6 | not made for release 1.6 |
 
 ## What is open
