@@ -94,7 +94,10 @@ def main():
 
     instances = sum(1 for _ in top.each_inst())
     print(f"def_to_gds: top cell {top.name}, {instances} instances, {layout.cells()} cells")
-    layout.write(args.out)
+    # Write no time stamps, so that one layout always gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"def_to_gds: wrote {args.out}")
 
 
