@@ -1219,6 +1219,50 @@ module homam_ixc_tb;
       fail($sformatf("error victim: %0d of four cached leaves resumed after the error fill, expected three", hits));
   endtask
 
+  // A failing root read in every slice, while the slice's 23 other walks wait on a second root
+  task automatic merge_error_wakes();
+    localparam bit [4:0] FAIL_REGION = 5'd20;
+    localparam bit [4:0] WAIT_REGION = 5'd21;
+    localparam int WAITERS = 23;
+    bit [25:0] fail_root;
+    bit [25:0] wait_root;
+    node_t node;
+
+    $display("[%0t] merge: an error fill with every other context waiting on another line", $realtime);
+    fail_root = memory.allocate();
+    wait_root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b1);
+    builder.put(fail_root, node, 0);
+    builder.put(wait_root, node, 0);
+    memory.set_error(fail_root, ixc_tb_memory::ERROR_SLVERR);
+    write_policy(FAIL_REGION, make_policy(fail_root, 1'b0, 3'd7, 8'h00, 8'h00));
+    write_policy(WAIT_REGION, make_policy(wait_root, 1'b0, 3'd7, 8'h01, 8'h00));
+
+    // The failing walk takes context 0 of each slice, and the error beat returns once contexts 1 to 23
+    // all wait on the other root's shared read
+    set_axi(8, 8, 100, 0);
+    u_axi0.extra_delay[fail_root] = 150;
+    u_axi1.extra_delay[fail_root] = 150;
+    u_axi0.extra_delay[wait_root] = 400;
+    u_axi1.extra_delay[wait_root] = 400;
+    for (int s = 0; s < SLICES; s++)
+      u_lanes.send(s, tree_key(s, $urandom_range(0, 63), FAIL_REGION, 3'd7), FAIL_REGION);
+    while (reads_of(fail_root) < SLICES)
+      @(posedge clk);
+    for (int n = 0; n < WAITERS; n++)
+      for (int s = 0; s < SLICES; s++)
+        u_lanes.send((s + n) % LANES, tree_key(s, $urandom_range(0, 63), WAIT_REGION, 3'd7), WAIT_REGION, 0);
+    settle();
+    if (reads_of(wait_root) != SLICES)
+      fail($sformatf("merge: the walks waiting in eight slices read their root %0d times, expected 8",
+                     reads_of(wait_root)));
+
+    memory.set_error(fail_root, ixc_tb_memory::ERROR_NONE);
+    u_axi0.extra_delay.delete();
+    u_axi1.extra_delay.delete();
+    set_axi(12, 40, 100, 0);
+  endtask
+
   task automatic test_merge();
     bit [25:0] root;
     int lanes[$];
@@ -1284,6 +1328,8 @@ module homam_ixc_tb;
       if (reads_of(line) - reads_before != 2)
         fail("merge: a failed line was cached");
     end
+
+    merge_error_wakes();
 
     // Round-robin service: eight lanes saturate one slice with leaf hits
     $display("[%0t] merge: eight lanes on one slice", $realtime);
@@ -1514,7 +1560,61 @@ module homam_ixc_tb;
     for (int n = 0; n < 400; n++)
       u_lanes.send(n % LANES, builder.keys[$urandom_range(0, builder.keys.size() - 1)], 14);
     settle();
+    full_pick_order();
     check_counters();
+  endtask
+
+  // A walk woken while older walks of higher context numbers still wait for the pick must go behind them.
+  // Contexts 0 to 7 and 9 to 23 share one root read, and context 8 alone waits on a root that fails, whose
+  // beat follows three cycles later. Context 8 then becomes ready behind contexts 9 and up.
+  task automatic full_pick_order();
+    localparam int SLICE = 5;
+    localparam int LATE = 8;
+    localparam bit [4:0] SHARED_REGION = 5'd16;
+    localparam bit [4:0] LATE_REGION = 5'd17;
+    bit [25:0] shared_root;
+    bit [25:0] late_root;
+    node_t node;
+
+    $display("[%0t] full: pick order, context %0d of slice %0d woken after 22 others", $realtime, LATE, SLICE);
+    shared_root = memory.allocate();
+    late_root = memory.allocate();
+    node = builder.empty_node(1'b0, 1'b1);
+    builder.put(shared_root, node, 0);
+    builder.put(late_root, node, 0);
+    memory.set_error(late_root, ixc_tb_memory::ERROR_SLVERR);
+    write_policy(SHARED_REGION, make_policy(shared_root, 1'b0, 3'd7, 8'h01, 8'h00));
+    write_policy(LATE_REGION, make_policy(late_root, 1'b0, 3'd7, 8'h00, 8'h00));
+
+    // Send every walk on one lane, so that the slice takes contexts in this order
+    set_axi(8, 8, 100, 0);
+    u_axi1.reorder = 1'b0;
+    u_axi0.withhold = 1'b1;
+    u_axi1.withhold = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      if (n == LATE)
+        u_lanes.send(0, tree_key(SLICE, $urandom_range(0, 63), LATE_REGION, 3'd7), LATE_REGION);
+      else
+        u_lanes.send(0, tree_key(SLICE, $urandom_range(0, 63), SHARED_REGION, 3'd7), SHARED_REGION, 0);
+    end
+    while (u_lanes.queued() != 0 || reads_of(late_root) == 0)
+      @(posedge clk);
+    clocks(30);
+
+    // Return the shared beat first, then the failing one three cycles after it was taken
+    @(negedge clk);
+    u_axi1.withhold = 1'b0;
+    @(negedge clk iff axi1_rvalid === 1'b1);
+    u_axi1.withhold = 1'b1;
+    @(negedge clk iff axi1_rvalid !== 1'b1);
+    repeat (3) @(negedge clk);
+    u_axi0.withhold = 1'b0;
+    u_axi1.withhold = 1'b0;
+    settle();
+
+    memory.set_error(late_root, ixc_tb_memory::ERROR_NONE);
+    u_axi1.reorder = 1'b1;
+    set_axi(12, 40, 100, 0);
   endtask
 
   // Tag flush and policy writes in traffic
@@ -1966,7 +2066,74 @@ module homam_ixc_tb;
                        key, scoreboard.last_resume[3]));
     end
     set_axi(12, 40, 100, 0);
+    flush_at_fill_steps();
     check_counters();
+  endtask
+
+  // Flush while the walks that shared a root read step to their leaves
+  task automatic flush_at_fill_steps();
+    localparam int SLICE = 0;
+    localparam bit [4:0] REGION = 5'd8;
+    bit [25:0] root;
+    bit [25:0] leaves[8];
+    bit [31:0] keys[$];
+    bit [31:0] values[$];
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+
+    // One key in each eighth, so that every walk fetches a leaf of its own
+    for (int n = 0; n < 8; n++) begin
+      keys.push_back(tree_key(SLICE, $urandom_range(0, 63), REGION, 3'd7));
+      keys[n][31:29] = 3'(n);
+      values.push_back($urandom());
+    end
+    root = eighths_tree(keys, values, leaves);
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'h03, 8'h00));
+    flush();
+    $display("[%0t] flush_walks: eight walks of slice %0d share a root read, flush as its beat returns", $realtime,
+             SLICE);
+
+    // Hold the root's beat while the walks join its read
+    set_axi(8, 8, 100, 0);
+    u_axi0.withhold = 1'b1;
+    u_axi1.withhold = 1'b1;
+    foreach (keys[n])
+      u_lanes.send(n, keys[n], REGION);
+    while (reads_of(root) == 0)
+      @(posedge clk);
+    clocks(40);
+
+    // Release the beat as the flush write's address phase is driven. The flush then begins 6 or 7 cycles
+    // after the beat reaches the slice, whatever the phase of hclk, which puts it among the eight leaf
+    // steps in both revisions.
+    scoreboard.begin_flush();
+    fork
+      ahb_write(REG_CONTROL, 32'h1);
+      begin
+        wait (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === REG_CONTROL);
+        @(negedge clk);
+        u_axi0.withhold = 1'b0;
+        u_axi1.withhold = 1'b0;
+      end
+    join
+    wait_clear();
+    @(negedge clk);
+    scoreboard.end_flush();
+    settle();
+
+    // Probe every key again without inserts: none may find a leaf
+    write_policy(REGION, make_policy(root, 1'b0, 3'd7, 8'h00, 8'h00));
+    read_hits(SLICE, hits_before);
+    foreach (keys[n])
+      u_lanes.send(n, keys[n], REGION, 0);
+    settle();
+    read_hits(SLICE, hits_after);
+    $display("[%0t] flush_walks: the eight keys probed again, hit counter of slice %0d up %0d", $realtime, SLICE,
+             hits_after - hits_before);
+    if (hits_after != hits_before)
+      fail($sformatf("flush_walks: %0d keys found a leaf that a walk from before the flush inserted",
+                     hits_after - hits_before));
+    set_axi(12, 40, 100, 0);
   endtask
 
   task automatic test_set_inserts();
@@ -2920,6 +3087,7 @@ module homam_ixc_tb;
     bit [31:0] keys[4][LEAVES];
     bit [31:0] sorted[$];
     bit [25:0] lines[$];
+    int kept_leaf[16];
     node_t node;
     bit failed;
 
@@ -2993,6 +3161,7 @@ module homam_ixc_tb;
     for (int j = 0; j < 16; j++) begin
       lines = {root, inner[j / 8], leaf[j]};
       reference.walk(lines, j ^ 62, j, 1'b0);
+      kept_leaf[reference.read_entry[2]] = j;
       foreach (placed_slices[i])
         u_lanes.send(2 * i, keys[i][j], 5'd31, 0);
       wait_quiet();
@@ -3006,6 +3175,19 @@ module homam_ixc_tb;
     reference.read_line.delete();
     reference.read_entry.delete();
     check_slice_reads(reference, "entries: leaves of region 31 again");
+
+    // Root region 9 at each kept leaf in turn, so that its first step takes the leaf from the entry
+    $display("[%0t] placement: miss entries, each kept leaf as the root of region 9", $realtime);
+    for (int e = 0; e < 16; e++) begin
+      if (!reference.kept[e])
+        continue;
+      write_policy(9, make_policy(leaf[kept_leaf[e]], 1'b0, 3'd7, 8'h00, 8'h00));
+      foreach (placed_slices[i])
+        u_lanes.send(2 * i, keys[i][kept_leaf[e]], 5'd9, 0);
+      wait_quiet();
+    end
+    settle();
+    check_slice_reads(reference, "entries: kept leaves as roots of region 9");
   endtask
 
   // Chain heads cached at each hash offset resume keys whose low halves are all zeros and all ones
