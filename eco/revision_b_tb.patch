@@ -78,15 +78,6 @@
    longint unsigned old_reads_dropped;
    int outstanding_slice[4];
    int most_outstanding_slice[4];
-@@ -86,7 +95,7 @@
-     hold_arready = 1'b0;
-     prefer_slice = -1;
-     checks_enabled = 1'b0;
--    revision_b = 1'b0;
-+    revision_b = $test$plusargs("revision_b");
-     trace = $test$plusargs("trace_axi");
-     record_reads = 1'b0;
-     power_up();
 @@ -115,6 +124,8 @@
      reads_total = 0;
      beats_total = 0;

@@ -86,7 +86,7 @@ module ixc_tb_axi_slave #(
     hold_arready = 1'b0;
     prefer_slice = -1;
     checks_enabled = 1'b0;
-    revision_b = 1'b0;
+    revision_b = $test$plusargs("revision_b");
     trace = $test$plusargs("trace_axi");
     record_reads = 1'b0;
     power_up();
