@@ -725,6 +725,21 @@ RTL with both mutants made by hand passes every one of the twelve bench runs
 of revision B's top (``+revision_b``) in the four-state simulator, as
 expected.
 
+A mutant that the interface leaves open
+---------------------------------------
+
+Both tops leave ``rtl/top/ixc_ahb_if.sv``, line 155: ``power_rst_n`` stuck
+at 1 in the power-up clear of ``cmd_valid``. The core-edge reset still
+clears ``cmd_valid`` (``cmd_valid <= start & rst_n``), so the mutant differs
+only at the first ``clk`` edge of a power-up reset, and only when a command
+starts at that edge. The configuration block is then already in core reset,
+so ``cfg_valid`` and ``cmd_done`` stay low, and the only effect is that the
+staging register loads the POLICY_LO of the write that the reset cut. The
+interface leaves the staging register undefined after power-up, so no test
+checks it. A test would need the interface to say what a cut POLICY_LO
+write leaves in the staging register. This was read from the RTL, and no
+simulation of the case was made.
+
 Mutants that only a bound checker sees
 --------------------------------------
 

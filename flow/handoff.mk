@@ -10,18 +10,18 @@ $(HANDOFF)/%: THREADS = 4
 # Revision A, the frozen design
 HANDOFF_SLICE_rev_a ?= build/ixc_slice/final
 HANDOFF_TOP_rev_a ?= build/homam_ixc
-HANDOFF_SLICE_RUN_rev_a ?= signoff-make-4
-HANDOFF_SLICE_COMMIT_rev_a ?= c9e4ff5
-HANDOFF_TOP_RUN_rev_a ?= signoff-make-4
-HANDOFF_TOP_COMMIT_rev_a ?= c9e4ff5
+HANDOFF_SLICE_RUN_rev_a ?= signoff-make-5
+HANDOFF_SLICE_COMMIT_rev_a ?= 18469c6
+HANDOFF_TOP_RUN_rev_a ?= signoff-make-5
+HANDOFF_TOP_COMMIT_rev_a ?= 18469c6
 
 # Revision B, the slice's ECO and the top built on it
 HANDOFF_SLICE_rev_b ?= build/ixc_slice_b/final
 HANDOFF_TOP_rev_b ?= build/homam_ixc_b
-HANDOFF_SLICE_RUN_rev_b ?= signoff-make-4
-HANDOFF_SLICE_COMMIT_rev_b ?= c9e4ff5
-HANDOFF_TOP_RUN_rev_b ?= signoff-make-4
-HANDOFF_TOP_COMMIT_rev_b ?= c9e4ff5
+HANDOFF_SLICE_RUN_rev_b ?= signoff-make-5
+HANDOFF_SLICE_COMMIT_rev_b ?= 18469c6
+HANDOFF_TOP_RUN_rev_b ?= signoff-make-5
+HANDOFF_TOP_COMMIT_rev_b ?= 18469c6
 
 # Views of each level
 # The top also gets an abstract and a timing model of its own.
