@@ -216,6 +216,11 @@ $(SLICE)/final/ixc_slice.png: $(SLICE)/final/READY scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SLICE)/final/ixc_slice.def LAYOUT_IMAGE=$@ LAYOUT_LAYERS="M2 M3 M4 M5 M6" \
 		$(OPENROAD) scripts/layout_image.tcl > $(SLICE)/final/image.log 2>&1
 
+# Revision B's routed slice, drawn as revision A's
+build/ixc_slice_b/final/ixc_slice.png: build/ixc_slice_b/final/READY scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/ixc_slice_b/final/ixc_slice.def LAYOUT_IMAGE=$@ LAYOUT_LAYERS="M2 M3 M4 M5 M6" \
+		$(OPENROAD) scripts/layout_image.tcl > build/ixc_slice_b/final/image.log 2>&1
+
 # Top synthesis, with the slices as their RTL
 synth-top: $(TOP)/synth/homam_ixc.v
 
@@ -233,10 +238,12 @@ early-top: $(TOP)/synth/homam_ixc.v
 
 # Small layout pictures for the documents, made from the placed levels
 .PHONY: doc-images
-doc-images: $(SLICE)/place.png $(TOP)/place/homam_ixc.png $(SLICE)/final/ixc_slice.png $(TOP)/final/homam_ixc.png
+doc-images: $(SLICE)/place.png $(TOP)/place/homam_ixc.png $(SLICE)/final/ixc_slice.png $(TOP)/final/homam_ixc.png \
+		build/ixc_slice_b/final/ixc_slice.png
 	mkdir -p doc/images
 	convert $(SLICE)/place.png -resize 900x doc/images/ixc_slice_place.png
 	convert $(SLICE)/final/ixc_slice.png -resize 900x doc/images/ixc_slice_final.png
+	convert build/ixc_slice_b/final/ixc_slice.png -resize 900x doc/images/ixc_slice_b_final.png
 	convert $(TOP)/place/homam_ixc.png -resize 420x doc/images/homam_ixc_place.png
 	convert $(TOP)/final/homam_ixc.png -resize 420x doc/images/homam_ixc_final.png
 
