@@ -14,13 +14,28 @@ port.
 <img src="doc/images/homam_ixc_final.png" alt="Routed top: eight slices around the hub, the HBM controller's notch in the northeast" width="300">
 
 The picture is the routed top of revision A, made from the DEF of run
-`signoff-make-4` (`make doc-images`); revision B's top is the same layout.
+`signoff-make-4` (`make doc-images`), which equals that of `signoff-make-5`
+byte for byte; revision B's top is the same layout.
 `doc/images/ixc_slice_final.png` shows revision A's routed slice of the same
-run.
+run, and `doc/images/ixc_slice_b_final.png` revision B's routed slice of
+`signoff-make-5`.
 
 ## Status
 
-Release 1.6 mends four defects found by simulating the top against the
+Release 1.7 signs off both slices. Revision A's slice and revision B's
+slice end SIGNOFF PASS, and both tops end SIGNOFF OPEN on their `tool:`
+rows of `signoff/pending` alone, with every other check passing (run
+`signoff-make-5`, `runs/signoff-make-5.rst`, a clean checkout of commit
+`ab1e333`). Revision B's slice missed setup at SS by 15.5 ps in release
+1.6. A setup pass on its routed ECO database now closes it (commits
+`ebf532e` and `2980cbf`, `runs/revb-setup-1.rst`). The pass sizes drivers
+into free sites, gives end registers their SLVT twins and buffers one
+detoured wire, and moves no cell of revision A. Revision B's top, whose
+levels check reads that slice's run, is open on the placement and frozen
+`tool:` rows only (`runs/revb-signoff-1.rst` on the working build, and
+`signoff-make-5`).
+
+Release 1.6 mended four defects found by simulating the top against the
 interface and by reading the RTL: walks in a slice when a tag flush began
 inserted nodes after it, two inserts into one set in close cycles could
 evict the set's newest node while ways were empty, a walk that took a line
@@ -29,101 +44,67 @@ reset, asserted at once, reached the next state of registers that a core
 reset keeps (commits `39edfd8` and `f1e4c0b`, `runs/walk-mends-1.rst`). The
 testbench's flush, sets and placement runs end with the defects' cases,
 which fail on the RTL before the mends in both revisions and pass after
-them. Both levels of both revisions were laid out again from the mended RTL
-(flow changes in commit `c9e4ff5`).
+them. Release 1.7 adds a flush case whose flush begins among the leaf steps
+of walks that shared one fill, and three more cases for mutants that had
+survived (`runs/mutants-5.rst`).
 
-Revision A's slice is signed off: `signoff run` ends SIGNOFF PASS
-(`signoff-make-4`). Revision B's slice missed setup at SS by 15.5 ps in
-`signoff-make-4`; a setup pass on its routed ECO database (commits
-`ebf532e` and `2980cbf`: drivers sized into free sites, end registers given
-their SLVT twins, one buffer on a detoured wire, no cell of revision A
-moved) closes it, and run `ixc_slice_b_close3` on the working build of
-`2980cbf` passed every check but `record`, whose figures in
-`runs/signoff.csv` were still those of the old layout (setup -15.5 ps
-recorded, +7.5 ps measured). The run with `--record` that renewed them,
-`ixc_slice_b_close4`, ends **SIGNOFF PASS** (29 checks): revision B's slice
-is signed off on the working build of `2980cbf`. The top's levels check
-reads the slice's run from `build/signoff/ixc_slice_b`, which still held an
-older run, so it failed again in `try_levels_b2`; a run into that folder
-(`make signoff-slice-b`) and then a full run of revision B's top are still
-to be made.
-Neither top is signed off. Revision A's top ends SIGNOFF OPEN on the
-sign-off's placement check alone, which stops with a vector range error on
-the L-shaped die (a `tool:` row of `signoff/pending`, tried again on
-2026-12-24 in `try_placement_7`, same stop); every other check passes, at
-+2.7 ps of setup (`signoff-make-4`). Revision B's top has the same `tool:`
-row and the frozen check's `tool:` row. Its full run on the new slice views
-(`homam_ixc_b_close1`) failed three more checks. Slack failed only because
-two pending rows for misses from the old slice view no longer had anything
-under them; with the rows removed, the slack check alone passes
-(`try_slack_b2`: setup +2.5 ps, hold +5.9 ps). Levels and record failed
-because no run of revision B's slice had yet ended PASS on its GDS: levels
-wants one, and without it the top's power leaves out the slices' (14.4 mW
-measured against 395.6 mW recorded, which is 14.4 plus eight times the
-slice's 47.6). `try_levels_b1` failed the same way while the slice's
-`--record` run was still going. No full run of revision B's top was made
-after these changes.
-
-`make signoff` rebuilt both levels of both revisions from a clean checkout of
-`c9e4ff5` (with the later commits, which change no layout input) and judged
-them in one command (run `signoff-make-4`, `runs/signoff-make-4.rst`).
-Revision B's figures in the table below come from the runs of
-`runs/revb-setup-1.rst` (working build of `2980cbf`, not a clean checkout);
-the others come from `signoff-make-4` unless another run is named.
+Neither top is signed off. Sign-off's placement check stops with a vector
+range error on the L-shaped die, and the frozen check of revision B's top
+refuses a final layout equal to its start, which is what an ECO inside the
+slice leaves at the top. Both were tried again on 2026-12-24 with the same
+stops. The project's own checks stand in (see "What is open").
 
 ## Release
 
-Release 1.6 is commit `acbde60`. The commits after it up to `41078f9`
-change this README, the run records, `signoff/pending` and the project
-utilization check's target (52% to 52.9%, not run again), and no layout
-input; commits `ebf532e` and `2980cbf` change revision B's slice layout
-(its setup pass), which is not yet in a release: no clean `make signoff`,
-hand-off or release run was made of it. CI (`bash .ci/run`)
-passed all 16 steps in a fresh clone of `acbde60` with an empty HOME and the
-locale unset (`runs/ci-8.rst`).
-It hands over both revisions at both levels from the layouts of
-`signoff-make-4`: revision A's slice signed off, revision B's slice and the
-tops at SIGNOFF OPEN on their `signoff/pending` rows. `make handoff` builds
-each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each
-corner and SDC for each mode and corner, with a manifest naming the run that
-made them, and `make handoff-readback` reads each level's views back into
-OpenSTA (`runs/handoff-8.rst`, `doc/integration.rst`). For release 1.6
-revision A's read-backs agree with sign-off; revision B's had not finished
-at landing and are not reported. No release run (`--release`) was made for
-release 1.6.
-Release 1.6 differs from release 1.5 (commit `564fc11`) in the RTL of both
-levels, every layout, and the flow changes that the new netlists needed.
-Release 1.4 is commit `f1be37c`, release 1.3 `b82132a`, release 1.2
-`4f3b4ba`, release 1.1 `9857474`, and release 1.0 (commit `501367d`) handed
-over revision A only.
+Release 1.7 is commit `ab1e333`. Its layouts are those of release 1.6
+except revision B's slice, which has the setup pass, and its GDS files
+carry no time stamps (commit `18469c6`), so that two builds of one layout
+give the same bytes. It differs from release 1.6 (commit `acbde60`) in
+revision B's slice layout, the testbench and `signoff/pending`; the RTL is
+unchanged. A clean checkout rebuilt every level, and the targets of `make
+signoff` judged it (`signoff-make-5`). `make handoff` builds each level's GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC for each
+mode and corner, with a manifest naming the run that made them, and `make
+handoff-readback` reads each level's views back into OpenSTA. For release
+1.7 all 16 read-backs of both revisions pass and agree with sign-off's
+slacks (`runs/handoff-9.rst`, `doc/integration.rst`). Both slices pass
+their release runs (`--release`, runs `rel17_ixc_slice` and
+`rel17_ixc_slice_b`); the tops' release runs cannot pass while their
+`tool:` rows are open and were not made. CI for release 1.7 is described in
+`runs/ci-10.rst`.
+Release 1.6 is commit `acbde60`, release 1.5 `564fc11`, release 1.4
+`f1be37c`, release 1.3 `b82132a`, release 1.2 `4f3b4ba`, release 1.1
+`9857474`, and release 1.0 (commit `501367d`) handed over revision A only.
 
 ## Targets and results
 
 Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV, 30 ps
 setup uncertainty and a 10% derate on the memories. The memories have
 typical-only views, so every slack that touches a memory is an estimate. Each
-figure names the run that made it; the sign-off runs are recorded in
-`runs/signoff.csv` and described in `runs/`.
+figure comes from run `signoff-make-5` (commit `ab1e333`, `runs/signoff-make-5.rst`)
+and its `make checks` and `make checks-b`, unless another run is named; the
+sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
 
 | Target | Specification | Revision A, slice | Revision A, top | Revision B, slice | Revision B, top |
 |---|---|---|---|---|---|
-| Core clock 900 MHz, setup at SS | slack >= 0 | +34.1 ps (`signoff-make-4`) | +2.7 ps (`signoff-make-4`) | +7.5 ps (`ixc_slice_b_close3`) | +2.5 ps (`try_slack_b2`) |
-| Hold at FF, both modes | slack >= 0 | +8.7 ps (`signoff-make-4`) | +5.9 ps (`signoff-make-4`) | +6.6 ps (`ixc_slice_b_close3`) | +5.9 ps (`try_slack_b2`) |
-| AHB clock 250 MHz, asynchronous | met | no AHB port | timed, crossings pass (`signoff-make-4`) | no AHB port | timed, crossings pass (`signoff-make-4`) |
-| Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,726 flops (`signoff-make-4`) | 8 chains, 44,926 flops, 2 lockup latches (`signoff-make-4`) | 4 chains (`signoff-make-4`) | 8 chains (`signoff-make-4`) |
-| Sustained throughput | at least 7,200 million steps/s | 7,200 (`signoff-make-4`) | 7,200 (`signoff-make-4`) | 7,200 (`ixc_slice_b_close3`) | 7,200 (`signoff-make-4`) |
+| Core clock 900 MHz, setup at SS | slack >= 0 | +34.1 ps | +2.7 ps | +7.5 ps | +2.5 ps |
+| Hold at FF, both modes | slack >= 0 | +8.7 ps | +5.9 ps | +6.6 ps | +5.9 ps |
+| AHB clock 250 MHz, asynchronous | met | no AHB port | timed, crossings pass | no AHB port | timed, crossings pass |
+| Scan shift 100 MHz | met, every chain shifts | 4 chains, 4,726 flops | 8 chains, 44,926 flops, 2 lockup latches | 4 chains, 4,720 flops | 8 chains, 44,878 flops |
+| Sustained throughput | at least 7,200 million steps/s | 7,200 | 7,200 | 7,200 | 7,200 |
 | Contexts per slice | 24 to 48 accepted, 32 planned; miss-heavy throughput scales with the count | 24 | | 24 | |
-| Hit latency, port to port | at most 10 cycles | 10 (`signoff-make-4`) | 10 (`signoff-make-4`) | 10 (`ixc_slice_b_close3`) | 10 (`signoff-make-4`) |
-| Static IR drop per rail | 1% slice, 2% top | 0.54% (`signoff-make-4`) | 1.19% (`signoff-make-4`) | 0.54% (`ixc_slice_b_close3`) | 1.20% (`signoff-make-4`) |
-| SLVT share of cells | at most 25% | 23.0% (`signoff-make-4`) | 15.0% (`signoff-make-4`) | 23.0% (flow figure of the `fix` stage of `2980cbf`; the project check not run again) | 15.0% (`signoff-make-4`) |
-| Slice utilization at the floorplan | 52% planned | 52.81% at the planned outline (floorplan stage); the project check still held 52% in `signoff-make-4` and failed at 52.83%, now 52.9% | | same floorplan | |
-| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 49.0 ps, insertion 239.4 ps (`signoff-make-4`) | 42.5 ps; flat 66.1 ps at SS, 71.2 ps at FF (`signoff-make-4`) | 49.1 ps, insertion 240.9 ps on the layout of `signoff-make-4`; not run again on the new layout (sign-off reads 28.1 ps over its port registers' tree in `ixc_slice_b_close3`) | 42.5 ps; flat 66.2 ps at SS and 70.9 ps at FF, flat setup +4.4 ps, hold +5.8 ps (`make flat-timing` on runs `ixc_slice_b_close2` and `homam_ixc_b_close1`) |
-| Port register skew (sign-off) | 5% of the period | 13.9 ps (`signoff-make-4`) | 23.3 ps (`signoff-make-4`) | 13.0 ps (`ixc_slice_b_close3`) | 23.3 ps (`signoff-make-4`) |
+| Hit latency, port to port | at most 10 cycles | 10 | 10 | 10 | 10 |
+| Static IR drop per rail | 1% slice, 2% top | 0.54% | 1.19% | 0.54% | 1.20% |
+| SLVT share of cells | at most 25% | 23.0% | 15.0% | 23.0% | 15.0% |
+| Slice utilization at the floorplan | 52% planned | 52.83%, the project check's target is 52.9% to keep the planned outline | | same floorplan | |
+| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 49.0 ps, insertion 239.4 ps | 42.5 ps; flat 66.1 ps at SS, 71.2 ps at FF, flat setup +9.0 ps, hold +5.8 ps | 49.1 ps, insertion 240.9 ps | 42.5 ps; flat 66.2 ps at SS, 70.9 ps at FF, flat setup +4.4 ps, hold +5.8 ps |
+| Port register skew (sign-off) | 5% of the period | 13.9 ps | 23.3 ps | 13.0 ps | 23.3 ps |
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,068 um2) | same | same |
-| ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 702 added, 1,476 resized (`ixc_slice_b_close3`) | top layout unchanged (`signoff-make-4`) |
-| Equivalence with the RTL | proved | passes (`signoff-make-4`) | passes (`signoff-make-4`) | passes (`ixc_slice_b_close3`) | passes (`signoff-make-4`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff-make-4`) | SIGNOFF OPEN, placement `tool:` row (`signoff-make-4`) | SIGNOFF PASS (`ixc_slice_b_close4`, with `--record`; `ixc_slice_b_close3` failed `record` alone on the old layout's figures) | SIGNOFF FAIL in `homam_ixc_b_close1`: OPEN on the placement and frozen `tool:` rows; slack on two pending rows left empty (since removed, `try_slack_b2` passes); levels and record for want of a passing slice run |
-| Release run | SIGNOFF PASS under `--release` | not made for release 1.6 | not made for release 1.6 | not made for release 1.6 | not made for release 1.6 |
+| ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 702 added, 1,476 resized | top layout unchanged |
+| Equivalence with the RTL | proved | passes | passes | passes | passes |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 20 | 28, 20 | 28, 20 | 28, 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, placement `tool:` row | SIGNOFF PASS | SIGNOFF OPEN, placement and frozen `tool:` rows |
+| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`rel17_ixc_slice`) | cannot pass while a `tool:` row is open; not made | SIGNOFF PASS (`rel17_ixc_slice_b`) | cannot pass while `tool:` rows are open; not made |
 
 ## What is open
 
@@ -131,12 +112,12 @@ figure names the run that made it; the sign-off runs are recorded in
   `vector::_M_range_check` on the L-shaped die, whose rows leave one band of
   385 row heights empty beside the notch (`__n (which is 2206) >=
   this->size() (which is 1827)` in `try_placement_4`, `__n 2203` in
-  `try_placement_7` on 2026-12-24). The flow's
+  `try_placement_7`, `try_placement_8` and `signoff-make-5` on 2026-12-24). The flow's
   legality check and `make check-taps` stand in (`tool:` rows
   `homam_ixc:placement:legal` and `homam_ixc_b:placement:legal`).
 - The frozen check of revision B's top refuses a final layout equal to its
   start, which is what an ECO inside the slice leaves at the top (again in
-  `try_frozen_b7` on 2026-12-24).
+  `try_frozen_b7`, `revb-signoff-1` and `signoff-make-5` on 2026-12-24).
   `scripts/check_unchanged.sh` in `make checks-b` holds the two tops' DEF
   and netlist equal byte for byte and stands in (`tool:` row
   `homam_ixc_b:frozen:run`).
@@ -170,15 +151,24 @@ The sign-off items that stay open stand in `signoff/pending` with their
 reasons. The placement estimate and the findings AF-3 and AF-6 are not
 sign-off items; the design review lists them.
 
-Mutants (`signoff-make-4`): 29 of 30 caught at revision A's slice, 28 at
-revision B's slice and at revision A's top, 27 at revision B's top, each
-over the sign-off's bar. The survivors are listed in
-`runs/signoff-make-4.rst`; none has a better test yet. One of them shows
-that no run has a step whose S2 falls in a flush's first cycle, the case
-that the flush mend's `~flush_start` term covers, and two at the top (a
-ready-match bit of one miss entry, the AHB port's power-up clear of
-`cmd_valid`) are new. The fill-register survivors of the slices are argued
-in the design review's section "Mutants that no port can see".
+Mutants (`signoff-make-5`): 29 of 30 caught at revision A's slice and 28
+at each other level, and every control mutant at every level, each over
+the sign-off's bar. New testbench cases (`runs/mutants-5.rst`) catch the
+flush mutant whose step falls in a flush's first cycle, the pick order and
+the error wake of revision B's top. The fill-register survivors of the
+slices and the AHB port's power-up clear of `cmd_valid` are argued in the
+design review's sections "Mutants that no port can see" and "A mutant that
+the interface leaves open". One survivor at both tops, a ready-match bit of
+miss entry 14 in slice 2, still has no test that reaches it: the new
+placement case caught a copy with the bit stuck for every pointer, but the
+drawn mutant sticks it for one pointer, which the case does not use.
+
+Weaknesses of the testbench, found while writing those cases and not
+mended: the regions run with `+trace_print` fails on the unchanged RTL
+(it depends on the order of processes); the new flush case relies on a
+measured 6 to 7 cycles from the AHB write to the flush's first cycle; and
+the scoreboard's flush window lets walks in flight at a flush still insert,
+so only the exact-resume checks catch that kind of fault.
 
 ## Tools
 
