@@ -147,6 +147,12 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
   `runs/handoff-4.rst`; OpenSTA and sign-off read them positive. Not measured
   on the new layouts.
 
+- An incremental build keeps the top's copy of the slice's views, GDS
+  included, until `make slice-views-top` takes them again, so a slice GDS
+  written again after the top's copy leaves the top's GDS on the old one.
+  A clean build is not affected; found while building release 1.7, not
+  mended.
+
 The sign-off items that stay open stand in `signoff/pending` with their
 reasons. The placement estimate and the findings AF-3 and AF-6 are not
 sign-off items; the design review lists them.
