@@ -102,7 +102,7 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,068 um2) | same | same |
 | ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 702 added, 1,476 resized | top layout unchanged |
 | Equivalence with the RTL | proved | passes | passes | passes | passes |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 20 | 28, 20 | 28, 20 | 28, 20 |
+| Mutants caught (all, control) | sign-off's bar: 26 of 30, 14 of 20 | 29, 20 | 28, 20 | 28, 20 | 28, 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, placement `tool:` row | SIGNOFF PASS | SIGNOFF OPEN, placement and frozen `tool:` rows |
 | Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`rel17_ixc_slice`) | cannot pass while a `tool:` row is open; not made | SIGNOFF PASS (`rel17_ixc_slice_b`) | cannot pass while `tool:` rows are open; not made |
 
