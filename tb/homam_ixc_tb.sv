@@ -3088,6 +3088,9 @@ module homam_ixc_tb;
     bit [31:0] sorted[$];
     bit [25:0] lines[$];
     int kept_leaf[16];
+    int kept_leaves[$];
+    bit [25:0] parent;
+    int position;
     node_t node;
     bit failed;
 
@@ -3188,6 +3191,58 @@ module homam_ixc_tb;
     end
     settle();
     check_slice_reads(reference, "entries: kept leaves as roots of region 9");
+
+    // Reach every kept leaf through each pointer of a root that region 9 reads first
+    $display("[%0t] placement: miss entries, each kept leaf under pointers 0 to 7 of a root of region 9", $realtime);
+    kept_leaves.delete();
+    for (int e = 0; e < 16; e++)
+      if (reference.kept[e])
+        kept_leaves.push_back(kept_leaf[e]);
+    kept_leaves.sort();
+
+    // The root's read must take a free entry, because a kept one would be displaced
+    if (kept_leaves.size() == 16)
+      fail("entries: every miss entry is kept, none is free for the root's read");
+
+    // Slide a window of eight sorted kept leaves over the pointers of a new root each time
+    for (int first = -7; first < kept_leaves.size(); first++) begin
+      parent = memory.allocate();
+      node = builder.empty_node(1'b0, 1'b0);
+      node.count = 3'd7;
+      for (int m = 0; m < 7; m++) begin
+        position = first + m + 1;
+        if (position <= 0)
+          node.keys[m] = 32'h0;
+        else if (position >= kept_leaves.size())
+          node.keys[m] = 32'hFFFF_FFFF;
+        else
+          node.keys[m] = 32'(kept_leaves[position]) << 27;
+      end
+      for (int m = 0; m < 8; m++) begin
+        position = first + m;
+        if (position >= 0 && position < kept_leaves.size())
+          node.pointers[m] = builder.pointer_to(leaf[kept_leaves[position]]);
+      end
+      builder.put(parent, node, 0);
+      write_policy(9, make_policy(parent, 1'b0, 3'd7, 8'h00, 8'h00));
+
+      // Probe one key under each pointer in turn; only the root is read
+      reference.read_line.delete();
+      reference.read_entry.delete();
+      for (int m = 0; m < 8; m++) begin
+        position = first + m;
+        if (position < 0 || position >= kept_leaves.size())
+          continue;
+        reference.read_line.push_back(parent);
+        reference.read_entry.push_back(reference.allocate(-1));
+        foreach (placed_slices[i])
+          u_lanes.send(2 * i, keys[i][kept_leaves[position]], 5'd9, 0);
+        wait_quiet();
+      end
+      clocks(10);
+      check_slice_reads(reference, $sformatf("entries: kept leaves %0d to %0d under pointers of a region 9 root",
+                                             first < 0 ? 0 : first, first + 7 < kept_leaves.size() ? first + 7 : kept_leaves.size() - 1));
+    end
   endtask
 
   // Chain heads cached at each hash offset resume keys whose low halves are all zeros and all ones
