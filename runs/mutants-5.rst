@@ -120,3 +120,36 @@ Weaknesses found on the way
   only, and the placement case never uses miss entry 0.
 * The placement case reaches each kept entry through one pointer position
   only, so the drawn key-compare mutant, on another pointer, survives.
+
+A case for the key-compare mutant on one pointer
+------------------------------------------------
+
+Commit ``c9b1105`` adds a step to the placement run. The leaves kept in the
+miss entries are sorted, and a window of eight of them is slid over the
+pointers of a new inner node, one node for each window position, so that
+each kept leaf sits under every pointer position 0 to 7 in turn. Region 9
+is rooted at each node with inserts off, and the key of each leaf under a
+pointer is probed in every placed slice. Every probe must answer found at
+resume level 0, and the only read allowed is the new root's, from the entry
+that the reference model predicts. The step adds about 5.6 us of simulated
+time to each pass of the run, which now ends at 71.1 us in revision A and
+58.3 us in revision B in the four-state simulator (watchdog 80 us).
+
+The bit was stuck by hand for one pointer ``j`` at a time, in
+``u_slice_2``'s compare only, in both revisions, and the placement run
+failed on each, on the same probe:
+
+.. code-block:: text
+
+   j = 7, A: BENCH ERROR at 60296.748 ns (cycle 54272): lane 2 tag 885 key 7534cd0e region 9 slice 2 ...: seen absent 00000000 resume 0, expected one of [found 14bf07a0, resume levels 00000001]
+   j = 7, B: BENCH ERROR at 47812.441 ns (cycle 43035): lane 2 tag 885 key 7534cd0e region 9 slice 2 ...
+
+Pointers 1 to 6 failed in the new step too, and pointer 0, which a fetch
+step selects, already in the earlier case. ``make bench-four-state``
+(12 runs), ``make revb-tb-runs`` (19 runs) and ``make check-golden-trace``
+passed with the new step; ``make revb-bench`` was not run again. The
+window's failure message counts positions in the sorted list of kept
+leaves, not leaf numbers, and pointers outside the window hold random data
+that is never selected. Sign-off's mutant check of both tops on this
+testbench is given in ``runs/signoff-make-5.rst``.
+

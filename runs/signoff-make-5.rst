@@ -84,8 +84,23 @@ drawn mutant sits in one pointer's term only. In the mutated netlist that
 term (``_003871_[14]``) feeds the last multiplexer of the loop's chain, so
 it is most likely pointer 7's (read from the netlist, not simulated). The
 case passes on the mutant (``mutants/runs/8.log``: ``BENCH PASS``), so it
-does not reach entry 14 through that pointer. A case that reaches each kept
-entry through every pointer position is still to be written.
+does not reach entry 14 through that pointer.
+
+After this run, commit ``c9b1105`` added a step to the placement run that
+reaches each kept entry through every pointer position
+(``runs/mutants-5.rst``). Sign-off's bench and mutant checks alone
+(``--only bench,mutants``) on the working tree of that commit then gave, as
+printed:
+
+.. code-block:: text
+
+   p7_homam_ixc:   PASS bench 16 of 16; PASS mutants; note: survivor 16 (all): rtl/top/ixc_ahb_if.sv:155: power_rst_n stuck at 1 ...
+   p7_homam_ixc_b: PASS bench 16 of 16; PASS mutants; note: survivor 16 (all): .../rtl/top/ixc_ahb_if.sv:155: power_rst_n stuck at 1 ...
+
+Both tops now catch 29 of 30 mutants and every control mutant, with 15.2 s
+(revision A) and 14.2 s (revision B) of simulation over all runs. The
+other checks were not run again on that commit, and the slices' mutant
+checks were not run on it.
 
 The project's checks
 --------------------

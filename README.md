@@ -71,7 +71,10 @@ slacks (`runs/handoff-9.rst`, `doc/integration.rst`). Both slices pass
 their release runs (`--release`, runs `rel17_ixc_slice` and
 `rel17_ixc_slice_b`); the tops' release runs cannot pass while their
 `tool:` rows are open and were not made. CI for release 1.7 is described in
-`runs/ci-10.rst`.
+`runs/ci-10.rst`. The commits after `ab1e333` change the run records, this
+README, the documents, a picture rule of the Makefile, the hand-off's run
+names and, in commit `c9b1105`, the placement run of the testbench; no
+layout input changes.
 Release 1.6 is commit `acbde60`, release 1.5 `564fc11`, release 1.4
 `f1be37c`, release 1.3 `b82132a`, release 1.2 `4f3b4ba`, release 1.1
 `9857474`, and release 1.0 (commit `501367d`) handed over revision A only.
@@ -102,7 +105,7 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,068 um2) | same | same |
 | ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 702 added, 1,476 resized | top layout unchanged |
 | Equivalence with the RTL | proved | passes | passes | passes | passes |
-| Mutants caught (all, control) | sign-off's bar: 26 of 30, 14 of 20 | 29, 20 | 28, 20 | 28, 20 | 28, 20 |
+| Mutants caught (all, control) | sign-off's bar: 26 of 30, 14 of 20 | 29, 20 | 28, 20; 29, 20 with commit `c9b1105` (`p7_homam_ixc`) | 28, 20 | 28, 20; 29, 20 with commit `c9b1105` (`p7_homam_ixc_b`) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, placement `tool:` row | SIGNOFF PASS | SIGNOFF OPEN, placement and frozen `tool:` rows |
 | Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`rel17_ixc_slice`) | cannot pass while a `tool:` row is open; not made | SIGNOFF PASS (`rel17_ixc_slice_b`) | cannot pass while `tool:` rows are open; not made |
 
@@ -161,13 +164,14 @@ Mutants (`signoff-make-5`): 29 of 30 caught at revision A's slice and 28
 at each other level, and every control mutant at every level, each over
 the sign-off's bar. New testbench cases (`runs/mutants-5.rst`) catch the
 flush mutant whose step falls in a flush's first cycle, the pick order and
-the error wake of revision B's top. The fill-register survivors of the
-slices and the AHB port's power-up clear of `cmd_valid` are argued in the
-design review's sections "Mutants that no port can see" and "A mutant that
-the interface leaves open". One survivor at both tops, a ready-match bit of
-miss entry 14 in slice 2, still has no test that reaches it: the new
-placement case caught a copy with the bit stuck for every pointer, but the
-drawn mutant sticks it for one pointer, which the case does not use.
+the error wake of revision B's top. One survivor of both tops in that run,
+a ready-match bit of miss entry 14 in slice 2 on one pointer, has a case
+since release 1.7 (commit `c9b1105`): sign-off's bench and mutant checks
+alone on that commit catch 29 of 30 at both tops (runs `p7_homam_ixc` and
+`p7_homam_ixc_b`). The fill-register survivors of the slices and the AHB
+port's power-up clear of `cmd_valid`, the last survivor of both tops, are
+argued in the design review's sections "Mutants that no port can see" and
+"A mutant that the interface leaves open"; they have no test.
 
 Weaknesses of the testbench, found while writing those cases and not
 mended: the regions run with `+trace_print` fails on the unchanged RTL
