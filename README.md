@@ -178,7 +178,9 @@ mended: the regions run with `+trace_print` fails on the unchanged RTL
 (it depends on the order of processes); the new flush case relies on a
 measured 6 to 7 cycles from the AHB write to the flush's first cycle; and
 the scoreboard's flush window lets walks in flight at a flush still insert,
-so only the exact-resume checks catch that kind of fault.
+so only the exact-resume checks catch that kind of fault; and the placement
+run's pointer step names positions in its sorted list of kept leaves, not
+leaf numbers, when it fails.
 
 ## Tools
 
