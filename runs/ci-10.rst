@@ -20,3 +20,8 @@ after about 1,270 s of steps: 16 of 16 steps passed, exit status 0.
 The clone has no lock beside it, so sign-off's lock check is not
 applicable in CI; the runs of ``runs/signoff-make-5.rst`` compared it. The
 function steps ran the new testbench cases of ``runs/mutants-5.rst``.
+
+A second run, in a fresh clone of commit ``2f349fd`` (after the placement
+run's pointer step of commit ``c9b1105``), started at 22:01 UTC the same
+way and also passed 16 of 16 steps, exit status 0, with
+``top-function: pass (588 s)`` and ``revision-b-bench: pass (25 s)``.

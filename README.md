@@ -71,7 +71,7 @@ slacks (`runs/handoff-9.rst`, `doc/integration.rst`). Both slices pass
 their release runs (`--release`, runs `rel17_ixc_slice` and
 `rel17_ixc_slice_b`); the tops' release runs cannot pass while their
 `tool:` rows are open and were not made. CI for release 1.7 is described in
-`runs/ci-10.rst`. The commits after `ab1e333` change the run records, this
+`runs/ci-10.rst`, with a second run on commit `2f349fd`. The commits after `ab1e333` change the run records, this
 README, the documents, a picture rule of the Makefile, the hand-off's run
 names and, in commit `c9b1105`, the placement run of the testbench; no
 layout input changes.
