@@ -239,8 +239,10 @@ pin, so ``clk`` must run while the reset is asserted, for at least 4 cycles
 slice's ``rst_n`` is timed, as a near input with a 250 ps budget. A top of
 your own must drive it from a register beside the slice in the same way.
 While the core reset is asserted, the lanes' handshakes are held low. An AR
-that is being offered stays valid until it is accepted, and no new AR is
-issued until every read issued before the reset has returned, so the memory
+that is being offered stays valid until it is accepted, a miss raised before
+the reset can still be issued at the first two ``clk`` edges after ``rst_n``
+falls, and no other AR is issued until every read issued before the reset has
+returned, so the memory
 path must stay out of reset and answer every read while only the core is
 reset.
 

@@ -288,8 +288,10 @@ Same key or same node from several lanes
   Each probe is walked on its own. Walks that need the same line while it is
   being fetched share one AXI read when the line is to be written into the
   cache; otherwise each walk issues its own read, or may take the line with
-  no AXI read if its slice still keeps it from an earlier read. Every walk
-  gets the same result, and the order of their responses is free.
+  no AXI read if its slice still keeps it from an earlier read. A line that
+  walks share is written into the cache once, under the tag of the walk whose
+  miss issued the read. Every walk gets the same result, and the order of
+  their responses is free.
 
 Same set
   Inserts into one set are done one after the other. A probe to the set sees
@@ -355,9 +357,11 @@ Core reset (``rst_n`` alone)
   stop accepting requests (``lane_req_ready`` low) and ``lane_rsp_valid`` is
   low from the moment ``rst_n`` falls until the reset ends. A response that is
   being offered when ``rst_n`` falls is withdrawn and is never sent. An AR that is being offered when the reset
-  arrives stays valid until the AXI port accepts it. Read data for reads issued
-  before the reset (including one then held in the AR register) is accepted and
-  dropped, and no new AR is issued until all of it has returned. The epoch bit of ARID toggles once at each core reset. A pin that falls again before ``lane_req_ready`` has risen continues the reset that has just ended, and the epoch does not toggle again. After
+  arrives stays valid until the AXI port accepts it, and a miss raised before
+  the reset can still be issued as an AR, with the old epoch bit, at the first
+  two rising edges of ``clk`` after ``rst_n`` falls. Read data for reads issued
+  before the reset (including these and one then held in the AR register) is
+  accepted and dropped, and no other AR is issued until all of it has returned. The epoch bit of ARID toggles once at each core reset. A pin that falls again before ``lane_req_ready`` has risen continues the reset that has just ended, and the epoch does not toggle again. After
   the reset, every slice clears its tags (64 cycles). ``lane_req_ready`` rises
   one edge after the reset ends, and accepted requests wait in the crossbar
   until the clear is done. Policies must be written again: a probe to a region whose policy has
