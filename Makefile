@@ -173,7 +173,8 @@ check-slice: $(SLICE)/place/ixc_slice.odb
 	CHECK_LEVEL=ixc_slice CHECK_STAGE=place CHECK_DEF=$(SLICE)/place/ixc_slice.def \
 		$(OPENROAD) -exit scripts/check_floorplan.tcl
 
-# The check must refuse a placed slice with a turned macro, a pin off its edge and a cut chain
+# The check must refuse a placed slice with a turned macro, a pin off its edge and a cut chain,
+# and a utilization miss that the list of open items gives at another figure
 test-check-slice: $(SLICE)/place/ixc_slice.odb
 	mkdir -p $(SLICE)/tests
 	TEST_IN=$(SLICE)/place/ixc_slice.def TEST_OUT=$(SLICE)/tests/bad_floorplan.def \
@@ -181,7 +182,11 @@ test-check-slice: $(SLICE)/place/ixc_slice.odb
 	! CHECK_LEVEL=ixc_slice CHECK_STAGE=place CHECK_DEF=$(SLICE)/tests/bad_floorplan.def \
 		$(OPENROAD) -exit scripts/check_floorplan.tcl > $(SLICE)/tests/bad_floorplan.log 2>&1
 	grep -E "^FAIL" $(SLICE)/tests/bad_floorplan.log
-	@echo "PASS: the floorplan check refused the bad input"
+	! CHECK_LEVEL=ixc_slice CHECK_STAGE=floorplan CHECK_DEF=$(SLICE)/floorplan/ixc_slice.def \
+		PENDING_FILE=tests/cases/pending_utilization \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl > $(SLICE)/tests/listed_elsewhere.log 2>&1
+	grep -E "^FAIL utilization: .* lists ixc_slice_utilization at 52.00%" $(SLICE)/tests/listed_elsewhere.log
+	@echo "PASS: the floorplan check refused the bad input and a row with another figure"
 
 # Continuous integration: the slice through placement, its checks, and the top's early sign-off
 ci-place-slice: place-slice

@@ -857,8 +857,12 @@ flow of the step pipeline, from west to east.
 
 Every macro has its signal pins on one edge, on M4, which is why the node
 macros stand in mirrored pairs. The core's height is fixed by the node macros,
-their halo and the north strip, and its width follows from the area at 52.9%
-utilization, which gives the die of 237.6 x 99.36 um. The pick channel is held below 60% local density, so that revision
+their halo and the north strip. The die is the outline that RTL freeze fixed
+for 52% utilization, 237.6 x 99.36 um, with a core of 235.44 x 95.04 um
+(22,376.2 um2). The synthesized slice fills it to 52.83% (4,016.6 um2 of
+cells with scan flops, 94.9 um2 of taps and 7,709.7 um2 of macros), so the
+52% target is missed by 0.83 points, and 186 um2 less cell area would meet
+it. The pick channel is held below 60% local density, so that revision
 B's cells fit beside it and the ECO moves no more than 300 cells.
 
 Clocking

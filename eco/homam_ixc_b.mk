@@ -55,7 +55,7 @@ checks-b: designs/homam_ixc_b.json revb-tb-sources
 		SLICE_CHAINS=$(SLICE_B)/eco/scan_chains.txt TOP_CHAINS=none CHECKS=build/checks_b \
 		CHECK_TOP_RTL="$(REVB_TOP_RTL)" || status=1; \
 	$(MAKE) check-utilization SLICE=build/ixc_slice CHECKS=build/checks_b \
-		SLICE_SYNTH_NETLIST=$(SLICE_B_SYNTH) UTIL_KEPT_FLOORPLAN=1 || status=1; \
+		SLICE_SYNTH_NETLIST=$(SLICE_B_SYNTH) UTIL_KEPT_FLOORPLAN=1 UTIL_PENDING_KEY=ixc_slice_b_utilization || status=1; \
 	bash scripts/check_unchanged.sh $(TOP)/final/homam_ixc.def $(TOP_B)/final/homam_ixc.def \
 		$(TOP)/final/homam_ixc.v $(TOP_B)/final/homam_ixc.v || status=1; \
 	exit $$status

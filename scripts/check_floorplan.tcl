@@ -7,6 +7,7 @@
 set level $::env(CHECK_LEVEL)
 set stage $::env(CHECK_STAGE)
 source flow/$level/setup.tcl
+source scripts/pending.tcl
 
 set failures 0
 proc pass {rule text} { puts "PASS $rule: $text" }
@@ -14,6 +15,12 @@ proc fail {rule text} {
     global failures
     incr failures
     puts "FAIL $rule: $text"
+}
+set open_items 0
+proc open_item {rule text} {
+    global open_items
+    incr open_items
+    puts "OPEN $rule: $text"
 }
 
 if {![file exists $::env(CHECK_DEF)]} {
@@ -55,10 +62,16 @@ foreach inst [$block getInsts] {
 set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
 set text [format "%.2f%% of the core %.3f x %.3f um" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
 if {$stage eq "floorplan"} {
-    if {abs($utilization - $target_utilization) <= 0.005} {
-        pass utilization "$text, target [expr {100 * $target_utilization}]%"
-    } else {
-        fail utilization "$text, target [expr {100 * $target_utilization}]% within 0.5"
+    set met [expr {abs($utilization - $target_utilization) <= 0.005}]
+    set text "$text, target [expr {100 * $target_utilization}]% within 0.5"
+    if {[catch {judge_target ${level}_utilization $met [expr {100 * $utilization}] $text} judged]} {
+        set judged [list FAIL "$text, and the list of open items could not be read: $judged"]
+    }
+    lassign $judged verdict text
+    switch $verdict {
+        PASS { pass utilization $text }
+        OPEN { open_item utilization $text }
+        default { fail utilization $text }
     }
 } else {
     puts "note utilization: $text"
@@ -358,6 +371,10 @@ if {$stage eq "place"} {
 if {$failures} {
     puts "check: $failures rules failed"
     exit 1
+}
+if {$open_items} {
+    puts "check: no rule failed, $open_items missed and listed in [pending_path]"
+    exit 0
 }
 puts "check: all rules passed"
 exit 0

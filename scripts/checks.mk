@@ -67,13 +67,17 @@ check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SLICE_FINAL_DEF)
 	$(PYTHON) scripts/check_slvt.py $(TOP_FINAL_DEF)
 
-# Slice utilization at the floorplan
+# Slice utilization at the floorplan, against the 52% target
+# A miss passes only while signoff/pending lists it under UTIL_PENDING_KEY with
+# the measured figure.
+UTIL_PENDING_KEY ?= ixc_slice_utilization
+
 check-utilization:
 	@mkdir -p $(CHECKS)
-	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE_SYNTH_NETLIST) UTIL_TARGET_PCT=52.9 \
-		UTIL_KEPT_FLOORPLAN=$(UTIL_KEPT_FLOORPLAN) \
+	UTIL_DEF=$(SLICE)/floorplan/ixc_slice.def UTIL_NETLIST=$(SLICE_SYNTH_NETLIST) \
+		UTIL_KEPT_FLOORPLAN=$(UTIL_KEPT_FLOORPLAN) UTIL_PENDING_KEY=$(UTIL_PENDING_KEY) \
 		$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; status=$$?; \
-		grep -E '^(utilization|PASS|FAIL)' $(CHECKS)/utilization.log; exit $$status
+		grep -E '^(utilization|PASS|OPEN|FAIL)' $(CHECKS)/utilization.log; exit $$status
 
 # Clock skew and insertion delay of each level
 check-clock: check-clock-slice check-clock-top
@@ -146,6 +150,12 @@ test-checks:
 		UTIL_NETLIST=tests/cases/utilization_sparse.v $(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: 0.56%)
 	$(call expect_failure,utilization_kept,UTIL_DEF=tests/cases/utilization_sparse.def UTIL_KEPT_FLOORPLAN=1 \
 		UTIL_NETLIST=tests/cases/utilization_sparse.v $(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: 0.56%)
+	$(call expect_failure,utilization_listed_elsewhere,UTIL_DEF=tests/cases/utilization_sparse.def \
+		UTIL_NETLIST=tests/cases/utilization_sparse.v UTIL_PENDING_KEY=sparse_utilization PENDING_FILE=tests/cases/pending_utilization \
+		$(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: 0.56%.* lists sparse_utilization at 0.57%)
+	$(call expect_failure,utilization_listed_met,UTIL_DEF=tests/cases/utilization_sparse.def UTIL_TARGET_PCT=0.5 \
+		UTIL_NETLIST=tests/cases/utilization_sparse.v UTIL_PENDING_KEY=sparse_utilization PENDING_FILE=tests/cases/pending_utilization \
+		$(CHECK_OPENROAD) scripts/check_utilization.tcl,^FAIL utilization: 0.56%.* met, so remove sparse_utilization)
 	$(call expect_failure,clock,CLOCK_LEVEL=clock_skewed CLOCK_DEF=tests/cases/clock_skewed.def \
 		CLOCK_SDC=tests/cases/clock_skewed.sdc CLOCK_PARASITICS=placement CLOCK_MAX_SKEW_PS=$(LEVEL_SKEW_PS) \
 		CLOCK_LATENCY_TOLERANCE_PS=$(INSERTION_TOLERANCE_PS) $(CHECK_OPENROAD) scripts/check_clock.tcl,^FAIL clock: skew [0-9.]+ ps .*skew over its limit)

@@ -38,26 +38,22 @@ lassign [master_size fakeram7_64x28] tag_state_width tag_state_height
 lassign [master_size fakeram_32x46] policy_width policy_height
 lassign [master_size fakeregfile_32x46] context_width context_height
 
-# Count the area that the core must hold, flops as their scan twins
+# Count the cell area, flops as their scan twins
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set twin [scan_twin [$master getName]]
     if {$twin ne ""} { set master [$db findMaster $twin] }
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
 }
 
 # Size the core: the node macros stand on the south edge and the fill register
-# strip lies above them, so the height is fixed and the width follows the area.
+# strip lies above them, so the height is fixed. The width is the outline's,
+# which the die limit has held since RTL freeze.
 set strip_height 9.0
 set core_height [snap [expr {$node_height + $macro_halo + $strip_height}] $row_height]
-set core_width [snap [expr {($cell_area + $macro_area) / $target_utilization / $core_height}] 0.432]
 
 # Keep a small margin on the south, east and west, and room for the pins on the north
 set margin_x 1.08
@@ -66,6 +62,11 @@ set margin_north 2.16
 set core_x0 $margin_x
 set core_y0 $margin_south
 set core_y1 [expr {$core_y0 + $core_height}]
+lassign $outline outline_width outline_height
+set core_width [expr {$outline_width - 2 * $margin_x}]
+if {abs($core_y1 + $margin_north - $outline_height) > 0.001} {
+    error "floorplan: the die would be [expr {$core_y1 + $margin_north}] um tall, the outline is $outline_height um"
+}
 
 proc place_fixed {name x y orientation} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -141,13 +142,10 @@ proc build_floorplan {core_width} {
     expr {([uplevel #0 {set cell_area}] + [dict get $sums taps] + [dict get $sums macros]) / $core_area}
 }
 
-# Widen the core until the taps that it needs are counted too
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set utilization [build_floorplan $core_width]
-    puts [format "floorplan: pass %d, core %.3f x %.3f um, utilization %.2f%%" $pass $core_width $core_height [expr {100 * $utilization}]]
-    if {abs($utilization - $target_utilization) < 0.002} { break }
-    set core_width [snap [expr {$core_width * $utilization / $target_utilization}] 0.432]
-}
+# Build the floorplan and report its utilization
+set utilization [build_floorplan $core_width]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, target %g%%" $core_width $core_height \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 # Place the pins on the north edge, clk at its middle, each interface above its logic
 set pin_layers {M5 M3}

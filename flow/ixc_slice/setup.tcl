@@ -6,7 +6,8 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 
 # Floorplan targets
-set target_utilization 0.529
+set target_utilization 0.52
+set outline {237.6 99.36}
 set pick_density 0.60
 set macro_halo 2.0
 set tap_distance 25

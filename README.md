@@ -52,7 +52,15 @@ Neither top is signed off. Sign-off's placement check stops with a vector
 range error on the L-shaped die, and the frozen check of revision B's top
 refuses a final layout equal to its start, which is what an ECO inside the
 slice leaves at the top. Both were tried again on 2026-12-24 with the same
-stops. The project's own checks stand in (see "What is open").
+stops (runs `try_placement_9` and `try_frozen_b9`). The project's own checks
+stand in (see "What is open").
+
+The slice misses its 52% starting utilization. The die limit holds the
+outline of RTL freeze, and the slice, grown by the walk and cache mends,
+fills it to 52.83% (revision B 52.81%). The project's utilization checks
+judge the 52% target and list the miss in `signoff/pending`; the floorplan
+now takes its width from the outline, and every layout is unchanged by that
+(`runs/slice-outline-1.rst`).
 
 ## Release
 
@@ -99,7 +107,7 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
 | Hit latency, port to port | at most 10 cycles | 10 | 10 | 10 | 10 |
 | Static IR drop per rail | 1% slice, 2% top | 0.54% | 1.19% | 0.54% | 1.20% |
 | SLVT share of cells | at most 25% | 23.0% | 15.0% | 23.0% | 15.0% |
-| Slice utilization at the floorplan | 52% planned | 52.83%, the project check's target is 52.9% to keep the planned outline | | same floorplan | |
+| Slice utilization at the floorplan | 52% within 0.5 | missed: 52.83% in the frozen outline (`slice-outline-1`), listed in `signoff/pending` | | missed: 52.81% on the kept floorplan, listed | |
 | Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 49.0 ps, insertion 239.4 ps | 42.5 ps; flat 66.1 ps at SS, 71.2 ps at FF, flat setup +9.0 ps, hold +5.8 ps | 49.1 ps, insertion 240.9 ps | 42.5 ps; flat 66.2 ps at SS, 70.9 ps at FF, flat setup +4.4 ps, hold +5.8 ps |
 | Port register skew (sign-off) | 5% of the period | 13.9 ps | 23.3 ps | 13.0 ps | 23.3 ps |
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,068 um2) | same | same |
@@ -155,6 +163,11 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
   written again after the top's copy leaves the top's GDS on the old one.
   A clean build is not affected; found while building release 1.7, not
   mended.
+
+- The slice's starting utilization: 52.83% at the floorplan (revision B
+  52.81%), against the 52% target within 0.5. Meeting the band needs 74 um2
+  less cell area, and 52% needs 186 um2 less; no layout with less cell area
+  was tried (rows `ixc_slice_utilization` and `ixc_slice_b_utilization`).
 
 The sign-off items that stay open stand in `signoff/pending` with their
 reasons. The placement estimate and the findings AF-3 and AF-6 are not
