@@ -25,7 +25,7 @@ set status [catch {
     set latency [setting CLOCK_LATENCY_PS none]
     set tolerance [setting CLOCK_LATENCY_TOLERANCE_PS]
     set block_master [setting CLOCK_BLOCK_MASTER none]
-    set out_dir build/checks/clock/$level
+    set out_dir [setting CLOCK_OUT build/checks/clock]/$level
     foreach path [list $def $sdc] {
         if {![file readable $path]} { finish FAIL "cannot read $path" }
     }

@@ -84,14 +84,14 @@ check-clock: check-clock-slice check-clock-top
 
 check-clock-slice:
 	@mkdir -p $(CHECKS)
-	CLOCK_LEVEL=ixc_slice CLOCK_DEF=$(SLICE_FINAL_DEF) CLOCK_MAX_SKEW_PS=$(LEVEL_SKEW_PS) \
+	CLOCK_LEVEL=ixc_slice CLOCK_DEF=$(SLICE_FINAL_DEF) CLOCK_MAX_SKEW_PS=$(LEVEL_SKEW_PS) CLOCK_OUT=$(CHECKS)/clock \
 		CLOCK_LATENCY_PS=$(SLICE_INSERTION_PS) CLOCK_LATENCY_TOLERANCE_PS=$(INSERTION_TOLERANCE_PS) \
 		$(CHECK_OPENROAD) scripts/check_clock.tcl > $(CHECKS)/clock_slice.log 2>&1; status=$$?; \
 		grep -E '^(clock|PASS|FAIL)' $(CHECKS)/clock_slice.log; exit $$status
 
 check-clock-top:
 	@mkdir -p $(CHECKS)
-	CLOCK_LEVEL=homam_ixc CLOCK_DEF=$(TOP_FINAL_DEF) CLOCK_MAX_SKEW_PS=$(LEVEL_SKEW_PS) \
+	CLOCK_LEVEL=homam_ixc CLOCK_DEF=$(TOP_FINAL_DEF) CLOCK_MAX_SKEW_PS=$(LEVEL_SKEW_PS) CLOCK_OUT=$(CHECKS)/clock \
 		CLOCK_LATENCY_TOLERANCE_PS=$(INSERTION_TOLERANCE_PS) CLOCK_BLOCK_MASTER=ixc_slice \
 		CLOCK_BLOCK_LEF=$(SLICE_FINAL_LEF) CLOCK_BLOCK_LIB=$(SLICE_FINAL_LIB) CLOCK_BLOCK_LATENCY_PS=$(SLICE_INSERTION_PS) \
 		$(CHECK_OPENROAD) scripts/check_clock.tcl > $(CHECKS)/clock_top.log 2>&1; status=$$?; \
