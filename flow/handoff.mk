@@ -10,18 +10,18 @@ $(HANDOFF)/%: THREADS = 4
 # Revision A, the frozen design
 HANDOFF_SLICE_rev_a ?= build/ixc_slice/final
 HANDOFF_TOP_rev_a ?= build/homam_ixc
-HANDOFF_SLICE_RUN_rev_a ?= signoff-make-5
-HANDOFF_SLICE_COMMIT_rev_a ?= 18469c6
-HANDOFF_TOP_RUN_rev_a ?= signoff-make-5
-HANDOFF_TOP_COMMIT_rev_a ?= 18469c6
+HANDOFF_SLICE_RUN_rev_a ?= signoff-make-6
+HANDOFF_SLICE_COMMIT_rev_a ?= 26c0139
+HANDOFF_TOP_RUN_rev_a ?= signoff-make-6
+HANDOFF_TOP_COMMIT_rev_a ?= 26c0139
 
 # Revision B, the slice's ECO and the top built on it
 HANDOFF_SLICE_rev_b ?= build/ixc_slice_b/final
 HANDOFF_TOP_rev_b ?= build/homam_ixc_b
-HANDOFF_SLICE_RUN_rev_b ?= signoff-make-5
-HANDOFF_SLICE_COMMIT_rev_b ?= 18469c6
-HANDOFF_TOP_RUN_rev_b ?= signoff-make-5
-HANDOFF_TOP_COMMIT_rev_b ?= 18469c6
+HANDOFF_SLICE_RUN_rev_b ?= signoff-make-6
+HANDOFF_SLICE_COMMIT_rev_b ?= 26c0139
+HANDOFF_TOP_RUN_rev_b ?= signoff-make-6
+HANDOFF_TOP_COMMIT_rev_b ?= 26c0139
 
 # Views of each level
 # The top also gets an abstract and a timing model of its own.

@@ -89,3 +89,8 @@ handoff-9,ixc_slice,hand-off read-back,34.1,0.0,8.7,,,23607.9
 handoff-9,ixc_slice_b,hand-off read-back,7.5,0.0,6.6,,,23607.9
 handoff-9,homam_ixc,hand-off read-back,2.7,0.0,5.9,,,342068.1
 handoff-9,homam_ixc_b,hand-off read-back,2.5,0.0,5.9,,,342068.1
+slice-outline-1,ixc_slice,GDS (flow's own timing),1.3,0.0,4.2,,,23607.9
+signoff-make-6,ixc_slice,sign-off,34.1,0.0,8.7,0,0,23607.9
+signoff-make-6,ixc_slice_b,sign-off,7.5,0.0,6.6,0,0,23607.9
+signoff-make-6,homam_ixc,sign-off,2.7,0.0,5.9,0,0,342068.1
+signoff-make-6,homam_ixc_b,sign-off,2.5,0.0,5.9,0,0,342068.1

@@ -24,8 +24,8 @@ homam_ixc_b,exceptions,24
 homam_ixc_b,hold_slack_ns,0.005893
 homam_ixc_b,max_delays_ns,15.111
 homam_ixc_b,period_ns,1.111
-homam_ixc_b,power_mw,395.592
-homam_ixc_b,setup_slack_ns,-0.001569
+homam_ixc_b,power_mw,395.603
+homam_ixc_b,setup_slack_ns,0.002513
 homam_ixc_b,synth_cells,22824
 homam_ixc_b,timed_endpoints,39827
 homam_ixc_b,wire_length_um,1.53829e+06
