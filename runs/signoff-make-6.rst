@@ -34,9 +34,10 @@ left on device``:
    ERROR ir           1 of 2 items passed, 1364 s
    ERROR mutants      0 of 1 items passed, 1439 s
            error run: signoff itself failed (OSError(28, 'No space left on device'))
-   SIGNOFF FAIL homam_ixc (not signed off): 24 passed; failed: mutants, routing, ir, drc; open: placement
 
-Old sign-off folders, earlier clean builds' run folders and mutant builds
+Revision A's top ended SIGNOFF FAIL with 24 checks passed. Revision B's
+failed its drc and mutant checks the same way, and sign-off then stopped
+with a traceback. Old sign-off folders, earlier clean builds' run folders and mutant builds
 of the working folders were removed (about 50 GB), and both tops ran again
 from 00:18 to 01:15 UTC. The first attempt's verdicts count for nothing.
 

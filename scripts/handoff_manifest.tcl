@@ -59,9 +59,16 @@ if {![file exists $record]} { fail "sign-off run $run has no record $record" }
 set file [open $record]
 set text [read $file]
 close $file
-if {![regexp "SIGNOFF (PASS|OPEN|FAIL|PARTIAL) $level" $text -> verdict]} {
-    fail "$record gives no sign-off verdict for $level"
+# Revision B's levels are signed off under their own configurations
+set config [expr {$revision eq "rev_b" ? "${level}_b" : $level}]
+set verdicts {}
+foreach {- found} [regexp -all -inline "SIGNOFF (PASS|OPEN|FAIL|PARTIAL) $config\[ :\]" $text] {
+    lappend verdicts $found
 }
+set verdicts [lsort -unique $verdicts]
+if {[llength $verdicts] == 0} { fail "$record gives no sign-off verdict for $config" }
+if {[llength $verdicts] > 1} { fail "$record gives $config more than one verdict ([join $verdicts {, }])" }
+set verdict [lindex $verdicts 0]
 puts "manifest: layout of sign-off run $run, SIGNOFF $verdict"
 
 # Resolve the layout's commit and the hand-off's own
