@@ -94,3 +94,7 @@ signoff-make-6,ixc_slice,sign-off,34.1,0.0,8.7,0,0,23607.9
 signoff-make-6,ixc_slice_b,sign-off,7.5,0.0,6.6,0,0,23607.9
 signoff-make-6,homam_ixc,sign-off,2.7,0.0,5.9,0,0,342068.1
 signoff-make-6,homam_ixc_b,sign-off,2.5,0.0,5.9,0,0,342068.1
+handoff-10,ixc_slice,hand-off read-back,34.1,0.0,8.7,,,23607.9
+handoff-10,ixc_slice_b,hand-off read-back,7.5,0.0,6.6,,,23607.9
+handoff-10,homam_ixc,hand-off read-back,2.7,0.0,5.9,,,342068.1
+handoff-10,homam_ixc_b,hand-off read-back,2.5,0.0,5.9,,,342068.1

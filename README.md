@@ -14,26 +14,27 @@ port.
 <img src="doc/images/homam_ixc_final.png" alt="Routed top: eight slices around the hub, the HBM controller's notch in the northeast" width="300">
 
 The picture is the routed top of revision A, made from the DEF of run
-`signoff-make-4` (`make doc-images`), which equals that of `signoff-make-5`
+`signoff-make-4` (`make doc-images`), which equals that of `signoff-make-6`
 byte for byte; revision B's top is the same layout.
 `doc/images/ixc_slice_final.png` shows revision A's routed slice of the same
 run, and `doc/images/ixc_slice_b_final.png` revision B's routed slice of
-`signoff-make-5`.
+`signoff-make-5`, which equals that of `signoff-make-6`.
 
 ## Status
 
-Release 1.7 signs off both slices. Revision A's slice and revision B's
+Release 1.8 signs off both slices. Revision A's slice and revision B's
 slice end SIGNOFF PASS, and both tops end SIGNOFF OPEN on their `tool:`
 rows of `signoff/pending` alone, with every other check passing (run
-`signoff-make-5`, `runs/signoff-make-5.rst`, a clean checkout of commit
-`ab1e333`). Revision B's slice missed setup at SS by 15.5 ps in release
-1.6. A setup pass on its routed ECO database now closes it (commits
+`signoff-make-6`, `runs/signoff-make-6.rst`, a clean checkout of commit
+`26c0139`). The slice misses its 52% starting utilization, and the
+project's checks list that miss (see below). Revision B's slice missed
+setup at SS by 15.5 ps in release 1.6. A setup pass on its routed ECO database now closes it (commits
 `ebf532e` and `2980cbf`, `runs/revb-setup-1.rst`). The pass sizes drivers
 into free sites, gives end registers their SLVT twins and buffers one
 detoured wire, and moves no cell of revision A. Revision B's top, whose
 levels check reads that slice's run, is open on the placement and frozen
 `tool:` rows only (`runs/revb-signoff-1.rst` on the working build, and
-`signoff-make-5`).
+`signoff-make-5` and `signoff-make-6`).
 
 Release 1.6 mended four defects found by simulating the top against the
 interface and by reading the RTL: walks in a slice when a tag flush began
@@ -46,7 +47,8 @@ testbench's flush, sets and placement runs end with the defects' cases,
 which fail on the RTL before the mends in both revisions and pass after
 them. Release 1.7 adds a flush case whose flush begins among the leaf steps
 of walks that shared one fill, and three more cases for mutants that had
-survived (`runs/mutants-5.rst`).
+survived (`runs/mutants-5.rst`), and release 1.8 a step that reaches each
+kept miss entry through every pointer position (commit `c9b1105`).
 
 Neither top is signed off. Sign-off's placement check stops with a vector
 range error on the L-shaped die, and the frozen check of revision B's top
@@ -58,32 +60,32 @@ stand in (see "What is open").
 The slice misses its 52% starting utilization. The die limit holds the
 outline of RTL freeze, and the slice, grown by the walk and cache mends,
 fills it to 52.83% (revision B 52.81%). The project's utilization checks
-judge the 52% target and list the miss in `signoff/pending`; the floorplan
+judge the 52% target and list the miss in `signoff/pending`. The floorplan
 now takes its width from the outline, and every layout is unchanged by that
 (`runs/slice-outline-1.rst`).
 
 ## Release
 
-Release 1.7 is commit `ab1e333`. Its layouts are those of release 1.6
-except revision B's slice, which has the setup pass, and its GDS files
-carry no time stamps (commit `18469c6`), so that two builds of one layout
-give the same bytes. It differs from release 1.6 (commit `acbde60`) in
-revision B's slice layout, the testbench and `signoff/pending`; the RTL is
-unchanged. A clean checkout rebuilt every level, and the targets of `make
-signoff` judged it (`signoff-make-5`). `make handoff` builds each level's GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC for each
-mode and corner, with a manifest naming the run that made them, and `make
-handoff-readback` reads each level's views back into OpenSTA. For release
-1.7 all 16 read-backs of both revisions pass and agree with sign-off's
-slacks (`runs/handoff-9.rst`, `doc/integration.rst`). Both slices pass
-their release runs (`--release`, runs `rel17_ixc_slice` and
-`rel17_ixc_slice_b`); the tops' release runs cannot pass while their
-`tool:` rows are open and were not made. CI for release 1.7 is described in
-`runs/ci-10.rst`, with a second run on commit `2f349fd`. The commits after `ab1e333` change the run records, this
-README, the documents, a picture rule of the Makefile, the hand-off's run
-names and, in commit `c9b1105`, the placement run of the testbench; no
-layout input changes.
-Release 1.6 is commit `acbde60`, release 1.5 `564fc11`, release 1.4
+Release 1.8 is commit `26c0139`. Its layouts are those of release 1.7, byte
+for byte, GDS included. It differs from release 1.7 (commit `ab1e333`) in
+the testbench's placement run (commit `c9b1105`), the interface and
+integration notes, the slice floorplan's script, which now takes the frozen
+outline and gives the same layout, and the utilization checks, which judge
+the 52% target again. The RTL is unchanged. A clean checkout rebuilt every
+level, and the targets of `make signoff` judged it (`signoff-make-6`).
+`make handoff` builds each level's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF at each corner and SDC for each mode and corner, with a
+manifest naming the run that made them, and `make handoff-readback` reads
+each level's views back into OpenSTA. For release 1.8 all 16 read-backs of
+both revisions pass and agree with sign-off's slacks (`runs/handoff-10.rst`,
+`doc/integration.rst`). Both slices pass their release runs (`--release`,
+runs `rel18_ixc_slice` and `rel18_ixc_slice_b`). The tops' release runs
+cannot pass while their `tool:` rows are open and were not made. CI passed
+16 of 16 steps on commit `26c0139` (`runs/ci-12.rst`). The commits after
+`26c0139` change the run records, this README, the hand-off's run names and
+manifest script, and the clock check's folder for its SPEF. No layout input
+changes.
+Release 1.7 is commit `ab1e333`, release 1.6 `acbde60`, release 1.5 `564fc11`, release 1.4
 `f1be37c`, release 1.3 `b82132a`, release 1.2 `4f3b4ba`, release 1.1
 `9857474`, and release 1.0 (commit `501367d`) handed over revision A only.
 
@@ -92,7 +94,7 @@ Release 1.6 is commit `acbde60`, release 1.5 `564fc11`, release 1.4
 Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV, 30 ps
 setup uncertainty and a 10% derate on the memories. The memories have
 typical-only views, so every slack that touches a memory is an estimate. Each
-figure comes from run `signoff-make-5` (commit `ab1e333`, `runs/signoff-make-5.rst`)
+figure comes from run `signoff-make-6` (commit `26c0139`, `runs/signoff-make-6.rst`)
 and its `make checks` and `make checks-b`, unless another run is named; the
 sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
 
@@ -108,14 +110,14 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
 | Static IR drop per rail | 1% slice, 2% top | 0.54% | 1.19% | 0.54% | 1.20% |
 | SLVT share of cells | at most 25% | 23.0% | 15.0% | 23.0% | 15.0% |
 | Slice utilization at the floorplan | 52% within 0.5 | missed: 52.83% in the frozen outline (`slice-outline-1`), listed in `signoff/pending` | | missed: 52.81% on the kept floorplan, listed | |
-| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 49.0 ps, insertion 239.4 ps | 42.5 ps; flat 66.1 ps at SS, 71.2 ps at FF, flat setup +9.0 ps, hold +5.8 ps | 49.1 ps, insertion 240.9 ps | 42.5 ps; flat 66.2 ps at SS, 70.9 ps at FF, flat setup +4.4 ps, hold +5.8 ps |
+| Clock skew over every clock pin (project) | 50 ps per level, 75 ps flat | 49.0 ps, insertion 239.4 ps (run alone, see `runs/signoff-make-6.rst`) | 42.5 ps; flat 66.1 ps at SS, 71.2 ps at FF, flat setup +9.0 ps, hold +5.8 ps | 49.1 ps, insertion 240.9 ps | 42.5 ps; flat 66.2 ps at SS, 70.9 ps at FF, flat setup +4.4 ps, hold +5.8 ps |
 | Port register skew (sign-off) | 5% of the period | 13.9 ps | 23.3 ps | 13.0 ps | 23.3 ps |
 | Die | slice 23,700 um2, top 343,000 um2 | 237.6 x 99.36 um (23,608 um2) | L-shape in 488.6 x 700.1 um (342,068 um2) | same | same |
 | ECO size | at most 300 cells moved or removed | | | 275 moved or removed (14 and 261), 702 added, 1,476 resized | top layout unchanged |
 | Equivalence with the RTL | proved | passes | passes | passes | passes |
-| Mutants caught (all, control) | sign-off's bar: 26 of 30, 14 of 20 | 29, 20 | 28, 20; 29, 20 with commit `c9b1105` (`p7_homam_ixc`) | 28, 20 | 28, 20; 29, 20 with commit `c9b1105` (`p7_homam_ixc_b`) |
+| Mutants caught (all, control) | sign-off's bar: 26 of 30, 14 of 20 | 29, 20 | 29, 20 | 28, 20 | 29, 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, placement `tool:` row | SIGNOFF PASS | SIGNOFF OPEN, placement and frozen `tool:` rows |
-| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`rel17_ixc_slice`) | cannot pass while a `tool:` row is open; not made | SIGNOFF PASS (`rel17_ixc_slice_b`) | cannot pass while `tool:` rows are open; not made |
+| Release run | SIGNOFF PASS under `--release` | SIGNOFF PASS (`rel18_ixc_slice`) | cannot pass while a `tool:` row is open; not made | SIGNOFF PASS (`rel18_ixc_slice_b`) | cannot pass while `tool:` rows are open; not made |
 
 ## What is open
 
@@ -123,12 +125,14 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
   `vector::_M_range_check` on the L-shaped die, whose rows leave one band of
   385 row heights empty beside the notch (`__n (which is 2206) >=
   this->size() (which is 1827)` in `try_placement_4`, `__n 2203` in
-  `try_placement_7`, `try_placement_8` and `signoff-make-5` on 2026-12-24). The flow's
+  `try_placement_7`, `try_placement_8`, `signoff-make-5`, `try_placement_9`
+  and `signoff-make-6` on 2026-12-24 and 25). The flow's
   legality check and `make check-taps` stand in (`tool:` rows
   `homam_ixc:placement:legal` and `homam_ixc_b:placement:legal`).
 - The frozen check of revision B's top refuses a final layout equal to its
   start, which is what an ECO inside the slice leaves at the top (again in
-  `try_frozen_b7`, `revb-signoff-1` and `signoff-make-5` on 2026-12-24).
+  `try_frozen_b7`, `revb-signoff-1`, `signoff-make-5`, `try_frozen_b9` and
+  `signoff-make-6` on 2026-12-24 and 25).
   `scripts/check_unchanged.sh` in `make checks-b` holds the two tops' DEF
   and netlist equal byte for byte and stands in (`tool:` row
   `homam_ixc_b:frozen:run`).
@@ -157,13 +161,11 @@ sign-off runs are recorded in `runs/signoff.csv` and described in `runs/`.
   read -3.4 ps (revision A) and -1.3 ps (revision B) on the layouts of
   `runs/handoff-4.rst`; OpenSTA and sign-off read them positive. Not measured
   on the new layouts.
-
 - An incremental build keeps the top's copy of the slice's views, GDS
   included, until `make slice-views-top` takes them again, so a slice GDS
   written again after the top's copy leaves the top's GDS on the old one.
   A clean build is not affected; found while building release 1.7, not
   mended.
-
 - The slice's starting utilization: 52.83% at the floorplan (revision B
   52.81%), against the 52% target within 0.5. Meeting the band needs 74 um2
   less cell area, and 52% needs 186 um2 less; no layout with less cell area
@@ -173,18 +175,14 @@ The sign-off items that stay open stand in `signoff/pending` with their
 reasons. The placement estimate and the findings AF-3 and AF-6 are not
 sign-off items; the design review lists them.
 
-Mutants (`signoff-make-5`): 29 of 30 caught at revision A's slice and 28
-at each other level, and every control mutant at every level, each over
-the sign-off's bar. New testbench cases (`runs/mutants-5.rst`) catch the
-flush mutant whose step falls in a flush's first cycle, the pick order and
-the error wake of revision B's top. One survivor of both tops in that run,
-a ready-match bit of miss entry 14 in slice 2 on one pointer, has a case
-since release 1.7 (commit `c9b1105`): sign-off's bench and mutant checks
-alone on that commit catch 29 of 30 at both tops (runs `p7_homam_ixc` and
-`p7_homam_ixc_b`). The fill-register survivors of the slices and the AHB
-port's power-up clear of `cmd_valid`, the last survivor of both tops, are
-argued in the design review's sections "Mutants that no port can see" and
-"A mutant that the interface leaves open"; they have no test.
+Mutants (`signoff-make-6`): 29 of 30 caught at revision A's slice and at
+both tops, 28 at revision B's slice, and every control mutant at every
+level, each over the sign-off's bar. The placement run's pointer step
+(commit `c9b1105`, `runs/mutants-5.rst`) catches the ready-match survivor
+of both tops in release 1.7. The fill-register survivors of the slices and
+the AHB port's power-up clear of `cmd_valid`, the last survivor of both
+tops, are argued in the design review's sections "Mutants that no port can
+see" and "A mutant that the interface leaves open". They have no test.
 
 Weaknesses of the testbench, found while writing those cases and not
 mended: the regions run with `+trace_print` fails on the unchanged RTL
