@@ -29,3 +29,9 @@ because ``signoff/pending`` lists the miss with its measured figure:
 Its refusal test failed the check on a list that gives the row another
 figure, as it should. The clone has no lock beside it, so sign-off's lock
 check is not applicable in CI.
+
+A second run, in a fresh clone of commit ``3fc8269`` (release 1.8's
+records, the clock check's SPEF folder and the hand-off manifest's
+verdicts), started at 01:58 UTC on 2026-12-25 the same way and also passed
+16 of 16 steps, exit status 0, in about 1,200 s of steps, with
+``top-function: pass (546 s)`` and ``checks-refusal: pass (17 s)``.

@@ -81,7 +81,7 @@ both revisions pass and agree with sign-off's slacks (`runs/handoff-10.rst`,
 `doc/integration.rst`). Both slices pass their release runs (`--release`,
 runs `rel18_ixc_slice` and `rel18_ixc_slice_b`). The tops' release runs
 cannot pass while their `tool:` rows are open and were not made. CI passed
-16 of 16 steps on commit `26c0139` (`runs/ci-12.rst`). The commits after
+16 of 16 steps on commit `26c0139` and again on `3fc8269` (`runs/ci-12.rst`). The commits after
 `26c0139` change the run records, this README, the hand-off's run names and
 manifest script, and the clock check's folder for its SPEF. No layout input
 changes.
